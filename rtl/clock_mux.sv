@@ -1,0 +1,11 @@
+// Test clock selector: the functional clock, or the scan clock in test mode.
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic test_mode,                   // static in each mode
+  output logic clk_out
+);
+
+  assign clk_out = test_mode ? clk_test : clk_func;
+
+endmodule

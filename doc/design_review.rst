@@ -1,0 +1,234 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show. A second review of the
+plan reported six further cases (S1 to S6). Each row gives the failing case,
+its severity, the fix that the plan now carries, and the bench run or flow run
+that covers it. Bench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The corrected-path latency was undercounted. The FIFO synchronizer and
+       read take four cycles, block 0 spans three 12-symbol groups, the latest
+       lane still has 40 words to deliver, and the fan-out register had no
+       row. Recounted, the path took 99 to 100 of its 100 cycles.
+     - serious
+     - The read register is deskew stage 1, the fan-out register is the
+       post-FEC path's last stage, the merge is the output register, and
+       Forney handles every root of a group in one cycle. Planned 93 and 14.
+     - ``latency`` (worst head per path, heads in every block position, a
+       seven-symbol burst in block 0, the latest lane varied)
+   * - R2
+     - A bypass copy forwarded cut-through loses its tail (a bit error in the
+       tail block's header, its HT field or the descrambler taps) or runs out
+       of crossbar credits, so the crossbar's packet stays open and the
+       corrected copy opens a second head inside it.
+     - serious
+     - ``post_fec`` signals a lost block, ``link_merge`` closes a forwarded
+       copy that ends without a good tail with an error tail, and a head
+       needs credits for 15 flits plus that tail.
+     - ``errors``, ``credits``, message model
+   * - R3
+     - While the bypass buffer drains after one correctable error, the
+       corrected copy of the next packet is forwarded beside the buffered copy,
+       and after a second error the only good copy of a later packet is
+       dropped.
+     - serious
+     - A copy that has started owns R_Exp until its tail. Corrected copies
+       ahead of R_Exp are held by stalling ``rs_correct``.
+     - merge pipeline model, ``errors``
+   * - R4
+     - An uncorrectable codeword is only known when the Chien search ends, so
+       holding every codeword until then breaks the 100-cycle limit.
+     - serious
+     - Correction is streamed. Degree above seven flags the codeword after the
+       key equation, a root-count mismatch flags its last block and is
+       counted, and the CRCs reject damaged packets.
+     - ``errors`` (8 and 9 errors, CRC rejection, counter values)
+   * - R5
+     - Synchronous resets never reach registers behind a closed gate, and a
+       cfg reset or port disable that closed the root gate froze the partition
+       mid-packet.
+     - serious
+     - Every gate is forced open during its domain's reset and the region's
+       depth after it. The root gate closes only in port reset. Enables sit on
+       ungated branches.
+     - four-state reset simulation, ``resets``
+   * - R6
+     - A core reset alone while the neighbours keep their credit counts leaves
+       both sides with wrong credits.
+     - serious
+     - The neighbours' credit endpoints share ``core_rst_n``, every credit loop
+       restarts from its full grant, and a port is disabled only with the
+       crossbar port quiesced.
+     - ``resets``
+   * - R7
+     - The replay timer expires mid-packet or while the crossbar holds
+       credits, so the replay waits for a tail for ever or granted flits
+       arrive during replay reads of the single-port SRAM.
+     - serious
+     - Credits continue to the current packet's tail and then stop, the
+       replay starts at that boundary, and granted flits go through a holding
+       register in cycles that the replay does not read.
+     - ``replay`` (expiry at each flit of a 15-flit packet)
+   * - R8
+     - In one-way traffic the last acknowledgment-only packet is lost, the
+       sender replays, the receiver discards the stale copies and never
+       acknowledges again. The timer also had no start rule.
+     - serious
+     - Acknowledgment-only packets are unnumbered, sent after a stale discard
+       too, and repeated while idle. The timer starts on a send into an empty
+       buffer and after each replay.
+     - message model, ``replay``
+   * - R9
+     - Port budgets against our own mean arrival leave about 80 ps of real
+       skew against neighbours built to 560 ps uncovered.
+     - serious
+     - The constraints tighten each core-side budget by 560 ps minus our mean
+       arrival, and the integration notes publish that mean.
+     - sign-off timing at both corners, own arrival script
+   * - R10
+     - The correction gate, driven per codeword, closed while the previous
+       codeword was still in the Chien search, and the next key equation
+       overwrote the locator.
+     - serious
+     - The enable is set on a nonzero syndrome and cleared only when both
+       stages are idle. The locator passes through a holding register.
+     - ``errors`` (an errored codeword followed by a clean one, errors in
+       blocks 18 and 19), clock-on fraction in ``workload``
+   * - R11
+     - ``pcs_tx_*`` on M7 could not turn over a partition into a 12 um channel,
+       and the lane clock muxes had no top-level area.
+     - serious
+     - ``pcs_tx_*`` pins on M7 on the south edge within their partition's
+       width. Lane clock test muxes inside ``rx_port``.
+     - floorplan check script, top global route
+   * - R12
+     - Clock insertion added raw delays against 560 ps although the cap holds
+       with the 5% late derate, and an ICGx1 root could not reach the lane
+       FIFOs in 230 ps.
+     - serious
+     - Budget against 533 ps raw with about 280 ps in the partition, ICGx4
+       roots, trunk on M6 and M7, partition tree built first.
+     - own insertion script at SS with derate
+   * - R13
+     - The cell and area budgets did not close with 256-bit CRC-32 checkers and
+       buffer chains for SRAM hold.
+     - serious
+     - CRC-32 at 128 bits a cycle, SRAM hold met by clock skew, 105 x 105 um
+       partitions, and a per-unit cell table at first synthesis.
+     - first synthesis cell table, utilization in the floorplan check
+   * - R14
+     - One lane in reset stalls the deskew and the other FIFOs overflow.
+     - minor
+     - Any lane reset, lock loss or overflow drops alignment and flushes all
+       four FIFOs.
+     - ``resets`` (one lane reset alone in mid-traffic)
+   * - R15
+     - In shift mode the divider gave ``CFG_CLK`` registers half the scan
+       clock.
+     - minor
+     - A second test mux after the divider.
+     - scan shift simulation through every chain
+   * - R16
+     - A 128-bit buffer entry can't hold 13 to 16 symbols.
+     - minor
+     - The entry is fixed at 12 symbols and correction works by position.
+     - decoder unit bench at two ``DEC_SYMBOLS`` values
+   * - R17
+     - The descramble order differs between the requirements and the
+       reference document.
+     - minor
+     - Descramble after un-transcoding, stated in the interface
+       specification for the transmit PCS.
+     - ``vectors`` (reference model vectors)
+   * - R18
+     - At the fast corner the 60 ps minimum input delay misses hold on every
+       lane bit.
+     - minor
+     - Delay cells on the lane data, budgeted against 700 ps of setup slack.
+     - sign-off hold at FF
+   * - R19
+     - The flow's constraints with the test enable held at 1 leave the
+       registers behind the gates untimed, and the platform bars scan flops
+       and ICGs.
+     - minor
+     - The flow's constraints leave the test controls free, and the flow names
+       its own don't-use list.
+     - early sign-off, CI placement check for unconstrained endpoints
+   * - R20
+     - A partition fed over its whole M6 pins counts no drop between the top's
+       M7 straps, and the north band was too low for the replay SRAMs' halo.
+     - minor
+     - The partition is fed at the top's M7 crossings. The band is about
+       100 um with an explicit halo.
+     - sign-off IR at both levels, floorplan script
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A packet destroyed on both paths stalls the port for good: the bypass
+       buffer fills with later packets and drops the replay, and the corrected
+       path stalls on a head ahead of R_Exp in front of the replay.
+     - serious
+     - When path A reaches a head ahead of R_Exp and path B neither holds nor
+       forwards packet R_Exp, the path A packet is discarded and the bypass
+       buffer emptied, so the replay is accepted.
+     - merge pipeline model, ``dualloss``
+   * - S2
+     - Under full load with one lost packet the replay buffer fills before the
+       timer expires and the replay waits for a tail that has no free entry.
+     - serious
+     - One crossbar credit per free replay entry, and the crossbar starts a
+       packet only with 15 credits, so every started packet can finish.
+     - ``replay``, bench assertion on the crossbar model
+   * - S3
+     - Flits granted before a replay arrive back to back during replay reads,
+       one is lost, and the CRC inserted after the buffer hides it.
+     - serious
+     - The crossbar sends at most one flit in any two cycles and replay reads
+       are at least two cycles apart.
+     - ``replay``, RTL assertion in ``gbn_tx``
+   * - S4
+     - The corrected copy is discarded as stale while the buffered bypass copy
+       of the same packet still owns R_Exp and then fails CRC-P.
+     - serious
+     - While path B owns R_Exp, path A stalls at a head with the same number
+       and forwards it if path B fails.
+     - merge pipeline model, ``dualloss``
+   * - S5
+     - A reset of one end loses packets silently or blocks the link, because
+       nothing realigns the sequence numbers with the peer.
+     - serious
+     - A link-start exchange of INIT packets after every core or port reset,
+       with renumbering of the replay buffer on a peer restart.
+     - message model, ``init``
+   * - S6
+     - Loss of lane alignment leaves a forwarded packet open at the crossbar.
+     - serious
+     - Loss of alignment reaches the link layer as a lost block after the flits
+       in the pipeline, so the packet is closed with an error tail.
+     - ``resets``, ``align``

@@ -236,3 +236,372 @@ Partition ports (``rx_port``)
      - 4
      - ``SCAN_CLK``
      - the partition's four chains
+
+Lane and codeword format
+------------------------
+
+The peer's transmit PCS builds each codeword from 514 message symbols and 14
+parity symbols of 10 bits. Symbol *s* (0 to 527) is the coefficient of
+x^(527-s). The field is GF(2^10) with the primitive polynomial x^10 + x^3 + 1,
+and the generator is the product of (x - alpha^j) for j = 0 to 13. Bit *j* of a
+symbol is the coefficient of alpha^j and is sent first for j = 0.
+
+Message bit 10s+j is bit *j* of symbol *s*. The message holds 20 transcoded
+blocks of 257 bits, block *b* in message bits 257b to 257b+256. Every 4096th
+codeword is a marker codeword. Its message bits 0 to 513 hold the alignment
+marker in place of blocks 0 and 1, so it carries 18 blocks.
+
+Symbol *s* is sent on logical lane s mod 4, and each lane sends its symbols in
+order, so every codeword puts 132 symbols (1,320 bits) on each lane. Lane words
+are 32 bits with bit 0 first in time. The SerDes may connect the lanes in any
+order. The marker tells each lane its logical number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker bits on logical lane *L* (first 12 symbols of the lane)
+     - Value
+   * - 0 to 63
+     - AM_SYNC, 64'hA5F0_C33C_965A_0FF0 (bit 0 first)
+   * - 64 to 71
+     - *L*
+   * - 72 to 79
+     - the complement of *L*
+   * - 80 to 119
+     - 40'h5A_C3A5_3C0F
+
+Message symbols 48 to 51 of a marker codeword carry the remaining 34 marker
+bits, which are zero. Markers are not scrambled and are covered by the parity.
+
+Transcoded blocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit 0
+     - Layout
+     - Meaning
+   * - 1
+     - bits 1+64k to 64+64k hold the scrambled payload of 66b block *k*
+     - four data blocks, one flit
+   * - 0
+     - bits 1 to 4 flag each 66b block (1 for data), bits 5 to 8 carry a 4-bit
+       code for the first control block's type, bits 9 to 64 carry payload 0
+       bits 8 to 63, bits 65 to 256 payloads 1 to 3
+     - control group
+
+The idle type 0x1E has the code 4'h1. A control group whose four flags are 0
+and whose code is 4'h1 is idle and carries no flit. Its remaining bits are not
+checked. Any other control group is a lost block, which is counted and reported
+to the link check.
+
+The payloads are scrambled with the self-synchronizing x^58 + x^39 + 1
+scrambler, continuously across blocks and skipping markers, as in IEEE 802.3
+clause 82. The receiver un-transcodes first and then descrambles each payload,
+in that order, so the transmit PCS must scramble the 66b payloads before it
+transcodes. For a control group the descrambler is fed {4'b0, code} in place of
+payload 0 bits 0 to 7, so the descrambled output is wrong only inside that
+group.
+
+A data group's flit is the four descrambled payloads, payload *k* in flit bits
+64k to 64k+63.
+
+Flit format
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Head and control flits
+     - Body flit
+     - Tail flit
+   * - 1:0
+     - HT (01 head, 11 control)
+     - HT = 00
+     - HT = 10
+   * - 3:2
+     - VC
+     - payload
+     - payload
+   * - 7:4
+     - Type (0 data, 1 ACK, 2 INIT)
+     - payload
+     - payload
+   * - 19:8
+     - T-Seq (0 in a control flit)
+     - payload
+     - payload
+   * - 31:20
+     - Ack, the sender's R_Seq
+     - payload
+     - payload
+   * - 35:32
+     - Len, packet length in flits (3 to 15, 1 in a control flit)
+     - payload
+     - payload
+   * - 36
+     - Seen (INIT only)
+     - payload
+     - payload
+   * - 47:37
+     - zero
+     - payload
+     - payload
+   * - 63:48
+     - CRC-H over bits 47:0
+     - payload
+     - payload
+   * - 223:64
+     - payload
+     - payload
+     - payload
+   * - 255:224
+     - payload
+     - payload
+     - CRC-P
+
+CRC-P covers the whole packet in order: the head's 256 bits, each body's 256
+bits and the tail's bits 223:0. Both CRCs are computed bit 0 first with a
+non-reflected shift register, ``fb = crc[msb] ^ bit; crc = (crc << 1) ^ (fb ?
+poly : 0)``, with no final XOR. CRC-16 uses poly 0x1021 and initial value
+0xFFFF, CRC-32 poly 0x04C11DB7 and initial value 0xFFFFFFFF. The CRC's top bit
+is the field's top bit.
+
+Credit interfaces
+-----------------
+
+All three flit interfaces use the same credit scheme. After the shared core
+reset the sender holds no credits, and the receiver grants its buffer space as
+pulses on the credit line, one flit a pulse. The sender sends one flit for each
+credit it holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Sender
+     - Rules
+   * - ``xbar_rx_*``
+     - Ananke-PCS
+     - The crossbar grants at least 16 credits. A head is sent only when the
+       credits held cover 15 flits and a closing tail. ``xbar_rx_error`` is
+       valid with a tail and marks the packet as bad.
+   * - ``xbar_tx_*``
+     - the crossbar
+     - Ananke-PCS grants one credit for each free replay-buffer entry. The
+       crossbar starts a packet only when it holds 15 credits, and sends at
+       most one flit in any two cycles.
+   * - ``pcs_tx_*``
+     - Ananke-PCS
+     - The transmit PCS grants its buffer space and takes at most one flit in
+       2.88 cycles on average.
+
+Register map
+------------
+
+All registers are 32 bits, on ``CFG_CLK``, reached through AXI4-Lite. Address
+bits 11:8 select the bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Bank
+   * - 0x000 to 0x0FF
+     - global registers
+   * - 0x100 + 0x100 *n*
+     - partition registers of port *n* (word index = address bits 7:2)
+   * - 0x500 + 0x100 *n*
+     - transmit registers of port *n*
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ID
+     - RO
+     - 0x414E4B31
+     - block identifier
+   * - 0x004
+     - SCRATCH
+     - RW
+     - 0
+     - no effect
+   * - 0x008
+     - REPLAY_TIMEOUT
+     - RW
+     - 2048
+     - replay timer in cycles, 16 bits. Values below 1024 read back as
+       written but 1024 is used.
+   * - 0x00C
+     - ACK_INTERVAL
+     - RW
+     - 1024
+     - acknowledgment-only and INIT repeat interval in cycles, 16 bits. Values
+       below 64 read back as written but 64 is used.
+   * - 0x010
+     - PORT_STATUS
+     - RO
+     - 0
+     - bit *n* port *n* enabled, bit 4+n port *n* aligned, bit 8+n port *n*
+       link running
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Access
+     - Meaning
+   * - 0x00
+     - CONTROL
+     - RW
+     - bit 0 port enable (reset 1)
+   * - 0x01
+     - STATUS
+     - RO
+     - bit 0 aligned, bits 4:1 lane locked by physical lane, bit 5 root gate
+       open, bit 6 correction gate open
+   * - 0x02
+     - CW_CORRECTED
+     - counter
+     - codewords with at least one corrected symbol
+   * - 0x03
+     - CW_UNCORRECTABLE
+     - counter
+     - codewords flagged by degree or root count
+   * - 0x04
+     - SYMBOLS_CORRECTED
+     - counter
+     - corrected symbols
+   * - 0x05
+     - CW_DROPPED
+     - counter
+     - codewords dropped on codeword buffer overflow
+   * - 0x06, 0x07
+     - LOST_BLOCKS_A, LOST_BLOCKS_B
+     - counter
+     - lost blocks on each path
+   * - 0x08, 0x09
+     - CRCH_ERRORS_A, CRCH_ERRORS_B
+     - counter
+     - heads failing CRC-H
+   * - 0x0A, 0x0B
+     - CRCP_ERRORS_A, CRCP_ERRORS_B
+     - counter
+     - packets failing CRC-P
+   * - 0x0C, 0x0D
+     - PACKETS_A, PACKETS_B
+     - counter
+     - packets forwarded whole from each path
+   * - 0x0E
+     - STALE_DISCARDS
+     - counter
+     - copies discarded behind R_Exp
+   * - 0x0F
+     - BYPASS_DROPS
+     - counter
+     - bypass packets dropped on a full bypass buffer
+   * - 0x10
+     - ERROR_TAILS
+     - counter
+     - packets closed at the crossbar with the error flag
+   * - 0x11
+     - ALIGN_LOSSES
+     - counter
+     - losses of port alignment
+   * - 0x12
+     - FIFO_OVERFLOWS
+     - counter
+     - lane FIFO overflows
+   * - 0x13
+     - CORR_GATE_CYCLES
+     - counter
+     - cycles with the correction gate open
+   * - 0x14
+     - R_EXP
+     - RO
+     - the expected sequence number
+
+Transmit registers
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Access
+     - Meaning
+   * - 0x00
+     - TX_PACKETS
+     - counter
+     - numbered packets taken from the crossbar
+   * - 0x01
+     - REPLAYS
+     - counter
+     - replays started
+   * - 0x02
+     - REPLAYED_FLITS
+     - counter
+     - flits resent
+   * - 0x03
+     - ACKS_SENT
+     - counter
+     - acknowledgment-only packets sent
+   * - 0x04
+     - INITS_SENT
+     - counter
+     - INIT packets sent
+   * - 0x05
+     - LINK_RESTARTS
+     - counter
+     - INIT exchanges after a peer restart
+   * - 0x06
+     - RETRY_GATE_CYCLES
+     - counter
+     - cycles with the retry gate open
+   * - 0x07
+     - T_SEQ
+     - RO
+     - next sequence number
+   * - 0x08
+     - ACKED
+     - RO
+     - last acknowledged sequence number
+   * - 0x09
+     - STATE
+     - RO
+     - 0 link start, 1 running, 2 replay
+
+Access rules
+~~~~~~~~~~~~
+
+* A counter is 32 bits and saturates at all ones. Any write clears it. A clear
+  and a counted event in the same core cycle leave the counter at 1.
+* An unmapped address reads 0 with OKAY, and a write to it has no effect.
+* A register whose logic is in reset (core reset, or its port held in port
+  reset) answers SLVERR, reads 0 and ignores writes.
+* The AXI ports accept nothing while ``cfg_rst_n`` is active.
+* Reads and writes are served one at a time. A read and a write that arrive in
+  the same cycle are served read first.
+
+Link protocol
+-------------
+
+Sequence numbers, the merge of the two paths, replay, acknowledgment-only and
+INIT packets, and the link-start exchange are specified in the link protocol
+specification, which the protocol models check.

@@ -1,0 +1,1 @@
+"""Bit-exact reference model of the Ananke-PCS receive PCS and link layer."""

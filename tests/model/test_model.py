@@ -1,0 +1,417 @@
+import binascii
+import filecmp
+import random
+import tempfile
+from pathlib import Path
+
+import pytest
+
+from ananke import crc, generate, gf, lanes, rs
+from ananke import flits as fl
+from ananke import link
+from ananke.pcs import PostFec
+from ananke.scrambler import Descrambler, Scrambler
+from ananke.stream import REPEAT_WORDS, Stream
+from ananke.transcode import (DATA, IDLE, IDLE_BLOCK, LOST, Block66, blocks66,
+                              data_blocks, descramble, flit_of, transcode, untranscode)
+
+
+def random_codeword(rng):
+    return rs.encode([rng.randrange(1024) for _ in range(rs.K)])
+
+
+def add_errors(rng, codeword, count, positions=range(rs.N)):
+    received = list(codeword)
+    for s in rng.sample(list(positions), count):
+        received[s] ^= rng.randrange(1, 1024)
+    return received
+
+
+# GF(2^10)
+def test_field_is_generated_by_alpha():
+    seen = {gf.alpha_power(i) for i in range(gf.ORDER)}
+    assert len(seen) == gf.ORDER
+    assert gf.alpha_power(gf.ORDER) == 1
+    assert gf.alpha_power(10) == gf.alpha_power(3) ^ 1
+
+
+def test_inverse_and_division():
+    for a in range(1, 1024):
+        assert gf.mul(a, gf.inv(a)) == 1
+    assert gf.div(gf.mul(77, 500), 500) == 77
+
+
+# REED-SOLOMON
+def test_generator_roots_are_alpha_0_to_13():
+    for j in range(rs.PARITY):
+        assert gf.poly_eval(rs.GENERATOR, gf.alpha_power(j)) == 0
+    assert gf.poly_eval(rs.GENERATOR, gf.alpha_power(rs.PARITY)) != 0
+    assert rs.GENERATOR[-1] == 1 and len(rs.GENERATOR) == rs.PARITY + 1
+
+
+def test_encoded_codeword_has_zero_syndromes_by_horner():
+    rng = random.Random(1)
+    message = [rng.randrange(1024) for _ in range(rs.K)]
+    codeword = rs.encode(message)
+    assert codeword[:rs.K] == message
+    # Horner over the symbols in order, highest power first, independent of the encoder.
+    for j in range(rs.PARITY):
+        value = 0
+        for symbol in codeword:
+            value = gf.mul(value, gf.alpha_power(j)) ^ symbol
+        assert value == 0
+
+
+def test_single_error_syndromes():
+    rng = random.Random(2)
+    codeword = random_codeword(rng)
+    position, value = 100, 0x155
+    codeword[position] ^= value
+    expected = [gf.mul(value, gf.alpha_power(j * (rs.N - 1 - position))) for j in range(rs.PARITY)]
+    assert rs.syndromes(codeword) == expected
+
+
+def test_zero_message_gives_zero_parity():
+    assert rs.encode([0] * rs.K) == [0] * rs.N
+
+
+@pytest.mark.parametrize("count", range(8))
+def test_round_trip_up_to_seven_errors(count):
+    rng = random.Random(10 + count)
+    for _ in range(12):
+        codeword = random_codeword(rng)
+        received = add_errors(rng, codeword, count)
+        decoded = rs.decode(received)
+        assert decoded.codeword == codeword
+        assert decoded.corrected == count
+        assert not decoded.uncorrectable
+
+
+def test_burst_at_both_ends_and_in_parity():
+    rng = random.Random(20)
+    codeword = random_codeword(rng)
+    for positions in (range(7), range(rs.N - 7, rs.N), range(rs.K, rs.N)):
+        received = add_errors(rng, codeword, 7, positions)
+        assert rs.decode(received).codeword == codeword
+
+
+@pytest.mark.parametrize("count", [8, 9, 12, 20])
+def test_eight_or_more_errors_are_flagged(count):
+    rng = random.Random(30 + count)
+    for _ in range(15):
+        codeword = random_codeword(rng)
+        decoded = rs.decode(add_errors(rng, codeword, count))
+        assert decoded.uncorrectable
+        assert decoded.flagged_degree or decoded.length <= rs.T
+
+
+def test_degree_flag_leaves_codeword_unchanged():
+    rng = random.Random(40)
+    errors = generate.degree_pattern(rng, list(range(rs.N)), 8)
+    codeword = random_codeword(rng)
+    received = [symbol ^ errors.get(s, 0) for s, symbol in enumerate(codeword)]
+    decoded = rs.decode(received)
+    assert decoded.flagged_degree and decoded.length > rs.T
+    assert decoded.codeword == received
+
+
+def test_root_flag_keeps_corrections_at_found_roots():
+    rng = random.Random(41)
+    errors = generate.root_pattern(rng, list(range(rs.N)), 9)
+    codeword = random_codeword(rng)
+    received = [symbol ^ errors.get(s, 0) for s, symbol in enumerate(codeword)]
+    decoded = rs.decode(received)
+    assert decoded.flagged_roots and not decoded.flagged_degree
+    changed = [s for s in range(rs.N) if decoded.codeword[s] != received[s]]
+    assert changed == [s for s, value in zip(decoded.positions, decoded.values) if value]
+
+
+def test_lone_first_syndrome_is_flagged_by_root_count():
+    errors = generate.first_syndrome_only()
+    syndrome = rs.error_syndromes(errors)
+    assert syndrome[0] and not any(syndrome[1:])
+    locator, length = rs.berlekamp_massey(syndrome)
+    assert length == 1 and gf.poly_degree(locator) == 0
+    decoded = rs.decode([errors.get(s, 0) for s in range(rs.N)])
+    assert decoded.flagged_roots and decoded.corrected == 0
+
+
+def test_decoder_detects_a_flipped_bit():
+    rng = random.Random(50)
+    codeword = random_codeword(rng)
+    damaged = list(codeword)
+    damaged[321] ^= 1 << 4
+    assert any(rs.syndromes(damaged))
+    decoded = rs.decode(damaged)
+    assert decoded.positions == [321] and decoded.values == [1 << 4]
+
+
+# CRC
+def reverse(value, width):
+    return int(f"{value:0{width}b}"[::-1], 2)
+
+
+def test_crc32_against_binascii():
+    # binascii.crc32 is the reflected CRC-32 with a final XOR. Our register is not reflected but
+    # takes bit 0 of each byte first, so it holds the reflected register bit-reversed, without
+    # that final XOR.
+    for message in (b"123456789", bytes(range(32)), b"\xff" * 28):
+        value = int.from_bytes(message, "little")
+        expected = reverse(binascii.crc32(message) ^ 0xFFFFFFFF, 32)
+        assert crc.crc32(value, 8 * len(message)) == expected
+        assert crc.crc32_serial(value, 8 * len(message)) == expected
+    assert crc.crc32(int.from_bytes(b"123456789", "little"), 72) == reverse(0xCBF43926 ^ 0xFFFFFFFF, 32)
+
+
+def test_crc16_against_binascii():
+    # binascii.crc_hqx is the MSB-first CRC-16/CCITT, so it matches ours on bit-reversed bytes.
+    for message in (b"123456789", bytes(6), b"\x01\x80\x00\xff\x12\x34"):
+        value = int.from_bytes(message, "little")
+        mirrored = bytes(reverse(byte, 8) for byte in message)
+        expected = binascii.crc_hqx(mirrored, 0xFFFF)
+        assert crc.crc16(value, 8 * len(message)) == expected
+        assert crc.crc16_serial(value, 8 * len(message)) == expected
+
+
+def test_crc_of_odd_widths_matches_serial():
+    rng = random.Random(60)
+    for width in (1, 7, 13, 47, 48, 223, 224, 257):
+        value = rng.getrandbits(width)
+        assert crc.crc16(value, width) == crc.crc16_serial(value, width)
+        assert crc.crc32(value, width) == crc.crc32_serial(value, width)
+
+
+# SCRAMBLER
+def test_scrambler_round_trip_and_self_synchronization():
+    rng = random.Random(70)
+    data = rng.getrandbits(4000)
+    scrambler = Scrambler(rng.getrandbits(58))
+    line = 0
+    position = 0
+    for width in (64, 64, 5, 300, 3567):
+        line |= scrambler.scramble((data >> position) & ((1 << width) - 1), width) << position
+        position += width
+    assert line != data
+    descrambler = Descrambler(0)
+    out = descrambler.descramble(line, 4000)
+    assert out >> 58 == data >> 58
+    synced = Descrambler(scrambler.state)
+    assert synced.state == scrambler.state
+
+
+def test_scrambler_matches_serial_definition():
+    rng = random.Random(71)
+    history = [rng.getrandbits(1) for _ in range(58)]
+    bits = [rng.getrandbits(1) for _ in range(500)]
+    scrambler = Scrambler(sum(bit << k for k, bit in enumerate(history)))
+    line = scrambler.scramble(sum(bit << i for i, bit in enumerate(bits)), 500)
+    for i, bit in enumerate(bits):
+        history.append(bit ^ history[-39] ^ history[-58])
+        assert (line >> i) & 1 == history[-1]
+
+
+# TRANSCODING
+def test_data_group_round_trip():
+    rng = random.Random(80)
+    flit = rng.getrandbits(256)
+    state = rng.getrandbits(58)
+    block = transcode(data_blocks(flit), Scrambler(state))
+    group = untranscode(block)
+    assert group.kind == DATA and block & 1
+    assert flit_of(descramble(group, Descrambler(state))) == flit
+
+
+def test_idle_group_round_trip_and_four_66b_blocks():
+    state = 0x123456789ABCDE
+    block = transcode([IDLE_BLOCK] * 4, Scrambler(state))
+    group = untranscode(block)
+    assert group.kind == IDLE
+    assert (block >> 1) & 0xF == 0 and (block >> 5) & 0xF == 0x1
+    payloads = descramble(group, Descrambler(state))
+    recovered = blocks66(group, payloads)
+    assert all(not entry.data for entry in recovered)
+    assert recovered[0].payload & 0xFF == 0x1E
+    # The stand-in type bits reach 39 and 58 bits on, so payload 1 bits 1:0 are not recovered.
+    assert recovered[1].payload >> 2 == IDLE_BLOCK.payload >> 2
+    assert [entry.payload for entry in recovered[2:]] == [IDLE_BLOCK.payload] * 2
+
+
+def test_descrambler_recovers_after_a_control_group():
+    rng = random.Random(81)
+    scrambler = Scrambler(rng.getrandbits(58))
+    flit = rng.getrandbits(256)
+    idle = transcode([IDLE_BLOCK] * 4, scrambler)
+    data = transcode(data_blocks(flit), scrambler)
+    descrambler = Descrambler(0)
+    descramble(untranscode(idle), descrambler)
+    assert flit_of(descramble(untranscode(data), descrambler)) == flit
+
+
+def test_other_control_groups_are_lost():
+    assert untranscode(0x1 << 5).kind == IDLE
+    assert untranscode(0x2 << 5).kind == LOST
+    assert untranscode((0x1 << 5) | (0b0010 << 1)).kind == LOST
+    with pytest.raises(ValueError):
+        transcode([Block66(True, 0)] + [IDLE_BLOCK] * 3, Scrambler())
+
+
+# LANES
+def test_marker_fields():
+    marker = lanes.lane_marker(2)
+    assert marker & ((1 << 64) - 1) == 0xA5F0C33C965A0FF0
+    assert (marker >> 64) & 0xFF == 2 and (marker >> 72) & 0xFF == 0xFD
+    message = lanes.marker_message()
+    assert message >> 480 == 0
+    assert message.bit_length() <= lanes.MARKER_BITS
+
+
+def test_lane_distribution_round_trip_with_permutation_and_skew():
+    rng = random.Random(90)
+    codewords = [random_codeword(rng) for _ in range(3)]
+    codewords[0] = rs.encode([(lanes.marker_message() >> (10 * s)) & 0x3FF for s in range(rs.K)])
+    lane_map = [3, 0, 2, 1]
+    prefixes = [17, 150, 0, 63]
+    logical = [0] * 4
+    for index, codeword in enumerate(codewords):
+        for lane, piece in enumerate(lanes.distribute(codeword)):
+            logical[lane] |= piece << (lanes.LANE_BITS * index)
+    words = []
+    count = (3 * lanes.LANE_BITS + min(prefixes)) // 32
+    for physical, lane in enumerate(lane_map):
+        prefix = Stream._prefix(prefixes[physical], rng)
+        words.append(lanes.to_words(prefix | (logical[lane] << prefixes[physical]), count))
+    framed, locks = lanes.frame(words)
+    assert [entry.logical for entry in sorted(locks, key=lambda e: e.physical)] == lane_map
+    assert [entry.offset for entry in sorted(locks, key=lambda e: e.physical)] == prefixes
+    assert [symbols for symbols, _ in framed[:2]] == codewords[:2]
+    assert framed[0][1]
+
+
+def test_group_layout():
+    codeword = list(range(rs.N))
+    groups = lanes.groups([s % 1024 for s in codeword])
+    assert len(groups) == 44
+    assert (groups[1] >> 10) & 0x3FF == 13
+
+
+# FLITS AND LINK CHECK
+def test_packet_build_and_check():
+    rng = random.Random(100)
+    packet = fl.build_packet(2, 77, 0x123, [rng.getrandbits(256) for _ in range(5)])
+    assert fl.head_good(packet[0]) and fl.tseq_of(packet[0]) == 77 and fl.ack_of(packet[0]) == 0x123
+    check = fl.LinkCheck("B")
+    for time, flit in enumerate(packet):
+        check.flit(flit, time)
+    assert len(check.copies) == 1 and check.copies[0].good
+
+
+def test_link_check_rejects_damage():
+    rng = random.Random(101)
+    packet = fl.build_packet(0, 5, 0xFFF, [rng.getrandbits(256) for _ in range(4)])
+    bad_head = list(packet)
+    bad_head[0] ^= 1 << 30
+    bad_body = list(packet)
+    bad_body[1] ^= 1 << 200
+    short = packet[:2] + packet[3:]
+    outcomes = []
+    for flits in (bad_head, bad_body, short):
+        check = fl.LinkCheck("B")
+        for time, flit in enumerate(flits):
+            check.flit(flit, time)
+        outcomes.append([copy.good for copy in check.copies])
+    assert outcomes == [[], [False], [False]]
+
+
+def test_control_flits():
+    init = fl.build_control(fl.TYPE_INIT, 0xFFF, seen=1)
+    assert fl.head_good(init) and fl.ht(init) == fl.HT_CONTROL
+    assert not fl.head_good(init ^ (1 << 36))
+
+
+# STREAM AND MERGE
+def small_stream():
+    stream = Stream(5, [1, 0, 3, 2], [3, 40, 70, 11])
+    peer = generate.Peer(stream)
+    generate.start(stream, peer)
+    peer.until(generate.slot_of(6, 0))
+    return stream, peer
+
+
+def test_post_fec_recovers_every_flit():
+    stream, peer = small_stream()
+    result = stream.build()
+    delivered = [f.copy.flits for f in result.output]
+    assert delivered == [peer.sent[seq] for seq in range(peer.next_seq)]
+    assert all(f.mark == link.BYPASS for f in result.output)
+
+
+def test_trailer_repeats_cleanly():
+    stream, _ = small_stream()
+    result = stream.build()
+    words = [lane + lane[-REPEAT_WORDS:] * 2 for lane in result.words]
+    framed, _ = lanes.frame(words)
+    post = PostFec()
+    for index, (symbols, marker) in enumerate(framed):
+        blocks = post.codeword(symbols, marker)
+        if index >= result.codewords:
+            assert not any(rs.syndromes(symbols))
+            assert all(kind == IDLE for _, kind, _ in blocks)
+
+
+def test_damaged_bypass_copy_is_closed_and_corrected_copy_wins():
+    stream, peer = small_stream()
+    packet = peer.packet(8)
+    stream.corrupt_block_symbols(stream.slots_of(packet)[3], 2)
+    peer.until(len(stream.slots) + 40)
+    result = stream.build()
+    copies = [(f.copy.path, f.copy.tseq, f.copy.good) for f in result.output]
+    seq = fl.tseq_of(packet.flits[0])
+    assert copies.count(("B", seq, False)) == 1 and copies.count(("A", seq, True)) == 1
+    generate.delivered_in_order(result, peer.sent)
+
+
+def test_packet_lost_on_both_paths_waits_for_the_replay():
+    stream, peer = small_stream()
+    packet = peer.packet(15)
+    codeword = stream.position(stream.slots_of(packet)[2])[0]
+    symbols = [s for slot in stream.slots_of(packet)[2:-2]
+               for s in generate.block_symbols(stream.position(slot)[1])
+               if stream.position(slot)[0] == codeword]
+    generate.apply(stream, codeword, generate.degree_pattern(random.Random(3), symbols, 8))
+    peer.until(len(stream.slots) + 60)
+    before = stream.build()
+    delivered = {f.copy.tseq for f in before.output if f.copy.good}
+    lost = fl.tseq_of(packet.flits[0])
+    assert lost not in delivered and max(delivered) < lost
+    stream.idle(200)
+    peer.replay(lost)
+    generate.delivered_in_order(stream.build(), peer.sent)
+
+
+def test_merge_holds_corrected_copy_while_bypass_owns_its_number():
+    good = fl.build_packet(0, 0, 0xFFF, [1, 2, 3])
+    bad = fl.Copy("B", good, [0.0, 3.0, 6.0], good=False, end_time=6.0)
+    corrected = fl.Copy("A", good, [4.0, 7.0, 10.0], good=True, end_time=10.0)
+    output = link.Merge().run([bad], [corrected])
+    assert [(f.copy.path, f.copy.good) for f in output] == [("B", False), ("A", True)]
+
+
+def test_in_order_check_fails_on_a_bad_delivery():
+    stream, peer = small_stream()
+    result = stream.build()
+    sent = dict(peer.sent)
+    sent[1] = sent[1][:-1] + [sent[1][-1] ^ (1 << 100)]
+    with pytest.raises(ValueError):
+        generate.delivered_in_order(result, sent)
+
+
+# COMMITTED VECTORS
+def test_committed_vectors_are_current():
+    committed = Path(__file__).resolve().parents[2] / "tests" / "cases"
+    with tempfile.TemporaryDirectory() as folder:
+        generate.main([folder])
+        fresh = Path(folder)
+        names = sorted(str(path.relative_to(fresh)) for path in fresh.rglob("*.hex"))
+        assert names, "the generator wrote nothing"
+        _, mismatch, errors = filecmp.cmpfiles(fresh, committed, names, shallow=False)
+        assert not mismatch and not errors, f"stale or missing vectors: {mismatch + errors}"

@@ -175,3 +175,111 @@ class Merge:
         self.counts.ahead_discards += 1
         self.counts.stale_discards += len(self.buffer)
         self.buffer.clear()
+
+
+@dataclass
+class StoredPacket:
+    seq: int
+    vc: int
+    payloads: list
+
+
+class Transmitter:
+    """Go-back-N sender: numbering, replay buffer, replay timer and acknowledgment-only packets."""
+
+    def __init__(self, timeout=2048, ack_interval=1024, capacity=256):
+        self.timeout = max(timeout, 1024)
+        self.ack_interval = max(ack_interval, 64)
+        self.capacity = capacity
+        self.next_seq = 0
+        self.stored = deque()
+        self.pending = deque()
+        self.replay = None
+        self.replay_wanted = False
+        self.deadline = None
+        self.line = deque()
+        self.r_seq = fl.SEQ_MODULUS - 1
+        self.acknowledging = False
+        self.last_sent = float("-inf")
+        self.counts = {"packets": 0, "replays": 0, "replayed_flits": 0, "acks_sent": 0}
+
+    # CROSSBAR SIDE
+    def free(self):
+        return self.capacity - sum(len(packet.payloads) for packet in self.stored)
+
+    def offer(self, vc, payloads, now):
+        """Take a whole packet while credits run and cover the longest packet."""
+        if self.replay_wanted or self.replay is not None or self.free() < fl.MAX_LENGTH:
+            return False
+        if not self.stored:
+            self.deadline = now + self.timeout
+        packet = StoredPacket(self.next_seq, vc, list(payloads))
+        self.next_seq = (self.next_seq + 1) % fl.SEQ_MODULUS
+        self.stored.append(packet)
+        self.pending.append(packet)
+        self.counts["packets"] += 1
+        return True
+
+    # RECEIVE SIDE INPUTS
+    def acknowledge(self, ack, now):
+        """The peer's R_Seq; progress frees the buffer and restarts the timer."""
+        if not self.stored:
+            return
+        freed = (ack - self.stored[0].seq + 1) % fl.SEQ_MODULUS
+        if not 1 <= freed <= len(self.stored):
+            return
+        for _ in range(freed):
+            done = self.stored.popleft()
+            if self.pending and self.pending[0] is done:
+                self.pending.popleft()
+        self.deadline = now + self.timeout if self.stored else None
+
+    def received(self, r_seq, stale=False):
+        """Our receiver accepted a packet whole or discarded a stale copy."""
+        if r_seq != self.r_seq or stale:
+            self.acknowledging = True
+        self.r_seq = r_seq
+
+    def peer_restart(self):
+        """The peer was reset: renumber the unacknowledged packets from 0 and replay them."""
+        for seq, packet in enumerate(self.stored):
+            packet.seq = seq
+        self.next_seq = len(self.stored)
+        self.replay_wanted = bool(self.stored)
+
+    # LINE SIDE
+    def send(self, now):
+        """The next flit for the transmit PCS with T-Seq, Ack and both CRCs inserted, or None."""
+        if self.deadline is not None and now >= self.deadline:
+            self.deadline = None
+            self.replay_wanted = True
+        if not self.line:
+            self._next_packet(now)
+        if self.line:
+            self.last_sent = now
+            if self.replay is not None:
+                self.counts["replayed_flits"] += 1
+            return self.line.popleft()
+        if self.acknowledging and now - self.last_sent >= self.ack_interval:
+            # Repeated at the interval while the line is idle, so a lost one is made good.
+            self.last_sent = now
+            self.counts["acks_sent"] += 1
+            return fl.build_control(fl.TYPE_ACK, self.r_seq)
+        return None
+
+    def _next_packet(self, now):
+        """Replays start only at a packet boundary, and restart the timer when they end."""
+        if self.replay_wanted:
+            self.replay_wanted = False
+            self.replay = deque(self.stored)
+            self.pending.clear()
+            self.counts["replays"] += 1
+        source = self.replay if self.replay is not None else self.pending
+        if not source and self.replay is not None:
+            self.replay = None
+            self.deadline = now + self.timeout if self.stored else None
+            source = self.pending
+        if source:
+            packet = source.popleft()
+            # Ack and both CRCs are inserted here, after the buffer, so a replay acknowledges afresh.
+            self.line.extend(fl.build_packet(packet.vc, packet.seq, self.r_seq, packet.payloads))

@@ -415,3 +415,62 @@ def test_committed_vectors_are_current():
         assert names, "the generator wrote nothing"
         _, mismatch, errors = filecmp.cmpfiles(fresh, committed, names, shallow=False)
         assert not mismatch and not errors, f"stale or missing vectors: {mismatch + errors}"
+
+
+# GO-BACK-N
+def run_link(seed, packets, corrupt, lose_ack, cycles=120000, delay=100):
+    """One-way traffic over a line that damages flits and loses acknowledgments."""
+    rng = random.Random(seed)
+    sender = link.Transmitter(timeout=1024, ack_interval=64)
+    answer = link.Transmitter(timeout=1024, ack_interval=64)
+    check = fl.LinkCheck("B")
+    sent = [(rng.randrange(4), [rng.getrandbits(256) for _ in range(rng.randint(3, 15))])
+            for _ in range(packets)]
+    forward = {}
+    backward = {}
+    offered = 0
+    taken = 0
+    r_exp = 0
+    delivered = []
+    for now in range(cycles):
+        if offered < packets and sender.offer(*sent[offered], now):
+            offered += 1
+        if now % 3 == 0:
+            flit = sender.send(now)
+            if flit is not None:
+                if rng.random() < corrupt:
+                    flit ^= 1 << rng.randrange(256)
+                forward[now + delay] = flit
+            reply = answer.send(now)
+            if reply is not None and rng.random() >= lose_ack:
+                backward[now + delay] = reply
+        if now in backward:
+            sender.acknowledge(fl.ack_of(backward.pop(now)), now)
+        if now in forward:
+            check.flit(forward.pop(now), now)
+        while taken < len(check.copies) and check.copies[taken].end_time is not None:
+            copy = check.copies[taken]
+            taken += 1
+            if copy.good and copy.tseq == r_exp:
+                delivered.append((copy.tseq, copy.flits))
+                r_exp = (r_exp + 1) % fl.SEQ_MODULUS
+                answer.received((r_exp - 1) % fl.SEQ_MODULUS)
+            elif copy.good and not fl.seq_ahead(copy.tseq, r_exp):
+                answer.received((r_exp - 1) % fl.SEQ_MODULUS, stale=True)
+        if len(delivered) == packets and not sender.stored:
+            break
+    return sent, delivered, sender, now
+
+
+def test_go_back_n_delivers_exactly_once_in_order():
+    sent, delivered, sender, _ = run_link(1, 120, corrupt=0.01, lose_ack=0.3)
+    assert [seq for seq, _ in delivered] == list(range(len(sent)))
+    for (vc, payloads), (seq, flits) in zip(sent, delivered):
+        assert flits == fl.build_packet(vc, seq, fl.SEQ_MODULUS - 1, payloads)
+    assert sender.counts["replays"] > 0 and not sender.stored
+
+
+def test_lost_last_acknowledgment_is_repeated():
+    sent, delivered, sender, now = run_link(2, 5, corrupt=0.0, lose_ack=0.6)
+    assert len(delivered) == len(sent) and not sender.stored
+    assert now < 20000

@@ -1,0 +1,173 @@
+set_units -time ps -capacitance fF
+source /opt/signoff/sdc.tcl
+
+set core_period 888.889
+set cfg_period 1777.778
+set lane_period 1241.1
+set scan_period 4000.0
+set neighbour_latency 560.0
+
+proc port_lead {clock} {
+  # The crossbar and the top clock their registers at the 560 ps cap; ours
+  # arrive earlier, so budgets grow by the difference once a tree exists.
+  set arrival [mean_clock_arrival $clock]
+  if {$arrival <= 0.0} {
+    return 0.0
+  }
+  return [expr {max(0.0, $::neighbour_latency - $arrival)}]
+}
+
+# CLOCKS
+# CFG_CLK is CORE_CLK divided by two at the top, so both rise together and
+# the paths between them are timed.
+if {$sdc_mode ne "shift"} {
+  create_clock -name CORE_CLK -period $core_period [get_ports core_clk]
+  create_clock -name CFG_CLK -period $cfg_period -waveform [list 0 [expr {$cfg_period / 2}]] [get_ports cfg_clk]
+  for {set lane 0} {$lane < 4} {incr lane} {
+    create_clock -name RX_LANE_CLK$lane -period $lane_period [get_ports "rx_lane_clk\[$lane\]"]
+  }
+}
+if {$sdc_mode eq "shift"} {
+  create_clock -name SCAN_CLK -period $scan_period [get_ports {scan_clk core_clk cfg_clk}]
+}
+if {$sdc_mode eq "flow"} {
+  create_clock -name SCAN_CLK -period $scan_period -add [get_ports {scan_clk core_clk cfg_clk}]
+}
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODES
+if {$sdc_mode eq "func"} {
+  # Functional clocks reach every register
+  set_case_analysis 0 [get_ports test_mode]
+  # Scan flops take D, clock gates follow their enables
+  set_case_analysis 0 [get_ports scan_en]
+  # The tester holds the scan clock low outside shift
+  set_case_analysis 0 [get_ports scan_clk]
+}
+if {$sdc_mode eq "shift"} {
+  # SCAN_CLK reaches the lane registers through the lane clock muxes
+  set_case_analysis 1 [get_ports test_mode]
+  # Scan flops take SI, every clock gate is held open
+  set_case_analysis 1 [get_ports scan_en]
+  # The lane clock muxes shut out the recovered lane clocks in shift
+  set_case_analysis 0 [get_ports rx_lane_clk*]
+}
+if {$sdc_mode eq "flow"} {
+  # The scan clock replaces every functional clock in shift, on the pins
+  # (core_clk, cfg_clk) and behind the lane clock muxes, which test_mode left
+  # free lets both through. The two sets never run together.
+  set_clock_groups -physically_exclusive -group [get_clocks SCAN_CLK] \
+    -group [get_clocks {CORE_CLK CFG_CLK RX_LANE_CLK*}]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# CORE_CLK: CROSSBAR, LINK AND SCAN PORTS
+if {$sdc_mode ne "shift"} {
+  set core_lead [port_lead CORE_CLK]
+  set xbar_inputs [get_ports xbar_rx_credit]
+  set xbar_outputs [get_ports {xbar_rx_valid xbar_rx_flit* xbar_rx_error}]
+  set_input_delay {*}[at_mean_arrival CORE_CLK] -max [expr {445 + $core_lead}] $xbar_inputs
+  set_input_delay {*}[at_mean_arrival CORE_CLK] -min 0 $xbar_inputs
+  set_output_delay {*}[at_mean_arrival CORE_CLK] -max 445 $xbar_outputs
+  set_output_delay {*}[at_mean_arrival CORE_CLK] -min [expr {0 - $core_lead}] $xbar_outputs
+
+  # Acknowledgments go to the transmitter in the top's north band; we keep
+  # half the period and the top has the other half.
+  set link_outputs [get_ports link_*]
+  set_output_delay {*}[at_mean_arrival CORE_CLK] -max 445 $link_outputs
+  set_output_delay {*}[at_mean_arrival CORE_CLK] -min [expr {0 - $core_lead}] $link_outputs
+
+  # Every chain starts and ends on a CORE_CLK register, so outside shift the
+  # scan ports are timed like any other core port.
+  set_input_delay {*}[at_mean_arrival CORE_CLK] -max [expr {445 + $core_lead}] [get_ports scan_in*]
+  set_input_delay {*}[at_mean_arrival CORE_CLK] -min 0 [get_ports scan_in*]
+  set_output_delay {*}[at_mean_arrival CORE_CLK] -max 445 [get_ports scan_out*]
+  set_output_delay {*}[at_mean_arrival CORE_CLK] -min [expr {0 - $core_lead}] [get_ports scan_out*]
+}
+
+# CFG_CLK: REGISTER BUS
+if {$sdc_mode ne "shift"} {
+  set cfg_lead [port_lead CFG_CLK]
+  set cfg_inputs [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+  set cfg_outputs [get_ports {cfg_ready cfg_rdata*}]
+  set cfg_budget [expr {$cfg_period / 2}]
+  set_input_delay {*}[at_mean_arrival CFG_CLK] -max [expr {$cfg_budget + $cfg_lead}] $cfg_inputs
+  set_input_delay {*}[at_mean_arrival CFG_CLK] -min 0 $cfg_inputs
+  set_output_delay {*}[at_mean_arrival CFG_CLK] -max $cfg_budget $cfg_outputs
+  set_output_delay {*}[at_mean_arrival CFG_CLK] -min [expr {0 - $cfg_lead}] $cfg_outputs
+}
+
+# RX_LANE_CLK: LANE DATA AT THE PIN
+if {$sdc_mode ne "shift"} {
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set lane_data {}
+    for {set bit [expr {32 * $lane}]} {$bit < 32 * ($lane + 1)} {incr bit} {
+      lappend lane_data "rx_lane_data\[$bit\]"
+    }
+    set_input_delay -clock RX_LANE_CLK$lane -max 500 [get_ports $lane_data]
+    set_input_delay -clock RX_LANE_CLK$lane -min 60 [get_ports $lane_data]
+  }
+}
+
+# SCAN_CLK: SHIFT
+if {$sdc_mode ne "func"} {
+  set scan_budget [expr {$scan_period / 4}]
+  set shift_inputs [get_ports {scan_in* scan_en}]
+  set shift_outputs [get_ports scan_out*]
+  if {$sdc_mode eq "shift"} {
+    set shift_inputs [get_ports {scan_in* scan_en xbar_rx_credit cfg_valid cfg_write cfg_addr* cfg_wdata* rx_lane_data*}]
+    set shift_outputs [all_outputs]
+  }
+  set_input_delay -clock SCAN_CLK -max $scan_budget -add_delay $shift_inputs
+  set_input_delay -clock SCAN_CLK -min 0 -add_delay $shift_inputs
+  set_output_delay -clock SCAN_CLK -max $scan_budget -add_delay $shift_outputs
+  set_output_delay -clock SCAN_CLK -min 0 -add_delay $shift_outputs
+}
+
+# RESETS
+set reset_inputs [get_ports {core_rst_n cfg_rst_n rx_lane_rst_n*}]
+if {$sdc_mode eq "shift"} {
+  set_input_delay 0 -clock SCAN_CLK $reset_inputs
+} else {
+  set_input_delay 0 -clock CORE_CLK [get_ports core_rst_n]
+  set_input_delay 0 -clock CFG_CLK [get_ports cfg_rst_n]
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set_input_delay 0 -clock RX_LANE_CLK$lane [get_ports "rx_lane_rst_n\[$lane\]"]
+  }
+}
+
+# The resets are asynchronous pins, each caught by a two-flop synchronizer in
+# every domain that uses it. The bound keeps the pin-to-synchronizer wire
+# within one core period.
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
+# No hold check on an asynchronous reset pin
+set_false_path -hold -from $reset_inputs
+
+# LANE CROSSINGS
+# Each lane clock is asynchronous to the core. Only Gray-coded FIFO pointers
+# and synchronized flags cross, and a bound of one core period keeps the bits
+# of a pointer within one sample of the synchronizer.
+if {$sdc_mode ne "shift"} {
+  for {set lane 0} {$lane < 4} {incr lane} {
+    # Write pointer and lane flags into the core
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks RX_LANE_CLK$lane] -to [get_clocks CORE_CLK]
+    # No hold check between asynchronous clocks
+    set_false_path -hold -from [get_clocks RX_LANE_CLK$lane] -to [get_clocks CORE_CLK]
+    # Read pointer and flush request into the lane
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks CORE_CLK] -to [get_clocks RX_LANE_CLK$lane]
+    # No hold check between asynchronous clocks
+    set_false_path -hold -from [get_clocks CORE_CLK] -to [get_clocks RX_LANE_CLK$lane]
+  }
+}

@@ -1,0 +1,784 @@
+// Merge of the corrected and bypass copies into one ordered packet stream to the crossbar.
+module link_merge
+  import ananke_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+
+  // PATH A, CORRECTED
+  input  logic              a_valid,
+  input  logic [FLIT_W-1:0] a_flit,
+  input  logic              a_head,
+  input  logic              a_head_good,
+  input  logic              a_tail,
+  input  logic              a_tail_good,
+  input  logic              a_lost,
+  input  logic [SEQ_W-1:0]  a_tseq,
+  output logic              path_a_stall,       // holds the decoder's corrected output
+
+  // PATH B, BYPASS
+  input  logic              b_valid,
+  input  logic [FLIT_W-1:0] b_flit,
+  input  logic              b_head,
+  input  logic              b_head_good,
+  input  logic              b_tail,
+  input  logic              b_tail_good,
+  input  logic              b_tail_pending,     // b_flit holds a tail shown in the next cycle
+  input  logic              b_lost,
+  input  logic [SEQ_W-1:0]  b_tseq,
+
+  // CROSSBAR
+  output logic              xbar_rx_valid,
+  output logic [FLIT_W-1:0] xbar_rx_flit,
+  output logic              xbar_rx_error,
+  input  logic              xbar_rx_credit,
+
+  // LINK STATE TO THE TOP
+  output logic              link_rseq_valid,
+  output logic [SEQ_W-1:0]  link_rseq,
+  output logic              link_ack_valid,
+  output logic [SEQ_W-1:0]  link_ack,
+  output logic              link_ack_request,
+  output logic              link_init_valid,
+  output logic              link_init_seen,
+
+  // EVENTS FOR THE COUNTERS
+  output logic              packet_a_event,
+  output logic              packet_b_event,
+  output logic [1:0]        stale_event,        // copies discarded in the cycle
+  output logic              bypass_drop_event,
+  output logic              error_tail_event,
+  output logic [SEQ_W-1:0]  r_exp
+);
+
+  localparam int BUFFER_FLITS = 64;
+  localparam int POINTER_W = 7;                 // flit index and a wrap bit
+  localparam int HALF_W = FLIT_W / 2;
+  localparam int HEAD_CREDITS = 16;             // 15 flits and a closing error tail
+  localparam int SKID_DEPTH = 4;
+
+  typedef enum logic [1:0] {
+    OWN_NONE,
+    OWN_A,
+    OWN_B,
+    OWN_BUFFER
+  } owner_t;
+
+  typedef enum logic [1:0] {
+    FRONT_EMPTY,
+    FRONT_PEEK,
+    FRONT_KNOWN
+  } front_t;
+
+  typedef enum logic [2:0] {
+    OUT_NONE,
+    OUT_ERROR_TAIL,
+    OUT_A,
+    OUT_B,
+    OUT_BUFFER
+  } out_source_t;
+
+  typedef struct packed {
+    logic              flit_valid;
+    logic              lost;
+    logic              head;
+    logic              head_good;
+    logic              tail;
+    logic              tail_good;
+    logic [FLIT_W-1:0] flit;
+  } a_entry_t;
+
+  // SEQUENCE COMPARE WITHIN THE WINDOW
+  function automatic logic seq_behind(input logic [SEQ_W-1:0] seq, input logic [SEQ_W-1:0] expected);
+    logic [SEQ_W-1:0] distance;
+    distance = seq - expected;
+    return distance[SEQ_W-1];
+  endfunction
+
+  function automatic logic seq_ahead(input logic [SEQ_W-1:0] seq, input logic [SEQ_W-1:0] expected);
+    logic [SEQ_W-1:0] distance;
+    distance = seq - expected;
+    return !distance[SEQ_W-1] && distance != '0;
+  endfunction
+
+  // STATE
+  owner_t                 owner;
+  logic                   close_pending;        // an error tail goes out next
+  logic [SEQ_W-1:0]       r_exp_plus;           // R_Exp + 1
+  logic [CREDIT_W-1:0]    credits;
+  logic                   credit_return;
+  logic                   xbar_open;            // a head is out and its tail is not
+
+  logic                   b_writing;            // path B packet going into the bypass buffer
+  logic [SEQ_W-1:0]       b_write_seq;
+
+  logic [POINTER_W-1:0]   write_pointer;
+  logic [POINTER_W-1:0]   commit_pointer;       // end of the last whole good packet
+  logic [POINTER_W-1:0]   read_pointer;         // head of the front packet
+  front_t                 front_state;
+  logic [SEQ_W-1:0]       front_seq;
+  logic [3:0]             front_len;
+
+  logic [5:0]             drain_cursor;
+  logic [3:0]             drain_left;           // flits still to read
+  logic                   drain_high;           // next read is the upper half
+
+  logic                   high_write_pending;
+  logic [6:0]             high_write_addr;
+
+  logic                   tag1_valid;           // read data on the SRAM outputs
+  logic                   tag1_peek;
+  logic                   tag1_high;
+  logic                   tag1_last;
+  logic                   tag2_valid;           // read data in read_data_q
+  logic                   tag2_peek;
+  logic                   tag2_high;
+  logic                   tag2_last;
+  logic [HALF_W-1:0]      read_data;
+  logic [HALF_W-1:0]      read_data_q;
+  logic [HALF_W-1:0]      lower_half_q;
+
+  a_entry_t               skid [SKID_DEPTH];
+  logic [1:0]             skid_read;
+  logic [1:0]             skid_write;
+  logic [2:0]             skid_count;
+
+  // PATH A FRONT
+  a_entry_t               a_incoming;
+  a_entry_t               a_front;
+  logic                   a_present;
+  logic [SEQ_W-1:0]       a_front_seq;
+
+  assign a_incoming.flit_valid = a_valid;
+  assign a_incoming.lost = a_lost;
+  assign a_incoming.head = a_head;
+  assign a_incoming.head_good = a_head_good;
+  assign a_incoming.tail = a_tail;
+  assign a_incoming.tail_good = a_tail_good;
+  assign a_incoming.flit = a_flit;
+
+  assign a_front = skid_count != '0 ? skid[skid_read] : a_incoming;
+  assign a_present = skid_count != '0 || a_valid || a_lost;
+  assign a_front_seq = skid_count != '0 ? skid[skid_read].flit[F_TSEQ_LSB +: SEQ_W] : a_tseq;
+
+  // HEAD FIELDS
+  logic [1:0] b_ht;
+  logic [3:0] b_len;
+  logic [1:0] a_ht;
+  logic [3:0] a_type;
+
+  assign b_ht = b_flit[F_HT_LSB +: 2];
+  assign b_len = b_flit[F_LEN_LSB +: 4];
+  assign a_ht = a_front.flit[F_HT_LSB +: 2];
+  assign a_type = a_front.flit[F_TYPE_LSB +: 4];
+
+  // SEQUENCE RELATIONS
+  // Path A and the buffer front are compared against R_Exp and R_Exp + 1 side by side, and the
+  // result is picked by whether a tail advanced R_Exp earlier in the same cycle.
+  logic b_equal;
+  logic b_behind;
+  logic a_equal_now;
+  logic a_equal_plus;
+  logic a_ahead_now;
+  logic a_ahead_plus;
+  logic a_behind_now;
+  logic a_behind_plus;
+  logic front_equal_now;
+  logic front_equal_plus;
+  logic front_behind_now;
+  logic front_behind_plus;
+
+  assign b_equal = b_tseq == r_exp;
+  assign b_behind = seq_behind(b_tseq, r_exp);
+  assign a_equal_now = a_front_seq == r_exp;
+  assign a_equal_plus = a_front_seq == r_exp_plus;
+  assign a_ahead_now = seq_ahead(a_front_seq, r_exp);
+  assign a_ahead_plus = seq_ahead(a_front_seq, r_exp_plus);
+  assign a_behind_now = seq_behind(a_front_seq, r_exp);
+  assign a_behind_plus = seq_behind(a_front_seq, r_exp_plus);
+  assign front_equal_now = front_seq == r_exp;
+  assign front_equal_plus = front_seq == r_exp_plus;
+  assign front_behind_now = seq_behind(front_seq, r_exp);
+  assign front_behind_plus = seq_behind(front_seq, r_exp_plus);
+
+  // BUFFER SPACE FOR A NEW PATH B PACKET
+  logic                 rewind_before;
+  logic [POINTER_W-1:0] write_base;
+  logic [POINTER_W-1:0] buffer_used;
+  logic                 b_space;
+
+  assign rewind_before = b_valid && b_head && b_writing;
+  assign write_base = rewind_before ? commit_pointer : write_pointer;
+  assign buffer_used = write_base - read_pointer;
+  assign b_space = {1'b0, buffer_used} + {4'd0, b_len} <= 8'(BUFFER_FLITS);
+
+  // DECISIONS
+  owner_t           owner_next;
+  logic             close_pending_next;
+  out_source_t      out_source;
+  logic             out_error;
+  logic             advance;                    // a good tail goes out
+  logic             restart;                    // INIT with Seen clear
+  logic             flush;
+  logic             b_writing_next;
+  logic [SEQ_W-1:0] b_write_seq_next;
+  logic             buffer_write;
+  logic             commit;
+  logic             rewind_after;
+  logic             peek_issue;
+  logic             drain_start;
+  logic             pop_front;
+  logic             buffer_unsettled;
+  logic             b_holds_expected;
+  logic             a_equal;
+  logic             a_ahead;
+  logic             a_behind;
+  logic             a_flit_done;
+  logic             a_lost_done;
+  logic             stale_a;
+  logic             stale_b;
+  logic             stale_buffer;
+  logic             bypass_drop;
+  logic             packet_a;
+  logic             packet_b;
+  logic             ack_valid;
+  logic             init_valid;
+  logic             credits_for_head;
+  logic             credits_for_drain;
+
+  assign credits_for_head = credits >= CREDIT_W'(HEAD_CREDITS);
+  assign credits_for_drain = credits >= CREDIT_W'(HEAD_CREDITS + 1);
+
+  always_comb begin
+    owner_next = owner;
+    close_pending_next = 1'b0;
+    out_source = OUT_NONE;
+    out_error = 1'b0;
+    advance = 1'b0;
+    restart = 1'b0;
+    flush = 1'b0;
+    b_writing_next = b_writing;
+    b_write_seq_next = b_write_seq;
+    buffer_write = 1'b0;
+    commit = 1'b0;
+    rewind_after = 1'b0;
+    peek_issue = 1'b0;
+    drain_start = 1'b0;
+    pop_front = 1'b0;
+    buffer_unsettled = 1'b0;
+    b_holds_expected = 1'b0;
+    a_equal = 1'b0;
+    a_ahead = 1'b0;
+    a_behind = 1'b0;
+    a_flit_done = 1'b0;
+    a_lost_done = 1'b0;
+    stale_a = 1'b0;
+    stale_b = 1'b0;
+    stale_buffer = 1'b0;
+    bypass_drop = 1'b0;
+    packet_a = 1'b0;
+    packet_b = 1'b0;
+    ack_valid = 1'b0;
+    init_valid = 1'b0;
+
+    // PENDING ERROR TAIL
+    if (close_pending) begin
+      out_source = OUT_ERROR_TAIL;
+    end
+
+    // PATH B HEAD
+    // Control flits are taken from path A only, so that they keep their order with path A's data.
+    if (b_valid && b_head) begin
+      if (owner == OWN_B) begin
+        out_source = OUT_ERROR_TAIL;
+        owner_next = OWN_NONE;
+      end
+      b_writing_next = 1'b0;
+      if (b_head_good && b_ht == HT_HEAD) begin
+        if (b_behind || (b_equal && owner_next == OWN_BUFFER)) begin
+          stale_b = 1'b1;
+        end else if (b_equal && owner_next == OWN_NONE && out_source == OUT_NONE && credits_for_head) begin
+          owner_next = OWN_B;
+          out_source = OUT_B;
+        end else if (b_space) begin
+          buffer_write = 1'b1;
+          b_writing_next = 1'b1;
+          b_write_seq_next = b_tseq;
+        end else begin
+          bypass_drop = 1'b1;
+        end
+      end
+
+    // PATH B BODY AND TAIL
+    end else if (b_valid && owner == OWN_B) begin
+      out_source = OUT_B;
+      if (b_tail) begin
+        owner_next = OWN_NONE;
+        advance = b_tail_good;
+        packet_b = b_tail_good;
+        out_error = !b_tail_good;
+      end
+    end else if (b_valid && b_writing && b_tail) begin
+      b_writing_next = 1'b0;
+      commit = b_tail_good;
+      rewind_after = !b_tail_good;
+    end else if (b_valid && b_writing) begin
+      buffer_write = 1'b1;
+    end else if (b_tail_pending && b_writing) begin
+      buffer_write = 1'b1;
+    end
+
+    // PATH B LOSS, AFTER ITS FLIT
+    if (b_lost) begin
+      if (owner_next == OWN_B) begin
+        owner_next = OWN_NONE;
+        if (out_source == OUT_NONE) begin
+          out_source = OUT_ERROR_TAIL;
+        end else begin
+          close_pending_next = 1'b1;
+        end
+      end
+      if (b_writing_next) begin
+        rewind_after = 1'b1;
+      end
+      b_writing_next = 1'b0;
+    end
+
+    // BYPASS BUFFER OUTPUT
+    if (tag2_valid && tag2_high) begin
+      out_source = OUT_BUFFER;
+      if (tag2_last) begin
+        owner_next = OWN_NONE;
+        advance = 1'b1;
+        packet_b = 1'b1;
+        pop_front = 1'b1;
+      end
+    end
+
+    // BYPASS BUFFER FRONT
+    if (front_state == FRONT_KNOWN && owner_next != OWN_BUFFER && !pop_front) begin
+      if (advance ? front_behind_plus : front_behind_now) begin
+        pop_front = 1'b1;
+        stale_buffer = 1'b1;
+      end else if ((advance ? front_equal_plus : front_equal_now) && owner_next == OWN_NONE
+                   && !close_pending_next && (out_source == OUT_NONE ? credits_for_head : credits_for_drain)) begin
+        owner_next = OWN_BUFFER;
+        drain_start = 1'b1;
+      end
+    end
+    if (front_state == FRONT_EMPTY && commit_pointer != read_pointer) begin
+      peek_issue = 1'b1;
+    end
+
+    // PATH A
+    // Path B holds R_Exp while it forwards it, writes it into the buffer, or has it at the front.
+    buffer_unsettled = front_state == FRONT_PEEK
+                    || (front_state == FRONT_EMPTY && commit_pointer != read_pointer)
+                    || pop_front
+                    || commit;
+    b_holds_expected = owner_next == OWN_B
+                    || owner_next == OWN_BUFFER
+                    || (b_writing_next && b_write_seq_next == (advance ? r_exp_plus : r_exp))
+                    || (front_state == FRONT_KNOWN && (advance ? front_equal_plus : front_equal_now));
+    a_equal = advance ? a_equal_plus : a_equal_now;
+    a_ahead = advance ? a_ahead_plus : a_ahead_now;
+    a_behind = advance ? a_behind_plus : a_behind_now;
+
+    if (a_present) begin
+      if (a_front.flit_valid && a_front.head) begin
+        if (owner_next == OWN_A) begin
+          // The head stays at the front and is decided in the next cycle.
+          if (out_source == OUT_NONE) begin
+            out_source = OUT_ERROR_TAIL;
+            owner_next = OWN_NONE;
+          end
+        end else if (!a_front.head_good) begin
+          a_flit_done = 1'b1;
+        end else if (a_ht == HT_CONTROL) begin
+          // INIT with Seen clear restarts the receive sequence and closes what is open.
+          if (a_type == TYPE_ACK) begin
+            a_flit_done = 1'b1;
+            ack_valid = 1'b1;
+          end else if (a_front.flit[F_SEEN_BIT]) begin
+            a_flit_done = 1'b1;
+            init_valid = 1'b1;
+          end else if (out_source == OUT_NONE) begin
+            a_flit_done = 1'b1;
+            init_valid = 1'b1;
+            restart = 1'b1;
+            flush = 1'b1;
+            if (owner_next != OWN_NONE && xbar_open) begin
+              out_source = OUT_ERROR_TAIL;
+            end
+            owner_next = OWN_NONE;
+          end
+        end else if (a_behind) begin
+          a_flit_done = 1'b1;
+          stale_a = 1'b1;
+        end else if (a_equal) begin
+          // Rule (b): wait while path B owns or holds the same number.
+          if (owner_next == OWN_NONE && out_source == OUT_NONE && !close_pending_next
+              && credits_for_head && !b_holds_expected && !buffer_unsettled) begin
+            owner_next = OWN_A;
+            out_source = OUT_A;
+            a_flit_done = 1'b1;
+          end
+        end else if (a_ahead && !b_holds_expected && !buffer_unsettled) begin
+          // Rule (a): R_Exp is lost on both paths, so drop this copy and the buffer and let the sender replay.
+          a_flit_done = 1'b1;
+          flush = 1'b1;
+        end
+        if (a_flit_done && a_front.head_good && a_ht == HT_HEAD) begin
+          ack_valid = 1'b1;
+        end
+      end else if (a_front.flit_valid) begin
+        if (owner_next != OWN_A) begin
+          a_flit_done = 1'b1;
+        end else if (out_source == OUT_NONE) begin
+          out_source = OUT_A;
+          a_flit_done = 1'b1;
+          if (a_front.tail) begin
+            owner_next = OWN_NONE;
+            advance = a_front.tail_good;
+            packet_a = a_front.tail_good;
+            out_error = !a_front.tail_good;
+          end
+        end
+      end else if (owner_next != OWN_A) begin
+        a_lost_done = 1'b1;
+      end else if (out_source == OUT_NONE) begin
+        out_source = OUT_ERROR_TAIL;
+        owner_next = OWN_NONE;
+        a_lost_done = 1'b1;
+      end
+    end
+
+    if (flush) begin
+      b_writing_next = 1'b0;
+    end
+  end
+
+  // CREDITS AND OUTPUT REGISTER
+  logic              out_valid;
+  logic [FLIT_W-1:0] out_flit;
+
+  assign out_valid = out_source != OUT_NONE;
+
+  always_comb begin
+    case (out_source)
+      OUT_A:      out_flit = a_front.flit;
+      OUT_B:      out_flit = b_flit;
+      OUT_BUFFER: out_flit = {read_data_q, lower_half_q};
+      default:    out_flit = {{(FLIT_W - 2){1'b0}}, HT_TAIL};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      xbar_rx_valid <= 1'b0;
+      xbar_rx_error <= 1'b0;
+      credit_return <= 1'b0;
+      credits <= '0;
+    end else begin
+      xbar_rx_valid <= out_valid;
+      xbar_rx_error <= out_error || out_source == OUT_ERROR_TAIL;
+      credit_return <= xbar_rx_credit;
+      credits <= credits + CREDIT_W'(credit_return) - CREDIT_W'(out_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_valid) begin
+      xbar_rx_flit <= out_flit;
+    end
+  end
+
+  // Open packet at the crossbar, as seen after the flit now in the output register.
+  logic xbar_open_q;
+
+  always_comb begin
+    if (xbar_rx_valid && xbar_rx_flit[F_HT_LSB +: 2] == HT_HEAD) begin
+      xbar_open = 1'b1;
+    end else if (xbar_rx_valid && xbar_rx_flit[F_HT_LSB +: 2] == HT_TAIL) begin
+      xbar_open = 1'b0;
+    end else begin
+      xbar_open = xbar_open_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      xbar_open_q <= 1'b0;
+    end else begin
+      xbar_open_q <= xbar_open;
+    end
+  end
+
+  // MERGE STATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owner <= OWN_NONE;
+      close_pending <= 1'b0;
+      r_exp <= '0;
+      r_exp_plus <= SEQ_W'(1);
+      b_writing <= 1'b0;
+    end else begin
+      owner <= owner_next;
+      close_pending <= close_pending_next;
+      b_writing <= b_writing_next;
+      if (restart) begin
+        r_exp <= '0;
+        r_exp_plus <= SEQ_W'(1);
+      end else if (advance) begin
+        r_exp <= r_exp_plus;
+        r_exp_plus <= r_exp_plus + SEQ_W'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_write_seq <= b_write_seq_next;
+  end
+
+  // BYPASS BUFFER POINTERS
+  logic [POINTER_W-1:0] write_after;
+
+  always_comb begin
+    write_after = write_base + POINTER_W'(buffer_write);
+    if (rewind_after) begin
+      write_after = commit_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      write_pointer <= '0;
+      commit_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      write_pointer <= write_after;
+      if (commit) begin
+        commit_pointer <= write_after;
+      end
+      if (pop_front) begin
+        read_pointer <= read_pointer + POINTER_W'(front_len);
+      end
+    end
+  end
+
+  // BYPASS BUFFER WRITE
+  // Each flit takes two entries, lower half first, in its first two cycles on b_flit: the cycle it
+  // is shown, or for a tail the cycle before. b_flit holds a flit for at least two cycles.
+  logic              memory_write;
+  logic [6:0]        memory_write_addr;
+  logic [HALF_W-1:0] memory_write_data;
+
+  assign memory_write = buffer_write || high_write_pending;
+  assign memory_write_addr = buffer_write ? {write_base[5:0], 1'b0} : high_write_addr;
+  assign memory_write_data = buffer_write ? b_flit[HALF_W-1:0] : b_flit[FLIT_W-1:HALF_W];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      high_write_pending <= 1'b0;
+    end else begin
+      high_write_pending <= buffer_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_write) begin
+      high_write_addr <= {write_base[5:0], 1'b1};
+    end
+  end
+
+  // BYPASS BUFFER READ
+  logic       drain_read;
+  logic       memory_read;
+  logic [6:0] memory_read_addr;
+
+  assign drain_read = drain_left != '0;
+  assign memory_read = peek_issue || drain_read;
+  assign memory_read_addr = peek_issue ? {read_pointer[5:0], 1'b0} : {drain_cursor, drain_high};
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      drain_left <= '0;
+      drain_high <= 1'b0;
+    end else if (drain_start) begin
+      drain_cursor <= read_pointer[5:0];
+      drain_left <= front_len;
+      drain_high <= 1'b0;
+    end else if (drain_read) begin
+      drain_high <= !drain_high;
+      if (drain_high) begin
+        drain_cursor <= drain_cursor + 6'd1;
+        drain_left <= drain_left - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      tag1_valid <= 1'b0;
+      tag2_valid <= 1'b0;
+    end else begin
+      tag1_valid <= memory_read;
+      tag2_valid <= tag1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag1_peek <= peek_issue;
+    tag1_high <= drain_high;
+    tag1_last <= drain_high && drain_left == 4'd1;
+    tag2_peek <= tag1_peek;
+    tag2_high <= tag1_high && !tag1_peek;
+    tag2_last <= tag1_last && !tag1_peek;
+  end
+
+  // Read data is registered as it leaves the SRAMs, before any logic.
+  always_ff @(posedge clk) begin
+    read_data_q <= read_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag2_valid && !tag2_high && !tag2_peek) begin
+      lower_half_q <= read_data_q;
+    end
+  end
+
+  // FRONT PACKET OF THE BUFFER
+  always_ff @(posedge clk) begin
+    if (rst || flush || pop_front) begin
+      front_state <= FRONT_EMPTY;
+    end else if (peek_issue) begin
+      front_state <= FRONT_PEEK;
+    end else if (tag2_valid && tag2_peek) begin
+      front_state <= FRONT_KNOWN;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag2_valid && tag2_peek) begin
+      front_seq <= read_data_q[F_TSEQ_LSB +: SEQ_W];
+      front_len <= read_data_q[F_LEN_LSB +: 4];
+    end
+  end
+
+  sram_128x64_1r1w u_bypass_lower (
+    .clk          (clk),
+    .write_enable (memory_write),
+    .write_addr   (memory_write_addr),
+    .write_data   (memory_write_data[63:0]),
+    .read_enable  (memory_read),
+    .read_addr    (memory_read_addr),
+    .read_data    (read_data[63:0])
+  );
+
+  sram_128x64_1r1w u_bypass_upper (
+    .clk          (clk),
+    .write_enable (memory_write),
+    .write_addr   (memory_write_addr),
+    .write_data   (memory_write_data[127:64]),
+    .read_enable  (memory_read),
+    .read_addr    (memory_read_addr),
+    .read_data    (read_data[127:64])
+  );
+
+  // PATH A SKID BUFFER
+  // The decoder stops within two cycles of path_a_stall, so at most three more flits follow a held one.
+  logic     a_entry_done;
+  logic     a_push;
+  logic     a_pop;
+  a_entry_t a_remainder;
+  logic [2:0] skid_count_next;
+
+  assign a_entry_done = a_front.flit_valid ? a_flit_done && !a_front.lost : a_lost_done;
+  assign a_pop = skid_count != '0 && a_entry_done;
+  assign a_push = (a_valid || a_lost) && (skid_count != '0 || !a_entry_done);
+  assign skid_count_next = skid_count + 3'(a_push) - 3'(a_pop);
+
+  always_comb begin
+    a_remainder = a_incoming;
+    if (skid_count == '0 && a_flit_done) begin
+      a_remainder.flit_valid = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_read <= '0;
+      skid_write <= '0;
+      skid_count <= '0;
+    end else begin
+      skid_count <= skid_count_next;
+      if (a_pop) begin
+        skid_read <= skid_read + 2'd1;
+      end
+      if (a_push) begin
+        skid_write <= skid_write + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_push) begin
+      skid[skid_write] <= a_remainder;
+    end
+    if (skid_count != '0 && a_flit_done && a_front.lost) begin
+      skid[skid_read].flit_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      path_a_stall <= 1'b0;
+    end else begin
+      path_a_stall <= skid_count_next != '0;
+    end
+  end
+
+  // LINK STATE AND EVENTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_rseq_valid <= 1'b0;
+      link_ack_valid <= 1'b0;
+      link_ack_request <= 1'b0;
+      link_init_valid <= 1'b0;
+      packet_a_event <= 1'b0;
+      packet_b_event <= 1'b0;
+      stale_event <= '0;
+      bypass_drop_event <= 1'b0;
+      error_tail_event <= 1'b0;
+    end else begin
+      link_rseq_valid <= advance;
+      link_ack_valid <= ack_valid;
+      link_ack_request <= stale_a || stale_b || stale_buffer;
+      link_init_valid <= init_valid;
+      packet_a_event <= packet_a;
+      packet_b_event <= packet_b;
+      stale_event <= 2'(stale_a) + 2'(stale_b) + 2'(stale_buffer);
+      bypass_drop_event <= bypass_drop;
+      error_tail_event <= out_source == OUT_ERROR_TAIL || out_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      link_rseq <= r_exp;
+    end
+    if (ack_valid) begin
+      link_ack <= a_front.flit[F_ACK_LSB +: SEQ_W];
+    end
+    if (init_valid) begin
+      link_init_seen <= a_front.flit[F_SEEN_BIT];
+    end
+  end
+
+  // INTERFACE RULES
+  assert property (@(posedge clk) disable iff (rst) !(a_push && !a_pop && skid_count == 3'(SKID_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst) !(buffer_write && high_write_pending));
+  assert property (@(posedge clk) disable iff (rst) !(out_valid && credits == '0));
+  assert property (@(posedge clk) disable iff (rst) !(credit_return && credits == '1));
+
+endmodule

@@ -1,0 +1,898 @@
+// Unit bench of link_check and link_merge: good and damaged copies on two paths into a credit-limited crossbar.
+module link_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ananke_pkg::*;
+
+  localparam int MAX_PACKETS = 128;
+  localparam int POST_FEC_CYCLES = 3;           // decoder output to link_check input
+  localparam int WATCHDOG_CYCLES = 40000;
+
+  typedef logic [FLIT_W-1:0] flit_t;
+
+  typedef enum {
+    INTACT,
+    HEAD_BITS,                                  // CRC-H fails
+    BODY_BITS,                                  // CRC-P fails
+    TAIL_BITS,                                  // CRC-P fails at the tail
+    TAIL_LOST,
+    TAIL_AS_BODY,                               // HT error, the packet overruns its length
+    BODY_LOST,
+    ALL_LOST                                    // uncorrectable on path A
+  } damage_t;
+
+  typedef struct packed {
+    logic  lost;
+    flit_t flit;
+  } block_t;
+
+  typedef struct {
+    int     at;
+    block_t block;
+  } timed_t;
+
+  // CLOCK AND RESET
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #0.4444 clk = !clk;
+
+  // PATH INPUTS
+  logic  a_in_valid = 1'b0;
+  logic  a_in_lost = 1'b0;
+  flit_t a_in_flit = '0;
+  logic  b_in_valid = 1'b0;
+  logic  b_in_lost = 1'b0;
+  flit_t b_in_flit = '0;
+  logic  xbar_rx_credit = 1'b0;
+
+  // DESIGN
+  logic             a_valid;
+  flit_t            a_flit;
+  logic             a_head;
+  logic             a_head_good;
+  logic             a_tail;
+  logic             a_tail_good;
+  logic             a_tail_pending;
+  logic             a_lost;
+  logic [SEQ_W-1:0] a_tseq;
+  logic             a_crch_error;
+  logic             a_crcp_error;
+  logic             b_valid;
+  flit_t            b_flit;
+  logic             b_head;
+  logic             b_head_good;
+  logic             b_tail;
+  logic             b_tail_good;
+  logic             b_tail_pending;
+  logic             b_lost;
+  logic [SEQ_W-1:0] b_tseq;
+  logic             b_crch_error;
+  logic             b_crcp_error;
+  logic             path_a_stall;
+  logic             xbar_rx_valid;
+  flit_t            xbar_rx_flit;
+  logic             xbar_rx_error;
+  logic             link_rseq_valid;
+  logic [SEQ_W-1:0] link_rseq;
+  logic             link_ack_valid;
+  logic [SEQ_W-1:0] link_ack;
+  logic             link_ack_request;
+  logic             link_init_valid;
+  logic             link_init_seen;
+  logic             packet_a_event;
+  logic             packet_b_event;
+  logic [1:0]       stale_event;
+  logic             bypass_drop_event;
+  logic             error_tail_event;
+  logic [SEQ_W-1:0] r_exp;
+
+  link_check u_lchk_a (
+    .clk           (clk),
+    .rst           (rst),
+    .flit_valid    (a_in_valid),
+    .flit          (a_in_flit),
+    .lost_block    (a_in_lost),
+    .chk_valid     (a_valid),
+    .chk_flit      (a_flit),
+    .chk_head      (a_head),
+    .chk_head_good (a_head_good),
+    .chk_tail      (a_tail),
+    .chk_tail_good (a_tail_good),
+    .chk_tail_pending (a_tail_pending),
+    .chk_lost      (a_lost),
+    .chk_tseq      (a_tseq),
+    .crch_error    (a_crch_error),
+    .crcp_error    (a_crcp_error)
+  );
+
+  link_check u_lchk_b (
+    .clk           (clk),
+    .rst           (rst),
+    .flit_valid    (b_in_valid),
+    .flit          (b_in_flit),
+    .lost_block    (b_in_lost),
+    .chk_valid     (b_valid),
+    .chk_flit      (b_flit),
+    .chk_head      (b_head),
+    .chk_head_good (b_head_good),
+    .chk_tail      (b_tail),
+    .chk_tail_good (b_tail_good),
+    .chk_tail_pending (b_tail_pending),
+    .chk_lost      (b_lost),
+    .chk_tseq      (b_tseq),
+    .crch_error    (b_crch_error),
+    .crcp_error    (b_crcp_error)
+  );
+
+  link_merge u_merge (
+    .clk               (clk),
+    .rst               (rst),
+    .a_valid           (a_valid),
+    .a_flit            (a_flit),
+    .a_head            (a_head),
+    .a_head_good       (a_head_good),
+    .a_tail            (a_tail),
+    .a_tail_good       (a_tail_good),
+    .a_lost            (a_lost),
+    .a_tseq            (a_tseq),
+    .path_a_stall      (path_a_stall),
+    .b_valid           (b_valid),
+    .b_flit            (b_flit),
+    .b_head            (b_head),
+    .b_head_good       (b_head_good),
+    .b_tail            (b_tail),
+    .b_tail_good       (b_tail_good),
+    .b_tail_pending    (b_tail_pending),
+    .b_lost            (b_lost),
+    .b_tseq            (b_tseq),
+    .xbar_rx_valid     (xbar_rx_valid),
+    .xbar_rx_flit      (xbar_rx_flit),
+    .xbar_rx_error     (xbar_rx_error),
+    .xbar_rx_credit    (xbar_rx_credit),
+    .link_rseq_valid   (link_rseq_valid),
+    .link_rseq         (link_rseq),
+    .link_ack_valid    (link_ack_valid),
+    .link_ack          (link_ack),
+    .link_ack_request  (link_ack_request),
+    .link_init_valid   (link_init_valid),
+    .link_init_seen    (link_init_seen),
+    .packet_a_event    (packet_a_event),
+    .packet_b_event    (packet_b_event),
+    .stale_event       (stale_event),
+    .bypass_drop_event (bypass_drop_event),
+    .error_tail_event  (error_tail_event),
+    .r_exp             (r_exp)
+  );
+
+  // REFERENCE CRCS, BIT 0 FIRST
+  function automatic logic [15:0] crc16_of(input flit_t head);
+    logic [15:0] crc = 16'hFFFF;
+    for (int i = 0; i < 48; i++) begin
+      if (crc[15] ^ head[i]) begin
+        crc = (crc << 1) ^ 16'h1021;
+      end else begin
+        crc = crc << 1;
+      end
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] crc32_step(input logic [31:0] crc_in, input flit_t data, input int bits);
+    logic [31:0] crc = crc_in;
+    for (int i = 0; i < bits; i++) begin
+      if (crc[31] ^ data[i]) begin
+        crc = (crc << 1) ^ 32'h04C1_1DB7;
+      end else begin
+        crc = crc << 1;
+      end
+    end
+    return crc;
+  endfunction
+
+  // PACKETS OF THE SENDER
+  flit_t packet_flit [MAX_PACKETS][15];
+  int    packet_len [MAX_PACKETS];
+  int    packet_seq [MAX_PACKETS];
+  bit    packet_sent [MAX_PACKETS];
+  int    packets_made;
+  int    ack_counter;
+
+  function automatic flit_t random_flit();
+    flit_t f;
+    for (int w = 0; w < FLIT_W / 32; w++) begin
+      f[32 * w +: 32] = $urandom;
+    end
+    return f;
+  endfunction
+
+  // Makes packet 'id' with sequence number 'seq'; len 0 picks a random length.
+  task automatic make_packet(input int id, input int seq, input int len);
+    flit_t       f;
+    logic [31:0] crc;
+    if (len == 0) begin
+      len = 3 + int'($urandom_range(12));
+    end
+    packet_len[id] = len;
+    packet_seq[id] = seq;
+    packet_sent[id] = 1'b0;
+    ack_counter = (ack_counter + 1) % 4096;
+    f = random_flit();
+    f[1:0] = HT_HEAD;
+    f[7:4] = TYPE_DATA;
+    f[19:8] = 12'(seq);
+    f[31:20] = 12'(ack_counter);
+    f[35:32] = 4'(len);
+    f[47:36] = '0;
+    f[63:48] = crc16_of(f);
+    packet_flit[id][0] = f;
+    crc = crc32_step(32'hFFFF_FFFF, f, 256);
+    for (int i = 1; i < len - 1; i++) begin
+      f = random_flit();
+      f[1:0] = HT_BODY;
+      packet_flit[id][i] = f;
+      crc = crc32_step(crc, f, 256);
+    end
+    f = random_flit();
+    f[1:0] = HT_TAIL;
+    crc = crc32_step(crc, f, 224);
+    f[255:224] = crc;
+    packet_flit[id][len - 1] = f;
+  endtask
+
+  task automatic make_packets(input int count, input int len);
+    for (int id = 0; id < count; id++) begin
+      make_packet(id, id, len);
+    end
+    packets_made = count;
+  endtask
+
+  function automatic block_t damaged(input flit_t f, input int index, input int len, input damage_t damage);
+    block_t b;
+    b.lost = 1'b0;
+    b.flit = f;
+    case (damage)
+      HEAD_BITS: if (index == 0) b.flit[9] = !f[9];
+      BODY_BITS: if (index == 1) b.flit[100] = !f[100];
+      TAIL_BITS: if (index == len - 1) b.flit[60] = !f[60];
+      TAIL_LOST: if (index == len - 1) b.lost = 1'b1;
+      TAIL_AS_BODY: if (index == len - 1) b.flit[1] = 1'b0;
+      BODY_LOST: if (index == 1) b.lost = 1'b1;
+      ALL_LOST: b.lost = 1'b1;
+      default: ;
+    endcase
+    return b;
+  endfunction
+
+  // LINE SCHEDULE
+  // Blocks leave the line at one per 2.88 cycles; path B sees each at once and path A a_delay later.
+  timed_t          b_schedule [$];
+  timed_t          a_schedule [$];
+  timed_t          a_flight [$];
+  int              slot_count;
+  int              line_start;
+  int              a_delay;
+  int              expected_id [$];               // packets in delivery order
+  logic [SEQ_W-1:0] expected_ack [$];
+
+  function automatic int slot_time(input int slot);
+    return line_start + (slot * 288) / 100;
+  endfunction
+
+  task automatic put_block(input bit on_b, input block_t for_b, input bit on_a, input block_t for_a);
+    if (on_b) begin
+      b_schedule.push_back('{slot_time(slot_count), for_b});
+    end
+    if (on_a) begin
+      a_schedule.push_back('{slot_time(slot_count) + a_delay, for_a});
+    end
+    slot_count++;
+  endtask
+
+  task automatic send(input int id, input damage_t on_b, input damage_t on_a);
+    int len;
+    len = packet_len[id];
+    for (int i = 0; i < len; i++) begin
+      put_block(1'b1, damaged(packet_flit[id][i], i, len, on_b), 1'b1, damaged(packet_flit[id][i], i, len, on_a));
+    end
+    if (!packet_sent[id]) begin
+      expected_id.push_back(id);
+      packet_sent[id] = 1'b1;
+    end
+    if (on_a != HEAD_BITS && on_a != ALL_LOST) begin
+      expected_ack.push_back(packet_flit[id][0][31:20]);
+    end
+  endtask
+
+  task automatic send_range(input int first, input int last);
+    for (int id = first; id <= last; id++) begin
+      send(id, INTACT, INTACT);
+    end
+  endtask
+
+  task automatic send_control(input logic [3:0] kind, input logic [11:0] value, input bit seen);
+    flit_t  f;
+    block_t b;
+    f = random_flit();
+    f[1:0] = HT_CONTROL;
+    f[7:4] = kind;
+    f[19:8] = '0;
+    f[31:20] = value;
+    f[35:32] = 4'd1;
+    f[36] = seen;
+    f[47:37] = '0;
+    f[63:48] = crc16_of(f);
+    b.lost = 1'b0;
+    b.flit = f;
+    put_block(1'b1, b, 1'b1, b);
+    if (kind == TYPE_ACK) begin
+      expected_ack.push_back(value);
+    end
+  endtask
+
+  task automatic gap(input int slots);
+    slot_count += slots;
+  endtask
+
+  // Alignment loss on the line: a lost block on both paths after the blocks before it, then nothing.
+  task automatic align_loss(input int slots);
+    block_t b;
+    b.lost = 1'b1;
+    b.flit = '0;
+    put_block(1'b1, b, 1'b1, b);
+    slot_count += slots;
+  endtask
+
+  // Next epoch after an INIT with Seen clear: packets from 'first' are renumbered from 0.
+  task automatic renumber(input int first, input int count);
+    for (int id = first; id < first + count; id++) begin
+      make_packet(id, id - first, 0);
+    end
+    packets_made = first + count;
+  endtask
+
+  // PATH DRIVERS
+  // The decoder model presents no new block in the cycle after path_a_stall is high, and the
+  // post-FEC path adds POST_FEC_CYCLES.
+  int now;
+  int a_last_release;
+  int stall_cycles;
+
+  always @(posedge clk) begin
+    now++;
+    b_in_valid <= 1'b0;
+    b_in_lost <= 1'b0;
+    a_in_valid <= 1'b0;
+    a_in_lost <= 1'b0;
+    if (path_a_stall) begin
+      stall_cycles++;
+    end
+    if (b_schedule.size() != 0 && b_schedule[0].at == now) begin
+      b_in_valid <= !b_schedule[0].block.lost;
+      b_in_lost <= b_schedule[0].block.lost;
+      b_in_flit <= b_schedule[0].block.flit;
+      void'(b_schedule.pop_front());
+    end
+    if (a_schedule.size() != 0 && a_schedule[0].at <= now && now >= a_last_release + 2 && !path_a_stall) begin
+      a_flight.push_back('{now + POST_FEC_CYCLES, a_schedule[0].block});
+      void'(a_schedule.pop_front());
+      a_last_release = now;
+    end
+    if (a_flight.size() != 0 && a_flight[0].at == now) begin
+      a_in_valid <= !a_flight[0].block.lost;
+      a_in_lost <= a_flight[0].block.lost;
+      a_in_flit <= a_flight[0].block.flit;
+      void'(a_flight.pop_front());
+    end
+  end
+
+  // CROSSBAR MODEL
+  int    xbar_grant;
+  int    xbar_drain_period;
+  int    credits_given;
+  int    flits_received;
+  int    flits_waiting;
+  int    drain_timer;
+  int    min_credits_inside;
+  bit    packet_open;
+  flit_t packet_got [$];
+  int    delivered;
+  int    error_tails;
+  int    errors;
+  int    good_log [$];                          // ids delivered whole
+  int    bad_log [$];                           // sequence numbers closed with the error flag
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %0d: %s", now, message);
+  endtask
+
+  task automatic check_packet();
+    int id;
+    int seq;
+    seq = int'(packet_got[0][19:8]);
+    if (expected_id.size() == 0) begin
+      fail($sformatf("packet %0d delivered with none expected", seq));
+      return;
+    end
+    id = expected_id[0];
+    if (seq != packet_seq[id]) begin
+      fail($sformatf("packet %0d delivered, %0d expected", seq, packet_seq[id]));
+      return;
+    end
+    if (packet_got.size() != packet_len[id]) begin
+      fail($sformatf("packet %0d has %0d flits, %0d sent", seq, packet_got.size(), packet_len[id]));
+      return;
+    end
+    for (int i = 0; i < packet_len[id]; i++) begin
+      if (packet_got[i] != packet_flit[id][i]) begin
+        fail($sformatf("packet %0d flit %0d differs", seq, i));
+        return;
+      end
+    end
+    void'(expected_id.pop_front());
+    good_log.push_back(id);
+    delivered++;
+  endtask
+
+  always @(posedge clk) begin
+    if (rst) begin
+      xbar_rx_credit <= 1'b0;
+    end else begin
+      // credit return
+      if (credits_given < xbar_grant) begin
+        xbar_rx_credit <= 1'b1;
+        credits_given++;
+      end else if (flits_waiting != 0 && drain_timer >= xbar_drain_period) begin
+        xbar_rx_credit <= 1'b1;
+        flits_waiting--;
+        credits_given++;
+        drain_timer = 0;
+      end else begin
+        xbar_rx_credit <= 1'b0;
+      end
+      drain_timer++;
+
+      // flits in
+      if (xbar_rx_valid) begin
+        if (credits_given - flits_received < 1) begin
+          fail("flit sent without a credit");
+        end
+        if (xbar_rx_error && xbar_rx_flit[1:0] != HT_TAIL) begin
+          fail("error flag without a tail");
+        end
+        case (xbar_rx_flit[1:0])
+          HT_HEAD: begin
+            if (credits_given - flits_received < 16) begin
+              fail($sformatf("head sent with %0d credits", credits_given - flits_received));
+            end
+            if (packet_open) begin
+              fail("head inside an open packet");
+            end
+            packet_open = 1'b1;
+            packet_got.delete();
+            packet_got.push_back(xbar_rx_flit);
+          end
+          HT_BODY, HT_TAIL: begin
+            if (!packet_open) begin
+              fail("body or tail outside a packet");
+            end
+            packet_got.push_back(xbar_rx_flit);
+            if (xbar_rx_flit[1:0] == HT_TAIL) begin
+              packet_open = 1'b0;
+              if (xbar_rx_error) begin
+                error_tails++;
+                bad_log.push_back(int'(packet_got[0][19:8]));
+              end else begin
+                check_packet();
+                if (!link_rseq_valid || link_rseq != packet_got[0][19:8]) begin
+                  fail("R_Seq not reported with the good tail");
+                end
+              end
+            end
+          end
+          default: fail("control flit forwarded");
+        endcase
+        flits_received++;
+        flits_waiting++;
+        if (credits_given - flits_received < min_credits_inside && packet_open) begin
+          min_credits_inside = credits_given - flits_received;
+        end
+      end
+      if (link_rseq_valid && !(xbar_rx_valid && xbar_rx_flit[1:0] == HT_TAIL && !xbar_rx_error)) begin
+        fail("R_Seq reported without a good tail");
+      end
+    end
+  end
+
+  // LINK OUTPUTS
+  int packets_a;
+  int packets_b;
+  int stale_discards;
+  int bypass_drops;
+  int error_tail_events;
+  int ack_requests;
+  int inits_seen;
+  int crch_errors;
+  int crcp_errors;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      packets_a += int'(packet_a_event);
+      packets_b += int'(packet_b_event);
+      stale_discards += int'(stale_event);
+      bypass_drops += int'(bypass_drop_event);
+      error_tail_events += int'(error_tail_event);
+      ack_requests += int'(link_ack_request);
+      crch_errors += int'(a_crch_error) + int'(b_crch_error);
+      crcp_errors += int'(a_crcp_error) + int'(b_crcp_error);
+      if (link_ack_valid) begin
+        if (expected_ack.size() == 0) begin
+          fail($sformatf("acknowledgment %0d with none expected", link_ack));
+        end else if (link_ack != expected_ack[0]) begin
+          fail($sformatf("acknowledgment %0d, %0d expected", link_ack, expected_ack[0]));
+        end else begin
+          void'(expected_ack.pop_front());
+        end
+      end
+      if (link_init_valid) begin
+        inits_seen++;
+      end
+    end
+  end
+
+  // TEST CONTROL
+  task automatic start_test(input int delay, input int grant, input int drain_period);
+    rst = 1'b1;
+    b_schedule.delete();
+    a_schedule.delete();
+    a_flight.delete();
+    expected_id.delete();
+    expected_ack.delete();
+    good_log.delete();
+    bad_log.delete();
+    a_delay = delay;
+    xbar_grant = grant;
+    xbar_drain_period = drain_period;
+    credits_given = 0;
+    flits_received = 0;
+    flits_waiting = 0;
+    drain_timer = 0;
+    min_credits_inside = 1000;
+    packet_open = 1'b0;
+    delivered = 0;
+    error_tails = 0;
+    errors = 0;
+    packets_a = 0;
+    packets_b = 0;
+    stale_discards = 0;
+    bypass_drops = 0;
+    error_tail_events = 0;
+    ack_requests = 0;
+    inits_seen = 0;
+    crch_errors = 0;
+    crcp_errors = 0;
+    stall_cycles = 0;
+    slot_count = 0;
+    ack_counter = 0;
+    a_last_release = -10;
+    repeat (4) @(posedge clk);
+    line_start = now + 40;
+    rst = 1'b0;
+  endtask
+
+  // Waits until both paths and the crossbar are quiet.
+  task automatic drain_line();
+    int quiet;
+    int limit;
+    quiet = 0;
+    limit = now + WATCHDOG_CYCLES;
+    while (quiet < 300 && now < limit) begin
+      @(posedge clk);
+      if (b_schedule.size() != 0 || a_schedule.size() != 0 || a_flight.size() != 0 || xbar_rx_valid || path_a_stall) begin
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    if (now >= limit) begin
+      fail("watchdog: the line did not drain");
+    end
+  endtask
+
+  task automatic run_line();
+    drain_line();
+    if (expected_id.size() != 0) begin
+      fail($sformatf("%0d packets never delivered, first %0d", expected_id.size(), packet_seq[expected_id[0]]));
+    end
+    if (expected_ack.size() != 0) begin
+      fail($sformatf("%0d acknowledgments never reported", expected_ack.size()));
+    end
+    if (packet_open) begin
+      fail("a packet is left open at the crossbar");
+    end
+    if (packets_a + packets_b != delivered) begin
+      fail($sformatf("packet events %0d + %0d against %0d delivered", packets_a, packets_b, delivered));
+    end
+    if (error_tail_events != error_tails) begin
+      fail($sformatf("error tail events %0d against %0d seen", error_tail_events, error_tails));
+    end
+  endtask
+
+  task automatic expect_count(input string name, input int value, input int low, input int high);
+    if (value < low || value > high) begin
+      fail($sformatf("%s is %0d, expected %0d to %0d", name, value, low, high));
+    end
+  endtask
+
+  // An errored copy of 'seq' reaches the crossbar before its good copy.
+  task automatic expect_error_then_good(input int seq);
+    int good_at;
+    bit bad_found;
+    good_at = -1;
+    bad_found = 1'b0;
+    foreach (good_log[i]) begin
+      if (packet_seq[good_log[i]] == seq && good_at < 0) begin
+        good_at = i;
+      end
+    end
+    foreach (bad_log[i]) begin
+      if (bad_log[i] == seq) begin
+        bad_found = 1'b1;
+      end
+    end
+    if (!bad_found || good_at < 0) begin
+      fail($sformatf("packet %0d was not closed with the error flag and then delivered", seq));
+    end
+  endtask
+
+  int failed_tests;
+
+  task automatic finish_test(input string name);
+    $display("TEST %s %s: delivered %0d, from A %0d, from B %0d, error tails %0d, stale %0d, drops %0d, stall cycles %0d, lowest credits in a packet %0d",
+             name, errors == 0 ? "PASS" : "FAIL", delivered, packets_a, packets_b, error_tails, stale_discards,
+             bypass_drops, stall_cycles, min_credits_inside);
+    if (errors != 0) begin
+      failed_tests++;
+    end
+  endtask
+
+  // SCENARIOS
+  task automatic test_duplicates();
+    start_test(60, 32, 1);
+    make_packets(30, 0);
+    for (int id = 0; id < 30; id++) begin
+      send(id, INTACT, INTACT);
+      if (id % 7 == 3) begin
+        send_control(TYPE_ACK, 12'(100 + id), 1'b0);
+      end
+    end
+    send_control(TYPE_INIT, '0, 1'b1);
+    run_line();
+    expect_count("packets from A", packets_a, 0, 0);
+    expect_count("error tails", error_tails, 0, 0);
+    expect_count("stale discards", stale_discards, 30, 30);
+    expect_count("acknowledgment requests", ack_requests, 30, 30);
+    expect_count("INIT reports", inits_seen, 1, 1);
+    expect_count("CRC errors", crch_errors + crcp_errors, 0, 0);
+    finish_test("duplicates");
+  endtask
+
+  task automatic test_one_error();
+    start_test(60, 32, 1);
+    make_packets(30, 0);
+    for (int id = 0; id < 30; id++) begin
+      send(id, id == 5 ? BODY_BITS : INTACT, INTACT);
+    end
+    run_line();
+    expect_count("error tails", error_tails, 1, 1);
+    expect_count("packets from A", packets_a, 1, 1);
+    expect_count("CRC-P errors", crcp_errors, 1, 1);
+    expect_error_then_good(5);
+    finish_test("one_error");
+  endtask
+
+  task automatic test_one_head_error();
+    start_test(60, 32, 1);
+    make_packets(30, 0);
+    for (int id = 0; id < 30; id++) begin
+      send(id, id == 5 ? HEAD_BITS : INTACT, INTACT);
+    end
+    run_line();
+    expect_count("error tails", error_tails, 0, 0);
+    expect_count("packets from A", packets_a, 1, 1);
+    expect_count("CRC-H errors", crch_errors, 1, 1);
+    finish_test("one_head_error");
+  endtask
+
+  task automatic test_two_errors();
+    start_test(60, 32, 1);
+    make_packets(40, 0);
+    for (int id = 0; id < 40; id++) begin
+      send(id, (id == 5 || id == 6 || id == 20 || id == 23) ? BODY_BITS : INTACT, INTACT);
+    end
+    run_line();
+    expect_count("packets from A", packets_a, 4, 4);
+    expect_count("CRC-P errors", crcp_errors, 4, 4);
+    finish_test("two_errors");
+  endtask
+
+  task automatic test_bypass_tail();
+    damage_t kinds [4] = '{TAIL_BITS, TAIL_LOST, TAIL_AS_BODY, BODY_LOST};
+    start_test(60, 32, 1);
+    make_packets(24, 0);
+    for (int id = 0; id < 24; id++) begin
+      send(id, (id % 6 == 4) ? kinds[id / 6] : INTACT, INTACT);
+      if (id % 6 == 4) begin
+        gap(80);
+      end
+    end
+    run_line();
+    expect_count("error tails", error_tails, 4, 4);
+    expect_count("packets from A", packets_a, 4, 4);
+    for (int k = 0; k < 4; k++) begin
+      expect_error_then_good(6 * k + 4);
+    end
+    finish_test("bypass_tail");
+  endtask
+
+  task automatic test_credits();
+    start_test(60, 16, 25);
+    make_packets(30, 0);
+    packet_len[0] = 15;
+    make_packet(0, 0, 15);
+    for (int id = 0; id < 30; id++) begin
+      send(id, id == 12 ? BODY_BITS : INTACT, INTACT);
+    end
+    run_line();
+    expect_count("lowest credits inside a packet", min_credits_inside, 0, 15);
+    finish_test("credits");
+  endtask
+
+  task automatic test_rule_a();
+    start_test(60, 32, 1);
+    make_packets(24, 0);
+    for (int id = 0; id < 24; id++) begin
+      send(id, id == 6 ? HEAD_BITS : INTACT, id == 6 ? ALL_LOST : INTACT);
+    end
+    gap(100);
+    send_range(6, 23);
+    run_line();
+    expect_count("error tails", error_tails, 0, 0);
+    expect_count("stall cycles", stall_cycles, 0, 50);
+    finish_test("rule_a");
+  endtask
+
+  task automatic test_rule_b_buffer();
+    start_test(60, 32, 1);
+    make_packets(30, 15);
+    for (int id = 0; id < 30; id++) begin
+      send(id, id == 5 ? HEAD_BITS : INTACT, INTACT);
+    end
+    run_line();
+    expect_count("packets from A", packets_a, 1, 1);
+    expect_count("stall cycles", stall_cycles, 1, 100000);
+    finish_test("rule_b_buffer");
+  endtask
+
+  task automatic test_rule_b_fail();
+    start_test(20, 32, 1);
+    make_packets(12, 15);
+    for (int id = 0; id < 12; id++) begin
+      send(id, id == 3 ? TAIL_BITS : INTACT, INTACT);
+    end
+    run_line();
+    expect_count("error tails", error_tails, 1, 1);
+    expect_count("packets from A", packets_a, 1, 1);
+    expect_count("stall cycles", stall_cycles, 1, 100000);
+    expect_error_then_good(3);
+    finish_test("rule_b_fail");
+  endtask
+
+  task automatic test_align_loss();
+    int len;
+    start_test(60, 32, 1);
+    make_packets(20, 0);
+    make_packet(8, 8, 12);
+    send_range(0, 7);
+    len = packet_len[8];
+    for (int i = 0; i < 5; i++) begin
+      put_block(1'b1, damaged(packet_flit[8][i], i, len, INTACT), 1'b1, damaged(packet_flit[8][i], i, len, INTACT));
+    end
+    expected_id.push_back(8);
+    packet_sent[8] = 1'b1;
+    expected_ack.push_back(packet_flit[8][0][31:20]);
+    align_loss(40);
+    send_range(8, 19);
+    run_line();
+    expect_count("error tails", error_tails, 2, 2);
+    finish_test("align_loss");
+  endtask
+
+  task automatic test_init_restart();
+    start_test(60, 32, 1);
+    make_packets(10, 0);
+    send_range(0, 9);
+    gap(60);
+    send_control(TYPE_INIT, '0, 1'b0);
+    gap(60);
+    renumber(10, 10);
+    send_range(10, 19);
+    run_line();
+    expect_count("INIT reports", inits_seen, 1, 1);
+    expect_count("error tails", error_tails, 0, 0);
+    finish_test("init_restart");
+  endtask
+
+  // Random damage on both paths; the sender replays from the first packet not yet delivered
+  // whenever the line has gone quiet, as Go-back-N does on its timer.
+  task automatic test_random();
+    damage_t damage_b;
+    damage_t damage_a;
+    int      rounds;
+    start_test(40 + int'($urandom_range(40)), 17 + int'($urandom_range(15)), 1 + int'($urandom_range(3)));
+    make_packets(60, 0);
+    for (int id = 0; id < 60; id++) begin
+      damage_b = $urandom_range(99) < 25 ? damage_t'($urandom_range(1, 6)) : INTACT;
+      damage_a = $urandom_range(99) < 6 ? damage_t'($urandom_range(1, 7)) : INTACT;
+      send(id, damage_b, damage_a);
+      if ($urandom_range(9) == 0) begin
+        send_control(TYPE_ACK, 12'($urandom), 1'b0);
+      end
+      if ($urandom_range(4) == 0) begin
+        gap(int'($urandom_range(1, 30)));
+      end
+    end
+    rounds = 0;
+    while (rounds < 12) begin
+      drain_line();
+      if (expected_id.size() == 0) begin
+        break;
+      end
+      rounds++;
+      line_start = now + 20;
+      slot_count = 0;
+      for (int id = expected_id[0]; id < 60; id++) begin
+        damage_b = $urandom_range(99) < 25 ? damage_t'($urandom_range(1, 6)) : INTACT;
+        damage_a = $urandom_range(99) < 6 ? damage_t'($urandom_range(1, 7)) : INTACT;
+        send(id, damage_b, damage_a);
+      end
+    end
+    run_line();
+    $display("random: %0d replay rounds", rounds);
+    finish_test("random");
+  endtask
+
+  initial begin
+    string test;
+    int    seed;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "all";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    failed_tests = 0;
+    now = 0;
+    if (test == "all" || test == "duplicates") test_duplicates();
+    if (test == "all" || test == "one_error") test_one_error();
+    if (test == "all" || test == "one_head_error") test_one_head_error();
+    if (test == "all" || test == "two_errors") test_two_errors();
+    if (test == "all" || test == "bypass_tail") test_bypass_tail();
+    if (test == "all" || test == "credits") test_credits();
+    if (test == "all" || test == "rule_a") test_rule_a();
+    if (test == "all" || test == "rule_b_buffer") test_rule_b_buffer();
+    if (test == "all" || test == "rule_b_fail") test_rule_b_fail();
+    if (test == "all" || test == "align_loss") test_align_loss();
+    if (test == "all" || test == "init_restart") test_init_restart();
+    if (test == "all" || test == "random") test_random();
+    if (failed_tests == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d tests failed", failed_tests);
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,813 @@
+// Go-back-N transmitter of one port: numbering, replay buffer, CRC insertion and link start.
+module gbn_tx
+  import ananke_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,                // core reset
+  input  logic              cfg_rst,            // CFG_CLK domain reset, for the clear crossing
+  input  logic              scan_en,
+
+  // CROSSBAR
+  input  logic              xbar_tx_valid,
+  input  logic [FLIT_W-1:0] xbar_tx_flit,
+  output logic              xbar_tx_credit,
+
+  // TRANSMIT PCS
+  output logic              pcs_tx_valid,
+  output logic [FLIT_W-1:0] pcs_tx_flit,
+  input  logic              pcs_tx_credit,
+
+  // PARTITION LINK EVENTS
+  input  logic              link_rseq_valid,
+  input  logic [SEQ_W-1:0]  link_rseq,
+  input  logic              link_ack_valid,
+  input  logic [SEQ_W-1:0]  link_ack,
+  input  logic              link_ack_request,
+  input  logic              link_init_valid,
+  input  logic              link_init_seen,
+  input  logic              link_port_enable,
+
+  // REGISTERS, CFG_CLK SIDE
+  input  logic [15:0]       replay_timeout,
+  input  logic [15:0]       ack_interval,
+  input  logic [3:0]        reg_index,
+  input  logic              reg_clear_toggle,   // flips once for each counter write
+  output logic [31:0]       reg_rdata,
+  output logic              link_running,
+  output logic              in_reset
+);
+
+  localparam int ADDR_W = 8;
+  localparam int PTR_W = ADDR_W + 1;            // address and wrap bit
+  localparam int DEPTH = 1 << ADDR_W;
+  localparam int HALF_W = FLIT_W / 2;
+  localparam int TAIL_HIGH_W = F_CRCP_LSB - HALF_W;
+  localparam int COUNTERS = 7;
+  localparam int PCS_CREDIT_W = 8;
+  localparam int XBAR_START_CREDITS = 15;
+
+  localparam logic [15:0] REPLAY_TIMEOUT_MIN = 16'd1024;
+  localparam logic [15:0] ACK_INTERVAL_MIN = 16'd64;
+  localparam logic [15:0] CRC16_INIT = 16'hFFFF;
+  localparam logic [31:0] CRC32_INIT = 32'hFFFF_FFFF;
+  localparam logic [SEQ_W-1:0] SEQ_NONE = '1;   // nothing acknowledged or accepted
+
+  // Counter indexes of the transmit register map
+  localparam int CNT_TX_PACKETS = 0;
+  localparam int CNT_REPLAYS = 1;
+  localparam int CNT_REPLAYED_FLITS = 2;
+  localparam int CNT_ACKS_SENT = 3;
+  localparam int CNT_INITS_SENT = 4;
+  localparam int CNT_LINK_RESTARTS = 5;
+  localparam int CNT_RETRY_GATE_CYCLES = 6;
+  localparam logic [3:0] REG_T_SEQ = 4'd7;
+  localparam logic [3:0] REG_ACKED = 4'd8;
+  localparam logic [3:0] REG_STATE = 4'd9;
+
+  // CRC STEPS, BIT 0 FIRST
+  // Each step is linear in {data, state}, so it is written as one XOR tree per
+  // CRC bit over a mask found at elaboration. The unrolled shift register
+  // synthesizes as a chain about 40 gates deep.
+  localparam int CRC16_IN_W = F_CRCH_LSB + 16;
+  localparam int CRC32_IN_W = HALF_W + 32;
+
+  typedef logic [15:0][CRC16_IN_W-1:0] crc16_masks_t;
+  typedef logic [31:0][CRC32_IN_W-1:0] crc32_masks_t;
+
+  function automatic crc16_masks_t crc16_masks();
+    crc16_masks_t masks;
+    logic [15:0]  crc;
+    logic         feedback;
+    masks = '0;
+    for (int p = 0; p < CRC16_IN_W; p++) begin
+      crc = p >= F_CRCH_LSB ? 16'(1) << (p - F_CRCH_LSB) : '0;
+      for (int i = 0; i < F_CRCH_LSB; i++) begin
+        feedback = crc[15] ^ (i == p);
+        crc = {crc[14:0], 1'b0} ^ ({16{feedback}} & CRC16_POLY);
+      end
+      for (int j = 0; j < 16; j++) begin
+        masks[j][p] = crc[j];
+      end
+    end
+    return masks;
+  endfunction
+
+  function automatic crc32_masks_t crc32_masks(input int bits);
+    crc32_masks_t masks;
+    logic [31:0]  crc;
+    logic         feedback;
+    masks = '0;
+    for (int p = 0; p < CRC32_IN_W; p++) begin
+      crc = p >= HALF_W ? 32'(1) << (p - HALF_W) : '0;
+      for (int i = 0; i < bits; i++) begin
+        feedback = crc[31] ^ (i == p);
+        crc = {crc[30:0], 1'b0} ^ ({32{feedback}} & CRC32_POLY);
+      end
+      for (int j = 0; j < 32; j++) begin
+        masks[j][p] = crc[j];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam crc16_masks_t CRC16_HEAD_MASKS = crc16_masks();
+  localparam crc32_masks_t CRC32_HALF_MASKS = crc32_masks(HALF_W);
+  localparam crc32_masks_t CRC32_TAIL_MASKS = crc32_masks(TAIL_HIGH_W);
+
+  function automatic logic [15:0] crc16_head(input logic [15:0] crc_in, input logic [F_CRCH_LSB-1:0] data);
+    logic [15:0] crc;
+    for (int j = 0; j < 16; j++) begin
+      crc[j] = ^({crc_in, data} & CRC16_HEAD_MASKS[j]);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] crc32_half(input logic [31:0] crc_in, input logic [HALF_W-1:0] data);
+    logic [31:0] crc;
+    for (int j = 0; j < 32; j++) begin
+      crc[j] = ^({crc_in, data} & CRC32_HALF_MASKS[j]);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] crc32_tail_high(input logic [31:0] crc_in, input logic [TAIL_HIGH_W-1:0] data);
+    logic [31:0] crc;
+    for (int j = 0; j < 32; j++) begin
+      crc[j] = ^({crc_in, HALF_W'(data)} & CRC32_TAIL_MASKS[j]);
+    end
+    return crc;
+  endfunction
+
+  // RESETS
+  // The port reset covers everything but the transmit PCS credit count, which
+  // only the shared core reset restarts on both sides.
+  logic link_rst;
+
+  always_ff @(posedge clk) begin
+    link_rst <= rst || !link_port_enable;
+  end
+
+  assign in_reset = link_rst;
+
+  // INPUT REGISTERS
+  // The intake register is also the one-flit holding register: the crossbar
+  // sends at most one flit in two cycles, so a flit whose write lost the SRAM
+  // port to a read stays here for the next cycle, which no read can take.
+  logic              x_valid;
+  logic [FLIT_W-1:0] x_flit;
+  logic              pcs_credit_in;
+  logic              rseq_valid_in;
+  logic [SEQ_W-1:0]  rseq_in;
+  logic              ack_valid_in;
+  logic [SEQ_W-1:0]  ack_in;
+  logic              ack_request_in;
+  logic              init_valid_in;
+  logic              init_seen_in;
+
+  always_ff @(posedge clk) begin
+    if (xbar_tx_valid) begin
+      x_flit <= xbar_tx_flit;
+    end
+    rseq_in <= link_rseq;
+    ack_in <= link_ack;
+    init_seen_in <= link_init_seen;
+    if (link_rst) begin
+      x_valid <= 1'b0;
+      rseq_valid_in <= 1'b0;
+      ack_valid_in <= 1'b0;
+      ack_request_in <= 1'b0;
+      init_valid_in <= 1'b0;
+    end else begin
+      x_valid <= xbar_tx_valid;
+      rseq_valid_in <= link_rseq_valid;
+      ack_valid_in <= link_ack_valid;
+      ack_request_in <= link_ack_request;
+      init_valid_in <= link_init_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pcs_credit_in <= 1'b0;
+    end else begin
+      pcs_credit_in <= pcs_tx_credit;
+    end
+  end
+
+  logic x_head;
+  logic x_ends_packet;                          // tail, or a control flit
+
+  assign x_head = x_flit[F_HT_LSB +: 2] == HT_HEAD;
+  assign x_ends_packet = x_flit[F_HT_LSB + 1];
+
+  // CONFIGURATION MINIMUMS
+  logic [15:0] timeout_used;
+  logic [15:0] interval_used;
+
+  assign timeout_used = replay_timeout < REPLAY_TIMEOUT_MIN ? REPLAY_TIMEOUT_MIN : replay_timeout;
+  assign interval_used = ack_interval < ACK_INTERVAL_MIN ? ACK_INTERVAL_MIN : ack_interval;
+
+  // STATE REGISTERS
+  logic                running;
+  logic                peer_seen;             // an INIT has arrived since the reset
+  logic                peer_runs;             // the peer has sent an acknowledgment since its last INIT
+  logic                init_answer;           // one INIT with Seen set is owed
+  logic                ack_announce;          // one acknowledgment-only packet on entering running
+  logic                ack_owed;
+  logic [15:0]         idle_count;            // cycles since a packet last started
+  logic                replay_pending;
+  logic [15:0]         replay_timer;
+  logic [SEQ_W-1:0]    rseq;
+  logic [SEQ_W-1:0]    acked;
+  logic [SEQ_W-1:0]    ack_target;
+  logic [ADDR_W:0]     outstanding;           // packets sent at least once and not acknowledged
+  logic [PTR_W-1:0]    wr_ptr;                // next entry to assign at intake
+  logic [PTR_W-1:0]    free_ptr;              // oldest unacknowledged entry
+  logic [PTR_W-1:0]    scan_ptr;              // next entry the acknowledgment walk inspects
+  logic [PTR_W-1:0]    send_ptr;              // next entry to send
+  logic [PTR_W-1:0]    sent_ptr;              // first entry never sent
+  logic [DEPTH-1:0]    tail_map;              // the entry ends a packet
+  logic                x_late;                // the intake flit still waits for its write
+  logic [ADDR_W-1:0]   x_late_addr;
+  logic                intake_in_packet;
+  logic [ADDR_W:0]     granted;               // crossbar credits not yet used
+  logic                issue_in_packet;
+  logic [SEQ_W-1:0]    issue_seq;             // T-Seq of the next head sent
+  logic [PCS_CREDIT_W-1:0] pcs_credits;
+  logic [2:0]          inflight;              // flits sent into the output stage, not yet out
+
+  // Send pipeline: d1 is a direct or control flit sent last cycle, loaded now.
+  // r1 and r2 are SRAM reads sent one and two cycles ago; r2 is loaded now.
+  logic             d1_valid;
+  logic             d1_control;
+  logic             d1_head;
+  logic             d1_tail;
+  logic [SEQ_W-1:0] d1_seq;
+  logic [3:0]       d1_type;
+  logic             d1_seen;
+  logic             r1_valid;
+  logic             r1_head;
+  logic             r1_tail;
+  logic [SEQ_W-1:0] r1_seq;
+  logic             r2_valid;
+  logic             r2_head;
+  logic             r2_tail;
+  logic [SEQ_W-1:0] r2_seq;
+
+  // POINTER RELATIONS
+  logic [PTR_W-1:0] commit_ptr;                 // entries below it are in the SRAM
+  logic [PTR_W-1:0] used;
+  logic [PTR_W:0]   committed;                  // entries in use plus credits granted
+  logic             replaying;
+  logic             backlog;
+  logic             readable;
+  logic             direct_ready;
+  logic             next_tail;
+
+  assign commit_ptr = wr_ptr - PTR_W'(x_late);
+  assign used = wr_ptr - free_ptr;
+  assign committed = (PTR_W+1)'(used) + (PTR_W+1)'(granted);
+  assign replaying = send_ptr != sent_ptr;
+  assign backlog = send_ptr != wr_ptr;
+  assign readable = backlog && send_ptr != commit_ptr;
+  assign direct_ready = x_valid && !backlog;
+  assign next_tail = direct_ready ? x_ends_packet : tail_map[send_ptr[ADDR_W-1:0]];
+
+  // LINK START AND ACKNOWLEDGMENT EVENTS
+  logic            init_zero;
+  logic            init_one;
+  logic            restart;                     // the peer restarted while we run
+  logic [SEQ_W-1:0] ack_distance;
+  logic [SEQ_W-1:0] target_distance;
+  logic            ack_progress;
+
+  assign init_zero = init_valid_in && !init_seen_in;
+  assign init_one = init_valid_in && init_seen_in;
+  assign restart = running && init_zero;
+  assign ack_distance = ack_in - acked;
+  assign target_distance = ack_target - acked;
+  assign ack_progress = running
+                     && ack_valid_in
+                     && !restart
+                     && ack_distance > target_distance
+                     && ack_distance <= SEQ_W'(outstanding);
+
+  // SEND DECISION
+  logic idle_reached;
+  logic slot_direct;
+  logic slot_read;
+  logic pcs_credit_ok;
+  logic want_announce;
+  logic want_answer;
+  logic want_init;
+  logic want_ack;
+  logic want_control;
+  logic send_control;
+  logic [3:0] control_type;
+  logic control_seen;
+  logic data_allowed;
+  logic send_direct;
+  logic send_read;
+  logic send_data;
+  logic send_any;
+  logic data_head;
+  logic first_send;
+  logic replay_start;
+
+  assign idle_reached = idle_count >= interval_used - 16'd1;
+  assign slot_direct = !(d1_valid || r1_valid || r2_valid);
+  assign slot_read = !r1_valid;
+  assign pcs_credit_ok = pcs_credits > PCS_CREDIT_W'(inflight);
+
+  assign want_announce = running && ack_announce;
+  assign want_answer = init_answer;
+  assign want_init = !running && idle_reached;
+  assign want_ack = running && ack_owed && idle_reached;
+  assign want_control = !issue_in_packet && (want_announce || want_answer || want_init || want_ack);
+  assign send_control = want_control && slot_direct && pcs_credit_ok;
+
+  always_comb begin
+    if (want_announce) begin
+      control_type = TYPE_ACK;
+      control_seen = 1'b0;
+    end else if (want_answer) begin
+      control_type = TYPE_INIT;
+      control_seen = 1'b1;
+    end else if (want_init) begin
+      control_type = TYPE_INIT;
+      control_seen = peer_seen;
+    end else begin
+      control_type = TYPE_ACK;
+      control_seen = 1'b0;
+    end
+  end
+
+  // A replay waits for the packet in progress at the output, and a new head
+  // waits for a pending replay or control flit.
+  assign data_allowed = running && (issue_in_packet || (!replay_pending && !want_control));
+  assign send_direct = data_allowed && direct_ready && slot_direct && pcs_credit_ok;
+  assign send_read = data_allowed && readable && slot_read && pcs_credit_ok;
+  assign send_data = send_direct || send_read;
+  assign send_any = send_data || send_control;
+  assign data_head = !issue_in_packet;
+  assign first_send = !replaying;
+  assign replay_start = running && replay_pending && !restart && !issue_in_packet && !want_control;
+
+  // SRAM PORT, READS FIRST
+  logic              sram_enable;
+  logic              sram_write;
+  logic [ADDR_W-1:0] sram_addr;
+  logic [ADDR_W-1:0] write_addr;
+  logic              write_now;
+
+  assign write_now = !send_read && (x_late || x_valid);
+  assign write_addr = x_late ? x_late_addr : wr_ptr[ADDR_W-1:0];
+  assign sram_enable = send_read || write_now;
+  assign sram_write = write_now;
+  assign sram_addr = send_read ? send_ptr[ADDR_W-1:0] : write_addr;
+
+  logic [FLIT_W-1:0] sram_rdata;
+
+  sram_256x128_1rw u_replay_low (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .addr       (sram_addr),
+    .write_data (x_flit[HALF_W-1:0]),
+    .read_data  (sram_rdata[HALF_W-1:0])
+  );
+
+  sram_256x128_1rw u_replay_high (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .addr       (sram_addr),
+    .write_data (x_flit[FLIT_W-1:HALF_W]),
+    .read_data  (sram_rdata[FLIT_W-1:HALF_W])
+  );
+
+  // INTAKE AND CROSSBAR CREDITS
+  logic credit_stop;
+  logic give_credit;
+
+  // On a replay the crossbar keeps its credits up to the tail of its packet.
+  assign credit_stop = !running || ((replay_pending || replaying) && !intake_in_packet);
+  assign give_credit = !link_rst && !credit_stop && committed < (PTR_W+1)'(DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (x_valid) begin
+      tail_map[wr_ptr[ADDR_W-1:0]] <= x_ends_packet;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_rst) begin
+      wr_ptr <= '0;
+      x_late <= 1'b0;
+      x_late_addr <= '0;
+      intake_in_packet <= 1'b0;
+      granted <= '0;
+      xbar_tx_credit <= 1'b0;
+    end else begin
+      x_late <= send_read && x_valid;
+      if (x_valid) begin
+        x_late_addr <= wr_ptr[ADDR_W-1:0];
+        wr_ptr <= wr_ptr + PTR_W'(1);
+        intake_in_packet <= !x_ends_packet;
+      end
+      granted <= granted + (ADDR_W+1)'(give_credit) - (ADDR_W+1)'(x_valid);
+      xbar_tx_credit <= give_credit;
+    end
+  end
+
+  // ACKNOWLEDGMENT WALK
+  // The walk frees one entry a cycle, and a packet when its tail passes. In a
+  // replay it stops at the send pointer: an entry freed ahead of the replay
+  // could be written again by granted flits before the replay reads it.
+  logic [PTR_W-1:0] walk_limit;
+  logic             walk;
+  logic             walk_tail;
+
+  assign walk_limit = replaying ? send_ptr : sent_ptr;
+  assign walk = !restart && acked != ack_target && scan_ptr - free_ptr < walk_limit - free_ptr;
+  assign walk_tail = walk && tail_map[scan_ptr[ADDR_W-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (link_rst) begin
+      acked <= SEQ_NONE;
+      ack_target <= SEQ_NONE;
+      scan_ptr <= '0;
+      free_ptr <= '0;
+      outstanding <= '0;
+    end else begin
+      if (restart) begin
+        acked <= SEQ_NONE;
+        ack_target <= SEQ_NONE;
+        scan_ptr <= free_ptr;
+      end else begin
+        if (ack_progress) begin
+          ack_target <= ack_in;
+        end
+        if (walk) begin
+          scan_ptr <= scan_ptr + PTR_W'(1);
+        end
+        if (walk_tail) begin
+          acked <= acked + SEQ_W'(1);
+          free_ptr <= scan_ptr + PTR_W'(1);
+        end
+      end
+      outstanding <= outstanding + (ADDR_W+1)'(send_data && data_head && first_send) - (ADDR_W+1)'(walk_tail);
+    end
+  end
+
+  // SEND ENGINE
+  always_ff @(posedge clk) begin
+    if (link_rst) begin
+      send_ptr <= '0;
+      sent_ptr <= '0;
+      issue_in_packet <= 1'b0;
+      issue_seq <= '0;
+    end else if (replay_start) begin
+      send_ptr <= free_ptr;
+      issue_seq <= acked + SEQ_W'(1);
+    end else if (send_data) begin
+      send_ptr <= send_ptr + PTR_W'(1);
+      if (first_send) begin
+        sent_ptr <= send_ptr + PTR_W'(1);
+      end
+      issue_in_packet <= !next_tail;
+      if (data_head) begin
+        issue_seq <= issue_seq + SEQ_W'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_rst) begin
+      d1_valid <= 1'b0;
+      r1_valid <= 1'b0;
+      r2_valid <= 1'b0;
+    end else begin
+      d1_valid <= send_direct || send_control;
+      r1_valid <= send_read;
+      r2_valid <= r1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d1_control <= send_control;
+    d1_head <= send_control || data_head;
+    d1_tail <= send_control || next_tail;
+    d1_seq <= send_control ? '0 : issue_seq;
+    d1_type <= control_type;
+    d1_seen <= control_seen;
+    r1_head <= data_head;
+    r1_tail <= next_tail;
+    r1_seq <= issue_seq;
+    r2_head <= r1_head;
+    r2_tail <= r1_tail;
+    r2_seq <= r1_seq;
+  end
+
+  // RETRY GATE
+  // The read register is the only load of the gate. Its enable register is
+  // placed beside the gate and is forced on in reset and for the read
+  // pipeline's depth after it.
+  localparam int GATE_HOLD_CYCLES = 3;
+
+  logic [1:0]        gate_hold;
+  logic              retry_enable;
+  logic              retry_clk;
+  logic [FLIT_W-1:0] read_flit;
+
+  always_ff @(posedge clk) begin
+    if (link_rst) begin
+      gate_hold <= 2'(GATE_HOLD_CYCLES);
+      retry_enable <= 1'b1;
+    end else begin
+      if (gate_hold != '0) begin
+        gate_hold <= gate_hold - 2'd1;
+      end
+      retry_enable <= gate_hold != '0 || replay_pending || replaying || backlog;
+    end
+  end
+
+  clock_gate u_retry_gate (
+    .clk_in      (clk),
+    .enable      (retry_enable),
+    .test_enable (scan_en),
+    .clk_out     (retry_clk)
+  );
+
+  always_ff @(posedge retry_clk) begin
+    read_flit <= sram_rdata;
+  end
+
+  // OUTPUT STAGE: T-SEQ, ACK AND CRC-H
+  logic              load;
+  logic              load_head;
+  logic              load_tail;
+  logic              load_control;
+  logic [SEQ_W-1:0]  load_seq;
+  logic [FLIT_W-1:0] load_source;
+  logic [FLIT_W-1:0] load_flit;
+
+  assign load = d1_valid || r2_valid;
+  assign load_head = r2_valid ? r2_head : d1_head;
+  assign load_tail = r2_valid ? r2_tail : d1_tail;
+  assign load_control = !r2_valid && d1_control;
+  assign load_seq = r2_valid ? r2_seq : d1_seq;
+  assign load_source = r2_valid ? read_flit : x_flit;
+
+  always_comb begin
+    load_flit = load_source;
+    if (load_control) begin
+      load_flit = '0;
+      load_flit[F_HT_LSB +: 2] = HT_CONTROL;
+      load_flit[F_TYPE_LSB +: 4] = d1_type;
+      load_flit[F_LEN_LSB +: 4] = 4'd1;
+      load_flit[F_SEEN_BIT] = d1_seen;
+    end
+    if (load_head) begin
+      load_flit[F_TSEQ_LSB +: SEQ_W] = load_seq;
+      load_flit[F_ACK_LSB +: SEQ_W] = rseq;
+      load_flit[F_CRCH_LSB +: 16] = crc16_head(CRC16_INIT, load_flit[F_CRCH_LSB-1:0]);
+    end
+  end
+
+  // OUTPUT STAGE: CRC-P OVER TWO CYCLES
+  logic              c_valid;
+  logic              c_second;                  // the upper half is processed this cycle
+  logic              c_head;
+  logic              c_tail;
+  logic              c_control;
+  logic [FLIT_W-1:0] c_flit;
+  logic [31:0]       crc_state;
+  logic [31:0]       crc_tail;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      c_head <= load_head;
+      c_tail <= load_tail;
+      c_control <= load_control;
+      c_flit <= load_flit;
+    end
+    if (link_rst) begin
+      c_valid <= 1'b0;
+      c_second <= 1'b0;
+    end else if (load) begin
+      c_valid <= 1'b1;
+      c_second <= 1'b0;
+    end else if (c_valid && !c_second) begin
+      c_second <= 1'b1;
+    end else begin
+      c_valid <= 1'b0;
+      c_second <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_valid && !c_control) begin
+      if (!c_second) begin
+        crc_state <= crc32_half(c_head ? CRC32_INIT : crc_state, c_flit[HALF_W-1:0]);
+      end else begin
+        crc_state <= crc32_half(crc_state, c_flit[FLIT_W-1:HALF_W]);
+      end
+    end
+  end
+
+  assign crc_tail = crc32_tail_high(crc_state, c_flit[F_CRCP_LSB-1:HALF_W]);
+
+  logic out_valid;
+
+  always_ff @(posedge clk) begin
+    if (link_rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= c_valid && c_second;
+    end
+    if (c_valid && c_second) begin
+      pcs_tx_flit[F_CRCP_LSB-1:0] <= c_flit[F_CRCP_LSB-1:0];
+      pcs_tx_flit[FLIT_W-1:F_CRCP_LSB] <= c_tail && !c_control ? crc_tail : c_flit[FLIT_W-1:F_CRCP_LSB];
+    end
+  end
+
+  assign pcs_tx_valid = out_valid;
+
+  // TRANSMIT PCS CREDITS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pcs_credits <= '0;
+    end else begin
+      pcs_credits <= pcs_credits + PCS_CREDIT_W'(pcs_credit_in) - PCS_CREDIT_W'(out_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_rst) begin
+      inflight <= '0;
+    end else begin
+      inflight <= inflight + 3'(send_any) - 3'(out_valid);
+    end
+  end
+
+  // LINK START, ACKNOWLEDGMENT-ONLY PACKETS AND REPLAY TIMER
+  logic timer_run;
+  logic timer_expired;
+
+  assign timer_run = running && outstanding != '0 && !replay_pending && !replaying;
+  assign timer_expired = timer_run && replay_timer >= timeout_used - 16'd1;
+
+  always_ff @(posedge clk) begin
+    if (link_rst) begin
+      running <= 1'b0;
+      peer_seen <= 1'b0;
+      peer_runs <= 1'b0;
+      init_answer <= 1'b0;
+      ack_announce <= 1'b0;
+      ack_owed <= 1'b0;
+      idle_count <= '1;
+      replay_pending <= 1'b0;
+      replay_timer <= '0;
+      rseq <= SEQ_NONE;
+    end else begin
+      // peer events
+      if (init_valid_in) begin
+        peer_seen <= 1'b1;
+      end
+      if (init_zero) begin
+        peer_runs <= 1'b0;
+      end else if (ack_valid_in) begin
+        peer_runs <= 1'b1;
+      end
+      if (init_one && !running) begin
+        running <= 1'b1;
+        ack_announce <= 1'b1;
+      end else if (send_control && want_announce) begin
+        ack_announce <= 1'b0;
+      end
+
+      // An INIT with Seen set is answered once until the peer shows that it
+      // runs, so that two running ends do not answer each other for ever.
+      if (init_zero || (init_one && !peer_runs)) begin
+        init_answer <= 1'b1;
+      end else if (send_control && !want_announce && want_answer) begin
+        init_answer <= 1'b0;
+      end
+
+      // receive side acknowledgments owed to the peer
+      if (rseq_valid_in) begin
+        rseq <= rseq_in;
+      end else if (init_zero) begin
+        rseq <= SEQ_NONE;
+      end
+      if (rseq_valid_in || ack_request_in) begin
+        ack_owed <= 1'b1;
+      end else if (send_data && data_head) begin
+        ack_owed <= 1'b0;
+      end
+
+      if (send_control || (send_data && data_head)) begin
+        idle_count <= '0;
+      end else if (idle_count != '1) begin
+        idle_count <= idle_count + 16'd1;
+      end
+
+      // replay timer
+      if (restart || timer_expired) begin
+        replay_pending <= 1'b1;
+      end else if (replay_start) begin
+        replay_pending <= 1'b0;
+      end
+      if (!timer_run || ack_progress) begin
+        replay_timer <= '0;
+      end else begin
+        replay_timer <= replay_timer + 16'd1;
+      end
+    end
+  end
+
+  assign link_running = running;
+
+  // COUNTERS
+  // A counter write flips reg_clear_toggle on a CFG_CLK edge, which is also a
+  // core edge, so the toggle and its copy differ for exactly one core cycle.
+  // Only the cfg reset restarts the pair, so no other reset makes a clear.
+  logic clear_seen;
+  logic clear_strobe;
+
+  always_ff @(posedge clk) begin
+    if (cfg_rst) begin
+      clear_seen <= 1'b0;
+    end else begin
+      clear_seen <= reg_clear_toggle;
+    end
+  end
+
+  assign clear_strobe = reg_clear_toggle != clear_seen && !cfg_rst;
+
+  logic [COUNTERS-1:0] count_event;
+  logic [31:0]         counter_value [COUNTERS];
+
+  assign count_event[CNT_TX_PACKETS] = x_valid && x_head;
+  assign count_event[CNT_REPLAYS] = replay_start;
+  assign count_event[CNT_REPLAYED_FLITS] = send_data && !first_send;
+  assign count_event[CNT_ACKS_SENT] = send_control && control_type == TYPE_ACK;
+  assign count_event[CNT_INITS_SENT] = send_control && control_type == TYPE_INIT;
+  assign count_event[CNT_LINK_RESTARTS] = restart;
+  assign count_event[CNT_RETRY_GATE_CYCLES] = retry_enable;
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    // A clear in the same cycle as an event leaves the event counted.
+    always_ff @(posedge clk) begin
+      if (link_rst) begin
+        counter_value[i] <= '0;
+      end else if (clear_strobe && reg_index == 4'(i)) begin
+        counter_value[i] <= 32'(count_event[i]);
+      end else if (count_event[i] && counter_value[i] != '1) begin
+        counter_value[i] <= counter_value[i] + 32'd1;
+      end
+    end
+  end
+
+  // REGISTER READ
+  logic [1:0]       state_code;
+  logic [SEQ_W-1:0] next_new_seq;
+
+  assign next_new_seq = acked + SEQ_W'(1) + SEQ_W'(outstanding);
+
+  assign state_code = !running ? 2'd0 : (replay_pending || replaying) ? 2'd2 : 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (link_rst) begin
+      reg_rdata <= '0;
+    end else if (reg_index < 4'(COUNTERS)) begin
+      reg_rdata <= counter_value[reg_index[2:0]];
+    end else if (reg_index == REG_T_SEQ) begin
+      reg_rdata <= 32'(next_new_seq);
+    end else if (reg_index == REG_ACKED) begin
+      reg_rdata <= 32'(acked);
+    end else if (reg_index == REG_STATE) begin
+      reg_rdata <= 32'(state_code);
+    end else begin
+      reg_rdata <= '0;
+    end
+  end
+
+  // INTERFACE RULES
+  // The crossbar's credit rules, as far as this end can see them: its own
+  // count lags ours by the pulses in flight, so 15 held by it means at least
+  // 15 here.
+  assert property (@(posedge clk) disable iff (link_rst) x_valid |=> !x_valid);
+  assert property (@(posedge clk) disable iff (link_rst) x_valid |-> granted != '0);
+  assert property (@(posedge clk) disable iff (link_rst) (x_valid && x_head) |-> granted >= (ADDR_W+1)'(XBAR_START_CREDITS));
+  assert property (@(posedge clk) disable iff (link_rst) x_valid |-> x_flit[F_HT_LSB +: 2] != HT_CONTROL);
+  assert property (@(posedge clk) disable iff (link_rst) x_valid |-> (x_head == !intake_in_packet));
+  assert property (@(posedge clk) disable iff (link_rst) committed <= (PTR_W+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (link_rst) !(send_read && x_late));
+  assert property (@(posedge clk) disable iff (link_rst) load |-> !(c_valid && !c_second));
+  assert property (@(posedge clk) disable iff (link_rst) !(d1_valid && r2_valid));
+  assert property (@(posedge clk) disable iff (rst) out_valid |-> pcs_credits != '0);
+  assert property (@(posedge clk) disable iff (rst) !(pcs_credit_in && pcs_credits == '1));
+
+endmodule

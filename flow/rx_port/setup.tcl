@@ -1,0 +1,59 @@
+set design rx_port
+
+# FLOORPLAN
+# Synthesized cells, their scan growth and the SRAMs fill this share of the core.
+set utilization 0.54
+# Taps, port buffers, the scan_en tree and repair may add this much by the
+# end of placement.
+set utilization_ceiling 0.60
+set aspect_ratio 1.0
+# Outline, margin and SRAM origins step in 2.16 um: eight rows and 45 M4
+# tracks, so that rows, taps and the SRAMs' M4 pins stay on the same grid.
+set floorplan_step 2.16
+set core_margin 2.16
+set site asap7sc7p5t
+
+# SRAMS
+set lane_fifo_master fakeregfile_32x46
+set buffer_master fakeregfile_128x64
+set codeword_buffers {*u_buffer_*}
+set bypass_buffers {*u_bypass_*}
+# Eight rows on every side, room for the M4 escapes of the SRAM pins.
+set sram_halo 2.16
+set macro_orients {R0 MY}
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 24
+# Rows shorter than this beside a macro would get no tap, so they are dropped.
+set row_min_width 14
+
+# PINS
+set pin_layer_north_south M5
+set pin_layer_east_west M4
+set clock_pins {core_clk cfg_clk}
+set north_pins {xbar_rx_* link_* cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_ready cfg_rdata* core_rst_n cfg_rst_n}
+set west_pins {scan_clk test_mode scan_en scan_in* scan_out*}
+set lane_count 4
+set lane_width 32
+set lane_pin_pitch 0.432
+
+# ROUTING
+set top_layer M6
+set routing_layers M2-M6
+set clock_layers M4-M6
+
+# CLOCKS
+set test_clock_ports {scan_clk test_mode}
+set root_clock_port core_clk
+set asynchronous_inputs {core_rst_n cfg_rst_n rx_lane_rst_n*}
+
+# SCAN
+set scan_chains 4
+set scan_enable_port scan_en
+set lockup_cell DLLx1_ASAP7_75t_R
+set chain_end_clock core_clk
+
+# PLACEMENT
+set place_density 0.62
+set slvt_share_limit 0.25

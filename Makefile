@@ -1,0 +1,85 @@
+BUILD := build
+THREADS := 8
+SYNTH_EFFORT := medium
+SDC_HELPER_DIR := /opt/signoff
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+include flow/platform.mk
+include tools/flow.mk
+-include model/model.mk
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE ci-flow floorplan-check
+FORCE:
+
+# SOURCES
+RTL_PACKAGES := rtl/ananke_pkg.sv $(filter-out rtl/ananke_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
+RTL := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+
+# BLOCKS
+BLOCKS := rx_port ananke_pcs
+LANE_CLOCKS = $(foreach lane,$(shell seq 0 $(1)),rx_lane_clk[$(lane)])
+rx_port_BLACKBOXES :=
+rx_port_CLOCKS := core_clk cfg_clk $(call LANE_CLOCKS,3) scan_clk
+ananke_pcs_BLACKBOXES := rx_port
+ananke_pcs_CLOCKS := core_clk $(call LANE_CLOCKS,15) scan_clk
+FLOW_SCRIPTS := flow/platform.mk $(wildcard flow/common/*.tcl flow/scan/*.tcl)
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a stage's inputs and settings, and is rewritten
+# only when they change, so a stage reruns when its inputs' content changes
+# and never for a date alone.
+# $(call stamp,STAMP,FILES,SETTINGS)
+define stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+# STAGES
+define block_rules
+$(1)_FLOW_SDC := constraints/$(1)/flow.sdc
+$(1)_CONSTRAINTS = $$(sort $$(wildcard constraints/$(1)/*.sdc))
+
+$(BUILD)/$(1)/synth.stamp: FORCE
+	$$(call stamp,$$@,$$(RTL) $$($(1)_CONSTRAINTS) tools/synth.tcl tools/flow.mk,$$(SLOW_CELL_LIBS) $$(SRAM_LIBS) $$(SYNTH_DONT_USE) $$(SYNTH_EFFORT) $$($(1)_BLACKBOXES))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
+	$$(call run_synthesis,$(1),$(1),$$(RTL),$$($(1)_FLOW_SDC),$$($(1)_BLACKBOXES),$(BUILD)/$(1))
+	$(PYTHON) scripts/unit_cells.py $$@ --lef $$(TECH_LEF) $$(CELL_LEFS) $$(SRAM_LEFS) > $(BUILD)/$(1)/reports/units.txt
+
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v FORCE
+	$$(call stamp,$$@,$$< flow/floorplan.tcl $$(FLOW_SCRIPTS) $$(wildcard flow/$(1)/*.tcl) $$($(1)_CONSTRAINTS),$$(LAYOUT_DONT_USE) $$(THREADS))
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
+	$$(call run_layout,$(1),floorplan,$(BUILD)/$(1)/floorplan.log)
+
+$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.odb FORCE
+	$$(call stamp,$$@,$$< flow/place.tcl $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl $$($(1)_CONSTRAINTS),$$(LAYOUT_DONT_USE) $$(THREADS))
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
+	$$(call run_layout,$(1),place,$(BUILD)/$(1)/place.log)
+
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/$(1)/place.def PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) eqcheck-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+place-$(1): $(BUILD)/$(1)/place.odb
+picture-$(1): $(BUILD)/$(1)/place.png
+
+eqcheck-$(1): $(BUILD)/$(1)/place.odb
+	$$(call run_equivalence,$(1),$(1),$$(RTL),$$($(1)_BLACKBOXES),$$($(1)_CLOCKS))
+endef
+$(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+
+# CHECKS
+floorplan-check: $(BUILD)/rx_port/place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/rx_port/place.def --settings flow/rx_port/setup.tcl \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+
+ci-flow: place-rx_port floorplan-check

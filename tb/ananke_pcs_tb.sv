@@ -1,0 +1,1222 @@
+`timescale 1ns / 1ps
+
+module tb;
+
+  import tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real         core_period = 0.888889;
+  real         scan_period = 4.0;
+  bit          scan_clock_on = 1'b0;
+  logic        core_clk;
+  logic        scan_clk;
+  logic        core_rst_n;
+  logic        cfg_rst_n;
+  logic [15:0] rx_lane_rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  // DESIGN PINS
+  logic [15:0]   rx_lane_clk;
+  logic [511:0]  rx_lane_data;
+  logic [3:0]    xbar_rx_valid;
+  logic [1023:0] xbar_rx_flit;
+  logic [3:0]    xbar_rx_error;
+  logic [3:0]    xbar_rx_credit;
+  logic [3:0]    xbar_tx_valid;
+  logic [1023:0] xbar_tx_flit;
+  logic [3:0]    xbar_tx_credit;
+  logic [3:0]    pcs_tx_valid;
+  logic [1023:0] pcs_tx_flit;
+  logic [3:0]    pcs_tx_credit;
+  logic          cfg_clk_out;
+  logic          axi_awvalid;
+  logic          axi_awready;
+  logic [11:0]   axi_awaddr;
+  logic          axi_wvalid;
+  logic          axi_wready;
+  logic [31:0]   axi_wdata;
+  logic [3:0]    axi_wstrb;
+  logic          axi_bvalid;
+  logic          axi_bready;
+  logic [1:0]    axi_bresp;
+  logic          axi_arvalid;
+  logic          axi_arready;
+  logic [11:0]   axi_araddr;
+  logic          axi_rvalid;
+  logic          axi_rready;
+  logic [31:0]   axi_rdata;
+  logic [1:0]    axi_rresp;
+
+  string       test_name;
+  int          errors;
+  longint      watchdog_cycles = 30000;
+  bit          reset_checks_on = 1'b0;     // outputs are judged once the first reset has acted
+
+  // DESIGN
+  ananke_pcs dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .rx_lane_clk    (rx_lane_clk),
+    .rx_lane_rst_n  (rx_lane_rst_n),
+    .rx_lane_data   (rx_lane_data),
+    .xbar_rx_valid  (xbar_rx_valid),
+    .xbar_rx_flit   (xbar_rx_flit),
+    .xbar_rx_error  (xbar_rx_error),
+    .xbar_rx_credit (xbar_rx_credit),
+    .xbar_tx_valid  (xbar_tx_valid),
+    .xbar_tx_flit   (xbar_tx_flit),
+    .xbar_tx_credit (xbar_tx_credit),
+    .pcs_tx_valid   (pcs_tx_valid),
+    .pcs_tx_flit    (pcs_tx_flit),
+    .pcs_tx_credit  (pcs_tx_credit),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awaddr     (axi_awaddr),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .cfg_clk_out    (cfg_clk_out),
+    .scan_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // PORT MODELS
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    peer_model #(.PORT(p)) u_peer (
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n),
+      .lane_rst_n (rx_lane_rst_n[4 * p +: 4]),
+      .lane_clk   (rx_lane_clk[4 * p +: 4]),
+      .lane_data  (rx_lane_data[128 * p +: 128]),
+      .pcs_valid  (pcs_tx_valid[p]),
+      .pcs_flit   (pcs_tx_flit[256 * p +: 256]),
+      .pcs_credit (pcs_tx_credit[p])
+    );
+
+    xbar_model #(.PORT(p)) u_xbar (
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n),
+      .rx_valid   (xbar_rx_valid[p]),
+      .rx_flit    (xbar_rx_flit[256 * p +: 256]),
+      .rx_error   (xbar_rx_error[p]),
+      .rx_credit  (xbar_rx_credit[p]),
+      .tx_valid   (xbar_tx_valid[p]),
+      .tx_flit    (xbar_tx_flit[256 * p +: 256]),
+      .tx_credit  (xbar_tx_credit[p])
+    );
+  end
+
+  axi_master u_axi (
+    .clk     (cfg_clk_out),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awaddr  (axi_awaddr),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bresp   (axi_bresp),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .araddr  (axi_araddr),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp)
+  );
+
+  // CLOCK GENERATION
+  initial begin
+    real next_edge;
+    core_clk = 1'b0;
+    next_edge = core_period / 2.0;
+    forever begin
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
+      next_edge = next_edge + core_period / 2.0;
+    end
+  end
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  initial begin
+    scan_clk = 1'b0;
+    wait (scan_clock_on);
+    forever begin
+      #(scan_period / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // CHECKS
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR @%0d: %s", core_cycle, message);
+  endfunction
+
+  function automatic int total_errors();
+    int count;
+    count = errors + u_axi.errors;
+    for (int p = 0; p < PORTS; p++) count += peer[p].errors + xbar[p].errors;
+    return count;
+  endfunction
+
+  task automatic finish_run();
+    int count;
+    count = total_errors();
+    $display("FIGURE cycles %0d", core_cycle);
+    if (count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", count);
+    $finish;
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // WATCHDOG
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (core_cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+    finish_run();
+  end
+
+  // REGISTER ACCESS
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data, input logic [1:0] expect_response = 2'b00);
+    logic [1:0] response;
+    u_axi.read(address, data, response);
+    if (response != expect_response)
+      fail($sformatf("read of 0x%03h answered %0d, expected %0d", address, response, expect_response));
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, input logic [1:0] expect_response = 2'b00);
+    logic [1:0] response;
+    u_axi.write(address, data, response);
+    if (response != expect_response)
+      fail($sformatf("write of 0x%03h answered %0d, expected %0d", address, response, expect_response));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) fail($sformatf("%s (0x%03h) reads %0d, expected %0d", name, address, data, expected));
+  endtask
+
+  function automatic string port_reg_name(int word);
+    case (word)
+      P_CW_CORRECTED: return "CW_CORRECTED";
+      P_CW_UNCORRECTABLE: return "CW_UNCORRECTABLE";
+      P_SYMBOLS_CORRECTED: return "SYMBOLS_CORRECTED";
+      P_CW_DROPPED: return "CW_DROPPED";
+      P_LOST_BLOCKS_A: return "LOST_BLOCKS_A";
+      P_LOST_BLOCKS_B: return "LOST_BLOCKS_B";
+      P_CRCH_ERRORS_A: return "CRCH_ERRORS_A";
+      P_CRCH_ERRORS_B: return "CRCH_ERRORS_B";
+      P_CRCP_ERRORS_A: return "CRCP_ERRORS_A";
+      P_CRCP_ERRORS_B: return "CRCP_ERRORS_B";
+      P_PACKETS_A: return "PACKETS_A";
+      P_PACKETS_B: return "PACKETS_B";
+      P_STALE_DISCARDS: return "STALE_DISCARDS";
+      P_BYPASS_DROPS: return "BYPASS_DROPS";
+      P_ERROR_TAILS: return "ERROR_TAILS";
+      P_ALIGN_LOSSES: return "ALIGN_LOSSES";
+      P_FIFO_OVERFLOWS: return "FIFO_OVERFLOWS";
+      P_CORR_GATE_CYCLES: return "CORR_GATE_CYCLES";
+      P_R_EXP: return "R_EXP";
+      default: return $sformatf("word 0x%02h", word);
+    endcase
+  endfunction
+
+  task automatic port_expect(int port, int word, int expected);
+    reg_expect(port_reg(port, word), 32'(expected), $sformatf("port %0d %s", port, port_reg_name(word)));
+  endtask
+
+  task automatic port_read(int port, int word, output int value);
+    logic [31:0] data;
+    reg_read(port_reg(port, word), data);
+    value = int'(data);
+  endtask
+
+  task automatic tx_read(int port, int word, output int value);
+    logic [31:0] data;
+    reg_read(tx_reg(port, word), data);
+    value = int'(data);
+  endtask
+
+  // BRING-UP
+  task automatic configure_lanes();
+    // ports 0 and 2 at +100 ppm, 1 and 3 at -100 ppm, each with its own lane order and skew
+    g_port[0].u_peer.lane_period = 1.2411;
+    g_port[1].u_peer.lane_period = 1.24135;
+    g_port[2].u_peer.lane_period = 1.2411;
+    g_port[3].u_peer.lane_period = 1.24135;
+    g_port[0].u_peer.logical_of_physical = '{0, 1, 2, 3};
+    g_port[1].u_peer.logical_of_physical = '{2, 0, 3, 1};
+    g_port[2].u_peer.logical_of_physical = '{3, 2, 1, 0};
+    g_port[3].u_peer.logical_of_physical = '{1, 3, 0, 2};
+    // the logical lane with the most skew is the latest, a different one per port
+    g_port[0].u_peer.skew_bits = '{75, 20, 41, 3};
+    g_port[1].u_peer.skew_bits = '{9, 88, 30, 51};
+    g_port[2].u_peer.skew_bits = '{14, 0, 70, 37};
+    g_port[3].u_peer.skew_bits = '{33, 61, 5, 96};
+    g_port[0].u_peer.lane_phase = '{0.05, 0.36, 0.71, 0.94};
+    g_port[1].u_peer.lane_phase = '{0.52, 0.11, 0.83, 0.29};
+    g_port[2].u_peer.lane_phase = '{0.77, 0.60, 0.18, 0.45};
+    g_port[3].u_peer.lane_phase = '{0.23, 0.98, 0.40, 0.66};
+  endtask
+
+  task automatic start_peers();
+    g_port[0].u_peer.start();
+    g_port[1].u_peer.start();
+    g_port[2].u_peer.start();
+    g_port[3].u_peer.start();
+  endtask
+
+  task automatic power_on_reset();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    rx_lane_rst_n = '0;
+    cycles(24);
+    reset_checks_on = 1'b1;
+    @(negedge cfg_clk_out);
+    rx_lane_rst_n = '1;
+    cycles(4);
+    @(negedge cfg_clk_out);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+
+    // the lanes lock on the first marker, so the peers start once every side is out of reset
+    cycles(16);
+    for (int p = 0; p < PORTS; p++) peer[p].restart_stream = 1'b1;
+  endtask
+
+  task automatic wait_links_running(int limit);
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    forever begin
+      reg_read(REG_PORT_STATUS, status);
+      if (status[11:8] == 4'hF) break;
+      cycles(64);
+      waited += 64;
+      if (waited > limit) begin
+        fail($sformatf("links not running after %0d cycles, PORT_STATUS 0x%03h", limit, status));
+        break;
+      end
+    end
+  endtask
+
+  // COUNTER BASELINES
+  int base_corrected[PORTS];
+  int base_uncorrectable[PORTS];
+  int base_symbols[PORTS];
+  int base_error_tails[PORTS];
+  int base_good_packets[PORTS];
+  int base_tx_packets[PORTS];
+  int base_acks_only[PORTS];
+  int base_inits[PORTS];
+  int base_data_flits[PORTS];
+  int base_first_flits[PORTS];
+
+  task automatic clear_counters();
+    logic [31:0] unused;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = P_CW_CORRECTED; w <= P_CORR_GATE_CYCLES; w++) reg_write(port_reg(p, w), 32'h0);
+      for (int w = T_TX_PACKETS; w <= T_RETRY_GATE_CYCLES; w++) reg_write(tx_reg(p, w), 32'h0);
+      base_corrected[p] = peer[p].injected_codewords_corrected;
+      base_uncorrectable[p] = peer[p].injected_codewords_uncorrectable;
+      base_symbols[p] = peer[p].injected_symbols;
+      base_error_tails[p] = xbar[p].error_tails;
+      base_good_packets[p] = xbar[p].good_packets;
+      base_tx_packets[p] = xbar[p].tx_sent_packets;
+      base_acks_only[p] = peer[p].rx_acks_only;
+      base_inits[p] = peer[p].rx_inits;
+      base_data_flits[p] = peer[p].rx_data_flits;
+      base_first_flits[p] = peer[p].rx_first_flits;
+    end
+  endtask
+
+  // Counters that follow from what the models saw, checked once traffic has drained.
+  task automatic check_counters(int port, bit decoder_exact = 1'b1, bit path_a_clean = 1'b1);
+    int value_a;
+    int value_b;
+    if (decoder_exact) begin
+      port_expect(port, P_CW_CORRECTED, peer[port].injected_codewords_corrected - base_corrected[port]);
+      port_expect(port, P_CW_UNCORRECTABLE, peer[port].injected_codewords_uncorrectable - base_uncorrectable[port]);
+      port_expect(port, P_SYMBOLS_CORRECTED, peer[port].injected_symbols - base_symbols[port]);
+      port_expect(port, P_CW_DROPPED, 0);
+    end
+    if (path_a_clean) begin
+      port_expect(port, P_LOST_BLOCKS_A, 0);
+      port_expect(port, P_CRCH_ERRORS_A, 0);
+      port_expect(port, P_CRCP_ERRORS_A, 0);
+    end
+    port_expect(port, P_ERROR_TAILS, xbar[port].error_tails - base_error_tails[port]);
+    port_expect(port, P_FIFO_OVERFLOWS, 0);
+    port_read(port, P_PACKETS_A, value_a);
+    port_read(port, P_PACKETS_B, value_b);
+    if (value_a + value_b != xbar[port].good_packets - base_good_packets[port])
+      fail($sformatf("port %0d PACKETS_A %0d + PACKETS_B %0d, the crossbar took %0d good packets", port, value_a,
+                     value_b, xbar[port].good_packets - base_good_packets[port]));
+    reg_expect(tx_reg(port, T_TX_PACKETS), 32'(xbar[port].tx_sent_packets - base_tx_packets[port]),
+               $sformatf("port %0d TX_PACKETS", port));
+    reg_expect(tx_reg(port, T_ACKS_SENT), 32'(peer[port].rx_acks_only - base_acks_only[port]),
+               $sformatf("port %0d ACKS_SENT", port));
+    reg_expect(tx_reg(port, T_INITS_SENT), 32'(peer[port].rx_inits - base_inits[port]),
+               $sformatf("port %0d INITS_SENT", port));
+    reg_expect(tx_reg(port, T_REPLAYED_FLITS),
+               32'((peer[port].rx_data_flits - base_data_flits[port]) - (peer[port].rx_first_flits - base_first_flits[port])),
+               $sformatf("port %0d REPLAYED_FLITS", port));
+    reg_expect(tx_reg(port, T_STATE), 32'd1, $sformatf("port %0d STATE", port));
+  endtask
+
+  // TRAFFIC
+  task automatic traffic(bit peer_on, bit xbar_on);
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].traffic_enable = peer_on;
+      xbar[p].tx_enable = xbar_on;
+    end
+  endtask
+
+  function automatic bit port_drained(int p);
+    int expected_peer;
+    expected_peer = peer[p].next_index;
+    return !xbar[p].rx_in_packet && xbar[p].expect_index == expected_peer && peer[p].unacked == 0
+           && !xbar[p].tx_in_packet && peer[p].rx_expect_epoch == xbar[p].tx_epoch
+           && peer[p].rx_expect_index == xbar[p].tx_next_index && xbar[p].tx_credits == 256;
+  endfunction
+
+  // Stop the sources and wait until every packet is delivered and acknowledged.
+  task automatic drain(int limit);
+    int waited;
+    bit done;
+    traffic(1'b0, 1'b0);
+    waited = 0;
+    forever begin
+      done = 1'b1;
+      for (int p = 0; p < PORTS; p++) if (!port_drained(p)) done = 1'b0;
+      if (done) break;
+      cycles(32);
+      waited += 32;
+      if (waited > limit) begin
+        for (int p = 0; p < PORTS; p++)
+          if (!port_drained(p))
+            fail($sformatf("port %0d not drained after %0d cycles: peer sent %0d, crossbar took up to %0d, %0d unacked; crossbar sent %0d.%0d, peer took up to %0d.%0d; %0d transmit credits",
+                           p, limit, peer[p].next_index, xbar[p].expect_index, peer[p].unacked, xbar[p].tx_epoch,
+                           xbar[p].tx_next_index, peer[p].rx_expect_epoch, peer[p].rx_expect_index, xbar[p].tx_credits));
+        break;
+      end
+    end
+  endtask
+
+  task automatic bring_up();
+    power_on_reset();
+    reg_write(REG_ACK_INTERVAL, 32'd128);
+    reg_write(REG_REPLAY_TIMEOUT, 32'd1024);
+    wait_links_running(6000);
+    clear_counters();
+  endtask
+
+  // ERROR SCHEDULING
+  // Line errors for the codeword that the peer builds at a given number.
+  task automatic codeword_errors(int port, int codeword, int symbols, int burst_start = -1, int block_low = 0,
+                                 int block_high = 19);
+    error_symbols[port].push_back(symbols);
+    error_burst_start[port].push_back(burst_start);
+    error_block_low[port].push_back(block_low);
+    error_block_high[port].push_back(block_high);
+    error_codeword[port].push_back(codeword);
+  endtask
+
+  task automatic flit_error(int port, int index, int flit, int block_bit);
+    bit_error_index[port].push_back(index);
+    bit_error_flit[port].push_back(flit);
+    bit_error_bit[port].push_back(block_bit);
+  endtask
+
+  function automatic int codeword_now(int port);
+    return int'(peer[port].codewords_built);
+  endfunction
+
+  // RUNS
+  task automatic run_workload();
+    longint window_start;
+    longint window_cycles;
+    longint clear_cycle[2][PORTS];
+    longint read_cycle[2][PORTS];
+    int gate_count[2][PORTS];
+    int root_open[PORTS];
+    int samples;
+    logic [31:0] status;
+    int rate;
+    int lowest;
+    int first;
+
+    bring_up();
+    traffic(1'b1, 1'b1);
+    cycles(1200);
+
+    // correctable codewords in the first half of the window keep the decoder busy
+    for (int p = 0; p < PORTS; p++) begin
+      first = codeword_now(p) + 6;
+      codeword_errors(p, first, 1 + p);
+      codeword_errors(p, first + 30, 7);
+      codeword_errors(p, first + 55, 3, 100 + 37 * p);
+      codeword_errors(p, first + 80, 2, -1, 18, 19);
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(port_reg(p, P_CORR_GATE_CYCLES), 32'h0);
+      clear_cycle[0][p] = u_axi.last_write_cycle;
+      reg_write(tx_reg(p, T_RETRY_GATE_CYCLES), 32'h0);
+      clear_cycle[1][p] = u_axi.last_write_cycle;
+      root_open[p] = 0;
+    end
+
+    // sustained window
+    @(negedge core_clk);
+    window_start = core_cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      xbar[p].window_flits = 0;
+      xbar[p].window_open = 1'b1;
+    end
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
+    samples = 0;
+    for (int s = 0; s < 20; s++) begin
+      cycles(360);
+      for (int p = 0; p < PORTS; p++) begin
+        reg_read(port_reg(p, P_STATUS), status);
+        if (status[5]) root_open[p]++;
+      end
+      samples++;
+    end
+    while (core_cycle < window_start + 9000) @(negedge core_clk);
+    for (int p = 0; p < PORTS; p++) xbar[p].window_open = 1'b0;
+    window_cycles = core_cycle - window_start;
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+
+    for (int p = 0; p < PORTS; p++) begin
+      port_read(p, P_CORR_GATE_CYCLES, gate_count[0][p]);
+      read_cycle[0][p] = core_cycle;
+      tx_read(p, T_RETRY_GATE_CYCLES, gate_count[1][p]);
+      read_cycle[1][p] = core_cycle;
+    end
+
+    lowest = 1 << 30;
+    for (int p = 0; p < PORTS; p++) begin
+      rate = int'(xbar[p].window_flits * 1000 / window_cycles);
+      $display("port %0d delivered %0d flits in %0d cycles", p, xbar[p].window_flits, window_cycles);
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE port_flits_per_kcycle %0d", lowest);
+    for (int p = 0; p < PORTS; p++) begin
+      $display("FIGURE corr_gate_on_pct_port%0d %0.2f", p,
+               100.0 * gate_count[0][p] / real'(read_cycle[0][p] - clear_cycle[0][p]));
+      $display("FIGURE retry_gate_on_pct_port%0d %0.2f", p,
+               100.0 * gate_count[1][p] / real'(read_cycle[1][p] - clear_cycle[1][p]));
+      $display("FIGURE root_gate_on_pct_port%0d %0.2f", p, 100.0 * root_open[p] / real'(samples));
+    end
+
+    drain(8000);
+    for (int p = 0; p < PORTS; p++) check_counters(p);
+  endtask
+
+  task automatic run_latency();
+    int codeword;
+    int index;
+    int worst_bypass;
+    int worst_corrected;
+
+    bring_up();
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].track_latency = 1'b1;
+      peer[p].length_fixed = 3;
+      peer[p].ack_interval = 1 << 30;
+      xbar[p].measure_latency = 1'b1;
+    end
+
+    // Heads in every block position, once clean and once damaged on the bypass
+    // path. A damaged head is followed by two quiet codewords so that its
+    // corrected copy is out before the next head arrives.
+    for (int p = 0; p < PORTS; p++) begin
+      codeword = codeword_now(p) + 4;
+      index = peer[p].next_index;
+      for (int position = 0; position < 20; position++) begin
+        slot_codeword[p].push_back(codeword);
+        slot_block[p].push_back(position);
+        codeword += 2;
+        index++;
+        slot_codeword[p].push_back(codeword);
+        slot_block[p].push_back(position);
+        if (position == 0) codeword_errors(p, codeword, 7, 0);
+        else flit_error(p, index, 0, 1 + 64 * (position % 4) + 17);
+        codeword += 3;
+        index++;
+      end
+      peer[p].packets_to_send = 40;
+    end
+    traffic(1'b1, 1'b0);
+    drain(20000);
+
+    worst_bypass = 0;
+    worst_corrected = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d: %0d bypass heads, worst %0d; %0d corrected heads, worst %0d", p, xbar[p].bypass_heads,
+               xbar[p].worst_bypass, xbar[p].corrected_heads, xbar[p].worst_corrected);
+      if (xbar[p].bypass_heads != 20 || xbar[p].corrected_heads != 20)
+        fail($sformatf("port %0d timed %0d bypass and %0d corrected heads, expected 20 each", p,
+                       xbar[p].bypass_heads, xbar[p].corrected_heads));
+      if (xbar[p].worst_bypass > worst_bypass) worst_bypass = int'(xbar[p].worst_bypass);
+      if (xbar[p].worst_corrected > worst_corrected) worst_corrected = int'(xbar[p].worst_corrected);
+    end
+    $display("FIGURE bypass_latency_cycles %0d", worst_bypass);
+    $display("FIGURE corrected_latency_cycles %0d", worst_corrected);
+    for (int p = 0; p < PORTS; p++) check_counters(p);
+  endtask
+
+  // Correctable codewords of every kind on ports 0 and 1, uncorrectable ones
+  // on ports 2 and 3, each at least three codewords from the last.
+  task automatic run_errors();
+    int codeword;
+    int index;
+
+    bring_up();
+    traffic(1'b1, 1'b1);
+    cycles(400);
+
+    for (int p = 0; p < PORTS; p++) begin
+      codeword = codeword_now(p) + 4;
+      if (p < 2) begin
+        for (int n = 1; n <= 7; n++) begin
+          codeword_errors(p, codeword, n);
+          codeword += 4;
+        end
+        codeword_errors(p, codeword, 7, 3 + 61 * p);
+        codeword += 4;
+        codeword_errors(p, codeword, 5, 516);
+        codeword += 4;
+        codeword_errors(p, codeword, 7, -1, 18, 19);
+        codeword += 4;
+        // two errored codewords back to back
+        codeword_errors(p, codeword, 2);
+        codeword_errors(p, codeword + 1, 3);
+        codeword += 5;
+      end else begin
+        codeword_errors(p, codeword, 8);
+        codeword += 6;
+        codeword_errors(p, codeword, 3);
+        codeword += 40;
+        codeword_errors(p, codeword, 9);
+        codeword += 6;
+        codeword_errors(p, codeword, 6, 200);
+      end
+    end
+
+    // single bit flips in the bypass copy of chosen packets
+    for (int p = 0; p < 2; p++) begin
+      index = peer[p].next_index + 30;
+      flit_error(p, index, 0, 1 + 8);                // T-Seq: CRC-H fails
+      flit_error(p, index + 3, 1, 1 + 100);          // body: forwarded, then closed
+      flit_error(p, index + 6, -1, 0);               // tail block header: a lost block
+      flit_error(p, index + 9, -1, 1);               // tail HT
+      flit_error(p, index + 12, -1, 2);              // tail HT
+      flit_error(p, index + 15, -2, 257 - 39);       // reaches the tail's HT through the descrambler
+      flit_error(p, index + 18, -2, 257 - 58);       // the same through the other tap
+      flit_error(p, index + 21, -2, 256);            // last bit before the tail
+      flit_error(p, index + 24, -1, 1 + 240);        // CRC-P field
+    end
+
+    cycles(5000);
+    drain(12000);
+    for (int p = 0; p < PORTS; p++) check_counters(p, 1'b1, p < 2);
+  endtask
+
+  // A packet destroyed on both paths behind later packets that fill the bypass
+  // buffer (ports 0 and 1), and a buffered bypass copy that fails CRC-P while
+  // its corrected copy waits (ports 2 and 3).
+  task automatic run_dualloss();
+    int codeword;
+    int index;
+
+    bring_up();
+    traffic(1'b1, 1'b1);
+    cycles(400);
+
+    for (int p = 0; p < PORTS; p++) begin
+      codeword = codeword_now(p) + 4;
+      index = peer[p].next_index + 20;
+      if (p < 2) begin
+        codeword_errors(p, codeword, 9, -1, 2 + 5 * p, 3 + 5 * p);
+        codeword_errors(p, codeword + 60, 8, -1, 10, 12);
+      end else begin
+        for (int n = 0; n < 4; n++) begin
+          flit_error(p, index + 12 * n, 0, 1 + 30);             // head of packet k: bypass copy lost
+          flit_error(p, index + 12 * n + 1, 1 + n % 2, 1 + 77); // packet k+1 buffered, fails CRC-P
+          flit_error(p, index + 12 * n + 2, -1, 1 + 5);         // packet k+2 too
+        end
+      end
+    end
+
+    cycles(6000);
+    drain(12000);
+    for (int p = 0; p < PORTS; p++) check_counters(p, 1'b1, p >= 2);
+  endtask
+
+  // Crossbar credits run out mid-packet on ports 0 to 2 from the minimum
+  // grant, and the replay buffer fills on port 3 while the peer takes nothing.
+  task automatic run_credits();
+    for (int p = 0; p < PORTS; p++) xbar[p].rx_grant = 16;
+    bring_up();
+    traffic(1'b1, 1'b1);
+    cycles(300);
+
+    fork
+      for (int n = 0; n < 14; n++) begin
+        cycles(120 + 37 * n);
+        xbar[0].rx_return_enable = 1'b0;
+        cycles(40 + 23 * (n % 5));
+        xbar[0].rx_return_enable = 1'b1;
+      end
+      for (int n = 0; n < 4; n++) begin
+        cycles(400);
+        xbar[1].rx_return_period = 5;
+        cycles(250);
+        xbar[1].rx_return_period = 1;
+      end
+      begin
+        cycles(1500);
+        xbar[2].rx_return_enable = 1'b0;
+        cycles(900);
+        xbar[2].rx_return_enable = 1'b1;
+      end
+      begin
+        cycles(600);
+        peer[3].drop_packets_rx = 1 << 20;
+        cycles(1600);
+        peer[3].drop_packets_rx = 0;
+      end
+    join
+
+    cycles(2000);
+    drain(12000);
+    for (int p = 0; p < PORTS; p++) begin
+      if (xbar[p].tx_credits_max > 256) fail($sformatf("port %0d crossbar held %0d credits", p, xbar[p].tx_credits_max));
+      check_counters(p, 1'b1, 1'b0);
+    end
+  endtask
+
+  // Timer expiry at each flit of a 15-flit packet, dropped ACK-only packets in
+  // one-way traffic, and the first packet after an idle gap.
+  task automatic run_replay();
+    longint sent_cycle;
+    longint start;
+    int replays_before[PORTS];
+    int value;
+
+    bring_up();
+
+    // one-way traffic into the design, the last ACK-only from the design lost
+    for (int p = 0; p < PORTS; p++) peer[p].packets_to_send = 12;
+    traffic(1'b1, 1'b0);
+    cycles(400);
+    for (int p = 0; p < PORTS; p++) peer[p].drop_ack_only_rx = 1 + p % 2;
+    drain(8000);
+    for (int p = 0; p < PORTS; p++)
+      if (peer[p].replays_started == 0) fail($sformatf("port %0d peer never replayed after losing an ACK-only packet", p));
+
+    // one-way traffic out of the design, the peer's ACK-only lost on the lanes
+    for (int p = 0; p < PORTS; p++) begin
+      tx_read(p, T_REPLAYS, replays_before[p]);
+      xbar[p].tx_packets_left = 8;
+      peer[p].ack_delay = 200;
+    end
+    traffic(1'b0, 1'b1);
+    cycles(300);
+    for (int p = 0; p < PORTS; p++) peer[p].drop_ack_only_tx = 1;
+    drain(8000);
+    for (int p = 0; p < PORTS; p++) begin
+      tx_read(p, T_REPLAYS, value);
+      if (value == replays_before[p]) fail($sformatf("port %0d did not replay after its acknowledgment was lost", p));
+      peer[p].ack_delay = 24;
+    end
+
+    // first packet after an idle gap longer than the timeout, lost on the way;
+    // a timeout below the minimum must still wait 1024 cycles
+    reg_write(REG_REPLAY_TIMEOUT, 32'd200);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'd200, "REPLAY_TIMEOUT");
+    cycles(1500);
+    for (int p = 0; p < PORTS; p++) begin
+      tx_read(p, T_REPLAYS, replays_before[p]);
+      peer[p].drop_packets_rx = 1;
+      xbar[p].tx_packets_left = 1;
+      xbar[p].tx_length_fixed = 3;
+    end
+    sent_cycle = core_cycle;
+    traffic(1'b0, 1'b1);
+    cycles(900);
+    for (int p = 0; p < PORTS; p++) begin
+      tx_read(p, T_REPLAYS, value);
+      if (value != replays_before[p]) fail($sformatf("port %0d replayed within 900 cycles at a 200-cycle setting", p));
+    end
+    drain(3000);
+    for (int p = 0; p < PORTS; p++) begin
+      tx_read(p, T_REPLAYS, value);
+      if (value != replays_before[p] + 1) fail($sformatf("port %0d made %0d replays for one lost packet", p, value - replays_before[p]));
+    end
+    reg_write(REG_REPLAY_TIMEOUT, 32'd1024);
+
+    // Expiry at each flit position: a lost 3-flit packet starts the timer, and
+    // back-to-back 15-flit packets, one flit every two cycles, are running when
+    // it expires. Each trial shifts them by two cycles, so the 16 trials over
+    // four ports put the expiry on every flit of the 30-cycle period.
+    for (int trial = 0; trial < 4; trial++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        peer[p].drop_packets_rx = 1;
+        xbar[p].tx_packets_left = 1;
+        xbar[p].tx_length_fixed = 3;
+      end
+      traffic(1'b0, 1'b1);
+      start = core_cycle;
+      fork
+        for (int p = 0; p < PORTS; p++) begin
+          automatic int port = p;
+          automatic int shift = 4 * trial + p;
+          fork
+            begin
+              while (core_cycle < start + 1024 - 70 + 2 * shift) @(negedge core_clk);
+              xbar[port].tx_length_fixed = 15;
+              xbar[port].tx_packets_left = 5;
+            end
+          join_none
+        end
+      join
+      cycles(1300);
+      drain(4000);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      xbar[p].tx_length_fixed = 0;
+      xbar[p].tx_packets_left = -1;
+      peer[p].packets_to_send = -1;
+    end
+
+    // loaded both ways with a few losses on the way out
+    traffic(1'b1, 1'b1);
+    for (int n = 0; n < 3; n++) begin
+      cycles(700);
+      for (int p = 0; p < PORTS; p++) peer[p].drop_packets_rx = 1;
+    end
+    cycles(1500);
+    drain(8000);
+    for (int p = 0; p < PORTS; p++) check_counters(p);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    logic [11:0] unmapped[$];
+    int value;
+    int previous;
+
+    power_on_reset();
+
+    // reset values and read/write behaviour
+    reg_expect(REG_ID, 32'h414E_4B31, "ID");
+    reg_expect(REG_SCRATCH, 32'h0, "SCRATCH");
+    reg_expect(REG_REPLAY_TIMEOUT, 32'd2048, "REPLAY_TIMEOUT");
+    reg_expect(REG_ACK_INTERVAL, 32'd1024, "ACK_INTERVAL");
+    for (int p = 0; p < PORTS; p++) port_expect(p, P_CONTROL, 1);
+    reg_write(REG_SCRATCH, 32'hA5C3_0F96);
+    reg_expect(REG_SCRATCH, 32'hA5C3_0F96, "SCRATCH");
+    reg_write(REG_SCRATCH, 32'h5A3C_F069);
+    reg_expect(REG_SCRATCH, 32'h5A3C_F069, "SCRATCH");
+    reg_write(REG_REPLAY_TIMEOUT, 32'h0001_0300);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h0000_0300, "REPLAY_TIMEOUT");
+    reg_write(REG_ACK_INTERVAL, 32'd20);
+    reg_expect(REG_ACK_INTERVAL, 32'd20, "ACK_INTERVAL");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, 32'h414E_4B31, "ID after a write");
+
+    // unmapped addresses read 0 and take no write
+    unmapped = '{12'h014, 12'h0FC, 12'h154, 12'h1FC, 12'h254, 12'h3FC, 12'h528, 12'h6FC, 12'h800, 12'h900, 12'hFFC};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 32'h0, $sformatf("unmapped 0x%03h", unmapped[i]));
+    end
+    reg_expect(REG_SCRATCH, 32'h5A3C_F069, "SCRATCH after unmapped writes");
+
+    // a read and a write arriving together: the read is served first
+    u_axi.access(1'b1, 1'b1, REG_SCRATCH, REG_SCRATCH, 32'h1234_5678, 1'b0, read_data, read_response, write_response);
+    if (read_data != 32'h5A3C_F069 || read_response != 0 || write_response != 0)
+      fail($sformatf("read beside a write returned 0x%08h (%0d, %0d)", read_data, read_response, write_response));
+    reg_expect(REG_SCRATCH, 32'h1234_5678, "SCRATCH after the paired write");
+
+    reg_write(REG_ACK_INTERVAL, 32'd128);
+    reg_write(REG_REPLAY_TIMEOUT, 32'd1024);
+    wait_links_running(6000);
+    clear_counters();
+    traffic(1'b1, 1'b1);
+    cycles(500);
+
+    // read-only registers ignore writes
+    for (int p = 0; p < PORTS; p++) begin
+      port_read(p, P_R_EXP, previous);
+      reg_write(port_reg(p, P_R_EXP), 32'hFFF);
+      reg_write(port_reg(p, P_STATUS), 32'h0);
+      reg_read(port_reg(p, P_STATUS), data);
+      if (data[0] != 1'b1) fail($sformatf("port %0d STATUS shows no alignment under traffic", p));
+      reg_write(tx_reg(p, T_STATE), 32'h2);
+      reg_expect(tx_reg(p, T_STATE), 32'd1, $sformatf("port %0d STATE", p));
+    end
+
+    // Counters clear on any write and count again. Each clear lands at a
+    // different phase against the events of a loaded port.
+    for (int n = 0; n < 12; n++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        reg_write(tx_reg(p, T_TX_PACKETS), 32'hFFFF_FFFF);
+        reg_write(port_reg(p, P_PACKETS_B), 32'(n));
+      end
+      cycles(3 + n);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(port_reg(p, P_PACKETS_A), 32'h0);
+      reg_write(port_reg(p, P_CW_CORRECTED), 32'h0);
+    end
+    traffic(1'b0, 1'b0);
+    cycles(2000);
+    for (int p = 0; p < PORTS; p++) begin
+      port_read(p, P_PACKETS_B, value);
+      port_read(p, P_PACKETS_A, previous);
+      if (value + previous > xbar[p].good_packets || value == 0)
+        fail($sformatf("port %0d counted %0d + %0d packets after its clears", p, value, previous));
+    end
+    drain(8000);
+  endtask
+
+  // RESET HELPERS
+  // Outputs of a domain in reset stay quiet once the reset has acted.
+  bit quiet_check_core;
+  bit [PORTS-1:0] quiet_check_port;
+
+  always @(negedge core_clk) begin
+    if (quiet_check_core && (xbar_rx_valid != 0 || pcs_tx_valid != 0 || xbar_tx_credit != 0))
+      fail($sformatf("outputs active in core reset: xbar_rx_valid %b pcs_tx_valid %b xbar_tx_credit %b",
+                     xbar_rx_valid, pcs_tx_valid, xbar_tx_credit));
+    for (int p = 0; p < PORTS; p++)
+      if (quiet_check_port[p] && (xbar_rx_valid[p] || pcs_tx_valid[p] || xbar_tx_credit[p]))
+        fail($sformatf("port %0d outputs active while the port is disabled", p));
+  end
+
+  bit axi_quiet_check;
+
+  always @(negedge cfg_clk_out)
+    if (axi_quiet_check && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
+      fail("AXI handshake signals active in cfg reset");
+
+  task automatic expect_transmit_credits(int port, int limit);
+    int waited;
+    waited = 0;
+    while (xbar[port].tx_credits != 256 && waited < limit) begin
+      cycles(8);
+      waited += 8;
+    end
+    cycles(40);
+    if (xbar[port].tx_credits != 256)
+      fail($sformatf("port %0d crossbar holds %0d transmit credits after the restart, expected 256", port,
+                     xbar[port].tx_credits));
+  endtask
+
+  task automatic wait_open_packet(int port, int limit);
+    int waited;
+    waited = 0;
+    while (!(xbar[port].rx_in_packet) && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // Each reset alone in mid-traffic, with an access in the first cycle after it.
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [1:0] response;
+    int count_before;
+    int count_after;
+    int tails;
+    bit in_packet;
+
+    scan_clock_on = 1'b1;
+    bring_up();
+    traffic(1'b1, 1'b1);
+    cycles(800);
+
+    // cfg reset: the AXI ports take nothing and traffic goes on
+    tx_read(0, T_TX_PACKETS, count_before);
+    @(negedge cfg_clk_out);
+    cfg_rst_n = 1'b0;
+    repeat (4) @(negedge cfg_clk_out);
+    axi_quiet_check = 1'b1;
+    repeat (40) @(negedge cfg_clk_out);
+    axi_quiet_check = 1'b0;
+    cfg_rst_n = 1'b1;
+    u_axi.read(REG_ID, data, response, 1'b1);
+    if (data != 32'h414E_4B31 || response != 0) fail($sformatf("first read after cfg reset: 0x%08h (%0d)", data, response));
+    reg_expect(REG_SCRATCH, 32'h0, "SCRATCH after cfg reset");
+    reg_expect(REG_REPLAY_TIMEOUT, 32'd2048, "REPLAY_TIMEOUT after cfg reset");
+    reg_expect(REG_ACK_INTERVAL, 32'd1024, "ACK_INTERVAL after cfg reset");
+    for (int p = 0; p < PORTS; p++) port_expect(p, P_CONTROL, 1);
+    tx_read(0, T_TX_PACKETS, count_after);
+    if (count_after <= count_before) fail($sformatf("TX_PACKETS went from %0d to %0d across a cfg reset", count_before, count_after));
+    reg_write(REG_ACK_INTERVAL, 32'd128);
+    reg_write(REG_REPLAY_TIMEOUT, 32'd1024);
+    cycles(600);
+
+    // one lane reset on port 1, in the middle of a forwarded packet
+    port_read(1, P_ALIGN_LOSSES, count_before);
+    tails = xbar[1].error_tails;
+    wait_open_packet(1, 400);
+    in_packet = xbar[1].rx_in_packet;
+    rx_lane_rst_n[4 * 1 + 2] = 1'b0;
+    cycles(30);
+    @(negedge cfg_clk_out);
+    rx_lane_rst_n[4 * 1 + 2] = 1'b1;
+    u_axi.read(port_reg(1, P_ALIGN_LOSSES), data, response, 1'b1);
+    if (response != 0) fail($sformatf("first read after the lane reset answered %0d", response));
+    cycles(200);
+    if (xbar[1].rx_in_packet) fail("port 1 packet left open at the crossbar after its lane reset");
+    if (in_packet && xbar[1].error_tails == tails) fail("port 1 packet cut by the lane reset was not closed with an error tail");
+    port_expect(1, P_ALIGN_LOSSES, count_before + 1);
+    reg_read(port_reg(1, P_STATUS), data);
+    if (data[0]) fail("port 1 still aligned after its lane reset");
+    cycles(400);
+
+    // port 2 disabled and enabled, with its crossbar port quiesced
+    xbar[2].tx_enable = 1'b0;
+    while (xbar[2].tx_in_packet) @(negedge core_clk);
+    xbar[2].quiesced = 1'b1;
+    reg_write(port_reg(2, P_CONTROL), 32'h0);
+    cycles(16);
+    quiet_check_port[2] = 1'b1;
+    port_expect(2, P_CONTROL, 0);
+    reg_read(port_reg(2, P_CW_CORRECTED), data, 2'b10);
+    if (data != 0) fail("read of a port in port reset returned data");
+    reg_read(tx_reg(2, T_TX_PACKETS), data, 2'b10);
+    reg_write(tx_reg(2, T_TX_PACKETS), 32'h0, 2'b10);
+    reg_read(REG_PORT_STATUS, data);
+    if (data[2]) fail("PORT_STATUS shows port 2 enabled");
+    cycles(300);
+    quiet_check_port[2] = 1'b0;
+    reg_write(port_reg(2, P_CONTROL), 32'h1);
+    u_axi.read(REG_PORT_STATUS, data, response, 1'b1);
+    if (response != 0) fail($sformatf("first read after the port enable answered %0d", response));
+    xbar[2].quiesced = 1'b0;
+    expect_transmit_credits(2, 2000);
+
+    // core reset: the neighbours' credit endpoints reset with us
+    cycles(300);
+    @(negedge cfg_clk_out);
+    core_rst_n = 1'b0;
+    cycles(8);
+    quiet_check_core = 1'b1;
+    reg_read(port_reg(0, P_PACKETS_B), data, 2'b10);
+    reg_read(tx_reg(3, T_T_SEQ), data, 2'b10);
+    reg_write(port_reg(1, P_CW_CORRECTED), 32'h0, 2'b10);
+    reg_write(REG_SCRATCH, 32'h0000_C0DE);
+    reg_expect(REG_SCRATCH, 32'h0000_C0DE, "SCRATCH in core reset");
+    cycles(20);
+    quiet_check_core = 1'b0;
+    @(negedge cfg_clk_out);
+    core_rst_n = 1'b1;
+    u_axi.read(port_reg(0, P_R_EXP), data, response, 1'b1);
+    if (!((response == 0 && data == 0) || (response == 2'b10 && data == 0)))
+      fail($sformatf("first read after core reset: 0x%08h (%0d)", data, response));
+    for (int p = 0; p < PORTS; p++) expect_transmit_credits(p, 2000);
+    for (int p = 0; p < PORTS; p++) begin
+      port_expect(p, P_R_EXP, 0);
+      reg_expect(tx_reg(p, T_T_SEQ), 32'd0, $sformatf("port %0d T_SEQ after core reset", p));
+      port_expect(p, P_PACKETS_A, 0);
+      port_expect(p, P_PACKETS_B, 0);
+    end
+    cycles(500);
+  endtask
+
+  // The link start after a restart of either end: the peer's link layer on
+  // port 3, a port disable on port 2 and a core reset of ours. Our ends
+  // realign on a fresh marker: the lanes are reset with them and the peer's
+  // transmit PCS starts again.
+  task automatic run_init();
+    bring_up();
+    traffic(1'b1, 1'b1);
+    cycles(1000);
+
+    peer[3].restart_link = 1'b1;
+    cycles(1500);
+
+    xbar[2].tx_enable = 1'b0;
+    while (xbar[2].tx_in_packet) @(negedge core_clk);
+    xbar[2].quiesced = 1'b1;
+    reg_write(port_reg(2, P_CONTROL), 32'h0);
+    rx_lane_rst_n[11:8] = 4'h0;
+    cycles(200);
+    rx_lane_rst_n[11:8] = 4'hF;
+    reg_write(port_reg(2, P_CONTROL), 32'h1);
+    xbar[2].quiesced = 1'b0;
+    xbar[2].tx_enable = 1'b1;
+    cycles(20);
+    peer[2].restart_stream = 1'b1;
+    cycles(2500);
+
+    @(negedge cfg_clk_out);
+    core_rst_n = 1'b0;
+    rx_lane_rst_n = '0;
+    cycles(40);
+    core_rst_n = 1'b1;
+    rx_lane_rst_n = '1;
+    cycles(20);
+    for (int p = 0; p < PORTS; p++) peer[p].restart_stream = 1'b1;
+    reg_write(REG_ACK_INTERVAL, 32'd128);
+    cycles(2500);
+    drain(10000);
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d: %0d packets delivered again after a restart of ours", p, xbar[p].duplicates_after_reset);
+      if (xbar[p].tx_credits != 256) fail($sformatf("port %0d crossbar holds %0d transmit credits", p, xbar[p].tx_credits));
+    end
+  endtask
+
+  // REFERENCE VECTORS
+  logic [31:0]  file_words[VECTOR_WORDS];
+  logic [327:0] file_lines[VECTOR_LINES];
+  logic [31:0]  file_summary[16];
+
+  task automatic load_vectors(int port, string folder);
+    string name;
+    for (int l = 0; l < 4; l++) begin
+      for (int w = 0; w < VECTOR_WORDS; w++) file_words[w] = '0;
+      name = $sformatf("%s/lane%0d.hex", folder, l);
+      $readmemh(name, file_words);
+      for (int w = 0; w < VECTOR_WORDS; w++) vector_lane[port][l][w] = file_words[w];
+    end
+    for (int n = 0; n < VECTOR_LINES; n++) file_lines[n] = '0;
+    name = $sformatf("%s/xbar.hex", folder);
+    $readmemh(name, file_lines);
+    for (int n = 0; n < VECTOR_LINES; n++) vector_xbar[port][n] = file_lines[n];
+    for (int n = 0; n < 16; n++) file_summary[n] = '0;
+    name = $sformatf("%s/summary.hex", folder);
+    $readmemh(name, file_summary);
+    for (int n = 0; n < 16; n++) vector_summary[port][n] = int'(file_summary[n]);
+    if (vector_summary[port][0] == 0 || vector_summary[port][0] > VECTOR_WORDS || vector_summary[port][1] == 0)
+      fail($sformatf("vectors in %s missing or too long", folder));
+    playback[port] = 1'b1;
+  endtask
+
+  // Each port plays one of the reference model's scenarios.
+  task automatic run_vectors();
+    string folder[PORTS];
+    int waited;
+    bit done;
+    logic [31:0] status;
+
+    folder = '{"tests/cases/vectors", "tests/cases/latency", "tests/cases/errors", "tests/cases/dualloss"};
+    for (int p = 0; p < PORTS; p++) begin
+      load_vectors(p, folder[p]);
+      xbar[p].measure_latency = 1'b1;
+    end
+
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    rx_lane_rst_n = '0;
+    cycles(24);
+    reset_checks_on = 1'b1;
+    @(negedge cfg_clk_out);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    cycles(20);
+    rx_lane_rst_n = '1;
+
+    waited = 0;
+    forever begin
+      cycles(100);
+      waited += 100;
+      done = 1'b1;
+      for (int p = 0; p < PORTS; p++) if (!g_port_vector_done(p)) done = 1'b0;
+      if (done || waited > 14000) break;
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      if (!g_port_vector_done(p)) fail($sformatf("port %0d stopped short of the end of %s", p, folder[p]));
+      if (xbar[p].good_packets != vector_summary[p][3] || xbar[p].good_flits != vector_summary[p][4])
+        fail($sformatf("port %0d took %0d good packets of %0d flits, %s lists %0d of %0d", p, xbar[p].good_packets,
+                       xbar[p].good_flits, folder[p], vector_summary[p][3], vector_summary[p][4]));
+      port_expect(p, P_CW_CORRECTED, vector_summary[p][8]);
+      port_expect(p, P_CW_UNCORRECTABLE, vector_summary[p][9]);
+      port_expect(p, P_SYMBOLS_CORRECTED, vector_summary[p][10]);
+      $display("port %0d %s: %0d bypass heads, worst %0d; %0d corrected heads, worst %0d", p, folder[p],
+               xbar[p].bypass_heads, xbar[p].worst_bypass, xbar[p].corrected_heads, xbar[p].worst_corrected);
+    end
+    reg_read(REG_PORT_STATUS, status);
+    if (status[11:8] != 4'hF) fail($sformatf("PORT_STATUS 0x%03h after the vector streams", status));
+  endtask
+
+  function automatic bit g_port_vector_done(int port);
+    case (port)
+      0: return g_port[0].u_xbar.vector_done();
+      1: return g_port[1].u_xbar.vector_done();
+      2: return g_port[2].u_xbar.vector_done();
+      default: return g_port[3].u_xbar.vector_done();
+    endcase
+  endfunction
+
+  initial begin
+    errors = 0;
+    core_cycle = 0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    rx_lane_rst_n = '0;
+    tables_init();
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+
+    configure_lanes();
+    start_peers();
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "errors": run_errors();
+      "dualloss": run_dualloss();
+      "credits": run_credits();
+      "replay": run_replay();
+      "registers": run_registers();
+      "vectors": run_vectors();
+      "resets": run_resets();
+      "init": run_init();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

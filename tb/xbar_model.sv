@@ -1,0 +1,368 @@
+module xbar_model #(
+  parameter int PORT = 0
+) (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         rx_valid,
+  input  logic [255:0] rx_flit,
+  input  logic         rx_error,
+  output logic         rx_credit,
+  output logic         tx_valid,
+  output logic [255:0] tx_flit,
+  input  logic         tx_credit
+);
+
+  import tb_pkg::*;
+
+  // RECEIVE STATE
+  int          rx_grant_left;
+  int          rx_return_owed;
+  int          rx_return_timer;
+  int          rx_wait;
+  bit          rx_was_reset;
+  logic [255:0] rx_head;
+  int          rx_count;
+  int          rx_index;
+  logic [31:0] rx_crc;
+  bit          resync;                       // after our end restarted, take the next packet as the start
+  int          last_good_index;
+  int          heads_seen[int];
+
+  // VECTOR CHECKS
+  int          vector_position;
+  int          vector_head_position;
+  bit          vector_closing;
+  bit          vector_good;
+
+  // TRANSMIT STATE
+  logic [31:0] tx_tag;
+  int          tx_position;
+  int          tx_length;
+  int          tx_wait;
+  longint      tx_last_flit_cycle;
+  bit          held;                         // in reset or quiesced last cycle
+
+  function automatic void fail(string message);
+    xbar[PORT].errors++;
+    $display("ERROR port %0d crossbar @%0d: %s", PORT, core_cycle, message);
+  endfunction
+
+  // RECEIVE CHECKS
+  function automatic void open_packet(logic [255:0] flit);
+    int index;
+    longint latency;
+    rx_head = flit;
+    rx_count = 1;
+    xbar[PORT].rx_in_packet = 1'b1;
+    index = int'(flit[95:64]);
+    rx_index = index;
+    rx_crc = crc32_bytes(32'hFFFF_FFFF, flit, 32);
+    if (flit[1:0] != HT_HEAD) fail($sformatf("packet starts with HT %b", flit[1:0]));
+    if (!head_crc_good(flit)) fail("forwarded head with a bad CRC-H");
+    if (flit[127:96] != stream_tag(0, PORT, 0) || !payload_matches(flit, flit[127:96], index, 0, int'(flit[35:32])))
+      fail($sformatf("head of packet %0d differs from what the peer sent", index));
+    if (flit[35:32] < 3) fail("head with Len below 3");
+
+    if (xbar[PORT].measure_latency && head_ready_cycle[PORT].exists(index)) begin
+      latency = core_cycle - head_ready_cycle[PORT][index];
+      if (head_damaged[PORT].exists(index) || heads_seen.exists(index)) begin
+        xbar[PORT].corrected_heads++;
+        if (latency > xbar[PORT].worst_corrected) xbar[PORT].worst_corrected = latency;
+      end else begin
+        xbar[PORT].bypass_heads++;
+        if (latency > xbar[PORT].worst_bypass) xbar[PORT].worst_bypass = latency;
+      end
+    end
+    heads_seen[index] = 1;
+  endfunction
+
+  function automatic void close_packet(bit error_flag);
+    int length;
+    int index;
+    length = int'(rx_head[35:32]);
+    index = rx_index;
+    xbar[PORT].rx_in_packet = 1'b0;
+    if (error_flag) begin
+      xbar[PORT].error_tails++;
+      return;
+    end
+    if (rx_count != length) fail($sformatf("packet %0d closed after %0d of %0d flits without the error flag",
+                                           index, rx_count, length));
+    if (rx_crc != rx_flit[255:224] && rx_count == length) fail($sformatf("packet %0d delivered with a bad CRC-P", index));
+
+    if (resync) begin
+      if (index > last_good_index + 1)
+        fail($sformatf("after the restart packet %0d arrived first, %0d was the last before it", index, last_good_index));
+      xbar[PORT].duplicates_after_reset += last_good_index + 1 - index;
+      xbar[PORT].expect_index = index;
+      resync = 1'b0;
+    end
+    if (index != xbar[PORT].expect_index && peer_lost_first[PORT] >= 0 && xbar[PORT].expect_index >= peer_lost_first[PORT]
+        && index == peer_lost_last[PORT] + 1 && xbar[PORT].expect_index <= peer_lost_last[PORT] + 1)
+      xbar[PORT].expect_index = index;
+    if (index != xbar[PORT].expect_index)
+      fail($sformatf("good packet %0d delivered, expected %0d", index, xbar[PORT].expect_index));
+    xbar[PORT].expect_index = index + 1;
+    last_good_index = index;
+    xbar[PORT].good_packets++;
+  endfunction
+
+  function automatic void take_flit(logic [255:0] flit, logic error_flag);
+    int length;
+    if (xbar[PORT].rx_credits_out <= 0) fail("xbar_rx flit without a credit");
+
+    // The pulse driven half a cycle ago cannot have reached the decision.
+    if (!xbar[PORT].rx_in_packet && !vector_good && !vector_closing && xbar[PORT].rx_credits_out - int'(rx_credit) < 16)
+      fail($sformatf("head sent while the design held at most %0d credits",
+                     xbar[PORT].rx_credits_out - int'(rx_credit)));
+    xbar[PORT].rx_credits_out--;
+    rx_return_owed++;
+    xbar[PORT].flits++;
+    if (xbar[PORT].window_open) xbar[PORT].window_flits++;
+
+    if (error_flag && flit[1:0] != HT_TAIL) fail("error flag on a flit that is not a tail");
+
+    if (playback[PORT]) begin
+      take_vector_flit(flit, error_flag);
+      return;
+    end
+
+    if (!xbar[PORT].rx_in_packet) begin
+      open_packet(flit);
+      return;
+    end
+
+    if (flit[1:0] == HT_HEAD || flit[1:0] == HT_CONTROL) begin
+      fail($sformatf("head inside open packet %0d", rx_index));
+      open_packet(flit);
+      return;
+    end
+    rx_count++;
+    length = int'(rx_head[35:32]);
+    if (error_flag) begin
+      close_packet(1'b1);
+      return;
+    end
+    if (rx_count > length) begin
+      fail($sformatf("packet %0d runs past its Len", rx_index));
+      xbar[PORT].rx_in_packet = 1'b0;
+      return;
+    end
+    if (!payload_matches(flit, rx_head[127:96], rx_index, rx_count - 1, length))
+      fail($sformatf("flit %0d of packet %0d differs from what the peer sent", rx_count - 1, rx_index));
+    if (rx_count < length) begin
+      if (flit[1:0] != HT_BODY) fail($sformatf("flit %0d of packet %0d has HT %b", rx_count - 1, rx_index, flit[1:0]));
+      rx_crc = crc32_bytes(rx_crc, flit, 32);
+    end else begin
+      if (flit[1:0] != HT_TAIL) fail($sformatf("last flit of packet %0d is not a tail", rx_index));
+      rx_crc = crc32_bytes(rx_crc, flit, 28);
+      close_packet(1'b0);
+    end
+  endfunction
+
+  // VECTOR CHECKS
+  // A good packet's head may also start a closed copy in front of it, which is
+  // only known at the error tail: the list is then read again from that head.
+  function automatic void take_vector_flit(logic [255:0] flit, logic error_flag);
+    logic [327:0] line;
+    int kind;
+    longint ready;
+    longint latency;
+
+    if (vector_closing) begin
+      if (flit[1:0] == HT_HEAD || flit[1:0] == HT_CONTROL) fail("head inside a copy being closed");
+      if (error_flag) begin
+        vector_closing = 1'b0;
+        xbar[PORT].error_tails++;
+      end else if (flit[1:0] == HT_TAIL) begin
+        fail("damaged copy ended without the error flag");
+        vector_closing = 1'b0;
+      end
+      return;
+    end
+
+    if (vector_good) begin
+      line = vector_xbar[PORT][vector_position];
+      if (error_flag && vector_summary[PORT][7] != 0 && flit[1:0] == HT_TAIL) begin
+        vector_good = 1'b0;
+        vector_position = vector_head_position;
+        xbar[PORT].error_tails++;
+        return;
+      end
+      if (line[327:324] != 4'd1 || line[255:0] != flit || error_flag) begin
+        fail($sformatf("flit %0d of the expected list differs (kind %0d, error flag %0d)", vector_position,
+                       line[327:324], error_flag));
+        vector_good = 1'b0;
+        return;
+      end
+      vector_position++;
+      if (flit[1:0] == HT_TAIL) begin
+        vector_good = 1'b0;
+        xbar[PORT].good_packets++;
+        xbar[PORT].good_flits += vector_position - vector_head_position;
+      end
+      return;
+    end
+
+    forever begin
+      line = vector_xbar[PORT][vector_position];
+      kind = int'(line[327:324]);
+      if (kind == 3 && line[255:0] != flit) vector_position++;
+      else break;
+    end
+    if (kind == 0) begin
+      fail("flit after the end of the expected list");
+      return;
+    end
+    if (line[255:0] != flit || error_flag) begin
+      fail($sformatf("head differs from line %0d of the expected list", vector_position));
+      return;
+    end
+
+    if (xbar[PORT].measure_latency && (line[323:320] == 4'd1 || line[323:320] == 4'd2)) begin
+      ready = 0;
+      for (int p = 0; p < 4; p++)
+        if (vector_word_cycle[PORT][p][line[256 + 16 * p +: 16]] > ready) ready = vector_word_cycle[PORT][p][line[256 + 16 * p +: 16]];
+      latency = core_cycle - ready;
+      if (line[323:320] == 4'd1) begin
+        xbar[PORT].bypass_heads++;
+        if (latency > xbar[PORT].worst_bypass) xbar[PORT].worst_bypass = latency;
+      end else begin
+        xbar[PORT].corrected_heads++;
+        if (latency > xbar[PORT].worst_corrected) xbar[PORT].worst_corrected = latency;
+      end
+    end
+
+    vector_head_position = vector_position;
+    vector_position++;
+    if (kind == 1) vector_good = 1'b1;
+    else vector_closing = 1'b1;
+  endfunction
+
+  function automatic bit vector_done();
+    return vector_xbar[PORT][vector_position][327:324] == 4'd0 && !vector_good && !vector_closing;
+  endfunction
+
+  // TRANSMIT
+  function automatic logic [255:0] next_tx_flit();
+    logic [255:0] flit;
+    flit = packet_flit(tx_tag, xbar[PORT].tx_next_index, tx_position, tx_length);
+    tx_position++;
+    if (tx_position == tx_length) begin
+      xbar[PORT].tx_in_packet = 1'b0;
+      xbar[PORT].tx_next_index++;
+      xbar[PORT].tx_sent_packets++;
+      if (xbar[PORT].tx_packets_left > 0) xbar[PORT].tx_packets_left--;
+      tx_wait = xbar[PORT].tx_packet_gap;
+    end
+    return flit;
+  endfunction
+
+  task automatic restart_epoch();
+    xbar[PORT].tx_epoch++;
+    tx_tag = stream_tag(1, PORT, xbar[PORT].tx_epoch);
+    xbar[PORT].tx_next_index = 0;
+    xbar[PORT].tx_in_packet = 1'b0;
+  endtask
+
+  // CORE CLOCK
+  always @(negedge core_clk) begin
+    logic pulse;
+    logic send;
+    logic [255:0] flit;
+    pulse = 1'b0;
+    send = 1'b0;
+    flit = '0;
+
+    if (!core_rst_n || xbar[PORT].quiesced) begin
+      // The crossbar port shares our core reset, and a disabled port is
+      // quiesced: an open packet is dropped and every credit loop restarts.
+      if (!held) begin
+        if (last_good_index >= 0) resync = 1'b1;
+        if (xbar[PORT].tx_sent_packets > 0 || xbar[PORT].tx_in_packet) restart_epoch();
+      end
+      held = 1'b1;
+      xbar[PORT].rx_in_packet = 1'b0;
+      xbar[PORT].rx_credits_out = 0;
+      rx_return_owed = 0;
+      rx_grant_left = xbar[PORT].rx_grant;
+      rx_wait = xbar[PORT].rx_grant_delay;
+      rx_was_reset = !core_rst_n || rx_was_reset;
+      xbar[PORT].tx_credits = 0;
+      xbar[PORT].tx_in_packet = 1'b0;
+      tx_wait = 0;
+    end else if (rx_was_reset) begin
+      held = 1'b0;
+
+      // receive
+      if (rx_valid) take_flit(rx_flit, rx_error);
+      else if (rx_error) fail("xbar_rx_error without a flit");
+
+      if (rx_wait > 0) begin
+        rx_wait--;
+      end else if (rx_grant_left > 0) begin
+        rx_grant_left--;
+        pulse = 1'b1;
+      end else if (xbar[PORT].rx_return_enable && rx_return_owed > 0) begin
+        if (rx_return_timer > 0) rx_return_timer--;
+        if (rx_return_timer == 0) begin
+          rx_return_owed--;
+          pulse = 1'b1;
+          rx_return_timer = xbar[PORT].rx_return_period - 1;
+        end
+      end
+      if (pulse) xbar[PORT].rx_credits_out++;
+
+      // transmit
+      if (tx_credit) begin
+        xbar[PORT].tx_credits++;
+        if (xbar[PORT].tx_credits > xbar[PORT].tx_credits_max) xbar[PORT].tx_credits_max = xbar[PORT].tx_credits;
+        if (xbar[PORT].tx_credits > 256) fail("more than 256 transmit credits granted");
+      end
+      if (tx_wait > 0) tx_wait--;
+      if (tx_wait == 0 && core_cycle - tx_last_flit_cycle >= xbar[PORT].tx_flit_gap) begin
+        if (xbar[PORT].tx_in_packet && xbar[PORT].tx_pause_at_flit == tx_position && xbar[PORT].tx_pause_cycles > 0) begin
+          tx_wait = xbar[PORT].tx_pause_cycles;
+          xbar[PORT].tx_pause_cycles = 0;
+        end else if (xbar[PORT].tx_in_packet && xbar[PORT].tx_credits > 0) begin
+          send = 1'b1;
+        end else if (!xbar[PORT].tx_in_packet && xbar[PORT].tx_enable && xbar[PORT].tx_packets_left != 0 && xbar[PORT].tx_credits >= 15) begin
+          xbar[PORT].tx_in_packet = 1'b1;
+          tx_position = 0;
+          tx_length = xbar[PORT].tx_length_fixed > 0 ? xbar[PORT].tx_length_fixed : random_length(tx_tag, xbar[PORT].tx_next_index);
+          xbar[PORT].tx_last_head_cycle = core_cycle;
+          send = 1'b1;
+        end
+      end
+      if (send) begin
+        flit = next_tx_flit();
+        xbar[PORT].tx_credits--;
+        xbar[PORT].tx_sent_flits++;
+        if (core_cycle - tx_last_flit_cycle < 2) fail("crossbar model sent two flits within two cycles");
+        tx_last_flit_cycle = core_cycle;
+      end
+    end
+
+    rx_credit <= pulse;
+    tx_valid <= send;
+    tx_flit <= flit;
+  end
+
+  initial begin
+    rx_credit = 1'b0;
+    tx_valid = 1'b0;
+    tx_flit = '0;
+    rx_was_reset = 1'b0;
+    held = 1'b0;
+    vector_position = 0;
+    vector_good = 1'b0;
+    vector_closing = 1'b0;
+    rx_return_timer = 0;
+    last_good_index = -1;
+    resync = 1'b0;
+    tx_tag = stream_tag(1, PORT, 0);
+    tx_last_flit_cycle = -10;
+    tx_wait = 0;
+  end
+
+endmodule

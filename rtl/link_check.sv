@@ -43,22 +43,22 @@ module link_check
     return crc;
   endfunction
 
-  function automatic logic [31:0] crc32_half(input logic [31:0] crc_in, input logic [HALF_W-1:0] data);
+  function automatic logic [31:0] crc32_tail_high(input logic [31:0] crc_in, input logic [TAIL_HIGH_W-1:0] data);
     logic [31:0] crc;
     logic        feedback;
     crc = crc_in;
-    for (int i = 0; i < HALF_W; i++) begin
+    for (int i = 0; i < TAIL_HIGH_W; i++) begin
       feedback = crc[31] ^ data[i];
       crc = {crc[30:0], 1'b0} ^ ({32{feedback}} & CRC32_POLY);
     end
     return crc;
   endfunction
 
-  function automatic logic [31:0] crc32_tail_high(input logic [31:0] crc_in, input logic [TAIL_HIGH_W-1:0] data);
+  function automatic logic [31:0] crc32_word(input logic [31:0] crc_in, input logic [31:0] data);
     logic [31:0] crc;
     logic        feedback;
     crc = crc_in;
-    for (int i = 0; i < TAIL_HIGH_W; i++) begin
+    for (int i = 0; i < 32; i++) begin
       feedback = crc[31] ^ data[i];
       crc = {crc[30:0], 1'b0} ^ ({32{feedback}} & CRC32_POLY);
     end
@@ -181,17 +181,39 @@ module link_check
   assign chk_tseq = chk_flit[F_TSEQ_LSB +: SEQ_W];
 
   // PACKET CRC, 128 BITS A CYCLE
-  // The lower half is folded in on arrival and the upper half from the output register a cycle later.
-  logic [31:0] crc_state;                       // after the last whole flit of the packet
-  logic [31:0] crc_lower;                       // after the lower half of chk_flit
-  logic        upper_pending;
-  logic [31:0] crc_upper;
-  logic [31:0] crc_tail;
-  logic        crcp_match;
+  // One engine takes a flit's lower half on arrival and its upper half from the output register
+  // in the next cycle, which the two-cycle spacing of flits leaves free. A tail's check is the
+  // engine's state after 96 of the upper bits.
+  logic [31:0]       crc_state;                 // after the last whole flit of the packet
+  logic [31:0]       crc_lower;                 // after the lower half of chk_flit
+  logic              upper_pending;             // a head or body is on chk_flit
+  logic              upper_turn;
+  logic [HALF_W-1:0] engine_data;
+  logic [31:0]       engine_start;
+  logic [31:0]       engine_tail;
+  logic [31:0]       engine_result;
+  logic              crcp_match;
+
+  assign upper_turn = upper_pending || tail_pending;
+  assign engine_data = upper_turn ? chk_flit[FLIT_W-1:HALF_W] : flit[HALF_W-1:0];
+
+  always_comb begin
+    if (upper_turn) begin
+      engine_start = crc_lower;
+    end else if (take_head) begin
+      engine_start = CRC32_INIT;
+    end else begin
+      engine_start = crc_state;
+    end
+  end
+
+  assign engine_tail = crc32_tail_high(engine_start, engine_data[TAIL_HIGH_W-1:0]);
+  assign engine_result = crc32_word(engine_tail, engine_data[HALF_W-1:TAIL_HIGH_W]);
+  assign crcp_match = engine_tail == chk_flit[F_CRCP_LSB +: 32];
 
   always_ff @(posedge clk) begin
     if (take_head || take_body || take_tail) begin
-      crc_lower <= crc32_half(take_head ? CRC32_INIT : crc_state, flit[HALF_W-1:0]);
+      crc_lower <= engine_result;
     end
   end
 
@@ -203,13 +225,9 @@ module link_check
     end
   end
 
-  assign crc_upper = crc32_half(crc_lower, chk_flit[FLIT_W-1:HALF_W]);
-  assign crc_tail = crc32_tail_high(crc_lower, chk_flit[F_CRCP_LSB-1:HALF_W]);
-  assign crcp_match = crc_tail == chk_flit[F_CRCP_LSB +: 32];
-
   always_ff @(posedge clk) begin
     if (upper_pending) begin
-      crc_state <= crc_upper;
+      crc_state <= engine_result;
     end
   end
 

@@ -138,10 +138,12 @@ module link_merge
   logic [HALF_W-1:0]      read_data_q;
   logic [HALF_W-1:0]      lower_half_q;
 
-  a_entry_t               skid [SKID_DEPTH];
-  logic [1:0]             skid_read;
-  logic [1:0]             skid_write;
-  logic [2:0]             skid_count;
+  a_entry_t               front_entry;
+  logic                   front_valid;
+  a_entry_t               stored [SKID_DEPTH - 1];
+  logic [1:0]             stored_read;
+  logic [1:0]             stored_write;
+  logic [1:0]             stored_count;
 
   // PATH A FRONT
   a_entry_t               a_incoming;
@@ -157,9 +159,9 @@ module link_merge
   assign a_incoming.tail_good = a_tail_good;
   assign a_incoming.flit = a_flit;
 
-  assign a_front = skid_count != '0 ? skid[skid_read] : a_incoming;
-  assign a_present = skid_count != '0 || a_valid || a_lost;
-  assign a_front_seq = skid_count != '0 ? skid[skid_read].flit[F_TSEQ_LSB +: SEQ_W] : a_tseq;
+  assign a_front = front_valid ? front_entry : a_incoming;
+  assign a_present = front_valid || a_valid || a_lost;
+  assign a_front_seq = front_valid ? front_entry.flit[F_TSEQ_LSB +: SEQ_W] : a_tseq;
 
   // HEAD FIELDS
   logic [1:0] b_ht;
@@ -173,16 +175,13 @@ module link_merge
   assign a_type = a_front.flit[F_TYPE_LSB +: 4];
 
   // SEQUENCE RELATIONS
-  // Path A and the buffer front are compared against R_Exp and R_Exp + 1 side by side, and the
-  // result is picked by whether a tail advanced R_Exp earlier in the same cycle.
+  // The buffer front is compared against R_Exp and R_Exp + 1 side by side, and the result is
+  // picked by whether path B's tail advanced R_Exp in the same cycle.
   logic b_equal;
   logic b_behind;
-  logic a_equal_now;
-  logic a_equal_plus;
-  logic a_ahead_now;
-  logic a_ahead_plus;
-  logic a_behind_now;
-  logic a_behind_plus;
+  logic a_equal;
+  logic a_ahead;
+  logic a_behind;
   logic front_equal_now;
   logic front_equal_plus;
   logic front_behind_now;
@@ -190,12 +189,9 @@ module link_merge
 
   assign b_equal = b_tseq == r_exp;
   assign b_behind = seq_behind(b_tseq, r_exp);
-  assign a_equal_now = a_front_seq == r_exp;
-  assign a_equal_plus = a_front_seq == r_exp_plus;
-  assign a_ahead_now = seq_ahead(a_front_seq, r_exp);
-  assign a_ahead_plus = seq_ahead(a_front_seq, r_exp_plus);
-  assign a_behind_now = seq_behind(a_front_seq, r_exp);
-  assign a_behind_plus = seq_behind(a_front_seq, r_exp_plus);
+  assign a_equal = a_front_seq == r_exp;
+  assign a_ahead = seq_ahead(a_front_seq, r_exp);
+  assign a_behind = seq_behind(a_front_seq, r_exp);
   assign front_equal_now = front_seq == r_exp;
   assign front_equal_plus = front_seq == r_exp_plus;
   assign front_behind_now = seq_behind(front_seq, r_exp);
@@ -228,11 +224,6 @@ module link_merge
   logic             peek_issue;
   logic             drain_start;
   logic             pop_front;
-  logic             buffer_unsettled;
-  logic             b_holds_expected;
-  logic             a_equal;
-  logic             a_ahead;
-  logic             a_behind;
   logic             a_flit_done;
   logic             a_lost_done;
   logic             stale_a;
@@ -248,6 +239,27 @@ module link_merge
 
   assign credits_for_head = credits >= CREDIT_W'(HEAD_CREDITS);
   assign credits_for_drain = credits >= CREDIT_W'(HEAD_CREDITS + 1);
+
+  // PATH A CONDITIONS FROM REGISTERS
+  // A path A head is decided only in a cycle in which neither path B nor the buffer acts, so that
+  // its decision rests on registers alone. Path B holds R_Exp while it forwards it, writes it into
+  // the buffer, or has it at the buffer front.
+  logic a_quiet;
+  logic b_holds_expected;
+  logic buffer_unsettled;
+  logic a_start_free;
+  logic b_live;
+
+  assign a_quiet = !b_valid && !b_lost && !(tag2_valid && tag2_high) && !close_pending;
+  assign b_holds_expected = owner == OWN_B
+                         || owner == OWN_BUFFER
+                         || (b_writing && b_write_seq == r_exp)
+                         || (front_state == FRONT_KNOWN && front_equal_now);
+  assign buffer_unsettled = front_state == FRONT_PEEK
+                         || (front_state == FRONT_EMPTY && commit_pointer != read_pointer)
+                         || (front_state == FRONT_KNOWN && front_behind_now);
+  assign a_start_free = a_quiet && owner == OWN_NONE && credits_for_head && !b_holds_expected && !buffer_unsettled;
+  assign b_live = b_equal && owner == OWN_NONE && !close_pending && credits_for_head;
 
   always_comb begin
     owner_next = owner;
@@ -265,11 +277,6 @@ module link_merge
     peek_issue = 1'b0;
     drain_start = 1'b0;
     pop_front = 1'b0;
-    buffer_unsettled = 1'b0;
-    b_holds_expected = 1'b0;
-    a_equal = 1'b0;
-    a_ahead = 1'b0;
-    a_behind = 1'b0;
     a_flit_done = 1'b0;
     a_lost_done = 1'b0;
     stale_a = 1'b0;
@@ -297,7 +304,7 @@ module link_merge
       if (b_head_good && b_ht == HT_HEAD) begin
         if (b_behind || (b_equal && owner_next == OWN_BUFFER)) begin
           stale_b = 1'b1;
-        end else if (b_equal && owner_next == OWN_NONE && out_source == OUT_NONE && credits_for_head) begin
+        end else if (b_live) begin
           owner_next = OWN_B;
           out_source = OUT_B;
         end else if (b_space) begin
@@ -371,27 +378,12 @@ module link_merge
     end
 
     // PATH A
-    // Path B holds R_Exp while it forwards it, writes it into the buffer, or has it at the front.
-    buffer_unsettled = front_state == FRONT_PEEK
-                    || (front_state == FRONT_EMPTY && commit_pointer != read_pointer)
-                    || pop_front
-                    || commit;
-    b_holds_expected = owner_next == OWN_B
-                    || owner_next == OWN_BUFFER
-                    || (b_writing_next && b_write_seq_next == (advance ? r_exp_plus : r_exp))
-                    || (front_state == FRONT_KNOWN && (advance ? front_equal_plus : front_equal_now));
-    a_equal = advance ? a_equal_plus : a_equal_now;
-    a_ahead = advance ? a_ahead_plus : a_ahead_now;
-    a_behind = advance ? a_behind_plus : a_behind_now;
-
     if (a_present) begin
       if (a_front.flit_valid && a_front.head) begin
-        if (owner_next == OWN_A) begin
+        if (owner == OWN_A) begin
           // The head stays at the front and is decided in the next cycle.
-          if (out_source == OUT_NONE) begin
-            out_source = OUT_ERROR_TAIL;
-            owner_next = OWN_NONE;
-          end
+          out_source = OUT_ERROR_TAIL;
+          owner_next = OWN_NONE;
         end else if (!a_front.head_good) begin
           a_flit_done = 1'b1;
         end else if (a_ht == HT_CONTROL) begin
@@ -402,12 +394,12 @@ module link_merge
           end else if (a_front.flit[F_SEEN_BIT]) begin
             a_flit_done = 1'b1;
             init_valid = 1'b1;
-          end else if (out_source == OUT_NONE) begin
+          end else if (a_quiet) begin
             a_flit_done = 1'b1;
             init_valid = 1'b1;
             restart = 1'b1;
             flush = 1'b1;
-            if (owner_next != OWN_NONE && xbar_open) begin
+            if (owner == OWN_B || (owner == OWN_BUFFER && xbar_open)) begin
               out_source = OUT_ERROR_TAIL;
             end
             owner_next = OWN_NONE;
@@ -417,13 +409,12 @@ module link_merge
           stale_a = 1'b1;
         end else if (a_equal) begin
           // Rule (b): wait while path B owns or holds the same number.
-          if (owner_next == OWN_NONE && out_source == OUT_NONE && !close_pending_next
-              && credits_for_head && !b_holds_expected && !buffer_unsettled) begin
+          if (a_start_free) begin
             owner_next = OWN_A;
             out_source = OUT_A;
             a_flit_done = 1'b1;
           end
-        end else if (a_ahead && !b_holds_expected && !buffer_unsettled) begin
+        end else if (a_ahead && a_quiet && !b_holds_expected && !buffer_unsettled) begin
           // Rule (a): R_Exp is lost on both paths, so drop this copy and the buffer and let the sender replay.
           a_flit_done = 1'b1;
           flush = 1'b1;
@@ -432,11 +423,9 @@ module link_merge
           ack_valid = 1'b1;
         end
       end else if (a_front.flit_valid) begin
-        if (owner_next != OWN_A) begin
-          a_flit_done = 1'b1;
-        end else if (out_source == OUT_NONE) begin
+        a_flit_done = 1'b1;
+        if (owner == OWN_A) begin
           out_source = OUT_A;
-          a_flit_done = 1'b1;
           if (a_front.tail) begin
             owner_next = OWN_NONE;
             advance = a_front.tail_good;
@@ -444,12 +433,12 @@ module link_merge
             out_error = !a_front.tail_good;
           end
         end
-      end else if (owner_next != OWN_A) begin
+      end else begin
         a_lost_done = 1'b1;
-      end else if (out_source == OUT_NONE) begin
-        out_source = OUT_ERROR_TAIL;
-        owner_next = OWN_NONE;
-        a_lost_done = 1'b1;
+        if (owner == OWN_A) begin
+          out_source = OUT_ERROR_TAIL;
+          owner_next = OWN_NONE;
+        end
       end
     end
 
@@ -686,47 +675,58 @@ module link_merge
   );
 
   // PATH A SKID BUFFER
-  // The decoder stops within two cycles of path_a_stall, so at most three more flits follow a held one.
-  logic     a_entry_done;
-  logic     a_push;
-  logic     a_pop;
-  a_entry_t a_remainder;
-  logic [2:0] skid_count_next;
+  // The front entry has a register of its own, so that path A's decision reads flops. The decoder
+  // stops within one cycle of path_a_stall, so at most three more flits follow a held one.
+  logic       a_entry_done;
+  logic       a_partly_done;
+  logic       a_incoming_present;
+  logic       skid_pop;
+  logic       skid_push;
+  logic [1:0] stored_count_next;
+  a_entry_t   a_remainder;
 
+  assign a_incoming_present = a_valid || a_lost;
   assign a_entry_done = a_front.flit_valid ? a_flit_done && !a_front.lost : a_lost_done;
-  assign a_pop = skid_count != '0 && a_entry_done;
-  assign a_push = (a_valid || a_lost) && (skid_count != '0 || !a_entry_done);
-  assign skid_count_next = skid_count + 3'(a_push) - 3'(a_pop);
+  assign a_partly_done = a_front.flit_valid && a_flit_done && a_front.lost;
+  assign skid_pop = front_valid && a_entry_done && stored_count != '0;
+  assign skid_push = a_incoming_present && front_valid && (stored_count != '0 || !a_entry_done);
+  assign stored_count_next = stored_count + 2'(skid_push) - 2'(skid_pop);
 
   always_comb begin
-    a_remainder = a_incoming;
-    if (skid_count == '0 && a_flit_done) begin
-      a_remainder.flit_valid = 1'b0;
-    end
+    a_remainder = a_front;
+    a_remainder.flit_valid = 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      skid_read <= '0;
-      skid_write <= '0;
-      skid_count <= '0;
+      front_valid <= 1'b0;
+      stored_read <= '0;
+      stored_write <= '0;
+      stored_count <= '0;
     end else begin
-      skid_count <= skid_count_next;
-      if (a_pop) begin
-        skid_read <= skid_read + 2'd1;
+      if (!front_valid || a_entry_done) begin
+        front_valid <= stored_count != '0 || (a_incoming_present && (front_valid || !a_entry_done));
       end
-      if (a_push) begin
-        skid_write <= skid_write + 2'd1;
+      stored_count <= stored_count_next;
+      if (skid_pop) begin
+        stored_read <= stored_read == 2'(SKID_DEPTH - 2) ? '0 : stored_read + 2'd1;
+      end
+      if (skid_push) begin
+        stored_write <= stored_write == 2'(SKID_DEPTH - 2) ? '0 : stored_write + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (a_push) begin
-      skid[skid_write] <= a_remainder;
+    if (a_partly_done) begin
+      front_entry <= a_remainder;
+    end else if (front_valid && a_entry_done && stored_count != '0) begin
+      front_entry <= stored[stored_read];
+    end else if (a_entry_done || !front_valid) begin
+      front_entry <= a_incoming;
     end
-    if (skid_count != '0 && a_flit_done && a_front.lost) begin
-      skid[skid_read].flit_valid <= 1'b0;
+    if (skid_push) begin
+      stored[stored_write] <= a_incoming;
     end
   end
 
@@ -734,7 +734,8 @@ module link_merge
     if (rst) begin
       path_a_stall <= 1'b0;
     end else begin
-      path_a_stall <= skid_count_next != '0;
+      path_a_stall <= stored_count_next != '0 || (front_valid && !a_entry_done) || a_partly_done
+                   || (a_incoming_present && (front_valid || !a_entry_done));
     end
   end
 
@@ -776,7 +777,8 @@ module link_merge
   end
 
   // INTERFACE RULES
-  assert property (@(posedge clk) disable iff (rst) !(a_push && !a_pop && skid_count == 3'(SKID_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst) !(skid_push && !skid_pop && stored_count == 2'(SKID_DEPTH - 1)));
+  assert property (@(posedge clk) disable iff (rst) !(owner == OWN_A && (close_pending || (b_valid && (b_live || owner == OWN_B)))));
   assert property (@(posedge clk) disable iff (rst) !(buffer_write && high_write_pending));
   assert property (@(posedge clk) disable iff (rst) !(out_valid && credits == '0));
   assert property (@(posedge clk) disable iff (rst) !(credit_return && credits == '1));

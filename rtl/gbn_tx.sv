@@ -153,8 +153,8 @@ module gbn_tx
   // The intake register is also the one-flit holding register: the crossbar
   // sends at most one flit in two cycles, so a flit whose write lost the SRAM
   // port to a read stays here for the next cycle, which no read can take.
-  logic              x_valid;
-  logic [FLIT_W-1:0] x_flit;
+  logic              intake_valid;
+  logic [FLIT_W-1:0] intake_flit;
   logic              pcs_credit_in;
   logic              rseq_valid_in;
   logic [SEQ_W-1:0]  rseq_in;
@@ -166,19 +166,19 @@ module gbn_tx
 
   always_ff @(posedge clk) begin
     if (xbar_tx_valid) begin
-      x_flit <= xbar_tx_flit;
+      intake_flit <= xbar_tx_flit;
     end
     rseq_in <= link_rseq;
     ack_in <= link_ack;
     init_seen_in <= link_init_seen;
     if (link_rst) begin
-      x_valid <= 1'b0;
+      intake_valid <= 1'b0;
       rseq_valid_in <= 1'b0;
       ack_valid_in <= 1'b0;
       ack_request_in <= 1'b0;
       init_valid_in <= 1'b0;
     end else begin
-      x_valid <= xbar_tx_valid;
+      intake_valid <= xbar_tx_valid;
       rseq_valid_in <= link_rseq_valid;
       ack_valid_in <= link_ack_valid;
       ack_request_in <= link_ack_request;
@@ -194,11 +194,11 @@ module gbn_tx
     end
   end
 
-  logic x_head;
-  logic x_ends_packet;                          // tail, or a control flit
+  logic intake_head;
+  logic intake_ends_packet;                          // tail, or a control flit
 
-  assign x_head = x_flit[F_HT_LSB +: 2] == HT_HEAD;
-  assign x_ends_packet = x_flit[F_HT_LSB + 1];
+  assign intake_head = intake_flit[F_HT_LSB +: 2] == HT_HEAD;
+  assign intake_ends_packet = intake_flit[F_HT_LSB + 1];
 
   // CONFIGURATION MINIMUMS
   logic [15:0] timeout_used;
@@ -227,8 +227,8 @@ module gbn_tx
   logic [PTR_W-1:0]    send_ptr;              // next entry to send
   logic [PTR_W-1:0]    sent_ptr;              // first entry never sent
   logic [DEPTH-1:0]    tail_map;              // the entry ends a packet
-  logic                x_late;                // the intake flit still waits for its write
-  logic [ADDR_W-1:0]   x_late_addr;
+  logic                intake_late;                // the intake flit still waits for its write
+  logic [ADDR_W-1:0]   intake_late_addr;
   logic                intake_in_packet;
   logic [ADDR_W:0]     granted;               // crossbar credits not yet used
   logic                issue_in_packet;
@@ -236,23 +236,24 @@ module gbn_tx
   logic [PCS_CREDIT_W-1:0] pcs_credits;
   logic [2:0]          inflight;              // flits sent into the output stage, not yet out
 
-  // Send pipeline: d1 is a direct or control flit sent last cycle, loaded now.
-  // r1 and r2 are SRAM reads sent one and two cycles ago; r2 is loaded now.
-  logic             d1_valid;
-  logic             d1_control;
-  logic             d1_head;
-  logic             d1_tail;
-  logic [SEQ_W-1:0] d1_seq;
-  logic [3:0]       d1_type;
-  logic             d1_seen;
-  logic             r1_valid;
-  logic             r1_head;
-  logic             r1_tail;
-  logic [SEQ_W-1:0] r1_seq;
-  logic             r2_valid;
-  logic             r2_head;
-  logic             r2_tail;
-  logic [SEQ_W-1:0] r2_seq;
+  // Send pipeline: issued_* is a direct or control flit sent last cycle, loaded
+  // now. read1_* and read2_* are SRAM reads sent one and two cycles ago, and
+  // read2_* is loaded now.
+  logic             issued_valid;
+  logic             issued_control;
+  logic             issued_head;
+  logic             issued_tail;
+  logic [SEQ_W-1:0] issued_seq;
+  logic [3:0]       issued_type;
+  logic             issued_seen;
+  logic             read1_valid;
+  logic             read1_head;
+  logic             read1_tail;
+  logic [SEQ_W-1:0] read1_seq;
+  logic             read2_valid;
+  logic             read2_head;
+  logic             read2_tail;
+  logic [SEQ_W-1:0] read2_seq;
 
   // POINTER RELATIONS
   logic [PTR_W-1:0] commit_ptr;                 // entries below it are in the SRAM
@@ -264,14 +265,14 @@ module gbn_tx
   logic             direct_ready;
   logic             next_tail;
 
-  assign commit_ptr = wr_ptr - PTR_W'(x_late);
+  assign commit_ptr = wr_ptr - PTR_W'(intake_late);
   assign used = wr_ptr - free_ptr;
   assign committed = (PTR_W+1)'(used) + (PTR_W+1)'(granted);
   assign replaying = send_ptr != sent_ptr;
   assign backlog = send_ptr != wr_ptr;
   assign readable = backlog && send_ptr != commit_ptr;
-  assign direct_ready = x_valid && !backlog;
-  assign next_tail = direct_ready ? x_ends_packet : tail_map[send_ptr[ADDR_W-1:0]];
+  assign direct_ready = intake_valid && !backlog;
+  assign next_tail = direct_ready ? intake_ends_packet : tail_map[send_ptr[ADDR_W-1:0]];
 
   // LINK START AND ACKNOWLEDGMENT EVENTS
   logic            init_zero;
@@ -315,8 +316,8 @@ module gbn_tx
   logic replay_start;
 
   assign idle_reached = idle_count >= interval_used - 16'd1;
-  assign slot_direct = !(d1_valid || r1_valid || r2_valid);
-  assign slot_read = !r1_valid;
+  assign slot_direct = !(issued_valid || read1_valid || read2_valid);
+  assign slot_read = !read1_valid;
   assign pcs_credit_ok = pcs_credits > PCS_CREDIT_W'(inflight);
 
   assign want_announce = running && ack_announce;
@@ -360,8 +361,8 @@ module gbn_tx
   logic [ADDR_W-1:0] write_addr;
   logic              write_now;
 
-  assign write_now = !send_read && (x_late || x_valid);
-  assign write_addr = x_late ? x_late_addr : wr_ptr[ADDR_W-1:0];
+  assign write_now = !send_read && (intake_late || intake_valid);
+  assign write_addr = intake_late ? intake_late_addr : wr_ptr[ADDR_W-1:0];
   assign sram_enable = send_read || write_now;
   assign sram_write = write_now;
   assign sram_addr = send_read ? send_ptr[ADDR_W-1:0] : write_addr;
@@ -373,7 +374,7 @@ module gbn_tx
     .enable     (sram_enable),
     .write      (sram_write),
     .addr       (sram_addr),
-    .write_data (x_flit[HALF_W-1:0]),
+    .write_data (intake_flit[HALF_W-1:0]),
     .read_data  (sram_rdata[HALF_W-1:0])
   );
 
@@ -382,7 +383,7 @@ module gbn_tx
     .enable     (sram_enable),
     .write      (sram_write),
     .addr       (sram_addr),
-    .write_data (x_flit[FLIT_W-1:HALF_W]),
+    .write_data (intake_flit[FLIT_W-1:HALF_W]),
     .read_data  (sram_rdata[FLIT_W-1:HALF_W])
   );
 
@@ -395,27 +396,27 @@ module gbn_tx
   assign give_credit = !link_rst && !credit_stop && committed < (PTR_W+1)'(DEPTH);
 
   always_ff @(posedge clk) begin
-    if (x_valid) begin
-      tail_map[wr_ptr[ADDR_W-1:0]] <= x_ends_packet;
+    if (intake_valid) begin
+      tail_map[wr_ptr[ADDR_W-1:0]] <= intake_ends_packet;
     end
   end
 
   always_ff @(posedge clk) begin
     if (link_rst) begin
       wr_ptr <= '0;
-      x_late <= 1'b0;
-      x_late_addr <= '0;
+      intake_late <= 1'b0;
+      intake_late_addr <= '0;
       intake_in_packet <= 1'b0;
       granted <= '0;
       xbar_tx_credit <= 1'b0;
     end else begin
-      x_late <= send_read && x_valid;
-      if (x_valid) begin
-        x_late_addr <= wr_ptr[ADDR_W-1:0];
+      intake_late <= send_read && intake_valid;
+      if (intake_valid) begin
+        intake_late_addr <= wr_ptr[ADDR_W-1:0];
         wr_ptr <= wr_ptr + PTR_W'(1);
-        intake_in_packet <= !x_ends_packet;
+        intake_in_packet <= !intake_ends_packet;
       end
-      granted <= granted + (ADDR_W+1)'(give_credit) - (ADDR_W+1)'(x_valid);
+      granted <= granted + (ADDR_W+1)'(give_credit) - (ADDR_W+1)'(intake_valid);
       xbar_tx_credit <= give_credit;
     end
   end
@@ -484,29 +485,29 @@ module gbn_tx
 
   always_ff @(posedge clk) begin
     if (link_rst) begin
-      d1_valid <= 1'b0;
-      r1_valid <= 1'b0;
-      r2_valid <= 1'b0;
+      issued_valid <= 1'b0;
+      read1_valid <= 1'b0;
+      read2_valid <= 1'b0;
     end else begin
-      d1_valid <= send_direct || send_control;
-      r1_valid <= send_read;
-      r2_valid <= r1_valid;
+      issued_valid <= send_direct || send_control;
+      read1_valid <= send_read;
+      read2_valid <= read1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    d1_control <= send_control;
-    d1_head <= send_control || data_head;
-    d1_tail <= send_control || next_tail;
-    d1_seq <= send_control ? '0 : issue_seq;
-    d1_type <= control_type;
-    d1_seen <= control_seen;
-    r1_head <= data_head;
-    r1_tail <= next_tail;
-    r1_seq <= issue_seq;
-    r2_head <= r1_head;
-    r2_tail <= r1_tail;
-    r2_seq <= r1_seq;
+    issued_control <= send_control;
+    issued_head <= send_control || data_head;
+    issued_tail <= send_control || next_tail;
+    issued_seq <= send_control ? '0 : issue_seq;
+    issued_type <= control_type;
+    issued_seen <= control_seen;
+    read1_head <= data_head;
+    read1_tail <= next_tail;
+    read1_seq <= issue_seq;
+    read2_head <= read1_head;
+    read2_tail <= read1_tail;
+    read2_seq <= read1_seq;
   end
 
   // RETRY GATE
@@ -552,21 +553,21 @@ module gbn_tx
   logic [FLIT_W-1:0] load_source;
   logic [FLIT_W-1:0] load_flit;
 
-  assign load = d1_valid || r2_valid;
-  assign load_head = r2_valid ? r2_head : d1_head;
-  assign load_tail = r2_valid ? r2_tail : d1_tail;
-  assign load_control = !r2_valid && d1_control;
-  assign load_seq = r2_valid ? r2_seq : d1_seq;
-  assign load_source = r2_valid ? read_flit : x_flit;
+  assign load = issued_valid || read2_valid;
+  assign load_head = read2_valid ? read2_head : issued_head;
+  assign load_tail = read2_valid ? read2_tail : issued_tail;
+  assign load_control = !read2_valid && issued_control;
+  assign load_seq = read2_valid ? read2_seq : issued_seq;
+  assign load_source = read2_valid ? read_flit : intake_flit;
 
   always_comb begin
     load_flit = load_source;
     if (load_control) begin
       load_flit = '0;
       load_flit[F_HT_LSB +: 2] = HT_CONTROL;
-      load_flit[F_TYPE_LSB +: 4] = d1_type;
+      load_flit[F_TYPE_LSB +: 4] = issued_type;
       load_flit[F_LEN_LSB +: 4] = 4'd1;
-      load_flit[F_SEEN_BIT] = d1_seen;
+      load_flit[F_SEEN_BIT] = issued_seen;
     end
     if (load_head) begin
       load_flit[F_TSEQ_LSB +: SEQ_W] = load_seq;
@@ -576,47 +577,47 @@ module gbn_tx
   end
 
   // OUTPUT STAGE: CRC-P OVER TWO CYCLES
-  logic              c_valid;
-  logic              c_second;                  // the upper half is processed this cycle
-  logic              c_head;
-  logic              c_tail;
-  logic              c_control;
-  logic [FLIT_W-1:0] c_flit;
+  logic              crc_valid;
+  logic              crc_second;                // the upper half is processed this cycle
+  logic              crc_head;
+  logic              crc_tail;
+  logic              crc_control;
+  logic [FLIT_W-1:0] crc_flit;
   logic [31:0]       crc_state;
-  logic [31:0]       crc_tail;
+  logic [31:0]       crcp_value;
 
   always_ff @(posedge clk) begin
     if (load) begin
-      c_head <= load_head;
-      c_tail <= load_tail;
-      c_control <= load_control;
-      c_flit <= load_flit;
+      crc_head <= load_head;
+      crc_tail <= load_tail;
+      crc_control <= load_control;
+      crc_flit <= load_flit;
     end
     if (link_rst) begin
-      c_valid <= 1'b0;
-      c_second <= 1'b0;
+      crc_valid <= 1'b0;
+      crc_second <= 1'b0;
     end else if (load) begin
-      c_valid <= 1'b1;
-      c_second <= 1'b0;
-    end else if (c_valid && !c_second) begin
-      c_second <= 1'b1;
+      crc_valid <= 1'b1;
+      crc_second <= 1'b0;
+    end else if (crc_valid && !crc_second) begin
+      crc_second <= 1'b1;
     end else begin
-      c_valid <= 1'b0;
-      c_second <= 1'b0;
+      crc_valid <= 1'b0;
+      crc_second <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (c_valid && !c_control) begin
-      if (!c_second) begin
-        crc_state <= crc32_half(c_head ? CRC32_INIT : crc_state, c_flit[HALF_W-1:0]);
+    if (crc_valid && !crc_control) begin
+      if (!crc_second) begin
+        crc_state <= crc32_half(crc_head ? CRC32_INIT : crc_state, crc_flit[HALF_W-1:0]);
       end else begin
-        crc_state <= crc32_half(crc_state, c_flit[FLIT_W-1:HALF_W]);
+        crc_state <= crc32_half(crc_state, crc_flit[FLIT_W-1:HALF_W]);
       end
     end
   end
 
-  assign crc_tail = crc32_tail_high(crc_state, c_flit[F_CRCP_LSB-1:HALF_W]);
+  assign crcp_value = crc32_tail_high(crc_state, crc_flit[F_CRCP_LSB-1:HALF_W]);
 
   logic out_valid;
 
@@ -624,11 +625,11 @@ module gbn_tx
     if (link_rst) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= c_valid && c_second;
+      out_valid <= crc_valid && crc_second;
     end
-    if (c_valid && c_second) begin
-      pcs_tx_flit[F_CRCP_LSB-1:0] <= c_flit[F_CRCP_LSB-1:0];
-      pcs_tx_flit[FLIT_W-1:F_CRCP_LSB] <= c_tail && !c_control ? crc_tail : c_flit[FLIT_W-1:F_CRCP_LSB];
+    if (crc_valid && crc_second) begin
+      pcs_tx_flit[F_CRCP_LSB-1:0] <= crc_flit[F_CRCP_LSB-1:0];
+      pcs_tx_flit[FLIT_W-1:F_CRCP_LSB] <= crc_tail && !crc_control ? crcp_value : crc_flit[FLIT_W-1:F_CRCP_LSB];
     end
   end
 
@@ -749,7 +750,7 @@ module gbn_tx
   logic [COUNTERS-1:0] count_event;
   logic [31:0]         counter_value [COUNTERS];
 
-  assign count_event[CNT_TX_PACKETS] = x_valid && x_head;
+  assign count_event[CNT_TX_PACKETS] = intake_valid && intake_head;
   assign count_event[CNT_REPLAYS] = replay_start;
   assign count_event[CNT_REPLAYED_FLITS] = send_data && !first_send;
   assign count_event[CNT_ACKS_SENT] = send_control && control_type == TYPE_ACK;
@@ -798,15 +799,15 @@ module gbn_tx
   // The crossbar's credit rules, as far as this end can see them: its own
   // count lags ours by the pulses in flight, so 15 held by it means at least
   // 15 here.
-  assert property (@(posedge clk) disable iff (link_rst) x_valid |=> !x_valid);
-  assert property (@(posedge clk) disable iff (link_rst) x_valid |-> granted != '0);
-  assert property (@(posedge clk) disable iff (link_rst) (x_valid && x_head) |-> granted >= (ADDR_W+1)'(XBAR_START_CREDITS));
-  assert property (@(posedge clk) disable iff (link_rst) x_valid |-> x_flit[F_HT_LSB +: 2] != HT_CONTROL);
-  assert property (@(posedge clk) disable iff (link_rst) x_valid |-> (x_head == !intake_in_packet));
+  assert property (@(posedge clk) disable iff (link_rst) intake_valid |=> !intake_valid);
+  assert property (@(posedge clk) disable iff (link_rst) intake_valid |-> granted != '0);
+  assert property (@(posedge clk) disable iff (link_rst) (intake_valid && intake_head) |-> granted >= (ADDR_W+1)'(XBAR_START_CREDITS));
+  assert property (@(posedge clk) disable iff (link_rst) intake_valid |-> intake_flit[F_HT_LSB +: 2] != HT_CONTROL);
+  assert property (@(posedge clk) disable iff (link_rst) intake_valid |-> (intake_head == !intake_in_packet));
   assert property (@(posedge clk) disable iff (link_rst) committed <= (PTR_W+1)'(DEPTH));
-  assert property (@(posedge clk) disable iff (link_rst) !(send_read && x_late));
-  assert property (@(posedge clk) disable iff (link_rst) load |-> !(c_valid && !c_second));
-  assert property (@(posedge clk) disable iff (link_rst) !(d1_valid && r2_valid));
+  assert property (@(posedge clk) disable iff (link_rst) !(send_read && intake_late));
+  assert property (@(posedge clk) disable iff (link_rst) load |-> !(crc_valid && !crc_second));
+  assert property (@(posedge clk) disable iff (link_rst) !(issued_valid && read2_valid));
   assert property (@(posedge clk) disable iff (rst) out_valid |-> pcs_credits != '0);
   assert property (@(posedge clk) disable iff (rst) !(pcs_credit_in && pcs_credits == '1));
 

@@ -1179,7 +1179,7 @@ module gbn_tx_tb;
   int replay_reads = 0;
 
   always @(posedge clk) begin
-    if (dut.x_late) begin
+    if (dut.intake_late) begin
       late_writes++;
     end
     if (dut.send_read && dut.replaying) begin

@@ -1,0 +1,94 @@
+// Clock and reset control of the top: test muxes, the CFG_CLK divider and the reset synchronizers.
+module clock_ctrl (
+  input  logic core_clk,
+  input  logic scan_clk,
+  input  logic test_mode,
+  input  logic core_rst_n,
+  input  logic cfg_rst_n,
+
+  output logic core_clk_root,                   // CORE_CLK after the test mux
+  output logic cfg_clk_root,                    // CFG_CLK after its test mux
+  output logic core_rst,                        // on core_clk_root
+  output logic cfg_rst,                         // on cfg_clk_root
+  output logic cfg_rst_n_port                   // to each partition's cfg_rst_n
+);
+
+  localparam int RESTART_CYCLES = 16;           // core cycles, eight CFG_CLK edges
+
+  // CORE_CLK TEST MUX
+  clock_mux u_core_mux (
+    .clk_func  (core_clk),
+    .clk_test  (scan_clk),
+    .test_mode (test_mode),
+    .clk_out   (core_clk_root)
+  );
+
+  // RESETS SEEN ON THE CORE CLOCK
+  logic cfg_rst_core;
+
+  reset_sync u_core_rst_sync (
+    .clk      (core_clk_root),
+    .rst_n_in (core_rst_n),
+    .rst_out  (core_rst)
+  );
+
+  reset_sync u_cfg_rst_core_sync (
+    .clk      (core_clk_root),
+    .rst_n_in (cfg_rst_n),
+    .rst_out  (cfg_rst_core)
+  );
+
+  // DIVIDE BY 2
+  // The divider has no other start value than its reset, which would stop
+  // CFG_CLK. It is held only while both domains are in reset, so the AXI slave
+  // answers in a core reset alone and the cfg synchronizers see edges in a
+  // cfg reset alone.
+  logic divider_hold;
+  logic cfg_clk_divided;
+  logic cfg_clk_buffered;
+
+  assign divider_hold = core_rst && cfg_rst_core;
+
+  always_ff @(posedge core_clk_root) begin
+    if (divider_hold) begin
+      cfg_clk_divided <= 1'b0;
+    end else begin
+      cfg_clk_divided <= !cfg_clk_divided;
+    end
+  end
+
+  // The generated CFG_CLK is defined on this buffer's output, not on the flop.
+  BUFx4_ASAP7_75t_R u_cfg_clk_buf (
+    .A (cfg_clk_divided),
+    .Y (cfg_clk_buffered)
+  );
+
+  // CFG_CLK TEST MUX
+  clock_mux u_cfg_mux (
+    .clk_func  (cfg_clk_buffered),
+    .clk_test  (scan_clk),
+    .test_mode (test_mode),
+    .clk_out   (cfg_clk_root)
+  );
+
+  // CFG RESET
+  // CFG_CLK stood still while the divider was held, so the cfg reset is
+  // stretched over RESTART_CYCLES after the hold ends. Every CFG_CLK register
+  // then sees its reset on running edges, also when cfg_rst_n rose first.
+  logic [RESTART_CYCLES-1:0] hold_history;
+  logic                      cfg_reset_request;
+
+  always_ff @(posedge core_clk_root) begin
+    hold_history <= {hold_history[RESTART_CYCLES-2:0], divider_hold};
+    cfg_rst_n_port <= !cfg_reset_request;
+  end
+
+  assign cfg_reset_request = cfg_rst_core || hold_history != '0;
+
+  reset_sync u_cfg_rst_sync (
+    .clk      (cfg_clk_root),
+    .rst_n_in (cfg_rst_n_port),
+    .rst_out  (cfg_rst)
+  );
+
+endmodule

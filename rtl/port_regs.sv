@@ -99,7 +99,8 @@ module port_regs
   // A write flips clear_toggle on a CFG_CLK edge, which is also a core edge. The core side sees
   // clear_toggle and clear_seen differ for exactly the one core cycle after that edge, until
   // clear_seen follows on the next core edge. clear_seen follows in port reset too and is reset
-  // with clear_toggle by the cfg reset, so neither reset makes a clear of its own.
+  // with clear_toggle by the cfg reset, so neither reset makes a clear of its own. The clear and
+  // the events of that cycle are registered together and reach the counters one cycle later.
   logic       clear_toggle;
   logic [4:0] clear_index;
   logic       clear_seen;
@@ -126,26 +127,91 @@ module port_regs
   assign clear_strobe = clear_toggle != clear_seen && !cfg_rst;
 
   // COUNTERS
+  logic       cw_corrected_q;
+  logic       cw_uncorrectable_q;
+  logic [3:0] symbols_corrected_q;
+  logic       cw_dropped_q;
+  logic       lost_block_a_q;
+  logic       lost_block_b_q;
+  logic       crch_error_a_q;
+  logic       crch_error_b_q;
+  logic       crcp_error_a_q;
+  logic       crcp_error_b_q;
+  logic       packet_a_q;
+  logic       packet_b_q;
+  logic [1:0] stale_discards_q;
+  logic       bypass_drop_q;
+  logic       error_tail_q;
+  logic       align_loss_q;
+  logic [3:0] lane_overflow_q;
+  logic       correction_gate_open_q;
+  logic       clear_q;
+  logic [4:0] clear_index_q;
   logic [3:0] increment [COUNTERS];
 
-  assign increment[0] = {3'd0, cw_corrected};
-  assign increment[1] = {3'd0, cw_uncorrectable};
-  assign increment[2] = symbols_corrected;
-  assign increment[3] = {3'd0, cw_dropped};
-  assign increment[4] = {3'd0, lost_block_a};
-  assign increment[5] = {3'd0, lost_block_b};
-  assign increment[6] = {3'd0, crch_error_a};
-  assign increment[7] = {3'd0, crch_error_b};
-  assign increment[8] = {3'd0, crcp_error_a};
-  assign increment[9] = {3'd0, crcp_error_b};
-  assign increment[10] = {3'd0, packet_a};
-  assign increment[11] = {3'd0, packet_b};
-  assign increment[12] = {2'd0, stale_discards};
-  assign increment[13] = {3'd0, bypass_drop};
-  assign increment[14] = {3'd0, error_tail};
-  assign increment[15] = {3'd0, align_loss};
-  assign increment[16] = 4'(lane_overflow[0]) + 4'(lane_overflow[1]) + 4'(lane_overflow[2]) + 4'(lane_overflow[3]);
-  assign increment[17] = {3'd0, correction_gate_open};
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      cw_corrected_q <= 1'b0;
+      cw_uncorrectable_q <= 1'b0;
+      symbols_corrected_q <= '0;
+      cw_dropped_q <= 1'b0;
+      lost_block_a_q <= 1'b0;
+      lost_block_b_q <= 1'b0;
+      crch_error_a_q <= 1'b0;
+      crch_error_b_q <= 1'b0;
+      crcp_error_a_q <= 1'b0;
+      crcp_error_b_q <= 1'b0;
+      packet_a_q <= 1'b0;
+      packet_b_q <= 1'b0;
+      stale_discards_q <= '0;
+      bypass_drop_q <= 1'b0;
+      error_tail_q <= 1'b0;
+      align_loss_q <= 1'b0;
+      lane_overflow_q <= '0;
+      correction_gate_open_q <= 1'b0;
+      clear_q <= 1'b0;
+    end else begin
+      cw_corrected_q <= cw_corrected;
+      cw_uncorrectable_q <= cw_uncorrectable;
+      symbols_corrected_q <= symbols_corrected;
+      cw_dropped_q <= cw_dropped;
+      lost_block_a_q <= lost_block_a;
+      lost_block_b_q <= lost_block_b;
+      crch_error_a_q <= crch_error_a;
+      crch_error_b_q <= crch_error_b;
+      crcp_error_a_q <= crcp_error_a;
+      crcp_error_b_q <= crcp_error_b;
+      packet_a_q <= packet_a;
+      packet_b_q <= packet_b;
+      stale_discards_q <= stale_discards;
+      bypass_drop_q <= bypass_drop;
+      error_tail_q <= error_tail;
+      align_loss_q <= align_loss;
+      lane_overflow_q <= lane_overflow;
+      correction_gate_open_q <= correction_gate_open;
+      clear_q <= clear_strobe;
+    end
+    clear_index_q <= clear_index;
+  end
+
+  assign increment[0] = {3'd0, cw_corrected_q};
+  assign increment[1] = {3'd0, cw_uncorrectable_q};
+  assign increment[2] = symbols_corrected_q;
+  assign increment[3] = {3'd0, cw_dropped_q};
+  assign increment[4] = {3'd0, lost_block_a_q};
+  assign increment[5] = {3'd0, lost_block_b_q};
+  assign increment[6] = {3'd0, crch_error_a_q};
+  assign increment[7] = {3'd0, crch_error_b_q};
+  assign increment[8] = {3'd0, crcp_error_a_q};
+  assign increment[9] = {3'd0, crcp_error_b_q};
+  assign increment[10] = {3'd0, packet_a_q};
+  assign increment[11] = {3'd0, packet_b_q};
+  assign increment[12] = {2'd0, stale_discards_q};
+  assign increment[13] = {3'd0, bypass_drop_q};
+  assign increment[14] = {3'd0, error_tail_q};
+  assign increment[15] = {3'd0, align_loss_q};
+  assign increment[16] = 4'(lane_overflow_q[0]) + 4'(lane_overflow_q[1]) + 4'(lane_overflow_q[2]) + 4'(lane_overflow_q[3]);
+  assign increment[17] = {3'd0, correction_gate_open_q};
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic [32:0] sum;
@@ -156,7 +222,7 @@ module port_regs
     always_ff @(posedge core_clk) begin
       if (core_rst) begin
         counter_value[i] <= '0;
-      end else if (clear_strobe && clear_index == 5'(i)) begin
+      end else if (clear_q && clear_index_q == 5'(i)) begin
         counter_value[i] <= 32'(increment[i]);
       end else if (sum[32]) begin
         counter_value[i] <= '1;

@@ -607,13 +607,17 @@ module gbn_tx
     end
   end
 
+  // One 128-bit engine takes the lower half in the first cycle and the upper
+  // half in the second.
+  logic [31:0]       crc_start;
+  logic [HALF_W-1:0] crc_half;
+
+  assign crc_start = crc_head && !crc_second ? CRC32_INIT : crc_state;
+  assign crc_half = crc_second ? crc_flit[FLIT_W-1:HALF_W] : crc_flit[HALF_W-1:0];
+
   always_ff @(posedge clk) begin
     if (crc_valid && !crc_control) begin
-      if (!crc_second) begin
-        crc_state <= crc32_half(crc_head ? CRC32_INIT : crc_state, crc_flit[HALF_W-1:0]);
-      end else begin
-        crc_state <= crc32_half(crc_state, crc_flit[FLIT_W-1:HALF_W]);
-      end
+      crc_state <= crc32_half(crc_start, crc_half);
     end
   end
 

@@ -252,6 +252,6 @@ module link_check
     flit_valid_q <= flit_valid && !rst;
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(flit_valid && flit_valid_q));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(flit_valid && flit_valid_q));
 
 endmodule

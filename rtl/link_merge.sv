@@ -765,22 +765,28 @@ module link_merge
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      link_rseq <= r_exp;
-    end
-    if (ack_valid) begin
-      link_ack <= a_front.flit[F_ACK_LSB +: SEQ_W];
-    end
-    if (init_valid) begin
-      link_init_seen <= a_front.flit[F_SEEN_BIT];
+    if (rst) begin
+      link_rseq <= '0;
+      link_ack <= '0;
+      link_init_seen <= 1'b0;
+    end else begin
+      if (advance) begin
+        link_rseq <= r_exp;
+      end
+      if (ack_valid) begin
+        link_ack <= a_front.flit[F_ACK_LSB +: SEQ_W];
+      end
+      if (init_valid) begin
+        link_init_seen <= a_front.flit[F_SEEN_BIT];
+      end
     end
   end
 
   // INTERFACE RULES
-  assert property (@(posedge clk) disable iff (rst) !(skid_push && !skid_pop && stored_count == 2'(SKID_DEPTH - 1)));
-  assert property (@(posedge clk) disable iff (rst) !(owner == OWN_A && (close_pending || (b_valid && (b_live || owner == OWN_B)))));
-  assert property (@(posedge clk) disable iff (rst) !(buffer_write && high_write_pending));
-  assert property (@(posedge clk) disable iff (rst) !(out_valid && credits == '0));
-  assert property (@(posedge clk) disable iff (rst) !(credit_return && credits == '1));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(skid_push && !skid_pop && stored_count == 2'(SKID_DEPTH - 1)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(owner == OWN_A && (close_pending || (b_valid && (b_live || owner == OWN_B)))));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(buffer_write && high_write_pending));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(out_valid && credits == '0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(credit_return && credits == '1));
 
 endmodule

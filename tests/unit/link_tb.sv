@@ -358,6 +358,8 @@ module link_tb;
   int now;
   int a_last_release;
   int stall_cycles;
+  int b_head_cycle [4096];
+  int worst_head_latency;
 
   always @(posedge clk) begin
     now++;
@@ -369,6 +371,9 @@ module link_tb;
       stall_cycles++;
     end
     if (b_schedule.size() != 0 && b_schedule[0].at == now) begin
+      if (!b_schedule[0].block.lost && b_schedule[0].block.flit[1:0] == HT_HEAD) begin
+        b_head_cycle[b_schedule[0].block.flit[19:8]] = now;
+      end
       b_in_valid <= !b_schedule[0].block.lost;
       b_in_lost <= b_schedule[0].block.lost;
       b_in_flit <= b_schedule[0].block.flit;
@@ -400,6 +405,7 @@ module link_tb;
   int    delivered;
   int    error_tails;
   int    errors;
+  int    xbar_now;                              // the same count as now, kept by this block
   int    good_log [$];                          // ids delivered whole
   int    bad_log [$];                           // sequence numbers closed with the error flag
 
@@ -437,6 +443,7 @@ module link_tb;
   endtask
 
   always @(posedge clk) begin
+    xbar_now++;
     if (rst) begin
       xbar_rx_credit <= 1'b0;
     end else begin
@@ -469,6 +476,9 @@ module link_tb;
             end
             if (packet_open) begin
               fail("head inside an open packet");
+            end
+            if (xbar_now - 1 - b_head_cycle[xbar_rx_flit[19:8]] > worst_head_latency) begin
+              worst_head_latency = xbar_now - 1 - b_head_cycle[xbar_rx_flit[19:8]];
             end
             packet_open = 1'b1;
             packet_got.delete();
@@ -574,6 +584,7 @@ module link_tb;
     crch_errors = 0;
     crcp_errors = 0;
     stall_cycles = 0;
+    worst_head_latency = 0;
     slot_count = 0;
     ack_counter = 0;
     a_last_release = -10;
@@ -676,6 +687,7 @@ module link_tb;
     expect_count("acknowledgment requests", ack_requests, 30, 30);
     expect_count("INIT reports", inits_seen, 1, 1);
     expect_count("CRC errors", crch_errors + crcp_errors, 0, 0);
+    expect_count("cycles from a path B head at the check to the crossbar", worst_head_latency, 2, 2);
     finish_test("duplicates");
   endtask
 

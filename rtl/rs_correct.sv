@@ -110,7 +110,7 @@ module rs_correct
         write_dropping <= 1'b0;
       end
       if (write_enable) begin
-        write_pointer <= pointer + 8'd1;
+        write_pointer <= group_start ? start_pointer + 8'd1 : write_pointer + 8'd1;
       end else if (group_start) begin
         write_pointer <= start_pointer;
       end else if (drop_now || partial_lost) begin

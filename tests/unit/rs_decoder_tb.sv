@@ -9,7 +9,11 @@ module rs_decoder_tb;
   localparam int GROUPS = RS_N / BUF_SYMBOLS;
   localparam int RECORD = 1 + 2 * GROUPS;
   localparam int MAX_RECORDS = 160;
-  localparam int LATENCY_LIMIT = 23;                   // last group in to group 2 out, idle decoder
+  // Last group in to group 2 out on an idle decoder: 20 cycles and the Chien steps that
+  // reach the end of group 2, plus one for regrouping when a step is not one group.
+  localparam int STEPS = (RS_N + SYMBOLS - 1) / SYMBOLS;
+  localparam int PAD = STEPS * SYMBOLS - RS_N;
+  localparam int LATENCY_LIMIT = 20 + (3 * BUF_SYMBOLS + PAD + SYMBOLS - 1) / SYMBOLS + ((SYMBOLS == BUF_SYMBOLS) ? 0 : 1);
   localparam int PERIOD_PS = 889;
 
   localparam int PENDING = 0;

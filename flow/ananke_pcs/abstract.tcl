@@ -1,0 +1,42 @@
+set corner $env(VIEW_CORNER)
+set out $env(VIEW_DIR)
+file mkdir $out
+
+# VIEWS OF ONE CORNER
+# Each corner has a session of its own: with several corners loaded, every
+# model would get the slow corner's clock-to-output.
+read_lef $env(TECH_LEF)
+foreach lef [concat $env(CELL_LEFS) $env(SRAM_LEFS)] {
+  read_lef $lef
+}
+set cell_libs [dict get [list slow $env(SLOW_CELL_LIBS) fast $env(FAST_CELL_LIBS)] $corner]
+foreach lib [concat $cell_libs $env(SRAM_LIBS)] {
+  read_liberty $lib
+}
+read_db $env(BLOCK_DIR)/place.odb
+source $env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $env(THREADS)
+
+# CONSTRAINTS
+# The flow mode leaves scan_en and test_mode free, so the model carries the
+# arcs of both the functional and the shift clocks. set_driving_cell is
+# skipped, because the model would count the port driver into every arc and
+# the top has its own drivers.
+rename set_driving_cell partition_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $env(FLOW_SDC)
+rename set_driving_cell {}
+rename partition_set_driving_cell set_driving_cell
+
+# MODEL
+# From placement with ideal clocks, so every figure in it is an estimate.
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 1 -format end
+write_timing_model -library_name rx_port_$corner -cell_name rx_port $out/rx_port_$corner.lib
+
+# ABSTRACT
+# Every layer that the partition uses is blocked over its whole area, so the
+# top routes over it on M7 alone.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/rx_port.lef
+}

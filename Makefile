@@ -25,6 +25,8 @@ rx_port_BLACKBOXES :=
 rx_port_CLOCKS := core_clk cfg_clk $(call LANE_CLOCKS,3) scan_clk
 ananke_pcs_BLACKBOXES := rx_port
 ananke_pcs_CLOCKS := core_clk $(call LANE_CLOCKS,15) scan_clk
+VIEW_DIR := $(BUILD)/ananke_pcs/abstract
+ananke_pcs_VIEWS := $(VIEW_DIR)/rx_port.lef $(VIEW_DIR)/rx_port_slow.lib $(VIEW_DIR)/rx_port_fast.lib
 FLOW_SCRIPTS := flow/platform.mk $(wildcard flow/common/*.tcl flow/scan/*.tcl)
 
 # CONTENT STAMPS
@@ -50,20 +52,20 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	$$(call run_synthesis,$(1),$(1),$$(RTL),$$($(1)_FLOW_SDC),$$($(1)_BLACKBOXES),$(BUILD)/$(1))
 	$(PYTHON) scripts/unit_cells.py $$@ --lef $$(TECH_LEF) $$(CELL_LEFS) $$(SRAM_LEFS) > $(BUILD)/$(1)/reports/units.txt
 
-$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v FORCE
-	$$(call stamp,$$@,$$< flow/floorplan.tcl $$(FLOW_SCRIPTS) $$(wildcard flow/$(1)/*.tcl) $$($(1)_CONSTRAINTS),$$(LAYOUT_DONT_USE) $$(THREADS))
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v $$($(1)_VIEWS) FORCE
+	$$(call stamp,$$@,$$< flow/floorplan.tcl $$(FLOW_SCRIPTS) $$(wildcard flow/$(1)/*.tcl) $$($(1)_CONSTRAINTS) $$($(1)_VIEWS),$$(LAYOUT_DONT_USE) $$(THREADS))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$$(call run_layout,$(1),floorplan,$(BUILD)/$(1)/floorplan.log)
 
-$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.odb FORCE
-	$$(call stamp,$$@,$$< flow/place.tcl $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl $$($(1)_CONSTRAINTS),$$(LAYOUT_DONT_USE) $$(THREADS))
+$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.odb $$($(1)_VIEWS) FORCE
+	$$(call stamp,$$@,$$< flow/place.tcl $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl $$($(1)_CONSTRAINTS) $$($(1)_VIEWS),$$(LAYOUT_DONT_USE) $$(THREADS))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 	$$(call run_layout,$(1),place,$(BUILD)/$(1)/place.log)
 
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/$(1)/place.def PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(BUILD)/$(1)/place.def PICTURE=$$@ PICTURE_LEFS='$$(filter %.lef,$$($(1)_VIEWS))' QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) eqcheck-$(1)
@@ -76,6 +78,19 @@ eqcheck-$(1): $(BUILD)/$(1)/place.odb
 	$$(call run_equivalence,$(1),$(1),$$(RTL),$$($(1)_BLACKBOXES),$$($(1)_CLOCKS))
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+
+# PARTITION VIEWS AT THE TOP
+# The abstract and one timing model per corner, each corner in a session of
+# its own, from the placed partition.
+$(VIEW_DIR)/rx_port_%.lib: $(BUILD)/rx_port/place.odb flow/ananke_pcs/abstract.tcl $(rx_port_CONSTRAINTS)
+	@mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(call run_layout,rx_port,ananke_pcs/abstract,$(VIEW_DIR)/$*.log)
+
+$(VIEW_DIR)/rx_port.lef: $(VIEW_DIR)/rx_port_slow.lib
+	@test -f $@
+
+.PHONY: views-ananke_pcs
+views-ananke_pcs: $(ananke_pcs_VIEWS)
 
 # CHECKS
 floorplan-check: $(BUILD)/rx_port/place.odb

@@ -1,5 +1,5 @@
 read_lef $env(TECH_LEF)
-foreach lef [concat $env(CELL_LEFS) $env(SRAM_LEFS)] {
+foreach lef [concat $env(CELL_LEFS) $env(SRAM_LEFS) $env(PICTURE_LEFS)] {
   read_lef $lef
 }
 read_def $env(PICTURE_DEF)

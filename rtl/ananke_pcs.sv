@@ -58,13 +58,11 @@ module ananke_pcs
     .cfg_rst_n      (cfg_rst_n),
     .core_clk_root  (core_clk_root),
     .cfg_clk_root   (cfg_clk_root),
+    .cfg_clk_out    (cfg_clk_out),
     .core_rst       (core_rst),
     .cfg_rst        (cfg_rst),
     .cfg_rst_n_port (cfg_rst_n_port)
   );
-
-  // The AXI master is clocked by the divided clock as it leaves the tree root.
-  assign cfg_clk_out = cfg_clk_root;
 
   // REGISTER ACCESS
   logic [3:0]       cfg_valid;

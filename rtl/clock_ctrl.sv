@@ -8,6 +8,7 @@ module clock_ctrl (
 
   output logic core_clk_root,                   // CORE_CLK after the test mux
   output logic cfg_clk_root,                    // CFG_CLK after its test mux
+  output logic cfg_clk_out,                     // CFG_CLK forwarded to the AXI master
   output logic core_rst,                        // on core_clk_root
   output logic cfg_rst,                         // on cfg_clk_root
   output logic cfg_rst_n_port                   // to each partition's cfg_rst_n
@@ -70,6 +71,9 @@ module clock_ctrl (
     .test_mode (test_mode),
     .clk_out   (cfg_clk_root)
   );
+
+  // The AXI master is clocked by the divided clock as it leaves the tree root.
+  assign cfg_clk_out = cfg_clk_root;
 
   // CFG RESET
   // CFG_CLK stood still while the divider was held, so the cfg reset is

@@ -30,6 +30,7 @@ module axi_slave_tb;
     .cfg_rst_n      (cfg_rst_n),
     .core_clk_root  (core_clk_root),
     .cfg_clk_root   (cfg_clk),
+    .cfg_clk_out    (),
     .core_rst       (core_rst),
     .cfg_rst        (cfg_rst),
     .cfg_rst_n_port (cfg_rst_n_port)

@@ -706,10 +706,10 @@ module gbn_tx
       end else if (init_zero) begin
         rseq <= SEQ_NONE;
       end
+      // Once owed, an acknowledgment-only packet goes after every idle
+      // interval, so that a lost one is made good on a one-way link.
       if (rseq_valid_in || ack_request_in) begin
         ack_owed <= 1'b1;
-      end else if (send_data && data_head) begin
-        ack_owed <= 1'b0;
       end
 
       if (send_control || (send_data && data_head)) begin

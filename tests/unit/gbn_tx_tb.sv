@@ -664,6 +664,24 @@ module gbn_tx_tb;
   task automatic test_ack_only();
     int start;
     int times [$];
+    // a stale discard alone makes one owed
+    bench_reset();
+    link_start();
+    start = cycle;
+    wait_cycles(2 * INTERVAL);
+    if (count_controls(TYPE_ACK, 1'b0, start) != 0) begin
+      fail("acknowledgment-only packet with nothing to acknowledge");
+    end
+    start = cycle;
+    @(negedge clk);
+    link_ack_request = 1'b1;
+    @(negedge clk);
+    link_ack_request = 1'b0;
+    wait_cycles(INTERVAL - 10);
+    if (count_controls(TYPE_ACK, 1'b0, start) != 1) begin
+      fail("no acknowledgment-only packet after a stale discard");
+    end
+    // R_Seq advances on an idle link: repeated at the interval, with R_Seq
     bench_reset();
     link_start();
     start = cycle;
@@ -686,26 +704,41 @@ module gbn_tx_tb;
         end
       end
     end
-    // a data head carries the acknowledgment, and then the link is quiet again
+    // a data head restarts the idle interval, and the repeats go on after it
     xb_fixed_len = 3;
     xb_to_send = 1;
     xb_enable = 1;
     wait_drained(500);
-    start = cycle;
-    wait_cycles(3 * INTERVAL);
-    send_ack();
+    start = last_head_cycle;
+    wait_cycles(INTERVAL - 20);
     if (count_controls(TYPE_ACK, 1'b0, start) != 0) begin
-      fail("acknowledgment-only packet after a data head carried R_Seq");
+      fail("acknowledgment-only packet within an interval of a data head");
     end
-    start = cycle;
-    @(negedge clk);
-    link_ack_request = 1'b1;
-    @(negedge clk);
-    link_ack_request = 1'b0;
-    wait_cycles(INTERVAL - 10);
+    wait_cycles(40);
     if (count_controls(TYPE_ACK, 1'b0, start) != 1) begin
-      fail("no acknowledgment-only packet after a stale discard");
+      fail("acknowledgment-only packets stop after a data head");
     end
+    send_ack();
+    // an interval below the minimum of 64 is taken as 64
+    ack_interval = 16'd20;
+    wait_cycles(4 * 64);
+    times.delete();
+    start = cycle;
+    wait_cycles(4 * 64);
+    foreach (controls[i]) begin
+      if (controls[i].cycle >= start && controls[i].kind == TYPE_ACK) begin
+        times.push_back(controls[i].cycle);
+      end
+    end
+    for (int i = 1; i < times.size(); i++) begin
+      if (times[i] - times[i-1] < 64 || times[i] - times[i-1] > 64 + 4) begin
+        fail($sformatf("acknowledgment-only packets %0d cycles apart with the interval set to 20", times[i] - times[i-1]));
+      end
+    end
+    if (times.size() < 3) begin
+      fail("acknowledgment-only packets stop with the interval set to 20");
+    end
+    ack_interval = 16'(INTERVAL);
     xb_fixed_len = 0;
   endtask
 

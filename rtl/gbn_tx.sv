@@ -195,7 +195,7 @@ module gbn_tx
   end
 
   logic intake_head;
-  logic intake_ends_packet;                          // tail, or a control flit
+  logic intake_ends_packet;                     // tail, or a control flit
 
   assign intake_head = intake_flit[F_HT_LSB +: 2] == HT_HEAD;
   assign intake_ends_packet = intake_flit[F_HT_LSB + 1];
@@ -227,7 +227,7 @@ module gbn_tx
   logic [PTR_W-1:0]    send_ptr;              // next entry to send
   logic [PTR_W-1:0]    sent_ptr;              // first entry never sent
   logic [DEPTH-1:0]    tail_map;              // the entry ends a packet
-  logic                intake_late;                // the intake flit still waits for its write
+  logic                intake_late;           // the intake flit still waits for its write
   logic [ADDR_W-1:0]   intake_late_addr;
   logic                intake_in_packet;
   logic [ADDR_W:0]     granted;               // crossbar credits not yet used
@@ -275,12 +275,12 @@ module gbn_tx
   assign next_tail = direct_ready ? intake_ends_packet : tail_map[send_ptr[ADDR_W-1:0]];
 
   // LINK START AND ACKNOWLEDGMENT EVENTS
-  logic            init_zero;
-  logic            init_one;
-  logic            restart;                     // the peer restarted while we run
+  logic             init_zero;
+  logic             init_one;
+  logic             restart;                    // the peer restarted while we run
   logic [SEQ_W-1:0] ack_distance;
   logic [SEQ_W-1:0] target_distance;
-  logic            ack_progress;
+  logic             ack_progress;
 
   assign init_zero = init_valid_in && !init_seen_in;
   assign init_one = init_valid_in && init_seen_in;

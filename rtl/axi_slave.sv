@@ -114,7 +114,6 @@ module axi_slave
   assign port = 2'(bank - 4'd1);
 
   // DECODE
-  // A read and a write that arrive in the same cycle are served read first.
   logic in_global;
   logic in_port;
   logic in_tx;
@@ -196,6 +195,8 @@ module axi_slave
       cfg_valid <= '0;
 
       case (state)
+        // A read and a write that arrive in the same cycle are served read
+        // first, so the read returns the value from before the write.
         IDLE: begin
           if (ar_valid_in) begin
             axi_arready <= 1'b1;

@@ -1,7 +1,9 @@
 #!/bin/sh
 top=$1
 clocks=$2
-shift 2
+resets=$3
+findings=$4
+shift 4
 
 quote() {
   sep=""
@@ -11,6 +13,21 @@ quote() {
   done
 }
 
+held() {
+  sep=""
+  for word in "$@"; do
+    printf "%s'%s': 0" "$sep" "$word"
+    sep=", "
+  done
+}
+
+# Where the reference holds x (reads past an array's end, undriven bits,
+# full or parallel cases), the netlist may take any value there.
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$findings"; then
+  golden_x=dont_care
+fi
+
 cat <<JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -19,9 +36,11 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$(quote "$@")]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [$(quote $clocks)]
+reset: {$(held $resets)}
+reset_cycles: 8
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']

@@ -7,4 +7,4 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog -remove_cells [get_lib_cells */TAPCELL_*] $env(EQUIVALENCE_NETLIST)
+write_verilog $env(EQUIVALENCE_NETLIST)

@@ -45,8 +45,9 @@ run_simulation = $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed $(3)
 # The checker refuses inputs behind a symbolic link and inputs in its own
 # folder, so it runs in the build folder's real path with its inputs one
 # folder down. The placed netlist loses its scan outputs, as the reference
-# does; scan_en is held at 0, which leaves the chains unobserved.
-# $(call run_equivalence,BLOCK,TOP,RTL,BLACKBOXES,CLOCKS)
+# does; scan_en is held at 0, which leaves the chains unobserved, and the
+# resets are held low for the first cycles.
+# $(call run_equivalence,BLOCK,TOP,RTL,BLACKBOXES,CLOCKS,RESETS)
 define run_equivalence
 rm -rf $(BUILD)/$(1)/equivalence && mkdir -p $(BUILD)/$(1)/equivalence/in
 cp -r $(BUILD)/$(1)/stages $(BUILD)/$(1)/equivalence/in/stages
@@ -57,7 +58,8 @@ $(SYNTHESIS_TOOL) ref --top $(2) $(foreach lib,$(SLOW_CELL_LIBS) $(SRAM_LIBS),--
 $(TOOL_ENV) BLOCK_DIR=$(BUILD)/$(1) EQUIVALENCE_NETLIST=$(BUILD)/$(1)/equivalence/in/netlist.v \
   $(LAYOUT_TOOL) -no_init -no_splash -exit tools/equivalence_netlist.tcl > $(BUILD)/$(1)/equivalence/netlist.log 2>&1 \
   || { tail -20 $(BUILD)/$(1)/equivalence/netlist.log; exit 1; }
-tools/equivalence_job.sh $(2) '$(5)' $(SLOW_CELL_LIBS) $(SRAM_LIBS) > $(BUILD)/$(1)/equivalence/job.yaml
+tools/equivalence_job.sh $(2) '$(5)' '$(6)' $(BUILD)/$(1)/equivalence/in/reference.found \
+  $(SLOW_CELL_LIBS) $(SRAM_LIBS) > $(BUILD)/$(1)/equivalence/job.yaml
 cd $$(realpath $(BUILD)/$(1)/equivalence) && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1 \
   || { tail -30 equivalence.log; exit 1; }
 tail -5 $(BUILD)/$(1)/equivalence/equivalence.log

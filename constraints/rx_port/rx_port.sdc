@@ -27,11 +27,8 @@ if {$sdc_mode ne "shift"} {
     create_clock -name RX_LANE_CLK$lane -period $lane_period [get_ports "rx_lane_clk\[$lane\]"]
   }
 }
-if {$sdc_mode eq "shift"} {
-  create_clock -name SCAN_CLK -period $scan_period [get_ports {scan_clk core_clk cfg_clk}]
-}
-if {$sdc_mode eq "flow"} {
-  create_clock -name SCAN_CLK -period $scan_period -add [get_ports {scan_clk core_clk cfg_clk}]
+if {$sdc_mode ne "func"} {
+  create_clock -name SCAN_CLK -period $scan_period [get_ports scan_clk]
 }
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -46,18 +43,18 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_clk]
 }
 if {$sdc_mode eq "shift"} {
-  # SCAN_CLK reaches the lane registers through the lane clock muxes
+  # SCAN_CLK reaches every register through the clock muxes
   set_case_analysis 1 [get_ports test_mode]
   # Scan flops take SI, every clock gate is held open
   set_case_analysis 1 [get_ports scan_en]
-  # The lane clock muxes shut out the recovered lane clocks in shift
-  set_case_analysis 0 [get_ports rx_lane_clk*]
+  # The clock muxes shut out the functional clocks in shift
+  set_case_analysis 0 [get_ports {core_clk cfg_clk rx_lane_clk*}]
 }
 if {$sdc_mode eq "flow"} {
-  # The scan clock replaces every functional clock in shift, on the pins
-  # (core_clk, cfg_clk) and behind the lane clock muxes, which test_mode left
-  # free lets both through. The two sets never run together.
-  set_clock_groups -physically_exclusive -group [get_clocks SCAN_CLK] \
+  # The scan clock replaces every functional clock behind the partition's
+  # clock muxes, which test_mode left free lets both through. The two sets
+  # never run together.
+  set_clock_groups -logically_exclusive -group [get_clocks SCAN_CLK] \
     -group [get_clocks {CORE_CLK CFG_CLK RX_LANE_CLK*}]
 }
 

@@ -23,8 +23,10 @@ BLOCKS := rx_port ananke_pcs
 LANE_CLOCKS = $(foreach lane,$(shell seq 0 $(1)),rx_lane_clk[$(lane)])
 rx_port_BLACKBOXES :=
 rx_port_CLOCKS := core_clk cfg_clk $(call LANE_CLOCKS,3) scan_clk
+rx_port_RESETS := core_rst_n cfg_rst_n $(subst clk,rst_n,$(call LANE_CLOCKS,3))
 ananke_pcs_BLACKBOXES := rx_port
 ananke_pcs_CLOCKS := core_clk $(call LANE_CLOCKS,15) scan_clk
+ananke_pcs_RESETS := core_rst_n cfg_rst_n $(subst clk,rst_n,$(call LANE_CLOCKS,15))
 VIEW_DIR := $(BUILD)/ananke_pcs/abstract
 ananke_pcs_VIEWS := $(VIEW_DIR)/rx_port.lef $(VIEW_DIR)/rx_port_slow.lib $(VIEW_DIR)/rx_port_fast.lib
 FLOW_SCRIPTS := flow/platform.mk $(wildcard flow/common/*.tcl flow/scan/*.tcl)
@@ -45,11 +47,17 @@ define block_rules
 $(1)_FLOW_SDC := constraints/$(1)/flow.sdc
 $(1)_CONSTRAINTS = $$(sort $$(wildcard constraints/$(1)/*.sdc))
 
+$(1)_RTL = $$(addprefix $(BUILD)/$(1)/rtl/,$$(notdir $$(RTL)))
+
+# Synthesis and the equivalence reference read one copy of the sources,
+# taken with the stamp, so that edits in rtl/ during a run cannot part them.
 $(BUILD)/$(1)/synth.stamp: FORCE
-	$$(call stamp,$$@,$$(RTL) $$($(1)_CONSTRAINTS) tools/synth.tcl tools/flow.mk,$$(SLOW_CELL_LIBS) $$(SRAM_LIBS) $$(SYNTH_DONT_USE) $$(SYNTH_EFFORT) $$($(1)_BLACKBOXES))
+	@rm -rf $(BUILD)/$(1)/rtl.next && mkdir -p $(BUILD)/$(1)/rtl.next && cp $$(RTL) $(BUILD)/$(1)/rtl.next/
+	$$(call stamp,$$@,$(BUILD)/$(1)/rtl.next/*.sv $$($(1)_CONSTRAINTS) tools/synth.tcl tools/flow.mk,$$(RTL) $$(SLOW_CELL_LIBS) $$(SRAM_LIBS) $$(SYNTH_DONT_USE) $$(SYNTH_EFFORT) $$($(1)_BLACKBOXES))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
-	$$(call run_synthesis,$(1),$(1),$$(RTL),$$($(1)_FLOW_SDC),$$($(1)_BLACKBOXES),$(BUILD)/$(1))
+	rm -rf $(BUILD)/$(1)/rtl && mv $(BUILD)/$(1)/rtl.next $(BUILD)/$(1)/rtl
+	$$(call run_synthesis,$(1),$(1),$$($(1)_RTL),$$($(1)_FLOW_SDC),$$($(1)_BLACKBOXES),$(BUILD)/$(1))
 	$(PYTHON) scripts/unit_cells.py $$@ --lef $$(TECH_LEF) $$(CELL_LEFS) $$(SRAM_LEFS) > $(BUILD)/$(1)/reports/units.txt
 
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v $$($(1)_VIEWS) FORCE
@@ -75,7 +83,7 @@ place-$(1): $(BUILD)/$(1)/place.odb
 picture-$(1): $(BUILD)/$(1)/place.png
 
 eqcheck-$(1): $(BUILD)/$(1)/place.odb
-	$$(call run_equivalence,$(1),$(1),$$(RTL),$$($(1)_BLACKBOXES),$$($(1)_CLOCKS))
+	$$(call run_equivalence,$(1),$(1),$$($(1)_RTL),$$($(1)_BLACKBOXES),$$($(1)_CLOCKS),$$($(1)_RESETS))
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 

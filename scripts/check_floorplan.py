@@ -24,17 +24,24 @@ def read_settings(paths):
     return settings
 
 
-def read_lef_sizes(paths):
+def read_lef(paths):
     sizes = {}
+    outputs = {}
     for path in paths:
         macro = None
+        pin = None
         for line in open(path):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 macro = words[1]
+                outputs[macro] = set()
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                outputs[macro].add(pin)
+    return sizes, outputs
 
 
 def def_statements(text, section):
@@ -182,7 +189,7 @@ def matches(name, patterns):
     return any(fnmatch.fnmatchcase(name, p) for p in patterns.split())
 
 
-def check_pins(layout, settings, core, faults):
+def check_pins(layout, outputs, settings, core, faults):
     lane_count = int(settings["lane_count"])
     lane_width = int(settings["lane_width"])
     expected = {}
@@ -221,10 +228,9 @@ def check_pins(layout, settings, core, faults):
         if high >= low:
             faults.append("lane %d pins reach past lane %d" % (lane, next_lane))
 
-    # the root gate under core_clk
+    # the root gate under core_clk, behind the clock mux
     root = settings["root_clock_port"]
-    gates = [inst for inst, pin in layout.nets.get(root, []) if pin == "CLK"
-             and layout.components.get(inst, {}).get("master", "").startswith("ICG")]
+    gates = sorted(first_clock_gates(layout, outputs, layout.net_of.get(("PIN", root)), 6))
     if len(gates) != 1:
         faults.append("%s drives %d clock gates, not one" % (root, len(gates)))
     else:
@@ -234,6 +240,20 @@ def check_pins(layout, settings, core, faults):
             faults.append("root gate %s at %.2f, %.2f is not under the %s pin at %.2f"
                           % (unescape(gates[0]), gate["x"], gate["y"], root, pin["x"]))
     print("pins: %d signal pins on their edges and layers, %d lanes in order" % (len(expected), len(spans)))
+
+
+def first_clock_gates(layout, outputs, net, depth):
+    gates = set()
+    if net is None or depth == 0:
+        return gates
+    for inst, pin in layout.nets.get(net, []):
+        master = layout.components.get(inst, {}).get("master", "")
+        if master.startswith("ICG") and pin == "CLK":
+            gates.add(inst)
+        elif inst != "PIN" and pin not in outputs.get(master, ()) and not master.startswith(("SDF", "DFF", "fake")):
+            for output in outputs.get(master, ()):
+                gates |= first_clock_gates(layout, outputs, layout.net_of.get((inst, output)), depth - 1)
+    return gates
 
 
 def check_orientation(layout, sizes, settings, macros, core, faults):
@@ -362,13 +382,13 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    sizes = read_lef_sizes(args.lef)
+    sizes, outputs = read_lef(args.lef)
     layout = Layout(args.def_file)
     faults = []
     core = check_utilization(layout, sizes, settings, faults)
     macros = check_halos(layout, sizes, settings, faults)
     check_orientation(layout, sizes, settings, macros, core, faults)
-    check_pins(layout, settings, core, faults)
+    check_pins(layout, outputs, settings, core, faults)
     check_scan(layout, settings, faults)
     check_layers(layout, settings, faults)
     for fault in faults:

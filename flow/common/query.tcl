@@ -127,3 +127,25 @@ proc place_in_row {inst x y} {
   }
   error "no free site for [$inst getName] near $x $y"
 }
+
+# The clock gates that a net reaches first, through muxes and buffers.
+proc first_clock_gates {net {depth 6}} {
+  set gates {}
+  if {$net eq "NULL" || $depth == 0} {
+    return $gates
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    } elseif {![is_register $inst] && ![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend gates {*}[first_clock_gates [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $gates]
+}

@@ -150,10 +150,7 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 # ROOT GATE
 # The partition's root clock gate sits in the top row at the middle of the
 # north edge, under the core_clk pin where the trunk's port tap ends.
-foreach iterm [[[block] findNet $root_clock_port] getITerms] {
-  set gate [$iterm getInst]
-  if {[string match ICG* [[$gate getMaster] getName]]} {
-    place_in_row $gate $root_x [expr {$core_top - $row_height}]
-    puts "Floorplan: root gate [$gate getName] at [format %.3f [microns [lindex [$gate getLocation] 0]]]"
-  }
+foreach gate [first_clock_gates [[block] findNet $root_clock_port]] {
+  place_in_row $gate $root_x [expr {$core_top - $row_height}]
+  puts "Floorplan: root gate [$gate getName] at [format %.3f [microns [lindex [$gate getLocation] 0]]]"
 }

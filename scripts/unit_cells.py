@@ -42,7 +42,7 @@ def main():
             continue
         master, name = match.groups()
         unit = unit_of(name, args.depth)
-        if master.startswith("fake"):
+        if master.startswith("fake") or master not in sizes:
             macros[unit] += 1
             continue
         cells[unit] += 1
@@ -50,9 +50,10 @@ def main():
         if master.startswith(("DFF", "SDF")):
             registers[unit] += 1
 
-    width = max(len(u) for u in list(cells) + ["unit"])
-    print("%-*s %8s %10s %10s %6s" % (width, "unit", "cells", "registers", "area um2", "SRAMs"))
-    for unit in sorted(cells):
+    units = sorted(set(cells) | set(macros))
+    width = max(len(u) for u in units + ["unit"])
+    print("%-*s %8s %10s %10s %6s" % (width, "unit", "cells", "registers", "area um2", "blocks"))
+    for unit in units:
         print("%-*s %8d %10d %10.1f %6d" % (width, unit, cells[unit], registers[unit], area[unit], macros[unit]))
     print("%-*s %8d %10d %10.1f %6d" % (width, "total", sum(cells.values()), sum(registers.values()),
                                        sum(area.values()), sum(macros.values())))

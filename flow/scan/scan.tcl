@@ -21,6 +21,12 @@ proc replace_master {inst master} {
     $iterm disconnect
     [$scan findITerm $pin] connect $net
   }
+  # a placement group or region that held the flop holds its twin
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $inst
+    $group addInst $scan
+  }
   odb::dbInst_destroy $inst
   return $scan
 }
@@ -176,6 +182,8 @@ proc stitch_scan_chains {report} {
   set lockups 0
   set start 0
   set lines {}
+  # a top's own chains follow its partitions' on the scan ports
+  set port_offset [expr {[info exists ::scan_port_offset] ? $::scan_port_offset : 0}]
   for {set c 0} {$c < $chains} {incr c} {
     set length [expr {($total * ($c + 1)) / $chains - ($total * $c) / $chains}]
     set count [expr {$length - [lindex $load $c]}]
@@ -212,7 +220,7 @@ proc stitch_scan_chains {report} {
     }
 
     # stitch
-    connect_port "scan_in\[$c\]" [[lindex $order 0] findITerm SI]
+    connect_port "scan_in\[[expr {$c + $port_offset}]\]" [[lindex $order 0] findITerm SI]
     set previous [lindex $order 0]
     set previous_tree $::chain_end_clock
     set segments [list $previous_tree]
@@ -237,7 +245,7 @@ proc stitch_scan_chains {report} {
     }
 
     # scan out from the last register's own net
-    set port [[block] findBTerm "scan_out\[$c\]"]
+    set port [[block] findBTerm "scan_out\[[expr {$c + $port_offset}]\]"]
     set old [$port getNet]
     $port disconnect
     $port connect [[$previous findITerm QN] getNet]

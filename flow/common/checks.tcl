@@ -89,9 +89,31 @@ proc check_constraints {report} {
   set file [open $report]
   set text [string trim [read $file]]
   close $file
-  if {$text ne ""} {
+
+  # A forwarded clock's own output port is where that clock starts, not a
+  # data endpoint.
+  set forwarded {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set name [get_full_name $source]
+      if {[llength [get_ports -quiet $name]] && [get_property $source direction] eq "output"} {
+        lappend forwarded $name
+      }
+    }
+  }
+  set ends {}
+  foreach line [lrange [split $text "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name ne "" && $name ni $forwarded} {
+      lappend ends $name
+    }
+  }
+  if {[llength $ends]} {
     puts $text
     error "unconstrained endpoints, see $report"
+  }
+  if {[llength $forwarded]} {
+    puts "Check: forwarded clock ports $forwarded are no data endpoints"
   }
   puts "Check: no unconstrained endpoint"
 }

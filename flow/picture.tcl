@@ -4,8 +4,11 @@ foreach lef [concat $env(CELL_LEFS) $env(SRAM_LEFS) $env(PICTURE_LEFS)] {
 }
 read_def $env(PICTURE_DEF)
 
-# Cells and macros over the power grid, without the signal wires.
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
-save_image -width 1200 $env(PICTURE)
+# Cells and macros without wires. Without a GUI only save_image's own
+# display options take effect, and cells narrower than a pixel are not drawn,
+# so the scale is fixed rather than the width.
+save_image -resolution 0.125 \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/names false} \
+  $env(PICTURE)

@@ -9,7 +9,7 @@ TOOL_ENV := TMPDIR=/tmp THREADS=$(THREADS) SDC_HELPER_DIR=$(SDC_HELPER_DIR)
 # Messages that mean a constraint named nothing: gatesyn's SDC-002, and
 # OpenSTA's "not found" and empty-list warnings in laypnr.
 SYNTHESIS_SDC_FAULTS := \[SDC-002\]
-LAYOUT_SDC_FAULTS := \[WARNING STA-(0349|0350|0351|0352|0363|0366|0471)\]
+LAYOUT_SDC_FAULTS := \[WARNING STA-(0349|0351|0354|0355|0361|0363|0366|0471)\]
 
 # $(call check_log,LOG,PATTERN)
 define check_log

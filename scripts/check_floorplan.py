@@ -357,6 +357,35 @@ def check_scan(layout, settings, faults):
     print("scan: %d chains, %d of %d scan flops stitched" % (len(lengths), len(on_chains), len(flops)))
 
 
+def check_scan_enable(layout, settings, faults):
+    # scan_en reaches every scan flop through a tree of buffers, none of
+    # whose nets carries more than the set fanout.
+    limit = int(settings["scan_enable_fanout"])
+    flops = sum(1 for c in layout.components.values() if c["master"].startswith("SDF"))
+    reached = 0
+    widest = 0
+    depth = 0
+    level = [layout.net_of.get(("PIN", settings["scan_enable_port"]))]
+    while level and level[0] is not None:
+        following = []
+        for net in level:
+            terminals = layout.nets.get(net, [])
+            widest = max(widest, len(terminals) - 1)
+            for inst, pin in terminals:
+                master = layout.components.get(inst, {}).get("master", "")
+                if pin == "SE" and master.startswith("SDF"):
+                    reached += 1
+                elif pin == "A" and master.startswith(BUFFER_MASTERS):
+                    following.append(layout.net_of.get((inst, "Y")))
+        level = [net for net in following if net is not None]
+        depth += 1
+    print("scan enable: %d of %d scan flops through %d levels, widest net %d" % (reached, flops, depth, widest))
+    if reached != flops:
+        faults.append("scan_en reaches %d of %d scan flops" % (reached, flops))
+    if widest > limit:
+        faults.append("a scan_en net has fanout %d, over %d" % (widest, limit))
+
+
 def check_layers(layout, settings, faults):
     low, high = settings["routing_layers"].split("-")
     top = settings["top_layer"]
@@ -390,6 +419,7 @@ def main():
     check_orientation(layout, sizes, settings, macros, core, faults)
     check_pins(layout, outputs, settings, core, faults)
     check_scan(layout, settings, faults)
+    check_scan_enable(layout, settings, faults)
     check_layers(layout, settings, faults)
     for fault in faults:
         print("FAIL: %s" % fault)

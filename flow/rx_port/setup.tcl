@@ -51,6 +51,7 @@ set asynchronous_inputs {core_rst_n cfg_rst_n rx_lane_rst_n*}
 # SCAN
 set scan_chains 4
 set scan_enable_port scan_en
+set scan_enable_fanout 64
 set lockup_cell DLLx1_ASAP7_75t_R
 set chain_end_clock core_clk
 

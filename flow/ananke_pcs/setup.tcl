@@ -1,0 +1,81 @@
+set design ananke_pcs
+
+# PARTITION VIEWS
+# The placed partition's abstract and its slow model, so the top's figures
+# through a partition are estimates until the partition is routed.
+set partition_master rx_port
+read_lef $env(BLOCK_DIR)/abstract/rx_port.lef
+read_liberty $env(BLOCK_DIR)/abstract/rx_port_slow.lib
+
+# FLOORPLAN
+# Outline, bands and macro origins step in 2.16 um, eight rows and 45 M4
+# tracks, as in the partition.
+set floorplan_step 2.16
+set core_margin 2.16
+set site asap7sc7p5t
+set partition_count 4
+# Partitions start on multiples of the M7 strap pitch, so that each is fed
+# where its own power runs expect the top's straps.
+set partition_grid 8.64
+set partition_halo 2.16
+set channel_min 4.32
+set channel_max 12.0
+# Rows under the partitions for the lane and TX PCS port buffers.
+set south_rows 4.32
+set trunk_channel 10.8
+set side_margin 8.64
+# axi_slave and clock_ctrl west of port 0's replay SRAMs
+set west_zone 21.6
+
+# REPLAY SRAMS
+set replay_master fakeram_256x128
+set sram_halo 2.16
+set macro_orients {R0 MY}
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 24
+# Rows shorter than this beside a macro would get no tap, so they are dropped.
+set row_min_width 14
+
+# PINS
+set lane_pin_layer M5
+set pcs_pin_layer M7
+set xbar_rx_pin_layer M5
+set xbar_tx_pin_layer M7
+set west_pin_layer M4
+set west_pins {axi_* cfg_clk_out core_clk core_rst_n cfg_rst_n scan_clk test_mode scan_en scan_in* scan_out*}
+
+# POWER GRID
+# M7 straps at the common top pitch, VDD and VSS halfway apart; pins on M7
+# keep this far from a strap's edge.
+set top_strap_width 0.544
+set strap_clearance 0.2
+
+# ROUTING
+set top_layer M7
+set routing_layers M2-M7
+set clock_layers M4-M7
+
+# CLOCKS
+set test_clock_ports {scan_clk test_mode}
+set asynchronous_inputs {core_rst_n cfg_rst_n rx_lane_rst_n*}
+
+# TRUNK
+# At the slow corner a trunk stage costs about 45 ps, so stages stand about
+# 155 um apart: closer ones (100 um) and clock inverters both came out
+# slower at placement.
+set clock_path_flavour SL
+set trunk_buffer BUFx12f_ASAP7_75t_$clock_path_flavour
+set trunk_repeat 160.0
+
+# SCAN
+set scan_chains 4
+set scan_port_offset 16
+set scan_enable_port scan_en
+set lockup_cell DLLx1_ASAP7_75t_R
+set chain_end_clock core_clk
+
+# PLACEMENT
+set place_density 0.60
+set slvt_share_limit 0.25

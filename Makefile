@@ -100,6 +100,14 @@ $(VIEW_DIR)/rx_port.lef: $(VIEW_DIR)/rx_port_slow.lib
 .PHONY: views-ananke_pcs
 views-ananke_pcs: $(ananke_pcs_VIEWS)
 
+# CLOCK TRUNK AT PLACEMENT
+$(BUILD)/ananke_pcs/trunk.txt: $(BUILD)/ananke_pcs/place.odb flow/ananke_pcs/trunk_report.tcl
+	TRUNK_STAGE=place TRUNK_SDC=constraints/ananke_pcs/func.sdc TRUNK_REPORT=$@ \
+	  $(call run_layout,ananke_pcs,ananke_pcs/trunk_report,$(BUILD)/ananke_pcs/trunk.log)
+
+.PHONY: trunk-ananke_pcs
+trunk-ananke_pcs: $(BUILD)/ananke_pcs/trunk.txt
+
 # CHECKS
 floorplan-check: $(BUILD)/rx_port/place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/rx_port/place.def --settings flow/rx_port/setup.tcl \

@@ -53,6 +53,11 @@ if {$sdc_mode ne "shift"} {
 if {$sdc_mode ne "func"} {
   create_clock -name SCAN_CLK -period $scan_period [get_ports scan_clk]
 }
+if {$sdc_mode eq "shift"} {
+  # In shift the CFG_CLK test mux forwards the scan clock to the AXI master.
+  create_generated_clock -name SCAN_CLK_OUT -source [get_ports scan_clk] -master_clock SCAN_CLK \
+    -divide_by 1 [get_ports cfg_clk_out]
+}
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -9,7 +9,7 @@ read_lef $env(TECH_LEF)
 foreach lef [concat $env(CELL_LEFS) $env(SRAM_LEFS)] {
   read_lef $lef
 }
-set cell_libs [dict get [list slow $env(SLOW_CELL_LIBS) fast $env(FAST_CELL_LIBS)] $corner]
+set cell_libs [dict get [list slow $env(SLOW_CELL_LIBS) typical $env(TYPICAL_CELL_LIBS) fast $env(FAST_CELL_LIBS)] $corner]
 foreach lib [concat $cell_libs $env(SRAM_LIBS)] {
   read_liberty $lib
 }

@@ -28,7 +28,7 @@ ananke_pcs_BLACKBOXES := rx_port
 ananke_pcs_CLOCKS := core_clk $(call LANE_CLOCKS,15) scan_clk
 ananke_pcs_RESETS := core_rst_n cfg_rst_n $(subst clk,rst_n,$(call LANE_CLOCKS,15))
 VIEW_DIR := $(BUILD)/ananke_pcs/abstract
-ananke_pcs_VIEWS := $(VIEW_DIR)/rx_port.lef $(VIEW_DIR)/rx_port_slow.lib $(VIEW_DIR)/rx_port_fast.lib
+ananke_pcs_VIEWS := $(VIEW_DIR)/rx_port.lef $(foreach corner,slow typical fast,$(VIEW_DIR)/rx_port_$(corner).lib)
 FLOW_SCRIPTS := flow/platform.mk $(wildcard flow/common/*.tcl flow/scan/*.tcl)
 
 # CONTENT STAMPS

@@ -137,6 +137,7 @@ if {$divider_inverter ne $divider} {
 regsub {x[0-9]+_} [[$divider getMaster] getName] x3_ master
 swap_to $divider $master
 
+
 set core_row $trunk_row
 set cfg_row [expr {$trunk_row + 2 * $row_height}]
 place_in_row $core_mux [expr {$core_left + 1}] $core_row
@@ -155,8 +156,10 @@ set cfg_taps [build_trunk cfg $cfg_mux_net cfg_clk $cfg_row {}]
 
 # Later steps keep the trunk as built, from the root buffers' outputs down
 # to the tap buffers' inputs. The muxes' own nets stay free, because the scan
-# swap moves the divider flop on the CORE_CLK one.
-foreach object [concat $trunk_cells $trunk_nets] {
+# swap moves the divider flop on the CORE_CLK one. The divider's output stage
+# is data to the timer up to u_cfg_clk_buf, where repair would size it down,
+# so it is kept too; the flop itself must stay free for the swap.
+foreach object [concat $trunk_cells $trunk_nets [list $core_mux $cfg_mux $divider_buffer $divider_inverter]] {
   $object setDoNotTouch 1
 }
 puts "Trunk: [llength $trunk_cells] trunk buffers placed"

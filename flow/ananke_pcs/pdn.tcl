@@ -57,21 +57,24 @@ proc write_feed_points {file} {
   set die [[block] getDieArea]
   set out [open $file w]
   foreach net {VDD VSS} shift {0 0.5} {
-    set columns {}
+    set straps {}
     foreach swire [[[block] findNet $net] getSWires] {
       foreach wire [$swire getWires] {
         if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
-        lappend columns [microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+        lappend straps [list [microns [expr {([$wire xMin] + [$wire xMax]) / 2}]] [microns [$wire yMin]] [microns [$wire yMax]]]
       }
     }
     set points {}
     for {set y [expr {$::chip_strap_offset + $shift * $::chip_strap_pitch}]} {$y < [microns [$die yMax]]} {set y [expr {$y + $::chip_strap_pitch}]} {
-      foreach x [lsort -real -unique $columns] {
-        lappend points [format {["M7", %.3f, %.3f]} $x $y]
+      foreach strap [lsort -real -index 0 $straps] {
+        lassign $strap x bottom top
+        if {$y >= $bottom && $y <= $top} {
+          lappend points [format {["M7", %.3f, %.3f]} $x $y]
+        }
       }
     }
     puts $out "sources.$net = \[[join $points {, }]\]"
-    puts "Power: $net fed at [llength $points] crossings of M8 over [llength [lsort -unique $columns]] M7 straps"
+    puts "Power: $net fed at [llength $points] crossings of M8 over [llength $straps] M7 straps"
   }
   close $out
 }

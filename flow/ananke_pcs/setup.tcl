@@ -18,6 +18,7 @@ set partition_count 4
 # where its own power runs expect the top's straps.
 set partition_grid 8.64
 set partition_halo 2.16
+# A channel carries the next partition's scan and test wires to its west edge.
 set channel_min 4.32
 set channel_max 12.0
 # Rows under the partitions for the lane and TX PCS port buffers.

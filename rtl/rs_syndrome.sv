@@ -34,18 +34,20 @@ module rs_syndrome
   end else begin : g_regroup
 
     // A narrower step falls behind a run of full-rate groups; the extra room holds four of them.
-    localparam int CAPACITY = SYMBOLS + PAD + 2 * BUF_SYMBOLS + ((SYMBOLS < BUF_SYMBOLS) ? 4 * BUF_SYMBOLS : 0);
+    localparam int CAPACITY = SYMBOLS + BUF_SYMBOLS - 1 + ((SYMBOLS < BUF_SYMBOLS) ? 4 * BUF_SYMBOLS : 0);
     localparam int COUNT_W = $clog2(CAPACITY + 1);
 
-    gf_t                held [CAPACITY];
+    gf_t                 held [CAPACITY];
     logic [CAPACITY-1:0] held_first;                 // a codeword starts at this slot
     logic [CAPACITY-1:0] held_last;                  // a codeword ends at this slot
-    logic [COUNT_W-1:0] held_count;
+    logic [COUNT_W-1:0]  held_count;
+    logic [COUNT_W-1:0]  held_open;                  // symbols of an unfinished codeword, at the end
 
-    logic [COUNT_W-1:0] remaining;
-    logic [COUNT_W-1:0] aligned;
-    logic [COUNT_W-1:0] write_slot;
-    logic [COUNT_W-1:0] count_next;
+    logic [COUNT_W-1:0]  remaining;
+    logic [COUNT_W-1:0]  open_remaining;
+    logic [COUNT_W-1:0]  start_slot;
+    logic [COUNT_W-1:0]  write_slot;
+    logic [COUNT_W-1:0]  count_next;
 
     assign step_valid = held_count >= COUNT_W'(SYMBOLS);
     assign step_first = held_first[0];
@@ -55,17 +57,13 @@ module rs_syndrome
       assign step_data[k*SYM_W +: SYM_W] = held[k];
     end
 
-    // A codeword that was cut short leaves the stream off the step grid, so the next
-    // codeword starts at the next multiple of SYMBOLS.
+    // A new codeword drops what is left of one that was cut short. Whole codewords end
+    // on a step, so the new one starts on a step too.
     always_comb begin
       remaining = step_valid ? held_count - COUNT_W'(SYMBOLS) : held_count;
-      aligned = remaining;
-      for (int multiple = 1; multiple * SYMBOLS <= CAPACITY; multiple++) begin
-        if (remaining > COUNT_W'((multiple - 1) * SYMBOLS) && remaining < COUNT_W'(multiple * SYMBOLS)) begin
-          aligned = COUNT_W'(multiple * SYMBOLS);
-        end
-      end
-      write_slot = in_first ? aligned + COUNT_W'(PAD) : remaining;
+      open_remaining = (held_open < remaining) ? held_open : remaining;
+      start_slot = remaining - open_remaining;
+      write_slot = in_first ? start_slot + COUNT_W'(PAD) : remaining;
       count_next = in_valid ? write_slot + COUNT_W'(BUF_SYMBOLS) : remaining;
     end
 
@@ -76,9 +74,9 @@ module rs_syndrome
           held_first[slot] <= held_first[slot+SYMBOLS];
           held_last[slot] <= held_last[slot+SYMBOLS];
         end
-        if (in_valid && in_first && COUNT_W'(slot) >= aligned && COUNT_W'(slot) < aligned + COUNT_W'(PAD)) begin
+        if (in_valid && in_first && COUNT_W'(slot) >= start_slot && COUNT_W'(slot) < start_slot + COUNT_W'(PAD)) begin
           held[slot] <= '0;
-          held_first[slot] <= COUNT_W'(slot) == aligned;
+          held_first[slot] <= COUNT_W'(slot) == start_slot;
           held_last[slot] <= 1'b0;
         end
         for (int k = 0; k < BUF_SYMBOLS; k++) begin
@@ -91,8 +89,18 @@ module rs_syndrome
       end
       if (rst) begin
         held_count <= '0;
+        held_open <= '0;
       end else begin
         held_count <= count_next;
+        if (in_valid && in_last) begin
+          held_open <= '0;
+        end else if (in_valid && in_first) begin
+          held_open <= COUNT_W'(PAD + BUF_SYMBOLS);
+        end else if (in_valid) begin
+          held_open <= open_remaining + COUNT_W'(BUF_SYMBOLS);
+        end else begin
+          held_open <= open_remaining;
+        end
       end
     end
 

@@ -9,11 +9,27 @@ module rs_decoder_tb;
   localparam int GROUPS = RS_N / BUF_SYMBOLS;
   localparam int RECORD = 1 + 2 * GROUPS;
   localparam int MAX_RECORDS = 160;
-  // Last group in to group 2 out on an idle decoder: 20 cycles and the Chien steps that
-  // reach the end of group 2, plus one for regrouping when a step is not one group.
+  // Last group in to group 2 out on an idle decoder: 20 cycles, the Chien steps until
+  // groups 0 to 2 can leave one a cycle, one more for regrouping when a step is not one
+  // group, and the backlog of steps narrower than a group when groups come every cycle.
   localparam int STEPS = (RS_N + SYMBOLS - 1) / SYMBOLS;
   localparam int PAD = STEPS * SYMBOLS - RS_N;
-  localparam int LATENCY_LIMIT = 20 + (3 * BUF_SYMBOLS + PAD + SYMBOLS - 1) / SYMBOLS + ((SYMBOLS == BUF_SYMBOLS) ? 0 : 1);
+
+  function automatic int search_cycles();
+    int worst;
+    worst = 0;
+    for (int group = 0; group < 3; group++) begin
+      int steps;
+      steps = ((group + 1) * BUF_SYMBOLS + PAD + SYMBOLS - 1) / SYMBOLS + 2 - group;
+      if (steps > worst) begin
+        worst = steps;
+      end
+    end
+    return worst;
+  endfunction
+
+  localparam int BACKLOG = (SYMBOLS < BUF_SYMBOLS) ? (GROUPS * (BUF_SYMBOLS - SYMBOLS) + SYMBOLS - 1) / SYMBOLS : 0;
+  localparam int LATENCY_LIMIT = 20 + search_cycles() + ((SYMBOLS == BUF_SYMBOLS) ? 0 : 1) + BACKLOG;
   localparam int PERIOD_PS = 889;
 
   localparam int PENDING = 0;

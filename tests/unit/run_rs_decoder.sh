@@ -29,7 +29,11 @@ v=+vectors=$out/vectors
 run random $v/random.hex +gap=24 +stall=8 +stall_run=6 +seed=1
 run burst $v/burst.hex +idle=150
 run back_to_back $v/b2b.hex +gap=24
-run full_rate $v/b2b.hex
+if [ "$symbols" -ge 12 ]; then
+  run full_rate $v/b2b.hex
+else
+  echo "skip full_rate: fewer than 12 symbols a cycle cannot take a group every cycle without end"
+fi
 run failures $v/failures.hex +gap=24 +stall=5 +seed=2
 run abort $v/abort.hex +gap=20 +stall=5 +seed=3
 run overflow $v/random.hex +gap=24 +stall=15 +stall_run=120 +expect_drops=1 +seed=4

@@ -44,7 +44,6 @@ module rs_correct
 );
 
   localparam int LAST_GROUP = RS_N / BUF_SYMBOLS - 1;
-  localparam int DEPTH = 128;                         // buffer entries
   localparam int QUEUE = 4;                           // codewords held at most: three
 
   // WRITE SIDE
@@ -80,8 +79,8 @@ module rs_correct
     partial_lost = abort && !write_dropping;
     restart = write_active && !write_dropping;
     start_pointer = restart ? write_base : write_pointer;
-    full_at_pointer = write_pointer - read_pointer == 8'(DEPTH);
-    full_at_base = write_base - read_pointer == 8'(DEPTH);
+    full_at_pointer = write_pointer == {!read_pointer[7], read_pointer[6:0]};
+    full_at_base = write_base == {!read_pointer[7], read_pointer[6:0]};
     start_full = restart ? full_at_base : full_at_pointer;
     pointer = group_start ? start_pointer : write_pointer;
     drop_now = group_start ? start_full : group_next && !write_dropping && full_at_pointer;

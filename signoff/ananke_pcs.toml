@@ -25,3 +25,19 @@ model = ["sim/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "rx_port"
+lef = "build/ananke_pcs/abstract/rx_port.lef"
+lib = { slow = "build/ananke_pcs/abstract/rx_port_slow.lib", typical = "build/ananke_pcs/abstract/rx_port_typical.lib", fast = "build/ananke_pcs/abstract/rx_port_fast.lib" }
+
+# SHIFT BUDGETS
+# In shift every port is timed against SCAN_CLK at a quarter of its 4 ns
+# period, on the tester's side of the pins.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -117,23 +117,31 @@ if {$sdc_mode ne "shift"} {
   set_output_delay {*}[at_mean_arrival CORE_CLK] -min [expr {0 - $core_lead}] $pcs_outputs
 
   # Every chain starts and ends on a CORE_CLK register, so outside shift the
-  # scan ports are timed like the crossbar's.
+  # scan ports are given the crossbar's budget.
   set_input_delay {*}[at_mean_arrival CORE_CLK] -max [expr {445 + $core_lead}] [get_ports scan_in*]
   set_input_delay {*}[at_mean_arrival CORE_CLK] -min 0 [get_ports scan_in*]
   set_output_delay {*}[at_mean_arrival CORE_CLK] -max 445 [get_ports scan_out*]
   set_output_delay {*}[at_mean_arrival CORE_CLK] -min [expr {0 - $core_lead}] [get_ports scan_out*]
+
+  # scan_in reaches only scan flops' SI pins, which scan_en = 0 deselects, and
+  # scan_out is read only in shift, where SCAN_CLK times both at 4 ns. Their
+  # hold checks stay.
+  set_false_path -setup -from [get_clocks CORE_CLK] -through [get_ports scan_in*]
+  # scan_out is not observed outside shift (reason above)
+  set_false_path -setup -through [get_ports scan_out*] -to [get_clocks CORE_CLK]
 }
 
 # CFG_CLK: AXI4-LITE
-# The budgets count from the forwarded clock at cfg_clk_out, which is the
-# master's own clock, so they take no lead from the tree.
+# The master takes the divided clock's phase from cfg_clk_out, so it is not
+# built to the 560 ps cap and the budgets get no lead. They count from our
+# mean CFG_CLK arrival, as the port limits state.
 if {$sdc_mode ne "shift"} {
   set axi_inputs [get_ports $axi_input_names]
   set axi_outputs [get_ports $axi_output_names]
-  set_input_delay -clock CFG_CLK_OUT -max 980 $axi_inputs
-  set_input_delay -clock CFG_CLK_OUT -min 0 $axi_inputs
-  set_output_delay -clock CFG_CLK_OUT -max 980 $axi_outputs
-  set_output_delay -clock CFG_CLK_OUT -min 0 $axi_outputs
+  set_input_delay {*}[at_mean_arrival CFG_CLK] -max 980 $axi_inputs
+  set_input_delay {*}[at_mean_arrival CFG_CLK] -min 0 $axi_inputs
+  set_output_delay {*}[at_mean_arrival CFG_CLK] -max 980 $axi_outputs
+  set_output_delay {*}[at_mean_arrival CFG_CLK] -min 0 $axi_outputs
 }
 
 # RX_LANE_CLK: LANE DATA AT THE PIN

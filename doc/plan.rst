@@ -24,25 +24,35 @@ Levels and sizes
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - First estimate
+     - Measured at first synthesis
      - SRAMs
    * - partition
      - ``rx_port``
      - ``u_port0`` to ``u_port3``
-     - 27,000 each
+     - 27,000 cells each
+     - 60,100 cells each
      - 4 x ``fakeregfile_32x46``, 4 x ``fakeregfile_128x64``
    * - top
      - ``ananke_pcs``
      - 1
-     - 18,000 own
+     - 18,000 own cells
+     - 36,439 own cells
      - 8 x ``fakeram_256x128``
 
 The decoder width ``DEC_SYMBOLS`` (symbols a cycle in the syndrome and
-Chien/Forney units, 11 to 16, default 12) is the only sizing parameter. It is
-set once from the first synthesis to bring ``rx_port`` nearest its planned
-size and is never used to pad. The codeword buffer holds 12 symbols an entry
-whatever ``DEC_SYMBOLS`` is. The measured cell table and the choice are
-recorded in the run records.
+Chien/Forney units, 11 to 16) is the only sizing parameter. The codeword buffer
+holds 12 symbols an entry whatever ``DEC_SYMBOLS`` is. We set it to 12 after the
+first synthesis. The decoder alone came to 28,250 cells at 12 and 33,654 at
+16, and every value other than 12 adds a regrouping buffer in front of the
+syndrome, so no value brings the partition nearer the first estimate.
+
+The first estimate did not hold, and the planned sizes are now the measured
+ones. The one-multiply key equation needs 43 variable GF(2^10) multipliers,
+finding every root of a group in one cycle needs seven Forney dividers, and
+the two post-FEC paths and checkers carry about 2,600 registers of flit
+pipeline. The per-unit table is in the run record of the first synthesis.
+Nothing was cut and nothing added to reach a size.
 
 Throughput
 ----------
@@ -388,10 +398,15 @@ most 12 um runs east to west above them. The north band holds each port's
   east, and ``link_check``, ``link_merge`` and the bypass buffer along the
   north edge. The key-equation multipliers are placed as one cluster.
 
-A partition's utilization counts its SRAMs. At 54% with about 6,000 scan flops
-it is about 105 x 105 um. The north band is about 100 um high for the 84 um
-replay SRAMs and their halo, and the first estimate of the die is about
-470 x 230 um. The outline is fixed at RTL freeze from the measured cell area.
+A partition's utilization counts its SRAMs. The first estimate was
+105 x 105 um. At the measured 8,317 um2 of cells, about 600 um2 of scan growth
+and 1,532 um2 of SRAM, 54% gives a 140.4 um square core in a 144.72 um square
+partition. The partitions stand 10.8 um apart, the smallest gap that keeps
+each origin on the 8.64 um pitch of the top's M7 straps, and the trunk channel
+is 10.8 um high. The north band is 92.9 um high for the 84 um replay SRAMs and
+their halo. The die is 628.56 x 259.20 um, an aspect of 2.4 rather than 2,
+because four partitions of this width set the long side. The outline is fixed
+at RTL freeze from the measured cell area.
 
 Power
 -----

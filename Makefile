@@ -114,3 +114,23 @@ floorplan-check: $(BUILD)/rx_port/place.odb
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 
 ci-flow: place-rx_port floorplan-check
+
+# CONTINUOUS INTEGRATION
+# The README's test command. Function checks of both levels, the partition's
+# flow through placement with its equivalence proof and floorplan check, and
+# the early sign-off of each level on what the flow placed or synthesized.
+SIGNOFF ?= signoff
+CI_LEVELS := ananke_pcs rx_port
+
+.PHONY: ci ci-model ci-function ci-early
+ci: ci-model ci-function ci-flow eqcheck-rx_port ci-early
+
+ci-model:
+	$(PYTHON) -m pytest -q tests/model
+
+ci-function:
+	$(foreach level,$(CI_LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench --out $(BUILD)/signoff/ci_$(level) &&) true
+
+ci-early: place-rx_port synth-ananke_pcs views-ananke_pcs
+	$(SIGNOFF) run signoff/rx_port.toml --early $(BUILD)/rx_port/place.def --out $(BUILD)/signoff/early_rx_port
+	$(SIGNOFF) run signoff/ananke_pcs.toml --early $(BUILD)/ananke_pcs/synth.v --out $(BUILD)/signoff/early_ananke_pcs

@@ -381,7 +381,7 @@ begin
   endif;
 end;
 
--- INVARIANT HELPERS
+-- INVARIANT FUNCTIONS
 
 function a_head_waiting(): boolean;
 begin

@@ -74,7 +74,7 @@ var
   xb_good: boolean;
   xb_expect: seq_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function classify(t: seq_t): class_t;
 var d: seq_t;

@@ -216,11 +216,17 @@ Partition ports (``rx_port``)
      - 1
      - ``CORE_CLK``
      - pulse: a stale packet was discarded, so an acknowledgment should be sent
-   * - ``link_init_valid``, ``link_init_seen``
+   * - ``link_init_valid``, ``link_init_seen``, ``link_init_run``
      - out
      - 1
      - ``CORE_CLK``
-     - a good INIT packet arrived, and its seen flag
+     - a good INIT packet arrived on path A, and its Seen and Run flags
+   * - ``link_running``
+     - in
+     - 1
+     - ``CORE_CLK``
+     - the port's transmitter is in the run state, so numbered packets and
+       acknowledgments are taken
    * - ``link_port_enable``
      - out
      - 1
@@ -345,7 +351,11 @@ Flit format
      - Seen (INIT only)
      - payload
      - payload
-   * - 47:37
+   * - 37
+     - Run (INIT only)
+     - payload
+     - payload
+   * - 47:38
      - zero
      - payload
      - payload
@@ -447,8 +457,9 @@ Global registers
      - ACK_INTERVAL
      - RW
      - 1024
-     - acknowledgment-only and INIT repeat interval in cycles, 16 bits. Values
-       below 64 read back as written but 64 is used.
+     - acknowledgment-only and INIT repeat interval, and the hold after a
+       reset, in cycles, 16 bits. It must exceed a full replay plus the round
+       trip, so values below 1024 read back as written but 1024 is used.
    * - 0x010
      - PORT_STATUS
      - RO

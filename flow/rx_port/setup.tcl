@@ -58,3 +58,27 @@ set chain_end_clock core_clk
 # PLACEMENT
 set place_density 0.62
 set slvt_share_limit 0.25
+
+# CLOCK TREE
+# The platform prices clock wires at 51 ohm/um, a lower layer's figure; the
+# trees run on M5 and M6, so they are estimated on M5.
+set clock_estimate_layer M5
+set clock_path_flavour SL
+set functional_clock_ports {core_clk cfg_clk rx_lane_clk*}
+# The tree holds to 250 ps under a 264 ps share of the insertion cap, so it
+# is built of the two strongest buffers in the fastest flavour; with BUFx8
+# as well, one far branch came out 10 ps later than the rest.
+set cts_args {-buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL -max_skew 30}
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_buffer BUFx16f_ASAP7_75t_SL
+set macro_clock_levels 2
+
+# TIMING REPAIR
+# Setup keeps a little for what routing adds to the estimates. Hold keeps
+# 10 ps because timing across the hierarchy reads hold inside a block a few
+# ps worse than the block alone.
+set setup_margin 10
+set hold_margin 10
+# Delay cells for hold, barred elsewhere with the other weak cells
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+

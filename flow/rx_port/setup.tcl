@@ -82,3 +82,9 @@ set hold_margin 10
 # Delay cells for hold, barred elsewhere with the other weak cells
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
+# ROUTING
+# The platform's own share of global routing capacity held back on every layer
+set routing_adjustment 0.25
+set route_setup_gate 20
+# A gap takes the filler of its neighbours' threshold flavour.
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

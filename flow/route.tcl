@@ -1,0 +1,43 @@
+source flow/common/corners.tcl
+source flow/common/query.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source flow/$env(BLOCK)/setup.tcl
+
+read_db $env(BLOCK_DIR)/global_route.odb
+read_sdc $env(BLOCK_DIR)/cts.sdc
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# DETAILED ROUTE
+detailed_route -output_drc $env(BLOCK_DIR)/route.drc.rpt -bottom_routing_layer [lindex [split $routing_layers -] 0] \
+  -top_routing_layer [lindex [split $routing_layers -] 1] -verbose 1
+
+# ANTENNAS
+# The platform's technology file has no antenna rules, so this only
+# confirms that nothing is found.
+set antennas [check_antennas -report_file $env(BLOCK_DIR)/route.antenna.rpt]
+puts "Route: $antennas antenna violations"
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# CHECKS
+check_supplies {VDD VSS}
+set markers 0
+set report [open $env(BLOCK_DIR)/route.drc.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+}
+close $report
+puts "Route: $markers router violations"
+
+estimate_parasitics -global_routing
+report_stage route
+save_stage route
+if {$markers > 0} {
+  error "$markers router violations, see $env(BLOCK_DIR)/route.drc.rpt"
+}

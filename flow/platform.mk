@@ -28,6 +28,13 @@ SRAM_MASTERS := fakeregfile_32x46 fakeregfile_128x64 fakeram_256x128
 SRAM_LIBS := $(foreach m,$(SRAM_MASTERS),$(LIB_DIR)/$(m).lib)
 SRAM_LEFS := $(foreach m,$(SRAM_MASTERS),$(LEF_DIR)/$(m).lef)
 
+# LAYOUTS
+# The platform has no layout of its fake SRAMs, so they stay empty cells in
+# the merged GDS.
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+EMPTY_LAYOUTS := ^fake
+
 # CELLS WE KEEP OUT
 # Weak cells with a half or third drive congest M1 and are slow at SS, as the
 # platform also finds. Plain flops that have no scan twin of the same output

@@ -13,8 +13,8 @@ set cell_libs [dict get [list slow $env(SLOW_CELL_LIBS) typical $env(TYPICAL_CEL
 foreach lib [concat $cell_libs $env(SRAM_LIBS)] {
   read_liberty $lib
 }
-read_db $env(BLOCK_DIR)/place.odb
-source $env(PLATFORM_DIR)/setRC.tcl
+read_db $env(BLOCK_DIR)/final.odb
+read_spef $env(BLOCK_DIR)/final.spef
 set_thread_count $env(THREADS)
 
 # CONSTRAINTS
@@ -24,15 +24,26 @@ set_thread_count $env(THREADS)
 # the top has its own drivers.
 rename set_driving_cell partition_set_driving_cell
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)
 rename set_driving_cell {}
 rename partition_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
 
 # MODEL
-# From placement with ideal clocks, so every figure in it is an estimate.
-estimate_parasitics -placement
+# From the routed partition with its extracted wires and its built trees,
+# whose delays the model carries from each clock pin. The SRAMs have a
+# typical view only, so figures through them are estimates.
 report_checks -path_delay max -group_path_count 1 -format end
 write_timing_model -library_name rx_port_$corner -cell_name rx_port $out/rx_port_$corner.lib
+
+# CLOCK LATENCIES
+# Earliest and latest arrival at the registers and SRAMs from each clock
+# pin, for the top's tree and the integration notes.
+with_output_to_variable latency { report_clock_latency -digits 1 }
+set file [open $out/rx_port_$corner.latency.txt w]
+puts $file $latency
+close $file
 
 # ABSTRACT
 # Every layer that the partition uses is blocked over its whole area, so the

@@ -87,18 +87,79 @@ eqcheck-$(1): $(BUILD)/$(1)/place.odb
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
+# BACK END
+# Clock trees, routing and the final database of a hardened block. Each
+# stage starts from the database of the one before, so a change reruns the
+# flow from the stage that it touches. The clock tree stage builds the trees
+# and reads the constraints again in one session, then repairs timing in a
+# second session with both corners.
+BACK_END_BLOCKS := rx_port
+
+define back_end_rules
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb FORCE
+	$$(call stamp,$$@,$$< flow/clock_tree.tcl flow/cts.tcl $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$($(1)_CONSTRAINTS),$$(LAYOUT_DONT_USE) $$(THREADS))
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
+	$$(call run_layout,$(1),clock_tree,$(BUILD)/$(1)/clock_tree.log)
+	$$(call run_layout,$(1),cts,$(BUILD)/$(1)/cts.log)
+
+$(BUILD)/$(1)/global_route.stamp: $(BUILD)/$(1)/cts.odb FORCE
+	$$(call stamp,$$@,$$< flow/global_route.tcl $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl,$$(LAYOUT_DONT_USE) $$(THREADS))
+
+$(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.stamp
+	$$(call run_layout,$(1),global_route,$(BUILD)/$(1)/global_route.log)
+
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/global_route.odb FORCE
+	$$(call stamp,$$@,$$< flow/route.tcl $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl,$$(THREADS))
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
+	$$(call run_layout,$(1),route,$(BUILD)/$(1)/route.log)
+
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/route.odb FORCE
+	$$(call stamp,$$@,$$< flow/final.tcl scripts/gds_merge.py $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl,$$(CELL_GDS) $$(KLAYOUT_TECH) $$(THREADS))
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
+	$$(call run_layout,$(1),final,$(BUILD)/$(1)/final.log)
+	$(PYTHON) scripts/gds_merge.py $(BUILD)/$(1)/final.def --tech $$(KLAYOUT_TECH) --lef $$(TECH_LEF) $$(CELL_LEFS) $$(SRAM_LEFS) \
+	  --gds $$(CELL_GDS) --allow-empty '$$(EMPTY_LAYOUTS)' --out $(BUILD)/$(1)/final.gds
+
+$(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
+	@test -f $$@
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/picture.tcl
+	PICTURE_DEF=$$< PICTURE=$$@ PICTURE_LEFS= PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1
+
+# The table of arrivals comes from the layout tool, the figures against the
+# targets from the script, which fails on a missed one.
+$(BUILD)/$(1)/clock_report.txt: $(BUILD)/$(1)/final.odb flow/clock_report.tcl scripts/clock_report.py
+	CLOCK_ARRIVALS=$(BUILD)/$(1)/clock_arrivals.tsv $$(call run_layout,$(1),clock_report,$(BUILD)/$(1)/clock_report.log)
+	$(PYTHON) scripts/clock_report.py $(BUILD)/$(1)/clock_arrivals.tsv > $$@.run || { cat $$@.run; exit 1; }
+	mv $$@.run $$@ && cat $$@
+
+.PHONY: cts-$(1) global-route-$(1) route-$(1) final-$(1) final-picture-$(1) clock-report-$(1)
+cts-$(1): $(BUILD)/$(1)/cts.odb
+global-route-$(1): $(BUILD)/$(1)/global_route.odb
+route-$(1): $(BUILD)/$(1)/route.odb
+final-$(1): $(BUILD)/$(1)/final.odb
+final-picture-$(1): $(BUILD)/$(1)/final.png
+clock-report-$(1): $(BUILD)/$(1)/clock_report.txt
+endef
+$(foreach block,$(BACK_END_BLOCKS),$(eval $(call back_end_rules,$(block))))
+
 # PARTITION VIEWS AT THE TOP
 # The abstract and one timing model per corner, each corner in a session of
-# its own, from the placed partition.
-$(VIEW_DIR)/rx_port_%.lib: $(BUILD)/rx_port/place.odb flow/ananke_pcs/abstract.tcl $(rx_port_CONSTRAINTS)
+# its own, from the routed partition.
+$(VIEW_DIR)/rx_port_%.lib: $(BUILD)/rx_port/final.odb flow/ananke_pcs/abstract.tcl $(rx_port_CONSTRAINTS)
 	@mkdir -p $(VIEW_DIR)
 	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(call run_layout,rx_port,ananke_pcs/abstract,$(VIEW_DIR)/$*.log)
 
 $(VIEW_DIR)/rx_port.lef: $(VIEW_DIR)/rx_port_slow.lib
 	@test -f $@
 
-.PHONY: views-ananke_pcs
+.PHONY: views-ananke_pcs views-rx_port
 views-ananke_pcs: $(ananke_pcs_VIEWS)
+views-rx_port: $(ananke_pcs_VIEWS)
 
 # CLOCK TRUNK AT PLACEMENT
 $(BUILD)/ananke_pcs/trunk.txt: $(BUILD)/ananke_pcs/place.odb flow/ananke_pcs/trunk_report.tcl

@@ -34,7 +34,6 @@ module rs_correct
   output logic [5:0]                   cor_index,
   output logic                         cor_marker,
   output logic                         cor_uncorrectable,
-  output logic                         cor_root_mismatch,
   output logic                         cor_lost,
 
   output logic                         cw_corrected,
@@ -44,6 +43,7 @@ module rs_correct
 );
 
   localparam int LAST_GROUP = RS_N / BUF_SYMBOLS - 1;
+  localparam int LAST_MESSAGE_GROUP = (RS_K - 1) / BUF_SYMBOLS;
   localparam int QUEUE = 4;                           // codewords held at most: three
 
   // WRITE SIDE
@@ -169,7 +169,7 @@ module rs_correct
 
   // READ SIDE
   logic [5:0]  read_group;
-  logic [9:0]  read_need;                              // symbols up to the end of the group
+  logic [9:0]  read_need;                              // symbols searched before the group leaves
   logic        head_present;
   logic        credit;
   logic        issue_head_lost;
@@ -232,10 +232,18 @@ module rs_correct
       end
       queue_count <= queue_count + ($clog2(QUEUE)+1)'(complete) - ($clog2(QUEUE)+1)'(head_done);
       lost_pending <= lost_event || (lost_pending && !complete && !issue_tail_lost);
+      // The last group with message bits waits for the whole search, because
+      // a root count that differs from the degree is known only at its end.
       if (issue_read) begin
         read_pointer <= read_pointer + 8'd1;
         read_group <= head_done ? 6'd0 : read_group + 6'd1;
-        read_need <= head_done ? 10'(BUF_SYMBOLS) : read_need + 10'(BUF_SYMBOLS);
+        if (head_done) begin
+          read_need <= 10'(BUF_SYMBOLS);
+        end else if (read_group >= 6'(LAST_MESSAGE_GROUP - 1)) begin
+          read_need <= 10'(RS_N);
+        end else begin
+          read_need <= read_need + 10'(BUF_SYMBOLS);
+        end
       end
     end
   end
@@ -292,6 +300,7 @@ module rs_correct
   logic                         out_lost;
   logic [5:0]                   out_group;
   logic                         out_last;
+  logic                         out_tail;                 // holds the codeword's last block or parity
   logic                         out_errored;
   logic                         out_ready;
   logic [RS_T-1:0]              entry_hit;
@@ -301,6 +310,7 @@ module rs_correct
     out_lost = hold_lost[hold_read];
     out_group = hold_group[hold_read];
     out_last = out_group == 6'(LAST_GROUP);
+    out_tail = out_group >= 6'(LAST_MESSAGE_GROUP);
     out_errored = hold_errored[hold_read];
     out_ready = out_lost || !out_errored || (list_ready && (list_uncorrectable || list_done_symbols >= hold_need[hold_read]));
     depart = hold_count != '0 && out_ready && !stall;
@@ -320,6 +330,9 @@ module rs_correct
   assign list_release = depart && !out_lost && out_errored && out_last;
 
   // OUTPUT REGISTERS
+  // A root-count mismatch flags the groups from the last one with message bits
+  // on, so the codeword's last block is lost. Earlier blocks have left by then,
+  // and CRC-H and CRC-P reject what a false correction damaged in them.
   logic corrected;
   logic failed;
 
@@ -331,7 +344,6 @@ module rs_correct
       cor_valid <= 1'b0;
       cor_lost <= 1'b0;
       cor_uncorrectable <= 1'b0;
-      cor_root_mismatch <= 1'b0;
       cw_corrected <= 1'b0;
       cw_uncorrectable <= 1'b0;
       symbols_corrected <= '0;
@@ -339,8 +351,7 @@ module rs_correct
       cor_valid <= depart && !out_lost;
       cor_lost <= depart && out_lost;
       if (depart && !out_lost) begin
-        cor_uncorrectable <= out_errored && list_uncorrectable;
-        cor_root_mismatch <= out_errored && out_last && !list_uncorrectable && list_root_mismatch;
+        cor_uncorrectable <= out_errored && (list_uncorrectable || (out_tail && list_root_mismatch));
       end
       cw_corrected <= list_release && corrected;
       cw_uncorrectable <= list_release && failed;

@@ -20,7 +20,6 @@ module rs_decoder
   output logic [5:0]                   cor_index,
   output logic                         cor_marker,
   output logic                         cor_uncorrectable,
-  output logic                         cor_root_mismatch,
   output logic                         cor_lost,
 
   output logic                         cw_corrected,
@@ -199,7 +198,6 @@ module rs_decoder
     .cor_index          (cor_index),
     .cor_marker         (cor_marker),
     .cor_uncorrectable  (cor_uncorrectable),
-    .cor_root_mismatch  (cor_root_mismatch),
     .cor_lost           (cor_lost),
     .cw_corrected       (cw_corrected),
     .cw_uncorrectable   (cw_uncorrectable),

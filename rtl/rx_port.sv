@@ -247,7 +247,6 @@ module rx_port
   logic                         cw_dropped;
   logic                         correction_gate_open;
 
-  // A root-count mismatch is counted inside the decoder, and CRC-H and CRC-P reject what it damaged.
   rs_decoder u_decoder (
     .clk               (port_clk),
     .rst               (port_rst),
@@ -263,7 +262,6 @@ module rx_port
     .cor_index         (cor_index),
     .cor_marker        (cor_marker),
     .cor_uncorrectable (cor_uncorrectable),
-    .cor_root_mismatch (),
     .cor_lost          (cor_lost),
     .cw_corrected      (cw_corrected),
     .cw_uncorrectable  (cw_uncorrectable),

@@ -24,6 +24,15 @@ HEAD_FIELDS_BITS = 48
 CRC_H_LSB = 48
 CRC_P_LSB = 224
 TAIL_COVERED_BITS = 224
+SEEN_BIT = 36
+RUN_BIT = 37
+ZERO_LSB = 38
+
+HEAD = "head"
+BODY = "body"
+TAIL = "tail"
+BREAK = "break"
+CONTROL = "control"
 
 
 def field_of(flit, lsb, width):
@@ -34,9 +43,9 @@ def ht(flit):
     return flit & 0b11
 
 
-def head_fields(ht_value, vc, packet_type, tseq, ack, length, seen=0):
+def head_fields(ht_value, vc, packet_type, tseq, ack, length, seen=0, run=0):
     return (ht_value | (vc << 2) | (packet_type << 4) | (tseq << 8) | (ack << 20)
-            | (length << 32) | (seen << 36))
+            | (length << 32) | (seen << SEEN_BIT) | (run << RUN_BIT))
 
 
 def with_crc_h(flit):
@@ -72,8 +81,8 @@ def build_packet(vc, tseq, ack, payloads):
     return flits
 
 
-def build_control(packet_type, ack, seen=0):
-    return with_crc_h(head_fields(HT_CONTROL, 0, packet_type, 0, ack, 1, seen))
+def build_control(packet_type, ack, seen=0, run=0):
+    return with_crc_h(head_fields(HT_CONTROL, 0, packet_type, 0, ack, 1, seen, run))
 
 
 def head_good(flit):
@@ -81,17 +90,17 @@ def head_good(flit):
     fields = field_of(flit, 0, HEAD_FIELDS_BITS)
     if crc.crc16(fields, HEAD_FIELDS_BITS) != field_of(flit, CRC_H_LSB, 16):
         return False
-    if field_of(flit, 37, 11):
+    if field_of(flit, ZERO_LSB, HEAD_FIELDS_BITS - ZERO_LSB):
         return False
     packet_type = field_of(flit, 4, 4)
     length = field_of(flit, 32, 4)
-    seen = field_of(flit, 36, 1)
+    flags = field_of(flit, SEEN_BIT, 2)
     if ht(flit) == HT_HEAD:
-        return packet_type == TYPE_DATA and MIN_LENGTH <= length <= MAX_LENGTH and not seen
+        return packet_type == TYPE_DATA and MIN_LENGTH <= length <= MAX_LENGTH and not flags
     if ht(flit) == HT_CONTROL:
         if field_of(flit, 8, 12) or length != 1:
             return False
-        return packet_type == TYPE_INIT or (packet_type == TYPE_ACK and not seen)
+        return packet_type == TYPE_INIT or (packet_type == TYPE_ACK and not flags)
     return False
 
 
@@ -105,6 +114,18 @@ def ack_of(flit):
 
 def length_of(flit):
     return field_of(flit, 32, 4)
+
+
+def type_of(flit):
+    return field_of(flit, 4, 4)
+
+
+def seen_of(flit):
+    return field_of(flit, SEEN_BIT, 1)
+
+
+def run_of(flit):
+    return field_of(flit, RUN_BIT, 1)
 
 
 def seq_ahead(a, b):
@@ -132,6 +153,14 @@ class Copy:
 
 
 @dataclass
+class Item:
+    """What one block gives the merge. A head or a control flit also ends any open copy."""
+    kind: str
+    copy: Copy = None
+    flit: int = None
+
+
+@dataclass
 class CheckCounts:
     crc_h_errors: int = 0
     crc_p_errors: int = 0
@@ -150,35 +179,42 @@ class LinkCheck:
 
     def flit(self, flit, time, origin=None):
         kind = ht(flit)
+        broken = None
         if self.current is not None:
-            position = len(self.current.flits)
-            last = length_of(self.current.flits[0]) - 1
+            copy = self.current
+            position = len(copy.flits)
+            last = length_of(copy.flits[0]) - 1
             if kind == HT_BODY and position < last:
                 self._append(flit, time)
-                return
+                return Item(BODY, copy, flit)
             if kind == HT_TAIL and position == last:
                 self._append(flit, time)
-                self.current.good = packet_crc(self.current.flits) == field_of(flit, CRC_P_LSB, 32)
-                if not self.current.good:
+                copy.good = packet_crc(copy.flits) == field_of(flit, CRC_P_LSB, 32)
+                if not copy.good:
                     self.counts.crc_p_errors += 1
                 self._close(time)
-                return
+                return Item(TAIL, copy, flit)
+            broken = Item(BREAK, copy)
             self._break(time)
         if kind not in (HT_HEAD, HT_CONTROL):
-            return
+            return broken
         if not head_good(flit):
             self.counts.crc_h_errors += 1
-            return
+            return broken
         if kind == HT_CONTROL:
             self.controls.append((flit, time))
-            return
+            return Item(CONTROL, None, flit)
         self.current = Copy(self.path, [flit], [time], origin=origin)
         self.copies.append(self.current)
+        return Item(HEAD, self.current, flit)
 
     def lost(self, time):
         self.counts.lost_blocks += 1
-        if self.current is not None:
-            self._break(time)
+        if self.current is None:
+            return None
+        broken = Item(BREAK, self.current)
+        self._break(time)
+        return broken
 
     def _append(self, flit, time):
         self.current.flits.append(flit)

@@ -323,9 +323,14 @@ def test_link_check_rejects_damage():
 
 
 def test_control_flits():
-    init = fl.build_control(fl.TYPE_INIT, 0xFFF, seen=1)
+    init = fl.build_control(fl.TYPE_INIT, 0xFFF, seen=1, run=1)
     assert fl.head_good(init) and fl.ht(init) == fl.HT_CONTROL
-    assert not fl.head_good(init ^ (1 << 36))
+    assert fl.seen_of(init) == 1 and fl.run_of(init) == 1
+    assert not fl.head_good(init ^ (1 << fl.SEEN_BIT))
+    assert not fl.head_good(fl.with_crc_h(init | (1 << 40)))
+    assert not fl.head_good(fl.build_control(fl.TYPE_ACK, 0xFFF, run=1))
+    data = fl.build_packet(0, 3, 0xFFF, [0, 0, 0])[0]
+    assert fl.head_good(data) and not fl.head_good(fl.with_crc_h(data | (1 << fl.RUN_BIT)))
 
 
 # STREAM AND MERGE

@@ -7,6 +7,7 @@ module rs_decoder_tb;
   parameter int SYMBOLS = DEC_SYMBOLS;
 
   localparam int GROUPS = RS_N / BUF_SYMBOLS;
+  localparam int LAST_MESSAGE_GROUP = (RS_K - 1) / BUF_SYMBOLS;
   localparam int RECORD = 1 + 2 * GROUPS;
   localparam int MAX_RECORDS = 160;
   // Last group in to group 2 out on an idle decoder: 20 cycles, the Chien steps until
@@ -51,7 +52,6 @@ module rs_decoder_tb;
   logic [5:0]   cor_index;
   logic         cor_marker;
   logic         cor_uncorrectable;
-  logic         cor_root_mismatch;
   logic         cor_lost;
   logic         cw_corrected;
   logic         cw_uncorrectable;
@@ -78,7 +78,6 @@ module rs_decoder_tb;
     .cor_index         (cor_index),
     .cor_marker        (cor_marker),
     .cor_uncorrectable (cor_uncorrectable),
-    .cor_root_mismatch (cor_root_mismatch),
     .cor_lost          (cor_lost),
     .cw_corrected      (cw_corrected),
     .cw_uncorrectable  (cw_uncorrectable),
@@ -96,6 +95,7 @@ module rs_decoder_tb;
   int           seed = 1;
   int           expect_closed = 0;                     // the gate must stay closed after reset
   int           expect_drops = 0;                      // the run must overflow the buffer
+  int           expect_root_flags = 0;                 // the run must deliver root-flagged codewords
 
   logic [127:0] vectors [1 + MAX_RECORDS * RECORD];
   int           records;
@@ -155,6 +155,8 @@ module rs_decoder_tb;
   int           drops = 0;
   int           worst_corrected_latency = 0;
   int           worst_clean_latency = 0;
+  int           worst_tail_latency = 0;
+  int           root_flagged = 0;
   int           probes = 0;
   int           count_corrected = 0;
   int           count_uncorrectable = 0;
@@ -192,6 +194,7 @@ module rs_decoder_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("expect_closed=%d", expect_closed));
     void'($value$plusargs("expect_drops=%d", expect_drops));
+    void'($value$plusargs("expect_root_flags=%d", expect_root_flags));
     void'($urandom(seed));
     if (records <= 0 || records > MAX_RECORDS) begin
       $fatal(1, "no codewords in the vectors");
@@ -326,11 +329,17 @@ module rs_decoder_tb;
           if (cor_marker !== word[0]) begin
             fail($sformatf("codeword %0d: marker flag", current_id));
           end
-          if (cor_uncorrectable !== word[2]) begin
+          // A root-count mismatch flags the group that ends block 19 and the parity group after it.
+          if (cor_uncorrectable !== (word[2] || (word[3] && expect_index >= LAST_MESSAGE_GROUP))) begin
             fail($sformatf("codeword %0d group %0d: uncorrectable flag %0d", current_id, expect_index, cor_uncorrectable));
           end
-          if (cor_root_mismatch !== (word[3] && expect_index == GROUPS - 1)) begin
-            fail($sformatf("codeword %0d group %0d: root mismatch flag %0d", current_id, expect_index, cor_root_mismatch));
+          if (expect_index == LAST_MESSAGE_GROUP && word[1] && !word[2]) begin
+            int latency;
+            latency = int'(cycle - last_in_cycle[current_id]);
+            if (latency > worst_tail_latency) begin
+              worst_tail_latency = latency;
+            end
+            root_flagged += int'(word[3]);
           end
           if (expect_index == 2) begin
             int latency;
@@ -391,11 +400,15 @@ module rs_decoder_tb;
     if (expect_drops != 0 && drops == 0) begin
       fail("no codeword was dropped");
     end
+    if (expect_root_flags != 0 && root_flagged == 0) begin
+      fail("no root-flagged codeword came out");
+    end
     if (corr_gate_on) begin
       fail("correction gate still open when idle");
     end
     $display("codewords %0d, delivered %0d, dropped %0d, probes %0d", records, delivered, drops, probes);
     $display("worst latency, last group in to group 2 out: corrected %0d, clean %0d cycles", worst_corrected_latency, worst_clean_latency);
+    $display("worst latency, last group in to group %0d out: searched %0d cycles, %0d root-flagged codewords", LAST_MESSAGE_GROUP, worst_tail_latency, root_flagged);
     $display("correction clock on %0d of %0d cycles (%0d per mille)", gate_on_cycles, run_cycles, gate_on_cycles * 1000 / run_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");

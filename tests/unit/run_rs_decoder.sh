@@ -19,7 +19,8 @@ run() {
   shift
   if $out/obj$symbols/rs_decoder_tb "$@" > $out/$name-$symbols.log 2>&1 && tail -n 20 $out/$name-$symbols.log | grep -q "^BENCH PASS"; then
     passed=$((passed + 1))
-    echo "pass $name: $(grep '^worst latency' $out/$name-$symbols.log)"
+    echo "pass $name"
+    grep '^worst latency' $out/$name-$symbols.log | sed 's/^/  /'
   else
     failed=$((failed + 1))
     echo "FAIL $name (see $out/$name-$symbols.log)"
@@ -34,10 +35,10 @@ if [ "$symbols" -ge 12 ]; then
 else
   echo "skip full_rate: fewer than 12 symbols a cycle cannot take a group every cycle without end"
 fi
-run failures $v/failures.hex +gap=24 +stall=5 +seed=2
+run failures $v/failures.hex +gap=24 +stall=5 +seed=2 +expect_root_flags=1
 run abort $v/abort.hex +gap=20 +stall=5 +seed=3
 run overflow $v/random.hex +gap=24 +stall=15 +stall_run=120 +expect_drops=1 +seed=4
 run clean $v/clean.hex +gap=24 +expect_closed=1
-run reference +cases=tests/cases/decoder +gap=24 +stall=5 +seed=5
+run reference +cases=tests/cases/decoder +gap=24 +stall=5 +seed=5 +expect_root_flags=1
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -5,12 +5,14 @@ from dataclasses import dataclass
 
 from . import flits as fl
 from . import lanes, rs
-from .link import Merge
+from .link import LinkStart, receive
 from .pcs import BLOCKS, MARKER_BLOCKS, PostFec, TransmitPcs, block_lsb, lost_blocks_of
-from .transcode import DATA, LOST
+from .transcode import IDLE
 
 # Core cycles per lane bit: 1.125 GHz against 25.78125 Gb/s.
 BIT_CYCLES = 1.125 / 25.78125
+# The bench ends the core reset this many cycles before lane word 0.
+RESET_LEAD = 20
 BYPASS_LATENCY = 14
 # From the codeword's last lane bit to block 0 at the crossbar on the corrected path.
 CORRECTED_LATENCY = 37
@@ -76,6 +78,7 @@ class Result:
     counts: dict
     slots: list
     packets: list
+    start: list
 
 
 class Stream:
@@ -202,23 +205,22 @@ class Stream:
         received = [symbols for symbols, _ in framed[:codeword_count]]
         path_b = PostFec()
         path_a = PostFec()
-        check_b = fl.LinkCheck("B")
-        check_a = fl.LinkCheck("A")
+        blocks_b = []
+        blocks_a = []
         decoded = []
         for codeword, symbols in enumerate(received):
             marker = codeword == 0
             result = rs.decode(symbols)
             decoded.append(result)
-            end = self._codeword_end(codeword)
             for block, kind, flit in path_b.codeword(symbols, marker):
-                time = self.block_ready(codeword, block) + BYPASS_LATENCY
-                self._check(check_b, kind, flit, time, (codeword, block))
+                if kind != IDLE:
+                    blocks_b.append((self.bypass_time(codeword, block), kind, flit, (codeword, block)))
             lost = lost_blocks_of(result, marker)
+            # Idle blocks count on path A too, because they fill the decoder output during a stall.
             for block, kind, flit in path_a.codeword(result.codeword, marker, lost):
-                time = end + CORRECTED_LATENCY + self._group_offset(block)
-                self._check(check_a, kind, flit, time, (codeword, block))
-        merge = Merge()
-        output = merge.run(check_b.copies, check_a.copies)
+                blocks_a.append((self.corrected_time(codeword, block), kind, flit, (codeword, block)))
+        start = LinkStart(reset_time=-RESET_LEAD)
+        merge = receive(start, blocks_b, blocks_a)
         counts = {
             "cw_corrected": sum(1 for d in decoded if d.syndrome_nonzero and not d.uncorrectable),
             "cw_uncorrectable": sum(1 for d in decoded if d.uncorrectable),
@@ -226,17 +228,12 @@ class Stream:
                                      if d.syndrome_nonzero and not d.uncorrectable),
             "merge": merge.counts,
         }
+        check_b = merge.check_b
+        check_a = merge.check_a
         return Result(words, self.lane_map, self.prefixes, codeword_count, received, decoded,
                       check_b.copies, check_a.copies, check_b.controls, check_a.controls,
-                      {"A": check_a.counts, "B": check_b.counts}, output, counts,
-                      self.slots, self.packets)
-
-    @staticmethod
-    def _check(check, kind, flit, time, origin):
-        if kind == DATA:
-            check.flit(flit, time, origin)
-        elif kind == LOST:
-            check.lost(time)
+                      {"A": check_a.counts, "B": check_b.counts}, merge.output, counts,
+                      self.slots, self.packets, start.history)
 
     @staticmethod
     def _group_offset(block):
@@ -249,6 +246,12 @@ class Stream:
     def _codeword_end(self, codeword):
         return max(self._lane_time(lane, (codeword + 1) * lanes.LANE_BITS - 1)
                    for lane in range(lanes.LANES))
+
+    def bypass_time(self, codeword, block):
+        return self.block_ready(codeword, block) + BYPASS_LATENCY
+
+    def corrected_time(self, codeword, block):
+        return self._codeword_end(codeword) + CORRECTED_LATENCY + self._group_offset(block)
 
     def block_ready(self, codeword, block):
         return max(self._lane_time(lane, codeword * lanes.LANE_BITS + bit)

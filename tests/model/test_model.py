@@ -2,6 +2,7 @@ import binascii
 import filecmp
 import random
 import tempfile
+from collections import deque
 from pathlib import Path
 
 import pytest
@@ -333,12 +334,48 @@ def test_control_flits():
     assert fl.head_good(data) and not fl.head_good(fl.with_crc_h(data | (1 << fl.RUN_BIT)))
 
 
+# MERGE
+def running_merge(crossbar=None):
+    start = link.LinkStart()
+    start.state = link.RUN
+    return link.Merge(start, crossbar)
+
+
+def packet(seq, length):
+    rng = random.Random(seq * 16 + length)
+    return fl.build_packet(0, seq, 0xFFF, [rng.getrandbits(256) for _ in range(length)])
+
+
+def feed(merge, path, first, flits, spacing=3, lost=()):
+    """One copy's flits reach a path from a cycle on; positions in lost come as lost blocks."""
+    arrive = merge.arrive_b if path == "B" else merge.arrive_a
+    for position, flit in enumerate(flits):
+        arrive(first + spacing * position, LOST if position in lost else DATA, flit)
+    return first + spacing * len(flits)
+
+
+def run_merge(merge, cycles):
+    for now in range(cycles):
+        merge.cycle(now)
+    return merge
+
+
+def test_corrected_copy_waits_while_bypass_owns_its_number():
+    good = packet(0, 3)
+    merge = running_merge()
+    feed(merge, "B", 20, good, lost={1})
+    feed(merge, "A", 24, good)
+    run_merge(merge, 100)
+    assert [(f.copy.path, f.good) for f in merge.output] == [("B", False), ("A", True)]
+    assert merge.crossbar.delivered() == [good]
+
+
 # STREAM AND MERGE
 def small_stream():
     stream = Stream(5, [1, 0, 3, 2], [3, 40, 70, 11])
     peer = generate.Peer(stream)
-    generate.start(stream, peer)
-    peer.until(generate.slot_of(6, 0))
+    first = generate.start(stream, peer)
+    peer.until(generate.slot_of(first + 1, 0))
     return stream, peer
 
 
@@ -348,6 +385,31 @@ def test_post_fec_recovers_every_flit():
     delivered = [f.copy.flits for f in result.output]
     assert delivered == [peer.sent[seq] for seq in range(peer.next_seq)]
     assert all(f.mark == link.BYPASS for f in result.output)
+
+
+def test_vector_start_follows_the_link_start():
+    stream, _ = small_stream()
+    result = stream.build()
+    generate.check_start(stream, result)
+    assert [state for _, state in result.start] == [link.HOLD, link.WAIT, link.SEEN, link.RUN]
+
+
+def test_start_check_fails_on_an_init_inside_the_hold():
+    stream = Stream(5, [1, 0, 3, 2], [3, 40, 70, 11])
+    peer = generate.Peer(stream)
+    stream.idle()
+    peer.control(fl.TYPE_INIT)
+    stream.idle(300)
+    peer.control(fl.TYPE_INIT)
+    stream.idle(generate.slot_of(36, 0) - len(stream.slots))
+    peer.control(fl.TYPE_INIT, 1, 0)
+    stream.idle(generate.slot_of(39, 0) - len(stream.slots))
+    peer.control(fl.TYPE_INIT, 1, 1)
+    stream.idle(generate.slot_of(41, 0) - len(stream.slots))
+    peer.until(generate.slot_of(42, 0))
+    result = stream.build()
+    with pytest.raises(ValueError, match="hold"):
+        generate.check_start(stream, result)
 
 
 def test_trailer_repeats_cleanly():
@@ -369,7 +431,7 @@ def test_damaged_bypass_copy_is_closed_and_corrected_copy_wins():
     stream.corrupt_block_symbols(stream.slots_of(packet)[3], 2)
     peer.until(len(stream.slots) + 40)
     result = stream.build()
-    copies = [(f.copy.path, f.copy.tseq, f.copy.good) for f in result.output]
+    copies = [(f.copy.path, f.copy.tseq, f.good) for f in result.output]
     seq = fl.tseq_of(packet.flits[0])
     assert copies.count(("B", seq, False)) == 1 and copies.count(("A", seq, True)) == 1
     generate.delivered_in_order(result, peer.sent)
@@ -385,20 +447,13 @@ def test_packet_lost_on_both_paths_waits_for_the_replay():
     generate.apply(stream, codeword, generate.degree_pattern(random.Random(3), symbols, 8))
     peer.until(len(stream.slots) + 60)
     before = stream.build()
-    delivered = {f.copy.tseq for f in before.output if f.copy.good}
+    delivered = {f.copy.tseq for f in before.output if f.good}
     lost = fl.tseq_of(packet.flits[0])
     assert lost not in delivered and max(delivered) < lost
+    assert before.counts["merge"].ahead_discards > 0
     stream.idle(200)
     peer.replay(lost)
     generate.delivered_in_order(stream.build(), peer.sent)
-
-
-def test_merge_holds_corrected_copy_while_bypass_owns_its_number():
-    good = fl.build_packet(0, 0, 0xFFF, [1, 2, 3])
-    bad = fl.Copy("B", good, [0.0, 3.0, 6.0], good=False, end_time=6.0)
-    corrected = fl.Copy("A", good, [4.0, 7.0, 10.0], good=True, end_time=10.0)
-    output = link.Merge().run([bad], [corrected])
-    assert [(f.copy.path, f.copy.good) for f in output] == [("B", False), ("A", True)]
 
 
 def test_in_order_check_fails_on_a_bad_delivery():
@@ -422,60 +477,101 @@ def test_committed_vectors_are_current():
         assert not mismatch and not errors, f"stale or missing vectors: {mismatch + errors}"
 
 
-# GO-BACK-N
-def run_link(seed, packets, corrupt, lose_ack, cycles=120000, delay=100):
-    """One-way traffic over a line that damages flits and loses acknowledgments."""
-    rng = random.Random(seed)
-    sender = link.Transmitter(timeout=1024, ack_interval=64)
-    answer = link.Transmitter(timeout=1024, ack_interval=64)
-    check = fl.LinkCheck("B")
-    sent = [(rng.randrange(4), [rng.getrandbits(256) for _ in range(rng.randint(3, 15))])
-            for _ in range(packets)]
-    forward = {}
-    backward = {}
-    offered = 0
-    taken = 0
-    r_exp = 0
-    delivered = []
-    for now in range(cycles):
-        if offered < packets and sender.offer(*sent[offered], now):
-            offered += 1
-        if now % 3 == 0:
-            flit = sender.send(now)
-            if flit is not None:
-                if rng.random() < corrupt:
-                    flit ^= 1 << rng.randrange(256)
-                forward[now + delay] = flit
-            reply = answer.send(now)
-            if reply is not None and rng.random() >= lose_ack:
-                backward[now + delay] = reply
-        if now in backward:
-            sender.acknowledge(fl.ack_of(backward.pop(now)), now)
-        if now in forward:
-            check.flit(forward.pop(now), now)
-        while taken < len(check.copies) and check.copies[taken].end_time is not None:
-            copy = check.copies[taken]
-            taken += 1
-            if copy.good and copy.tseq == r_exp:
-                delivered.append((copy.tseq, copy.flits))
-                r_exp = (r_exp + 1) % fl.SEQ_MODULUS
-                answer.received((r_exp - 1) % fl.SEQ_MODULUS)
-            elif copy.good and not fl.seq_ahead(copy.tseq, r_exp):
-                answer.received((r_exp - 1) % fl.SEQ_MODULUS, stale=True)
-        if len(delivered) == packets and not sender.stored:
-            break
-    return sent, delivered, sender, now
+# TWO ENDS
+LINE_PERIOD = 3
+BYPASS_DELAY = 20
+CORRECTED_DELAY = 100
+
+
+class TwoEnds:
+    """End X sends numbered packets to end Y. Every block reaches the far end's path B and, 80
+    cycles later, its path A, unless the damage rule makes it a lost block on either."""
+
+    def __init__(self, packets, seed=1, damage=None):
+        self.ends = {"X": link.End(), "Y": link.End()}
+        self.damage = damage or (lambda sender, flit, now: "")
+        rng = random.Random(seed)
+        self.packets = [(rng.randrange(4), [(rng.getrandbits(176) << 80) | (index << 64)
+                                            for _ in range(rng.randint(3, 8))])
+                        for index in range(packets)]
+        self.given = 0
+        self.x_resets = []
+        self.wire = {name: (deque(), deque()) for name in self.ends}
+
+    def reset(self, name, now):
+        self.ends[name].reset(now)
+        if name == "X":
+            self.x_resets.append((now, self.given))
+
+    def run(self, resets, last, trigger=None, stop=None):
+        first = min(min(times) for times in resets.values())
+        for now in range(first, last):
+            for name, times in resets.items():
+                if now in times:
+                    self.reset(name, now)
+            if trigger is not None and trigger(self, now):
+                self.reset("X", now)
+            sender = self.ends["X"].transmitter
+            if self.given < len(self.packets) and not sender.pending:
+                self.given += sender.offer(*self.packets[self.given], now)
+            for name, end in self.ends.items():
+                path_b, path_a = self.wire[name]
+                while path_b and path_b[0][0] <= now:
+                    end.merge.arrive_b(*path_b.popleft())
+                while path_a and path_a[0][0] <= now:
+                    end.merge.arrive_a(*path_a.popleft())
+            for name, end in self.ends.items():
+                slot = now % LINE_PERIOD == 0
+                flit = end.cycle(now, slot)
+                if slot:
+                    self._line(name, flit, now)
+            if stop is not None and stop(self):
+                break
+        return self
+
+    def _line(self, sender, flit, now):
+        damaged = self.damage(sender, flit, now)
+        kind = IDLE if flit is None else DATA
+        path_b, path_a = self.wire["Y" if sender == "X" else "X"]
+        path_b.append((now + BYPASS_DELAY, LOST if "B" in damaged else kind, flit))
+        path_a.append((now + CORRECTED_DELAY, LOST if "A" in damaged else kind, flit))
+
+    def delivered(self):
+        return [fl.field_of(flits[0], 64, 16) for flits in self.ends["Y"].merge.crossbar.delivered()]
+
+    def exactly_once(self):
+        """Packets given to X after its last reset arrive once and in order, older ones at most once."""
+        mark = self.x_resets[-1][1] if self.x_resets else 0
+        got = self.delivered()
+        older = [index for index in got if index < mark]
+        newer = [index for index in got if index >= mark]
+        return older == sorted(set(older)) and newer == list(range(mark, len(self.packets)))
+
+
+def all_acknowledged(ends):
+    return ends.given == len(ends.packets) and not ends.ends["X"].transmitter.stored
 
 
 def test_go_back_n_delivers_exactly_once_in_order():
-    sent, delivered, sender, _ = run_link(1, 120, corrupt=0.01, lose_ack=0.3)
-    assert [seq for seq, _ in delivered] == list(range(len(sent)))
-    for (vc, payloads), (seq, flits) in zip(sent, delivered):
-        assert flits == fl.build_packet(vc, seq, fl.SEQ_MODULUS - 1, payloads)
-    assert sender.counts["replays"] > 0 and not sender.stored
+    rng = random.Random(7)
+
+    def damage(sender, flit, now):
+        if sender == "Y":
+            return "AB" if flit is not None and rng.random() < 0.3 else ""
+        draw = rng.random()
+        return "AB" if draw < 0.01 else "A" if draw < 0.02 else "B" if draw < 0.03 else ""
+    ends = TwoEnds(120, damage=damage).run({"X": [0], "Y": [0]}, 60000, stop=all_acknowledged)
+    assert all_acknowledged(ends) and ends.exactly_once()
+    assert ends.ends["X"].transmitter.counts["replays"] > 0
 
 
 def test_lost_last_acknowledgment_is_repeated():
-    sent, delivered, sender, now = run_link(2, 5, corrupt=0.0, lose_ack=0.6)
-    assert len(delivered) == len(sent) and not sender.stored
-    assert now < 20000
+    def damage(sender, flit, now):
+        lose = sender == "Y" and flit is not None and fl.type_of(flit) == fl.TYPE_ACK
+        return "AB" if lose and not kept else ""
+    kept = []
+    ends = TwoEnds(5, damage=damage).run({"X": [0], "Y": [0]}, 6000)
+    assert ends.exactly_once() and ends.ends["X"].transmitter.stored
+    kept.append(True)
+    ends.run({"X": [6000]}, 9000, stop=all_acknowledged)
+    assert all_acknowledged(ends)

@@ -334,6 +334,50 @@ def test_control_flits():
     assert fl.head_good(data) and not fl.head_good(fl.with_crc_h(data | (1 << fl.RUN_BIT)))
 
 
+# LINK START
+START_TABLE = [
+    (link.HOLD, 0, 0, link.HOLD, set(), 0),
+    (link.HOLD, 1, 0, link.HOLD, set(), 0),
+    (link.HOLD, 1, 1, link.HOLD, set(), 0),
+    (link.WAIT, 0, 0, link.SEEN, {link.RESTART}, 0),
+    (link.WAIT, 1, 0, link.RUN, set(), 1),
+    (link.WAIT, 1, 1, link.RUN, set(), 0),
+    (link.SEEN, 0, 0, link.SEEN, {link.RESTART}, 0),
+    (link.SEEN, 1, 0, link.RUN, set(), 1),
+    (link.SEEN, 1, 1, link.RUN, set(), 0),
+    (link.RUN, 0, 0, link.RUN, {link.RESTART, link.RENUMBER}, 1),
+    (link.RUN, 1, 0, link.RUN, set(), 1),
+    (link.RUN, 1, 1, link.RUN, set(), 0),
+]
+
+
+@pytest.mark.parametrize("state, seen, run, after, actions, answers", START_TABLE)
+def test_link_start_transitions(state, seen, run, after, actions, answers):
+    start = link.LinkStart()
+    start.state = state
+    assert start.take(seen, run, 5000) == actions
+    assert start.state == after and start.answers == answers
+    if answers:
+        assert start.init_flags(5000) == (1, 1)
+
+
+def test_init_at_reset_and_every_interval_and_the_hold():
+    start = link.LinkStart(interval=64, reset_time=100)
+    assert start.interval == link.ACK_INTERVAL_MINIMUM
+    sent = []
+    for now in range(100, 100 + 3 * start.interval + 1):
+        start.update(now)
+        if now == 1000:
+            assert start.take(1, 0, now) == set() and start.state == link.HOLD
+        if now == 1500:
+            assert start.take(0, 0, now) == {link.RESTART}
+        flags = start.init_flags(now)
+        if flags is not None:
+            sent.append((now, flags))
+    assert sent == [(100, (0, 0)), (1124, (0, 0)), (2148, (1, 0)), (3172, (1, 0))]
+    assert start.history == [(100, link.HOLD), (1124, link.WAIT), (1500, link.SEEN)]
+
+
 # MERGE
 def running_merge(crossbar=None):
     start = link.LinkStart()
@@ -368,6 +412,125 @@ def test_corrected_copy_waits_while_bypass_owns_its_number():
     run_merge(merge, 100)
     assert [(f.copy.path, f.good) for f in merge.output] == [("B", False), ("A", True)]
     assert merge.crossbar.delivered() == [good]
+
+
+def test_t_seq_is_compared_with_the_current_r_exp():
+    # Credits are still short when path B's copy arrives, so it is forwarded from the bypass
+    # buffer, and path A's head of the same packet comes at every cycle around its tail.
+    first = packet(0, 3)
+    for offset in range(40):
+        merge = running_merge()
+        feed(merge, "B", 2, first)
+        feed(merge, "A", 4 + offset, first)
+        run_merge(merge, 120)
+        assert merge.crossbar.delivered() == [first], offset
+
+
+def sixteen_credit_traffic():
+    merge = running_merge(link.Crossbar(grant=16, hold_open=True))
+    sent = [packet(seq, 15) for seq in range(4)]
+    time = 20
+    for flits in sent:
+        time = feed(merge, "B", time, flits)
+    run_merge(merge, time + 200)
+    return merge, sent
+
+
+def test_every_head_waits_for_sixteen_credits(monkeypatch):
+    merge, sent = sixteen_credit_traffic()
+    assert merge.crossbar.delivered() == sent
+    monkeypatch.setattr(link, "HEAD_CREDITS", 1)
+    with pytest.raises(AssertionError, match="without a credit"):
+        sixteen_credit_traffic()
+
+
+def late_first_packet():
+    merge = running_merge()
+    sent = [packet(seq, 3 + seq % 13) for seq in range(12)]
+    time = 20
+    for flits in sent[1:]:
+        time = feed(merge, "B", time, flits)
+    feed(merge, "A", time, sent[0])
+    run_merge(merge, time + 300)
+    return merge, sent
+
+
+def test_bypass_buffer_takes_a_copy_only_with_room_for_fifteen_flits(monkeypatch):
+    merge, sent = late_first_packet()
+    delivered = merge.crossbar.delivered()
+    stored = len(delivered) - 1
+    assert delivered == sent[:1 + stored]
+    assert merge.counts.bypass_drops == len(sent) - 1 - stored > 0
+    assert sum(len(flits) for flits in sent[1:1 + stored]) + fl.MAX_LENGTH > link.BYPASS_BUFFER_FLITS
+    monkeypatch.setattr(link, "STORE_ROOM", 1)
+    with pytest.raises(AssertionError, match="bypass buffer overflows"):
+        late_first_packet()
+
+
+def test_stale_copy_leaves_the_bypass_buffer_at_once():
+    # Path A's head waits only for credits, so it keeps its place ahead of the path B copy that
+    # arrives after it, and that copy is stale once path A's tail is through.
+    first = packet(0, 5)
+    second = packet(1, 3)
+    merge = running_merge()
+    feed(merge, "A", 2, first)
+    feed(merge, "B", 6, first)
+    feed(merge, "B", 40, second)
+    run_merge(merge, 100)
+    assert merge.crossbar.delivered() == [first, second]
+    assert [(f.copy.path, f.source) for f in merge.output] == [("A", link.FROM_A), ("B", link.CUT)]
+    assert merge.counts.stale_discards == 1
+
+
+def test_path_a_gives_up_when_the_decoder_spare_is_full():
+    slow = packet(0, 15)
+    merge = running_merge()
+    feed(merge, "B", 20, slow, spacing=6, lost={14})
+    time = feed(merge, "A", 30, slow)
+    for cycle in range(time, time + 150, 3):
+        merge.arrive_a(cycle, IDLE)
+    run_merge(merge, 300)
+    assert merge.counts.give_ups == 1
+    assert merge.crossbar.delivered() == [] and merge.counts.error_tails == 1
+    assert merge.counts.largest_backlog == link.DECODER_SPARE_BLOCKS
+
+
+def test_init_seen_0_while_running_restarts_receive():
+    first = packet(0, 15)
+    merge = running_merge()
+    feed(merge, "B", 2, first)
+    feed(merge, "B", 50, packet(1, 4))
+    merge.arrive_a(30, DATA, fl.build_control(fl.TYPE_INIT, 0xFFF))
+    now = 0
+    while ("restart",) not in merge.notices:
+        merge.cycle(now)
+        now += 1
+    assert merge.r_exp == 0 and not merge.buffer and merge.owner.closing
+    assert ("renumber",) in merge.notices and merge.start.answers == 1
+    for now in range(now, 200):
+        merge.cycle(now)
+    flits, error = merge.crossbar.packets[0]
+    assert error and flits[:-1] == first[:len(flits) - 1] and fl.ht(flits[-1]) == fl.HT_TAIL
+    assert merge.crossbar.delivered() == [] and merge.owner is None
+
+
+def test_renumbering_replays_from_zero():
+    start = link.LinkStart()
+    start.state = link.RUN
+    sender = link.Transmitter(start)
+    heads = []
+    offered = 0
+    for now in range(400):
+        if offered < 5:
+            offered += sender.offer(0, [offered << 64] * 3, now)
+        flit = sender.send(now)
+        if flit is not None and fl.ht(flit) == fl.HT_HEAD:
+            heads.append((fl.tseq_of(flit), fl.field_of(flit, 64, 8)))
+        if now == 100:
+            sender.acknowledge(2, now)
+            sender.renumber()
+    assert heads[:5] == [(seq, seq) for seq in range(5)]
+    assert heads[5:] == [(0, 3), (1, 4)]
 
 
 # STREAM AND MERGE
@@ -546,6 +709,72 @@ class TwoEnds:
         older = [index for index in got if index < mark]
         newer = [index for index in got if index >= mark]
         return older == sorted(set(older)) and newer == list(range(mark, len(self.packets)))
+
+
+def is_init(flit):
+    return flit is not None and fl.ht(flit) == fl.HT_CONTROL and fl.type_of(flit) == fl.TYPE_INIT
+
+
+def reset_x_after_run(delay):
+    """Resets X once, this many cycles after it first runs."""
+    def trigger(ends, now):
+        runs = [time for time, state in ends.ends["X"].start.history if state == link.RUN]
+        return len(ends.x_resets) == 1 and bool(runs) and now == runs[0] + delay
+    return trigger
+
+
+def test_running_ends_exchange_no_init():
+    # M1. With every INIT(Seen 1) answered, as tried in a scratch copy of the model, each end
+    # sends 100 INITs here.
+    ends = TwoEnds(0).run({"X": [0], "Y": [0]}, 12000)
+    for end in ends.ends.values():
+        assert end.start.running and end.transmitter.counts["inits_sent"] == 4
+
+
+@pytest.mark.parametrize("delay", [50, 90])
+def test_reset_end_ignores_the_answer_to_its_old_init(delay):
+    # M2. X is reset while Y's answer to X's INIT is on the way, and X's first INIT after the
+    # reset is lost on path A. Without the hold, as tried in a scratch copy, X runs on the old
+    # answer and numbers from 0 into Y's old count, and packets 3 and 4 (delay 50) are lost.
+    def damage(sender, flit, now):
+        resets = ends.x_resets
+        if sender == "X" and is_init(flit) and len(resets) == 2 and now >= resets[1][0]:
+            if not damaged:
+                damaged.append(now)
+                return "A"
+        return ""
+    damaged = []
+    ends = TwoEnds(60, damage=damage)
+    ends.run({"X": [0], "Y": [0]}, 12000, trigger=reset_x_after_run(delay))
+    assert damaged and ends.exactly_once()
+
+
+@pytest.mark.parametrize("delay", [50, 90, 300])
+def test_init_repeats_only_after_the_round_trip(delay):
+    # M3. With INIT repeated every 64 cycles, as tried in a scratch copy, a restarted X runs on
+    # Y's answer to an early INIT while later ones are still on path A, and Y delivers packet 3
+    # twice (delay 50).
+    ends = TwoEnds(60).run({"X": [0], "Y": [0]}, 12000, trigger=reset_x_after_run(delay))
+    assert ends.exactly_once()
+
+
+@pytest.mark.parametrize("y_reset", [-1000, -990])
+def test_init_is_taken_from_path_a_only(y_reset):
+    # M4. Y's INIT tick comes just after X's INIT(Seen 0) reaches Y's path B. With INIT taken
+    # from path B too, as tried in a scratch copy, the link starts on that copy, its path A copy
+    # then restarts R_Exp after packet 0, and Y delivers packet 0 twice.
+    ends = TwoEnds(20).run({"X": [0], "Y": [y_reset]}, 8000)
+    assert ends.exactly_once()
+
+
+@pytest.mark.parametrize("y_reset", [-1100, -1080])
+def test_numbered_packets_are_taken_only_while_running(y_reset):
+    # M5. X runs on Y's INIT(Seen 1, Run 0) just after sending INIT(Seen 0). Taking packets in
+    # the seen state, as tried in a scratch copy, Y accepts packet 0 from path B, restarts on
+    # that INIT from path A and delivers packet 0 again.
+    ends = TwoEnds(20).run({"X": [0], "Y": [y_reset]}, 8000)
+    assert ends.exactly_once()
+    assert ends.ends["Y"].merge.counts.dropped_not_running > 0
 
 
 def all_acknowledged(ends):

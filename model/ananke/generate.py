@@ -20,8 +20,8 @@ REPLAY_CODEWORDS = 18
 # LINK START
 # Both ends use the reset value of ACK_INTERVAL.
 INTERVAL = 1024
-# Lane word 0 may follow the end of the design's core reset by any lead in this range.
-LEAD_RANGE = (0, 64)
+# Lane word 0 may follow the end of the design's core reset by any gap in this range.
+GAP_RANGE = (0, 64)
 # The design's INITs and its hold's end may come this many cycles either side of the interval.
 INIT_SLACK = 16
 # From the design sending an INIT to the peer acting on it.
@@ -93,7 +93,7 @@ def start(stream, peer, acknowledge=False):
     Each INIT is placed in vector time, which runs from lane word 0, against the design's hold and
     INIT interval, which run from the end of its core reset.
     """
-    lead = min(LEAD_RANGE)
+    gap = min(GAP_RANGE)
 
     # at once, inside the design's hold
     stream.idle()
@@ -102,15 +102,15 @@ def start(stream, peer, acknowledge=False):
 
     # an interval on, after the design's hold
     second = init_when(stream, peer, 0, 0, first_sent + INTERVAL,
-                       INTERVAL + INIT_SLACK + START_MARGIN - lead)
+                       INTERVAL + INIT_SLACK + START_MARGIN - gap)
     second_sent = sent_time(stream, stream.slots_of(second)[0])
 
     # the design's INIT(Seen 0) seen
     third = init_when(stream, peer, 1, 0, second_sent + INTERVAL,
-                      2 * INTERVAL + INIT_SLACK + START_MARGIN - lead)
+                      2 * INTERVAL + INIT_SLACK + START_MARGIN - gap)
 
     # answer to the design's INIT(Seen 1, Run 0)
-    design_seen = 2 * INTERVAL + INIT_SLACK + PEER_RECEIVE - lead
+    design_seen = 2 * INTERVAL + INIT_SLACK + PEER_RECEIVE - gap
     init_when(stream, peer, 1, 1, design_seen, 0)
     if acknowledge:
         stream.idle(3)
@@ -358,7 +358,7 @@ def check_expectations(result, expect):
 
 
 def check_start(stream, result):
-    """The design goes through hold, wait, seen and run on the peer's INITs, for every lead."""
+    """The design goes through hold, wait, seen and run on the peer's INITs, for every gap."""
     states = [state for _, state in result.start]
     if states != [HOLD, WAIT, SEEN, RUN]:
         raise ValueError(f"the design's link start went {states}")
@@ -370,7 +370,7 @@ def check_start(stream, result):
     sent = [sent_time(stream, stream.slots_of(packet)[0]) for packet in inits]
     reached = [time for flit, time in result.controls_a if fl.type_of(flit) == fl.TYPE_INIT]
     first_data = min(copy.head_time for copy in result.copies_b + result.copies_a)
-    low, high = LEAD_RANGE
+    low, high = GAP_RANGE
     rules = [
         (reached[0] + high <= INTERVAL - INIT_SLACK - START_MARGIN,
          "the first INIT(Seen 0) reaches path A after the hold"),

@@ -12,7 +12,7 @@ from .transcode import IDLE
 # Core cycles per lane bit: 1.125 GHz against 25.78125 Gb/s.
 BIT_CYCLES = 1.125 / 25.78125
 # The bench ends the core reset this many cycles before lane word 0.
-RESET_LEAD = 20
+RESET_GAP = 20
 BYPASS_LATENCY = 14
 # From the codeword's last lane bit to block 0 at the crossbar on the corrected path.
 CORRECTED_LATENCY = 37
@@ -219,7 +219,7 @@ class Stream:
             # Idle blocks count on path A too, because they fill the decoder output during a stall.
             for block, kind, flit in path_a.codeword(result.codeword, marker, lost):
                 blocks_a.append((self.corrected_time(codeword, block), kind, flit, (codeword, block)))
-        start = LinkStart(reset_time=-RESET_LEAD)
+        start = LinkStart(reset_time=-RESET_GAP)
         merge = receive(start, blocks_b, blocks_a)
         counts = {
             "cw_corrected": sum(1 for d in decoded if d.syndrome_nonzero and not d.uncorrectable),

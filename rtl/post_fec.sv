@@ -15,8 +15,6 @@ module post_fec
   output logic                flit_to_check_valid,
   output logic [FLIT_W-1:0]   flit_to_check,
   output logic                lost_block,
-  output logic                flit_to_merge_valid,
-  output logic [FLIT_W-1:0]   flit_to_merge,
   output logic                count_bad_block,
   output logic                count_dropped_block
 );
@@ -156,7 +154,7 @@ module post_fec
     end
   end
 
-  // STAGE 3: FINE EXTRACTION, DESCRAMBLE AND FAN-OUT REGISTERS
+  // STAGE 3: FINE EXTRACTION, DESCRAMBLE AND FAN-OUT REGISTER
 
   logic [BLOCK_W-1:0] block;
 
@@ -207,25 +205,22 @@ module post_fec
   always_ff @(posedge clk) begin
     if (rst) begin
       flit_to_check_valid <= 1'b0;
-      flit_to_merge_valid <= 1'b0;
       lost_block <= 1'b0;
       count_bad_block <= 1'b0;
       count_dropped_block <= 1'b0;
     end else begin
       flit_to_check_valid <= deliver;
-      flit_to_merge_valid <= deliver;
       lost_block <= block_lost || dropped || bad;
       count_bad_block <= bad;
       count_dropped_block <= dropped;
     end
   end
 
-  // The flit loads with every block and is marked by the valid bits, so the wide
-  // enables come straight from a register and not from the block's decode.
+  // The flit loads with every block and is marked by the valid bit, so the wide
+  // enable comes straight from a register and not from the block's decode.
   always_ff @(posedge clk) begin
     if (block_valid) begin
       flit_to_check <= descrambled;
-      flit_to_merge <= descrambled;
     end
   end
 

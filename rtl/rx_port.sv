@@ -271,7 +271,7 @@ module rx_port
   );
 
   // POST-FEC PATHS
-  // The checkers re-register the flit for the merge, so the post-FEC merge copies are not used.
+  // Each checker's output register is the merge's copy of the flit bus.
   logic              flit_a_valid;
   logic [FLIT_W-1:0] flit_a;
   logic              lost_block_a;
@@ -295,8 +295,6 @@ module rx_port
     .flit_to_check_valid (flit_a_valid),
     .flit_to_check       (flit_a),
     .lost_block          (lost_block_a),
-    .flit_to_merge_valid (),
-    .flit_to_merge       (),
     .count_bad_block     (bad_block_a),
     .count_dropped_block (dropped_block_a)
   );
@@ -313,8 +311,6 @@ module rx_port
     .flit_to_check_valid (flit_b_valid),
     .flit_to_check       (flit_b),
     .lost_block          (lost_block_b),
-    .flit_to_merge_valid (),
-    .flit_to_merge       (),
     .count_bad_block     (bad_block_b),
     .count_dropped_block (dropped_block_b)
   );

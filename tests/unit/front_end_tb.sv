@@ -101,8 +101,6 @@ module front_end_tb;
   logic [1:0]              check_valid;
   logic [1:0][FLIT_W-1:0]  check_flit;
   logic [1:0]              lost;
-  logic [1:0]              merge_valid;
-  logic [1:0][FLIT_W-1:0]  merge_flit;
   logic [1:0]              bad_pulse;
   logic [1:0]              dropped_pulse;
   logic                    flag_a;
@@ -121,8 +119,6 @@ module front_end_tb;
     .flit_to_check_valid (check_valid[0]),
     .flit_to_check       (check_flit[0]),
     .lost_block          (lost[0]),
-    .flit_to_merge_valid (merge_valid[0]),
-    .flit_to_merge       (merge_flit[0]),
     .count_bad_block     (bad_pulse[0]),
     .count_dropped_block (dropped_pulse[0])
   );
@@ -139,8 +135,6 @@ module front_end_tb;
     .flit_to_check_valid (check_valid[1]),
     .flit_to_check       (check_flit[1]),
     .lost_block          (lost[1]),
-    .flit_to_merge_valid (merge_valid[1]),
-    .flit_to_merge       (merge_flit[1]),
     .count_bad_block     (bad_pulse[1]),
     .count_dropped_block (dropped_pulse[1])
   );
@@ -472,11 +466,11 @@ module front_end_tb;
       if ($isunknown({grp_valid, align_lost, aligned}) || (grp_valid && $isunknown({grp_data, grp_index, grp_marker}))) begin
         fail("unknown value on the group outputs");
       end
-      if ($isunknown({check_valid, merge_valid, lost, bad_pulse, dropped_pulse})) begin
+      if ($isunknown({check_valid, lost, bad_pulse, dropped_pulse})) begin
         fail("unknown value on a post-FEC control output");
       end
       for (int path = 0; path < 2; path++) begin
-        if ((check_valid[path] && $isunknown(check_flit[path])) || (merge_valid[path] && $isunknown(merge_flit[path]))) begin
+        if (check_valid[path] && $isunknown(check_flit[path])) begin
           fail($sformatf("unknown flit on path %0d", path));
         end
       end
@@ -704,9 +698,6 @@ module front_end_tb;
     int where;
     if (!core_rst) begin
       for (int path = 0; path < 2; path++) begin
-        if (check_valid[path] != merge_valid[path] || (check_valid[path] && check_flit[path] != merge_flit[path])) begin
-          fail($sformatf("path %0d fan-out copies differ", path));
-        end
         if (check_valid[path] && lost[path]) begin
           fail($sformatf("path %0d flit and lost block together", path));
         end

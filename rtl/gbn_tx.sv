@@ -201,11 +201,17 @@ module gbn_tx
   assign intake_ends_packet = intake_flit[F_HT_LSB + 1];
 
   // CONFIGURATION MINIMUMS
+  // Both settings are clamped and registered here, so that the long wire from
+  // the AXI slave ends at a register. A new value then acts one cycle later,
+  // which is harmless: the timers compare against it in every cycle, and a
+  // register write has no fixed cycle relation to the link traffic anyway.
   logic [15:0] timeout_used;
   logic [15:0] interval_used;
 
-  assign timeout_used = replay_timeout < REPLAY_TIMEOUT_MIN ? REPLAY_TIMEOUT_MIN : replay_timeout;
-  assign interval_used = ack_interval < ACK_INTERVAL_MIN ? ACK_INTERVAL_MIN : ack_interval;
+  always_ff @(posedge clk) begin
+    timeout_used <= replay_timeout < REPLAY_TIMEOUT_MIN ? REPLAY_TIMEOUT_MIN : replay_timeout;
+    interval_used <= ack_interval < ACK_INTERVAL_MIN ? ACK_INTERVAL_MIN : ack_interval;
+  end
 
   // STATE REGISTERS
   logic                running;

@@ -108,12 +108,21 @@ proc place_enable_beside {gate row_height} {
 
 # PORT BUFFERS
 # The tree builder takes each of a clock mux's two pins on the functional
-# clock as a sink and builds a small tree to them from the port, which only
-# adds two buffer delays before every register. The mux stands at the pin,
-# so the port drives it directly.
+# clock as a sink and builds a small tree to them from the port's own
+# buffer, which adds a second buffer delay before every register. The mux
+# stands at the pin, so the port's buffer drives both of its pins directly;
+# sign-off wants that one buffer between a port and logic.
 proc collapse_port_buffers {port} {
   set buffers {}
-  set nets [list [[[block] findBTerm $port] getNet]]
+  set nets {}
+  foreach iterm [net_loads [[[block] findBTerm $port] getNet]] {
+    if {[is_buffer [$iterm getInst]]} {
+      lappend nets [output_net [$iterm getInst]]
+    }
+  }
+  if {![llength $nets]} {
+    error "$port reaches its mux through no buffer"
+  }
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -127,7 +136,7 @@ proc collapse_port_buffers {port} {
   }
   if {[llength $buffers]} {
     remove_buffers {*}$buffers
-    puts "Clock: [llength $buffers] buffers removed between $port and its mux"
+    puts "Clock: [llength $buffers] buffers removed between the buffer of $port and its mux"
   }
 }
 

@@ -65,10 +65,11 @@ set slvt_share_limit 0.25
 set clock_estimate_layer M5
 set clock_path_flavour SL
 set functional_clock_ports {core_clk cfg_clk rx_lane_clk*}
-# The tree holds to 250 ps under a 264 ps share of the insertion cap, so it
-# is built of the two strongest buffers in the fastest flavour; with BUFx8
-# as well, one far branch came out 10 ps later than the rest.
-set cts_args {-buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL -max_skew 30}
+# The tree must hold to about 250 ps under a 264 ps share of the insertion
+# cap, so it is built of the two strongest buffers in the fastest flavour.
+# Leaves of at most 32 registers take under 30 ps where leaves of 48 took
+# 40, and the tree keeps its four levels below the root gate.
+set cts_args {-buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL -max_skew 30 -sink_clustering_size 32}
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_levels 2

@@ -178,7 +178,8 @@
  "macros": [
   "fakeregfile_32x46",
   "fakeregfile_128x64",
-  "fakeram_256x128"
+  "fakeram_256x128",
+  "rx_port"
  ],
  "platform": "asap7",
  "goal": {

@@ -100,7 +100,8 @@ Path A, the decoder (``rs_decoder``)
    by position as the codeword streams out. A locator of degree above seven
    marks the whole codeword uncorrectable at the end of the key equation. A
    root count that differs from the degree is only known at the end of the
-   search, so that flag rides on the codeword's last group and is counted.
+   search, so the group that ends block 19 waits for the search to end and
+   carries the flag, which marks block 19 lost and is counted.
    CRC-H and CRC-P reject any packet that a false correction damaged.
 
 Post-FEC paths (``post_fec``, ``u_pfec_a`` corrected and ``u_pfec_b`` bypass)

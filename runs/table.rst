@@ -52,3 +52,47 @@ wires estimated from placement, so they are estimates.
      - 
      - 5,361 own + 8 SRAM + 4 partitions
      - 
+   * - 2026-12-20 first routed partition, what-if port lead (constraints not committed)
+     - a9f3060
+     - rx_port
+     - final, extracted
+     - +10.0
+     - 0
+     - -135.6
+     - 5 gcell edges over the 25% reserve, none over the tracks
+     - 0
+     - 9,424
+     - 56%
+   * - 2026-12-20 clock tree and repair
+     - b012226
+     - rx_port
+     - clock tree
+     - -101.3
+     - -28,601
+     - -275.3
+     - 
+     - 
+     - 9,465
+     - 56%
+   * - 2026-12-20 global route, stopped by the setup gate (port budgets)
+     - b012226
+     - rx_port
+     - global route
+     - -108.2
+     - -30,807
+     - -280.8
+     - 4 gcell edges over the 25% reserve, none over the tracks
+     - 
+     - 9,535
+     - 57%
+   * - 2026-12-20 what-if, port lead with the trunk's share (constraints not committed)
+     - b012226
+     - rx_port
+     - final, extracted
+     - +27.3
+     - 0
+     - -127.0
+     - 5 gcell edges over the 25% reserve, none over the tracks
+     - 0
+     - 9,407
+     - 56%

@@ -9,14 +9,26 @@ set lane_count 16
 set lane_width 32
 set neighbour_latency 560.0
 
+# The crossbar and the TX PCS clock their registers at the 560 ps cap; ours
+# arrive earlier, so budgets grow by the difference once a tree exists. Both
+# trees scale with the corner as our own does, so the cap is scaled by our
+# tree's ratio to SS: 0.645 at FF, as measured on the routed partition, and
+# 0.80 at TT, taken between them. The flow reads these constraints at the
+# slow corner.
+proc corner_scale {} {
+  set role slow
+  if {[info exists ::SIGNOFF_ROLE]} {
+    set role $::SIGNOFF_ROLE
+  }
+  return [dict get {slow 1.0 typical 0.80 fast 0.645} $role]
+}
+
 proc port_lead {clock} {
-  # The crossbar and the TX PCS clock their registers at the 560 ps cap; ours
-  # arrive earlier, so budgets grow by the difference once a tree exists.
   set arrival [mean_clock_arrival $clock]
   if {$arrival <= 0.0} {
     return 0.0
   }
-  return [expr {max(0.0, $::neighbour_latency - $arrival)}]
+  return [expr {max(0.0, [corner_scale] * $::neighbour_latency - $arrival)}]
 }
 
 # The partitions are timed by their Liberty models in the top's own runs and
@@ -171,10 +183,12 @@ if {$sdc_mode ne "func"} {
   }
   set shift_inputs [get_ports $shift_input_names]
   set shift_outputs [get_ports $shift_output_names]
-  set_input_delay -clock SCAN_CLK -max $scan_budget -add_delay $shift_inputs
-  set_input_delay -clock SCAN_CLK -min 0 -add_delay $shift_inputs
-  set_output_delay -clock SCAN_CLK -max $scan_budget -add_delay $shift_outputs
-  set_output_delay -clock SCAN_CLK -min 0 -add_delay $shift_outputs
+  # The tester's budgets count from the scan clock's mean arrival at the
+  # registers, as every other port's do.
+  set_input_delay {*}[at_mean_arrival SCAN_CLK] -max $scan_budget -add_delay $shift_inputs
+  set_input_delay {*}[at_mean_arrival SCAN_CLK] -min 0 -add_delay $shift_inputs
+  set_output_delay {*}[at_mean_arrival SCAN_CLK] -max $scan_budget -add_delay $shift_outputs
+  set_output_delay {*}[at_mean_arrival SCAN_CLK] -min 0 -add_delay $shift_outputs
 }
 
 # RESETS

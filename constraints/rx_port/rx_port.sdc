@@ -6,15 +6,29 @@ set cfg_period 1777.778
 set lane_period 1241.1
 set scan_period 4000.0
 set neighbour_latency 560.0
+set trunk_latency 295.9
 
-proc port_lead {clock} {
-  # The crossbar and the top clock their registers at the 560 ps cap; ours
-  # arrive earlier, so budgets grow by the difference once a tree exists.
-  set arrival [mean_clock_arrival $clock]
+# The crossbar's registers sit at the 560 ps cap from the top's clock pin,
+# and the top's trunk takes 295.9 ps of that to reach our core_clk pin (SS,
+# derated, clock trunk plan). Both trees scale with the corner as our own
+# does, so the lead is scaled by our tree's ratio to SS: 0.645 at FF, as
+# measured on the routed partition, and 0.80 at TT, taken between them.
+# The flow reads these constraints at the slow corner.
+proc corner_scale {} {
+  set role slow
+  if {[info exists ::SIGNOFF_ROLE]} {
+    set role $::SIGNOFF_ROLE
+  }
+  return [dict get {slow 1.0 typical 0.80 fast 0.645} $role]
+}
+
+proc crossbar_lead {} {
+  set arrival [mean_clock_arrival CORE_CLK]
   if {$arrival <= 0.0} {
     return 0.0
   }
-  return [expr {max(0.0, $::neighbour_latency - $arrival)}]
+  set outside [expr {[corner_scale] * ($::neighbour_latency - $::trunk_latency)}]
+  return [expr {max(0.0, $outside - $arrival)}]
 }
 
 # CLOCKS
@@ -72,7 +86,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # CORE_CLK: CROSSBAR, LINK AND SCAN PORTS
 if {$sdc_mode ne "shift"} {
-  set core_lead [port_lead CORE_CLK]
+  set core_lead [crossbar_lead]
   set xbar_inputs [get_ports xbar_rx_credit]
   set xbar_outputs [get_ports {xbar_rx_valid xbar_rx_flit* xbar_rx_error}]
   set_input_delay {*}[at_mean_arrival CORE_CLK] -max [expr {445 + $core_lead}] $xbar_inputs
@@ -81,29 +95,38 @@ if {$sdc_mode ne "shift"} {
   set_output_delay {*}[at_mean_arrival CORE_CLK] -min [expr {0 - $core_lead}] $xbar_outputs
 
   # Acknowledgments go to the transmitter in the top's north band; we keep
-  # half the period and the top has the other half.
-  set link_outputs [get_ports link_*]
+  # half the period and the top has the other half. The top balances its
+  # registers to ours, so these ports take no lead.
+  set link_outputs [get_ports {link_rseq* link_ack* link_init* link_port_enable}]
   set_output_delay {*}[at_mean_arrival CORE_CLK] -max 445 $link_outputs
-  set_output_delay {*}[at_mean_arrival CORE_CLK] -min [expr {0 - $core_lead}] $link_outputs
+  set_output_delay {*}[at_mean_arrival CORE_CLK] -min 0 $link_outputs
 
   # Every chain starts and ends on a CORE_CLK register, so outside shift the
-  # scan ports are timed like any other core port.
-  set_input_delay {*}[at_mean_arrival CORE_CLK] -max [expr {445 + $core_lead}] [get_ports scan_in*]
+  # scan ports are given the link ports' budget.
+  set_input_delay {*}[at_mean_arrival CORE_CLK] -max 445 [get_ports scan_in*]
   set_input_delay {*}[at_mean_arrival CORE_CLK] -min 0 [get_ports scan_in*]
   set_output_delay {*}[at_mean_arrival CORE_CLK] -max 445 [get_ports scan_out*]
-  set_output_delay {*}[at_mean_arrival CORE_CLK] -min [expr {0 - $core_lead}] [get_ports scan_out*]
+  set_output_delay {*}[at_mean_arrival CORE_CLK] -min 0 [get_ports scan_out*]
+
+  # scan_in reaches only scan flops' SI pins, which scan_en = 0 deselects, and
+  # scan_out is read only in shift, where SCAN_CLK times both at 4 ns. Their
+  # hold checks stay.
+  set_false_path -setup -from [get_clocks CORE_CLK] -through [get_ports scan_in*]
+  # scan_out is not observed outside shift (reason above)
+  set_false_path -setup -through [get_ports scan_out*] -to [get_clocks CORE_CLK]
 }
 
 # CFG_CLK: REGISTER BUS
+# The register bus runs to the AXI slave at the top, whose tree is balanced
+# to ours, so it takes no lead.
 if {$sdc_mode ne "shift"} {
-  set cfg_lead [port_lead CFG_CLK]
   set cfg_inputs [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata*}]
   set cfg_outputs [get_ports {cfg_ready cfg_rdata*}]
   set cfg_budget [expr {$cfg_period / 2}]
-  set_input_delay {*}[at_mean_arrival CFG_CLK] -max [expr {$cfg_budget + $cfg_lead}] $cfg_inputs
+  set_input_delay {*}[at_mean_arrival CFG_CLK] -max $cfg_budget $cfg_inputs
   set_input_delay {*}[at_mean_arrival CFG_CLK] -min 0 $cfg_inputs
   set_output_delay {*}[at_mean_arrival CFG_CLK] -max $cfg_budget $cfg_outputs
-  set_output_delay {*}[at_mean_arrival CFG_CLK] -min [expr {0 - $cfg_lead}] $cfg_outputs
+  set_output_delay {*}[at_mean_arrival CFG_CLK] -min 0 $cfg_outputs
 }
 
 # RX_LANE_CLK: LANE DATA AT THE PIN
@@ -127,10 +150,12 @@ if {$sdc_mode ne "func"} {
     set shift_inputs [get_ports {scan_in* scan_en xbar_rx_credit cfg_valid cfg_write cfg_addr* cfg_wdata* rx_lane_data*}]
     set shift_outputs [all_outputs]
   }
-  set_input_delay -clock SCAN_CLK -max $scan_budget -add_delay $shift_inputs
-  set_input_delay -clock SCAN_CLK -min 0 -add_delay $shift_inputs
-  set_output_delay -clock SCAN_CLK -max $scan_budget -add_delay $shift_outputs
-  set_output_delay -clock SCAN_CLK -min 0 -add_delay $shift_outputs
+  # The tester's budgets count from the scan clock's mean arrival at the
+  # registers, as every other port's do.
+  set_input_delay {*}[at_mean_arrival SCAN_CLK] -max $scan_budget -add_delay $shift_inputs
+  set_input_delay {*}[at_mean_arrival SCAN_CLK] -min 0 -add_delay $shift_inputs
+  set_output_delay {*}[at_mean_arrival SCAN_CLK] -max $scan_budget -add_delay $shift_outputs
+  set_output_delay {*}[at_mean_arrival SCAN_CLK] -min 0 -add_delay $shift_outputs
 }
 
 # RESETS

@@ -232,7 +232,7 @@ proc stitch_scan_chains {report} {
         set latch [odb::dbInst_create [block] [[ord::get_db] findMaster $::lockup_cell] $name]
         [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
         [$latch findITerm D] connect $data
-        set data [new_net $name]
+        set data [new_net "${name}_q"]
         [$latch findITerm Q] connect $data
         $latch setLocation {*}[$previous getLocation]
         $latch setPlacementStatus PLACED

@@ -96,3 +96,14 @@ wires estimated from placement, so they are estimates.
      - 0
      - 9,407
      - 56%
+   * - 2026-12-20 routed with corrected port budgets, first sign-off
+     - 1d310c4
+     - rx_port
+     - final, extracted
+     - +92.0
+     - 0
+     - +9.2
+     - 60 before rerouting, none left
+     - 0 router violations
+     - 9,449
+     - 56%

@@ -38,7 +38,8 @@ package ananke_pkg;
   localparam int F_TSEQ_LSB = 8;
   localparam int F_ACK_LSB = 20;
   localparam int F_LEN_LSB = 32;
-  localparam int F_SEEN_BIT = 36;
+  localparam int F_SEEN_BIT = 36;            // INIT only
+  localparam int F_RUN_BIT = 37;             // INIT only
   localparam int F_CRCH_LSB = 48;            // CRC-H covers bits 47:0
   localparam int F_HEAD_PAYLOAD_LSB = 64;
 

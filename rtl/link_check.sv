@@ -94,8 +94,8 @@ module link_check
 
   assign control_fields_ok = flit_len == 4'd1
                           && flit[F_TSEQ_LSB +: SEQ_W] == '0
-                          && flit[F_CRCH_LSB-1:F_SEEN_BIT+1] == '0
-                          && (flit_type == TYPE_INIT || (flit_type == TYPE_ACK && !flit[F_SEEN_BIT]));
+                          && flit[F_CRCH_LSB-1:F_RUN_BIT+1] == '0
+                          && (flit_type == TYPE_INIT || (flit_type == TYPE_ACK && !flit[F_SEEN_BIT] && !flit[F_RUN_BIT]));
 
   assign head_good = crch_match && (is_head ? data_fields_ok : control_fields_ok);
 

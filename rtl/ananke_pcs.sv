@@ -87,6 +87,7 @@ module ananke_pcs
   logic [3:0]       link_ack_request;
   logic [3:0]       link_init_valid;
   logic [3:0]       link_init_seen;
+  logic [3:0]       link_init_run;
   logic [3:0]       link_port_enable;
 
   axi_slave u_axi_slave (
@@ -152,6 +153,8 @@ module ananke_pcs
     .link_ack_request (link_ack_request[0]),
     .link_init_valid  (link_init_valid[0]),
     .link_init_seen   (link_init_seen[0]),
+    .link_init_run    (link_init_run[0]),
+    .link_running     (tx_link_running[0]),
     .link_port_enable (link_port_enable[0]),
     .scan_clk         (scan_clk),
     .test_mode        (test_mode),
@@ -185,6 +188,8 @@ module ananke_pcs
     .link_ack_request (link_ack_request[1]),
     .link_init_valid  (link_init_valid[1]),
     .link_init_seen   (link_init_seen[1]),
+    .link_init_run    (link_init_run[1]),
+    .link_running     (tx_link_running[1]),
     .link_port_enable (link_port_enable[1]),
     .scan_clk         (scan_clk),
     .test_mode        (test_mode),
@@ -218,6 +223,8 @@ module ananke_pcs
     .link_ack_request (link_ack_request[2]),
     .link_init_valid  (link_init_valid[2]),
     .link_init_seen   (link_init_seen[2]),
+    .link_init_run    (link_init_run[2]),
+    .link_running     (tx_link_running[2]),
     .link_port_enable (link_port_enable[2]),
     .scan_clk         (scan_clk),
     .test_mode        (test_mode),
@@ -251,6 +258,8 @@ module ananke_pcs
     .link_ack_request (link_ack_request[3]),
     .link_init_valid  (link_init_valid[3]),
     .link_init_seen   (link_init_seen[3]),
+    .link_init_run    (link_init_run[3]),
+    .link_running     (tx_link_running[3]),
     .link_port_enable (link_port_enable[3]),
     .scan_clk         (scan_clk),
     .test_mode        (test_mode),

@@ -41,6 +41,8 @@ module link_merge
   output logic              link_ack_request,
   output logic              link_init_valid,
   output logic              link_init_seen,
+  output logic              link_init_run,
+  input  logic              link_running,       // from the port's transmitter
 
   // EVENTS FOR THE COUNTERS
   output logic              packet_a_event,
@@ -55,7 +57,10 @@ module link_merge
   localparam int POINTER_W = 7;                 // flit index and a wrap bit
   localparam int HALF_W = FLIT_W / 2;
   localparam int HEAD_CREDITS = 16;             // 15 flits and a closing error tail
+  localparam int STORE_ROOM = 15;               // the longest packet
   localparam int SKID_DEPTH = 4;
+  localparam int INIT_SETTLE = 4;               // link_init_valid to link_running through the transmitter
+  localparam int SPARE_CYCLES = 64;             // decoder output held before path A gives up
 
   typedef enum logic [1:0] {
     OWN_NONE,
@@ -95,16 +100,14 @@ module link_merge
     return distance[SEQ_W-1];
   endfunction
 
-  function automatic logic seq_ahead(input logic [SEQ_W-1:0] seq, input logic [SEQ_W-1:0] expected);
-    logic [SEQ_W-1:0] distance;
-    distance = seq - expected;
-    return !distance[SEQ_W-1] && distance != '0;
-  endfunction
-
   // STATE
   owner_t                 owner;
   logic                   close_pending;        // an error tail goes out next
-  logic [SEQ_W-1:0]       r_exp_plus;           // R_Exp + 1
+  logic                   running;
+  logic [2:0]             init_settle;          // cycles until link_running follows the last INIT
+  logic                   a_first;              // path A's waiting head keeps R_Exp from later path B copies
+  logic [6:0]             stall_debt;           // line cycles the decoder is estimated to be behind
+  logic [1:0]             drain_phase;
   logic [CREDIT_W-1:0]    credits;
   logic                   credit_return;
   logic                   xbar_open;            // a head is out and its tail is not
@@ -165,48 +168,44 @@ module link_merge
 
   // HEAD FIELDS
   logic [1:0] b_ht;
-  logic [3:0] b_len;
+  logic [3:0] b_type;
   logic [1:0] a_ht;
   logic [3:0] a_type;
 
   assign b_ht = b_flit[F_HT_LSB +: 2];
-  assign b_len = b_flit[F_LEN_LSB +: 4];
+  assign b_type = b_flit[F_TYPE_LSB +: 4];
   assign a_ht = a_front.flit[F_HT_LSB +: 2];
   assign a_type = a_front.flit[F_TYPE_LSB +: 4];
 
   // SEQUENCE RELATIONS
-  // The buffer front is compared against R_Exp and R_Exp + 1 side by side, and the result is
-  // picked by whether path B's tail advanced R_Exp in the same cycle.
+  // Every head is compared here against the R_Exp register. A packet starts only in a cycle
+  // that began with nothing open, so no compare sees an R_Exp that its own cycle moves.
   logic b_equal;
   logic b_behind;
   logic a_equal;
-  logic a_ahead;
   logic a_behind;
-  logic front_equal_now;
-  logic front_equal_plus;
-  logic front_behind_now;
-  logic front_behind_plus;
+  logic front_equal;
+  logic front_behind;
 
   assign b_equal = b_tseq == r_exp;
   assign b_behind = seq_behind(b_tseq, r_exp);
   assign a_equal = a_front_seq == r_exp;
-  assign a_ahead = seq_ahead(a_front_seq, r_exp);
   assign a_behind = seq_behind(a_front_seq, r_exp);
-  assign front_equal_now = front_seq == r_exp;
-  assign front_equal_plus = front_seq == r_exp_plus;
-  assign front_behind_now = seq_behind(front_seq, r_exp);
-  assign front_behind_plus = seq_behind(front_seq, r_exp_plus);
+  assign front_equal = front_seq == r_exp;
+  assign front_behind = seq_behind(front_seq, r_exp);
 
   // BUFFER SPACE FOR A NEW PATH B PACKET
   logic                 rewind_before;
   logic [POINTER_W-1:0] write_base;
   logic [POINTER_W-1:0] buffer_used;
+  logic                 buffer_empty;
   logic                 b_space;
 
   assign rewind_before = b_valid && b_head && b_writing;
   assign write_base = rewind_before ? commit_pointer : write_pointer;
   assign buffer_used = write_base - read_pointer;
-  assign b_space = {1'b0, buffer_used} + {4'd0, b_len} <= 8'(BUFFER_FLITS);
+  assign buffer_empty = buffer_used == '0;
+  assign b_space = buffer_used <= POINTER_W'(BUFFER_FLITS - STORE_ROOM);
 
   // DECISIONS
   owner_t           owner_next;
@@ -232,34 +231,40 @@ module link_merge
   logic             bypass_drop;
   logic             packet_a;
   logic             packet_b;
-  logic             ack_valid;
+  logic             ack_a;
+  logic             ack_b;
   logic             init_valid;
+  logic             a_first_next;
   logic             credits_for_head;
-  logic             credits_for_drain;
 
   assign credits_for_head = credits >= CREDIT_W'(HEAD_CREDITS);
-  assign credits_for_drain = credits >= CREDIT_W'(HEAD_CREDITS + 1);
 
   // PATH A CONDITIONS FROM REGISTERS
   // A path A head is decided only in a cycle in which neither path B nor the buffer acts, so that
-  // its decision rests on registers alone. Path B holds R_Exp while it forwards it, writes it into
-  // the buffer, or has it at the buffer front.
+  // its decision rests on registers alone. Path B has R_Exp while it forwards it, writes it into
+  // the buffer, or has it at the buffer front, unless path A's head waited for it first.
   logic a_quiet;
-  logic b_holds_expected;
+  logic a_settled;
+  logic b_has_expected;
   logic buffer_unsettled;
   logic a_start_free;
+  logic a_drop_ahead;
   logic b_live;
+  logic decoder_full;
 
   assign a_quiet = !b_valid && !b_lost && !(tag2_valid && tag2_high) && !close_pending;
-  assign b_holds_expected = owner == OWN_B
-                         || owner == OWN_BUFFER
-                         || (b_writing && b_write_seq == r_exp)
-                         || (front_state == FRONT_KNOWN && front_equal_now);
+  assign a_settled = init_settle == '0;
+  assign b_has_expected = owner == OWN_B
+                       || owner == OWN_BUFFER
+                       || (b_writing && b_write_seq == r_exp)
+                       || (front_state == FRONT_KNOWN && front_equal);
   assign buffer_unsettled = front_state == FRONT_PEEK
                          || (front_state == FRONT_EMPTY && commit_pointer != read_pointer)
-                         || (front_state == FRONT_KNOWN && front_behind_now);
-  assign a_start_free = a_quiet && owner == OWN_NONE && credits_for_head && !b_holds_expected && !buffer_unsettled;
-  assign b_live = b_equal && owner == OWN_NONE && !close_pending && credits_for_head;
+                         || (front_state == FRONT_KNOWN && front_behind);
+  assign a_start_free = a_quiet && owner == OWN_NONE && credits_for_head && (a_first || (!b_has_expected && !buffer_unsettled));
+  assign a_drop_ahead = a_quiet && !b_has_expected && !buffer_unsettled;
+  assign b_live = b_equal && owner == OWN_NONE && !close_pending && credits_for_head && buffer_empty && !a_first;
+  assign decoder_full = stall_debt >= 7'(SPARE_CYCLES);
 
   always_comb begin
     owner_next = owner;
@@ -285,7 +290,7 @@ module link_merge
     bypass_drop = 1'b0;
     packet_a = 1'b0;
     packet_b = 1'b0;
-    ack_valid = 1'b0;
+    ack_b = 1'b0;
     init_valid = 1'b0;
 
     // PENDING ERROR TAIL
@@ -294,15 +299,18 @@ module link_merge
     end
 
     // PATH B HEAD
-    // Control flits are taken from path A only, so that they keep their order with path A's data.
+    // INIT is taken from path A only, so that it keeps its order with path A's data.
     if (b_valid && b_head) begin
       if (owner == OWN_B) begin
         out_source = OUT_ERROR_TAIL;
         owner_next = OWN_NONE;
       end
       b_writing_next = 1'b0;
-      if (b_head_good && b_ht == HT_HEAD) begin
-        if (b_behind || (b_equal && owner_next == OWN_BUFFER)) begin
+      if (b_head_good && running && b_ht == HT_CONTROL) begin
+        ack_b = b_type == TYPE_ACK;
+      end else if (b_head_good && running) begin
+        ack_b = 1'b1;
+        if (b_behind || (b_equal && owner == OWN_BUFFER)) begin
           stale_b = 1'b1;
         end else if (b_live) begin
           owner_next = OWN_B;
@@ -363,12 +371,13 @@ module link_merge
     end
 
     // BYPASS BUFFER FRONT
-    if (front_state == FRONT_KNOWN && owner_next != OWN_BUFFER && !pop_front) begin
-      if (advance ? front_behind_plus : front_behind_now) begin
+    // A stale packet is dropped as soon as its head is read. Packet R_Exp starts only in a cycle
+    // that began with nothing open, in which no other source sends.
+    if (front_state == FRONT_KNOWN && owner != OWN_BUFFER) begin
+      if (front_behind) begin
         pop_front = 1'b1;
         stale_buffer = 1'b1;
-      end else if ((advance ? front_equal_plus : front_equal_now) && owner_next == OWN_NONE
-                   && !close_pending_next && (out_source == OUT_NONE ? credits_for_head : credits_for_drain)) begin
+      end else if (front_equal && owner == OWN_NONE && !close_pending && !a_first && credits_for_head) begin
         owner_next = OWN_BUFFER;
         drain_start = 1'b1;
       end
@@ -386,12 +395,9 @@ module link_merge
           owner_next = OWN_NONE;
         end else if (!a_front.head_good) begin
           a_flit_done = 1'b1;
-        end else if (a_ht == HT_CONTROL) begin
+        end else if (a_ht == HT_CONTROL && a_type != TYPE_ACK) begin
           // INIT with Seen clear restarts the receive sequence and closes what is open.
-          if (a_type == TYPE_ACK) begin
-            a_flit_done = 1'b1;
-            ack_valid = 1'b1;
-          end else if (a_front.flit[F_SEEN_BIT]) begin
+          if (a_front.flit[F_SEEN_BIT]) begin
             a_flit_done = 1'b1;
             init_valid = 1'b1;
           end else if (a_quiet) begin
@@ -404,23 +410,26 @@ module link_merge
             end
             owner_next = OWN_NONE;
           end
+        end else if (!a_settled) begin
+          // Packets behind an INIT wait until link_running shows its outcome.
+        end else if (!running) begin
+          a_flit_done = 1'b1;
+        end else if (a_ht == HT_CONTROL) begin
+          a_flit_done = 1'b1;
         end else if (a_behind) begin
           a_flit_done = 1'b1;
           stale_a = 1'b1;
-        end else if (a_equal) begin
-          // Rule (b): wait while path B owns or holds the same number.
-          if (a_start_free) begin
-            owner_next = OWN_A;
-            out_source = OUT_A;
-            a_flit_done = 1'b1;
-          end
-        end else if (a_ahead && a_quiet && !b_holds_expected && !buffer_unsettled) begin
-          // Rule (a): R_Exp is lost on both paths, so drop this copy and the buffer and let the sender replay.
+        end else if (a_equal && a_start_free) begin
+          owner_next = OWN_A;
+          out_source = OUT_A;
+          a_flit_done = 1'b1;
+        end else if (!a_equal && a_drop_ahead) begin
+          // R_Exp is lost on both paths, so drop this copy and the buffer and let the sender replay.
           a_flit_done = 1'b1;
           flush = 1'b1;
-        end
-        if (a_flit_done && a_front.head_good && a_ht == HT_HEAD) begin
-          ack_valid = 1'b1;
+        end else if (a_quiet && decoder_full) begin
+          // The decoder cannot hold the line back any longer, and a replay brings the packet again.
+          a_flit_done = 1'b1;
         end
       end else if (a_front.flit_valid) begin
         a_flit_done = 1'b1;
@@ -446,6 +455,26 @@ module link_merge
       b_writing_next = 1'b0;
     end
   end
+
+  // Acknowledgments come from every good head and ACK packet while the link runs.
+  assign ack_a = a_flit_done
+              && a_front.head
+              && a_front.head_good
+              && running
+              && a_settled
+              && (a_ht == HT_HEAD || a_type == TYPE_ACK);
+
+  // A head that waits for R_Exp while path B does not have it keeps R_Exp until it is decided.
+  assign a_first_next = a_front.flit_valid
+                     && a_front.head
+                     && a_front.head_good
+                     && a_ht == HT_HEAD
+                     && running
+                     && a_settled
+                     && a_equal
+                     && !a_flit_done
+                     && owner != OWN_A
+                     && (a_first || (owner_next == OWN_NONE && !b_has_expected && !buffer_unsettled));
 
   // CREDITS AND OUTPUT REGISTER
   logic              out_valid;
@@ -509,18 +538,55 @@ module link_merge
       owner <= OWN_NONE;
       close_pending <= 1'b0;
       r_exp <= '0;
-      r_exp_plus <= SEQ_W'(1);
       b_writing <= 1'b0;
+      a_first <= 1'b0;
     end else begin
       owner <= owner_next;
       close_pending <= close_pending_next;
       b_writing <= b_writing_next;
+      a_first <= a_first_next;
       if (restart) begin
         r_exp <= '0;
-        r_exp_plus <= SEQ_W'(1);
       end else if (advance) begin
-        r_exp <= r_exp_plus;
-        r_exp_plus <= r_exp_plus + SEQ_W'(1);
+        r_exp <= r_exp + SEQ_W'(1);
+      end
+    end
+  end
+
+  // LINK START
+  // link_running comes back from the transmitter INIT_SETTLE cycles after link_init_valid, and
+  // path A's next head waits that long, so that it sees the state the INIT left.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running <= 1'b0;
+      init_settle <= '0;
+    end else begin
+      running <= link_running;
+      if (init_valid) begin
+        init_settle <= 3'(INIT_SETTLE);
+      end else if (init_settle != '0) begin
+        init_settle <= init_settle - 3'd1;
+      end
+    end
+  end
+
+  // DECODER BACKLOG
+  // The decoder takes the line on while path A is held, and catches up by about a third of a
+  // line cycle in each cycle that it runs. A quarter is counted, so the estimate never falls
+  // below the true backlog. The decoder's spare holds about 88 line cycles behind its normal
+  // occupancy, and SPARE_CYCLES keeps a margin for the stall response and the skid buffer.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall_debt <= '0;
+      drain_phase <= '0;
+    end else if (path_a_stall) begin
+      if (stall_debt != '1) begin
+        stall_debt <= stall_debt + 7'd1;
+      end
+    end else begin
+      drain_phase <= drain_phase + 2'd1;
+      if (stall_debt != '0 && drain_phase == '1) begin
+        stall_debt <= stall_debt - 7'd1;
       end
     end
   end
@@ -753,7 +819,7 @@ module link_merge
       error_tail_event <= 1'b0;
     end else begin
       link_rseq_valid <= advance;
-      link_ack_valid <= ack_valid;
+      link_ack_valid <= ack_a || ack_b;
       link_ack_request <= stale_a || stale_b || stale_buffer;
       link_init_valid <= init_valid;
       packet_a_event <= packet_a;
@@ -769,15 +835,20 @@ module link_merge
       link_rseq <= '0;
       link_ack <= '0;
       link_init_seen <= 1'b0;
+      link_init_run <= 1'b0;
     end else begin
       if (advance) begin
         link_rseq <= r_exp;
       end
-      if (ack_valid) begin
+      // Path A lags, so path B's acknowledgment is the newer one when both come in a cycle.
+      if (ack_b) begin
+        link_ack <= b_flit[F_ACK_LSB +: SEQ_W];
+      end else if (ack_a) begin
         link_ack <= a_front.flit[F_ACK_LSB +: SEQ_W];
       end
       if (init_valid) begin
         link_init_seen <= a_front.flit[F_SEEN_BIT];
+        link_init_run <= a_front.flit[F_RUN_BIT];
       end
     end
   end
@@ -787,6 +858,9 @@ module link_merge
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(owner == OWN_A && (close_pending || (b_valid && (b_live || owner == OWN_B)))));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(buffer_write && high_write_pending));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(out_valid && credits == '0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(out_valid && out_flit[F_HT_LSB +: 2] == HT_HEAD && !credits_for_head));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(drain_start && out_source != OUT_NONE));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(a_first && (owner == OWN_B || owner == OWN_BUFFER)));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(credit_return && credits == '1));
 
 endmodule

@@ -34,6 +34,8 @@ module rx_port
   output logic              link_ack_request,
   output logic              link_init_valid,
   output logic              link_init_seen,
+  output logic              link_init_run,
+  input  logic              link_running,
   output logic              link_port_enable,
 
   // TEST
@@ -416,6 +418,8 @@ module rx_port
     .link_ack_request  (link_ack_request),
     .link_init_valid   (link_init_valid),
     .link_init_seen    (link_init_seen),
+    .link_init_run     (link_init_run),
+    .link_running      (link_running),
     .packet_a_event    (packet_a_event),
     .packet_b_event    (packet_b_event),
     .stale_event       (stale_event),

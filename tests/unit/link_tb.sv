@@ -7,6 +7,7 @@ module link_tb;
 
   localparam int MAX_PACKETS = 128;
   localparam int POST_FEC_CYCLES = 3;           // decoder output to link_check input
+  localparam int SPARE_BLOCKS = 30;             // decoder buffer free beyond its normal occupancy
   localparam int WATCHDOG_CYCLES = 40000;
 
   typedef logic [FLIT_W-1:0] flit_t;
@@ -46,6 +47,7 @@ module link_tb;
   logic  b_in_lost = 1'b0;
   flit_t b_in_flit = '0;
   logic  xbar_rx_credit = 1'b0;
+  logic  link_running = 1'b0;
 
   // DESIGN
   logic             a_valid;
@@ -81,6 +83,7 @@ module link_tb;
   logic             link_ack_request;
   logic             link_init_valid;
   logic             link_init_seen;
+  logic             link_init_run;
   logic             packet_a_event;
   logic             packet_b_event;
   logic [1:0]       stale_event;
@@ -89,41 +92,41 @@ module link_tb;
   logic [SEQ_W-1:0] r_exp;
 
   link_check u_lchk_a (
-    .clk           (clk),
-    .rst           (rst),
-    .flit_valid    (a_in_valid),
-    .flit          (a_in_flit),
-    .lost_block    (a_in_lost),
-    .chk_valid     (a_valid),
-    .chk_flit      (a_flit),
-    .chk_head      (a_head),
-    .chk_head_good (a_head_good),
-    .chk_tail      (a_tail),
-    .chk_tail_good (a_tail_good),
+    .clk              (clk),
+    .rst              (rst),
+    .flit_valid       (a_in_valid),
+    .flit             (a_in_flit),
+    .lost_block       (a_in_lost),
+    .chk_valid        (a_valid),
+    .chk_flit         (a_flit),
+    .chk_head         (a_head),
+    .chk_head_good    (a_head_good),
+    .chk_tail         (a_tail),
+    .chk_tail_good    (a_tail_good),
     .chk_tail_pending (a_tail_pending),
-    .chk_lost      (a_lost),
-    .chk_tseq      (a_tseq),
-    .crch_error    (a_crch_error),
-    .crcp_error    (a_crcp_error)
+    .chk_lost         (a_lost),
+    .chk_tseq         (a_tseq),
+    .crch_error       (a_crch_error),
+    .crcp_error       (a_crcp_error)
   );
 
   link_check u_lchk_b (
-    .clk           (clk),
-    .rst           (rst),
-    .flit_valid    (b_in_valid),
-    .flit          (b_in_flit),
-    .lost_block    (b_in_lost),
-    .chk_valid     (b_valid),
-    .chk_flit      (b_flit),
-    .chk_head      (b_head),
-    .chk_head_good (b_head_good),
-    .chk_tail      (b_tail),
-    .chk_tail_good (b_tail_good),
+    .clk              (clk),
+    .rst              (rst),
+    .flit_valid       (b_in_valid),
+    .flit             (b_in_flit),
+    .lost_block       (b_in_lost),
+    .chk_valid        (b_valid),
+    .chk_flit         (b_flit),
+    .chk_head         (b_head),
+    .chk_head_good    (b_head_good),
+    .chk_tail         (b_tail),
+    .chk_tail_good    (b_tail_good),
     .chk_tail_pending (b_tail_pending),
-    .chk_lost      (b_lost),
-    .chk_tseq      (b_tseq),
-    .crch_error    (b_crch_error),
-    .crcp_error    (b_crcp_error)
+    .chk_lost         (b_lost),
+    .chk_tseq         (b_tseq),
+    .crch_error       (b_crch_error),
+    .crcp_error       (b_crcp_error)
   );
 
   link_merge u_merge (
@@ -158,6 +161,8 @@ module link_tb;
     .link_ack_request  (link_ack_request),
     .link_init_valid   (link_init_valid),
     .link_init_seen    (link_init_seen),
+    .link_init_run     (link_init_run),
+    .link_running      (link_running),
     .packet_a_event    (packet_a_event),
     .packet_b_event    (packet_b_event),
     .stale_event       (stale_event),
@@ -196,6 +201,7 @@ module link_tb;
   int    packet_len [MAX_PACKETS];
   int    packet_seq [MAX_PACKETS];
   bit    packet_sent [MAX_PACKETS];
+  bit    packet_optional [MAX_PACKETS];       // may be lost with a restart of the sender
   int    packets_made;
   int    ack_counter;
 
@@ -215,8 +221,9 @@ module link_tb;
       len = 3 + int'($urandom_range(12));
     end
     packet_len[id] = len;
-    packet_seq[id] = seq;
+    packet_seq[id] = seq % 4096;
     packet_sent[id] = 1'b0;
+    packet_optional[id] = 1'b0;
     ack_counter = (ack_counter + 1) % 4096;
     f = random_flit();
     f[1:0] = HT_HEAD;
@@ -265,6 +272,30 @@ module link_tb;
     return b;
   endfunction
 
+  function automatic bit head_intact(input damage_t damage);
+    return damage != HEAD_BITS && damage != ALL_LOST;
+  endfunction
+
+  // ACKNOWLEDGMENTS
+  // Every good head and ACK packet gives its Ack field while the link runs, from whichever path
+  // brings it first, and a value may come twice.
+  bit ack_sent [4096];
+  bit ack_owed [4096];
+  bit ack_barred [4096];                       // sent while the link was not running
+  bit ack_got [4096];
+  bit link_expected;                           // the bench's transmitter model runs or will run
+
+  task automatic note_ack(input logic [11:0] value, input bit good_b, input bit good_a);
+    if (!link_expected) begin
+      ack_barred[value] = 1'b1;
+      return;
+    end
+    ack_sent[value] = 1'b1;
+    if (good_b || good_a) begin
+      ack_owed[value] = 1'b1;
+    end
+  endtask
+
   // LINE SCHEDULE
   // Blocks leave the line at one per 2.88 cycles; path B sees each at once and path A a_delay later.
   timed_t          b_schedule [$];
@@ -274,7 +305,7 @@ module link_tb;
   int              line_start;
   int              a_delay;
   int              expected_id [$];               // packets in delivery order
-  logic [SEQ_W-1:0] expected_ack [$];
+  bit              init_run_sent [$];             // Run flags of the INITs that path A brings
 
   function automatic int slot_time(input int slot);
     return line_start + (slot * 288) / 100;
@@ -296,13 +327,11 @@ module link_tb;
     for (int i = 0; i < len; i++) begin
       put_block(1'b1, damaged(packet_flit[id][i], i, len, on_b), 1'b1, damaged(packet_flit[id][i], i, len, on_a));
     end
-    if (!packet_sent[id]) begin
+    if (!packet_sent[id] && link_expected) begin
       expected_id.push_back(id);
       packet_sent[id] = 1'b1;
     end
-    if (on_a != HEAD_BITS && on_a != ALL_LOST) begin
-      expected_ack.push_back(packet_flit[id][0][31:20]);
-    end
+    note_ack(packet_flit[id][0][31:20], head_intact(on_b), head_intact(on_a));
   endtask
 
   task automatic send_range(input int first, input int last);
@@ -311,9 +340,9 @@ module link_tb;
     end
   endtask
 
-  task automatic send_control(input logic [3:0] kind, input logic [11:0] value, input bit seen);
-    flit_t  f;
-    block_t b;
+  task automatic send_control(input logic [3:0] kind, input logic [11:0] value, input bit seen, input bit run,
+                              input damage_t on_b, input damage_t on_a);
+    flit_t f;
     f = random_flit();
     f[1:0] = HT_CONTROL;
     f[7:4] = kind;
@@ -321,14 +350,23 @@ module link_tb;
     f[31:20] = value;
     f[35:32] = 4'd1;
     f[36] = seen;
-    f[47:37] = '0;
+    f[37] = run;
+    f[47:38] = '0;
     f[63:48] = crc16_of(f);
-    b.lost = 1'b0;
-    b.flit = f;
-    put_block(1'b1, b, 1'b1, b);
+    put_block(1'b1, damaged(f, 0, 1, on_b), 1'b1, damaged(f, 0, 1, on_a));
     if (kind == TYPE_ACK) begin
-      expected_ack.push_back(value);
+      note_ack(value, head_intact(on_b), head_intact(on_a));
+    end else if (head_intact(on_a)) begin
+      init_run_sent.push_back(run);
     end
+  endtask
+
+  task automatic send_ack(input logic [11:0] value);
+    send_control(TYPE_ACK, value, 1'b0, 1'b0, INTACT, INTACT);
+  endtask
+
+  task automatic send_init(input bit seen, input bit run);
+    send_control(TYPE_INIT, '0, seen, run, INTACT, INTACT);
   endtask
 
   task automatic gap(input int slots);
@@ -345,19 +383,22 @@ module link_tb;
   endtask
 
   // Next epoch after an INIT with Seen clear: packets from 'first' are renumbered from 0.
-  task automatic renumber(input int first, input int count);
+  task automatic renumber(input int first, input int count, input int len);
     for (int id = first; id < first + count; id++) begin
-      make_packet(id, id - first, 0);
+      make_packet(id, id - first, len);
     end
     packets_made = first + count;
   endtask
 
   // PATH DRIVERS
   // The decoder model presents no new block in the cycle after path_a_stall is high, and the
-  // post-FEC path adds POST_FEC_CYCLES.
+  // post-FEC path adds POST_FEC_CYCLES. Blocks due but held back by the stall are the decoder's
+  // backlog, which must stay within its spare.
   int now;
   int a_last_release;
   int stall_cycles;
+  int backlog;
+  int worst_backlog;
   int b_head_cycle [4096];
   int worst_head_latency;
 
@@ -384,6 +425,15 @@ module link_tb;
       void'(a_schedule.pop_front());
       a_last_release = now;
     end
+    backlog = 0;
+    foreach (a_schedule[i]) begin
+      if (a_schedule[i].at <= now) begin
+        backlog++;
+      end
+    end
+    if (backlog > worst_backlog) begin
+      worst_backlog = backlog;
+    end
     if (a_flight.size() != 0 && a_flight[0].at == now) begin
       a_in_valid <= !a_flight[0].block.lost;
       a_in_lost <= a_flight[0].block.lost;
@@ -392,9 +442,34 @@ module link_tb;
     end
   end
 
+  // TRANSMITTER MODEL
+  // link_running as the port's transmitter drives it: it starts on the first INIT with Seen set,
+  // three registers after link_init_valid, or is held at 1 from reset.
+  bit   tx_runs_at_reset;
+  logic tx_init_valid;
+  logic tx_init_seen;
+
+  always @(posedge clk) begin
+    tx_init_valid <= link_init_valid && !rst;
+    tx_init_seen <= link_init_seen;
+    if (rst) begin
+      link_running <= tx_runs_at_reset;
+    end else if (tx_init_valid && tx_init_seen) begin
+      link_running <= 1'b1;
+    end
+  end
+
   // CROSSBAR MODEL
+  // The crossbar grants xbar_grant credits after reset and returns one credit per flit taken, at
+  // most one each xbar_drain_period cycles. With xbar_hold_open it keeps every credit while a
+  // packet is open at its input, and with xbar_pause_cycles it stops returning credits for that
+  // long after the good tail of packet xbar_pause_seq.
   int    xbar_grant;
   int    xbar_drain_period;
+  bit    xbar_hold_open;
+  int    xbar_pause_seq;
+  int    xbar_pause_cycles;
+  int    xbar_pause_until;
   int    credits_given;
   int    flits_received;
   int    flits_waiting;
@@ -408,6 +483,7 @@ module link_tb;
   int    xbar_now;                              // the same count as now, kept by this block
   int    good_log [$];                          // ids delivered whole
   int    bad_log [$];                           // sequence numbers closed with the error flag
+  int    good_seq_log [$];                      // their sequence numbers, in delivery order
 
   task automatic fail(input string message);
     errors++;
@@ -418,6 +494,9 @@ module link_tb;
     int id;
     int seq;
     seq = int'(packet_got[0][19:8]);
+    while (expected_id.size() != 0 && packet_optional[expected_id[0]] && packet_seq[expected_id[0]] != seq) begin
+      void'(expected_id.pop_front());
+    end
     if (expected_id.size() == 0) begin
       fail($sformatf("packet %0d delivered with none expected", seq));
       return;
@@ -439,11 +518,16 @@ module link_tb;
     end
     void'(expected_id.pop_front());
     good_log.push_back(id);
+    good_seq_log.push_back(seq);
     delivered++;
   endtask
 
+  // Credits held by the design: a pulse sent in this cycle reaches it only in the next.
+  int held;
+
   always @(posedge clk) begin
     xbar_now++;
+    held = credits_given - flits_received;
     if (rst) begin
       xbar_rx_credit <= 1'b0;
     end else begin
@@ -451,7 +535,8 @@ module link_tb;
       if (credits_given < xbar_grant) begin
         xbar_rx_credit <= 1'b1;
         credits_given++;
-      end else if (flits_waiting != 0 && drain_timer >= xbar_drain_period) begin
+      end else if (flits_waiting != 0 && drain_timer >= xbar_drain_period && !(xbar_hold_open && packet_open)
+                   && xbar_now >= xbar_pause_until) begin
         xbar_rx_credit <= 1'b1;
         flits_waiting--;
         credits_given++;
@@ -463,7 +548,7 @@ module link_tb;
 
       // flits in
       if (xbar_rx_valid) begin
-        if (credits_given - flits_received < 1) begin
+        if (held < 1) begin
           fail("flit sent without a credit");
         end
         if (xbar_rx_error && xbar_rx_flit[1:0] != HT_TAIL) begin
@@ -471,8 +556,8 @@ module link_tb;
         end
         case (xbar_rx_flit[1:0])
           HT_HEAD: begin
-            if (credits_given - flits_received < 16) begin
-              fail($sformatf("head sent with %0d credits", credits_given - flits_received));
+            if (held < 16) begin
+              fail($sformatf("head sent with %0d credits", held));
             end
             if (packet_open) begin
               fail("head inside an open packet");
@@ -499,6 +584,10 @@ module link_tb;
                 if (!link_rseq_valid || link_rseq != packet_got[0][19:8]) begin
                   fail("R_Seq not reported with the good tail");
                 end
+                if (int'(packet_got[0][19:8]) == xbar_pause_seq) begin
+                  xbar_pause_until = xbar_now + xbar_pause_cycles;
+                  xbar_pause_seq = -1;
+                end
               end
             end
           end
@@ -506,12 +595,36 @@ module link_tb;
         endcase
         flits_received++;
         flits_waiting++;
-        if (credits_given - flits_received < min_credits_inside && packet_open) begin
-          min_credits_inside = credits_given - flits_received;
+        if (held - 1 < min_credits_inside && packet_open) begin
+          min_credits_inside = held - 1;
         end
       end
       if (link_rseq_valid && !(xbar_rx_valid && xbar_rx_flit[1:0] == HT_TAIL && !xbar_rx_error)) begin
         fail("R_Seq reported without a good tail");
+      end
+    end
+  end
+
+  // TRACE
+  // +trace prints the merge's decisions, for a failing scenario.
+  bit trace;
+
+  always @(posedge clk) begin
+    if (trace && !rst) begin
+      if (xbar_rx_valid && xbar_rx_flit[1:0] != HT_BODY) begin
+        $display("%0d crossbar HT %0d T-Seq %0d error %0d", now, xbar_rx_flit[1:0], xbar_rx_flit[19:8], xbar_rx_error);
+      end
+      if (b_valid && b_head) begin
+        $display("%0d path B head T-Seq %0d good %0d", now, b_tseq, b_head_good);
+      end
+      if (u_merge.a_present && u_merge.a_front.flit_valid && u_merge.a_front.head && u_merge.a_flit_done) begin
+        $display("%0d path A head T-Seq %0d taken, R_Exp %0d, backlog estimate %0d", now, u_merge.a_front_seq, r_exp, u_merge.stall_debt);
+      end
+      if (u_merge.flush) begin
+        $display("%0d bypass buffer emptied", now);
+      end
+      if (u_merge.drain_start) begin
+        $display("%0d bypass buffer starts T-Seq %0d", now, u_merge.front_seq);
       end
     end
   end
@@ -538,33 +651,51 @@ module link_tb;
       crch_errors += int'(a_crch_error) + int'(b_crch_error);
       crcp_errors += int'(a_crcp_error) + int'(b_crcp_error);
       if (link_ack_valid) begin
-        if (expected_ack.size() == 0) begin
-          fail($sformatf("acknowledgment %0d with none expected", link_ack));
-        end else if (link_ack != expected_ack[0]) begin
-          fail($sformatf("acknowledgment %0d, %0d expected", link_ack, expected_ack[0]));
-        end else begin
-          void'(expected_ack.pop_front());
+        if (ack_barred[link_ack] && !ack_sent[link_ack]) begin
+          fail($sformatf("acknowledgment %0d taken while the link was not running", link_ack));
+        end else if (!ack_sent[link_ack]) begin
+          fail($sformatf("acknowledgment %0d never sent", link_ack));
         end
+        ack_got[link_ack] = 1'b1;
+      end
+      if (link_ack_request && !link_running) begin
+        fail("acknowledgment requested while the link is not running");
       end
       if (link_init_valid) begin
         inits_seen++;
+        if (init_run_sent.size() == 0) begin
+          fail("INIT reported with none sent");
+        end else if (link_init_run != init_run_sent.pop_front()) begin
+          fail($sformatf("INIT reported with Run %0d", link_init_run));
+        end
       end
     end
   end
 
   // TEST CONTROL
-  task automatic start_test(input int delay, input int grant, input int drain_period);
+  task automatic start_test(input int delay, input int grant, input int drain_period, input bit runs_at_reset);
     rst = 1'b1;
+    tx_runs_at_reset = runs_at_reset;
     b_schedule.delete();
     a_schedule.delete();
     a_flight.delete();
     expected_id.delete();
-    expected_ack.delete();
     good_log.delete();
     bad_log.delete();
+    good_seq_log.delete();
+    ack_sent = '{default: 1'b0};
+    ack_owed = '{default: 1'b0};
+    ack_barred = '{default: 1'b0};
+    ack_got = '{default: 1'b0};
+    link_expected = 1'b1;
+    init_run_sent.delete();
     a_delay = delay;
     xbar_grant = grant;
     xbar_drain_period = drain_period;
+    xbar_hold_open = 1'b0;
+    xbar_pause_seq = -1;
+    xbar_pause_cycles = 0;
+    xbar_pause_until = 0;
     credits_given = 0;
     flits_received = 0;
     flits_waiting = 0;
@@ -584,6 +715,7 @@ module link_tb;
     crch_errors = 0;
     crcp_errors = 0;
     stall_cycles = 0;
+    worst_backlog = 0;
     worst_head_latency = 0;
     slot_count = 0;
     ack_counter = 0;
@@ -612,13 +744,29 @@ module link_tb;
     end
   endtask
 
-  task automatic run_line();
-    drain_line();
-    if (expected_id.size() != 0) begin
-      fail($sformatf("%0d packets never delivered, first %0d", expected_id.size(), packet_seq[expected_id[0]]));
+  function automatic int packets_owed();
+    int count;
+    count = 0;
+    foreach (expected_id[i]) begin
+      count += int'(!packet_optional[expected_id[i]]);
     end
-    if (expected_ack.size() != 0) begin
-      fail($sformatf("%0d acknowledgments never reported", expected_ack.size()));
+    return count;
+  endfunction
+
+  task automatic run_line();
+    int missing;
+    drain_line();
+    if (packets_owed() != 0) begin
+      fail($sformatf("%0d packets never delivered, first %0d", packets_owed(), packet_seq[expected_id[0]]));
+    end
+    missing = 0;
+    foreach (ack_owed[v]) begin
+      if (ack_owed[v] && !ack_got[v]) begin
+        missing++;
+      end
+    end
+    if (missing != 0) begin
+      fail($sformatf("%0d acknowledgments never reported", missing));
     end
     if (packet_open) begin
       fail("a packet is left open at the crossbar");
@@ -628,6 +776,32 @@ module link_tb;
     end
     if (error_tail_events != error_tails) begin
       fail($sformatf("error tail events %0d against %0d seen", error_tail_events, error_tails));
+    end
+    if (worst_backlog > SPARE_BLOCKS) begin
+      fail($sformatf("decoder backlog of %0d blocks, its spare holds %0d", worst_backlog, SPARE_BLOCKS));
+    end
+  endtask
+
+  // Resends from the first packet not yet delivered whenever the line has gone quiet, as
+  // Go-back-N does on its timer, with the given chances of damage in percent.
+  task automatic replay_until_done(input int last, input int rounds_limit, input int damage_b_pct, input int damage_a_pct,
+                                   output int rounds);
+    damage_t damage_b;
+    damage_t damage_a;
+    rounds = 0;
+    while (rounds < rounds_limit) begin
+      drain_line();
+      line_start = now + 20;
+      slot_count = 0;
+      if (packets_owed() == 0) begin
+        break;
+      end
+      rounds++;
+      for (int id = expected_id[0]; id <= last; id++) begin
+        damage_b = $urandom_range(99) < damage_b_pct ? damage_t'($urandom_range(1, 6)) : INTACT;
+        damage_a = $urandom_range(99) < damage_a_pct ? damage_t'($urandom_range(1, 7)) : INTACT;
+        send(id, damage_b, damage_a);
+      end
     end
   endtask
 
@@ -661,9 +835,9 @@ module link_tb;
   int failed_tests;
 
   task automatic finish_test(input string name);
-    $display("TEST %s %s: delivered %0d, from A %0d, from B %0d, error tails %0d, stale %0d, drops %0d, stall cycles %0d, lowest credits in a packet %0d",
+    $display("TEST %s %s: delivered %0d, from A %0d, from B %0d, error tails %0d, stale %0d, drops %0d, stall cycles %0d, backlog %0d, lowest credits in a packet %0d",
              name, errors == 0 ? "PASS" : "FAIL", delivered, packets_a, packets_b, error_tails, stale_discards,
-             bypass_drops, stall_cycles, min_credits_inside);
+             bypass_drops, stall_cycles, worst_backlog, min_credits_inside);
     if (errors != 0) begin
       failed_tests++;
     end
@@ -671,15 +845,15 @@ module link_tb;
 
   // SCENARIOS
   task automatic test_duplicates();
-    start_test(60, 32, 1);
+    start_test(60, 32, 1, 1'b1);
     make_packets(30, 0);
     for (int id = 0; id < 30; id++) begin
       send(id, INTACT, INTACT);
       if (id % 7 == 3) begin
-        send_control(TYPE_ACK, 12'(100 + id), 1'b0);
+        send_ack(12'(100 + id));
       end
     end
-    send_control(TYPE_INIT, '0, 1'b1);
+    send_init(1'b1, 1'b0);
     run_line();
     expect_count("packets from A", packets_a, 0, 0);
     expect_count("error tails", error_tails, 0, 0);
@@ -692,7 +866,7 @@ module link_tb;
   endtask
 
   task automatic test_one_error();
-    start_test(60, 32, 1);
+    start_test(60, 32, 1, 1'b1);
     make_packets(30, 0);
     for (int id = 0; id < 30; id++) begin
       send(id, id == 5 ? BODY_BITS : INTACT, INTACT);
@@ -706,7 +880,7 @@ module link_tb;
   endtask
 
   task automatic test_one_head_error();
-    start_test(60, 32, 1);
+    start_test(60, 32, 1, 1'b1);
     make_packets(30, 0);
     for (int id = 0; id < 30; id++) begin
       send(id, id == 5 ? HEAD_BITS : INTACT, INTACT);
@@ -719,7 +893,7 @@ module link_tb;
   endtask
 
   task automatic test_two_errors();
-    start_test(60, 32, 1);
+    start_test(60, 32, 1, 1'b1);
     make_packets(40, 0);
     for (int id = 0; id < 40; id++) begin
       send(id, (id == 5 || id == 6 || id == 20 || id == 23) ? BODY_BITS : INTACT, INTACT);
@@ -732,7 +906,7 @@ module link_tb;
 
   task automatic test_bypass_tail();
     damage_t kinds [4] = '{TAIL_BITS, TAIL_LOST, TAIL_AS_BODY, BODY_LOST};
-    start_test(60, 32, 1);
+    start_test(60, 32, 1, 1'b1);
     make_packets(24, 0);
     for (int id = 0; id < 24; id++) begin
       send(id, (id % 6 == 4) ? kinds[id / 6] : INTACT, INTACT);
@@ -749,21 +923,25 @@ module link_tb;
     finish_test("bypass_tail");
   endtask
 
+  // A slow crossbar: path A waits for credits until the decoder's spare is used up and gives up
+  // its head, and the replays bring what both paths lost.
   task automatic test_credits();
-    start_test(60, 16, 25);
+    int rounds;
+    start_test(60, 16, 25, 1'b1);
     make_packets(30, 0);
-    packet_len[0] = 15;
     make_packet(0, 0, 15);
     for (int id = 0; id < 30; id++) begin
       send(id, id == 12 ? BODY_BITS : INTACT, INTACT);
     end
+    replay_until_done(29, 40, 0, 0, rounds);
     run_line();
+    $display("credits: %0d replay rounds", rounds);
     expect_count("lowest credits inside a packet", min_credits_inside, 0, 15);
     finish_test("credits");
   endtask
 
   task automatic test_rule_a();
-    start_test(60, 32, 1);
+    start_test(60, 32, 1, 1'b1);
     make_packets(24, 0);
     for (int id = 0; id < 24; id++) begin
       send(id, id == 6 ? HEAD_BITS : INTACT, id == 6 ? ALL_LOST : INTACT);
@@ -777,7 +955,7 @@ module link_tb;
   endtask
 
   task automatic test_rule_b_buffer();
-    start_test(60, 32, 1);
+    start_test(60, 32, 1, 1'b1);
     make_packets(30, 15);
     for (int id = 0; id < 30; id++) begin
       send(id, id == 5 ? HEAD_BITS : INTACT, INTACT);
@@ -789,7 +967,7 @@ module link_tb;
   endtask
 
   task automatic test_rule_b_fail();
-    start_test(20, 32, 1);
+    start_test(20, 32, 1, 1'b1);
     make_packets(12, 15);
     for (int id = 0; id < 12; id++) begin
       send(id, id == 3 ? TAIL_BITS : INTACT, INTACT);
@@ -804,7 +982,7 @@ module link_tb;
 
   task automatic test_align_loss();
     int len;
-    start_test(60, 32, 1);
+    start_test(60, 32, 1, 1'b1);
     make_packets(20, 0);
     make_packet(8, 8, 12);
     send_range(0, 7);
@@ -814,7 +992,7 @@ module link_tb;
     end
     expected_id.push_back(8);
     packet_sent[8] = 1'b1;
-    expected_ack.push_back(packet_flit[8][0][31:20]);
+    note_ack(packet_flit[8][0][31:20], 1'b1, 1'b1);
     align_loss(40);
     send_range(8, 19);
     run_line();
@@ -823,13 +1001,13 @@ module link_tb;
   endtask
 
   task automatic test_init_restart();
-    start_test(60, 32, 1);
+    start_test(60, 32, 1, 1'b1);
     make_packets(10, 0);
     send_range(0, 9);
     gap(60);
-    send_control(TYPE_INIT, '0, 1'b0);
+    send_init(1'b0, 1'b0);
     gap(60);
-    renumber(10, 10);
+    renumber(10, 10, 0);
     send_range(10, 19);
     run_line();
     expect_count("INIT reports", inits_seen, 1, 1);
@@ -837,43 +1015,253 @@ module link_tb;
     finish_test("init_restart");
   endtask
 
-  // Random damage on both paths; the sender replays from the first packet not yet delivered
-  // whenever the line has gone quiet, as Go-back-N does on its timer.
+  // INIT(Seen 0) acted on while path B forwards a packet: the packet is closed with the error
+  // flag, R_Exp restarts, and path A's copy is forwarded whole.
+  task automatic test_init_restart_open();
+    start_test(20, 32, 1, 1'b1);
+    make_packets(1, 15);
+    send_init(1'b0, 1'b0);
+    send(0, INTACT, INTACT);
+    run_line();
+    expect_count("INIT reports", inits_seen, 1, 1);
+    expect_count("error tails", error_tails, 1, 1);
+    expect_count("packets from A", packets_a, 1, 1);
+    expect_error_then_good(0);
+    finish_test("init_restart_open");
+  endtask
+
+  // The bypass buffer holds packets of the sender's last epoch, which the crossbar's credits
+  // keep from draining, when INIT(Seen 0) arrives: the buffer is emptied, and none of them is
+  // forwarded as a packet of the new epoch. Path A gives its waiting heads up on the way.
+  task automatic test_init_restart_flush();
+    start_test(40, 16, 1, 1'b1);
+    xbar_hold_open = 1'b1;
+    xbar_pause_seq = 1;
+    xbar_pause_cycles = 500;
+    make_packets(4, 5);
+    for (int id = 0; id < 4; id++) begin
+      send(id, id == 1 ? HEAD_BITS : INTACT, INTACT);
+    end
+    packet_optional[2] = 1'b1;
+    packet_optional[3] = 1'b1;
+    send_init(1'b0, 1'b0);
+    gap(80);
+    renumber(4, 6, 5);
+    send_range(4, 9);
+    run_line();
+    expect_count("INIT reports", inits_seen, 1, 1);
+    expect_count("packets delivered", delivered, 8, 8);
+    foreach (good_log[i]) begin
+      if (good_log[i] == 2 || good_log[i] == 3) begin
+        fail($sformatf("packet %0d of the last epoch forwarded after the restart", good_log[i]));
+      end
+    end
+    finish_test("init_restart_flush");
+  endtask
+
+  // Random damage on both paths, recovered by replays.
   task automatic test_random();
     damage_t damage_b;
     damage_t damage_a;
     int      rounds;
-    start_test(40 + int'($urandom_range(40)), 17 + int'($urandom_range(15)), 1 + int'($urandom_range(3)));
+    start_test(40 + int'($urandom_range(40)), 17 + int'($urandom_range(15)), 1 + int'($urandom_range(3)), 1'b1);
     make_packets(60, 0);
     for (int id = 0; id < 60; id++) begin
       damage_b = $urandom_range(99) < 25 ? damage_t'($urandom_range(1, 6)) : INTACT;
       damage_a = $urandom_range(99) < 6 ? damage_t'($urandom_range(1, 7)) : INTACT;
       send(id, damage_b, damage_a);
       if ($urandom_range(9) == 0) begin
-        send_control(TYPE_ACK, 12'($urandom), 1'b0);
+        send_ack(12'($urandom));
       end
       if ($urandom_range(4) == 0) begin
         gap(int'($urandom_range(1, 30)));
       end
     end
-    rounds = 0;
-    while (rounds < 12) begin
-      drain_line();
-      if (expected_id.size() == 0) begin
-        break;
-      end
-      rounds++;
-      line_start = now + 20;
-      slot_count = 0;
-      for (int id = expected_id[0]; id < 60; id++) begin
-        damage_b = $urandom_range(99) < 25 ? damage_t'($urandom_range(1, 6)) : INTACT;
-        damage_a = $urandom_range(99) < 6 ? damage_t'($urandom_range(1, 7)) : INTACT;
-        send(id, damage_b, damage_a);
-      end
-    end
+    replay_until_done(59, 12, 25, 6, rounds);
     run_line();
     $display("random: %0d replay rounds", rounds);
     finish_test("random");
+  endtask
+
+  // FINDINGS OF THE PROTOCOL MODELS
+  // Each scenario below was run once against a scratch copy of link_merge with its rule switched
+  // off, and failed there as noted.
+
+  // M4: INIT(Seen 0) whose path A copy is uncorrectable is not acted on, although its path B copy
+  // is good. The next good INIT is acted on after the packets before it. Fails with INIT taken
+  // from path B as well: packets 5 to 7 are then ahead of the restarted R_Exp and never delivered.
+  task automatic test_init_path_a_only();
+    start_test(60, 32, 1, 1'b1);
+    make_packets(11, 0);
+    send_range(0, 4);
+    send_control(TYPE_INIT, '0, 1'b0, 1'b0, INTACT, ALL_LOST);
+    send_range(5, 7);
+    send_init(1'b0, 1'b0);
+    gap(60);
+    renumber(8, 3, 0);
+    send_range(8, 10);
+    run_line();
+    expect_count("INIT reports", inits_seen, 1, 1);
+    expect_count("packets delivered", delivered, 11, 11);
+    finish_test("init_path_a_only");
+  endtask
+
+  // M5: numbered packets and acknowledgments that arrive before the link runs reach neither the
+  // crossbar nor the transmitter, and ask for no acknowledgment. The packets right behind the
+  // INIT that starts the link are taken. Fails with link_running ignored (packets 0 to 4 are
+  // forwarded before the start), and with no wait after an INIT (path A's first packet behind
+  // it is dropped).
+  task automatic test_init_numbered_before_run();
+    start_test(120, 32, 1, 1'b0);
+    link_expected = 1'b0;
+    make_packets(5, 0);
+    send_range(0, 4);
+    send_ack(12'd77);
+    send_init(1'b0, 1'b0);
+    send_range(0, 2);
+    gap(40);
+    link_expected = 1'b1;
+    renumber(5, 5, 5);
+    send_init(1'b1, 1'b1);
+    send_range(5, 9);
+    run_line();
+    expect_count("INIT reports", inits_seen, 2, 2);
+    expect_count("packets delivered", delivered, 5, 5);
+    expect_count("packets from A", packets_a, 5, 5);
+    expect_count("stale discards", stale_discards, 0, 0);
+    expect_count("acknowledgment requests", ack_requests, 0, 0);
+    finish_test("init_numbered_before_run");
+  endtask
+
+  // P1: path A's head of packet 4 waits at the front while the bypass buffer forwards packet 4,
+  // and is decided in the cycle after the buffer's good tail. Fails with path A's T-Seq compared
+  // against R_Exp one cycle late, as a compare in link_check would: packet 4 goes out twice.
+  bit tail_meets_head;
+
+  always @(posedge clk) begin
+    if (!rst && u_merge.tag2_valid && u_merge.tag2_last && u_merge.a_present && u_merge.a_front.head
+        && u_merge.a_front.flit_valid && u_merge.a_front_seq == u_merge.r_exp) begin
+      tail_meets_head = 1'b1;
+    end
+  end
+
+  task automatic test_merge_tail_head();
+    start_test(60, 32, 1, 1'b1);
+    make_packets(8, 5);
+    for (int id = 0; id < 5; id++) begin
+      send(id, id == 3 ? HEAD_BITS : INTACT, INTACT);
+    end
+    gap(40);
+    send_range(5, 7);
+    tail_meets_head = 1'b0;
+    run_line();
+    if (!tail_meets_head) begin
+      fail("path A's head never waited for the buffer's tail of its packet");
+    end
+    expect_count("packets from A", packets_a, 1, 1);
+    expect_count("packets delivered", delivered, 8, 8);
+    finish_test("merge_tail_head");
+  endtask
+
+  // P2: the crossbar grants exactly 16 credits, holds them while a packet is open at its input
+  // and returns them slowly after it. Back-to-back packets wait while the credits refill, and
+  // every head leaves with 16. Then damaged 15-flit copies, spaced so that path B forwards them,
+  // are closed by an error tail on the credits held. Fails with heads sent on 15 credits, which
+  // the crossbar model reports.
+  task automatic test_credits_hold_open();
+    damage_t kinds [4] = '{TAIL_BITS, TAIL_LOST, TAIL_AS_BODY, BODY_LOST};
+    int rounds;
+    start_test(200, 16, 8, 1'b1);
+    xbar_hold_open = 1'b1;
+    make_packets(28, 0);
+    for (int id = 0; id < 20; id++) begin
+      send(id, id % 7 == 3 ? BODY_BITS : INTACT, INTACT);
+    end
+    replay_until_done(19, 20, 0, 0, rounds);
+    for (int id = 20; id < 28; id++) begin
+      make_packet(id, id, 15);
+      gap(150);
+      send(id, kinds[id % 4], INTACT);
+    end
+    replay_until_done(27, 20, 0, 0, rounds);
+    run_line();
+    expect_count("error tails", error_tails, 8, 9);
+    finish_test("credits_hold_open");
+  endtask
+
+  // P6: path B's copies fill the bypass buffer while path A's copy of R_Exp is far behind. A copy
+  // is stored only with room for 15 flits, so with fewer free the copy is dropped whole and path
+  // A brings it. Fails with a copy stored on room for one flit: the buffer overruns its unread
+  // packets and the crossbar gets damaged packets.
+  task automatic test_bypass_full_partial();
+    int rounds;
+    start_test(300, 32, 1, 1'b1);
+    make_packets(40, 3);
+    for (int id = 0; id < 40; id++) begin
+      send(id, id == 0 ? HEAD_BITS : INTACT, INTACT);
+    end
+    replay_until_done(39, 10, 0, 0, rounds);
+    run_line();
+    expect_count("bypass drops", bypass_drops, 1, 40);
+    finish_test("bypass_full_partial");
+  endtask
+
+  // P7: path A's copy of packet 3 waits for credits with no path B copy of it, and a replayed
+  // path B copy arrives meanwhile. Path A's copy goes first, and the buffered one is dropped as
+  // stale. Fails with path A's head overtaken: the buffered copy is forwarded and path A's dropped.
+  task automatic test_merge_a_first();
+    start_test(60, 16, 1, 1'b1);
+    xbar_hold_open = 1'b1;
+    xbar_pause_seq = 2;
+    xbar_pause_cycles = 100;
+    make_packets(6, 3);
+    for (int id = 0; id < 4; id++) begin
+      send(id, id == 3 ? HEAD_BITS : INTACT, INTACT);
+    end
+    gap(25);
+    send(3, INTACT, INTACT);
+    send_range(4, 5);
+    run_line();
+    expect_count("packets from A", packets_a, 1, 1);
+    expect_count("stale discards", stale_discards, 7, 7);
+    finish_test("merge_a_first");
+  endtask
+
+  // M11: a replayed path B copy of packet 3 is buffered behind packet 4, path A forwards 3, and
+  // the buffered copy is stale when it reaches the front: it is dropped at once and the buffer
+  // empties. Fails with stale packets left at the front: the buffer stays blocked.
+  task automatic test_bypass_stale_drop();
+    start_test(60, 32, 1, 1'b1);
+    make_packets(8, 4);
+    for (int id = 0; id < 5; id++) begin
+      send(id, id == 3 ? HEAD_BITS : INTACT, id == 4 ? ALL_LOST : INTACT);
+    end
+    send(3, INTACT, ALL_LOST);
+    gap(40);
+    send_range(5, 7);
+    run_line();
+    expect_count("packets from A", packets_a, 1, 1);
+    if (u_merge.commit_pointer != u_merge.read_pointer) begin
+      fail("the bypass buffer still holds a packet");
+    end
+    finish_test("bypass_stale_drop");
+  endtask
+
+  // P8: a crossbar that holds its credits and returns them slowly keeps path A's heads waiting.
+  // Path A gives a head up once the decoder's spare is used, so the spare never overflows, and
+  // the replays bring what was given up. Fails without the give-up: the backlog passes the spare.
+  task automatic test_decoder_backlog();
+    int rounds;
+    start_test(60, 16, 6, 1'b1);
+    xbar_hold_open = 1'b1;
+    make_packets(60, 0);
+    for (int id = 0; id < 60; id++) begin
+      send(id, $urandom_range(99) < 25 ? damage_t'($urandom_range(1, 6)) : INTACT, INTACT);
+    end
+    replay_until_done(59, 40, 25, 0, rounds);
+    run_line();
+    $display("decoder_backlog: largest backlog %0d blocks, %0d replay rounds", worst_backlog, rounds);
+    finish_test("decoder_backlog");
   endtask
 
   initial begin
@@ -886,6 +1274,7 @@ module link_tb;
       void'($urandom(seed));
     end
     failed_tests = 0;
+    trace = $test$plusargs("trace");
     now = 0;
     if (test == "all" || test == "duplicates") test_duplicates();
     if (test == "all" || test == "one_error") test_one_error();
@@ -898,6 +1287,16 @@ module link_tb;
     if (test == "all" || test == "rule_b_fail") test_rule_b_fail();
     if (test == "all" || test == "align_loss") test_align_loss();
     if (test == "all" || test == "init_restart") test_init_restart();
+    if (test == "all" || test == "init_restart_open") test_init_restart_open();
+    if (test == "all" || test == "init_restart_flush") test_init_restart_flush();
+    if (test == "all" || test == "init_path_a_only") test_init_path_a_only();
+    if (test == "all" || test == "init_numbered_before_run") test_init_numbered_before_run();
+    if (test == "all" || test == "merge_tail_head") test_merge_tail_head();
+    if (test == "all" || test == "credits_hold_open") test_credits_hold_open();
+    if (test == "all" || test == "bypass_full_partial") test_bypass_full_partial();
+    if (test == "all" || test == "merge_a_first") test_merge_a_first();
+    if (test == "all" || test == "bypass_stale_drop") test_bypass_stale_drop();
+    if (test == "all" || test == "decoder_backlog") test_decoder_backlog();
     if (test == "all" || test == "random") test_random();
     if (failed_tests == 0) begin
       $display("BENCH PASS");

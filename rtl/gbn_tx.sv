@@ -25,6 +25,7 @@ module gbn_tx
   input  logic              link_ack_request,
   input  logic              link_init_valid,
   input  logic              link_init_seen,
+  input  logic              link_init_run,
   input  logic              link_port_enable,
 
   // REGISTERS, CFG_CLK SIDE
@@ -47,7 +48,7 @@ module gbn_tx
   localparam int XBAR_START_CREDITS = 15;
 
   localparam logic [15:0] REPLAY_TIMEOUT_MIN = 16'd1024;
-  localparam logic [15:0] ACK_INTERVAL_MIN = 16'd64;
+  localparam logic [15:0] ACK_INTERVAL_MIN = 16'd1024;
   localparam logic [15:0] CRC16_INIT = 16'hFFFF;
   localparam logic [31:0] CRC32_INIT = 32'hFFFF_FFFF;
   localparam logic [SEQ_W-1:0] SEQ_NONE = '1;   // nothing acknowledged or accepted
@@ -163,6 +164,7 @@ module gbn_tx
   logic              ack_request_in;
   logic              init_valid_in;
   logic              init_seen_in;
+  logic              init_run_in;
 
   always_ff @(posedge clk) begin
     if (xbar_tx_valid) begin
@@ -171,6 +173,7 @@ module gbn_tx
     rseq_in <= link_rseq;
     ack_in <= link_ack;
     init_seen_in <= link_init_seen;
+    init_run_in <= link_init_run;
     if (link_rst) begin
       intake_valid <= 1'b0;
       rseq_valid_in <= 1'b0;
@@ -214,11 +217,16 @@ module gbn_tx
   end
 
   // STATE REGISTERS
-  logic                running;
-  logic                peer_seen;             // an INIT has arrived since the reset
-  logic                peer_runs;             // the peer has sent an acknowledgment since its last INIT
-  logic                init_answer;           // one INIT with Seen set is owed
-  logic                ack_announce;          // one acknowledgment-only packet on entering running
+  typedef enum logic [1:0] {
+    LINK_HOLD,
+    LINK_WAIT,
+    LINK_SEEN,
+    LINK_RUN
+  } link_state_t;
+
+  link_state_t         link_state;
+  logic                running;               // link_state is LINK_RUN
+  logic                init_answer;           // one INIT(Seen 1, Run 1) is owed
   logic                ack_owed;
   logic [15:0]         idle_count;            // cycles since a packet last started
   logic                replay_pending;
@@ -252,6 +260,7 @@ module gbn_tx
   logic [SEQ_W-1:0] issued_seq;
   logic [3:0]       issued_type;
   logic             issued_seen;
+  logic             issued_run;
   logic             read1_valid;
   logic             read1_head;
   logic             read1_tail;
@@ -281,15 +290,23 @@ module gbn_tx
   assign next_tail = direct_ready ? intake_ends_packet : tail_map[send_ptr[ADDR_W-1:0]];
 
   // LINK START AND ACKNOWLEDGMENT EVENTS
-  logic             init_zero;
-  logic             init_one;
+  // An end in hold ignores every INIT, so that nothing sent before its reset
+  // can start it.
+  logic             holding;
+  logic             init_taken;
+  logic             init_zero;                  // INIT(Seen 0): the peer was reset
+  logic             init_waiting;               // INIT(Seen 1, Run 0)
+  logic             init_running;               // INIT(Seen 1, Run 1)
   logic             restart;                    // the peer restarted while we run
   logic [SEQ_W-1:0] ack_distance;
   logic [SEQ_W-1:0] target_distance;
   logic             ack_progress;
 
-  assign init_zero = init_valid_in && !init_seen_in;
-  assign init_one = init_valid_in && init_seen_in;
+  assign holding = link_state == LINK_HOLD;
+  assign init_taken = init_valid_in && !holding;
+  assign init_zero = init_taken && !init_seen_in;
+  assign init_waiting = init_taken && init_seen_in && !init_run_in;
+  assign init_running = init_taken && init_seen_in && init_run_in;
   assign restart = running && init_zero;
   assign ack_distance = ack_in - acked;
   assign target_distance = ack_target - acked;
@@ -304,7 +321,6 @@ module gbn_tx
   logic slot_direct;
   logic slot_read;
   logic pcs_credit_ok;
-  logic want_announce;
   logic want_answer;
   logic want_init;
   logic want_ack;
@@ -312,6 +328,7 @@ module gbn_tx
   logic send_control;
   logic [3:0] control_type;
   logic control_seen;
+  logic control_run;
   logic data_allowed;
   logic send_direct;
   logic send_read;
@@ -326,26 +343,28 @@ module gbn_tx
   assign slot_read = !read1_valid;
   assign pcs_credit_ok = pcs_credits > PCS_CREDIT_W'(inflight);
 
-  assign want_announce = running && ack_announce;
+  // Before it runs an end repeats its own INIT once an interval, counted
+  // from the last control flit, which is the last INIT. A running end sends
+  // INIT only as an answer.
   assign want_answer = init_answer;
   assign want_init = !running && idle_reached;
   assign want_ack = running && ack_owed && idle_reached;
-  assign want_control = !issue_in_packet && (want_announce || want_answer || want_init || want_ack);
+  assign want_control = !issue_in_packet && (want_answer || want_init || want_ack);
   assign send_control = want_control && slot_direct && pcs_credit_ok;
 
   always_comb begin
-    if (want_announce) begin
-      control_type = TYPE_ACK;
-      control_seen = 1'b0;
-    end else if (want_answer) begin
+    if (want_answer) begin
       control_type = TYPE_INIT;
       control_seen = 1'b1;
+      control_run = 1'b1;
     end else if (want_init) begin
       control_type = TYPE_INIT;
-      control_seen = peer_seen;
+      control_seen = link_state == LINK_SEEN;
+      control_run = 1'b0;
     end else begin
       control_type = TYPE_ACK;
       control_seen = 1'b0;
+      control_run = 1'b0;
     end
   end
 
@@ -508,6 +527,7 @@ module gbn_tx
     issued_seq <= send_control ? '0 : issue_seq;
     issued_type <= control_type;
     issued_seen <= control_seen;
+    issued_run <= control_run;
     read1_head <= data_head;
     read1_tail <= next_tail;
     read1_seq <= issue_seq;
@@ -574,6 +594,7 @@ module gbn_tx
       load_flit[F_TYPE_LSB +: 4] = issued_type;
       load_flit[F_LEN_LSB +: 4] = 4'd1;
       load_flit[F_SEEN_BIT] = issued_seen;
+      load_flit[F_RUN_BIT] = issued_run;
     end
     if (load_head) begin
       load_flit[F_TSEQ_LSB +: SEQ_W] = load_seq;
@@ -662,7 +683,63 @@ module gbn_tx
     end
   end
 
-  // LINK START, ACKNOWLEDGMENT-ONLY PACKETS AND REPLAY TIMER
+  // LINK START
+  // hold:  INIT(Seen 0) at once and every interval, for one interval after
+  //        the reset, ignoring all that arrives
+  // wait:  INIT(Seen 0) every interval
+  // seen:  INIT(Seen 1, Run 0) every interval, after the peer's INIT(Seen 0)
+  // run:   numbered packets, and INIT(Seen 1, Run 1) only as an answer
+  // In hold the replay timer, idle there, measures the interval.
+  link_state_t link_state_next;
+  logic        hold_over;
+
+  assign hold_over = holding && replay_timer >= interval_used - 16'd1;
+
+  always_comb begin
+    link_state_next = link_state;
+    case (link_state)
+      LINK_HOLD: begin
+        if (hold_over) begin
+          link_state_next = LINK_WAIT;
+        end
+      end
+      LINK_WAIT: begin
+        if (init_waiting || init_running) begin
+          link_state_next = LINK_RUN;
+        end else if (init_zero) begin
+          link_state_next = LINK_SEEN;
+        end
+      end
+      LINK_SEEN: begin
+        if (init_waiting || init_running) begin
+          link_state_next = LINK_RUN;
+        end
+      end
+      default: begin
+        link_state_next = LINK_RUN;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_rst) begin
+      link_state <= LINK_HOLD;
+      running <= 1'b0;
+      init_answer <= 1'b0;
+    end else begin
+      link_state <= link_state_next;
+      running <= link_state_next == LINK_RUN;
+      // Only a waiting peer and a restarted one are answered, so two running
+      // ends send each other no INIT at all.
+      if (init_waiting || restart) begin
+        init_answer <= 1'b1;
+      end else if (send_control && want_answer) begin
+        init_answer <= 1'b0;
+      end
+    end
+  end
+
+  // ACKNOWLEDGMENT-ONLY PACKETS AND REPLAY TIMER
   logic timer_run;
   logic timer_expired;
 
@@ -671,41 +748,12 @@ module gbn_tx
 
   always_ff @(posedge clk) begin
     if (link_rst) begin
-      running <= 1'b0;
-      peer_seen <= 1'b0;
-      peer_runs <= 1'b0;
-      init_answer <= 1'b0;
-      ack_announce <= 1'b0;
       ack_owed <= 1'b0;
       idle_count <= '1;
       replay_pending <= 1'b0;
       replay_timer <= '0;
       rseq <= SEQ_NONE;
     end else begin
-      // peer events
-      if (init_valid_in) begin
-        peer_seen <= 1'b1;
-      end
-      if (init_zero) begin
-        peer_runs <= 1'b0;
-      end else if (ack_valid_in) begin
-        peer_runs <= 1'b1;
-      end
-      if (init_one && !running) begin
-        running <= 1'b1;
-        ack_announce <= 1'b1;
-      end else if (send_control && want_announce) begin
-        ack_announce <= 1'b0;
-      end
-
-      // An INIT with Seen set is answered once until the peer shows that it
-      // runs, so that two running ends do not answer each other for ever.
-      if (init_zero || (init_one && !peer_runs)) begin
-        init_answer <= 1'b1;
-      end else if (send_control && !want_announce && want_answer) begin
-        init_answer <= 1'b0;
-      end
-
       // receive side acknowledgments owed to the peer
       if (rseq_valid_in) begin
         rseq <= rseq_in;
@@ -730,10 +778,10 @@ module gbn_tx
       end else if (replay_start) begin
         replay_pending <= 1'b0;
       end
-      if (!timer_run || ack_progress) begin
-        replay_timer <= '0;
-      end else begin
+      if (holding || (timer_run && !ack_progress)) begin
         replay_timer <= replay_timer + 16'd1;
+      end else begin
+        replay_timer <= '0;
       end
     end
   end

@@ -112,6 +112,7 @@ module axi_slave_tb;
   logic             xbar_tx_credit;
   logic             link_init_valid;
   logic             link_init_seen;
+  logic             link_init_run;
   logic             link_ack_valid;
   logic             gbn_port_enable;
 
@@ -133,6 +134,7 @@ module axi_slave_tb;
     .link_ack_request (1'b0),
     .link_init_valid  (link_init_valid),
     .link_init_seen   (link_init_seen),
+    .link_init_run    (link_init_run),
     .link_port_enable (gbn_port_enable),
     .replay_timeout   (replay_timeout),
     .ack_interval     (ack_interval),
@@ -294,12 +296,26 @@ module axi_slave_tb;
     end
   endtask
 
-  task automatic pulse_init(input logic seen);
+  task automatic pulse_init(input logic seen, input logic run);
     @(negedge core_clk);
     link_init_valid = 1'b1;
     link_init_seen = seen;
+    link_init_run = run;
     @(negedge core_clk);
     link_init_valid = 1'b0;
+  endtask
+
+  // The transmitter ignores every INIT for one interval (1024 cycles) after
+  // its reset, so the peer's INIT(Seen 1, Run 0) is repeated until it runs.
+  task automatic start_link();
+    int waited;
+    waited = 0;
+    while (!tx_link_running[0] && waited < 1200) begin
+      pulse_init(1'b1, 1'b0);
+      repeat (18) @(negedge core_clk);
+      waited += 20;
+    end
+    repeat (10) @(negedge core_clk);
   endtask
 
   // TESTS
@@ -439,10 +455,7 @@ module axi_slave_tb;
     int seen [3];
     bit toggled;
     logic old_toggle;
-    pulse_init(1'b0);
-    repeat (10) @(negedge core_clk);
-    pulse_init(1'b1);
-    repeat (40) @(negedge core_clk);
+    start_link();
     if (!tx_link_running[0]) begin
       fail("transmitter of port 0 does not start");
       return;
@@ -459,7 +472,7 @@ module axi_slave_tb;
         end
         begin
           repeat (delay) @(negedge core_clk);
-          pulse_init(1'b0);
+          pulse_init(1'b0, 1'b0);
           // link_init_valid is registered and the restart counted a cycle later
           event_cycle = core_cycle + 1;
         end
@@ -483,7 +496,6 @@ module axi_slave_tb;
       if (value !== (event_cycle >= clear_cycle ? 32'd1 : 32'd0)) begin
         fail($sformatf("LINK_RESTARTS reads %0d with the event %0d cycles after the clear", value, event_cycle - clear_cycle));
       end
-      pulse_init(1'b1);
       repeat (20) @(negedge core_clk);
     end
     if (seen[0] == 0 || seen[1] == 0 || seen[2] == 0) begin
@@ -526,13 +538,13 @@ module axi_slave_tb;
     repeat (3) @(posedge core_clk);
     expect_read(12'h524, 32'h0, OKAY, "STATE right after the core reset");
     // cfg reset alone: the AXI side is reset, accepts nothing, and counters keep their values
-    pulse_init(1'b0);
-    repeat (10) @(negedge core_clk);
-    pulse_init(1'b1);
-    repeat (20) @(negedge core_clk);
-    pulse_init(1'b0);
+    start_link();
+    pulse_init(1'b0, 1'b0);
     repeat (10) @(negedge core_clk);
     axi_read(12'h514, restarts, resp);
+    if (restarts == 0) begin
+      fail("no restart counted before the cfg reset");
+    end
     @(negedge cfg_clk);
     cfg_rst_n = 1'b0;
     // the pin reaches the AXI side through two synchronizers
@@ -606,6 +618,7 @@ module axi_slave_tb;
     stub_running = 3'b101;
     link_init_valid = 1'b0;
     link_init_seen = 1'b0;
+    link_init_run = 1'b0;
     link_ack_valid = 1'b0;
     gbn_port_enable = 1'b1;
     repeat (10) @(negedge core_clk);

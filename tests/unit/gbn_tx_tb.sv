@@ -8,7 +8,7 @@ module gbn_tx_tb;
   localparam int DEPTH = 256;
   localparam int PCS_DEPTH = 6;                 // flits the transmit PCS model buffers
   localparam int TIMEOUT = 1024;
-  localparam int INTERVAL = 100;
+  localparam int INTERVAL = 1024;              // ACK_INTERVAL, at its minimum
   localparam int START_CREDITS = 15;
   localparam logic [SEQ_W-1:0] SEQ_NONE = '1;
 
@@ -33,6 +33,7 @@ module gbn_tx_tb;
   logic              link_ack_request;
   logic              link_init_valid;
   logic              link_init_seen;
+  logic              link_init_run;
   logic              link_port_enable;
   logic [15:0]       replay_timeout;
   logic [15:0]       ack_interval;
@@ -60,6 +61,7 @@ module gbn_tx_tb;
     .link_ack_request (link_ack_request),
     .link_init_valid  (link_init_valid),
     .link_init_seen   (link_init_seen),
+    .link_init_run    (link_init_run),
     .link_port_enable (link_port_enable),
     .replay_timeout   (replay_timeout),
     .ack_interval     (ack_interval),
@@ -256,12 +258,14 @@ module gbn_tx_tb;
   logic [SEQ_W-1:0] rseq_now = SEQ_NONE;
   logic [SEQ_W-1:0] rseq_before = SEQ_NONE;
   int  rseq_changed = -1000;
+  int  reset_cycle = 0;                        // last cycle of the last reset
   int  last_head_cycle = 0;
 
   typedef struct {
     int         cycle;
     logic [3:0] kind;
     logic       seen;
+    logic       run;
     logic [SEQ_W-1:0] ack;
   } control_t;
 
@@ -291,18 +295,22 @@ module gbn_tx_tb;
       end
     end
     if (ht == HT_CONTROL) begin
-      if (flit[19:8] != '0 || flit[35:32] != 4'd1 || flit[47:37] != '0 || flit[3:2] != '0 || flit[255:64] != '0) begin
+      if (flit[19:8] != '0 || flit[35:32] != 4'd1 || flit[47:38] != '0 || flit[3:2] != '0 || flit[255:64] != '0) begin
         fail("control flit fields");
       end
       if (flit[7:4] != TYPE_ACK && flit[7:4] != TYPE_INIT) begin
         fail("control flit type");
       end
-      if (flit[7:4] == TYPE_ACK && flit[36]) begin
-        fail("acknowledgment with Seen set");
+      if (flit[7:4] == TYPE_ACK && (flit[36] || flit[37])) begin
+        fail("acknowledgment with Seen or Run set");
+      end
+      if (flit[7:4] == TYPE_INIT && flit[37] && !flit[36]) begin
+        fail("INIT with Run set and Seen clear");
       end
       entry.cycle = cycle;
       entry.kind = flit[7:4];
       entry.seen = flit[36];
+      entry.run = flit[37];
       entry.ack = flit[31:20];
       controls.push_back(entry);
       if (flit[7:4] == TYPE_INIT && flit[36] && next_epoch_first >= 0) begin
@@ -403,10 +411,11 @@ module gbn_tx_tb;
   end
 
   // LINK EVENTS
-  task automatic pulse_init(input logic seen);
+  task automatic pulse_init(input logic seen, input logic run);
     @(negedge clk);
     link_init_valid = 1'b1;
     link_init_seen = seen;
+    link_init_run = run;
     @(negedge clk);
     link_init_valid = 1'b0;
   endtask
@@ -514,15 +523,19 @@ module gbn_tx_tb;
     rseq_before = SEQ_NONE;
     rst = 1'b0;
     link_port_enable = 1'b1;
+    reset_cycle = cycle;
   endtask
 
-  // Take the link to running: INIT(0) and INIT(1) from the peer.
+  // Take the link to running once the hold after the last reset is over:
+  // INIT(Seen 0) and then INIT(Seen 1, Run 0) from the peer.
   task automatic link_start();
     int start;
-    wait_cycles(8);
-    pulse_init(1'b0);
+    while (cycle < reset_cycle + INTERVAL + 8) begin
+      @(negedge clk);
+    end
+    pulse_init(1'b0, 1'b0);
     wait_cycles(20);
-    pulse_init(1'b1);
+    pulse_init(1'b1, 1'b0);
     start = cycle;
     while (!link_running && cycle - start < 50) begin
       @(negedge clk);
@@ -532,6 +545,38 @@ module gbn_tx_tb;
     end
     wait_cycles(20);
   endtask
+
+  function automatic int count_inits(input logic seen, input logic run, input int since);
+    int count;
+    count = 0;
+    foreach (controls[i]) begin
+      if (controls[i].cycle >= since && controls[i].kind == TYPE_INIT && controls[i].seen == seen && controls[i].run == run) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int count_all_inits(input int since);
+    return count_inits(1'b0, 1'b0, since) + count_inits(1'b1, 1'b0, since) + count_inits(1'b1, 1'b1, since);
+  endfunction
+
+  // Every INIT sent before the link runs comes at least an interval after the one before.
+  function automatic int closest_inits(input int since);
+    int last;
+    int closest;
+    last = -1;
+    closest = 1 << 30;
+    foreach (controls[i]) begin
+      if (controls[i].cycle >= since && controls[i].kind == TYPE_INIT && !controls[i].run) begin
+        if (last >= 0 && controls[i].cycle - last < closest) begin
+          closest = controls[i].cycle - last;
+        end
+        last = controls[i].cycle;
+      end
+    end
+    return closest;
+  endfunction
 
   function automatic int count_controls(input logic [3:0] kind, input logic seen, input int since);
     int count;
@@ -546,76 +591,195 @@ module gbn_tx_tb;
 
   // TESTS
 
-  // Link start: INIT(0) repeats at the interval, no credit before running,
-  // INIT(1) after the peer's INIT, and running after the peer's INIT(1).
+  // Link start: INIT(Seen 0) at once and every interval through hold and
+  // wait, no credit before running, INIT(Seen 1, Run 0) an interval after the
+  // last INIT once the peer's INIT(Seen 0) has come, and running with one
+  // INIT(Seen 1, Run 1) answer after the peer's INIT(Seen 1, Run 0).
   task automatic test_init();
-    int first;
-    int second;
     int start;
+    int inits;
     bench_reset();
     start = cycle;
     wait_cycles(3 * INTERVAL + 20);
     if (xb_credits_total != 0) begin
       fail("credits granted before the link runs");
     end
-    if (count_controls(TYPE_INIT, 1'b0, start) != 4) begin
-      fail($sformatf("%0d INIT(0) in three intervals, expected 4", count_controls(TYPE_INIT, 1'b0, start)));
+    if (count_inits(1'b0, 1'b0, start) != 4 || count_all_inits(start) != 4) begin
+      fail($sformatf("%0d INIT(Seen 0) in three intervals, expected 4", count_inits(1'b0, 1'b0, start)));
     end
-    first = -1;
-    second = -1;
-    foreach (controls[i]) begin
-      if (first < 0) begin
-        first = controls[i].cycle;
-      end else if (second < 0) begin
-        second = controls[i].cycle;
-      end
+    if (controls.size() == 0 || controls[0].cycle - start > 8) begin
+      fail("no INIT(Seen 0) at once after the reset");
     end
-    if (second - first < INTERVAL || second - first > INTERVAL + 4) begin
-      fail($sformatf("INIT repeats after %0d cycles, interval %0d", second - first, INTERVAL));
+    if (closest_inits(start) < INTERVAL || closest_inits(start) > INTERVAL + 4) begin
+      fail($sformatf("INIT repeats after %0d cycles, interval %0d", closest_inits(start), INTERVAL));
     end
+    // wait to seen: no INIT at once, INIT(Seen 1, Run 0) at the interval
     start = cycle;
-    pulse_init(1'b0);
+    pulse_init(1'b0, 1'b0);
     wait_cycles(20);
-    if (count_controls(TYPE_INIT, 1'b1, start) != 1) begin
-      fail("no INIT(1) answer to the peer's INIT(0)");
+    if (count_all_inits(start) != 0) begin
+      fail("INIT sent at once on the peer's INIT(Seen 0)");
+    end
+    wait_cycles(INTERVAL);
+    if (count_inits(1'b1, 1'b0, start) != 1 || count_all_inits(start) != 1) begin
+      fail("no INIT(Seen 1, Run 0) after the peer's INIT(Seen 0)");
     end
     if (link_running) begin
-      fail("running before the peer's INIT(1)");
+      fail("running before the peer's INIT(Seen 1)");
     end
-    wait_cycles(INTERVAL + 10);
-    if (count_controls(TYPE_INIT, 1'b1, start) != 2) begin
-      fail("INIT(1) does not repeat while waiting for the peer");
+    if (closest_inits(0) < INTERVAL) begin
+      fail($sformatf("INITs %0d cycles apart", closest_inits(0)));
     end
+    // seen to run: one answer
     start = cycle;
-    pulse_init(1'b1);
+    pulse_init(1'b1, 1'b0);
     wait_cycles(30);
     if (!link_running) begin
-      fail("not running after the peer's INIT(1)");
+      fail("not running after the peer's INIT(Seen 1, Run 0)");
     end
-    if (count_controls(TYPE_ACK, 1'b0, start) != 1) begin
-      fail("no acknowledgment-only packet on entering running");
+    if (count_inits(1'b1, 1'b1, start) != 1 || count_all_inits(start) != 1) begin
+      fail("not one INIT(Seen 1, Run 1) answer on entering running");
     end
     wait_cycles(DEPTH + 10);
     if (xb_credits_total != DEPTH) begin
       fail($sformatf("%0d credits after start, expected %0d", xb_credits_total, DEPTH));
     end
+    // a running end sends INIT only as an answer
+    start = cycle;
+    wait_cycles(2 * INTERVAL);
+    if (count_all_inits(start) != 0 || count_controls(TYPE_ACK, 1'b0, start) != 0) begin
+      fail("control flit from a running end with nothing to answer or acknowledge");
+    end
+    inits = count_all_inits(0);
     expect_register(9, 1, "STATE");
-    expect_register(4, 4 + 3, "INITS_SENT");
-    expect_register(3, 1, "ACKS_SENT");
-    // a running end answers an INIT(1) until the peer has acknowledged
+    expect_register(4, inits, "INITS_SENT");
+    expect_register(3, 0, "ACKS_SENT");
+  endtask
+
+  // M1: both ends run. The peer's INIT(Seen 1, Run 1) gets no INIT back, and
+  // its INIT(Seen 1, Run 0) exactly one INIT(Seen 1, Run 1). Fails with
+  // every INIT(Seen 1) answered, as before the Run flag: the first one gets an
+  // answer.
+  task automatic test_init_no_pingpong();
+    int start;
+    bench_reset();
+    link_start();
+    wait_cycles(50);
     start = cycle;
-    pulse_init(1'b1);
-    wait_cycles(20);
-    if (count_controls(TYPE_INIT, 1'b1, start) != 1) begin
-      fail("INIT(1) from a waiting peer not answered");
+    for (int i = 0; i < 3; i++) begin
+      pulse_init(1'b1, 1'b1);
+      wait_cycles(40);
     end
+    if (count_all_inits(start) != 0) begin
+      fail("INIT sent in answer to a running peer");
+    end
+    start = cycle;
+    pulse_init(1'b1, 1'b0);
+    wait_cycles(40);
+    if (count_inits(1'b1, 1'b1, start) != 1 || count_all_inits(start) != 1) begin
+      fail("not exactly one INIT(Seen 1, Run 1) for a waiting peer");
+    end
+    start = cycle;
+    pulse_init(1'b1, 1'b1);
+    wait_cycles(2 * INTERVAL);
+    if (count_all_inits(start) != 0) begin
+      fail("INIT exchange goes on between two running ends");
+    end
+    if (!link_running) begin
+      fail("link stops on the peer's INIT(Seen 1)");
+    end
+  endtask
+
+  // M2: the DUT is reset while the peer's answer to its earlier INIT is on
+  // the way. That answer and every INIT in the hold are ignored: the DUT
+  // neither runs nor answers nor grants a credit before a fresh exchange
+  // after the hold, and then numbers from 0 again. Fails with no hold: the
+  // stale INIT(Seen 1, Run 1) starts the link at once.
+  task automatic test_init_stale_answer();
+    int start;
+    bench_reset();
+    link_start();
+    traffic_with_acks(6);
+    @(negedge clk);
+    rst = 1'b1;
+    xb_enable = 0;
+    wait_cycles(4);
+    rst = 1'b0;
+    reset_cycle = cycle;
+    store_flit.delete();
+    pkt_first.delete();
+    pkt_len.delete();
+    out_in_packet = 0;
+    max_sent = -1;
+    last_sent = -1;
+    epoch_first = 0;
+    oldest_unacked = 0;
+    acked_flits = 0;
+    xb_credits_total = 0;
+    peer_rexp = 0;
+    peer_accepted = 0;
+    start = cycle;
+    wait_cycles(40);
+    pulse_init(1'b1, 1'b1);
+    wait_cycles(200);
+    pulse_init(1'b1, 1'b0);
+    wait_cycles(200);
+    pulse_init(1'b0, 1'b0);
+    while (cycle < reset_cycle + INTERVAL - 10) begin
+      @(negedge clk);
+      if (link_running) begin
+        fail("running in the hold after a reset");
+        break;
+      end
+    end
+    if (count_all_inits(start) != 1 || count_inits(1'b0, 1'b0, start) != 1) begin
+      fail("INIT other than the first INIT(Seen 0) sent in the hold");
+    end
+    if (xb_credits_total != 0) begin
+      fail("credits granted in the hold");
+    end
+    link_start();
+    traffic_with_acks(8);
     send_ack();
-    start = cycle;
-    pulse_init(1'b1);
-    wait_cycles(20);
-    if (count_controls(TYPE_INIT, 1'b1, start) != 0) begin
-      fail("INIT(1) answered after the peer showed that it runs");
+    wait_cycles(200);
+    if (peer_accepted != 8) begin
+      fail($sformatf("peer accepted %0d of 8 packets after the fresh start", peer_accepted));
     end
+  endtask
+
+  // M3: INIT repeats only after an interval, also with ACK_INTERVAL set
+  // below its minimum, and also when the state changes in between. The peer
+  // answers only the DUT's second INIT(Seen 0) after the hold. Fails with the
+  // old minimum of 64: INITs come 100 cycles apart.
+  task automatic test_init_repeat_interval();
+    int start;
+    int heard;
+    ack_interval = 16'd100;
+    bench_reset();
+    start = cycle;
+    heard = 0;
+    while (heard < 2 && cycle < start + 4 * INTERVAL) begin
+      @(negedge clk);
+      if (pcs_tx_valid && pcs_tx_flit[1:0] == HT_CONTROL && pcs_tx_flit[7:4] == TYPE_INIT && cycle > reset_cycle + INTERVAL) begin
+        heard++;
+      end
+    end
+    wait_cycles(60);
+    pulse_init(1'b1, 1'b0);
+    wait_cycles(40);
+    if (!link_running) begin
+      fail("link does not start on the answer to the second INIT");
+    end
+    if (closest_inits(start) < INTERVAL) begin
+      fail($sformatf("INITs %0d cycles apart with ACK_INTERVAL at 100", closest_inits(start)));
+    end
+    traffic_with_acks(5);
+    send_ack();
+    wait_cycles(200);
+    if (peer_accepted != 5) begin
+      fail($sformatf("peer accepted %0d of 5 packets", peer_accepted));
+    end
+    ack_interval = 16'(INTERVAL);
   endtask
 
   // Numbering, CRCs, payload, acknowledgments that free the buffer, and the
@@ -719,19 +883,19 @@ module gbn_tx_tb;
       fail("acknowledgment-only packets stop after a data head");
     end
     send_ack();
-    // an interval below the minimum of 64 is taken as 64
+    // an interval below the minimum of 1024 is taken as 1024
     ack_interval = 16'd20;
-    wait_cycles(4 * 64);
+    wait_cycles(INTERVAL);
     times.delete();
     start = cycle;
-    wait_cycles(4 * 64);
+    wait_cycles(4 * INTERVAL);
     foreach (controls[i]) begin
       if (controls[i].cycle >= start && controls[i].kind == TYPE_ACK) begin
         times.push_back(controls[i].cycle);
       end
     end
     for (int i = 1; i < times.size(); i++) begin
-      if (times[i] - times[i-1] < 64 || times[i] - times[i-1] > 64 + 4) begin
+      if (times[i] - times[i-1] < INTERVAL || times[i] - times[i-1] > INTERVAL + 4) begin
         fail($sformatf("acknowledgment-only packets %0d cycles apart with the interval set to 20", times[i] - times[i-1]));
       end
     end
@@ -970,7 +1134,7 @@ module gbn_tx_tb;
     peer_rexp = 0;
     peer_accepted = oldest_unacked;
     start = cycle;
-    pulse_init(1'b0);
+    pulse_init(1'b0, 1'b0);
     rseq_before = rseq_now;
     rseq_now = SEQ_NONE;
     rseq_changed = cycle;
@@ -1011,7 +1175,7 @@ module gbn_tx_tb;
       wait_cycles(20);
       fork
         begin
-          pulse_init(1'b0);
+          pulse_init(1'b0, 1'b0);
         end
         begin
           @(negedge clk);
@@ -1024,7 +1188,6 @@ module gbn_tx_tb;
       if (value != (offset <= 0 ? 32'd1 : 32'd0)) begin
         fail($sformatf("LINK_RESTARTS reads %0d with the clear %0d cycles from the event", value, offset));
       end
-      pulse_init(1'b1);
       wait_cycles(INTERVAL);
     end
     // the cfg reset alone neither clears nor stops a counter
@@ -1065,6 +1228,7 @@ module gbn_tx_tb;
     start = cycle;
     @(negedge clk);
     link_port_enable = 1'b1;
+    reset_cycle = cycle;
     store_flit.delete();
     pkt_first.delete();
     pkt_len.delete();
@@ -1093,6 +1257,7 @@ module gbn_tx_tb;
     rst = 1'b1;
     wait_cycles(6);
     rst = 1'b0;
+    reset_cycle = cycle;
     store_flit.delete();
     pkt_first.delete();
     pkt_len.delete();
@@ -1131,6 +1296,7 @@ module gbn_tx_tb;
     link_ack_request = 1'b0;
     link_init_valid = 1'b0;
     link_init_seen = 1'b0;
+    link_init_run = 1'b0;
     replay_timeout = 16'd2048;
     ack_interval = 16'(INTERVAL);
     reg_index = '0;
@@ -1146,6 +1312,18 @@ module gbn_tx_tb;
     if (test_name == "all" || test_name == "init") begin
       run("init");
       test_init();
+    end
+    if (test_name == "all" || test_name == "init_no_pingpong") begin
+      run("init_no_pingpong");
+      test_init_no_pingpong();
+    end
+    if (test_name == "all" || test_name == "init_stale_answer") begin
+      run("init_stale_answer");
+      test_init_stale_answer();
+    end
+    if (test_name == "all" || test_name == "init_repeat_interval") begin
+      run("init_repeat_interval");
+      test_init_repeat_interval();
     end
     if (test_name == "all" || test_name == "traffic") begin
       run("traffic");

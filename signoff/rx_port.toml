@@ -48,6 +48,7 @@ load_ff = 4
 [[timing.port]]
 name = "link_*"
 modes = ["func"]
+input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.445]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4

@@ -94,12 +94,15 @@ if {$sdc_mode ne "shift"} {
   set_output_delay {*}[at_mean_arrival CORE_CLK] -max 445 $xbar_outputs
   set_output_delay {*}[at_mean_arrival CORE_CLK] -min [expr {0 - $core_lead}] $xbar_outputs
 
-  # Acknowledgments go to the transmitter in the top's north band; we keep
-  # half the period and the top has the other half. The top balances its
-  # registers to ours, so these ports take no lead.
+  # Acknowledgments go to the transmitter in the top's north band, and its
+  # link_running comes back; we keep half the period and the top has the
+  # other half. The top balances its registers to ours, so these ports take
+  # no lead.
   set link_outputs [get_ports {link_rseq* link_ack* link_init* link_port_enable}]
   set_output_delay {*}[at_mean_arrival CORE_CLK] -max 445 $link_outputs
   set_output_delay {*}[at_mean_arrival CORE_CLK] -min 0 $link_outputs
+  set_input_delay {*}[at_mean_arrival CORE_CLK] -max 445 [get_ports link_running]
+  set_input_delay {*}[at_mean_arrival CORE_CLK] -min 0 [get_ports link_running]
 
   # Every chain starts and ends on a CORE_CLK register, so outside shift the
   # scan ports are given the link ports' budget.

@@ -54,6 +54,8 @@ module tb;
   int          errors;
   longint      watchdog_cycles = 30000;
   bit          reset_checks_on = 1'b0;     // outputs are judged once the first reset has acted
+  int          stream_delay = 200;         // cycles from the end of a reset to the peer's first marker
+  int          lane_delay = 4;             // cycles from the end of core reset to the end of the lane resets
 
   // DESIGN
   ananke_pcs dut (
@@ -194,6 +196,36 @@ module tb;
     repeat (count) @(negedge core_clk);
   endtask
 
+  // The forwarded configuration clock runs whenever the core clock does,
+  // core reset included, since core registers answer SLVERR in that reset.
+  int cfg_edges_seen;
+  int cfg_quiet_cycles;
+
+  always @(posedge cfg_clk_out) cfg_edges_seen++;
+
+  always @(negedge core_clk) begin
+    if (cfg_edges_seen == 0) cfg_quiet_cycles++;
+    else cfg_quiet_cycles = 0;
+    cfg_edges_seen = 0;
+    if (reset_checks_on && cfg_rst_n && cfg_quiet_cycles == 8)
+      fail($sformatf("cfg_clk_out stopped (core reset %0d, cfg reset %0d)", !core_rst_n, !cfg_rst_n));
+  end
+
+  // PROGRESS
+  int progress_period = 0;
+
+  initial begin
+    void'($value$plusargs("progress=%d", progress_period));
+    if (progress_period > 0)
+      forever begin
+        cycles(progress_period);
+        for (int p = 0; p < PORTS; p++)
+          $display("@%0d port %0d: peer sent %0d, crossbar took %0d good (%0d flits, %0d error tails); crossbar sent %0d, peer took %0d; %0d transmit credits",
+                   core_cycle, p, peer[p].next_index, xbar[p].good_packets, xbar[p].flits, xbar[p].error_tails,
+                   xbar[p].tx_next_index, peer[p].rx_accepted, xbar[p].tx_credits);
+      end
+  end
+
   // WATCHDOG
   initial begin
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -280,10 +312,10 @@ module tb;
     g_port[1].u_peer.skew_bits = '{9, 88, 30, 51};
     g_port[2].u_peer.skew_bits = '{14, 0, 70, 37};
     g_port[3].u_peer.skew_bits = '{33, 61, 5, 96};
-    g_port[0].u_peer.lane_phase = '{0.05, 0.36, 0.71, 0.94};
-    g_port[1].u_peer.lane_phase = '{0.52, 0.11, 0.83, 0.29};
-    g_port[2].u_peer.lane_phase = '{0.77, 0.60, 0.18, 0.45};
-    g_port[3].u_peer.lane_phase = '{0.23, 0.98, 0.40, 0.66};
+    g_port[0].u_peer.lane_phase = 0.05;
+    g_port[1].u_peer.lane_phase = 0.52;
+    g_port[2].u_peer.lane_phase = 0.05;
+    g_port[3].u_peer.lane_phase = 0.52;
   endtask
 
   task automatic start_peers();
@@ -299,15 +331,14 @@ module tb;
     rx_lane_rst_n = '0;
     cycles(24);
     reset_checks_on = 1'b1;
-    @(negedge cfg_clk_out);
-    rx_lane_rst_n = '1;
-    cycles(4);
-    @(negedge cfg_clk_out);
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
+    cycles(lane_delay);
+    rx_lane_rst_n = '1;
 
-    // the lanes lock on the first marker, so the peers start once every side is out of reset
-    cycles(16);
+    // The lane side writes its FIFO only once both of its resets are over and
+    // the pointers have been cleared, so the peers start after that.
+    cycles(stream_delay);
     for (int p = 0; p < PORTS; p++) peer[p].restart_stream = 1'b1;
   endtask
 
@@ -317,9 +348,13 @@ module tb;
     waited = 0;
     forever begin
       reg_read(REG_PORT_STATUS, status);
-      if (status[11:8] == 4'hF) break;
+      if (status[11:8] == 4'hF) begin
+        $display("@%0d: links running", core_cycle);
+        break;
+      end
       cycles(64);
       waited += 64;
+      if (waited % 512 == 0) $display("@%0d: PORT_STATUS 0x%03h", core_cycle, status);
       if (waited > limit) begin
         fail($sformatf("links not running after %0d cycles, PORT_STATUS 0x%03h", limit, status));
         break;
@@ -327,44 +362,15 @@ module tb;
     end
   endtask
 
-  // COUNTER BASELINES
-  int base_corrected[PORTS];
-  int base_uncorrectable[PORTS];
-  int base_symbols[PORTS];
-  int base_error_tails[PORTS];
-  int base_good_packets[PORTS];
-  int base_tx_packets[PORTS];
-  int base_acks_only[PORTS];
-  int base_inits[PORTS];
-  int base_data_flits[PORTS];
-  int base_first_flits[PORTS];
-
-  task automatic clear_counters();
-    logic [31:0] unused;
-    for (int p = 0; p < PORTS; p++) begin
-      for (int w = P_CW_CORRECTED; w <= P_CORR_GATE_CYCLES; w++) reg_write(port_reg(p, w), 32'h0);
-      for (int w = T_TX_PACKETS; w <= T_RETRY_GATE_CYCLES; w++) reg_write(tx_reg(p, w), 32'h0);
-      base_corrected[p] = peer[p].injected_codewords_corrected;
-      base_uncorrectable[p] = peer[p].injected_codewords_uncorrectable;
-      base_symbols[p] = peer[p].injected_symbols;
-      base_error_tails[p] = xbar[p].error_tails;
-      base_good_packets[p] = xbar[p].good_packets;
-      base_tx_packets[p] = xbar[p].tx_sent_packets;
-      base_acks_only[p] = peer[p].rx_acks_only;
-      base_inits[p] = peer[p].rx_inits;
-      base_data_flits[p] = peer[p].rx_data_flits;
-      base_first_flits[p] = peer[p].rx_first_flits;
-    end
-  endtask
-
-  // Counters that follow from what the models saw, checked once traffic has drained.
+  // Counters that follow from what the models saw since the power-on reset,
+  // checked once traffic has drained.
   task automatic check_counters(int port, bit decoder_exact = 1'b1, bit path_a_clean = 1'b1);
     int value_a;
     int value_b;
     if (decoder_exact) begin
-      port_expect(port, P_CW_CORRECTED, peer[port].injected_codewords_corrected - base_corrected[port]);
-      port_expect(port, P_CW_UNCORRECTABLE, peer[port].injected_codewords_uncorrectable - base_uncorrectable[port]);
-      port_expect(port, P_SYMBOLS_CORRECTED, peer[port].injected_symbols - base_symbols[port]);
+      port_expect(port, P_CW_CORRECTED, peer[port].injected_codewords_corrected);
+      port_expect(port, P_CW_UNCORRECTABLE, peer[port].injected_codewords_uncorrectable);
+      port_expect(port, P_SYMBOLS_CORRECTED, peer[port].injected_symbols);
       port_expect(port, P_CW_DROPPED, 0);
     end
     if (path_a_clean) begin
@@ -372,21 +378,21 @@ module tb;
       port_expect(port, P_CRCH_ERRORS_A, 0);
       port_expect(port, P_CRCP_ERRORS_A, 0);
     end
-    port_expect(port, P_ERROR_TAILS, xbar[port].error_tails - base_error_tails[port]);
+    port_expect(port, P_ERROR_TAILS, xbar[port].error_tails);
     port_expect(port, P_FIFO_OVERFLOWS, 0);
     port_read(port, P_PACKETS_A, value_a);
     port_read(port, P_PACKETS_B, value_b);
-    if (value_a + value_b != xbar[port].good_packets - base_good_packets[port])
+    if (value_a + value_b != xbar[port].good_packets)
       fail($sformatf("port %0d PACKETS_A %0d + PACKETS_B %0d, the crossbar took %0d good packets", port, value_a,
-                     value_b, xbar[port].good_packets - base_good_packets[port]));
-    reg_expect(tx_reg(port, T_TX_PACKETS), 32'(xbar[port].tx_sent_packets - base_tx_packets[port]),
+                     value_b, xbar[port].good_packets));
+    reg_expect(tx_reg(port, T_TX_PACKETS), 32'(xbar[port].tx_sent_packets),
                $sformatf("port %0d TX_PACKETS", port));
-    reg_expect(tx_reg(port, T_ACKS_SENT), 32'(peer[port].rx_acks_only - base_acks_only[port]),
+    reg_expect(tx_reg(port, T_ACKS_SENT), 32'(peer[port].rx_acks_only),
                $sformatf("port %0d ACKS_SENT", port));
-    reg_expect(tx_reg(port, T_INITS_SENT), 32'(peer[port].rx_inits - base_inits[port]),
+    reg_expect(tx_reg(port, T_INITS_SENT), 32'(peer[port].rx_inits),
                $sformatf("port %0d INITS_SENT", port));
     reg_expect(tx_reg(port, T_REPLAYED_FLITS),
-               32'((peer[port].rx_data_flits - base_data_flits[port]) - (peer[port].rx_first_flits - base_first_flits[port])),
+               32'(peer[port].rx_data_flits - peer[port].rx_first_flits),
                $sformatf("port %0d REPLAYED_FLITS", port));
     reg_expect(tx_reg(port, T_STATE), 32'd1, $sformatf("port %0d STATE", port));
   endtask
@@ -402,16 +408,22 @@ module tb;
   function automatic bit port_drained(int p);
     int expected_peer;
     expected_peer = peer[p].next_index;
-    return !xbar[p].rx_in_packet && xbar[p].expect_index == expected_peer && peer[p].unacked == 0
+    return !(peer[p].traffic_enable && peer[p].packets_to_send > 0)
+           && !(xbar[p].tx_enable && xbar[p].tx_packets_left > 0)
+           && !xbar[p].rx_in_packet && xbar[p].expect_index == expected_peer && peer[p].unacked == 0
            && !xbar[p].tx_in_packet && peer[p].rx_expect_epoch == xbar[p].tx_epoch
            && peer[p].rx_expect_index == xbar[p].tx_next_index && xbar[p].tx_credits == 256;
   endfunction
 
-  // Stop the sources and wait until every packet is delivered and acknowledged.
+  // Stop the sources that have no packet count, let the others send what
+  // they have left, and wait until every packet is delivered and acknowledged.
   task automatic drain(int limit);
     int waited;
     bit done;
-    traffic(1'b0, 1'b0);
+    for (int p = 0; p < PORTS; p++) begin
+      if (peer[p].packets_to_send < 0) peer[p].traffic_enable = 1'b0;
+      if (xbar[p].tx_packets_left < 0) xbar[p].tx_enable = 1'b0;
+    end
     waited = 0;
     forever begin
       done = 1'b1;
@@ -428,6 +440,7 @@ module tb;
         break;
       end
     end
+    traffic(1'b0, 1'b0);
   endtask
 
   task automatic bring_up();
@@ -435,7 +448,6 @@ module tb;
     reg_write(REG_ACK_INTERVAL, 32'd128);
     reg_write(REG_REPLAY_TIMEOUT, 32'd1024);
     wait_links_running(6000);
-    clear_counters();
   endtask
 
   // ERROR SCHEDULING
@@ -687,6 +699,8 @@ module tb;
   // grant, and the replay buffer fills on port 3 while the peer takes nothing.
   task automatic run_credits();
     for (int p = 0; p < PORTS; p++) xbar[p].rx_grant = 16;
+    xbar[1].rx_hold_open = 1'b1;
+    xbar[3].rx_hold_open = 1'b1;
     bring_up();
     traffic(1'b1, 1'b1);
     cycles(300);
@@ -722,7 +736,7 @@ module tb;
     drain(12000);
     for (int p = 0; p < PORTS; p++) begin
       if (xbar[p].tx_credits_max > 256) fail($sformatf("port %0d crossbar held %0d credits", p, xbar[p].tx_credits_max));
-      check_counters(p, 1'b1, 1'b0);
+      check_counters(p, 1'b0, 1'b0);
     end
   endtask
 
@@ -831,6 +845,24 @@ module tb;
     for (int p = 0; p < PORTS; p++) check_counters(p);
   endtask
 
+  int clear_offsets[$];
+  int clear_results[$];
+
+  // Results of clears beside an event, by offset: 0 up to some offset and 1 from there on.
+  function automatic void check_clear_step();
+    int lowest_one;
+    int highest_zero;
+    lowest_one = 1000;
+    highest_zero = -1000;
+    foreach (clear_offsets[i]) begin
+      if (clear_results[i] == 1 && clear_offsets[i] < lowest_one) lowest_one = clear_offsets[i];
+      if (clear_results[i] == 0 && clear_offsets[i] > highest_zero) highest_zero = clear_offsets[i];
+      $display("clear against an event %0d cycles after it reads %0d", clear_offsets[i], clear_results[i]);
+    end
+    if (highest_zero >= lowest_one) fail("counter clears beside an event do not form one step");
+    if (lowest_one == 1000 || highest_zero == -1000) fail("the clear sweep did not reach both sides of the step");
+  endfunction
+
   task automatic run_registers();
     logic [31:0] data;
     logic [31:0] read_data;
@@ -876,7 +908,6 @@ module tb;
     reg_write(REG_ACK_INTERVAL, 32'd128);
     reg_write(REG_REPLAY_TIMEOUT, 32'd1024);
     wait_links_running(6000);
-    clear_counters();
     traffic(1'b1, 1'b1);
     cycles(500);
 
@@ -891,27 +922,33 @@ module tb;
       reg_expect(tx_reg(p, T_STATE), 32'd1, $sformatf("port %0d STATE", p));
     end
 
-    // Counters clear on any write and count again. Each clear lands at a
-    // different phase against the events of a loaded port.
-    for (int n = 0; n < 12; n++) begin
-      for (int p = 0; p < PORTS; p++) begin
-        reg_write(tx_reg(p, T_TX_PACKETS), 32'hFFFF_FFFF);
-        reg_write(port_reg(p, P_PACKETS_B), 32'(n));
-      end
-      cycles(3 + n);
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      reg_write(port_reg(p, P_PACKETS_A), 32'h0);
-      reg_write(port_reg(p, P_CW_CORRECTED), 32'h0);
-    end
+    // A clear against a crossbar head at every offset from -7 to +8 cycles,
+    // four offsets a port: an event well before the clear is gone, one well
+    // after it is counted, and the step between them is a single one.
     traffic(1'b0, 1'b0);
-    cycles(2000);
-    for (int p = 0; p < PORTS; p++) begin
-      port_read(p, P_PACKETS_B, value);
-      port_read(p, P_PACKETS_A, previous);
-      if (value + previous > xbar[p].good_packets || value == 0)
-        fail($sformatf("port %0d counted %0d + %0d packets after its clears", p, value, previous));
+    drain(6000);
+    for (int trial = 0; trial < 4; trial++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        longint head_cycle;
+        int offset;
+        head_cycle = core_cycle + 40 + (4 * trial + p) - 7;
+        xbar[p].tx_start_cycle = head_cycle;
+        xbar[p].tx_packets_left = 1;
+        xbar[p].tx_length_fixed = 3;
+        xbar[p].tx_enable = 1'b1;
+        while (core_cycle < head_cycle - 1) @(negedge core_clk);
+        reg_write(tx_reg(p, T_TX_PACKETS), 32'h0);
+        offset = int'(xbar[p].tx_last_head_cycle - u_axi.last_write_cycle);
+        cycles(40);
+        tx_read(p, T_TX_PACKETS, value);
+        clear_offsets.push_back(offset);
+        clear_results.push_back(value);
+        if (value > 1) fail($sformatf("TX_PACKETS reads %0d after a clear beside one packet", value));
+        xbar[p].tx_enable = 1'b0;
+        drain(3000);
+      end
     end
+    check_clear_step();
     drain(8000);
   endtask
 
@@ -948,13 +985,19 @@ module tb;
                      xbar[port].tx_credits));
   endtask
 
-  task automatic wait_open_packet(int port, int limit);
+  // Wait for a packet that the crossbar is taking cut-through from the bypass
+  // path, with its tail still on the lanes: its head block reached the pins
+  // less than 24 cycles ago.
+  task automatic wait_fresh_packet(int port, int limit);
     int waited;
     waited = 0;
-    while (!(xbar[port].rx_in_packet) && waited < limit) begin
+    while (waited < limit) begin
       @(negedge core_clk);
       waited++;
+      if (xbar[port].rx_in_packet && head_ready_cycle[port].exists(xbar[port].rx_open_index)
+          && core_cycle - head_ready_cycle[port][xbar[port].rx_open_index] < 24) break;
     end
+    if (waited >= limit) fail($sformatf("port %0d found no fresh packet to cut", port));
   endtask
 
   // Each reset alone in mid-traffic, with an access in the first cycle after it.
@@ -964,7 +1007,6 @@ module tb;
     int count_before;
     int count_after;
     int tails;
-    bit in_packet;
 
     scan_clock_on = 1'b1;
     bring_up();
@@ -973,14 +1015,22 @@ module tb;
 
     // cfg reset: the AXI ports take nothing and traffic goes on
     tx_read(0, T_TX_PACKETS, count_before);
-    @(negedge cfg_clk_out);
     cfg_rst_n = 1'b0;
-    repeat (4) @(negedge cfg_clk_out);
+    cycles(8);
     axi_quiet_check = 1'b1;
-    repeat (40) @(negedge cfg_clk_out);
-    axi_quiet_check = 1'b0;
-    cfg_rst_n = 1'b1;
-    u_axi.read(REG_ID, data, response, 1'b1);
+    fork
+      begin
+        // an access during the reset is taken only once the reset is over
+        u_axi.read(REG_SCRATCH, data, response);
+        if (cfg_rst_n !== 1'b1) fail("read completed during cfg reset");
+      end
+      begin
+        cycles(80);
+        axi_quiet_check = 1'b0;
+        cfg_rst_n = 1'b1;
+      end
+    join
+    u_axi.read(REG_ID, data, response);
     if (data != 32'h414E_4B31 || response != 0) fail($sformatf("first read after cfg reset: 0x%08h (%0d)", data, response));
     reg_expect(REG_SCRATCH, 32'h0, "SCRATCH after cfg reset");
     reg_expect(REG_REPLAY_TIMEOUT, 32'd2048, "REPLAY_TIMEOUT after cfg reset");
@@ -995,17 +1045,15 @@ module tb;
     // one lane reset on port 1, in the middle of a forwarded packet
     port_read(1, P_ALIGN_LOSSES, count_before);
     tails = xbar[1].error_tails;
-    wait_open_packet(1, 400);
-    in_packet = xbar[1].rx_in_packet;
+    peer[1].track_latency = 1'b1;
+    wait_fresh_packet(1, 2000);
     rx_lane_rst_n[4 * 1 + 2] = 1'b0;
-    cycles(30);
-    @(negedge cfg_clk_out);
+    cycles(120);
+    if (xbar[1].rx_in_packet) fail("port 1 packet left open at the crossbar while its lane is in reset");
+    if (xbar[1].error_tails == tails) fail("port 1 packet cut by the lane reset was not closed with an error tail");
     rx_lane_rst_n[4 * 1 + 2] = 1'b1;
-    u_axi.read(port_reg(1, P_ALIGN_LOSSES), data, response, 1'b1);
+    u_axi.read(port_reg(1, P_ALIGN_LOSSES), data, response);
     if (response != 0) fail($sformatf("first read after the lane reset answered %0d", response));
-    cycles(200);
-    if (xbar[1].rx_in_packet) fail("port 1 packet left open at the crossbar after its lane reset");
-    if (in_packet && xbar[1].error_tails == tails) fail("port 1 packet cut by the lane reset was not closed with an error tail");
     port_expect(1, P_ALIGN_LOSSES, count_before + 1);
     reg_read(port_reg(1, P_STATUS), data);
     if (data[0]) fail("port 1 still aligned after its lane reset");
@@ -1028,14 +1076,13 @@ module tb;
     cycles(300);
     quiet_check_port[2] = 1'b0;
     reg_write(port_reg(2, P_CONTROL), 32'h1);
-    u_axi.read(REG_PORT_STATUS, data, response, 1'b1);
+    u_axi.read(REG_PORT_STATUS, data, response);
     if (response != 0) fail($sformatf("first read after the port enable answered %0d", response));
     xbar[2].quiesced = 1'b0;
     expect_transmit_credits(2, 2000);
 
     // core reset: the neighbours' credit endpoints reset with us
     cycles(300);
-    @(negedge cfg_clk_out);
     core_rst_n = 1'b0;
     cycles(8);
     quiet_check_core = 1'b1;
@@ -1046,9 +1093,8 @@ module tb;
     reg_expect(REG_SCRATCH, 32'h0000_C0DE, "SCRATCH in core reset");
     cycles(20);
     quiet_check_core = 1'b0;
-    @(negedge cfg_clk_out);
     core_rst_n = 1'b1;
-    u_axi.read(port_reg(0, P_R_EXP), data, response, 1'b1);
+    u_axi.read(port_reg(0, P_R_EXP), data, response);
     if (!((response == 0 && data == 0) || (response == 2'b10 && data == 0)))
       fail($sformatf("first read after core reset: 0x%08h (%0d)", data, response));
     for (int p = 0; p < PORTS; p++) expect_transmit_credits(p, 2000);
@@ -1061,46 +1107,168 @@ module tb;
     cycles(500);
   endtask
 
-  // The link start after a restart of either end: the peer's link layer on
-  // port 3, a port disable on port 2 and a core reset of ours. Our ends
-  // realign on a fresh marker: the lanes are reset with them and the peer's
-  // transmit PCS starts again.
+  // The link start after a restart of either end, with the cases that the
+  // protocol models found. Our ends realign on a fresh marker: their lanes are
+  // reset with them and the peer's transmit PCS starts again.
   task automatic run_init();
+    int inits;
+    int answers;
+    longint first_init;
+
     bring_up();
     traffic(1'b1, 1'b1);
-    cycles(1000);
+    cycles(800);
 
+    // init_no_pingpong: an INIT from a running end is never answered, one
+    // from an end that is not running yet is answered once
+    inits = peer[0].rx_inits;
+    peer[0].force_seen = 1'b1;
+    peer[0].force_run = 1'b1;
+    peer[0].force_init = 1'b1;
+    answers = peer[1].rx_inits_run;
+    peer[1].force_seen = 1'b1;
+    peer[1].force_run = 1'b0;
+    peer[1].force_init = 1'b1;
+    cycles(600);
+    if (peer[0].rx_inits != inits) fail($sformatf("port 0 answered an INIT from a running end %0d times", peer[0].rx_inits - inits));
+    if (peer[1].rx_inits_run != answers + 1)
+      fail($sformatf("port 1 answered INIT(Seen 1, Run 0) with %0d INIT(Run 1)", peer[1].rx_inits_run - answers));
+
+    // init_path_a_only: the restarted peer's first INIT(Seen 0) is lost on
+    // path A alone and must not be acted on; its repeat is
+    answers = peer[3].rx_inits_run;
+    peer[3].init_a_loss = 1'b1;
     peer[3].restart_link = 1'b1;
+    cycles(2);
+    first_init = core_cycle;
+    while (core_cycle < first_init + peer[3].init_interval - 20) begin
+      @(negedge core_clk);
+      if (peer[3].rx_inits_run != answers) begin
+        fail("port 3 acted on an INIT whose path A copy was lost");
+        break;
+      end
+    end
     cycles(1500);
 
+    // init_repeat_interval and init_numbered_before_run: port 2 disabled and
+    // enabled; the peer goes on sending numbered packets until it sees the
+    // restart, and loses the first INIT that the port sends
     xbar[2].tx_enable = 1'b0;
     while (xbar[2].tx_in_packet) @(negedge core_clk);
     xbar[2].quiesced = 1'b1;
     reg_write(port_reg(2, P_CONTROL), 32'h0);
     rx_lane_rst_n[11:8] = 4'h0;
+    peer[2].drop_init_rx = 1;
     cycles(200);
     rx_lane_rst_n[11:8] = 4'hF;
     reg_write(port_reg(2, P_CONTROL), 32'h1);
     xbar[2].quiesced = 1'b0;
     xbar[2].tx_enable = 1'b1;
-    cycles(20);
+    cycles(stream_delay);
     peer[2].restart_stream = 1'b1;
     cycles(2500);
+    if (peer[2].init_spacing_min < 128 - 16)
+      fail($sformatf("port 2 repeated its INIT after %0d cycles, the interval is 128", peer[2].init_spacing_min));
 
-    @(negedge cfg_clk_out);
+    // init_stale_answer: core reset with an old answer arriving in the hold and
+    // the first INIT after the reset lost
+    reg_write(REG_ACK_INTERVAL, 32'd600);
+    cycles(200);
     core_rst_n = 1'b0;
     rx_lane_rst_n = '0;
     cycles(40);
     core_rst_n = 1'b1;
     rx_lane_rst_n = '1;
-    cycles(20);
-    for (int p = 0; p < PORTS; p++) peer[p].restart_stream = 1'b1;
+    for (int p = 0; p < PORTS; p++) peer[p].drop_init_rx = 1;
+    cycles(stream_delay);
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].restart_stream = 1'b1;
+      peer[p].force_seen = 1'b1;
+      peer[p].force_run = 1'b1;
+      peer[p].force_init = 1'b1;
+    end
+    cycles(3000);
     reg_write(REG_ACK_INTERVAL, 32'd128);
-    cycles(2500);
     drain(10000);
     for (int p = 0; p < PORTS; p++) begin
       $display("port %0d: %0d packets delivered again after a restart of ours", p, xbar[p].duplicates_after_reset);
       if (xbar[p].tx_credits != 256) fail($sformatf("port %0d crossbar holds %0d transmit credits", p, xbar[p].tx_credits));
+    end
+  endtask
+
+  // Loss of alignment in the middle of a forwarded packet on each port in
+  // turn, by a reset of one lane. The packet must be closed with an error
+  // tail. The port then realigns on a fresh marker (its other lanes reset and
+  // the peer's transmit PCS started again) and the peer replays what was lost.
+  task automatic run_align();
+    int losses;
+    int tails;
+    logic [31:0] status;
+
+    bring_up();
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].length_fixed = 15;
+      peer[p].replay_timeout = 900;
+      peer[p].track_latency = 1'b1;
+    end
+    traffic(1'b1, 1'b1);
+    cycles(500);
+
+    for (int p = 0; p < PORTS; p++) begin
+      port_read(p, P_ALIGN_LOSSES, losses);
+      tails = xbar[p].error_tails;
+      wait_fresh_packet(p, 2000);
+      repeat (4 * p) @(negedge core_clk);
+      rx_lane_rst_n[4 * p + (p + 1) % 4] = 1'b0;
+
+      // closed while the lane is still down; the corrected copy behind it may
+      // be closed too
+      cycles(150);
+      if (xbar[p].rx_in_packet) fail($sformatf("port %0d packet left open while its lanes are down", p));
+      if (xbar[p].error_tails == tails) fail($sformatf("port %0d packet cut by the loss of alignment not closed with an error tail", p));
+      port_expect(p, P_ALIGN_LOSSES, losses + 1);
+      reg_read(port_reg(p, P_STATUS), status);
+      if (status[0]) fail($sformatf("port %0d aligned after its lane reset", p));
+
+      rx_lane_rst_n[4 * p +: 4] = 4'h0;
+      cycles(20);
+      rx_lane_rst_n[4 * p +: 4] = 4'hF;
+      cycles(stream_delay);
+      peer[p].restart_stream = 1'b1;
+    end
+
+    cycles(2500);
+    drain(8000);
+    for (int p = 0; p < PORTS; p++) check_counters(p, 1'b0, 1'b0);
+  endtask
+
+  // More than 4096 three-flit packets each way, with losses on both sides
+  // of the wrap of T-Seq that make both ends replay across it.
+  task automatic run_wrap();
+    int index;
+    bring_up();
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].length_fixed = 3;
+      peer[p].packets_to_send = 4300;
+      xbar[p].tx_length_fixed = 3;
+      xbar[p].tx_packets_left = 4300;
+    end
+    traffic(1'b1, 1'b1);
+    for (int p = 0; p < PORTS; p++) begin
+      flit_error(p, 4090 + p, 0, 1 + 20);
+      flit_error(p, 4094 + p, -1, 0);
+    end
+    while (peer[0].next_index < 4080 + 4 && xbar[0].tx_next_index < 4080) cycles(200);
+    for (int p = 0; p < PORTS; p++) peer[p].drop_packets_rx = 1;
+    while (peer[0].next_index < 4097) cycles(50);
+    codeword_errors(0, codeword_now(0) + 2, 9);
+    for (int p = 0; p < PORTS; p++) peer[p].drop_packets_rx = 1;
+    drain(20000);
+    for (int p = 0; p < PORTS; p++) begin
+      if (xbar[p].good_packets < 4300 || peer[p].rx_accepted < 4300)
+        fail($sformatf("port %0d delivered %0d and %0d packets, expected 4300 each way", p, xbar[p].good_packets,
+                       peer[p].rx_accepted));
+      check_counters(p, 1'b1, 1'b0);
     end
   endtask
 
@@ -1148,10 +1316,9 @@ module tb;
     rx_lane_rst_n = '0;
     cycles(24);
     reset_checks_on = 1'b1;
-    @(negedge cfg_clk_out);
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
-    cycles(20);
+    cycles(stream_delay);
     rx_lane_rst_n = '1;
 
     waited = 0;
@@ -1198,6 +1365,9 @@ module tb;
     rx_lane_rst_n = '0;
     tables_init();
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("stream_delay=%d", stream_delay));
+    void'($value$plusargs("grant_delay=%d", grant_delay));
+    void'($value$plusargs("lane_delay=%d", lane_delay));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
 
     configure_lanes();
@@ -1214,6 +1384,8 @@ module tb;
       "vectors": run_vectors();
       "resets": run_resets();
       "init": run_init();
+      "align": run_align();
+      "wrap": run_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

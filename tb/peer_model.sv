@@ -15,7 +15,7 @@ module peer_model #(
 
   // LANE SETTINGS
   real lane_period = 1.2411;
-  real lane_phase[4] = '{0.0, 0.31, 0.62, 0.93};
+  real lane_phase = 0.0;
   int  logical_of_physical[4] = '{0, 1, 2, 3};
   int  skew_bits[4] = '{0, 0, 0, 0};
   bit  lanes_running = 1'b0;
@@ -41,11 +41,17 @@ module peer_model #(
   bit          line_damaged[int];            // packet index, its first copy was hit
 
   // LINK TRANSMIT STATE
-  localparam int LINK_START = 0;
-  localparam int LINK_RUNNING = 1;
-  bit          heard_init;                   // an INIT arrived since this start
-  bit          init_reply_owed;
+  localparam int LINK_HOLD = 0;
+  localparam int LINK_WAIT = 1;
+  localparam int LINK_SEEN = 2;
+  localparam int LINK_RUN = 3;
+  bit          init_answer_owed;             // INIT(Seen 1, Run 1) to send as an answer
+  bit          init_now;                     // this state's INIT to send at once
+  int          init_loss_block;              // block of an INIT whose codeword path A must lose
+  bit          design_restarting;            // the design restarted and has not been answered yet
+  longint      last_rx_init_cycle;
   longint      last_init_cycle;
+  longint      hold_end;
   logic [31:0] tag;
   logic [11:0] next_tseq;
   int          unacked_index[$];
@@ -80,7 +86,6 @@ module peer_model #(
 
   // TRANSMIT PCS MODEL
   int          pcs_depth = 8;
-  int          pcs_grant_delay = 4;
   logic [255:0] pcs_fifo[$];
   int          pcs_credits_out;              // credits the design holds
   int          pcs_grant_left;
@@ -96,27 +101,33 @@ module peer_model #(
   endfunction
 
   // LANE CLOCKS AND WORDS
-  for (genvar l = 0; l < 4; l++) begin : g_lane
-    logic clock;
-    logic [31:0] word;
+  // The four lanes of a port share one recovered clock. Fewer distinct edge
+  // times keep the simulator's event count down, and lane skew comes from the
+  // data instead.
+  logic lane_clock;
 
-    initial begin
-      real next_edge;
-      clock = 1'b0;
-      word = '0;
-      wait (lanes_running);
-      next_edge = $realtime + lane_phase[l];
-      forever begin
-        #(next_edge - $realtime);
-        clock = ~clock;
-        next_edge = next_edge + lane_period / 2.0;
-      end
+  initial begin
+    real next_edge;
+    lane_clock = 1'b0;
+    wait (lanes_running);
+    next_edge = $realtime + lane_phase;
+    forever begin
+      #(next_edge - $realtime);
+      lane_clock = ~lane_clock;
+      next_edge = next_edge + lane_period / 2.0;
     end
+  end
 
+  assign lane_clk = {4{lane_clock}};
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    logic [31:0] word;
     int played;
 
+    initial word = '0;
+
     // A vector stream starts with its word 0 in the first cycle after the lane reset.
-    always @(negedge clock) begin
+    always @(negedge lane_clock) begin
       if (!playback[PORT]) begin
         word <= next_lane_word(logical_of_physical[l]);
       end else if (!lane_rst_n[l]) begin
@@ -130,7 +141,6 @@ module peer_model #(
       end
     end
 
-    assign lane_clk[l] = clock;
     assign lane_data[32 * l +: 32] = word;
   end
 
@@ -414,6 +424,7 @@ module peer_model #(
   endfunction
 
   function automatic void start_packet(int index, int length, logic [11:0] tseq, bit replay);
+    sent_tseq[PORT][index] = int'(tseq);
     for (int i = 0; i < length; i++) packet_flits[i] = packet_flit(tag, index, i, length);
     seal_packet(packet_flits, length, tseq, r_seq);
     packet_length = length;
@@ -456,12 +467,16 @@ module peer_model #(
     if (!packet_active) begin
       check_timer();
 
-      if (peer[PORT].link_state == LINK_START) begin
-        if (init_reply_owed || core_cycle - last_init_cycle >= peer[PORT].init_interval) begin
+      if (peer[PORT].link_state == LINK_HOLD && core_cycle >= hold_end) peer[PORT].link_state = LINK_WAIT;
+      if (peer[PORT].force_init) begin
+        send_control = 1'b1;
+        control_kind = TYPE_INIT;
+      end else if (peer[PORT].link_state != LINK_RUN) begin
+        if (init_now || core_cycle - last_init_cycle >= peer[PORT].init_interval) begin
           send_control = 1'b1;
           control_kind = TYPE_INIT;
         end
-      end else if (init_reply_owed) begin
+      end else if (init_answer_owed) begin
         send_control = 1'b1;
         control_kind = TYPE_INIT;
       end else if (idle_gap_left > 0) begin
@@ -503,12 +518,21 @@ module peer_model #(
 
     if (send_control) begin
       if (control_kind == TYPE_INIT) begin
-        flit = control_flit(TYPE_INIT, r_seq, heard_init);
-        init_reply_owed = 1'b0;
+        if (peer[PORT].force_init) flit = control_flit(TYPE_INIT, r_seq, peer[PORT].force_seen, peer[PORT].force_run);
+        else if (peer[PORT].link_state == LINK_RUN) flit = control_flit(TYPE_INIT, r_seq, 1'b1, 1'b1);
+        else flit = control_flit(TYPE_INIT, r_seq, peer[PORT].link_state == LINK_SEEN, 1'b0);
+        peer[PORT].force_init = 1'b0;
+        if (peer[PORT].init_a_loss && !flit[36]) begin
+          peer[PORT].init_a_loss = 1'b0;
+          init_loss_block = block;
+        end
+        if (peer[PORT].link_state == LINK_RUN && flit[37]) design_restarting = 1'b0;
+        init_answer_owed = 1'b0;
+        init_now = 1'b0;
         last_init_cycle = core_cycle;
         peer[PORT].inits_sent++;
       end else begin
-        flit = control_flit(TYPE_ACK, r_seq, 1'b0);
+        flit = control_flit(TYPE_ACK, r_seq, 1'b0, 1'b0);
         ack_owed = 1'b0;
         last_ack_cycle = core_cycle;
         peer[PORT].acks_only_sent++;
@@ -548,9 +572,10 @@ module peer_model #(
 
   // LINK CONTROL
   function automatic void link_reset_state();
-    peer[PORT].link_state = LINK_START;
-    heard_init = 1'b0;
-    init_reply_owed = 1'b1;
+    peer[PORT].link_state = LINK_HOLD;
+    hold_end = core_cycle + peer[PORT].init_interval;
+    init_answer_owed = 1'b0;
+    init_now = 1'b1;
     last_init_cycle = core_cycle;
     next_tseq = '0;
     unacked_index.delete();
@@ -592,6 +617,7 @@ module peer_model #(
       lane_words_sent[l] = 0;
     end
     link_reset_state();
+    peer[PORT].link_state = LINK_WAIT;
     lanes_running = 1'b1;
   endtask
 
@@ -602,6 +628,7 @@ module peer_model #(
     send_position = 0;
     timer_running = unacked_index.size() > 0;
     timer_start = core_cycle;
+    if (unacked_index.size() > 0) peer[PORT].replays_started++;
   endfunction
 
   // RECEIVE SIDE
@@ -625,24 +652,45 @@ module peer_model #(
     end
   endfunction
 
-  function automatic void take_init(logic seen);
+  // The link start of the link protocol specification, from the far end.
+  function automatic void take_init(logic seen, logic run);
     if (playback[PORT]) return;
     peer[PORT].rx_inits++;
-    if (!seen) begin
-      // the design has started its link: its receive side expects T-Seq 0
-      heard_init = 1'b1;
-      init_reply_owed = 1'b1;
-      if (peer[PORT].link_state == LINK_RUNNING) renumber_unacked();
-      peer[PORT].link_state = LINK_START;
-      r_exp = '0;
-      r_seq = 12'hFFF;
-    end else begin
-      heard_init = 1'b1;
-      if (peer[PORT].link_state == LINK_START) begin
-        peer[PORT].link_state = LINK_RUNNING;
-        init_reply_owed = 1'b1;
+    if (seen && run) peer[PORT].rx_inits_run++;
+    if (!seen && core_cycle - last_rx_init_cycle < peer[PORT].init_spacing_min)
+      peer[PORT].init_spacing_min = int'(core_cycle - last_rx_init_cycle);
+    if (!seen) last_rx_init_cycle = core_cycle;
+    $display("port %0d peer @%0d: INIT Seen %0d Run %0d received in state %0d", PORT, core_cycle, seen, run,
+             peer[PORT].link_state);
+    case (peer[PORT].link_state)
+      LINK_HOLD: ;
+      LINK_WAIT, LINK_SEEN: begin
+        if (!seen) begin
+          restart_receive();
+          if (peer[PORT].link_state == LINK_WAIT) init_now = 1'b1;
+          peer[PORT].link_state = LINK_SEEN;
+        end else begin
+          peer[PORT].link_state = LINK_RUN;
+          if (!run) init_answer_owed = 1'b1;
+        end
       end
-    end
+      default: begin
+        if (!seen) begin
+          restart_receive();
+          renumber_unacked();
+          init_answer_owed = 1'b1;
+          design_restarting = 1'b1;
+        end else if (!run) begin
+          init_answer_owed = 1'b1;
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void restart_receive();
+    r_exp = '0;
+    r_seq = 12'hFFF;
+    rx_resync = 1'b1;
   endfunction
 
   function automatic void take_packet();
@@ -714,15 +762,21 @@ module peer_model #(
       end
       if (ht == HT_CONTROL) begin
         if (flit[35:32] != 4'd1 || flit[19:8] != 12'd0) fail("control flit with Len or T-Seq set");
+        if (flit[7:4] != TYPE_INIT && flit[37:36] != 2'b00) fail("ACK flit with Seen or Run set");
+        if (flit[47:38] != 10'd0) fail("control flit with reserved bits set");
         if (flit[7:4] == TYPE_ACK) begin
           peer[PORT].rx_acks_only++;
           if (peer[PORT].drop_ack_only_rx > 0) begin
             peer[PORT].drop_ack_only_rx--;
             return;
           end
-          if (peer[PORT].link_state == LINK_RUNNING) take_ack(flit[31:20]);
+          if (peer[PORT].link_state == LINK_RUN) take_ack(flit[31:20]);
         end else if (flit[7:4] == TYPE_INIT) begin
-          take_init(flit[36]);
+          if (peer[PORT].drop_init_rx > 0) begin
+            peer[PORT].drop_init_rx--;
+            return;
+          end
+          take_init(flit[36], flit[37]);
         end else begin
           fail($sformatf("control flit of type %0d", flit[7:4]));
         end
@@ -760,8 +814,11 @@ module peer_model #(
         rx_dropping = 1'b0;
         return;
       end
-      if (peer[PORT].link_state != LINK_RUNNING && !playback[PORT]) begin
-        fail("data packet before the link runs");
+      if (design_restarting && peer[PORT].link_state == LINK_RUN)
+        fail("numbered packet from the design before its link start was answered");
+      // numbered packets are dropped unacknowledged while the link is not running
+      if (peer[PORT].link_state != LINK_RUN) begin
+        peer[PORT].rx_before_run++;
         return;
       end
       take_packet();
@@ -812,7 +869,7 @@ module peer_model #(
       pcs_credits_out = 0;
       pcs_return_owed = 0;
       pcs_grant_left = pcs_depth;
-      pcs_reset_wait = pcs_grant_delay;
+      pcs_reset_wait = grant_delay;
       pcs_was_reset = 1'b1;
       if (rx_in_packet) rx_in_packet = 1'b0;
     end else if (pcs_was_reset) begin
@@ -852,6 +909,9 @@ module peer_model #(
     packet_index = -1;
     rx_newest_epoch = 0;
     rx_newest_index = -1;
+    init_loss_block = -1;
+    design_restarting = 1'b0;
+    last_rx_init_cycle = -100000;
     last_ack_cycle = 0;
     last_head_cycle = 0;
   end

@@ -256,7 +256,7 @@ package tb_pkg;
     flits[length - 1][255:224] = crc;
   endfunction
 
-  function automatic logic [255:0] control_flit(logic [3:0] kind, logic [11:0] ack, logic seen);
+  function automatic logic [255:0] control_flit(logic [3:0] kind, logic [11:0] ack, logic seen, logic run);
     logic [255:0] bits;
     bits = '0;
     bits[1:0] = HT_CONTROL;
@@ -264,6 +264,7 @@ package tb_pkg;
     bits[31:20] = ack;
     bits[35:32] = 4'd1;
     bits[36] = seen;
+    bits[37] = run;
     bits[63:48] = crc16_head(bits[47:0]);
     return bits;
   endfunction
@@ -285,6 +286,7 @@ package tb_pkg;
 
   // BENCH TIME
   longint core_cycle;                        // rising core edges so far
+  int     grant_delay = 4;                   // cycles from the end of core reset to a neighbour's first credit
 
   // LATENCY RECORDS
   longint head_ready_cycle[PORTS][int];      // cycle in which the head's block was complete at the pins
@@ -307,6 +309,12 @@ package tb_pkg;
     int  drop_packets_rx;                    // data packets from pcs_tx to lose
     bit  restart_link;                       // request: the far end restarts its link layer
     bit  restart_stream;                     // request: the far end restarts its transmit PCS
+    bit  force_init;                         // request: send one INIT with the flags below
+    bit  force_seen;
+    bit  force_run;
+    int  drop_init_rx;                       // INIT packets from pcs_tx to lose
+    bit  init_a_loss;                        // the next INIT goes in a codeword that path A loses
+    int  init_spacing_min;                   // closest INITs seen on pcs_tx, in cycles
     int  link_state;
     int  next_index;
     int  packets_sent;
@@ -321,6 +329,8 @@ package tb_pkg;
     int  rx_first_flits;
     int  rx_acks_only;
     int  rx_inits;
+    int  rx_inits_run;
+    int  rx_before_run;
     int  rx_expect_epoch;
     int  rx_expect_index;
     int  injected_codewords_corrected;
@@ -355,8 +365,8 @@ package tb_pkg;
   // CROSSBAR CONTROL AND RESULTS
   typedef struct {
     int  rx_grant;                           // credits granted after a reset, at least 16
-    int  rx_grant_delay;
     bit  rx_return_enable;
+    bit  rx_hold_open;                       // return a packet's credits only after its tail
     int  rx_return_period;
     bit  quiesced;
     bit  tx_enable;
@@ -366,6 +376,7 @@ package tb_pkg;
     int  tx_packet_gap;
     int  tx_pause_at_flit;
     int  tx_pause_cycles;
+    longint tx_start_cycle;                  // no head before this cycle
     bit  measure_latency;
     bit  window_open;
     int  good_packets;
@@ -380,6 +391,7 @@ package tb_pkg;
     int  corrected_heads;
     int  expect_index;
     bit  rx_in_packet;
+    int  rx_open_index;
     int  rx_credits_out;
     int  tx_credits;
     int  tx_credits_max;
@@ -404,6 +416,9 @@ package tb_pkg;
   logic [327:0] vector_xbar[PORTS][VECTOR_LINES];
   int          vector_summary[PORTS][16];
 
+  // T-Seq that each packet index carried when the peer last numbered it
+  int sent_tseq[PORTS][int];
+
   // CROSS-MODEL RECORDS
   // Packets that a peer restart threw away before they were acknowledged. The
   // crossbar model accepts a jump over them.
@@ -423,9 +438,9 @@ package tb_pkg;
       peer[p].ack_delay = 24;
       peer[p].ack_interval = 600;
       peer[p].init_interval = 300;
+      peer[p].init_spacing_min = 1 << 30;
       xbar[p] = '{default: 0};
       xbar[p].rx_grant = 32;
-      xbar[p].rx_grant_delay = 4;
       xbar[p].rx_return_enable = 1'b1;
       xbar[p].rx_return_period = 1;
       xbar[p].tx_packets_left = -1;

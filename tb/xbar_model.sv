@@ -17,6 +17,7 @@ module xbar_model #(
   // RECEIVE STATE
   int          rx_grant_left;
   int          rx_return_owed;
+  int          rx_held;                      // credits kept back while a packet is open
   int          rx_return_timer;
   int          rx_wait;
   bit          rx_was_reset;
@@ -56,12 +57,16 @@ module xbar_model #(
     xbar[PORT].rx_in_packet = 1'b1;
     index = int'(flit[95:64]);
     rx_index = index;
+    xbar[PORT].rx_open_index = index;
     rx_crc = crc32_bytes(32'hFFFF_FFFF, flit, 32);
     if (flit[1:0] != HT_HEAD) fail($sformatf("packet starts with HT %b", flit[1:0]));
     if (!head_crc_good(flit)) fail("forwarded head with a bad CRC-H");
     if (flit[127:96] != stream_tag(0, PORT, 0) || !payload_matches(flit, flit[127:96], index, 0, int'(flit[35:32])))
       fail($sformatf("head of packet %0d differs from what the peer sent", index));
     if (flit[35:32] < 3) fail("head with Len below 3");
+    if (sent_tseq[PORT].exists(index) && int'(flit[19:8]) != sent_tseq[PORT][index])
+      fail($sformatf("packet %0d delivered with T-Seq %0d, the peer now numbers it %0d", index, flit[19:8],
+                     sent_tseq[PORT][index]));
 
     if (xbar[PORT].measure_latency && head_ready_cycle[PORT].exists(index)) begin
       latency = core_cycle - head_ready_cycle[PORT][index];
@@ -79,6 +84,8 @@ module xbar_model #(
   function automatic void close_packet(bit error_flag);
     int length;
     int index;
+    rx_return_owed += rx_held;
+    rx_held = 0;
     length = int'(rx_head[35:32]);
     index = rx_index;
     xbar[PORT].rx_in_packet = 1'b0;
@@ -116,7 +123,8 @@ module xbar_model #(
       fail($sformatf("head sent while the design held at most %0d credits",
                      xbar[PORT].rx_credits_out - int'(rx_credit)));
     xbar[PORT].rx_credits_out--;
-    rx_return_owed++;
+    if (xbar[PORT].rx_hold_open) rx_held++;
+    else rx_return_owed++;
     xbar[PORT].flits++;
     if (xbar[PORT].window_open) xbar[PORT].window_flits++;
 
@@ -173,6 +181,8 @@ module xbar_model #(
       if (flit[1:0] == HT_HEAD || flit[1:0] == HT_CONTROL) fail("head inside a copy being closed");
       if (error_flag) begin
         vector_closing = 1'b0;
+        rx_return_owed += rx_held;
+        rx_held = 0;
         xbar[PORT].error_tails++;
       end else if (flit[1:0] == HT_TAIL) begin
         fail("damaged copy ended without the error flag");
@@ -285,8 +295,9 @@ module xbar_model #(
       xbar[PORT].rx_in_packet = 1'b0;
       xbar[PORT].rx_credits_out = 0;
       rx_return_owed = 0;
+      rx_held = 0;
       rx_grant_left = xbar[PORT].rx_grant;
-      rx_wait = xbar[PORT].rx_grant_delay;
+      rx_wait = grant_delay;
       rx_was_reset = !core_rst_n || rx_was_reset;
       xbar[PORT].tx_credits = 0;
       xbar[PORT].tx_in_packet = 1'b0;
@@ -326,7 +337,8 @@ module xbar_model #(
           xbar[PORT].tx_pause_cycles = 0;
         end else if (xbar[PORT].tx_in_packet && xbar[PORT].tx_credits > 0) begin
           send = 1'b1;
-        end else if (!xbar[PORT].tx_in_packet && xbar[PORT].tx_enable && xbar[PORT].tx_packets_left != 0 && xbar[PORT].tx_credits >= 15) begin
+        end else if (!xbar[PORT].tx_in_packet && xbar[PORT].tx_enable && xbar[PORT].tx_packets_left != 0
+                     && xbar[PORT].tx_credits >= 15 && core_cycle >= xbar[PORT].tx_start_cycle) begin
           xbar[PORT].tx_in_packet = 1'b1;
           tx_position = 0;
           tx_length = xbar[PORT].tx_length_fixed > 0 ? xbar[PORT].tx_length_fixed : random_length(tx_tag, xbar[PORT].tx_next_index);

@@ -150,7 +150,7 @@ if {$sdc_mode ne "func"} {
   set shift_inputs [get_ports {scan_in* scan_en}]
   set shift_outputs [get_ports scan_out*]
   if {$sdc_mode eq "shift"} {
-    set shift_inputs [get_ports {scan_in* scan_en xbar_rx_credit cfg_valid cfg_write cfg_addr* cfg_wdata* rx_lane_data*}]
+    set shift_inputs [get_ports {scan_in* scan_en xbar_rx_credit cfg_valid cfg_write cfg_addr* cfg_wdata* rx_lane_data* link_running}]
     set shift_outputs [all_outputs]
   }
   # The tester's budgets count from the scan clock's mean arrival at the

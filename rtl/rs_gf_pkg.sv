@@ -11,16 +11,38 @@ package rs_gf_pkg;
     return {value[8:0], 1'b0} ^ (value[9] ? GF_REDUCE : 10'h000);
   endfunction
 
+  // shift-and-add product, for constants worked out at elaboration
+  function automatic gf_t gf_product_slow(gf_t a, gf_t b);
+    gf_t result;
+    gf_t shifted;
+    result = '0;
+    shifted = a;
+    for (int i = 0; i < 10; i++) begin
+      if (b[i]) begin
+        result = result ^ shifted;
+      end
+      shifted = gf_times_x(shifted);
+    end
+    return result;
+  endfunction
+
+  // Square and multiply, so that an elaboration-time power costs at most ten
+  // steps and the tools' loop-unroll limits are not reached.
   function automatic gf_t gf_power(int exponent);
     gf_t result;
+    gf_t square;
     int reduced;
     reduced = exponent % GF_ORDER;
     if (reduced < 0) begin
       reduced = reduced + GF_ORDER;
     end
     result = 10'd1;
-    for (int step = 0; step < reduced; step++) begin
-      result = gf_times_x(result);
+    square = 10'd2;
+    for (int step = 0; step < 10; step++) begin
+      if (reduced[step]) begin
+        result = gf_product_slow(result, square);
+      end
+      square = gf_product_slow(square, square);
     end
     return result;
   endfunction
@@ -28,12 +50,14 @@ package rs_gf_pkg;
   // bit j of x^m mod the field polynomial, over the 100 partial products a[i] & b[k]
   function automatic logic [99:0] gf_product_mask(int bit_index);
     logic [99:0] mask;
-    gf_t monomial;
-    mask = '0;
+    gf_t monomial [19];
+    monomial[0] = 10'd1;
+    for (int m = 1; m < 19; m++) begin
+      monomial[m] = gf_times_x(monomial[m-1]);
+    end
     for (int i = 0; i < 10; i++) begin
       for (int k = 0; k < 10; k++) begin
-        monomial = gf_power(i + k);
-        mask[10*i+k] = monomial[bit_index];
+        mask[10*i+k] = monomial[i+k][bit_index];
       end
     end
     return mask;

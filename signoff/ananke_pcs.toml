@@ -1,6 +1,9 @@
 include = "signoff/ananke_pcs.limits.toml"
 design = "design.json"
 
+# CFG_CLK is CORE_CLK divided by two in clock_ctrl, with a fixed phase.
+related_clocks = [["CFG_CLK", "CORE_CLK"]]
+
 [files]
 synth = "build/ananke_pcs/synth.v"
 def = "build/ananke_pcs/final.def"
@@ -41,3 +44,22 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# SCAN AND LOCK-UP LATCHES
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into chains after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one clock tree to another"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "cfg_rst_n"]
+reason = "asynchronous reset pins, each caught by a two-flop synchronizer in clock_ctrl and in every partition"

@@ -60,7 +60,7 @@ module link_merge
   localparam int STORE_ROOM = 15;               // the longest packet
   localparam int SKID_DEPTH = 4;
   localparam int INIT_SETTLE = 4;               // link_init_valid to link_running through the transmitter
-  localparam int SPARE_CYCLES = 64;             // decoder output held before path A gives up
+  localparam int SPARE_CYCLES = 64;             // decoder backlog, in line cycles, at which path A gives up
 
   typedef enum logic [1:0] {
     OWN_NONE,
@@ -125,6 +125,7 @@ module link_merge
   logic [5:0]             drain_cursor;
   logic [3:0]             drain_left;           // flits still to read
   logic                   drain_high;           // next read is the upper half
+  logic                   chain_head;           // the reads run on into the next packet's head
 
   logic                   high_write_pending;
   logic [6:0]             high_write_addr;
@@ -133,10 +134,12 @@ module link_merge
   logic                   tag1_peek;
   logic                   tag1_high;
   logic                   tag1_last;
+  logic                   tag1_chain;
   logic                   tag2_valid;           // read data in read_data_q
   logic                   tag2_peek;
   logic                   tag2_high;
   logic                   tag2_last;
+  logic                   tag2_chain;
   logic [HALF_W-1:0]      read_data;
   logic [HALF_W-1:0]      read_data_q;
   logic [HALF_W-1:0]      lower_half_q;
@@ -207,6 +210,19 @@ module link_merge
   assign buffer_empty = buffer_used == '0;
   assign b_space = buffer_used <= POINTER_W'(BUFFER_FLITS - STORE_ROOM);
 
+  // CHAINED HEAD
+  // While a packet drains, the reads run on into the next committed packet's head, whose lower
+  // half reaches read_data_q in the cycle after the tail. That packet is decided there, against
+  // the R_Exp that the tail left, and goes on without a new peek. Otherwise the reads in flight
+  // are dropped and the head waits at the front like any other.
+  logic             chain_decide;
+  logic [SEQ_W-1:0] chain_seq;
+  logic [3:0]       chain_len;
+
+  assign chain_decide = tag2_valid && tag2_chain && !tag2_high;
+  assign chain_seq = read_data_q[F_TSEQ_LSB +: SEQ_W];
+  assign chain_len = read_data_q[F_LEN_LSB +: 4];
+
   // DECISIONS
   owner_t           owner_next;
   logic             close_pending_next;
@@ -222,6 +238,8 @@ module link_merge
   logic             rewind_after;
   logic             peek_issue;
   logic             drain_start;
+  logic             chain_start;
+  logic             chain_cancel;
   logic             pop_front;
   logic             a_flit_done;
   logic             a_lost_done;
@@ -281,6 +299,8 @@ module link_merge
     rewind_after = 1'b0;
     peek_issue = 1'b0;
     drain_start = 1'b0;
+    chain_start = 1'b0;
+    chain_cancel = 1'b0;
     pop_front = 1'b0;
     a_flit_done = 1'b0;
     a_lost_done = 1'b0;
@@ -384,6 +404,14 @@ module link_merge
     end
     if (front_state == FRONT_EMPTY && commit_pointer != read_pointer) begin
       peek_issue = 1'b1;
+    end
+    if (chain_decide) begin
+      if (chain_seq == r_exp && owner == OWN_NONE && !close_pending && !a_first && credits_for_head) begin
+        owner_next = OWN_BUFFER;
+        chain_start = 1'b1;
+      end else begin
+        chain_cancel = 1'b1;
+      end
     end
 
     // PATH A
@@ -647,11 +675,17 @@ module link_merge
   end
 
   // BYPASS BUFFER READ
-  logic       drain_read;
-  logic       memory_read;
-  logic [6:0] memory_read_addr;
+  logic                 drain_read;
+  logic                 drain_end;
+  logic [POINTER_W-1:0] next_head;
+  logic                 chain_next;
+  logic                 memory_read;
+  logic [6:0]           memory_read_addr;
 
   assign drain_read = drain_left != '0;
+  assign drain_end = drain_read && drain_high && drain_left == 4'd1 && !chain_head;
+  assign next_head = read_pointer + POINTER_W'(front_len);
+  assign chain_next = drain_end && next_head != commit_pointer;
   assign memory_read = peek_issue || drain_read;
   assign memory_read_addr = peek_issue ? {read_pointer[5:0], 1'b0} : {drain_cursor, drain_high};
 
@@ -659,15 +693,24 @@ module link_merge
     if (rst || flush) begin
       drain_left <= '0;
       drain_high <= 1'b0;
+      chain_head <= 1'b0;
     end else if (drain_start) begin
       drain_cursor <= read_pointer[5:0];
       drain_left <= front_len;
       drain_high <= 1'b0;
+    end else if (chain_start) begin
+      drain_left <= chain_len - 4'd1;
+      chain_head <= 1'b0;
+    end else if (chain_cancel) begin
+      chain_head <= 1'b0;
     end else if (drain_read) begin
       drain_high <= !drain_high;
       if (drain_high) begin
         drain_cursor <= drain_cursor + 6'd1;
-        drain_left <= drain_left - 4'd1;
+        drain_left <= chain_next ? 4'd1 : drain_left - 4'd1;
+      end
+      if (chain_next) begin
+        chain_head <= 1'b1;
       end
     end
   end
@@ -678,17 +721,19 @@ module link_merge
       tag2_valid <= 1'b0;
     end else begin
       tag1_valid <= memory_read;
-      tag2_valid <= tag1_valid;
+      tag2_valid <= tag1_valid && !chain_cancel;
     end
   end
 
   always_ff @(posedge clk) begin
     tag1_peek <= peek_issue;
     tag1_high <= drain_high;
-    tag1_last <= drain_high && drain_left == 4'd1;
+    tag1_last <= drain_end;
+    tag1_chain <= chain_head;
     tag2_peek <= tag1_peek;
     tag2_high <= tag1_high && !tag1_peek;
     tag2_last <= tag1_last && !tag1_peek;
+    tag2_chain <= tag1_chain && !tag1_peek;
   end
 
   // Read data is registered as it leaves the SRAMs, before any logic.
@@ -704,19 +749,21 @@ module link_merge
 
   // FRONT PACKET OF THE BUFFER
   always_ff @(posedge clk) begin
-    if (rst || flush || pop_front) begin
+    if (rst || flush) begin
       front_state <= FRONT_EMPTY;
+    end else if (pop_front) begin
+      front_state <= chain_head ? FRONT_PEEK : FRONT_EMPTY;
     end else if (peek_issue) begin
       front_state <= FRONT_PEEK;
-    end else if (tag2_valid && tag2_peek) begin
+    end else if (tag2_valid && (tag2_peek || chain_decide)) begin
       front_state <= FRONT_KNOWN;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tag2_valid && tag2_peek) begin
-      front_seq <= read_data_q[F_TSEQ_LSB +: SEQ_W];
-      front_len <= read_data_q[F_LEN_LSB +: 4];
+    if (tag2_valid && (tag2_peek || chain_decide)) begin
+      front_seq <= chain_seq;
+      front_len <= chain_len;
     end
   end
 
@@ -860,6 +907,7 @@ module link_merge
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(out_valid && credits == '0));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(out_valid && out_flit[F_HT_LSB +: 2] == HT_HEAD && !credits_for_head));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(drain_start && out_source != OUT_NONE));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(chain_decide && owner != OWN_NONE));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(a_first && (owner == OWN_B || owner == OWN_BUFFER)));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(credit_return && credits == '1));
 

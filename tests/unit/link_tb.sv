@@ -1083,6 +1083,21 @@ module link_tb;
     finish_test("random");
   endtask
 
+  // After one damaged path B copy the buffer holds the following packets until path A's copy
+  // passes, and then drains them while the line goes on. It must drain short packets faster
+  // than the line brings them, or path A waits on every packet and gives them up. Fails with
+  // each buffered packet peeked only after the one before has left: 61 of 100 packets are lost.
+  task automatic test_bypass_catch_up();
+    start_test(80, 32, 1, 1'b1);
+    make_packets(100, 3);
+    for (int id = 0; id < 100; id++) begin
+      send(id, id == 4 ? HEAD_BITS : INTACT, INTACT);
+    end
+    run_line();
+    expect_count("packets from A", packets_a, 1, 1);
+    finish_test("bypass_catch_up");
+  endtask
+
   // FINDINGS OF THE PROTOCOL MODELS
   // Each scenario below was run once against a scratch copy of link_merge with its rule switched
   // off, and failed there as noted.
@@ -1286,6 +1301,7 @@ module link_tb;
     if (test == "all" || test == "rule_b_buffer") test_rule_b_buffer();
     if (test == "all" || test == "rule_b_fail") test_rule_b_fail();
     if (test == "all" || test == "align_loss") test_align_loss();
+    if (test == "all" || test == "bypass_catch_up") test_bypass_catch_up();
     if (test == "all" || test == "init_restart") test_init_restart();
     if (test == "all" || test == "init_restart_open") test_init_restart_open();
     if (test == "all" || test == "init_restart_flush") test_init_restart_flush();

@@ -107,3 +107,14 @@ wires estimated from placement, so they are estimates.
      - 0 router violations
      - 9,449
      - 56%
+   * - 2026-12-20 second sign-off (timing, layout, decks)
+     - 97d553b
+     - rx_port
+     - final, sign-off
+     - +50.9 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - none left after rerouting
+     - 0 (drc and routing pass)
+     - 9,470
+     - 56.2%

@@ -30,6 +30,12 @@ foreach item $detached {
 dict for {key iterms} $groups {
   hang_macro_clock $iterms [[block] findNet [lindex $key 1]] $macro_clock_levels $macro_clock_buffer
 }
+
+# BALANCE
+# A level with hardened blocks joins their clock pins to its trees here.
+if {[file exists flow/$design/balance.tcl]} {
+  source flow/$design/balance.tcl
+}
 set_dont_touch [concat $clock_muxes $clock_gates]
 detailed_placement
 check_placement
@@ -38,8 +44,14 @@ check_placement
 # The port budgets follow the tree's mean arrival at the registers. The
 # constraints take that mean at one corner, so they are read again in this
 # session of the slow corner alone, and the sessions with both corners read
-# them as written here.
+# them as written here. The first reading's port delays carry no reference
+# pin, and those given with -add_delay would stay beside the new ones, so
+# they are removed first.
 estimate_parasitics -placement
+foreach clock [all_clocks] {
+  unset_input_delay -clock $clock [all_inputs]
+  unset_output_delay -clock $clock [all_outputs]
+}
 set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)
 set_propagated_clock [all_clocks]

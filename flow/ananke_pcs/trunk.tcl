@@ -20,7 +20,8 @@ proc mean {values} {
 proc trunk_stage {clock stage x y input} {
   set name "clock_trunk_${clock}_$stage"
   set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $::trunk_buffer] $name]
-  set output [odb::dbNet_create [block] $name]
+  # A net named as a cell is refused by netlist readers.
+  set output [odb::dbNet_create [block] ${name}_out]
   $output setSigType CLOCK
   if {![string match tap_* $stage]} {
     lappend ::trunk_nets $output

@@ -28,7 +28,8 @@ ananke_pcs_BLACKBOXES := rx_port
 ananke_pcs_CLOCKS := core_clk $(call LANE_CLOCKS,15) scan_clk
 ananke_pcs_RESETS := core_rst_n cfg_rst_n $(subst clk,rst_n,$(call LANE_CLOCKS,15))
 VIEW_DIR := $(BUILD)/ananke_pcs/abstract
-ananke_pcs_VIEWS := $(VIEW_DIR)/rx_port.lef $(foreach corner,slow typical fast,$(VIEW_DIR)/rx_port_$(corner).lib)
+ananke_pcs_VIEWS := $(VIEW_DIR)/rx_port.lef $(foreach corner,slow typical fast,$(VIEW_DIR)/rx_port_$(corner).lib) $(VIEW_DIR)/rx_port_slow.arrival.tcl
+ananke_pcs_BLOCK_LAYOUTS := $(BUILD)/rx_port/final.gds
 FLOW_SCRIPTS := flow/platform.mk $(wildcard flow/common/*.tcl flow/scan/*.tcl)
 
 # CONTENT STAMPS
@@ -93,11 +94,11 @@ $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 # flow from the stage that it touches. The clock tree stage builds the trees
 # and reads the constraints again in one session, then repairs timing in a
 # second session with both corners.
-BACK_END_BLOCKS := rx_port
+BACK_END_BLOCKS := rx_port ananke_pcs
 
 define back_end_rules
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb FORCE
-	$$(call stamp,$$@,$$< flow/clock_tree.tcl flow/cts.tcl $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$($(1)_CONSTRAINTS),$$(LAYOUT_DONT_USE) $$(THREADS))
+	$$(call stamp,$$@,$$< flow/clock_tree.tcl flow/cts.tcl $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl $$(wildcard flow/$(1)/clock.tcl flow/$(1)/balance.tcl) $$($(1)_CONSTRAINTS) $$($(1)_VIEWS),$$(LAYOUT_DONT_USE) $$(THREADS))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$(call run_layout,$(1),clock_tree,$(BUILD)/$(1)/clock_tree.log)
@@ -115,19 +116,21 @@ $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/global_route.odb FORCE
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call run_layout,$(1),route,$(BUILD)/$(1)/route.log)
 
-$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/route.odb FORCE
-	$$(call stamp,$$@,$$< flow/final.tcl scripts/gds_merge.py $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl,$$(CELL_GDS) $$(KLAYOUT_TECH) $$(THREADS))
+# A hardened block's merged layout stands in for its abstract in the GDS.
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/route.odb $$($(1)_BLOCK_LAYOUTS) FORCE
+	$$(call stamp,$$@,$$< flow/final.tcl scripts/gds_merge.py $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl $$($(1)_VIEWS) $$($(1)_BLOCK_LAYOUTS),$$(CELL_GDS) $$(KLAYOUT_TECH) $$(THREADS))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
 	$$(call run_layout,$(1),final,$(BUILD)/$(1)/final.log)
 	$(PYTHON) scripts/gds_merge.py $(BUILD)/$(1)/final.def --tech $$(KLAYOUT_TECH) --lef $$(TECH_LEF) $$(CELL_LEFS) $$(SRAM_LEFS) \
-	  --gds $$(CELL_GDS) --allow-empty '$$(EMPTY_LAYOUTS)' --out $(BUILD)/$(1)/final.gds
+	  $$(filter %.lef,$$($(1)_VIEWS)) --gds $$(CELL_GDS) $$(if $$($(1)_BLOCK_LAYOUTS),--blocks $$($(1)_BLOCK_LAYOUTS)) \
+	  --allow-empty '$$(EMPTY_LAYOUTS)' --out $(BUILD)/$(1)/final.gds
 
 $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
 	@test -f $$@
 
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/picture.tcl
-	PICTURE_DEF=$$< PICTURE=$$@ PICTURE_LEFS= PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$$< PICTURE=$$@ PICTURE_LEFS='$$(filter %.lef,$$($(1)_VIEWS))' PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1
 
 # The table of arrivals comes from the layout tool, the figures against the
@@ -154,7 +157,7 @@ $(VIEW_DIR)/rx_port_%.lib: $(BUILD)/rx_port/final.odb flow/ananke_pcs/abstract.t
 	@mkdir -p $(VIEW_DIR)
 	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(call run_layout,rx_port,ananke_pcs/abstract,$(VIEW_DIR)/$*.log)
 
-$(VIEW_DIR)/rx_port.lef: $(VIEW_DIR)/rx_port_slow.lib
+$(VIEW_DIR)/rx_port.lef $(VIEW_DIR)/rx_port_slow.arrival.tcl: $(VIEW_DIR)/rx_port_slow.lib
 	@test -f $@
 
 .PHONY: views-ananke_pcs views-rx_port

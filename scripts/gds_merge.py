@@ -23,6 +23,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells'")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells")
     parser.add_argument("--allow-empty", default="^$", help="cells that may have no layout")
+    parser.add_argument("--blocks", nargs="*", default=[], help="merged layouts of hardened blocks, each named by its top cell")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -41,6 +42,12 @@ def main():
     for path in args.gds:
         library.read(path)
 
+    blocks = {}
+    for path in args.blocks:
+        block = db.Layout()
+        block.read(path)
+        blocks[block.top_cell().name] = path
+
     # CELL LAYOUTS
     # Each cell of a LEF macro drops the abstract that the DEF reader drew
     # and takes the cell's own layout; vias and the top stay as read.
@@ -54,10 +61,31 @@ def main():
             continue
         source = library.cell(cell.name)
         cell.clear()
+        if cell.name in blocks:
+            continue
         if source is None:
             (empty if allowed.search(cell.name) else missing).append(cell.name)
             continue
         cell.copy_tree(source)
+        merged += 1
+
+    # BLOCK LAYOUTS
+    # Each block's layout is read into the merged one as a whole. Its cells
+    # that the merged layout already holds (kit cells, and vias, whose names
+    # give their shapes) are kept as they are; the block's own cell, emptied
+    # above, is taken from its layout.
+    options = db.LoadLayoutOptions()
+    options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    for name, path in blocks.items():
+        cell = layout.cell(name)
+        if cell is None:
+            print(f"error: the layout has no instance of the block {name}", file=sys.stderr)
+            return 1
+        cell.ghost_cell = True
+        layout.read(path, options)
+        if layout.cell(name).is_empty():
+            print(f"error: {path} left the block {name} empty", file=sys.stderr)
+            return 1
         merged += 1
 
     if missing:

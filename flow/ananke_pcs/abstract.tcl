@@ -45,6 +45,15 @@ set file [open $out/rx_port_$corner.latency.txt w]
 puts $file $latency
 close $file
 
+# The mean arrival at the registers behind each clock pin, midway between
+# early and late as the port budgets take it. The top balances its own
+# registers to the partition pin's arrival plus this mean.
+set file [open $out/rx_port_$corner.arrival.tcl w]
+foreach clock {CORE_CLK CFG_CLK} {
+  puts $file [format "set partition_arrival(%s) %.1f" $clock [mean_clock_arrival $clock]]
+}
+close $file
+
 # ABSTRACT
 # Every layer that the partition uses is blocked over its whole area, so the
 # top routes over it on M7 alone.

@@ -1,11 +1,17 @@
 set design ananke_pcs
 
 # PARTITION VIEWS
-# The placed partition's abstract and its slow model, so the top's figures
-# through a partition are estimates until the partition is routed.
+# The routed partition's abstract and its timing models. A session with both
+# corners takes each corner's own model, since the slow one would give hold
+# at FF the slow clock-to-output.
 set partition_master rx_port
 read_lef $env(BLOCK_DIR)/abstract/rx_port.lef
-read_liberty $env(BLOCK_DIR)/abstract/rx_port_slow.lib
+if {[sta::multi_corner]} {
+  read_liberty -corner slow $env(BLOCK_DIR)/abstract/rx_port_slow.lib
+  read_liberty -corner fast $env(BLOCK_DIR)/abstract/rx_port_fast.lib
+} else {
+  read_liberty $env(BLOCK_DIR)/abstract/rx_port_slow.lib
+}
 
 # FLOORPLAN
 # Outline, bands and macro origins step in 2.16 um, eight rows and 45 M4
@@ -60,6 +66,7 @@ set clock_layers M4-M7
 
 # CLOCKS
 set test_clock_ports {scan_clk test_mode}
+set root_clock_port core_clk
 set asynchronous_inputs {core_rst_n cfg_rst_n rx_lane_rst_n*}
 
 # TRUNK
@@ -80,3 +87,36 @@ set chain_end_clock core_clk
 # PLACEMENT
 set place_density 0.60
 set slvt_share_limit 0.25
+
+# CLOCK TREE
+# Trees grow below the trunk's eight tap nets and the four retry gates only,
+# so the trunk stays as placed. They are estimated on M5, as the partition's.
+set clock_estimate_layer M5
+set functional_clock_ports {}
+# The transmitters' registers spread over the whole north band. Leaves of
+# at most 20 um and 80 ps of slew at SS keep their clock pins sharp; sign-off
+# holds them to 60 ps at TT.
+set cts_args {-buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL -max_skew 30 -sink_clustering_size 32 -sink_clustering_max_diameter 20 -max_slew 80}
+set macro_clock_pins {clk}
+set macro_clock_buffer BUFx16f_ASAP7_75t_SL
+set macro_clock_levels 3
+set balance_buffer BUFx12f_ASAP7_75t_SL
+set scan_clock_port scan_clk
+set port_clock_buffer BUFx16f_ASAP7_75t_SL
+set divider_scan_buffer BUFx2_ASAP7_75t_R
+set balance_stage_limit 16
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 10
+# Delay cells for hold, barred elsewhere with the other weak cells
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# ROUTING
+set routing_adjustment 0.25
+# The crossbar ports and the transmitters' CRC paths still miss setup by up
+# to about 140 ps at global route (run record of the top's first routing),
+# and routing does not close them. The gate lets the top reach a final
+# database for flat timing and sign-off while they are worked on.
+set route_setup_gate 150
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

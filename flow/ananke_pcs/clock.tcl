@@ -1,0 +1,114 @@
+set row_height [microns [[[lindex [[block] getRows] 0] getSite] getHeight]]
+
+# RETRY GATES
+# The floorplan put each retry gate in the north band's second row, above
+# its port's tap. It moves up three rows, so that its enable register and
+# the cells between them fit in the rows below it and still inside the
+# transmitter's region.
+set gate_lift 3
+set clock_gates [instances_of ICG*]
+foreach gate $clock_gates {
+  regsub {_(R|L|SL)$} [[$gate getMaster] getName] _$clock_path_flavour master
+  swap_master $gate $master
+  lassign [inst_center $gate] x y
+  $gate setPlacementStatus PLACED
+  place_in_row $gate $x [expr {$y + $gate_lift * $row_height}]
+  place_enable_beside $gate $row_height
+}
+
+# The trunk script keeps the test muxes.
+set clock_muxes {}
+
+# PARTITION CLOCK PINS AND RETRY GATES
+# The tree builder would hang each partition's clock pin some buffers down
+# its tap's tree, and each retry gate among the registers, which would put
+# the gate's own tree about 100 ps after them. Both come off before the
+# trees are built and go back onto the tap nets afterwards, so that every
+# partition is clocked straight from its tap; the top's registers are then
+# balanced to it.
+set tap_nets {}
+foreach inst [[block] getInsts] {
+  if {[string match clock_trunk_*_tap_* [$inst getName]]} {
+    lappend tap_nets [output_net $inst]
+  }
+}
+set partition_pins {}
+set tap_gates {}
+foreach net $tap_nets {
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $partition_master} {
+      lappend partition_pins [list $iterm [[driver_of $net] getInst]]
+    } elseif {$inst in $clock_gates} {
+      lappend tap_gates [list $iterm [[driver_of $net] getInst]]
+    } else {
+      continue
+    }
+    $iterm disconnect
+  }
+}
+
+# DIVIDER
+# The divider flop is clocked at the trunk root, about 300 ps at FF ahead of
+# the next flop in its scan chain, and its output net is part of CFG_CLK's
+# source, where timing repair adds nothing. Its scan load therefore gets a
+# buffer of its own, behind which hold repair can add delay.
+set divider {}
+foreach iterm [net_loads [[block] findNet clock_trunk_core_source]] {
+  if {[is_register [$iterm getInst]]} {
+    set divider [$iterm getInst]
+  }
+}
+foreach iterm [[output_net $divider] getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+    insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins "[[$iterm getInst] getName]/SI"] \
+      -buffer_cell $divider_scan_buffer -buffer_name divider_scan -net_name divider_scan_out
+    puts "Clock: [[$iterm getInst] getName]/SI behind a buffer of its own"
+  }
+}
+
+# TREE NETS
+# The gates' nets come first, so that each tap's tree is balanced with the
+# tree behind its gate already built. A tap that only fed its partition
+# gets no tree.
+set tree_nets {}
+foreach gate $clock_gates {
+  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+foreach net $tap_nets {
+  if {[llength [net_loads $net]] || [llength [$net getBTerms]]} {
+    lappend tree_nets [$net getName]
+  }
+}
+
+# SCAN CLOCK
+# The scan clock pin gets a buffer of its own, which drives the two test
+# muxes beside it and a tree across the die to the partitions' scan_clk
+# pins.
+set scan_port [[block] findBTerm $scan_clock_port]
+lassign [$scan_port getFirstPinLocation] found x y
+set scan_at [list [microns $x] [microns $y]]
+set scan_loads [lmap iterm [net_loads [$scan_port getNet]] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+# The muxes and partitions are kept from every change, which also stops a
+# buffer ahead of them, so that guard is lifted for the insertions.
+set kept {}
+foreach iterm [net_loads [$scan_port getNet]] {
+  set inst [$iterm getInst]
+  if {[$inst isDoNotTouch]} {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
+}
+insert_buffer -net [[$scan_port getNet] getName] -load_pins [get_pins $scan_loads] -buffer_cell $port_clock_buffer \
+  -location $scan_at -buffer_name ${scan_clock_port}_port -net_name ${scan_clock_port}_port_out
+set scan_net [output_net [[lindex [net_loads [$scan_port getNet]] 0] getInst]]
+set scan_pins [lmap inst [instances_of $partition_master] { string cat [$inst getName] / $scan_clock_port }]
+insert_buffer -net [$scan_net getName] -load_pins [get_pins $scan_pins] -buffer_cell $port_clock_buffer \
+  -location $scan_at -buffer_name ${scan_clock_port}_partitions -net_name ${scan_clock_port}_partitions_out
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+set scan_tree [[[[block] findInst [lindex [split [lindex $scan_pins 0] /] 0]] findITerm $scan_clock_port] getNet]
+lappend tree_nets [$scan_tree getName]
+puts "Clock: trees below [llength $tree_nets] nets: $tree_nets"
+lappend cts_args -clk_nets $tree_nets

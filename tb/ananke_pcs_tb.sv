@@ -220,9 +220,11 @@ module tb;
       forever begin
         cycles(progress_period);
         for (int p = 0; p < PORTS; p++)
-          $display("@%0d port %0d: peer sent %0d, crossbar took %0d good (%0d flits, %0d error tails); crossbar sent %0d, peer took %0d; %0d transmit credits",
-                   core_cycle, p, peer[p].next_index, xbar[p].good_packets, xbar[p].flits, xbar[p].error_tails,
-                   xbar[p].tx_next_index, peer[p].rx_accepted, xbar[p].tx_credits);
+          $display("@%0d port %0d: peer sent %0d (%0d replays), crossbar took %0d good (%0d flits, %0d error tails); crossbar sent %0d, peer took %0d (%0d of %0d flits replayed, %0d stale); %0d transmit credits",
+                   core_cycle, p, peer[p].next_index, peer[p].replays_started, xbar[p].good_packets, xbar[p].flits,
+                   xbar[p].error_tails, xbar[p].tx_next_index, peer[p].rx_accepted,
+                   peer[p].rx_data_flits - peer[p].rx_first_flits, peer[p].rx_data_flits, peer[p].rx_stale,
+                   xbar[p].tx_credits);
       end
   end
 
@@ -582,7 +584,7 @@ module tb;
         slot_codeword[p].push_back(codeword);
         slot_block[p].push_back(position);
         if (position == 0) codeword_errors(p, codeword, 7, 0);
-        else flit_error(p, index, 0, 1 + 64 * (position % 4) + 17);
+        else flit_error(p, index, 0, 1 + 48 + position % 16);   // CRC-H field: the bypass copy is never forwarded
         codeword += 3;
         index++;
       end
@@ -661,7 +663,11 @@ module tb;
 
     cycles(5000);
     drain(12000);
-    for (int p = 0; p < PORTS; p++) check_counters(p, 1'b1, p < 2);
+    for (int p = 0; p < PORTS; p++) begin
+      if (bit_error_index[p].size() != 0 || error_symbols[p].size() != 0)
+        fail($sformatf("port %0d: scheduled line errors were never applied", p));
+      check_counters(p, 1'b1, p < 2);
+    end
   endtask
 
   // A packet destroyed on both paths behind later packets that fill the bypass
@@ -746,33 +752,49 @@ module tb;
     longint sent_cycle;
     longint start;
     int replays_before[PORTS];
+    int acks_before[PORTS];
     int value;
 
     bring_up();
 
-    // one-way traffic into the design, the last ACK-only from the design lost
+    // ack_lost_one_way: one-way traffic into the design with every ACK-only
+    // packet from the design lost for longer than the peer's timer, so the
+    // peer replays packets that the design already holds
     for (int p = 0; p < PORTS; p++) peer[p].packets_to_send = 12;
     traffic(1'b1, 1'b0);
-    cycles(400);
-    for (int p = 0; p < PORTS; p++) peer[p].drop_ack_only_rx = 1 + p % 2;
-    drain(8000);
-    for (int p = 0; p < PORTS; p++)
-      if (peer[p].replays_started == 0) fail($sformatf("port %0d peer never replayed after losing an ACK-only packet", p));
+    cycles(300);
+    for (int p = 0; p < PORTS; p++) peer[p].drop_ack_only_rx = 1 << 20;
+    cycles(1700);
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].drop_ack_only_rx = 0;
+      replays_before[p] = peer[p].replays_started;
+      if (replays_before[p] == 0) fail($sformatf("port %0d peer never replayed while its acknowledgments were lost", p));
+    end
+    drain(4000);
 
-    // one-way traffic out of the design, the peer's ACK-only lost on the lanes
+    // ACK-only packets repeat every interval while the design sends nothing
+    for (int p = 0; p < PORTS; p++) acks_before[p] = peer[p].rx_acks_only;
+    cycles(1280);
+    for (int p = 0; p < PORTS; p++)
+      if (peer[p].rx_acks_only - acks_before[p] < 8)
+        fail($sformatf("port %0d sent %0d ACK-only packets in 1280 idle cycles at a 128-cycle interval", p,
+                       peer[p].rx_acks_only - acks_before[p]));
+
+    // one-way traffic out of the design with the peer's ACK-only packets lost
+    // for longer than the design's timer
     for (int p = 0; p < PORTS; p++) begin
       tx_read(p, T_REPLAYS, replays_before[p]);
       xbar[p].tx_packets_left = 8;
-      peer[p].ack_delay = 200;
     end
     traffic(1'b0, 1'b1);
-    cycles(300);
-    for (int p = 0; p < PORTS; p++) peer[p].drop_ack_only_tx = 1;
-    drain(8000);
+    cycles(100);
+    for (int p = 0; p < PORTS; p++) peer[p].drop_ack_only_tx = 1 << 20;
+    cycles(1500);
+    for (int p = 0; p < PORTS; p++) peer[p].drop_ack_only_tx = 0;
+    drain(6000);
     for (int p = 0; p < PORTS; p++) begin
       tx_read(p, T_REPLAYS, value);
-      if (value == replays_before[p]) fail($sformatf("port %0d did not replay after its acknowledgment was lost", p));
-      peer[p].ack_delay = 24;
+      if (value == replays_before[p]) fail($sformatf("port %0d did not replay while its acknowledgments were lost", p));
     end
 
     // first packet after an idle gap longer than the timeout, lost on the way;

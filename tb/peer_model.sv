@@ -80,6 +80,8 @@ module peer_model #(
   logic [255:0] rx_flits[16];
   int          rx_count;
   bit          rx_dropping;
+  bit          rx_gap;                       // a packet was dropped on purpose and not yet accepted again
+  logic [11:0] rx_gap_seq;
   bit          rx_resync;                    // after our own restart, duplicates of unacknowledged packets may come
   int          rx_newest_epoch;
   int          rx_newest_index;
@@ -690,6 +692,7 @@ module peer_model #(
   function automatic void restart_receive();
     r_exp = '0;
     r_seq = 12'hFFF;
+    rx_gap = 1'b0;
     rx_resync = 1'b1;
   endfunction
 
@@ -736,6 +739,7 @@ module peer_model #(
       peer[PORT].rx_accepted++;
       r_seq = tseq;
       r_exp = seq_add(tseq, 1);
+      if (rx_gap && seq_diff(r_exp, rx_gap_seq) > 0) rx_gap = 1'b0;
       ack_owed = 1'b1;
     end else if (seq_diff(tseq, r_exp) < 0) begin
       if (epoch == peer[PORT].rx_expect_epoch && index >= peer[PORT].rx_expect_index)
@@ -743,8 +747,7 @@ module peer_model #(
       peer[PORT].rx_stale++;
       ack_owed = 1'b1;
     end else begin
-      if (peer[PORT].drop_packets_rx == 0 && !rx_dropping)
-        fail($sformatf("T-Seq %0d ahead of R_Exp %0d with nothing lost", tseq, r_exp));
+      if (!rx_gap) fail($sformatf("T-Seq %0d ahead of R_Exp %0d with nothing lost", tseq, r_exp));
       peer[PORT].rx_ahead++;
       ack_owed = 1'b1;
     end
@@ -812,6 +815,8 @@ module peer_model #(
       if (rx_dropping) begin
         peer[PORT].drop_packets_rx--;
         rx_dropping = 1'b0;
+        if (!rx_gap) rx_gap_seq = rx_flits[0][19:8];
+        rx_gap = 1'b1;
         return;
       end
       if (design_restarting && peer[PORT].link_state == LINK_RUN)

@@ -21,13 +21,11 @@ module xbar_model #(
   int          rx_return_timer;
   int          rx_wait;
   bit          rx_was_reset;
-  logic [255:0] rx_head;
+  logic [255:0] rx_flits[16];
   int          rx_count;
-  int          rx_index;
-  logic [31:0] rx_crc;
+  longint      rx_head_cycle;
   bit          resync;                       // after our end restarted, take the next packet as the start
   int          last_good_index;
-  int          heads_seen[int];
 
   // VECTOR CHECKS
   int          vector_position;
@@ -49,53 +47,54 @@ module xbar_model #(
   endfunction
 
   // RECEIVE CHECKS
+  // A forwarded copy may carry damage until its tail: it is checked on the fly
+  // for form only, and in full when it ends without the error flag.
   function automatic void open_packet(logic [255:0] flit);
-    int index;
-    longint latency;
-    rx_head = flit;
+    rx_flits[0] = flit;
     rx_count = 1;
+    rx_head_cycle = core_cycle;
     xbar[PORT].rx_in_packet = 1'b1;
-    index = int'(flit[95:64]);
-    rx_index = index;
-    xbar[PORT].rx_open_index = index;
-    rx_crc = crc32_bytes(32'hFFFF_FFFF, flit, 32);
+    xbar[PORT].rx_open_index = int'(flit[95:64]);
     if (flit[1:0] != HT_HEAD) fail($sformatf("packet starts with HT %b", flit[1:0]));
     if (!head_crc_good(flit)) fail("forwarded head with a bad CRC-H");
-    if (flit[127:96] != stream_tag(0, PORT, 0) || !payload_matches(flit, flit[127:96], index, 0, int'(flit[35:32])))
-      fail($sformatf("head of packet %0d differs from what the peer sent", index));
-    if (flit[35:32] < 3) fail("head with Len below 3");
-    if (sent_tseq[PORT].exists(index) && int'(flit[19:8]) != sent_tseq[PORT][index])
-      fail($sformatf("packet %0d delivered with T-Seq %0d, the peer now numbers it %0d", index, flit[19:8],
-                     sent_tseq[PORT][index]));
-
-    if (xbar[PORT].measure_latency && head_ready_cycle[PORT].exists(index)) begin
-      latency = core_cycle - head_ready_cycle[PORT][index];
-      if (head_damaged[PORT].exists(index) || heads_seen.exists(index)) begin
-        xbar[PORT].corrected_heads++;
-        if (latency > xbar[PORT].worst_corrected) xbar[PORT].worst_corrected = latency;
-      end else begin
-        xbar[PORT].bypass_heads++;
-        if (latency > xbar[PORT].worst_bypass) xbar[PORT].worst_bypass = latency;
-      end
-    end
-    heads_seen[index] = 1;
+    if (flit[35:32] < 3) fail("forwarded head with Len below 3");
   endfunction
 
   function automatic void close_packet(bit error_flag);
+    logic [255:0] head;
+    logic [31:0] crc;
     int length;
     int index;
+    longint latency;
     rx_return_owed += rx_held;
     rx_held = 0;
-    length = int'(rx_head[35:32]);
-    index = rx_index;
     xbar[PORT].rx_in_packet = 1'b0;
+    head = rx_flits[0];
+    length = int'(head[35:32]);
+    index = int'(head[95:64]);
     if (error_flag) begin
       xbar[PORT].error_tails++;
       return;
     end
-    if (rx_count != length) fail($sformatf("packet %0d closed after %0d of %0d flits without the error flag",
-                                           index, rx_count, length));
-    if (rx_crc != rx_flit[255:224] && rx_count == length) fail($sformatf("packet %0d delivered with a bad CRC-P", index));
+
+    if (rx_count != length) begin
+      fail($sformatf("packet %0d ended after %0d of %0d flits without the error flag", index, rx_count, length));
+      return;
+    end
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < length - 1; i++) crc = crc32_bytes(crc, rx_flits[i], 32);
+    crc = crc32_bytes(crc, rx_flits[length - 1], 28);
+    if (crc != rx_flits[length - 1][255:224]) fail($sformatf("packet %0d delivered with a bad CRC-P", index));
+    if (head[127:96] != stream_tag(0, PORT, 0)) fail($sformatf("packet %0d delivered with a wrong tag", index));
+    for (int i = 0; i < length; i++)
+      if (!payload_matches(rx_flits[i], head[127:96], index, i, length))
+        fail($sformatf("flit %0d of delivered packet %0d differs from what the peer sent", i, index));
+    for (int i = 1; i < length; i++)
+      if (rx_flits[i][1:0] != (i == length - 1 ? HT_TAIL : HT_BODY))
+        fail($sformatf("flit %0d of delivered packet %0d has HT %b", i, index, rx_flits[i][1:0]));
+    if (sent_tseq[PORT].exists(index) && int'(head[19:8]) != sent_tseq[PORT][index])
+      fail($sformatf("packet %0d delivered with T-Seq %0d, the peer now numbers it %0d", index, head[19:8],
+                     sent_tseq[PORT][index]));
 
     if (resync) begin
       if (index > last_good_index + 1)
@@ -112,10 +111,23 @@ module xbar_model #(
     xbar[PORT].expect_index = index + 1;
     last_good_index = index;
     xbar[PORT].good_packets++;
+    xbar[PORT].good_flits += length;
+    if (xbar[PORT].window_open) xbar[PORT].window_flits += length;
+
+    // a head whose block was hit on the line can only come whole by the corrected path
+    if (xbar[PORT].measure_latency && head_ready_cycle[PORT].exists(index)) begin
+      latency = rx_head_cycle - head_ready_cycle[PORT][index];
+      if (head_damaged[PORT].exists(index)) begin
+        xbar[PORT].corrected_heads++;
+        if (latency > xbar[PORT].worst_corrected) xbar[PORT].worst_corrected = latency;
+      end else begin
+        xbar[PORT].bypass_heads++;
+        if (latency > xbar[PORT].worst_bypass) xbar[PORT].worst_bypass = latency;
+      end
+    end
   endfunction
 
   function automatic void take_flit(logic [255:0] flit, logic error_flag);
-    int length;
     if (xbar[PORT].rx_credits_out <= 0) fail("xbar_rx flit without a credit");
 
     // The pulse driven half a cycle ago cannot have reached the decision.
@@ -126,7 +138,6 @@ module xbar_model #(
     if (xbar[PORT].rx_hold_open) rx_held++;
     else rx_return_owed++;
     xbar[PORT].flits++;
-    if (xbar[PORT].window_open) xbar[PORT].window_flits++;
 
     if (error_flag && flit[1:0] != HT_TAIL) fail("error flag on a flit that is not a tail");
 
@@ -139,33 +150,19 @@ module xbar_model #(
       open_packet(flit);
       return;
     end
-
     if (flit[1:0] == HT_HEAD || flit[1:0] == HT_CONTROL) begin
-      fail($sformatf("head inside open packet %0d", rx_index));
+      fail($sformatf("head inside open packet %0d", xbar[PORT].rx_open_index));
       open_packet(flit);
       return;
     end
-    rx_count++;
-    length = int'(rx_head[35:32]);
-    if (error_flag) begin
-      close_packet(1'b1);
-      return;
-    end
-    if (rx_count > length) begin
-      fail($sformatf("packet %0d runs past its Len", rx_index));
+    if (rx_count >= 16) begin
+      fail($sformatf("packet %0d runs past 16 flits", xbar[PORT].rx_open_index));
       xbar[PORT].rx_in_packet = 1'b0;
       return;
     end
-    if (!payload_matches(flit, rx_head[127:96], rx_index, rx_count - 1, length))
-      fail($sformatf("flit %0d of packet %0d differs from what the peer sent", rx_count - 1, rx_index));
-    if (rx_count < length) begin
-      if (flit[1:0] != HT_BODY) fail($sformatf("flit %0d of packet %0d has HT %b", rx_count - 1, rx_index, flit[1:0]));
-      rx_crc = crc32_bytes(rx_crc, flit, 32);
-    end else begin
-      if (flit[1:0] != HT_TAIL) fail($sformatf("last flit of packet %0d is not a tail", rx_index));
-      rx_crc = crc32_bytes(rx_crc, flit, 28);
-      close_packet(1'b0);
-    end
+    rx_flits[rx_count] = flit;
+    rx_count++;
+    if (error_flag || flit[1:0] == HT_TAIL) close_packet(error_flag);
   endfunction
 
   // VECTOR CHECKS

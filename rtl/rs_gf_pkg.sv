@@ -11,53 +11,36 @@ package rs_gf_pkg;
     return {value[8:0], 1'b0} ^ (value[9] ? GF_REDUCE : 10'h000);
   endfunction
 
-  // shift-and-add product, for constants worked out at elaboration
-  function automatic gf_t gf_product_slow(gf_t a, gf_t b);
-    gf_t result;
-    gf_t shifted;
-    result = '0;
-    shifted = a;
-    for (int i = 0; i < 10; i++) begin
-      if (b[i]) begin
-        result = result ^ shifted;
-      end
-      shifted = gf_times_x(shifted);
+  // Powers of alpha, worked out once at elaboration. Every constant of the
+  // decoder is a lookup here, so no tool unrolls a loop per use.
+  typedef logic [GF_ORDER-1:0][9:0] gf_table_t;
+
+  function automatic gf_table_t gf_power_table();
+    gf_table_t powers;
+    powers[0] = 10'd1;
+    for (int m = 1; m < GF_ORDER; m++) begin
+      powers[m] = gf_times_x(powers[m-1]);
     end
-    return result;
+    return powers;
   endfunction
 
-  // Square and multiply, so that an elaboration-time power costs at most ten
-  // steps and the tools' loop-unroll limits are not reached.
+  localparam gf_table_t GF_POWERS = gf_power_table();
+
   function automatic gf_t gf_power(int exponent);
-    gf_t result;
-    gf_t square;
     int reduced;
     reduced = exponent % GF_ORDER;
     if (reduced < 0) begin
       reduced = reduced + GF_ORDER;
     end
-    result = 10'd1;
-    square = 10'd2;
-    for (int step = 0; step < 10; step++) begin
-      if (reduced[step]) begin
-        result = gf_product_slow(result, square);
-      end
-      square = gf_product_slow(square, square);
-    end
-    return result;
+    return GF_POWERS[reduced];
   endfunction
 
   // bit j of x^m mod the field polynomial, over the 100 partial products a[i] & b[k]
   function automatic logic [99:0] gf_product_mask(int bit_index);
     logic [99:0] mask;
-    gf_t monomial [19];
-    monomial[0] = 10'd1;
-    for (int m = 1; m < 19; m++) begin
-      monomial[m] = gf_times_x(monomial[m-1]);
-    end
     for (int i = 0; i < 10; i++) begin
       for (int k = 0; k < 10; k++) begin
-        mask[10*i+k] = monomial[i+k][bit_index];
+        mask[10*i+k] = GF_POWERS[i+k][bit_index];
       end
     end
     return mask;

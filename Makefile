@@ -30,6 +30,7 @@ ananke_pcs_RESETS := core_rst_n cfg_rst_n $(subst clk,rst_n,$(call LANE_CLOCKS,1
 VIEW_DIR := $(BUILD)/ananke_pcs/abstract
 ananke_pcs_VIEWS := $(VIEW_DIR)/rx_port.lef $(foreach corner,slow typical fast,$(VIEW_DIR)/rx_port_$(corner).lib) $(VIEW_DIR)/rx_port_slow.arrival.tcl
 ananke_pcs_BLOCK_LAYOUTS := $(BUILD)/rx_port/final.gds
+FLAT_DIR := $(BUILD)/ananke_pcs/flat
 FLOW_SCRIPTS := flow/platform.mk $(wildcard flow/common/*.tcl flow/scan/*.tcl)
 
 # CONTENT STAMPS
@@ -163,6 +164,31 @@ $(VIEW_DIR)/rx_port.lef $(VIEW_DIR)/rx_port_slow.arrival.tcl: $(VIEW_DIR)/rx_por
 .PHONY: views-ananke_pcs views-rx_port
 views-ananke_pcs: $(ananke_pcs_VIEWS)
 views-rx_port: $(ananke_pcs_VIEWS)
+
+# FLAT TIMING
+# The top with each partition's netlist and extracted wires, every mode at
+# both corners, one session each (about 5 GB and 16 minutes; make -j2 runs
+# two at once). A session's log is kept whatever it finds, and the target
+# fails when any session missed timing. FLAT_SDC_DIR names another folder of
+# constraints with the same files.
+STA ?= sta
+FLAT_SDC_DIR ?= constraints/ananke_pcs
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+FLAT_INPUTS := $(BUILD)/rx_port/final.v $(BUILD)/rx_port/final.spef $(BUILD)/ananke_pcs/final.v $(BUILD)/ananke_pcs/final.spef
+FLAT_ENV := FLAT_NETLISTS='$(BUILD)/rx_port/final.v $(BUILD)/ananke_pcs/final.v' FLAT_TOP=ananke_pcs \
+  FLAT_SPEF=$(BUILD)/ananke_pcs/final.spef FLAT_BLOCK=rx_port FLAT_BLOCK_SPEF=$(BUILD)/rx_port/final.spef
+
+$(FLAT_DIR)/%.log: $(FLAT_INPUTS) flow/flat_timing.tcl flow/flat_netlists.tcl $(wildcard $(FLAT_SDC_DIR)/*.sdc)
+	@mkdir -p $(FLAT_DIR)
+	$(FLAT_ENV) FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
+	  FLAT_SDC=$(FLAT_SDC_DIR)/$(firstword $(subst _, ,$*)).sdc FLAT_REPORT=$(FLAT_DIR)/$* \
+	  $(STA) -no_init -no_splash -exit flow/flat_timing.tcl > $@.run 2>&1; echo "Exit: $$?" >> $@.run
+	mv $@.run $@
+
+.PHONY: flat-timing
+flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_RUNS)))
+	@status=0; for log in $^; do grep -h '^Flat: .* WNS' $$log || { echo "$$log: no result"; status=1; }; \
+	  grep -q '^Exit: 0$$' $$log || status=1; done; exit $$status
 
 # CLOCK TRUNK AT PLACEMENT
 $(BUILD)/ananke_pcs/trunk.txt: $(BUILD)/ananke_pcs/place.odb flow/ananke_pcs/trunk_report.tcl

@@ -1,0 +1,24 @@
+set flat_mode $env(FLAT_MODE)
+set flat_corner $env(FLAT_CORNER)
+
+# VIEWS OF ONE CORNER
+set cell_libs [dict get [list slow $env(SLOW_CELL_LIBS) fast $env(FAST_CELL_LIBS)] $flat_corner]
+foreach lib [concat $cell_libs $env(SRAM_LIBS)] {
+  read_liberty $lib
+}
+
+# NETLISTS AND PARASITICS
+# Each instance of a hardened block takes the block's own extracted wires.
+foreach netlist $env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $env(FLAT_TOP)
+read_spef $env(FLAT_SPEF)
+foreach cell [get_cells -filter "ref_name == $env(FLAT_BLOCK)" *] {
+  read_spef -path [get_full_name $cell] $env(FLAT_BLOCK_SPEF)
+}
+
+# The constraints scale the neighbours' latency by the corner, and take the
+# port budgets from the built trees.
+set ::SIGNOFF_ROLE $flat_corner
+set ::clock_tree_built 1

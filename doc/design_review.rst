@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second review of the
-plan reported six further cases (S1 to S6). Each row gives the failing case,
+plan reported six further cases (S1 to S6). The unit benches of the link
+layer and of the transmitter pass every case named below; the top-level
+bench runs are listed as open in the sign-off's pending list until they
+pass. Each row gives the failing case,
 its severity, the fix that the plan now carries, and the bench run or flow run
 that covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -197,38 +200,38 @@ Second review
      - When path A reaches a head ahead of R_Exp and path B neither holds nor
        forwards packet R_Exp, the path A packet is discarded and the bypass
        buffer emptied, so the replay is accepted.
-     - merge pipeline model, ``dualloss``
+     - merge pipeline model, ``dualloss``, unit bench of the link layer (``test_rule_a``)
    * - S2
      - Under full load with one lost packet the replay buffer fills before the
        timer expires and the replay waits for a tail that has no free entry.
      - serious
      - One crossbar credit per free replay entry, and the crossbar starts a
        packet only with 15 credits, so every started packet can finish.
-     - ``replay``, bench assertion on the crossbar model
+     - ``replay``, bench assertion on the crossbar model, the transmitter's unit bench (``test_overwrite``, ``test_expiry``)
    * - S3
      - Flits granted before a replay arrive back to back during replay reads,
        one is lost, and the CRC inserted after the buffer hides it.
      - serious
      - The crossbar sends at most one flit in any two cycles and replay reads
        are at least two cycles apart.
-     - ``replay``, RTL assertion in ``gbn_tx``
+     - ``replay``, RTL assertion in ``gbn_tx``, the transmitter's unit bench (``test_expiry`` at each flit position)
    * - S4
      - The corrected copy is discarded as stale while the buffered bypass copy
        of the same packet still owns R_Exp and then fails CRC-P.
      - serious
      - While path B owns R_Exp, path A stalls at a head with the same number
        and forwards it if path B fails.
-     - merge pipeline model, ``dualloss``
+     - merge pipeline model, ``dualloss``, unit bench of the link layer (``test_rule_b_buffer``, ``test_rule_b_fail``)
    * - S5
      - A reset of one end loses packets silently or blocks the link, because
        nothing realigns the sequence numbers with the peer.
      - serious
      - A link-start exchange of INIT packets after every core or port reset,
        with renumbering of the replay buffer on a peer restart.
-     - message model, ``init``
+     - message model, ``init``, the transmitter's unit bench (``test_restart``, ``test_init_stale_answer``), unit bench of the link layer (``test_init_restart``)
    * - S6
      - Loss of lane alignment leaves a forwarded packet open at the crossbar.
      - serious
      - Loss of alignment reaches the link layer as a lost block after the flits
        in the pipeline, so the packet is closed with an error tail.
-     - ``resets``, ``align``
+     - ``resets``, unit bench of the link layer (``test_align_loss``)

@@ -114,9 +114,10 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 
 # ROUTING
 set routing_adjustment 0.25
-# The crossbar ports and the transmitters' CRC paths still miss setup by up
-# to about 140 ps at global route (run record of the top's first routing),
-# and routing does not close them. The gate lets the top reach a final
+# The crossbar's xbar_tx_valid paths into the intake registers miss setup by
+# up to about 220 ps at global route, because hold repair pads the same
+# registers' D pins for xbar_tx_flit (run record ananke_pcs routing and flat
+# timing). Routing does not close them; the gate lets the top reach a final
 # database for flat timing and sign-off while they are worked on.
-set route_setup_gate 150
+set route_setup_gate 250
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

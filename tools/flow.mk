@@ -64,3 +64,10 @@ cd $$(realpath $(BUILD)/$(1)/equivalence) && $(EQUIVALENCE_TOOL) --config job.ya
   || { tail -30 equivalence.log; exit 1; }
 tail -5 $(BUILD)/$(1)/equivalence/equivalence.log
 endef
+
+# TOOLS ON THE PATH
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATION_TOOL) $(EQUIVALENCE_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done

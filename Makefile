@@ -78,13 +78,13 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$(1)/place.def PICTURE=$$@ PICTURE_LEFS='$$(filter %.lef,$$($(1)_VIEWS))' QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) eqcheck-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) equivalence-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1): $(BUILD)/$(1)/place.odb
 picture-$(1): $(BUILD)/$(1)/place.png
 
-eqcheck-$(1): $(BUILD)/$(1)/place.odb
+equivalence-$(1): $(BUILD)/$(1)/place.odb
 	$$(call run_equivalence,$(1),$(1),$$($(1)_RTL),$$($(1)_BLACKBOXES),$$($(1)_CLOCKS),$$($(1)_RESETS))
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
@@ -213,7 +213,7 @@ SIGNOFF ?= signoff
 CI_LEVELS := ananke_pcs rx_port
 
 .PHONY: ci ci-model ci-function ci-early
-ci: ci-model ci-function ci-flow eqcheck-rx_port ci-early
+ci: ci-model ci-function ci-flow equivalence-rx_port ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/model

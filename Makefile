@@ -30,7 +30,17 @@ ananke_pcs_RESETS := core_rst_n cfg_rst_n $(subst clk,rst_n,$(call LANE_CLOCKS,1
 VIEW_DIR := $(BUILD)/ananke_pcs/abstract
 ananke_pcs_VIEWS := $(VIEW_DIR)/rx_port.lef $(foreach corner,slow typical fast,$(VIEW_DIR)/rx_port_$(corner).lib) $(VIEW_DIR)/rx_port_slow.arrival.tcl
 ananke_pcs_BLOCK_LAYOUTS := $(BUILD)/rx_port/final.gds
+
+# CLOCK REPORTS
+# The partition's from its own database. The top's arrivals are flat, one
+# session a corner, and each level's own table names every pin's region.
 FLAT_DIR := $(BUILD)/ananke_pcs/flat
+rx_port_CLOCK_TABLES := $(BUILD)/rx_port/clock_arrivals.tsv
+rx_port_CLOCK_REPORT_ARGS := $(BUILD)/rx_port/clock_arrivals.tsv
+ananke_pcs_CLOCK_TABLES := $(BUILD)/ananke_pcs/clock_arrivals.tsv $(BUILD)/rx_port/clock_arrivals.tsv \
+  $(FLAT_DIR)/clock_slow.tsv $(FLAT_DIR)/clock_fast.tsv
+ananke_pcs_CLOCK_REPORT_ARGS := --top $(FLAT_DIR)/clock_slow.tsv $(FLAT_DIR)/clock_fast.tsv \
+  --top-regions $(BUILD)/ananke_pcs/clock_arrivals.tsv --partition-regions $(BUILD)/rx_port/clock_arrivals.tsv
 FLOW_SCRIPTS := flow/platform.mk $(wildcard flow/common/*.tcl flow/scan/*.tcl)
 
 # CONTENT STAMPS
@@ -134,11 +144,13 @@ $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/picture.tcl
 	PICTURE_DEF=$$< PICTURE=$$@ PICTURE_LEFS='$$(filter %.lef,$$($(1)_VIEWS))' PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1
 
-# The table of arrivals comes from the layout tool, the figures against the
-# targets from the script, which fails on a missed one.
-$(BUILD)/$(1)/clock_report.txt: $(BUILD)/$(1)/final.odb flow/clock_report.tcl scripts/clock_report.py
-	CLOCK_ARRIVALS=$(BUILD)/$(1)/clock_arrivals.tsv $$(call run_layout,$(1),clock_report,$(BUILD)/$(1)/clock_report.log)
-	$(PYTHON) scripts/clock_report.py $(BUILD)/$(1)/clock_arrivals.tsv > $$@.run || { cat $$@.run; exit 1; }
+# The table of arrivals and regions comes from the layout tool, the figures
+# against the targets from the script, which fails on a missed one.
+$(BUILD)/$(1)/clock_arrivals.tsv: $(BUILD)/$(1)/final.odb flow/clock_report.tcl
+	CLOCK_ARRIVALS=$$@ $$(call run_layout,$(1),clock_report,$(BUILD)/$(1)/clock_report.log)
+
+$(BUILD)/$(1)/clock_report.txt: $$($(1)_CLOCK_TABLES) scripts/clock_report.py
+	$(PYTHON) scripts/clock_report.py $$($(1)_CLOCK_REPORT_ARGS) > $$@.run || { cat $$@.run; exit 1; }
 	mv $$@.run $$@ && cat $$@
 
 .PHONY: cts-$(1) global-route-$(1) route-$(1) final-$(1) final-picture-$(1) clock-report-$(1)
@@ -189,6 +201,13 @@ $(FLAT_DIR)/%.log: $(FLAT_INPUTS) flow/flat_timing.tcl flow/flat_netlists.tcl $(
 flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_RUNS)))
 	@status=0; for log in $^; do grep -h '^Flat: .* WNS' $$log || { echo "$$log: no result"; status=1; }; \
 	  grep -q '^Exit: 0$$' $$log || status=1; done; exit $$status
+
+# FLAT CLOCK ARRIVALS
+$(FLAT_DIR)/clock_%.tsv: $(FLAT_INPUTS) flow/clock_arrivals_flat.tcl flow/flat_netlists.tcl $(ananke_pcs_CONSTRAINTS)
+	@mkdir -p $(FLAT_DIR)
+	$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=$* FLAT_SDC=constraints/ananke_pcs/func.sdc CLOCK_ARRIVALS=$@.run \
+	  $(STA) -no_init -no_splash -exit flow/clock_arrivals_flat.tcl > $(FLAT_DIR)/clock_$*.log 2>&1 || { tail -20 $(FLAT_DIR)/clock_$*.log; exit 1; }
+	mv $@.run $@
 
 # CLOCK TRUNK AT PLACEMENT
 $(BUILD)/ananke_pcs/trunk.txt: $(BUILD)/ananke_pcs/place.odb flow/ananke_pcs/trunk_report.tcl

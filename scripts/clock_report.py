@@ -9,6 +9,7 @@ INSERTION_CAP = 560.0
 LANE_INSERTION_CAP = 350.0
 LANE_SKEW_CAP = 80.0
 CORE_CFG_SKEW_CAP = 100.0
+LEVEL_SKEW_CAP = 100.0
 
 # The top's share up to the partition's pins, measured on the placed top
 # (clock trunk plan, sections Latency budget, CFG_CLK and Lane clocks).
@@ -20,11 +21,15 @@ TOP_LANE_DERATED = 5.7
 
 # Revised budget of the clock trunk plan, section Latency budget, raw at SS
 # and counted from the top's pin.
-ROOT_GATE_BUDGET = 68.0 + 213.0 + 3.0
-ROOT_TO_LEAF_BUDGET = 249.0
-ROOT_TO_CORRECTION_BUDGET = 50.0
-CORRECTION_TO_LEAF_BUDGET = 199.0
 LEAF_BUDGET = 533.0
+TAP_BUDGET = 68.0 + 213.0
+ROOT_GATE_BUDGET = TAP_BUDGET + 3.0 + 65.0
+ROOT_TO_LEAF_BUDGET = LEAF_BUDGET - ROOT_GATE_BUDGET
+ROOT_TO_CORRECTION_BUDGET = 69.0
+CORRECTION_TO_LEAF_BUDGET = ROOT_TO_LEAF_BUDGET - ROOT_TO_CORRECTION_BUDGET
+RETRY_GATE_BUDGET = TAP_BUDGET + 120.0
+RETRY_TO_LEAF_BUDGET = LEAF_BUDGET - RETRY_GATE_BUDGET
+PORT_COUNT = 4
 
 
 def read_arrivals(path):
@@ -58,13 +63,173 @@ class Report:
             print(f"{name:<{width}}  {value:>9}  {limit:>7}  {result}")
 
 
+def bare(name):
+    return name.replace("\\", "")
+
+
+def regions_of(path, prefix=""):
+    return {prefix + bare(row["pin"]): row["region"] for row in read_arrivals(path)}
+
+
+def top_report(args):
+    rows = read_arrivals(args.top[0]) + read_arrivals(args.top[1])
+    regions = regions_of(args.top_regions)
+    for port in range(PORT_COUNT):
+        regions.update(regions_of(args.partition_regions, f"u_port{port}/"))
+    for row in rows:
+        row["pin"] = bare(row["pin"])
+        row["level"] = row["pin"].split("/")[0] if row["pin"].startswith("u_port") else "top"
+        if row["kind"] == "trunk":
+            row["region"] = ""
+            continue
+        if row["pin"] not in regions:
+            sys.exit(f"error: {row['pin']} has no region in either level's table")
+        row["region"] = regions[row["pin"]]
+
+    def select(clock, corner, kinds=("register", "sram"), level=None, region=None):
+        return [row for row in rows if row["clock"] == clock and row["corner"] == corner and row["kind"] in kinds
+                and (level is None or row["level"] == level) and (region is None or row["region"] == region)]
+
+    def gate(name, corner="slow"):
+        found = [row for row in rows if row["kind"] == "gate" and row["pin"] == f"{name}/CLK"
+                 and row["clock"] == args.core_clock and row["corner"] == corner]
+        if len(found) != 1:
+            sys.exit(f"error: no single {args.core_clock} arrival at {name}/CLK at the {corner} corner")
+        return found[0]["late"]
+
+    def trunk(pin, clock):
+        found = [row["late"] for row in rows if row["kind"] == "trunk" and row["pin"] == pin
+                 and row["clock"] == clock and row["corner"] == "slow"]
+        if len(found) != 1:
+            sys.exit(f"error: no single {clock} arrival at {pin} at the slow corner")
+        return found[0] / LATE_DERATE
+
+    report = Report()
+
+    # TRUNK
+    # Raw segments at SS, the late derate taken back out.
+    for clock, stem, pin in ((args.core_clock, "core", "core_clk"), (args.cfg_clock, "cfg", "cfg_clk")):
+        root_in = trunk(f"clock_trunk_{stem}_root/A", clock)
+        root_out = trunk(f"clock_trunk_{stem}_root/Y", clock)
+        report.note(f"{clock} top's pin to the trunk root's input, raw", root_in)
+        report.note(f"{clock} top's pin to the trunk root's output, raw", root_out)
+        for port in range(PORT_COUNT):
+            tap = trunk(f"clock_trunk_{stem}_tap_{port}/Y", clock)
+            partition = trunk(f"u_port{port}/{pin}", clock)
+            report.note(f"{clock} port {port} trunk root to tap, raw", tap - root_out)
+            report.note(f"{clock} port {port} tap to partition pin, raw", partition - tap)
+
+    # CORE_CLK INSERTION
+    for corner, name in (("slow", "SS"), ("fast", "FF")):
+        sinks = select(args.core_clock, corner)
+        if not sinks:
+            sys.exit(f"error: no {args.core_clock} arrivals at the {corner} corner")
+        latest = max(sinks, key=lambda row: row["late"])
+        if corner == "slow":
+            report.check(f"CORE_CLK insertion from the top's pin, {len(sinks)} flops and SRAMs, SS", latest["late"], INSERTION_CAP)
+            report.note(f"  latest at {latest['pin']}", latest["late"])
+        else:
+            report.note("CORE_CLK insertion from the top's pin, FF", latest["late"])
+
+    # SKEW ACROSS THE LEVELS
+    # Over every register of the clock in both levels; SRAMs are clocked
+    # ahead of their registers on purpose, and the divider at the trunk root.
+    for clock in (args.core_clock, args.cfg_clock):
+        for corner, name in (("slow", "SS"), ("fast", "FF")):
+            registers = select(clock, corner, ("register",))
+            late = [row["late"] for row in registers]
+            check = report.check if corner == "slow" else (lambda label, value, limit: report.note(label, value))
+            check(f"{clock} skew over {len(late)} registers of both levels, {name}", max(late) - min(late), LEVEL_SKEW_CAP)
+            for level in ["top"] + [f"u_port{port}" for port in range(PORT_COUNT)]:
+                own = [row["late"] for row in registers if row["level"] == level]
+                if own and corner == "slow":
+                    report.note(f"  {level} registers, earliest, {name}", min(own))
+                    report.note(f"  {level} registers, latest, {name}", max(own))
+
+    core = [row["late"] for row in select(args.core_clock, "slow", ("register",))]
+    cfg = [row["late"] for row in select(args.cfg_clock, "slow", ("register",))]
+    report.check("CORE_CLK to CFG_CLK skew, SS", max(max(cfg) - min(core), max(core) - min(cfg)), CORE_CFG_SKEW_CAP)
+
+    # REGIONAL GATES
+    # Raw figures, the late derate taken back out, against the budget split.
+    def leaves(region, level):
+        late = [row["late"] for row in select(args.core_clock, "slow", level=level, region=region)]
+        if not late:
+            sys.exit(f"error: no {args.core_clock} leaves behind {level} {region}")
+        return max(late) / LATE_DERATE
+
+    for port in range(PORT_COUNT):
+        level = f"u_port{port}"
+        root = gate(f"{level}/{args.root_gate}") / LATE_DERATE
+        correction = gate(f"{level}/{args.correction_gate}") / LATE_DERATE
+        root_leaf = leaves(args.root_gate, level)
+        correction_leaf = leaves(args.correction_gate, level)
+        report.check(f"port {port} root gate from the top's pin, raw", root, ROOT_GATE_BUDGET)
+        report.check(f"port {port} root gate to its latest leaf, raw", root_leaf - root, ROOT_TO_LEAF_BUDGET)
+        report.check(f"port {port} root region's latest leaf, raw", root_leaf, LEAF_BUDGET)
+        report.check(f"port {port} root gate to correction gate, raw", correction - root, ROOT_TO_CORRECTION_BUDGET)
+        report.check(f"port {port} correction gate to its latest leaf, raw", correction_leaf - correction, CORRECTION_TO_LEAF_BUDGET)
+        report.check(f"port {port} correction region's latest leaf, raw", correction_leaf, LEAF_BUDGET)
+    for port in range(PORT_COUNT):
+        name = args.retry_gate.format(port=port)
+        retry = gate(name) / LATE_DERATE
+        retry_leaf = leaves(name, "top")
+        report.check(f"port {port} retry gate from the top's pin, raw", retry, RETRY_GATE_BUDGET)
+        report.check(f"port {port} retry gate to its latest leaf, raw", retry_leaf - retry, RETRY_TO_LEAF_BUDGET)
+        report.check(f"port {port} retry region's latest leaf, raw", retry_leaf, LEAF_BUDGET)
+
+    # LANE CLOCKS
+    lanes = sorted({row["clock"] for row in rows if row["clock"].startswith(args.lane_clock)},
+                   key=lambda clock: int(clock[len(args.lane_clock):]))
+    if len(lanes) != 4 * PORT_COUNT:
+        sys.exit(f"error: {len(lanes)} lane clocks reach registers, not {4 * PORT_COUNT}")
+    worst_insertion = max(max(row["late"] for row in select(lane, "slow")) for lane in lanes)
+    report.check("RX_LANE_CLK insertion from the top's pins, worst lane, SS", worst_insertion, LANE_INSERTION_CAP)
+    for corner, name in (("slow", "SS"), ("fast", "FF")):
+        worst_skew = max(max(row["late"] for row in select(lane, corner)) - min(row["late"] for row in select(lane, corner))
+                         for lane in lanes)
+        report.check(f"RX_LANE_CLK skew, worst lane, {name}", worst_skew, LANE_SKEW_CAP)
+
+    # MEAN ARRIVAL
+    # Midway between early and late, as the port budgets take it.
+    for clock in (args.core_clock, args.cfg_clock):
+        for corner, name in (("slow", "SS"), ("fast", "FF")):
+            registers = select(clock, corner, ("register",))
+            ports = [row for row in registers if row["port"] and row["level"] == "top"]
+            middle = [(row["early"] + row["late"]) / 2 for row in registers]
+            report.note(f"{clock} mean arrival at the registers of both levels, {name}", sum(middle) / len(middle))
+            if ports:
+                port_middle = [(row["early"] + row["late"]) / 2 for row in ports]
+                report.note(f"{clock} mean arrival at the top's {len(ports)} port registers, {name}", sum(port_middle) / len(port_middle))
+
+    report.print()
+    if report.missed:
+        print(f"{report.missed} clock targets missed")
+        return 1
+    print("every clock target met")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("arrivals", help="table written by flow/clock_report.tcl")
+    parser.add_argument("arrivals", nargs="?", help="a partition's table written by flow/clock_report.tcl")
+    parser.add_argument("--top", nargs=2, metavar=("SLOW", "FAST"),
+                        help="the top's flat tables written by flow/clock_arrivals_flat.tcl, in place of a partition's")
+    parser.add_argument("--top-regions", help="the top's own table, for the regions of its pins")
+    parser.add_argument("--partition-regions", help="the partition's own table, for the regions of its pins")
+    parser.add_argument("--root-gate", default="u_root_gate.u_icg")
+    parser.add_argument("--correction-gate", default="u_decoder.u_correction_gate.u_icg")
+    parser.add_argument("--retry-gate", default="u_gbn{port}.u_retry_gate.u_icg")
     parser.add_argument("--core-clock", default="CORE_CLK")
     parser.add_argument("--cfg-clock", default="CFG_CLK")
     parser.add_argument("--lane-clock", default="RX_LANE_CLK")
     args = parser.parse_args()
+    if args.top:
+        if not args.top_regions or not args.partition_regions:
+            parser.error("--top needs --top-regions and --partition-regions")
+        return top_report(args)
+    if not args.arrivals:
+        parser.error("name a partition's table or give --top")
 
     rows = read_arrivals(args.arrivals)
     sinks = [row for row in rows if row["kind"] in ("register", "sram")]

@@ -37,6 +37,9 @@ module peer_model #(
   longint      record_cycle[$][4];
   int          record_mask[$];
 
+  localparam int INIT_LOSS_POSITION[10] = '{514, 515, 516, 517, 519, 523, 524, 525, 526, 527};
+  localparam int INIT_LOSS_VALUE[10] = '{552, 878, 335, 881, 795, 727, 579, 970, 941, 55};
+
   // INJECTION TOTALS
   bit          line_damaged[int];            // packet index, its first copy was hit
 
@@ -75,7 +78,6 @@ module peer_model #(
   // LINK RECEIVE STATE (flits from pcs_tx)
   logic [11:0] r_exp;
   logic [11:0] r_seq;
-  logic [11:0] acked_by_dut;
   bit          rx_in_packet;
   logic [255:0] rx_flits[16];
   int          rx_count;
@@ -280,6 +282,8 @@ module peer_model #(
 
     for (int b = first_block; b < 20; b++) begin
       next_block(int'(codewords_built), b, is_data, flit, index, flit_number, is_replay);
+      if (is_data) peer[PORT].data_blocks++;
+      else peer[PORT].idle_blocks++;
       if (is_data) begin
         message[257 * b +: 257] = data_block(flit);
         block_index[b] = index;
@@ -293,8 +297,17 @@ module peer_model #(
     for (int s = 0; s < MSG_SYMBOLS; s++) symbols[s] = message[10 * s +: 10];
     rs_encode(symbols);
 
-    // line peer[PORT].errors
+    // line errors
     for (int s = 0; s < CW_SYMBOLS; s++) hit[s] = 1'b0;
+    if (init_loss_block >= 0) begin
+      // Ten errors in the parity leave every block good on the bypass path and
+      // give a locator of degree 8, so path A loses the whole codeword.
+      foreach (INIT_LOSS_POSITION[n]) begin
+        symbols[INIT_LOSS_POSITION[n]] = symbols[INIT_LOSS_POSITION[n]] ^ 10'(INIT_LOSS_VALUE[n]);
+        hit[INIT_LOSS_POSITION[n]] = 1'b1;
+      end
+      init_loss_block = -1;
+    end
     apply_bit_errors(symbols, hit, block_index, block_flit, block_first_copy);
     apply_codeword_errors(symbols, hit);
     hits = 0;
@@ -588,8 +601,6 @@ module peer_model #(
     timer_running = 1'b0;
     r_exp = '0;
     r_seq = 12'hFFF;
-    acked_by_dut = 12'hFFF;
-    rx_in_packet = 1'b0;
     ack_owed = 1'b0;
   endfunction
 
@@ -647,7 +658,6 @@ module peer_model #(
       if (send_position > 0) send_position--;
       progress = 1'b1;
     end
-    acked_by_dut = ack;
     if (progress) begin
       timer_start = core_cycle;
       timer_running = unacked_index.size() > 0;

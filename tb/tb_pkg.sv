@@ -338,6 +338,8 @@ package tb_pkg;
     int  injected_symbols;
     int  injected_bit_errors;
     longint codewords_built;
+    int  data_blocks;
+    int  idle_blocks;
     int  errors;
   } peer_state_t;
 

@@ -22,6 +22,7 @@ module xbar_model #(
   int          rx_wait;
   bit          rx_was_reset;
   logic [255:0] rx_flits[16];
+  bit          rx_in_window[16];             // the flit came inside the measuring window
   int          rx_count;
   longint      rx_head_cycle;
   bit          resync;                       // after our end restarted, take the next packet as the start
@@ -51,6 +52,7 @@ module xbar_model #(
   // for form only, and in full when it ends without the error flag.
   function automatic void open_packet(logic [255:0] flit);
     rx_flits[0] = flit;
+    rx_in_window[0] = xbar[PORT].window_open;
     rx_count = 1;
     rx_head_cycle = core_cycle;
     xbar[PORT].rx_in_packet = 1'b1;
@@ -112,7 +114,7 @@ module xbar_model #(
     last_good_index = index;
     xbar[PORT].good_packets++;
     xbar[PORT].good_flits += length;
-    if (xbar[PORT].window_open) xbar[PORT].window_flits += length;
+    for (int i = 0; i < length; i++) if (rx_in_window[i]) xbar[PORT].window_flits++;
 
     // a head whose block was hit on the line can only come whole by the corrected path
     if (xbar[PORT].measure_latency && head_ready_cycle[PORT].exists(index)) begin
@@ -161,6 +163,7 @@ module xbar_model #(
       return;
     end
     rx_flits[rx_count] = flit;
+    rx_in_window[rx_count] = xbar[PORT].window_open;
     rx_count++;
     if (error_flag || flit[1:0] == HT_TAIL) close_packet(error_flag);
   endfunction

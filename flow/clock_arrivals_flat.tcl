@@ -43,11 +43,8 @@ set gate_pins {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
   lappend gate_pins [get_pins [get_full_name $gate]/CLK]
 }
-# The trunk's buffers and the partitions' clock pins give its segments.
+# The trunk's buffers give its segments.
 set trunk_pins [get_pins clock_trunk_*/*]
-foreach block [get_cells -filter "ref_name == $env(FLAT_BLOCK)" *] {
-  lappend trunk_pins {*}[get_pins [get_full_name $block]/*clk*]
-}
 foreach {group pins} [list sinks [concat [all_registers -clock_pins] $gate_pins] trunk $trunk_pins] {
   foreach pin $pins {
     set cell [get_cells -of_objects $pin]

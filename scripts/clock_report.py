@@ -73,7 +73,8 @@ def regions_of(path, prefix=""):
 
 def top_report(args):
     rows = read_arrivals(args.top[0]) + read_arrivals(args.top[1])
-    regions = regions_of(args.top_regions)
+    own = read_arrivals(args.top_regions)
+    regions = {bare(row["pin"]): row["region"] for row in own}
     for port in range(PORT_COUNT):
         regions.update(regions_of(args.partition_regions, f"u_port{port}/"))
     for row in rows:
@@ -97,9 +98,13 @@ def top_report(args):
             sys.exit(f"error: no single {args.core_clock} arrival at {name}/CLK at the {corner} corner")
         return found[0]["late"]
 
+    # The partitions' clock pins are read in the top's own table, which
+    # times the same wires with the partition's model at the pin.
     def trunk(pin, clock):
         found = [row["late"] for row in rows if row["kind"] == "trunk" and row["pin"] == pin
                  and row["clock"] == clock and row["corner"] == "slow"]
+        found += [row["late"] for row in own if row["pin"] == pin and pin.startswith("u_port")
+                  and row["clock"] == clock and row["corner"] == "slow"]
         if len(found) != 1:
             sys.exit(f"error: no single {clock} arrival at {pin} at the slow corner")
         return found[0] / LATE_DERATE

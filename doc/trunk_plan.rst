@@ -8,14 +8,18 @@ four port taps, one above each partition's ``core_clk`` pin. ``CFG_CLK`` is
 divided from ``CORE_CLK`` at the trunk root and follows the same route with
 the same buffers, two rows higher, to a tap above each partition's ``cfg_clk``
 pin. The budget below refines the first one of the design plan, section
-Trunk and regional gates, with what the placed top measures.
+Trunk and regional gates, with what the placed top measured and then with
+what the routed top measures.
 
 All latencies are at the slow corner (SS, 0.63 V, 100 C). The 560 ps insertion
 cap holds with the 5% late derate, so the raw budget is 533 ps. Figures marked
-*measured* come from the placed top (``make trunk-ananke_pcs``) with wires
+*placed* come from the placed top (``make trunk-ananke_pcs``) with wires
 estimated from placement on the trunk's own layers and the partitions as
-placed abstracts with ideal clocks inside, so they are estimates until the top
-is routed and extracted.
+placed abstracts with ideal clocks inside. Figures marked *measured* come from
+the routed top and partitions with extracted parasitics, read flat across
+both levels by ``make clock-report-ananke_pcs``: the run of 2026-12-20 on
+commit c48dce0 (run record ananke_pcs routing and flat timing). The replay
+SRAMs have a typical view only, so figures through them are estimates.
 
 Trunk
 -----
@@ -94,84 +98,163 @@ top's coordinates.
      - partition placement, to be fixed with the partition tree
    * - retry, ports 0 to 3
      - ``u_gbnN.u_retry_gate.u_icg``
-     - x = 81.7 + 155.52 N, y = 164.4, first row of the north band above the
-       port tap
-     - fixed by the top floorplan
+     - x = 81.7 + 155.52 N, y = 165.2, fourth row of the north band above
+       the port tap
+     - the top floorplan, three rows higher at the clock tree stage
+
+Clock trees below the taps
+--------------------------
+
+The trees are built below the trunk's tap nets, never above them, so the
+trunk stays as placed:
+
+* Below each ``CORE_CLK`` tap a tree reaches that port's transmitter, its two
+  replay SRAMs and, at port 0, the core-side registers of ``clock_ctrl``.
+  Below ``CFG_CLK`` tap 0 a tree reaches ``axi_slave`` and the cfg reset
+  synchronizer; ``cfg_clk_out`` leaves from the tap net itself. The other
+  three ``CFG_CLK`` taps drive their partition pin alone.
+* Each partition's ``core_clk`` and ``cfg_clk`` pin hangs on its tap net with
+  no buffer between. The tree builder, left to place them, put each pin
+  three buffers (46 ps) below its tap.
+* Each retry gate also hangs on its tap net, with a tree of its own below
+  it. It stands in the fourth row of the north band, with its enable
+  register in the rows right below it.
+* Between each ``CORE_CLK`` tap and the root of its tree a chain of
+  ``BUFx12f`` delays the top's registers until their mean arrival matches
+  the partition pin's arrival plus the partition's mean arrival behind its
+  pin (211.3 ps at SS, from the partition's views). Seven or eight stages of
+  13 to 15 ps are needed. The retry gate sits at the end of that chain.
+* Each replay SRAM's clock pin hangs on a buffer of its own, fed from the
+  tree three buffers above the registers.
+* ``scan_clk`` has a port buffer that drives the two test muxes, and a
+  second one that starts a tree to the four partitions' ``scan_clk`` pins.
 
 Latency budget
 --------------
 
 The first budget assumed a die of about 470 um. With partitions of
 144.72 um the die is 629 um wide, and the farthest tap lies 542 um of wire
-from the root. The measured trunk shows it:
+from the root. The budget was revised first at placement, and again where
+the partition's measured segments differed: the partition's own port buffer
+and test mux take 65 ps between its pin and its root gate, and the root gate
+to the correction gate takes 69 ps. Raw figures are the derated ones divided
+by 1.05; measured ranges run over the four ports.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
      - First budget (ps raw)
-     - Measured (ps raw)
-     - Measured (ps derated)
+     - Placed (ps raw)
      - Revised budget (ps raw)
+     - Measured (ps raw)
    * - pin, test mux, trunk root
      - 40
      - 68.0
-     - 71.4
      - 68
+     - 60.5
    * - trunk root to port tap
      - 160
      - 212.5
-     - 223.1
      - 213
-   * - tap to partition pin, pin to root gate
-     - 25
-     - 1.3 to the pin
-     - 1.4 to the pin
+     - 179.8 to 184.0
+   * - tap to partition pin
+     - 25, with the next row
+     - 1.3
      - 3
-   * - root gate to leaf registers and SRAMs
+     - 4.2 to 4.4
+   * - partition pin to root gate (port buffer, test mux)
+     -
+     -
+     - 65
+     - 51.2
+   * - root gate to its latest leaf
      - 280
      - not built
-     -
-     - 249
-   * - total to a partition leaf
+     - 184
+     - 183.9
+   * - total to a partition's latest leaf
      - 505
      -
-     -
      - 533 (560 derated)
-   * - root gate to correction gate, then to its leaves
+     - 483.8
+   * - root gate to correction gate, then to its latest leaf
      - 60, then 220
      - not built
-     -
-     - 50, then 199
-   * - port tap to retry gate, then to its leaves
+     - 69, then 115
+     - 63.8, then 111.0
+   * - port tap to retry gate, then to its latest leaf
      - 20, then 230
-     - about 1 of wire (estimate), tree not built
-     -
-     - 3, then 249
-   * - port tap to the column's ungated leaves
+     - about 1 of wire, tree not built
+     - 120, then 132
+     - 111 to 126, then 103.8 to 112.4
+   * - port tap to the column's latest ungated leaf
      -
      - not built
-     -
      - 252
+     - 239 at most
 
-The measured raw figure is the derated one divided by 1.05. The four taps of
-each clock arrive within 0.7 ps of each other.
+Measured
+--------
 
-* The trunk reaches the partition pins at 282 ps raw, 82 ps over the first
-  budget's 200 ps. Of that, 28 ps are the test mux and root, where the OA222
-  mux takes 45 ps with the pin, and 53 ps are the longer run.
-* The first budget gave a partition 305 ps with 28 ps to spare. Now 251 ps are
-  left in all, so the partition tree from its root gate to the leaves must
-  fit in 249 ps instead of 280. The partition's tree decides whether the cap
-  holds, and it has not been built yet.
-* Ways back, in the order we would take them: a non-default rule of double
-  width and spacing on the trunk wires, which the estimate puts at 14 ps
-  (288 ps derated to the pin with ``BUFx16f``, against 303 with single
-  width); partitions taller than wide, since every tap's path is 3.5
-  partition widths long, so each 10 um less width saves about 14 ps; and a
-  smaller partition, nearer the planned 105 um.
-* The retry regions and the column leaves start at the tap, so they keep
-  about 250 ps for their trees, more than the first budget gave them.
+The routed top, read flat at SS with the 5% derate unless raw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured (ps)
+     - Limit (ps)
+   * - ``CORE_CLK`` insertion from the top's pin, worst of 37,913 flops and
+       SRAMs
+     - 508.0 (355.8 at FF)
+     - 560
+   * - ``CORE_CLK`` skew over the registers of both levels
+     - 51.2 (40.7 at FF)
+     - 100
+   * - ``CFG_CLK`` skew over the registers of both levels
+     - 16.4 (12.8 at FF)
+     - 100
+   * - ``CORE_CLK`` to ``CFG_CLK`` skew
+     - 75.7
+     - 100
+   * - root gates from the top's pin, raw
+     - 295.9 to 299.9
+     - 349
+   * - correction gates from the top's pin, raw
+     - 359.7 to 363.7
+     - 418
+   * - retry gates from the top's pin, raw
+     - 351.3 to 370.6
+     - 401
+   * - latest leaf of a root, correction and retry region, raw
+     - 483.8, 474.7 and 477.7
+     - 533
+   * - ``RX_LANE_CLK`` insertion from the top's pins, worst lane
+     - 142.9
+     - 350
+   * - ``RX_LANE_CLK`` skew, worst lane
+     - 6.0 (3.6 at FF)
+     - 80
+   * - mean ``CORE_CLK`` arrival at the registers of both levels
+     - 454.5 (313.1 at FF)
+     -
+   * - mean ``CORE_CLK`` arrival at the top's 2,069 port registers
+     - 444.2 (309.1 at FF)
+     -
+
+* Every target is met on the routed top, with 52 ps of room under the
+  insertion cap. Of the segments, only port 0's tap to retry gate is over
+  its share, at 126 ps against 120; that gate stands 30 ps inside its budget
+  from the top's pin, which the clock report checks, because the trunk
+  reaches the taps early. From root to tap the extracted
+  trunk is about 30 ps faster than the placed estimate. From the partition
+  pin to the root gate the flat read gives 51.2 ps, against 65 ps in the
+  partition's own run, where the constraints' driving cell drives the pin.
+* The top's registers on a ``CORE_CLK`` tap arrive between 456.8 and
+  503.5 ps derated, the partitions' between 481.6 and 508.0 ps.
+* The partition's own clock report still counts the trunk at the placed
+  295.9 ps, and reads 557.2 ps of insertion from the top's pin.
 
 ``CFG_CLK``
 -----------
@@ -179,8 +262,11 @@ each clock arrive within 0.7 ps of each other.
 ``CFG_CLK`` passes the divider flop (clock to QN), an inverter,
 ``u_cfg_clk_buf`` (where the generated clock is defined) and its own test
 mux before its root buffer. That costs 144 ps raw with these cells in SLVT
-and kept from repair, so ``CFG_CLK`` reaches the partition pins at 420 ps raw
-(441 derated), 138 ps raw after ``CORE_CLK``. ``CFG_CLK`` is not under the
+and kept from repair (placed), so ``CFG_CLK`` reached the partition pins at
+420 ps raw (441 derated), 138 ps raw after ``CORE_CLK``. Measured on the
+routed top, the trunk root's input is 185.0 ps raw from the top's pin, and
+the ``CFG_CLK`` registers of both levels arrive between 516.0 and 532.4 ps
+derated. ``CFG_CLK`` is not under the
 560 ps cap, but
 ``CORE_CLK`` and ``CFG_CLK`` leaves that talk to each other must stay within
 100 ps:
@@ -204,22 +290,15 @@ after the pin (measured, derated), most of it the driver that the
 constraints put at the pin. The whole lane tree is inside the partition,
 within the specification's 350 ps of insertion and 80 ps of skew per lane,
 and planned at about 150 ps to keep the lane data's 60 ps minimum input
-delay at the pin workable at the fast corner.
+delay at the pin workable at the fast corner. Measured flat, the worst lane
+reaches its last register 142.9 ps after the top's pin, with 6.0 ps of skew.
 
-Left for clock tree synthesis
------------------------------
+Open items
+----------
 
-* Build the trees below the eight tap nets and below the four retry gates
-  with the tap nets named as the clock nets, so the trunk is not buffered
-  again. A gated net is treated only if named.
-* Balance the column leaves and the retry regions to the partitions' leaf
-  arrival, and ``axi_slave`` with ``cfg_clk_out`` to it as well.
-* Hang the replay SRAMs on the register tree of their column, clocked slightly
-  ahead of the registers that drive them for their 50 ps hold.
-* Route the trunk nets with a double-width, double-spacing rule on M6 and M7,
-  and measure the trunk again from extracted parasitics.
-* Read the constraints again once the tree is built, so that the port budgets
-  take the lead of 560 ps over our mean arrival, and publish that mean in the
-  integration notes.
-* Measure the twelve regional gates and their regions' leaves against the
-  revised budget above, flat across both levels.
+* The trunk nets keep double spacing on M6 and M7, not double width, which
+  the width tables of M4 to M6 lack.
+* The tree builder's own figure of slew at the top's register clock pins is
+  99 to 126 ps at SS; sign-off's clock checks have not run on the top.
+* The figures above are at the corners of the flow. The insertion cap would
+  also hold the partition's own report if that counted the extracted trunk.

@@ -118,3 +118,25 @@ wires estimated from placement, so they are estimates.
      - 0 (drc and routing pass)
      - 9,470
      - 56.2%
+   * - 2026-12-20 first top clock tree and routing
+     - 3f2c8fe
+     - ananke_pcs
+     - final, extracted
+     - -117.0 (flat -141.3)
+     - -48,870
+     - -12.6 (flat +1.3)
+     - 63 gcell edges over the 25% reserve, none over the tracks
+     - 0 router violations
+     - 8,676 own + 8 SRAM + 4 partitions
+     - 
+   * - 2026-12-20 top routed with the settled link protocol, flat timing and clock report
+     - c48dce0
+     - ananke_pcs
+     - final, extracted
+     - -198.4 (flat -207.4)
+     - -89,673 (flat -68,780)
+     - -8.9 (flat -3.4, shift -29.4)
+     - 60 gcell edges over the 25% reserve, none over the tracks
+     - 0 router violations
+     - 8,956 own + 8 SRAM + 4 partitions
+     - 

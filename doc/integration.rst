@@ -28,13 +28,14 @@ Clocks
   at 560 ps from their own clock pins at SS with the 5% derate, the same cap
   as ours. Our port budgets are tightened by the difference between 560 ps
   and our mean arrival at the port registers.
-* The top's trunk reaches each partition's ``core_clk`` pin at 295.9 ps
-  (SS, derated; placed top, commit 3fb35bc, an estimate until the top is
-  routed). Inside the partition the mean ``CORE_CLK`` arrival at its
-  registers is 225.1 ps at SS and 145.0 ps at FF, and at its 297 port
-  registers 226.2 ps and 146.6 ps (routed partition, commit 1d310c4). The
-  mean arrival at the top's own port registers is given once the top's tree
-  is built.
+* The top's trunk reaches each partition's ``core_clk`` pin at 257.0 to
+  261.2 ps and its ``cfg_clk`` pin at 405.7 to 417.5 ps (SS, derated;
+  routed and extracted top, commit c48dce0). Inside the partition the mean
+  ``CORE_CLK`` arrival at its registers is 225.1 ps at SS and 145.0 ps at
+  FF, and at its 297 port registers 226.2 ps and 146.6 ps (routed
+  partition, commit 1d310c4). The mean ``CORE_CLK`` arrival at the top's
+  own 2,069 port registers is 444.2 ps at SS and 309.1 ps at FF, read flat
+  across both levels (commit c48dce0).
 * The partition's Liberty views carry its clock tree's delays. Each corner's
   view was written in a session of its own from constraints without a
   driving cell.

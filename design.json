@@ -163,7 +163,9 @@
    "+test=registers",
    "+test=vectors",
    "+test=resets",
-   "+test=init"
+   "+test=init",
+   "+test=align",
+   "+test=wrap"
   ],
   "timescale": "1ns/1ps"
  },

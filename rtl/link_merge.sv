@@ -32,6 +32,7 @@ module link_merge
   output logic [FLIT_W-1:0] xbar_rx_flit,
   output logic              xbar_rx_error,
   input  logic              xbar_rx_credit,
+  input  logic              credit_rst,         // core reset or a stopped port, not the start hold
 
   // LINK STATE TO THE TOP
   output logic              link_rseq_valid,
@@ -523,11 +524,19 @@ module link_merge
     if (rst) begin
       xbar_rx_valid <= 1'b0;
       xbar_rx_error <= 1'b0;
-      credit_return <= 1'b0;
-      credits <= '0;
     end else begin
       xbar_rx_valid <= out_valid;
       xbar_rx_error <= out_error || out_source == OUT_ERROR_TAIL;
+    end
+  end
+
+  // The crossbar grants from a few cycles after the shared core reset, while
+  // the port still holds its start reset, so the count runs from then on.
+  always_ff @(posedge clk) begin
+    if (credit_rst) begin
+      credit_return <= 1'b0;
+      credits <= '0;
+    end else begin
       credit_return <= xbar_rx_credit;
       credits <= credits + CREDIT_W'(credit_return) - CREDIT_W'(out_valid);
     end

@@ -6,6 +6,7 @@ module port_reset (
 
   output logic root_gate_enable,                // to the root gate beside this register
   output logic port_rst,                        // synchronous reset of the port's core logic
+  output logic credit_rst,                      // crossbar credit count, free during the start hold
   output logic link_port_enable
 );
 
@@ -73,10 +74,12 @@ module port_reset (
     if (core_rst) begin
       root_gate_enable <= 1'b1;
       port_rst <= 1'b1;
+      credit_rst <= 1'b1;
       link_port_enable <= 1'b0;
     end else begin
       root_gate_enable <= state_next != STOPPED;
       port_rst <= state_next != RUNNING;
+      credit_rst <= state_next == STOPPING || state_next == STOPPED;
       link_port_enable <= state_next == RUNNING;
     end
   end

@@ -100,6 +100,7 @@ module rx_port
   logic core_rst;
   logic cfg_rst;
   logic port_rst;
+  logic credit_rst;
   logic port_enable;
   logic root_gate_enable;
 
@@ -121,6 +122,7 @@ module rx_port
     .port_enable      (port_enable),
     .root_gate_enable (root_gate_enable),
     .port_rst         (port_rst),
+    .credit_rst       (credit_rst),
     .link_port_enable (link_port_enable)
   );
 
@@ -411,6 +413,7 @@ module rx_port
     .xbar_rx_flit      (xbar_rx_flit),
     .xbar_rx_error     (xbar_rx_error),
     .xbar_rx_credit    (xbar_rx_credit),
+    .credit_rst        (credit_rst),
     .link_rseq_valid   (link_rseq_valid),
     .link_rseq         (link_rseq),
     .link_ack_valid    (link_ack_valid),

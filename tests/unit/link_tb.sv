@@ -154,6 +154,7 @@ module link_tb;
     .xbar_rx_flit      (xbar_rx_flit),
     .xbar_rx_error     (xbar_rx_error),
     .xbar_rx_credit    (xbar_rx_credit),
+    .credit_rst        (rst),
     .link_rseq_valid   (link_rseq_valid),
     .link_rseq         (link_rseq),
     .link_ack_valid    (link_ack_valid),

@@ -40,11 +40,12 @@ against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# The crossbar's 445 ps less the top's 120 ps between our pins and the die's.
 [[timing.port]]
 name = "xbar_*"
 modes = ["func"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.445]
+input_ns = [0.0, 0.565]
+output_ns = [0.0, 0.565]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

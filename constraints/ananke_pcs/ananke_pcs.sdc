@@ -173,10 +173,6 @@ if {$sdc_mode ne "func"} {
   set scan_budget [expr {$scan_period / 4}]
   set shift_input_names {scan_in* scan_en}
   set shift_output_names {scan_out*}
-  if {$sdc_mode eq "flow"} {
-    # The partitions' models check test_mode at their lane clock muxes.
-    lappend shift_input_names test_mode
-  }
   if {$sdc_mode eq "shift"} {
     lappend shift_input_names {*}$xbar_input_names {*}$pcs_input_names {*}$axi_input_names rx_lane_data*
     lappend shift_output_names {*}$xbar_output_names {*}$pcs_output_names {*}$axi_output_names
@@ -189,6 +185,15 @@ if {$sdc_mode ne "func"} {
   set_input_delay {*}[at_mean_arrival SCAN_CLK] -min 0 -add_delay $shift_inputs
   set_output_delay {*}[at_mean_arrival SCAN_CLK] -max $scan_budget -add_delay $shift_outputs
   set_output_delay {*}[at_mean_arrival SCAN_CLK] -min 0 -add_delay $shift_outputs
+}
+
+# The partitions' models check test_mode at their lane clock muxes. The
+# tester sets it before a test and holds it, so in the flow it counts from
+# the scan clock's edge with no delay outside, and the die-wide wire to the
+# farthest mux has the rest of the half period.
+if {$sdc_mode eq "flow"} {
+  set_input_delay {*}[at_mean_arrival SCAN_CLK] -max 0 [get_ports test_mode]
+  set_input_delay {*}[at_mean_arrival SCAN_CLK] -min 0 [get_ports test_mode]
 }
 
 # RESETS

@@ -7,6 +7,9 @@ set lane_period 1241.1
 set scan_period 4000.0
 set neighbour_latency 560.0
 set trunk_latency 295.9
+# The top's share of the crossbar budget: about 100 um of wire and two
+# buffers between our north pins and the die's north pins (SS, derated).
+set top_crossbar_share 120.0
 
 # The crossbar's registers sit at the 560 ps cap from the top's clock pin,
 # and the top's trunk takes 295.9 ps of that to reach our core_clk pin (SS,
@@ -89,9 +92,9 @@ if {$sdc_mode ne "shift"} {
   set core_lead [crossbar_lead]
   set xbar_inputs [get_ports xbar_rx_credit]
   set xbar_outputs [get_ports {xbar_rx_valid xbar_rx_flit* xbar_rx_error}]
-  set_input_delay {*}[at_mean_arrival CORE_CLK] -max [expr {445 + $core_lead}] $xbar_inputs
+  set_input_delay {*}[at_mean_arrival CORE_CLK] -max [expr {445 + $top_crossbar_share + $core_lead}] $xbar_inputs
   set_input_delay {*}[at_mean_arrival CORE_CLK] -min 0 $xbar_inputs
-  set_output_delay {*}[at_mean_arrival CORE_CLK] -max 445 $xbar_outputs
+  set_output_delay {*}[at_mean_arrival CORE_CLK] -max [expr {445 + $top_crossbar_share}] $xbar_outputs
   set_output_delay {*}[at_mean_arrival CORE_CLK] -min [expr {0 - $core_lead}] $xbar_outputs
 
   # Acknowledgments go to the transmitter in the top's north band, and its

@@ -15,6 +15,23 @@ source flow/$design/floorplan.tcl
 set_routing_layers -signal $routing_layers -clock $clock_layers
 source flow/$design/pdn.tcl
 swap_scan_flops
+
+# REGISTERS AT THEIR PINS
+if {[info exists pin_registers]} {
+  foreach {pattern port} $pin_registers {
+    set placed 0
+    foreach inst [[block] getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        place_at_pin $inst $port
+        puts "Floorplan: [$inst getName] beside $port"
+        incr placed
+      }
+    }
+    if {!$placed} {
+      error "no register matches $pattern"
+    }
+  }
+}
 global_connect
 
 # CHECKS

@@ -52,6 +52,12 @@ set xbar_rx_pin_layer M5
 set xbar_tx_pin_layer M7
 set west_pin_layer M4
 set west_pins {axi_* cfg_clk_out core_clk core_rst_n cfg_rst_n scan_clk test_mode scan_en scan_in* scan_out*}
+# The TX PCS credit enters on the south edge, about 165 um below its
+# transmitter, so its first register stands in the rows under its pin.
+set pin_registers {}
+for {set port 0} {$port < $partition_count} {incr port} {
+  lappend pin_registers "u_gbn$port.pcs_credit_in*" "pcs_tx_credit\[$port\]"
+}
 
 # POWER GRID
 # M7 straps at the common top pitch, VDD and VSS halfway apart; pins on M7

@@ -149,3 +149,23 @@ proc first_clock_gates {net {depth 6}} {
   }
   return [lsort -unique $gates]
 }
+
+# A port's first register in the row nearest its pin, out of any region
+proc place_at_pin {inst port} {
+  set bterm [[block] findBTerm $port]
+  lassign [$bterm getFirstPinLocation] found x y
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $inst
+  }
+  set nearest {}
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x >= [$box xMax]} continue
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance [$box yMin]]
+    }
+  }
+  place_in_row $inst [microns $x] [microns [lindex $nearest 1]]
+}

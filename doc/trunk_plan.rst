@@ -137,8 +137,12 @@ The first budget assumed a die of about 470 um. With partitions of
 from the root. The budget was revised first at placement, and again where
 the partition's measured segments differed: the partition's own port buffer
 and test mux take 65 ps between its pin and its root gate, and the root gate
-to the correction gate takes 69 ps. Raw figures are the derated ones divided
-by 1.05; measured ranges run over the four ports.
+to the correction gate takes 69 ps. The routed trunk came out about 30 ps
+faster than its placed estimate, while the partition's tree from its root
+gate varied between 184 and 192 ps raw from one placement to the next, so
+23 ps of the trunk's share went to the partition's tree. The total stays at
+533 ps. Raw figures are the derated ones divided by 1.05; measured ranges run
+over the four ports.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +160,7 @@ by 1.05; measured ranges run over the four ports.
    * - trunk root to port tap
      - 160
      - 212.5
-     - 213
+     - 190
      - 179.8 to 184.0
    * - tap to partition pin
      - 25, with the next row
@@ -171,7 +175,7 @@ by 1.05; measured ranges run over the four ports.
    * - root gate to its latest leaf
      - 280
      - not built
-     - 184
+     - 207
      - 183.9
    * - total to a partition's latest leaf
      - 505
@@ -181,12 +185,12 @@ by 1.05; measured ranges run over the four ports.
    * - root gate to correction gate, then to its latest leaf
      - 60, then 220
      - not built
-     - 69, then 115
+     - 69, then 138
      - 63.8, then 111.0
    * - port tap to retry gate, then to its latest leaf
      - 20, then 230
      - about 1 of wire, tree not built
-     - 120, then 132
+     - 120, then 155
      - 111 to 126, then 103.8 to 112.4
    * - port tap to the column's latest ungated leaf
      -

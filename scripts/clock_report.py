@@ -11,18 +11,19 @@ LANE_SKEW_CAP = 80.0
 CORE_CFG_SKEW_CAP = 100.0
 LEVEL_SKEW_CAP = 100.0
 
-# The top's share up to the partition's pins, measured on the placed top
-# (clock trunk plan, sections Latency budget, CFG_CLK and Lane clocks).
+# The top's share up to the partition's pins, the latest port of the routed
+# and extracted top read flat (clock trunk plan, sections Measured, CFG_CLK
+# and Lane clocks).
 LATE_DERATE = 1.05
-TOP_CORE_RAW = 68.0 + 212.5 + 1.3
-TOP_CORE_DERATED = 71.4 + 223.1 + 1.4
-TOP_CFG_DERATED = 441.0
+TOP_CORE_DERATED = 261.2
+TOP_CORE_RAW = TOP_CORE_DERATED / LATE_DERATE
+TOP_CFG_DERATED = 417.5
 TOP_LANE_DERATED = 5.7
 
 # Revised budget of the clock trunk plan, section Latency budget, raw at SS
 # and counted from the top's pin.
 LEAF_BUDGET = 533.0
-TAP_BUDGET = 68.0 + 213.0
+TAP_BUDGET = 68.0 + 190.0
 ROOT_GATE_BUDGET = TAP_BUDGET + 3.0 + 65.0
 ROOT_TO_LEAF_BUDGET = LEAF_BUDGET - ROOT_GATE_BUDGET
 ROOT_TO_CORRECTION_BUDGET = 69.0

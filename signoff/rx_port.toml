@@ -31,7 +31,8 @@ model = ["sim/macros/fakeram_256x128.sv"]
 
 # PORT BUDGETS
 # The partition's budgets are our own split of the top's cycle: the crossbar
-# and link ports keep the crossbar's 445 ps, the register bus runs on CFG_CLK.
+# ports take the crossbar's 445 ps and the top's 120 ps to the die's pins,
+# the link ports half the cycle, the register bus runs on CFG_CLK.
 [[timing.port]]
 name = "rx_lane_data*"
 modes = ["func"]
@@ -40,7 +41,6 @@ against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# The crossbar's 445 ps less the top's 120 ps between our pins and the die's.
 [[timing.port]]
 name = "xbar_*"
 modes = ["func"]

@@ -173,7 +173,9 @@ if {$sdc_mode ne "func"} {
   set scan_budget [expr {$scan_period / 4}]
   set shift_input_names {scan_in* scan_en}
   set shift_output_names {scan_out*}
-  if {$sdc_mode eq "shift"} {
+  # The flow times every port in shift too, so that hold repair sees the
+  # tester's budgets on the lane data and the AXI ports.
+  if {$sdc_mode in {shift flow}} {
     lappend shift_input_names {*}$xbar_input_names {*}$pcs_input_names {*}$axi_input_names rx_lane_data*
     lappend shift_output_names {*}$xbar_output_names {*}$pcs_output_names {*}$axi_output_names
   }

@@ -151,11 +151,15 @@ module gbn_tx
   assign in_reset = link_rst;
 
   // INPUT REGISTERS
-  // The intake register is also the one-flit holding register: the crossbar
-  // sends at most one flit in two cycles, so a flit whose write lost the SRAM
-  // port to a read stays here for the next cycle, which no read can take.
+  // Each input pin drives only the D pin of its own register, so the intake
+  // flit is taken in every cycle. The holding register keeps it for one more
+  // cycle, for the output stage of a direct send and for a write that lost
+  // the SRAM port to a read. The crossbar sends at most one flit in two
+  // cycles, so no flit follows in that cycle, and no read can take it.
+  logic              intake_arrived;            // xbar_tx_valid one cycle later
   logic              intake_valid;
   logic [FLIT_W-1:0] intake_flit;
+  logic [FLIT_W-1:0] holding_flit;              // the intake flit one cycle later
   logic              pcs_credit_in;
   logic              rseq_valid_in;
   logic [SEQ_W-1:0]  rseq_in;
@@ -167,21 +171,20 @@ module gbn_tx
   logic              init_run_in;
 
   always_ff @(posedge clk) begin
-    if (xbar_tx_valid) begin
-      intake_flit <= xbar_tx_flit;
-    end
+    intake_arrived <= xbar_tx_valid;
+    intake_flit <= xbar_tx_flit;
+    holding_flit <= intake_flit;
+    pcs_credit_in <= pcs_tx_credit;
     rseq_in <= link_rseq;
     ack_in <= link_ack;
     init_seen_in <= link_init_seen;
     init_run_in <= link_init_run;
     if (link_rst) begin
-      intake_valid <= 1'b0;
       rseq_valid_in <= 1'b0;
       ack_valid_in <= 1'b0;
       ack_request_in <= 1'b0;
       init_valid_in <= 1'b0;
     end else begin
-      intake_valid <= xbar_tx_valid;
       rseq_valid_in <= link_rseq_valid;
       ack_valid_in <= link_ack_valid;
       ack_request_in <= link_ack_request;
@@ -189,13 +192,7 @@ module gbn_tx
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pcs_credit_in <= 1'b0;
-    end else begin
-      pcs_credit_in <= pcs_tx_credit;
-    end
-  end
+  assign intake_valid = intake_arrived && !link_rst;
 
   logic intake_head;
   logic intake_ends_packet;                     // tail, or a control flit
@@ -384,10 +381,12 @@ module gbn_tx
   logic              sram_write;
   logic [ADDR_W-1:0] sram_addr;
   logic [ADDR_W-1:0] write_addr;
+  logic [FLIT_W-1:0] write_data;
   logic              write_now;
 
   assign write_now = !send_read && (intake_late || intake_valid);
   assign write_addr = intake_late ? intake_late_addr : wr_ptr[ADDR_W-1:0];
+  assign write_data = intake_late ? holding_flit : intake_flit;
   assign sram_enable = send_read || write_now;
   assign sram_write = write_now;
   assign sram_addr = send_read ? send_ptr[ADDR_W-1:0] : write_addr;
@@ -399,7 +398,7 @@ module gbn_tx
     .enable     (sram_enable),
     .write      (sram_write),
     .addr       (sram_addr),
-    .write_data (intake_flit[HALF_W-1:0]),
+    .write_data (write_data[HALF_W-1:0]),
     .read_data  (sram_rdata[HALF_W-1:0])
   );
 
@@ -408,7 +407,7 @@ module gbn_tx
     .enable     (sram_enable),
     .write      (sram_write),
     .addr       (sram_addr),
-    .write_data (intake_flit[FLIT_W-1:HALF_W]),
+    .write_data (write_data[FLIT_W-1:HALF_W]),
     .read_data  (sram_rdata[FLIT_W-1:HALF_W])
   );
 
@@ -584,7 +583,7 @@ module gbn_tx
   assign load_tail = read2_valid ? read2_tail : issued_tail;
   assign load_control = !read2_valid && issued_control;
   assign load_seq = read2_valid ? read2_seq : issued_seq;
-  assign load_source = read2_valid ? read_flit : intake_flit;
+  assign load_source = read2_valid ? read_flit : holding_flit;
 
   always_comb begin
     load_flit = load_source;

@@ -122,7 +122,8 @@ module gbn_tx_tb;
 
   // CROSSBAR MODEL
   // Sends packets from a store of generated packets, one flit at most every
-  // xb_gap cycles, starting a packet only with 15 credits.
+  // xb_gap cycles, starting a packet only with 15 credits. Between flits the
+  // flit bus carries noise, since only a valid flit is defined on it.
 
   logic [FLIT_W-1:0] store_flit [$];
   int                pkt_first [$];           // index of the packet's head in store_flit
@@ -164,6 +165,9 @@ module gbn_tx_tb;
 
   always @(negedge clk) begin
     xbar_tx_valid = 1'b0;
+    for (int w = 0; w < FLIT_W / 32; w++) begin
+      xbar_tx_flit[32*w +: 32] = $urandom();
+    end
     if (rst || in_reset) begin
       xb_credits = 0;
       xb_in_packet = 0;

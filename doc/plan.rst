@@ -144,8 +144,11 @@ Top units
    PCS. T-Seq, R_Seq and both CRCs are inserted at the output stage, after the
    replay buffer, so a replayed packet carries a fresh acknowledgment. The
    replay timer, acknowledgment-only packets and the link-start exchange are
-   specified in the link protocol specification. The replay read engine sits
-   behind the port's retry gate.
+   specified in the link protocol specification. Each input pin ends at a
+   register of its own with nothing in front of its D pin. A holding register
+   keeps the intake flit one cycle longer, for a write that lost the SRAM port
+   to a read. The replay buffer's read register sits behind the port's retry
+   gate.
 
 ``axi_slave``
    AXI4-Lite on ``CFG_CLK``, the global registers, the top's transmit
@@ -341,8 +344,11 @@ follows the same route. Twelve regional gates sit on the trunk:
 * a correction gate in each partition at the root of ``rs_kes`` and
   ``rs_chien_forney``, opened one cycle after a nonzero syndrome completes and
   closed only when both stages are idle,
-* a retry gate in each port's column of the top at the root of the replay read
-  engine, open while a replay is pending or running.
+* a retry gate in each port's column of the top at the root of the replay
+  buffer's read register, open for the one edge that takes each SRAM read.
+  The transmit PCS takes flits more slowly than the crossbar may send them,
+  so under sustained load first sends are read from the replay buffer as
+  well, and the gate opens for them too.
 
 Each enable comes straight from a register placed beside its gate, because the
 gate's clock arrives about 250 ps before the leaves' and the enable path loses

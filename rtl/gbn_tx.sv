@@ -537,8 +537,8 @@ module gbn_tx
 
   // RETRY GATE
   // The read register is the only load of the gate. Its enable register is
-  // placed beside the gate and is forced on in reset and for the read
-  // pipeline's depth after it.
+  // placed beside the gate and opens it for the one edge that takes each SRAM
+  // read. It is forced on in reset and for the read pipeline's depth after it.
   localparam int GATE_HOLD_CYCLES = 3;
 
   logic [1:0]        gate_hold;
@@ -554,7 +554,7 @@ module gbn_tx
       if (gate_hold != '0) begin
         gate_hold <= gate_hold - 2'd1;
       end
-      retry_enable <= gate_hold != '0 || replay_pending || replaying || backlog;
+      retry_enable <= gate_hold != '0 || send_read;
     end
   end
 

@@ -265,6 +265,18 @@ module gbn_tx_tb;
   int  reset_cycle = 0;                        // last cycle of the last reset
   int  last_head_cycle = 0;
 
+  // SRAM reads since the last reset, for the retry gate's counter
+  localparam int GATE_FORCED = 4;               // cycles forced open after a reset
+  int  sram_reads = 0;
+
+  always @(posedge clk) begin
+    if (in_reset) begin
+      sram_reads <= 0;
+    end else if (dut.send_read) begin
+      sram_reads <= sram_reads + 1;
+    end
+  end
+
   typedef struct {
     int         cycle;
     logic [3:0] kind;
@@ -823,7 +835,10 @@ module gbn_tx_tb;
     expect_register(8, 299, "ACKED");
     expect_register(1, 0, "REPLAYS");
     read_register(6, value);
-    $display("      retry gate open %0d of %0d cycles", value, cycle);
+    $display("      retry gate open %0d of %0d cycles, %0d SRAM reads", value, cycle, sram_reads);
+    if (value < sram_reads || value > sram_reads + GATE_FORCED) begin
+      fail($sformatf("retry gate open %0d cycles for %0d SRAM reads without a replay", value, sram_reads));
+    end
     replay_timeout = 16'd2048;
   endtask
 

@@ -173,11 +173,17 @@ if {$sdc_mode ne "func"} {
   set scan_budget [expr {$scan_period / 4}]
   set shift_input_names {scan_in* scan_en}
   set shift_output_names {scan_out*}
-  # The flow times every port in shift too, so that hold repair sees the
-  # tester's budgets on the lane data and the AXI ports.
-  if {$sdc_mode in {shift flow}} {
+  if {$sdc_mode eq "shift"} {
     lappend shift_input_names {*}$xbar_input_names {*}$pcs_input_names {*}$axi_input_names rx_lane_data*
     lappend shift_output_names {*}$xbar_output_names {*}$pcs_output_names {*}$axi_output_names
+  }
+  # The flow also times the lane data and the AXI ports in shift, so that
+  # hold repair sees the tester's budgets there; both have setup to spare in
+  # their own clocks. The crossbar and TX PCS ports are left out, because
+  # their shift hold padding would lie on the core clock's tightest paths.
+  if {$sdc_mode eq "flow"} {
+    lappend shift_input_names {*}$axi_input_names rx_lane_data*
+    lappend shift_output_names {*}$axi_output_names
   }
   set shift_inputs [get_ports $shift_input_names]
   set shift_outputs [get_ports $shift_output_names]

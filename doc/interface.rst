@@ -262,6 +262,10 @@ order, so every codeword puts 132 symbols (1,320 bits) on each lane. Lane words
 are 32 bits with bit 0 first in time. The SerDes may connect the lanes in any
 order. The marker tells each lane its logical number.
 
+A lane reset on ``rx_lane_rst_n`` lasts at least 8 cycles of the running lane
+clock. The lane takes a marker that starts in any word after its reset ends,
+the first word included.
+
 .. list-table::
    :header-rows: 1
 

@@ -76,7 +76,10 @@ Lane front end (``lane_rx``, four)
    shifted so that the marker starts at bit 0 and written with a tag (marker
    start, lane number from the marker, lock) into the lane's 32x46 two-clock
    SRAM. The SRAM is the crossing into ``CORE_CLK``. Its pointers cross in
-   Gray code through two-flop synchronizers.
+   Gray code through two-flop synchronizers. A flush from the core side holds
+   the writes until both pointers are cleared. The core side also takes the
+   lane reset pin through its own synchronizer and clears its pointers while
+   the lane is in reset, so a lane writes from its first word after the reset.
 
 Deskew and framing (``lane_deskew``)
    The four FIFOs are read on ``CORE_CLK``. The SRAM read register is the first

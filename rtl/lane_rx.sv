@@ -162,16 +162,11 @@ module lane_rx
 
   // FIFO WRITE SIDE
 
-  // The lane state is sent to the core side as a two-bit code that changes one
-  // bit at a time, except on a lane reset. The core side treats an odd code seen
-  // during that reset as a transient and acts on the state that follows it.
-  typedef enum logic [1:0] {
-    WAKE = 2'b00,
-    HELD = 2'b01,
-    RUN  = 2'b11
-  } write_state_t;
-
-  write_state_t write_state;
+  // The write side holds while the core side requests a flush, and shows that
+  // it holds through write_held. It follows the request during its own reset
+  // too, so a flush completes while the lane is down and the lane writes from
+  // its first locked word once the reset ends.
+  logic        write_held;
   logic        flush_request;
   logic        flush_request_lane;
   logic [5:0]  write_address;
@@ -191,43 +186,17 @@ module lane_rx
   );
 
   always_ff @(posedge lane_clk) begin
-    if (lane_rst) begin
-      write_state <= WAKE;
-    end else begin
-      case (write_state)
-        WAKE: begin
-          if (flush_request_lane) begin
-            write_state <= HELD;
-          end
-        end
-
-        HELD: begin
-          if (!flush_request_lane) begin
-            write_state <= RUN;
-          end
-        end
-
-        RUN: begin
-          if (flush_request_lane) begin
-            write_state <= HELD;
-          end
-        end
-
-        default: begin
-          write_state <= WAKE;
-        end
-      endcase
-    end
+    write_held <= flush_request_lane;
   end
 
   assign fifo_full = write_gray == {~release_gray_lane[5:4], release_gray_lane[3:0]};
   assign write_request = lane_locked || lock_found;
-  assign write_word = write_state == RUN && write_request && !fifo_full;
+  assign write_word = !write_held && write_request && !fifo_full;
   assign marker_start = lock_found || (lane_locked && word_position == 18'd0);
   assign write_data = {13'd0, marker_start, lock_found ? AM_SYNC[31:0] : aligned_word};
 
   always_ff @(posedge lane_clk) begin
-    if (lane_rst || write_state != RUN) begin
+    if (lane_rst || write_held) begin
       write_address <= '0;
       write_gray <= '0;
       overflow_flag <= 1'b0;
@@ -263,7 +232,8 @@ module lane_rx
 
   logic [5:0] release_gray;
   logic [5:0] write_gray_core;
-  logic [1:0] write_state_core;
+  logic       write_held_core;
+  logic       lane_rst_core;
   logic       overflow_core;
 
   sync_bus #(.WIDTH(6)) u_release_sync (
@@ -278,10 +248,18 @@ module lane_rx
     .data_out (write_gray_core)
   );
 
-  sync_bus #(.WIDTH(2)) u_state_sync (
+  sync_bit u_held_sync (
     .clk      (core_clk),
-    .data_in  (write_state),
-    .data_out (write_state_core)
+    .data_in  (write_held),
+    .data_out (write_held_core)
+  );
+
+  // The core side sees the lane reset from the pin, not through the lane
+  // clock, so it clears its pointers while the lane is down.
+  reset_sync u_lane_reset_core (
+    .clk      (core_clk),
+    .rst_n_in (lane_rst_n),
+    .rst_out  (lane_rst_core)
   );
 
   sync_bit u_locked_sync (
@@ -318,15 +296,8 @@ module lane_rx
       flush_request <= 1'b1;
     end else begin
       case (flush_state)
-        IDLE: begin
-          if (write_state_core != RUN) begin
-            flush_state <= REQUEST;
-            flush_request <= 1'b1;
-          end
-        end
-
         REQUEST: begin
-          if (write_state_core == HELD) begin
+          if (write_held_core) begin
             flush_state <= CLEAR;
           end
         end
@@ -337,12 +308,12 @@ module lane_rx
         end
 
         RELEASE: begin
-          if (write_state_core == RUN) begin
+          if (!write_held_core) begin
             flush_state <= IDLE;
-          end else if (write_state_core == WAKE) begin
-            flush_state <= REQUEST;
-            flush_request <= 1'b1;
           end
+        end
+
+        default: begin
         end
       endcase
     end
@@ -355,12 +326,12 @@ module lane_rx
   logic       read_pending;
   logic       consume;
 
-  assign fifo_empty = flush_state != IDLE || read_gray == write_gray_core;
+  assign fifo_empty = flush_state != IDLE || lane_rst_core || read_gray == write_gray_core;
   assign read_word = rd_enable && !fifo_empty && !rd_rewind;
   assign consume = rd_valid && !rd_rewind;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst || flush_state == CLEAR) begin
+    if (core_rst || lane_rst_core || flush_state == CLEAR) begin
       read_address <= '0;
       read_gray <= '0;
       release_address <= '0;
@@ -382,7 +353,7 @@ module lane_rx
 
   // A read issued before a rewind or a flush is dropped on its way out.
   always_ff @(posedge core_clk) begin
-    if (core_rst || flush || flush_state != IDLE) begin
+    if (core_rst || lane_rst_core || flush || flush_state != IDLE) begin
       read_pending <= 1'b0;
       rd_valid <= 1'b0;
     end else begin

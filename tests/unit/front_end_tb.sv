@@ -385,7 +385,7 @@ module front_end_tb;
   logic        solo_locked;
   logic        solo_overflow;
   int          solo_tags = 0;
-  int          solo_rerequests = 0;         // handshakes restarted by a lane reset in RELEASE
+  int          solo_resets_in_flush = 0;    // core cycles that see the lane reset inside a flush handshake
   int          solo_words = 0;
   bit          solo_counting = 1'b0;
 
@@ -408,8 +408,8 @@ module front_end_tb;
   // Marker tags must come exactly one marker period of words apart, the first
   // on the sync pattern, and the FIFO must never overflow.
   always @(posedge core_clk) begin
-    if (u_solo.flush_state == 2'd3 && !core_rst && u_solo.write_state_core == 2'b00) begin
-      solo_rerequests++;
+    if (u_solo.flush_state != 2'd0 && !core_rst && u_solo.lane_rst_core) begin
+      solo_resets_in_flush++;
     end
     if (core_rst || !solo_rst_n) begin
       solo_counting = 1'b0;
@@ -488,7 +488,7 @@ module front_end_tb;
 
   for (genvar p = 0; p < LANES; p++) begin : g_accounting
     always @(posedge core_clk) begin
-      if (core_rst || g_lane[p].u_lane.flush_state == 2'd2) begin
+      if (core_rst || g_lane[p].u_lane.lane_rst_core || g_lane[p].u_lane.flush_state == 2'd2) begin
         consumed[p] = '0;
       end else begin
         if (g_lane[p].u_lane.release_address != consumed[p]) begin
@@ -887,8 +887,8 @@ module front_end_tb;
         if (solo_tags != (perm[0] == 1 ? 2 : 3)) begin
           fail($sformatf("stand-alone lane showed %0d marker tags", solo_tags));
         end
-        if (solo_rerequests == 0) begin
-          fail("the stand-alone lane reset missed the handshake");
+        if (solo_resets_in_flush == 0) begin
+          fail("the stand-alone lane reset did not reach the core side inside the handshake");
         end
       end
 

@@ -391,6 +391,12 @@ reset the sender holds no credits, and the receiver grants its buffer space as
 pulses on the credit line, one flit a pulse. The sender sends one flit for each
 credit it holds.
 
+The crossbar may grant from the fourth core cycle after ``core_rst_n`` rises
+at the pin. A port counts these credits from then on, also while it holds its
+128-cycle start reset. After a port disable the crossbar port stays quiesced
+until the write that sets the port enable again has completed, and its grants
+after that are counted in the same way.
+
 .. list-table::
    :header-rows: 1
 

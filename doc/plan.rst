@@ -313,7 +313,8 @@ after it. Synchronizers and gate-enable registers stay on ungated branches.
      - Every core-domain register of both levels returns to its reset value.
        The lane FIFOs are flushed, alignment is lost and taken again at the
        next marker. Credit counts restart from zero, and the crossbar and the
-       transmit PCS, which share ``core_rst_n``, grant again in full. The
+       transmit PCS, which share ``core_rst_n``, grant again in full. Each
+       port counts the crossbar's credits through its 128-cycle start reset. The
        link restarts with the INIT exchange. Packets in the replay buffer are
        lost to this end, and the peer replays its own. AXI accesses to
        core-domain registers complete with SLVERR while the reset lasts.
@@ -331,8 +332,10 @@ after it. Synchronizers and gate-enable registers stay on ungated branches.
    * - port disable
      - Clearing the enable holds the partition's core logic and its
        ``gbn_tx`` in a port reset, with the root gate open for the pipeline
-       depth and then closed. The crossbar port must be quiesced first. Setting
-       the enable restarts the port, its credits and the link exchange.
+       depth and then closed. The crossbar port must be quiesced first, and
+       is released only after the write that sets the enable has completed.
+       Setting the enable restarts the port, its credits and the link
+       exchange.
 
 Trunk and regional gates
 ------------------------

@@ -82,6 +82,15 @@ Path B
   buffer with a lost-block marker, which becomes an error tail when read.
 * The read side forwards the buffer's oldest packet when it is R_Exp, and drops
   it at once when it is stale.
+* The read side may start packet R_Exp while path B is still writing it, and
+  then reads behind the writes. Once the reads have caught up, the flit that
+  path B shows goes out directly and path B forwards the rest of the copy
+  cut-through. The buffer is then empty, so the next copy is forwarded
+  cut-through as well. Without this, back-to-back traffic would keep every
+  later packet in the buffer for its whole length after one damaged copy.
+* A copy that is read behind its writes and then loses a block, meets a new
+  head or fails CRC-P is closed at the crossbar with an error tail, as a
+  cut-through copy is, if its head has gone out, and is dropped otherwise.
 
 Path A
 ~~~~~~
@@ -485,6 +494,11 @@ The pipeline model leaves out the following.
   numbers.
 * The crossbar holds credits only while a packet is open at its input.
 * Damage is a lost body block or a failed CRC-H or CRC-P on either path.
+* The buffer is read only for whole packets. Reading a packet behind its
+  writes and handing it back to path B (Path B above) is not in the model.
+  The link unit bench exercises it (``bypass_catch_up``, ``bypass_return``,
+  ``random``), and the top bench's ``workload`` and ``errors`` runs pass with
+  it.
 
 Cases for the testbench
 -----------------------

@@ -115,6 +115,8 @@ module link_merge
 
   logic                   b_writing;            // path B packet going into the bypass buffer
   logic [SEQ_W-1:0]       b_write_seq;
+  logic [3:0]             b_write_len;
+  logic [POINTER_W-1:0]   b_write_start;        // where the last packet written starts
 
   logic [POINTER_W-1:0]   write_pointer;
   logic [POINTER_W-1:0]   commit_pointer;       // end of the last whole good packet
@@ -127,6 +129,8 @@ module link_merge
   logic [3:0]             drain_left;           // flits still to read
   logic                   drain_high;           // next read is the upper half
   logic                   chain_head;           // the reads run on into the next packet's head
+  logic                   drain_live;           // the drained packet's tail is still to come from path B
+  logic                   b_held;               // b_flit holds the head or body last written
 
   logic                   high_write_pending;
   logic [6:0]             high_write_addr;
@@ -212,17 +216,20 @@ module link_merge
   assign b_space = buffer_used <= POINTER_W'(BUFFER_FLITS - STORE_ROOM);
 
   // CHAINED HEAD
-  // While a packet drains, the reads run on into the next committed packet's head, whose lower
-  // half reaches read_data_q in the cycle after the tail. That packet is decided there, against
-  // the R_Exp that the tail left, and goes on without a new peek. Otherwise the reads in flight
-  // are dropped and the head waits at the front like any other.
+  // While a packet drains, the reads run on into the next packet's head, committed or still being
+  // written, whose lower half reaches read_data_q in the cycle after the tail. That packet is
+  // decided there, against the R_Exp that the tail left, and goes on without a new peek.
+  // Otherwise the reads in flight are dropped and the head waits at the front like any other, or
+  // for its tail if it is still being written.
   logic             chain_decide;
+  logic             chain_writing;
   logic [SEQ_W-1:0] chain_seq;
   logic [3:0]       chain_len;
 
   assign chain_decide = tag2_valid && tag2_chain && !tag2_high;
   assign chain_seq = read_data_q[F_TSEQ_LSB +: SEQ_W];
   assign chain_len = read_data_q[F_LEN_LSB +: 4];
+  assign chain_writing = b_writing && read_pointer == b_write_start;
 
   // DECISIONS
   owner_t           owner_next;
@@ -234,6 +241,8 @@ module link_merge
   logic             flush;
   logic             b_writing_next;
   logic [SEQ_W-1:0] b_write_seq_next;
+  logic [3:0]       b_write_len_next;
+  logic [POINTER_W-1:0] b_write_start_next;
   logic             buffer_write;
   logic             commit;
   logic             rewind_after;
@@ -241,6 +250,13 @@ module link_merge
   logic             drain_start;
   logic             chain_start;
   logic             chain_cancel;
+  logic             live_start;
+  logic             live_tail;
+  logic             live_body;
+  logic             live_current;
+  logic             live_hold;
+  logic             live_abort;
+  logic             drain_stop;
   logic             pop_front;
   logic             a_flit_done;
   logic             a_lost_done;
@@ -258,6 +274,45 @@ module link_merge
 
   assign credits_for_head = credits >= CREDIT_W'(HEAD_CREDITS);
 
+  // LIVE DRAIN
+  // Under back-to-back load every head arrives while the packet before it still drains, so the
+  // drain also reads the packet that path B is still writing, behind its writes. Once the reads
+  // have caught up, the flit on b_flit goes out from there instead of the buffer and path B
+  // forwards the rest of the packet, or its tail, cut-through. The buffer is then empty for the
+  // next head.
+  assign live_current = drain_live
+                     && !drain_high
+                     && drain_cursor + 6'd1 == write_pointer[5:0]
+                     && !b_valid
+                     && !b_tail_pending
+                     && (b_writing ? b_held : b_tail);
+  assign live_body = owner == OWN_BUFFER
+                  && live_current
+                  && b_writing
+                  && !b_lost
+                  && !tag1_valid
+                  && !tag2_valid
+                  && !close_pending;
+  assign live_tail = owner == OWN_BUFFER
+                  && drain_live
+                  && b_tail
+                  && !b_tail_pending
+                  && (b_valid ? b_writing && b_tail_good : !b_writing)
+                  && drain_left == 4'd1
+                  && !drain_high
+                  && !tag1_valid
+                  && !tag2_valid
+                  && !close_pending;
+  assign live_abort = owner == OWN_BUFFER
+                   && drain_live
+                   && b_writing
+                   && (b_lost || (b_valid && (b_head || (b_tail && !b_tail_good))));
+  assign drain_stop = live_body || live_tail || live_abort;
+
+  // The read of the flit on b_flit waits one cycle when the flit before it leaves now, so that
+  // it can go out from b_flit in the next cycle.
+  assign live_hold = live_current && tag2_valid && tag2_high && !tag1_valid;
+
   // PATH A CONDITIONS FROM REGISTERS
   // A path A head is decided only in a cycle in which neither path B nor the buffer acts, so that
   // its decision rests on registers alone. Path B has R_Exp while it forwards it, writes it into
@@ -271,7 +326,7 @@ module link_merge
   logic b_live;
   logic decoder_full;
 
-  assign a_quiet = !b_valid && !b_lost && !(tag2_valid && tag2_high) && !close_pending;
+  assign a_quiet = !b_valid && !b_lost && !(tag2_valid && tag2_high) && !close_pending && !live_tail && !live_body;
   assign a_settled = init_settle == '0;
   assign b_has_expected = owner == OWN_B
                        || owner == OWN_BUFFER
@@ -295,6 +350,8 @@ module link_merge
     flush = 1'b0;
     b_writing_next = b_writing;
     b_write_seq_next = b_write_seq;
+    b_write_len_next = b_write_len;
+    b_write_start_next = b_write_start;
     buffer_write = 1'b0;
     commit = 1'b0;
     rewind_after = 1'b0;
@@ -302,6 +359,7 @@ module link_merge
     drain_start = 1'b0;
     chain_start = 1'b0;
     chain_cancel = 1'b0;
+    live_start = 1'b0;
     pop_front = 1'b0;
     a_flit_done = 1'b0;
     a_lost_done = 1'b0;
@@ -331,7 +389,7 @@ module link_merge
         ack_b = b_type == TYPE_ACK;
       end else if (b_head_good && running) begin
         ack_b = 1'b1;
-        if (b_behind || (b_equal && owner == OWN_BUFFER)) begin
+        if (b_behind || (b_equal && owner == OWN_BUFFER && !drain_live)) begin
           stale_b = 1'b1;
         end else if (b_live) begin
           owner_next = OWN_B;
@@ -340,6 +398,8 @@ module link_merge
           buffer_write = 1'b1;
           b_writing_next = 1'b1;
           b_write_seq_next = b_tseq;
+          b_write_len_next = b_flit[F_LEN_LSB +: 4];
+          b_write_start_next = write_base;
         end else begin
           bypass_drop = 1'b1;
         end
@@ -391,6 +451,47 @@ module link_merge
       end
     end
 
+    // LIVE DRAIN OF PATH B'S PACKET R_EXP
+    if (live_body) begin
+      out_source = OUT_B;
+      owner_next = OWN_B;
+      b_writing_next = 1'b0;
+      rewind_after = 1'b1;
+    end
+    if (live_tail) begin
+      out_source = OUT_B;
+      owner_next = OWN_NONE;
+      advance = 1'b1;
+      packet_b = 1'b1;
+      pop_front = 1'b1;
+    end
+    if (live_abort) begin
+      owner_next = OWN_NONE;
+      if (out_source != OUT_NONE) begin
+        close_pending_next = 1'b1;
+      end else if (xbar_open) begin
+        out_source = OUT_ERROR_TAIL;
+      end
+    end
+
+    // The last packet that path B wrote starts without a peek, since its number and length are
+    // known from its head, whether or not its tail has come.
+    if (front_state == FRONT_EMPTY
+        && read_pointer == b_write_start
+        && (b_writing ? write_pointer != read_pointer : commit_pointer != read_pointer)
+        && b_write_seq == r_exp
+        && owner == OWN_NONE
+        && !close_pending
+        && !a_first
+        && credits_for_head
+        && !tag1_valid
+        && !tag2_valid
+        && !b_lost
+        && !(b_valid && (b_head || b_tail))) begin
+      owner_next = OWN_BUFFER;
+      live_start = 1'b1;
+    end
+
     // BYPASS BUFFER FRONT
     // A stale packet is dropped as soon as its head is read. Packet R_Exp starts only in a cycle
     // that began with nothing open, in which no other source sends.
@@ -403,11 +504,12 @@ module link_merge
         drain_start = 1'b1;
       end
     end
-    if (front_state == FRONT_EMPTY && commit_pointer != read_pointer) begin
+    if (front_state == FRONT_EMPTY && commit_pointer != read_pointer && !live_start) begin
       peek_issue = 1'b1;
     end
     if (chain_decide) begin
-      if (chain_seq == r_exp && owner == OWN_NONE && !close_pending && !a_first && credits_for_head) begin
+      if (chain_seq == r_exp && owner == OWN_NONE && !close_pending && !a_first && credits_for_head
+          && (!chain_writing || chain_seq == b_write_seq)) begin
         owner_next = OWN_BUFFER;
         chain_start = 1'b1;
       end else begin
@@ -630,6 +732,8 @@ module link_merge
 
   always_ff @(posedge clk) begin
     b_write_seq <= b_write_seq_next;
+    b_write_len <= b_write_len_next;
+    b_write_start <= b_write_start_next;
   end
 
   // BYPASS BUFFER POINTERS
@@ -672,8 +776,10 @@ module link_merge
   always_ff @(posedge clk) begin
     if (rst) begin
       high_write_pending <= 1'b0;
+      b_held <= 1'b0;
     end else begin
       high_write_pending <= buffer_write;
+      b_held <= (b_valid && buffer_write) || (b_held && !b_valid && !b_tail_pending);
     end
   end
 
@@ -691,21 +797,29 @@ module link_merge
   logic                 memory_read;
   logic [6:0]           memory_read_addr;
 
-  assign drain_read = drain_left != '0;
+  assign drain_read = drain_left != '0
+                   && (drain_high || !drain_live || (drain_cursor != write_pointer[5:0] && !live_hold && (drain_left != 4'd1 || !b_writing)));
   assign drain_end = drain_read && drain_high && drain_left == 4'd1 && !chain_head;
   assign next_head = read_pointer + POINTER_W'(front_len);
-  assign chain_next = drain_end && next_head != commit_pointer;
+  assign chain_next = drain_end
+                   && (next_head != commit_pointer
+                    || (b_writing && next_head == b_write_start && write_pointer != next_head)
+                    || (b_valid && b_head && buffer_write && write_base == next_head));
   assign memory_read = peek_issue || drain_read;
   assign memory_read_addr = peek_issue ? {read_pointer[5:0], 1'b0} : {drain_cursor, drain_high};
 
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
+    if (rst || flush || drain_stop) begin
       drain_left <= '0;
       drain_high <= 1'b0;
       chain_head <= 1'b0;
     end else if (drain_start) begin
       drain_cursor <= read_pointer[5:0];
       drain_left <= front_len;
+      drain_high <= 1'b0;
+    end else if (live_start) begin
+      drain_cursor <= read_pointer[5:0];
+      drain_left <= b_write_len;
       drain_high <= 1'b0;
     end else if (chain_start) begin
       drain_left <= chain_len - 4'd1;
@@ -724,8 +838,21 @@ module link_merge
     end
   end
 
+  // The reads run behind the writes, and a tail is read only after path B has shown it.
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
+    if (rst || flush || drain_stop) begin
+      drain_live <= 1'b0;
+    end else if (live_start) begin
+      drain_live <= b_writing;
+    end else if (chain_start) begin
+      drain_live <= chain_writing;
+    end else if (!b_writing && (b_valid || b_tail_pending)) begin
+      drain_live <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush || drain_stop) begin
       tag1_valid <= 1'b0;
       tag2_valid <= 1'b0;
     end else begin
@@ -758,19 +885,26 @@ module link_merge
 
   // FRONT PACKET OF THE BUFFER
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
+    if (rst || flush || live_abort || live_body) begin
       front_state <= FRONT_EMPTY;
     end else if (pop_front) begin
       front_state <= chain_head ? FRONT_PEEK : FRONT_EMPTY;
+    end else if (live_start) begin
+      front_state <= FRONT_KNOWN;
     end else if (peek_issue) begin
       front_state <= FRONT_PEEK;
+    end else if (chain_cancel && chain_writing) begin
+      front_state <= FRONT_EMPTY;
     end else if (tag2_valid && (tag2_peek || chain_decide)) begin
       front_state <= FRONT_KNOWN;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tag2_valid && (tag2_peek || chain_decide)) begin
+    if (live_start) begin
+      front_seq <= b_write_seq;
+      front_len <= b_write_len;
+    end else if (tag2_valid && (tag2_peek || chain_decide)) begin
       front_seq <= chain_seq;
       front_len <= chain_len;
     end
@@ -916,6 +1050,7 @@ module link_merge
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(out_valid && credits == '0));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(out_valid && out_flit[F_HT_LSB +: 2] == HT_HEAD && !credits_for_head));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(drain_start && out_source != OUT_NONE));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(live_start && out_source != OUT_NONE));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(chain_decide && owner != OWN_NONE));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(a_first && (owner == OWN_B || owner == OWN_BUFFER)));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(credit_return && credits == '1));

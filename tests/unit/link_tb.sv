@@ -402,6 +402,7 @@ module link_tb;
   int worst_backlog;
   int b_head_cycle [4096];
   int worst_head_latency;
+  int last_head_latency;
 
   always @(posedge clk) begin
     now++;
@@ -563,8 +564,9 @@ module link_tb;
             if (packet_open) begin
               fail("head inside an open packet");
             end
-            if (xbar_now - 1 - b_head_cycle[xbar_rx_flit[19:8]] > worst_head_latency) begin
-              worst_head_latency = xbar_now - 1 - b_head_cycle[xbar_rx_flit[19:8]];
+            last_head_latency = xbar_now - 1 - b_head_cycle[xbar_rx_flit[19:8]];
+            if (last_head_latency > worst_head_latency) begin
+              worst_head_latency = last_head_latency;
             end
             packet_open = 1'b1;
             packet_got.delete();
@@ -626,6 +628,15 @@ module link_tb;
       end
       if (u_merge.drain_start) begin
         $display("%0d bypass buffer starts T-Seq %0d", now, u_merge.front_seq);
+      end
+      if (u_merge.live_start) begin
+        $display("%0d bypass buffer starts T-Seq %0d behind its writes", now, u_merge.b_write_seq);
+      end
+      if (u_merge.live_tail) begin
+        $display("%0d tail from path B ends the drain behind the writes", now);
+      end
+      if (u_merge.live_abort) begin
+        $display("%0d drain behind the writes closed", now);
       end
     end
   end
@@ -718,6 +729,7 @@ module link_tb;
     stall_cycles = 0;
     worst_backlog = 0;
     worst_head_latency = 0;
+    last_head_latency = 0;
     slot_count = 0;
     ack_counter = 0;
     a_last_release = -10;
@@ -1088,6 +1100,9 @@ module link_tb;
   // passes, and then drains them while the line goes on. It must drain short packets faster
   // than the line brings them, or path A waits on every packet and gives them up. Fails with
   // each buffered packet peeked only after the one before has left: 61 of 100 packets are lost.
+  // Once drained, the merge must forward path B cut-through again, so the last head leaves two
+  // cycles after the check. Fails with only committed packets drained: every later head waits
+  // for its whole packet in the buffer.
   task automatic test_bypass_catch_up();
     start_test(80, 32, 1, 1'b1);
     make_packets(100, 3);
@@ -1096,7 +1111,23 @@ module link_tb;
     end
     run_line();
     expect_count("packets from A", packets_a, 1, 1);
+    expect_count("cycles from the last path B head at the check to the crossbar", last_head_latency, 2, 2);
     finish_test("bypass_catch_up");
+  endtask
+
+  // As above with packets of 3 to 15 flits and a damaged body on path B, followed by a damaged
+  // head while the buffer drains behind the line: both are corrected by path A, and the merge
+  // still returns to cut-through.
+  task automatic test_bypass_return();
+    start_test(80, 32, 1, 1'b1);
+    make_packets(60, 0);
+    for (int id = 0; id < 60; id++) begin
+      send(id, id == 3 ? BODY_BITS : id == 12 ? HEAD_BITS : INTACT, INTACT);
+    end
+    run_line();
+    expect_count("packets from A", packets_a, 2, 2);
+    expect_count("cycles from the last path B head at the check to the crossbar", last_head_latency, 2, 2);
+    finish_test("bypass_return");
   endtask
 
   // FINDINGS OF THE PROTOCOL MODELS
@@ -1303,6 +1334,7 @@ module link_tb;
     if (test == "all" || test == "rule_b_fail") test_rule_b_fail();
     if (test == "all" || test == "align_loss") test_align_loss();
     if (test == "all" || test == "bypass_catch_up") test_bypass_catch_up();
+    if (test == "all" || test == "bypass_return") test_bypass_return();
     if (test == "all" || test == "init_restart") test_init_restart();
     if (test == "all" || test == "init_restart_open") test_init_restart_open();
     if (test == "all" || test == "init_restart_flush") test_init_restart_flush();

@@ -326,8 +326,9 @@ after it. Synchronizers and gate-enable registers stay on ungated branches.
        disturbed.
    * - one lane
      - That lane's FIFO is cleared on both sides and the port drops alignment,
-       flushes all four FIFOs and realigns at the next marker. A packet that
-       was being forwarded is closed with an error tail. The other ports are
+       flushes all four FIFOs and realigns at the next marker. Blocks already
+       past the FIFOs are delivered, and a packet being forwarded whose later
+       blocks were lost is closed with an error tail. The other ports are
        not disturbed.
    * - port disable
      - Clearing the enable holds the partition's core logic and its

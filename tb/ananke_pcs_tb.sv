@@ -777,12 +777,13 @@ module tb;
     end
     drain(4000);
 
-    // ACK-only packets repeat every interval while the design sends nothing
+    // ACK-only packets repeat every interval while the design sends nothing.
+    // bring_up wrote 128, which reads back but runs at the 1024-cycle floor.
     for (int p = 0; p < PORTS; p++) acks_before[p] = peer[p].rx_acks_only;
-    cycles(1280);
+    cycles(4 * 1024 + 256);
     for (int p = 0; p < PORTS; p++)
-      if (peer[p].rx_acks_only - acks_before[p] < 8)
-        fail($sformatf("port %0d sent %0d ACK-only packets in 1280 idle cycles at a 128-cycle interval", p,
+      if (peer[p].rx_acks_only - acks_before[p] < 4)
+        fail($sformatf("port %0d sent %0d ACK-only packets in 4352 idle cycles at the 1024-cycle interval floor", p,
                        peer[p].rx_acks_only - acks_before[p]));
 
     // one-way traffic out of the design with the peer's ACK-only packets lost
@@ -1053,16 +1054,20 @@ module tb;
     reg_write(REG_REPLAY_TIMEOUT, 32'd1024);
     cycles(600);
 
-    // one lane reset on port 1, in the middle of a forwarded packet
+    // one lane reset on port 1, in the middle of a forwarded packet whose
+    // tail blocks are still to reach the lane pins (15-flit packets)
     port_read(1, P_ALIGN_LOSSES, count_before);
     tails = xbar[1].error_tails;
     peer[1].track_latency = 1'b1;
+    peer[1].length_fixed = 15;
+    cycles(200);
     wait_fresh_packet(1, 2000);
     rx_lane_rst_n[4 * 1 + 2] = 1'b0;
     cycles(120);
     if (xbar[1].rx_in_packet) fail("port 1 packet left open at the crossbar while its lane is in reset");
     if (xbar[1].error_tails == tails) fail("port 1 packet cut by the lane reset was not closed with an error tail");
     rx_lane_rst_n[4 * 1 + 2] = 1'b1;
+    peer[1].length_fixed = 0;
     u_axi.read(port_reg(1, P_ALIGN_LOSSES), data, response);
     if (response != 0) fail($sformatf("first read after the lane reset answered %0d", response));
     port_expect(1, P_ALIGN_LOSSES, count_before + 1);

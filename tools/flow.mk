@@ -37,6 +37,12 @@ $(TOOL_ENV) BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v FLO
 @$(call check_log,$(3),$(LAYOUT_SDC_FAULTS))
 endef
 
+# TIMING
+# Flat timing across the hierarchy runs in the layout tool, which reads the
+# netlists and the blocks' wires in well under a minute.
+# $(call run_timing,SCRIPT)
+run_timing = $(TOOL_ENV) $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1)
+
 # SIMULATION
 # $(call run_simulation,FILELIST,TOP,SEED)
 run_simulation = $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed $(3)

@@ -39,7 +39,7 @@ endef
 
 # TIMING
 # Flat timing across the hierarchy runs in the layout tool, which reads the
-# netlists and the blocks' wires in well under a minute.
+# netlists and the blocks' wires in about two minutes a session.
 # $(call run_timing,SCRIPT)
 run_timing = $(TOOL_ENV) $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1)
 

@@ -179,11 +179,9 @@ views-rx_port: $(ananke_pcs_VIEWS)
 
 # FLAT TIMING
 # The top with each partition's netlist and extracted wires, every mode at
-# both corners, one session each (about 5 GB and 16 minutes; make -j2 runs
-# two at once). A session's log is kept whatever it finds, and the target
+# both corners, one session each. A session's log is kept whatever it finds, and the target
 # fails when any session missed timing. FLAT_SDC_DIR names another folder of
 # constraints with the same files.
-STA ?= sta
 FLAT_SDC_DIR ?= constraints/ananke_pcs
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 FLAT_INPUTS := $(BUILD)/rx_port/final.v $(BUILD)/rx_port/final.spef $(BUILD)/ananke_pcs/final.v $(BUILD)/ananke_pcs/final.spef
@@ -194,7 +192,7 @@ $(FLAT_DIR)/%.log: $(FLAT_INPUTS) flow/flat_timing.tcl flow/flat_netlists.tcl $(
 	@mkdir -p $(FLAT_DIR)
 	$(FLAT_ENV) FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
 	  FLAT_SDC=$(FLAT_SDC_DIR)/$(firstword $(subst _, ,$*)).sdc FLAT_REPORT=$(FLAT_DIR)/$* \
-	  $(STA) -no_init -no_splash -exit flow/flat_timing.tcl > $@.run 2>&1; echo "Exit: $$?" >> $@.run
+	  $(call run_timing,flow/flat_timing.tcl) > $@.run 2>&1; echo "Exit: $$?" >> $@.run
 	mv $@.run $@
 
 .PHONY: flat-timing
@@ -206,7 +204,7 @@ flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_RUNS)))
 $(FLAT_DIR)/clock_%.tsv: $(FLAT_INPUTS) flow/clock_arrivals_flat.tcl flow/flat_netlists.tcl $(ananke_pcs_CONSTRAINTS)
 	@mkdir -p $(FLAT_DIR)
 	$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=$* FLAT_SDC=constraints/ananke_pcs/func.sdc CLOCK_ARRIVALS=$@.run \
-	  $(STA) -no_init -no_splash -exit flow/clock_arrivals_flat.tcl > $(FLAT_DIR)/clock_$*.log 2>&1 || { tail -20 $(FLAT_DIR)/clock_$*.log; exit 1; }
+	  $(call run_timing,flow/clock_arrivals_flat.tcl) > $(FLAT_DIR)/clock_$*.log 2>&1 || { tail -20 $(FLAT_DIR)/clock_$*.log; exit 1; }
 	mv $@.run $@
 
 # CLOCK TRUNK AT PLACEMENT

@@ -16,10 +16,18 @@ foreach lib [concat $cell_libs $env(SRAM_LIBS)] {
 foreach netlist $env(FLAT_NETLISTS) {
   read_verilog $netlist
 }
-link_design $env(FLAT_TOP)
+link_design -hier $env(FLAT_TOP)
 read_spef $env(FLAT_SPEF)
-foreach cell [get_cells -filter "ref_name == $env(FLAT_BLOCK)" *] {
-  read_spef -path [get_full_name $cell] $env(FLAT_BLOCK_SPEF)
+# Instances of the block are taken from the top's netlist, because the
+# layout tool's get_cells finds only the first of them in a hierarchy.
+set file [open [lindex $env(FLAT_NETLISTS) end]]
+set block_instances [regexp -all -inline -line "^\\s*$env(FLAT_BLOCK)\\s+(\\S+)\\s*\\(" [read $file]]
+close $file
+if {![llength $block_instances]} {
+  error "no instance of $env(FLAT_BLOCK) in the top's netlist"
+}
+foreach {line instance} $block_instances {
+  read_spef -path $instance $env(FLAT_BLOCK_SPEF)
 }
 
 # The constraints scale the neighbours' latency by the corner, and take the

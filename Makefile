@@ -17,6 +17,11 @@ FORCE:
 # SOURCES
 RTL_PACKAGES := rtl/ananke_pkg.sv $(filter-out rtl/ananke_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 RTL := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+# The partition reads its own units only, so that a change at the top alone
+# leaves its layout standing.
+TOP_ONLY_RTL := rtl/ananke_pcs.sv rtl/axi_slave.sv rtl/clock_ctrl.sv rtl/gbn_tx.sv rtl/sram_256x128_1rw.sv
+rx_port_SOURCES := $(filter-out $(TOP_ONLY_RTL),$(RTL))
+ananke_pcs_SOURCES := $(RTL)
 
 # BLOCKS
 BLOCKS := rx_port ananke_pcs
@@ -59,13 +64,13 @@ define block_rules
 $(1)_FLOW_SDC := constraints/$(1)/flow.sdc
 $(1)_CONSTRAINTS = $$(sort $$(wildcard constraints/$(1)/*.sdc))
 
-$(1)_RTL = $$(addprefix $(BUILD)/$(1)/rtl/,$$(notdir $$(RTL)))
+$(1)_RTL = $$(addprefix $(BUILD)/$(1)/rtl/,$$(notdir $$($(1)_SOURCES)))
 
 # Synthesis and the equivalence reference read one copy of the sources,
 # taken with the stamp, so that edits in rtl/ during a run cannot part them.
 $(BUILD)/$(1)/synth.stamp: FORCE
-	@rm -rf $(BUILD)/$(1)/rtl.next && mkdir -p $(BUILD)/$(1)/rtl.next && cp $$(RTL) $(BUILD)/$(1)/rtl.next/
-	$$(call stamp,$$@,$(BUILD)/$(1)/rtl.next/*.sv $$($(1)_CONSTRAINTS) tools/synth.tcl tools/flow.mk,$$(RTL) $$(SLOW_CELL_LIBS) $$(SRAM_LIBS) $$(SYNTH_DONT_USE) $$(SYNTH_EFFORT) $$($(1)_BLACKBOXES))
+	@rm -rf $(BUILD)/$(1)/rtl.next && mkdir -p $(BUILD)/$(1)/rtl.next && cp $$($(1)_SOURCES) $(BUILD)/$(1)/rtl.next/
+	$$(call stamp,$$@,$(BUILD)/$(1)/rtl.next/*.sv $$($(1)_CONSTRAINTS) tools/synth.tcl tools/flow.mk,$$($(1)_SOURCES) $$(SLOW_CELL_LIBS) $$(SRAM_LIBS) $$(SYNTH_DONT_USE) $$(SYNTH_EFFORT) $$($(1)_BLACKBOXES))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	rm -rf $(BUILD)/$(1)/rtl && mv $(BUILD)/$(1)/rtl.next $(BUILD)/$(1)/rtl

@@ -1,9 +1,9 @@
 source $env(BLOCK_DIR)/abstract/rx_port_slow.arrival.tcl
 
-# PARTITION CLOCK PINS AND RETRY GATES
+# PARTITION CLOCK PINS, RETRY GATES AND INTAKE BUFFERS
 # The tree builder may have moved a tap's loads to a new net, so each pin
 # goes back onto whatever net its tap buffer drives now.
-foreach item [concat $partition_pins $tap_gates] {
+foreach item [concat $partition_pins $tap_gates $intake_buffers] {
   lassign $item iterm tap
   $iterm connect [output_net $tap]
 }
@@ -59,7 +59,12 @@ set balance_cells {}
 foreach item $partition_pins {
   lassign $item iterm tap
   set net [output_net $tap]
-  set iterms [tree_registers $net]
+  set iterms {}
+  foreach register [tree_registers $net] {
+    if {![matches_any [[$register getInst] getName] $intake_registers]} {
+      lappend iterms $register
+    }
+  }
   if {![llength $iterms]} continue
   set registers [lmap register $iterms { dict get $register_pins $register }]
   set pin_name [[$iterm getMTerm] getName]
@@ -71,8 +76,9 @@ foreach item $partition_pins {
 
   set roots {}
   set root_names {}
+  set intake_inputs [lmap item $intake_buffers { lindex $item 0 }]
   foreach load [net_loads $net] {
-    if {$load ne $iterm} {
+    if {$load ne $iterm && $load ni $intake_inputs} {
       lappend roots $load
       lappend root_names "[[$load getInst] getName]/[[$load getMTerm] getName]"
     }

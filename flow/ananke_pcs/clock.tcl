@@ -48,6 +48,38 @@ foreach net $tap_nets {
   }
 }
 
+# EARLY INTAKE CLOCK
+# The crossbar's inputs may change at the mean clock arrival, and behind the
+# balance chain the intake registers were clocked up to 100 ps after that
+# mean at FF, because the chain's lightly loaded buffers speed up less from
+# SS to FF than the partitions' trees. Hold padding on every flit pin then
+# cost setup at SS. Each port's intake registers get a buffer of their own
+# on the tap, ahead of the chain, with a tree below it; the buffer joins the
+# tap net after the trees are built, as the partition pins do.
+set intake_buffers {}
+set intake_nets {}
+foreach net $tap_nets {
+  set tap [[driver_of $net] getInst]
+  if {![regexp {^clock_trunk_core_tap_([0-9]+)$} [$tap getName] -> port]} continue
+  set pins {}
+  foreach iterm [net_loads $net] {
+    if {[matches_any [[$iterm getInst] getName] $intake_registers]} {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {![llength $pins]} {
+    error "no intake register on the CORE_CLK tap of port $port"
+  }
+  set name clock_intake_$port
+  insert_buffer -net [$net getName] -load_pins [get_pins $pins] -buffer_cell $port_clock_buffer \
+    -location [inst_center $tap] -buffer_name $name -net_name ${name}_out
+  set input [[[block] findInst $name] findITerm A]
+  lappend intake_buffers [list $input $tap]
+  $input disconnect
+  lappend intake_nets ${name}_out
+  puts "Clock: [llength $pins] intake registers of port $port on $name"
+}
+
 # DIVIDER
 # The divider flop is clocked at the trunk root, about 300 ps at FF ahead of
 # the next flop in its scan chain, and its output net is part of CFG_CLK's
@@ -80,6 +112,7 @@ foreach net $tap_nets {
     lappend tree_nets [$net getName]
   }
 }
+lappend tree_nets {*}$intake_nets
 
 # SCAN CLOCK
 # The scan clock pin gets a buffer of its own, which drives the two test

@@ -111,6 +111,8 @@ set scan_clock_port scan_clk
 set port_clock_buffer BUFx16f_ASAP7_75t_SL
 set divider_scan_buffer BUFx2_ASAP7_75t_R
 set balance_stage_limit 16
+# Registers clocked ahead of the balance chain
+set intake_registers {u_gbn*.intake_flit* u_gbn*.intake_arrived*}
 
 # TIMING REPAIR
 set setup_margin 10

@@ -5,9 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second review of the
 plan reported six further cases (S1 to S6). The unit benches of the link
-layer and of the transmitter pass every case named below; the top-level
-bench runs are listed as open in the sign-off's pending list until they
-pass. Each row gives the failing case,
+layer and of the transmitter pass every case named below, and so do the
+top-level bench runs named. Each row gives the failing case,
 its severity, the fix that the plan now carries, and the bench run or flow run
 that covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -235,3 +234,51 @@ Second review
      - Loss of alignment reaches the link layer as a lost block after the flits
        in the pipeline, so the packet is closed with an error tail.
      - ``resets``, unit bench of the link layer (``test_align_loss``)
+
+Changes after the first layout
+------------------------------
+
+The top-level bench and the first routed top forced three changes to the
+plan. They are listed here with the case behind each and its test. They
+have not been through a review by engineers outside the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Under sustained load the retry gate stood open 99.9% of the time with
+       no replay, because its enable followed the transmitter's backlog. The
+       same read register also serves first sends read back from the replay
+       buffer, so a gate open only during a replay would lose those reads.
+     - minor
+     - The retry gate opens for exactly the edge that takes each replay-buffer
+       read, and stays forced open in reset and for three cycles after it.
+     - ``workload`` (retry gate clock-on fraction 34.7%), the transmitter's
+       unit bench (gate cycles against reads)
+   * - C2
+     - After one correctable codeword under back-to-back load a port never
+       returned to the bypass path, because the bypass buffer drained only
+       whole packets and each head arrived while the one before was still
+       draining (345 flits per 1000 cycles against 347).
+     - serious
+     - The bypass buffer also drains the packet that path B is still writing,
+       reading just behind the writes; once it has caught up, path B forwards
+       the rest cut-through. The merge pipeline model does not cover this
+       rule.
+     - ``workload`` (347), unit bench of the link layer (``bypass_catch_up``,
+       ``bypass_return``)
+   * - C3
+     - A marker in a lane's first words after a lane reset was missed, since
+       the FIFO's write side waited for a flush handshake first, so the port
+       waited 4096 codewords for the next marker.
+     - serious
+     - The write side follows the flush request, also during its own reset,
+       so the lane writes from its first locked word. A lane reset lasts at
+       least 8 lane-clock cycles.
+     - ``vectors``, ``resets``, the front end's unit bench

@@ -151,11 +151,12 @@ module gbn_tx
   assign in_reset = link_rst;
 
   // INPUT REGISTERS
-  // Each input pin drives only the D pin of its own register, so the intake
-  // flit is taken in every cycle. The holding register keeps it for one more
-  // cycle, for the output stage of a direct send and for a write that lost
-  // the SRAM port to a read. The crossbar sends at most one flit in two
-  // cycles, so no flit follows in that cycle, and no read can take it.
+  // Every crossbar and transmit PCS pin drives only the D pin of its own
+  // register, so the intake flit is taken in every cycle. The holding
+  // register keeps it for one more cycle, for the output stage of a direct
+  // send and for a write that lost the SRAM port to a read. The crossbar
+  // sends at most one flit in two cycles, so no flit follows in that cycle,
+  // and no read can take it.
   logic              intake_arrived;            // xbar_tx_valid one cycle later
   logic              intake_valid;
   logic [FLIT_W-1:0] intake_flit;

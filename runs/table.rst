@@ -140,3 +140,14 @@ wires estimated from placement, so they are estimates.
      - 0 router violations
      - 8,956 own + 8 SRAM + 4 partitions
      - 
+   * - 2026-12-20 transmitter intake registers and retry gate, synthesis and bench
+     - 47dc6d5
+     - ananke_pcs
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5,598.9 own (unit table) + 8 SRAM + 4 partitions
+     - 

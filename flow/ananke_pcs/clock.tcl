@@ -58,9 +58,9 @@ foreach net $tap_nets {
 # tap net after the trees are built, as the partition pins do.
 set intake_buffers {}
 set intake_nets {}
-foreach net $tap_nets {
-  set tap [[driver_of $net] getInst]
+foreach tap [[block] getInsts] {
   if {![regexp {^clock_trunk_core_tap_([0-9]+)$} [$tap getName] -> port]} continue
+  set net [output_net $tap]
   set pins {}
   foreach iterm [net_loads $net] {
     if {[matches_any [[$iterm getInst] getName] $intake_registers]} {

@@ -73,11 +73,14 @@ foreach tap [[block] getInsts] {
   set name clock_intake_$port
   insert_buffer -net [$net getName] -load_pins [get_pins $pins] -buffer_cell $port_clock_buffer \
     -location [inst_center $tap] -buffer_name $name -net_name ${name}_out
-  set input [[[block] findInst $name] findITerm A]
+  # The buffer and its net may get a number appended to their names.
+  set first [lindex [split [lindex $pins 0] /] 0]
+  set buffer [[driver_of [[[block] findInst $first] findITerm CLK] getNet]] getInst]
+  set input [$buffer findITerm A]
   lappend intake_buffers [list $input $tap]
   $input disconnect
-  lappend intake_nets ${name}_out
-  puts "Clock: [llength $pins] intake registers of port $port on $name"
+  lappend intake_nets [[output_net $buffer] getName]
+  puts "Clock: [llength $pins] intake registers of port $port on [$buffer getName]"
 }
 
 # DIVIDER

@@ -61,26 +61,27 @@ set intake_nets {}
 foreach tap [[block] getInsts] {
   if {![regexp {^clock_trunk_core_tap_([0-9]+)$} [$tap getName] -> port]} continue
   set net [output_net $tap]
-  set pins {}
+  set registers {}
   foreach iterm [net_loads $net] {
     if {[matches_any [[$iterm getInst] getName] $intake_registers]} {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend registers $iterm
     }
   }
-  if {![llength $pins]} {
+  if {![llength $registers]} {
     error "no intake register on the CORE_CLK tap of port $port"
   }
-  set name clock_intake_$port
-  insert_buffer -net [$net getName] -load_pins [get_pins $pins] -buffer_cell $port_clock_buffer \
-    -location [inst_center $tap] -buffer_name $name -net_name ${name}_out
-  # The buffer and its net may get a number appended to their names.
-  set first [lindex [split [lindex $pins 0] /] 0]
-  set buffer [[driver_of [[[block] findInst $first] findITerm CLK] getNet]] getInst]
-  set input [$buffer findITerm A]
-  lappend intake_buffers [list $input $tap]
-  $input disconnect
-  lappend intake_nets [[output_net $buffer] getName]
-  puts "Clock: [llength $pins] intake registers of port $port on [$buffer getName]"
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $port_clock_buffer] clock_intake_$port]
+  set output [odb::dbNet_create [block] clock_intake_${port}_out]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  place_in_row $buffer {*}[inst_center $tap]
+  lappend intake_buffers [list [$buffer findITerm A] $tap]
+  lappend intake_nets [$output getName]
+  puts "Clock: [llength $registers] intake registers of port $port on [$buffer getName]"
 }
 
 # DIVIDER

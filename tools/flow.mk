@@ -47,6 +47,15 @@ run_timing = $(TOOL_ENV) $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) 
 # $(call run_simulation,FILELIST,TOP,SEED)
 run_simulation = $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed $(3)
 
+# Four-state runs of a harness, the log kept whatever the result. A netlist
+# runs on the kit's cell models with path delays and timing checks off, so
+# its flops start unknown.
+# $(call four_state_simulation,FILELIST,TOP,ARGUMENTS,LOG)
+four_state_simulation = $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) $(3) > $(4) 2>&1
+# $(call netlist_simulation,FILELIST,TOP,DEFINES,ARGUMENTS,LOG)
+netlist_simulation = $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) -nospecify \
+  $(addprefix -D,$(3)) $(4) > $(5) 2>&1
+
 # EQUIVALENCE
 # The checker refuses inputs behind a symbolic link and inputs in its own
 # folder, so it runs in the build folder's real path with its inputs one

@@ -227,6 +227,43 @@ floorplan-check: $(BUILD)/rx_port/place.odb
 
 ci-flow: place-rx_port floorplan-check
 
+# SCAN SHIFT AND RESET SIMULATIONS
+# Netlists run on copies of the kit's cell models made at run time. The scan
+# shift run takes SCAN_STAGE's netlist of each level (place or final) and
+# fails unless every chain matches the chain list that the flow wrote. Each
+# run's log stays in $(SIM_DIR).
+SIM_DIR := $(BUILD)/sim
+CELL_MODEL_DIR := $(SIM_DIR)/cells
+CELL_MODELS := $(foreach vt,$(VT_FLAVOURS),$(CELL_MODEL_DIR)/asap7_$(call vt_tag,$(vt)).v)
+SIM_MACROS := $(foreach m,$(SRAM_MASTERS),sim/macros/$(m).sv)
+SCAN_STAGE ?= place
+
+$(CELL_MODELS) &: scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $(CELL_MODEL_DIR) \
+	  --flavors $(foreach vt,$(VT_FLAVOURS),$(call vt_tag,$(vt)))
+
+rx_port_SCAN_NETLISTS = $(BUILD)/rx_port/$(SCAN_STAGE).v
+rx_port_SCAN_CHAINS = rx_port=$(BUILD)/rx_port/scan_chains.txt
+rx_port_SCAN_DEFINES :=
+ananke_pcs_SCAN_NETLISTS = $(BUILD)/rx_port/$(SCAN_STAGE).v $(BUILD)/ananke_pcs/$(SCAN_STAGE).v
+ananke_pcs_SCAN_CHAINS = rx_port=$(BUILD)/rx_port/scan_chains.txt ananke_pcs=$(BUILD)/ananke_pcs/scan_chains.txt
+ananke_pcs_SCAN_DEFINES := SCAN_TOP
+
+define scan_shift_rules
+.PHONY: scan-shift-$(1)
+scan-shift-$(1): $$(patsubst %.v,%.odb,$$($(1)_SCAN_NETLISTS)) $$(CELL_MODELS)
+	@mkdir -p $(SIM_DIR)/scan_$(1)
+	printf '%s\n' $$(abspath $$(CELL_MODELS) $$(SIM_MACROS) $$($(1)_SCAN_NETLISTS) tests/scan/scan_shift_tb.sv) \
+	  > $(SIM_DIR)/scan_$(1)/files.f
+	$(PYTHON) scripts/scan_shift_check.py --cycles --chains $$($(1)_SCAN_CHAINS) > $(SIM_DIR)/scan_$(1)/cycles.txt
+	$$(call netlist_simulation,$(SIM_DIR)/scan_$(1)/files.f,scan_shift_tb,$$($(1)_SCAN_DEFINES),+cycles=$$$$(cat $(SIM_DIR)/scan_$(1)/cycles.txt) +trace=$(SIM_DIR)/scan_$(1)/trace.txt,$(SIM_DIR)/scan_$(1)/simulation.log) \
+	  || { tail -20 $(SIM_DIR)/scan_$(1)/simulation.log; exit 1; }
+	$(PYTHON) scripts/scan_shift_check.py --netlist $$($(1)_SCAN_NETLISTS) --top $(1) --chains $$($(1)_SCAN_CHAINS) \
+	  --trace $(SIM_DIR)/scan_$(1)/trace.txt > $(SIM_DIR)/scan_$(1)/report.txt; \
+	  status=$$$$?; cat $(SIM_DIR)/scan_$(1)/report.txt; exit $$$$status
+endef
+$(foreach block,$(BLOCKS),$(eval $(call scan_shift_rules,$(block))))
+
 # CONTINUOUS INTEGRATION
 # The README's test command. Function checks of both levels, the partition's
 # flow through placement with its equivalence proof and floorplan check, and

@@ -230,13 +230,17 @@ ci-flow: place-rx_port floorplan-check
 # SCAN SHIFT AND RESET SIMULATIONS
 # Netlists run on copies of the kit's cell models made at run time. The scan
 # shift run takes SCAN_STAGE's netlist of each level (place or final) and
-# fails unless every chain matches the chain list that the flow wrote. Each
-# run's log stays in $(SIM_DIR).
+# fails unless every chain matches the chain list that the flow wrote. The
+# reset run takes the RTL from RESET_RTL_DIR (the top and the partition) and
+# the partition's netlist, and fails if any control output is unknown after
+# the release. Each run's log stays in $(SIM_DIR).
 SIM_DIR := $(BUILD)/sim
 CELL_MODEL_DIR := $(SIM_DIR)/cells
 CELL_MODELS := $(foreach vt,$(VT_FLAVOURS),$(CELL_MODEL_DIR)/asap7_$(call vt_tag,$(vt)).v)
 SIM_MACROS := $(foreach m,$(SRAM_MASTERS),sim/macros/$(m).sv)
 SCAN_STAGE ?= place
+RESET_STAGE ?= place
+RESET_RTL_DIR ?= rtl
 
 $(CELL_MODELS) &: scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $(CELL_MODEL_DIR) \
@@ -263,6 +267,32 @@ scan-shift-$(1): $$(patsubst %.v,%.odb,$$($(1)_SCAN_NETLISTS)) $$(CELL_MODELS)
 	  status=$$$$?; cat $(SIM_DIR)/scan_$(1)/report.txt; exit $$$$status
 endef
 $(foreach block,$(BLOCKS),$(eval $(call scan_shift_rules,$(block))))
+
+# Three runs: the top's RTL and the partition's RTL with unknown lane data,
+# and the partition's netlist with the lanes at zero (see the harness). All
+# three run before the target passes or fails.
+RESET_DIR := $(SIM_DIR)/reset
+RESET_RUNS := ananke_pcs_rtl rx_port_rtl rx_port_netlist
+
+.PHONY: reset-four-state
+reset-four-state: $(CELL_MODELS) $(BUILD)/rx_port/$(RESET_STAGE).odb
+	@mkdir -p $(RESET_DIR)
+	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' design.json \
+	  | sed 's#^rtl/#$(RESET_RTL_DIR)/#' > $(RESET_DIR)/rtl.f
+	for level in ananke_pcs rx_port; do \
+	  { cat $(RESET_DIR)/rtl.f; printf '%s\n' $(SIM_MACROS) $(CELL_MODELS) tests/reset/control_watch.sv tests/reset/$${level}_reset_tb.sv; } \
+	    > $(RESET_DIR)/$${level}_rtl.f; \
+	done
+	printf '%s\n' $(CELL_MODELS) $(SIM_MACROS) $(BUILD)/rx_port/$(RESET_STAGE).v tests/reset/control_watch.sv \
+	  tests/reset/rx_port_reset_tb.sv > $(RESET_DIR)/rx_port_netlist.f
+	status=0; \
+	$(call four_state_simulation,$(RESET_DIR)/ananke_pcs_rtl.f,ananke_pcs_reset_tb,,$(RESET_DIR)/ananke_pcs_rtl.log); \
+	$(call four_state_simulation,$(RESET_DIR)/rx_port_rtl.f,rx_port_reset_tb,+unknown_lanes,$(RESET_DIR)/rx_port_rtl.log); \
+	$(call netlist_simulation,$(RESET_DIR)/rx_port_netlist.f,rx_port_reset_tb,,,$(RESET_DIR)/rx_port_netlist.log); \
+	for run in $(RESET_RUNS); do \
+	  echo "$$run:"; grep -E '^  [^ ]|^Reset four-state' $(RESET_DIR)/$$run.log | grep -v ': known'; \
+	  grep -q '^Reset four-state: pass' $(RESET_DIR)/$$run.log || { echo "$$run: FAIL (log $(RESET_DIR)/$$run.log)"; status=1; }; \
+	done; exit $$status
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Function checks of both levels, the partition's

@@ -246,6 +246,7 @@ def main():
     # have QN only, so a chain of N registers inverts when N is odd.
     failures = 0
     matched = set()
+    stitched = set()
     outputs = [bit for bit in top.bits("scan_out")]
     print(f"{'port':<13} {'listed':>7} {'netlist':>7} {'shifted':>7} {'inverts':>7} {'inverters':>9} {'latches':>7}  result")
     for port in sorted(outputs, key=lambda bit: int(bit[bit.index("[") + 1:-1])):
@@ -260,6 +261,7 @@ def main():
         chain = None
         if walk is not None:
             registers = walk["registers"]
+            stitched.update(registers)
             if walk["start"] != f"scan_in[{index}]":
                 faults.append(f"starts at {walk['start']}")
             # repair puts inverter pairs on long scan nets, which keep the
@@ -310,9 +312,26 @@ def main():
     for first, last in unmatched:
         print(f"listed chain from {first} to {last} ends at no scan output")
 
+    # every scan flop of the hierarchy must sit on some chain
+    scan_flops = scan_flop_names(modules, top, "")
+    unstitched = sorted(scan_flops - stitched)
+    for name in unstitched[:20]:
+        print(f"scan flop on no chain: {name}")
+
     total = len(outputs)
-    print(f"Scan shift: {total - failures} of {total} chains pass, {len(unmatched)} listed chains not found")
-    return 1 if failures or unmatched else 0
+    print(f"Scan shift: {total - failures} of {total} chains pass, {len(unmatched)} listed chains not found, "
+          f"{len(scan_flops) - len(unstitched)} of {len(scan_flops)} scan flops on a chain")
+    return 1 if failures or unmatched or unstitched else 0
+
+
+def scan_flop_names(modules, module, prefix):
+    names = set()
+    for name, (cell, _) in module.instances.items():
+        if cell in modules:
+            names |= scan_flop_names(modules, modules[cell], f"{prefix}{name}.")
+        elif cell.startswith("SDF"):
+            names.add(prefix + name)
+    return names
 
 
 if __name__ == "__main__":

@@ -269,8 +269,8 @@ endef
 $(foreach block,$(BLOCKS),$(eval $(call scan_shift_rules,$(block))))
 
 # Three runs: the top's RTL and the partition's RTL with unknown lane data,
-# and the partition's netlist with the lanes at zero (see the harness). All
-# three run before the target passes or fails.
+# and the partition's RESET_STAGE netlist (place or final) with the lanes at
+# zero (see the harness). All three run before the target passes or fails.
 RESET_DIR := $(SIM_DIR)/reset
 RESET_RUNS := ananke_pcs_rtl rx_port_rtl rx_port_netlist
 

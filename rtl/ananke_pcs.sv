@@ -90,27 +90,47 @@ module ananke_pcs
   logic [3:0]       link_init_run;
   logic [3:0]       link_port_enable;
 
+  // AXI RESPONSE GATING
+  // CFG_CLK stands still while both resets are held, so the slave's response
+  // registers are unknown until the stretched cfg reset has run on CFG_CLK
+  // edges. Its handshake outputs are held low until that reset is over.
+  logic       slave_awready;
+  logic       slave_wready;
+  logic       slave_bvalid;
+  logic [1:0] slave_bresp;
+  logic       slave_arready;
+  logic       slave_rvalid;
+  logic [1:0] slave_rresp;
+
+  assign axi_awready = slave_awready && cfg_rst_n_port;
+  assign axi_wready = slave_wready && cfg_rst_n_port;
+  assign axi_bvalid = slave_bvalid && cfg_rst_n_port;
+  assign axi_bresp = slave_bresp & {2{cfg_rst_n_port}};
+  assign axi_arready = slave_arready && cfg_rst_n_port;
+  assign axi_rvalid = slave_rvalid && cfg_rst_n_port;
+  assign axi_rresp = slave_rresp & {2{cfg_rst_n_port}};
+
   axi_slave u_axi_slave (
     .clk             (cfg_clk_root),
     .rst             (cfg_rst),
     .core_rst        (core_rst),
     .axi_awvalid     (axi_awvalid),
-    .axi_awready     (axi_awready),
+    .axi_awready     (slave_awready),
     .axi_awaddr      (axi_awaddr),
     .axi_wvalid      (axi_wvalid),
-    .axi_wready      (axi_wready),
+    .axi_wready      (slave_wready),
     .axi_wdata       (axi_wdata),
     .axi_wstrb       (axi_wstrb),
-    .axi_bvalid      (axi_bvalid),
+    .axi_bvalid      (slave_bvalid),
     .axi_bready      (axi_bready),
-    .axi_bresp       (axi_bresp),
+    .axi_bresp       (slave_bresp),
     .axi_arvalid     (axi_arvalid),
-    .axi_arready     (axi_arready),
+    .axi_arready     (slave_arready),
     .axi_araddr      (axi_araddr),
-    .axi_rvalid      (axi_rvalid),
+    .axi_rvalid      (slave_rvalid),
     .axi_rready      (axi_rready),
     .axi_rdata       (axi_rdata),
-    .axi_rresp       (axi_rresp),
+    .axi_rresp       (slave_rresp),
     .cfg_valid       (cfg_valid),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),

@@ -313,3 +313,25 @@ ci-function:
 ci-early: place-rx_port synth-ananke_pcs views-ananke_pcs
 	$(SIGNOFF) run signoff/rx_port.toml --early $(BUILD)/rx_port/place.def --out $(BUILD)/signoff/early_rx_port
 	$(SIGNOFF) run signoff/ananke_pcs.toml --early $(BUILD)/ananke_pcs/synth.v --out $(BUILD)/signoff/early_ananke_pcs
+
+# SIGN-OFF
+# Every level to GDS, the project's own checks on the routed layouts, then
+# the sign-off command on the partition and on the top, whose levels check
+# reads the partition's run. make -k goes on past a failed check, so that
+# every result is seen in one run.
+OWN_CHECKS := clock-report-rx_port clock-report-ananke_pcs flat-timing floorplan-check \
+  scan-shift-rx_port scan-shift-ananke_pcs reset-four-state
+
+.PHONY: signoff own-checks signoff-rx_port signoff-ananke_pcs
+signoff: own-checks signoff-rx_port signoff-ananke_pcs
+
+own-checks: SCAN_STAGE = final
+own-checks: RESET_STAGE = final
+own-checks: $(OWN_CHECKS)
+
+signoff-rx_port: final-rx_port
+	$(SIGNOFF) run signoff/rx_port.toml
+
+signoff-ananke_pcs: final-ananke_pcs signoff-rx_port
+	$(SIGNOFF) run signoff/ananke_pcs.toml
+

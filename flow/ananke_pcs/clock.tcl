@@ -83,6 +83,7 @@ foreach tap [[block] getInsts] {
   lappend intake_nets [$output getName]
   puts "Clock: [llength $registers] intake registers of port $port on [$buffer getName]"
 }
+global_connect
 
 # DIVIDER
 # The divider flop is clocked at the trunk root, about 300 ps at FF ahead of

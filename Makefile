@@ -301,14 +301,18 @@ reset-four-state: $(CELL_MODELS) $(BUILD)/rx_port/$(RESET_STAGE).odb
 SIGNOFF ?= signoff
 CI_LEVELS := ananke_pcs rx_port
 
-.PHONY: ci ci-model ci-function ci-early
+.PHONY: ci ci-model ci-function ci-early $(addprefix ci-function-,$(CI_LEVELS))
 ci: ci-model ci-function ci-flow equivalence-rx_port ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/model
 
-ci-function:
-	$(foreach level,$(CI_LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench --out $(BUILD)/signoff/ci_$(level) &&) true
+# The bench passes and the RTL is frozen, so the function checks include
+# the mutants and coverage. Each level runs in a make job of its own.
+ci-function: $(addprefix ci-function-,$(CI_LEVELS))
+
+$(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_$*
 
 ci-early: place-rx_port synth-ananke_pcs views-ananke_pcs
 	$(SIGNOFF) run signoff/rx_port.toml --early $(BUILD)/rx_port/place.def --out $(BUILD)/signoff/early_rx_port

@@ -154,6 +154,13 @@ if {$sdc_mode ne "shift"} {
   set_input_delay {*}[at_mean_arrival CFG_CLK] -min 0 $axi_inputs
   set_output_delay {*}[at_mean_arrival CFG_CLK] -max 980 $axi_outputs
   set_output_delay {*}[at_mean_arrival CFG_CLK] -min 0 $axi_outputs
+
+  # The slave's handshake outputs are gated by the core-side register that
+  # requests the cfg reset. It falls as a reset starts, which ends any
+  # transfer, and rises only while the slave's registers are still held by
+  # the synchronized cfg reset, so they pass a 0 across that edge.
+  set_false_path -from [get_cells u_clock_ctrl.cfg_rst_n_port*] \
+    -to [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rresp*}]
 }
 
 # RX_LANE_CLK: LANE DATA AT THE PIN

@@ -92,15 +92,15 @@ reason = "the partition's only writable bit is CONTROL bit 0; a write to a count
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane*.flush_request", "u_lane*.lane_locked", "u_lane*.overflow_flag", "u_lane*.write_gray", "u_lane*.write_state", "u_lane*.release_gray"]
+from = ["u_lane*.flush_request", "u_lane*.lane_locked", "u_lane*.overflow_flag", "u_lane*.write_gray", "u_lane*.write_held", "u_lane*.release_gray"]
 reason = "the lane FIFO's Gray-coded pointers and its level flags, each caught by a two-flop synchronizer in the other domain"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rx_lane_rst_n"]
-to = ["u_lane*.u_lane_reset.u_sync.stage*"]
-reason = "asynchronous lane reset pins, each synchronized in its lane domain"
+to = ["u_lane*.u_lane_reset.u_sync.stage*", "u_lane*.u_lane_reset_core.u_sync.stage*"]
+reason = "asynchronous lane reset pins, each synchronized in its lane domain and again on CORE_CLK, where the FIFO's read side clears its pointers while the lane is down"
 
 [[crossing]]
 scheme = "reset"

@@ -23,6 +23,17 @@ proc corner_scale {} {
   return [dict get {slow 1.0 typical 0.80 fast 0.645} $role]
 }
 
+# The flow reads these constraints once, at the slow corner, and repairs
+# hold at the fast one, where our trees and the neighbours' run at about
+# 0.645 of their slow delay. Its hold budgets therefore take the lead scaled
+# to the fast corner; a sign-off session reads them at its own corner.
+proc hold_lead {lead} {
+  if {[info exists ::SIGNOFF_ROLE]} {
+    return $lead
+  }
+  return [expr {[dict get {slow 1.0 typical 0.80 fast 0.645} fast] * $lead}]
+}
+
 proc port_lead {clock} {
   set arrival [mean_clock_arrival $clock]
   if {$arrival <= 0.0} {
@@ -119,21 +130,21 @@ if {$sdc_mode ne "shift"} {
   set_input_delay {*}[at_mean_arrival CORE_CLK] -max [expr {445 + $core_lead}] $xbar_inputs
   set_input_delay {*}[at_mean_arrival CORE_CLK] -min 0 $xbar_inputs
   set_output_delay {*}[at_mean_arrival CORE_CLK] -max 445 $xbar_outputs
-  set_output_delay {*}[at_mean_arrival CORE_CLK] -min [expr {0 - $core_lead}] $xbar_outputs
+  set_output_delay {*}[at_mean_arrival CORE_CLK] -min [expr {0 - [hold_lead $core_lead]}] $xbar_outputs
 
   set pcs_inputs [get_ports $pcs_input_names]
   set pcs_outputs [get_ports $pcs_output_names]
   set_input_delay {*}[at_mean_arrival CORE_CLK] -max [expr {355 + $core_lead}] $pcs_inputs
   set_input_delay {*}[at_mean_arrival CORE_CLK] -min 0 $pcs_inputs
   set_output_delay {*}[at_mean_arrival CORE_CLK] -max 355 $pcs_outputs
-  set_output_delay {*}[at_mean_arrival CORE_CLK] -min [expr {0 - $core_lead}] $pcs_outputs
+  set_output_delay {*}[at_mean_arrival CORE_CLK] -min [expr {0 - [hold_lead $core_lead]}] $pcs_outputs
 
   # Every chain starts and ends on a CORE_CLK register, so outside shift the
   # scan ports are given the crossbar's budget.
   set_input_delay {*}[at_mean_arrival CORE_CLK] -max [expr {445 + $core_lead}] [get_ports scan_in*]
   set_input_delay {*}[at_mean_arrival CORE_CLK] -min 0 [get_ports scan_in*]
   set_output_delay {*}[at_mean_arrival CORE_CLK] -max 445 [get_ports scan_out*]
-  set_output_delay {*}[at_mean_arrival CORE_CLK] -min [expr {0 - $core_lead}] [get_ports scan_out*]
+  set_output_delay {*}[at_mean_arrival CORE_CLK] -min [expr {0 - [hold_lead $core_lead]}] [get_ports scan_out*]
 
   # scan_in reaches only scan flops' SI pins, which scan_en = 0 deselects, and
   # scan_out is read only in shift, where SCAN_CLK times both at 4 ns. Their

@@ -25,6 +25,17 @@ proc corner_scale {} {
   return [dict get {slow 1.0 typical 0.80 fast 0.645} $role]
 }
 
+# The flow reads these constraints once, at the slow corner, and repairs
+# hold at the fast one, where our trees and the neighbours' run at about
+# 0.645 of their slow delay. Its hold budgets therefore take the lead scaled
+# to the fast corner; a sign-off session reads them at its own corner.
+proc hold_lead {lead} {
+  if {[info exists ::SIGNOFF_ROLE]} {
+    return $lead
+  }
+  return [expr {[dict get {slow 1.0 typical 0.80 fast 0.645} fast] * $lead}]
+}
+
 proc crossbar_lead {} {
   set arrival [mean_clock_arrival CORE_CLK]
   if {$arrival <= 0.0} {
@@ -95,7 +106,7 @@ if {$sdc_mode ne "shift"} {
   set_input_delay {*}[at_mean_arrival CORE_CLK] -max [expr {445 + $top_crossbar_share + $core_lead}] $xbar_inputs
   set_input_delay {*}[at_mean_arrival CORE_CLK] -min 0 $xbar_inputs
   set_output_delay {*}[at_mean_arrival CORE_CLK] -max [expr {445 + $top_crossbar_share}] $xbar_outputs
-  set_output_delay {*}[at_mean_arrival CORE_CLK] -min [expr {0 - $core_lead}] $xbar_outputs
+  set_output_delay {*}[at_mean_arrival CORE_CLK] -min [expr {0 - [hold_lead $core_lead]}] $xbar_outputs
 
   # Acknowledgments go to the transmitter in the top's north band, and its
   # link_running comes back; we keep half the period and the top has the

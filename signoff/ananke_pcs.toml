@@ -1,4 +1,4 @@
-include = "signoff/ananke_pcs.limits.toml"
+include = ["signoff/ananke_pcs.limits.toml", "signoff/ananke_pcs.sources.toml"]
 design = "design.json"
 
 # CFG_CLK is CORE_CLK divided by two in clock_ctrl, with a fixed phase.

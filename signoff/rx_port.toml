@@ -1,4 +1,4 @@
-include = "signoff/rx_port.limits.toml"
+include = ["signoff/rx_port.limits.toml", "signoff/rx_port.sources.toml"]
 design = "designs/rx_port.json"
 
 # CFG_CLK is CORE_CLK divided by two at the top, with a fixed phase.

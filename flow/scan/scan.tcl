@@ -112,6 +112,21 @@ proc is_first_stage {inst tree} {
   return 0
 }
 
+# A run of one tree that ends on a lock-up latch or the scan output must not
+# end on a synchronizer's first stage, which would then feed more than its
+# second stage. The last register that is not a first stage moves to the end.
+proc end_on_plain {flops tree} {
+  set end [expr {[llength $flops] - 1}]
+  while {$end >= 0 && [is_first_stage [lindex $flops $end] $tree]} {
+    incr end -1
+  }
+  if {$end < 0} {
+    error "a run of $tree holds only first stages"
+  }
+  set last [lindex $flops $end]
+  return [concat [lreplace $flops $end $end] [list $last]]
+}
+
 # SNAKE ORDER
 # Vertical stripes from west to east, up one stripe and down the next.
 proc snake_order {flops stripes left width} {
@@ -141,8 +156,8 @@ proc new_net {name} {
 # core into stripes from west to east. Each chain begins and ends on the
 # chain-end clock's registers and carries whole trees of the other clocks,
 # each between two runs of the chain-end tree, with a lock-up latch on the
-# launching tree's clock at every change of tree. The last register of a
-# chain is never a synchronizer's first stage.
+# launching tree's clock at every change of tree. No run of one tree, and so
+# no chain, ends on a synchronizer's first stage.
 proc stitch_scan_chains {report} {
   set core [[block] getCoreArea]
   set left [microns [$core xMin]]
@@ -193,28 +208,18 @@ proc stitch_scan_chains {report} {
     set own [lrange $core_flops $start [expr {$start + $count - 1}]]
     incr start $count
 
-    # the chain may not end on a first stage
-    set end [expr {[llength $own] - 1}]
-    while {$end > 0 && [is_first_stage [lindex $own $end] $::chain_end_clock]} {
-      incr end -1
-    }
-    if {$end == 0} {
-      error "chain $c has only first stages to end on"
-    }
-    set last [lindex $own $end]
-    set own [concat [lreplace $own $end $end] [list $last]]
-
     # every other tree sits between two runs of the chain-end tree, so a
-    # lock-up only ever joins that tree to another
+    # lock-up only ever joins that tree to another; no run ends on a first
+    # stage
     set parts [expr {[llength [lindex $others $c]] + 1}]
     set order {}
     set part 0
     foreach tree [concat [lindex $others $c] [list {}]] {
       set from [expr {($part * [llength $own]) / $parts}]
       set to [expr {(($part + 1) * [llength $own]) / $parts - 1}]
-      lappend order {*}[lrange $own $from $to]
+      lappend order {*}[end_on_plain [lrange $own $from $to] $::chain_end_clock]
       if {$tree ne ""} {
-        lappend order {*}[snake_order [dict get $trees $tree] 4 $left $width]
+        lappend order {*}[end_on_plain [snake_order [dict get $trees $tree] 4 $left $width] $tree]
       }
       incr part
     }

@@ -616,7 +616,11 @@ Access rules
 * An unmapped address reads 0 with OKAY, and a write to it has no effect.
 * A register whose logic is in reset (core reset, or its port held in port
   reset) answers SLVERR, reads 0 and ignores writes.
-* The AXI ports accept nothing while ``cfg_rst_n`` is active.
+* The AXI ports accept nothing while ``cfg_rst_n`` is active. ``axi_awready``,
+  ``axi_wready``, ``axi_bvalid``, ``axi_bresp``, ``axi_arready``,
+  ``axi_rvalid`` and ``axi_rresp`` are held low from the start of a cfg
+  reset until the slave has come out of it, also after a power-on release
+  of both resets, when ``CFG_CLK`` only starts once the core reset ends.
 * Reads and writes are served one at a time. A read and a write that arrive in
   the same cycle are served read first.
 

@@ -111,6 +111,9 @@ $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 # and reads the constraints again in one session, then repairs timing in a
 # second session with both corners.
 BACK_END_BLOCKS := rx_port ananke_pcs
+# The final stage of the top starts from its ECO stage.
+rx_port_FINAL_SOURCE := route
+ananke_pcs_FINAL_SOURCE := eco
 
 define back_end_rules
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb FORCE
@@ -132,12 +135,20 @@ $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/global_route.odb FORCE
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call run_layout,$(1),route,$(BUILD)/$(1)/route.log)
 
+# The ECO stage repairs, on the routed database, what extraction of its
+# wires shows, and routes the touched nets again.
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb FORCE
+	$$(call stamp,$$@,$$< flow/eco.tcl $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl $$($(1)_VIEWS),$$(THREADS))
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
+	$$(call run_layout,$(1),eco,$(BUILD)/$(1)/eco.log)
+
 # A hardened block's merged layout stands in for its abstract in the GDS.
-$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/route.odb $$($(1)_BLOCK_LAYOUTS) FORCE
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/$$($(1)_FINAL_SOURCE).odb $$($(1)_BLOCK_LAYOUTS) FORCE
 	$$(call stamp,$$@,$$< flow/final.tcl scripts/gds_merge.py $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl $$($(1)_VIEWS) $$($(1)_BLOCK_LAYOUTS),$$(CELL_GDS) $$(KLAYOUT_TECH) $$(THREADS))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
-	$$(call run_layout,$(1),final,$(BUILD)/$(1)/final.log)
+	FINAL_SOURCE=$$($(1)_FINAL_SOURCE) $$(call run_layout,$(1),final,$(BUILD)/$(1)/final.log)
 	$(PYTHON) scripts/gds_merge.py $(BUILD)/$(1)/final.def --tech $$(KLAYOUT_TECH) --lef $$(TECH_LEF) $$(CELL_LEFS) $$(SRAM_LEFS) \
 	  $$(filter %.lef,$$($(1)_VIEWS)) --gds $$(CELL_GDS) $$(if $$($(1)_BLOCK_LAYOUTS),--blocks $$($(1)_BLOCK_LAYOUTS)) \
 	  --allow-empty '$$(EMPTY_LAYOUTS)' --out $(BUILD)/$(1)/final.gds
@@ -158,10 +169,11 @@ $(BUILD)/$(1)/clock_report.txt: $$($(1)_CLOCK_TABLES) scripts/clock_report.py
 	$(PYTHON) scripts/clock_report.py $$($(1)_CLOCK_REPORT_ARGS) > $$@.run || { cat $$@.run; exit 1; }
 	mv $$@.run $$@ && cat $$@
 
-.PHONY: cts-$(1) global-route-$(1) route-$(1) final-$(1) final-picture-$(1) clock-report-$(1)
+.PHONY: cts-$(1) global-route-$(1) route-$(1) eco-$(1) final-$(1) final-picture-$(1) clock-report-$(1)
 cts-$(1): $(BUILD)/$(1)/cts.odb
 global-route-$(1): $(BUILD)/$(1)/global_route.odb
 route-$(1): $(BUILD)/$(1)/route.odb
+eco-$(1): $(BUILD)/$(1)/eco.odb
 final-$(1): $(BUILD)/$(1)/final.odb
 final-picture-$(1): $(BUILD)/$(1)/final.png
 clock-report-$(1): $(BUILD)/$(1)/clock_report.txt

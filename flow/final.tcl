@@ -3,7 +3,7 @@ source flow/common/query.tcl
 source flow/common/reports.tcl
 source flow/$env(BLOCK)/setup.tcl
 
-read_db $env(BLOCK_DIR)/route.odb
+read_db $env(BLOCK_DIR)/$env(FINAL_SOURCE).odb
 read_sdc $env(BLOCK_DIR)/cts.sdc
 
 # PARASITICS

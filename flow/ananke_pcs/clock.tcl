@@ -86,10 +86,12 @@ foreach tap [[block] getInsts] {
 global_connect
 
 # DIVIDER
-# The divider flop is clocked at the trunk root, about 300 ps at FF ahead of
+# The divider flop is clocked at the trunk root, about 420 ps at SS ahead of
 # the next flop in its scan chain, and its output net is part of CFG_CLK's
-# source, where timing repair adds nothing. Its scan load therefore gets a
-# buffer of its own, behind which hold repair can add delay.
+# source, where timing repair adds nothing. Hold padding on that hop cost
+# 53 ps of setup at SS, so its scan load takes the divider's output through
+# a lock-up latch on the divider's own clock instead, which holds it for the
+# clock's high phase.
 set divider {}
 foreach iterm [net_loads [[block] findNet clock_trunk_core_source]] {
   if {[is_register [$iterm getInst]]} {
@@ -98,11 +100,19 @@ foreach iterm [net_loads [[block] findNet clock_trunk_core_source]] {
 }
 foreach iterm [[output_net $divider] getITerms] {
   if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-    insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins "[[$iterm getInst] getName]/SI"] \
-      -buffer_cell $divider_scan_buffer -buffer_name divider_scan -net_name divider_scan_out
-    puts "Clock: [[$iterm getInst] getName]/SI behind a buffer of its own"
+    set latch [odb::dbInst_create [block] [[ord::get_db] findMaster $lockup_cell] scan_lockup_divider]
+    [$latch findITerm CLK] connect [[$divider findITerm CLK] getNet]
+    [$latch findITerm D] connect [$iterm getNet]
+    set latch_out [odb::dbNet_create [block] scan_lockup_divider_q]
+    [$latch findITerm Q] connect $latch_out
+    $iterm disconnect
+    $iterm connect $latch_out
+    place_in_row $latch {*}[inst_center $divider]
+    $latch setPlacementStatus PLACED
+    puts "Clock: [[$iterm getInst] getName]/SI behind lock-up latch [$latch getName]"
   }
 }
+global_connect
 
 # TREE NETS
 # The gates' nets come first, so that each tap's tree is balanced with the

@@ -205,8 +205,7 @@ for {set port 0} {$port < $partition_count} {incr port} {
   set to [expr {[lindex $partition_x $port] + $partition_width - $floorplan_step}]
   set pcs [concat "pcs_tx_valid\[$port\]" [bus_names pcs_tx_flit $port 256] "pcs_tx_credit\[$port\]"]
   spread_pins $pcs $pcs_pin_layer $from $to south
-  # The valid bit enables every intake register of its port, so it stands
-  # in the middle of the flit pins.
+  # The valid bit stands in the middle of its port's flit pins.
   set flits [bus_names xbar_tx_flit $port 256]
   set xbar [concat [lrange $flits 0 127] "xbar_tx_valid\[$port\]" [lrange $flits 128 end] "xbar_tx_credit\[$port\]"]
   spread_pins $xbar $xbar_tx_pin_layer $from $to north

@@ -109,7 +109,6 @@ set macro_clock_levels 3
 set balance_buffer BUFx12f_ASAP7_75t_SL
 set scan_clock_port scan_clk
 set port_clock_buffer BUFx16f_ASAP7_75t_SL
-set divider_scan_buffer BUFx2_ASAP7_75t_R
 set balance_stage_limit 16
 # Registers clocked ahead of the balance chain
 set intake_registers {u_gbn*.intake_flit* u_gbn*.intake_arrived*}
@@ -122,10 +121,10 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 
 # ROUTING
 set routing_adjustment 0.25
-# The crossbar's xbar_tx_valid paths into the intake registers miss setup by
-# up to about 220 ps at global route, because hold repair pads the same
-# registers' D pins for xbar_tx_flit (run record ananke_pcs routing and flat
-# timing). Routing does not close them; the gate lets the top reach a final
-# database for flat timing and sign-off while they are worked on.
-set route_setup_gate 250
+# Global route came within 21.2 ps on commit c821b14 (run record ananke_pcs
+# timing closure at the ports); what is left goes to the ECO stage.
+set route_setup_gate 50
+# The ECO stage repairs what extraction of the routed wires shows.
+set eco_setup_margin 5
+set eco_hold_margin 5
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

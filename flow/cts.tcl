@@ -21,6 +21,15 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 
+# SLVT SHARE
+# Setup repair swaps cells to SLVT. Where the share comes within a point of
+# its limit, power recovery on a fifth of the paths with slack swaps some
+# back, keeping the setup margin.
+if {[flavour_share SL] > $slvt_share_limit - 0.01} {
+  repair_timing -recover_power 20 -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
+
 detailed_placement
 check_placement
 

@@ -119,7 +119,7 @@ proc check_constraints {report} {
 }
 
 # THRESHOLD FLAVOURS
-proc check_flavour_share {flavour limit} {
+proc flavour_count {flavour} {
   set total 0
   set count 0
   foreach inst [[block] getInsts] {
@@ -130,6 +130,16 @@ proc check_flavour_share {flavour limit} {
       incr count
     }
   }
+  return [list $count $total]
+}
+
+proc flavour_share {flavour} {
+  lassign [flavour_count $flavour] count total
+  return [expr {double($count) / $total}]
+}
+
+proc check_flavour_share {flavour limit} {
+  lassign [flavour_count $flavour] count total
   set share [expr {double($count) / $total}]
   puts [format "Check: %d of %d cells are %sVT (%.1f%%, at most %.1f%%)" $count $total $flavour [expr {100 * $share}] [expr {100 * $limit}]]
   if {$share > $limit} {

@@ -1019,6 +1019,7 @@ module tb;
     int count_before;
     int count_after;
     int tails;
+    int disabled_ports[2] = '{0, 2};
 
     scan_clock_on = 1'b1;
     bring_up();
@@ -1075,26 +1076,35 @@ module tb;
     if (data[0]) fail("port 1 still aligned after its lane reset");
     cycles(400);
 
-    // port 2 disabled and enabled, with its crossbar port quiesced
-    xbar[2].tx_enable = 1'b0;
-    while (xbar[2].tx_in_packet) @(negedge core_clk);
-    xbar[2].quiesced = 1'b1;
-    reg_write(port_reg(2, P_CONTROL), 32'h0);
+    // ports 0 and 2 disabled and enabled, with their crossbar ports quiesced
+    foreach (disabled_ports[i]) begin
+      automatic int p = disabled_ports[i];
+      xbar[p].tx_enable = 1'b0;
+      while (xbar[p].tx_in_packet) @(negedge core_clk);
+      xbar[p].quiesced = 1'b1;
+      reg_write(port_reg(p, P_CONTROL), 32'h0);
+    end
     cycles(16);
-    quiet_check_port[2] = 1'b1;
-    port_expect(2, P_CONTROL, 0);
-    reg_read(port_reg(2, P_CW_CORRECTED), data, 2'b10);
-    if (data != 0) fail("read of a port in port reset returned data");
-    reg_read(tx_reg(2, T_TX_PACKETS), data, 2'b10);
-    reg_write(tx_reg(2, T_TX_PACKETS), 32'h0, 2'b10);
+    foreach (disabled_ports[i]) begin
+      automatic int p = disabled_ports[i];
+      quiet_check_port[p] = 1'b1;
+      port_expect(p, P_CONTROL, 0);
+      reg_read(port_reg(p, P_CW_CORRECTED), data, 2'b10);
+      if (data != 0) fail($sformatf("read of port %0d in port reset returned data", p));
+      reg_read(tx_reg(p, T_TX_PACKETS), data, 2'b10);
+      reg_write(tx_reg(p, T_TX_PACKETS), 32'h0, 2'b10);
+    end
     reg_read(REG_PORT_STATUS, data);
-    if (data[2]) fail("PORT_STATUS shows port 2 enabled");
+    if (data[3:0] != 4'b1010) fail($sformatf("PORT_STATUS shows ports %b enabled, expected 1010", data[3:0]));
     cycles(300);
-    quiet_check_port[2] = 1'b0;
-    reg_write(port_reg(2, P_CONTROL), 32'h1);
-    u_axi.read(REG_PORT_STATUS, data, response);
-    if (response != 0) fail($sformatf("first read after the port enable answered %0d", response));
-    xbar[2].quiesced = 1'b0;
+    foreach (disabled_ports[i]) begin
+      automatic int p = disabled_ports[i];
+      quiet_check_port[p] = 1'b0;
+      reg_write(port_reg(p, P_CONTROL), 32'h1);
+      u_axi.read(REG_PORT_STATUS, data, response);
+      if (response != 0) fail($sformatf("first read after the port %0d enable answered %0d", p, response));
+      xbar[p].quiesced = 1'b0;
+    end
 
     // core reset: the neighbours' credit endpoints reset with us
     cycles(300);

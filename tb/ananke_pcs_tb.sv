@@ -1252,6 +1252,9 @@ module tb;
       if (xbar[p].rx_in_packet) fail($sformatf("port %0d packet left open while its lanes are down", p));
       if (xbar[p].error_tails == tails) fail($sformatf("port %0d packet cut by the loss of alignment not closed with an error tail", p));
       port_expect(p, P_ALIGN_LOSSES, losses + 1);
+      // Clean traffic up to the loss put nothing in the bypass buffer, so
+      // nothing was dropped from it.
+      port_expect(p, P_BYPASS_DROPS, 0);
       reg_read(port_reg(p, P_STATUS), status);
       if (status[0]) fail($sformatf("port %0d aligned after its lane reset", p));
 

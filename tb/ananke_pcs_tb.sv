@@ -550,6 +550,7 @@ module tb;
       if (rate < lowest) lowest = rate;
     end
     $display("FIGURE port_flits_per_kcycle %0d", lowest);
+    if (lowest < 347) fail($sformatf("a port delivered %0d flits per 1000 cycles, the line carries 347", lowest));
     for (int p = 0; p < PORTS; p++) begin
       $display("FIGURE corr_gate_on_pct_port%0d %0.2f", p,
                100.0 * gate_count[0][p] / real'(read_cycle[0][p] - clear_cycle[0][p]));
@@ -612,6 +613,8 @@ module tb;
     end
     $display("FIGURE bypass_latency_cycles %0d", worst_bypass);
     $display("FIGURE corrected_latency_cycles %0d", worst_corrected);
+    if (worst_bypass > 21) fail($sformatf("bypass latency %0d cycles, the limit is 21", worst_bypass));
+    if (worst_corrected > 100) fail($sformatf("corrected latency %0d cycles, the limit is 100", worst_corrected));
     for (int p = 0; p < PORTS; p++) check_counters(p);
   endtask
 

@@ -489,6 +489,7 @@ module tb;
     int lowest;
     int first;
 
+    watchdog_cycles = 60000;
     bring_up();
     traffic(1'b1, 1'b1);
     cycles(1200);
@@ -560,6 +561,16 @@ module tb;
     end
 
     drain(8000);
+
+    // Seven-symbol bursts on the idle line, 128 a port. Each ends in the
+    // symbol that holds the flags and type code of block 7 or 17, so a wrong
+    // error value there turns an idle group into a lost block on path A.
+    for (int p = 0; p < PORTS; p++) begin
+      first = codeword_now(p) + 4;
+      for (int n = 0; n < 128; n++) codeword_errors(p, first + 3 * n, 7, n % 2 == 0 ? 174 : 431);
+    end
+    for (int p = 0; p < PORTS; p++) while (error_symbols[p].size() != 0) cycles(100);
+    cycles(200);
     for (int p = 0; p < PORTS; p++) check_counters(p);
   endtask
 

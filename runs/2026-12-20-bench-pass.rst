@@ -88,10 +88,39 @@ Figures
      - 34.7%
      -
 
-The mutant check left six survivors within its bars. Each is being
-answered with a sharper bench check; until then they stand in this record:
-a lane FIFO's write clock inverted, the partition's cfg reset synchronizer
-output inverted, one comparison in the Chien search's inverse table, one
-address bit of a counter read, and two ownership conditions in
-``link_merge``. Not run here: the bench on the netlists (gatesim), which the
-whole sign-off runs.
+The mutant check left six survivors within its bars. Four sharper bench
+checks followed (commits c01655c to 1390e55, rebased here as the four
+commits before 6271db9), each seen to fail with its survivor switched on in
+the sign-off's own mutant model and to pass without it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no run saw it
+     - Check added
+   * - 22, the partition's cfg reset synchronizer output inverted
+     - no run disabled port 0
+     - the ``resets`` run disables ports 0 and 2 together
+   * - 30, a counter read address bit
+     - no run read BYPASS_DROPS
+     - the ``align`` run expects BYPASS_DROPS = 0 at each loss of alignment
+   * - 110, ``owner == OWN_NONE`` stuck at 0 in ``b_live``
+     - only latency changed, and the bench only printed it
+     - ``latency`` and ``workload`` fail beyond the plan's limits (22 cycles
+       against 21 with the mutant)
+   * - 25, one comparison in the Chien search's inverse table
+     - port 3 saw about three seven-error codewords
+     - the ``workload`` run adds 128 seven-symbol bursts a port on the idle
+       line
+
+Survivor 19 (a lane FIFO's write clock inverted) stores the same word at the
+same address half a lane cycle early, which the core side reads only after
+the next rising edge and the pointer synchronizer, so it changes no output.
+Survivor 98 (``link_merge.sv:429``) needs a peer that sends a packet without
+a tail and stays open. The twelve runs then took 36.7 s together, against
+the 40 s budget. While working on survivor 25 a heavier error load (100
+seven-symbol codewords a port, four codewords apart) gave 49 crossbar
+errors; that stimulus is not in the bench and the fault is listed as open.
+Not run here: the bench on the netlists (gatesim), which the whole sign-off
+runs, and the mutant check again on the sharper bench.

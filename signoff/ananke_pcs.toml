@@ -53,6 +53,11 @@ stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into chains after placement"
 
 [[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the two byte-address bits select nothing"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches where a scan chain passes from one clock tree to another"

@@ -35,6 +35,10 @@ foreach clock [all_clocks] {
     }
   }
 }
+# The lock-up latch on the divider's scan hop shares its clock at the root.
+foreach cell [get_cells -quiet scan_lockup_divider] {
+  dict set dividers [get_full_name $cell] 1
+}
 
 # ARRIVALS
 set out [open $env(CLOCK_ARRIVALS) w]

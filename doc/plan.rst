@@ -453,3 +453,15 @@ Known risks
   registered once per destination group in the post-FEC path's last stage.
 * The clock insertion budget leaves about 30 ps at the partition leaves, so the
   partition tree is built and measured first.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit ed3fa9f, after the top-level bench
+passed all its runs and both levels were routed and taken through a whole
+sign-off run. From then on an RTL change needs a reason from a report, a
+review or a failing test, stated in its commit. The measured cell area is
+9,484 um2 of cells and 1,532 um2 of SRAM in the partition (at 54% a core of
+about 142.8 um square) and 8,869 um2 of the top's own cells with 8 replay
+SRAMs; the top's floorplan gives 628.56 x 259.20 um with 10.8 um channels.
+

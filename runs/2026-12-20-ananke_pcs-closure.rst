@@ -104,3 +104,56 @@ Before and after
      - -53.2
      - -71.0 / -10.1
      - -102.4
+   * - c821b14
+     - -5.8
+     - -21.2
+     - -53.0 / -16.1
+     -
+   * - 32ed68f
+     - -9.9
+     - -21.2
+     - -5.1 / +2.0 after the ECO stage
+     - -27.9
+
+The last two rows add the intake registers' own clock, the hold budgets
+scaled to the fast corner and the AXI gating's false path (c821b14), then
+the divider's lock-up latch, the recovery of SLVT cells and the ECO stage
+(32ed68f). At c821b14 the final database missed by 53.0 ps on the divider's
+scan hop, clocked at the trunk root about 420 ps ahead of the next flop,
+behind the hold padding this needed. The clock tree stage of the lock-up
+latch's run stopped once at 25.7% SLVT cells, since fewer hold buffers
+left more of the repaired cells in SLVT; power recovery on a fifth of the
+paths with slack brought it to 24.0%.
+
+The ECO stage found 35 setup misses (-5.1 ps) and 2 hold misses (-4.5 ps)
+on the extracted routed top, inserted 255 hold buffers, and routed with 0
+violations. Its own count of nets to route again read 0, so which wires the
+incremental router took again is not known from its log; the sign-off's
+routing check on the final database judges the result.
+
+Flat at 32ed68f (``make flat-timing``)::
+
+   Flat: func slow setup WNS -27.9 ps TNS -2057.1 ps, hold WNS 15.6 ps TNS 0.0 ps
+   Flat: func fast setup WNS 174.6 ps TNS 0.0 ps, hold WNS 7.0 ps TNS 0.0 ps
+   Flat: shift slow setup WNS 95.3 ps TNS 0.0 ps, hold WNS -30.9 ps TNS -753.3 ps
+   Flat: shift fast setup WNS 490.6 ps TNS 0.0 ps, hold WNS -45.8 ps TNS -7818.8 ps
+
+Clock report at 32ed68f (``make clock-report-ananke_pcs``, excerpt)::
+
+   CORE_CLK insertion from the top's pin, 38994 flops and SRAMs, SS      517.2    560.0  met
+   CORE_CLK skew over 38953 registers of both levels, SS                 166.6    100.0  MISSED
+     top registers, earliest, SS                                         350.6
+   CFG_CLK skew over 422 registers of both levels, SS                     16.4    100.0  met
+   CORE_CLK to CFG_CLK skew, SS                                          180.9    100.0  MISSED
+   port 0 retry gate from the top's pin, raw                             356.3    378.0  met
+   RX_LANE_CLK insertion from the top's pins, worst lane, SS             144.2    350.0  met
+
+The earliest top registers are the intake registers on their own early
+buffer. The skew over both levels is the price of that choice, and stands
+open; across the four partitions CORE_CLK spreads over 34.1 ps.
+
+Still open: the shift hold misses, which sit inside the partitions between
+their core and lane or cfg domains and come from the top's scan clock
+reaching the partitions' scan_clk pins later than its trunk reaches their
+core_clk pins; the skew above; and the xbar_rx_credit inputs, where the
+partitions' hold requirement is padded at the top.

@@ -151,3 +151,58 @@ wires estimated from placement, so they are estimates.
      - 
      - 5,598.9 own (unit table) + 8 SRAM + 4 partitions
      - 
+   * - 2026-12-20 bench passes all runs, mutants and coverage
+     - c33a768
+     - ananke_pcs
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 2026-12-20 top on the port fixes, before the intake clock
+     - f3ffe67
+     - ananke_pcs
+     - final, extracted
+     - -71.0 (flat -102.4)
+     - -3,568
+     - -10.1 (flat +7.7)
+     - 
+     - 0 router violations
+     - 8,803 own + 8 SRAM + 4 partitions
+     - 
+   * - 2026-12-20 partition whole sign-off
+     - c821b14
+     - rx_port
+     - sign-off
+     - +12.3 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 
+     - 0 (drc and routing pass)
+     - 9,484
+     - 55.1% placed
+   * - 2026-12-20 top with the intake clock, stopped on the divider's scan hop
+     - c821b14
+     - ananke_pcs
+     - final, extracted
+     - -53.0
+     - -63
+     - -16.1
+     - 
+     - 0 router violations
+     - 8,828 own + 8 SRAM + 4 partitions
+     - 
+   * - 2026-12-20 top with the divider's lock-up latch and the ECO stage
+     - 32ed68f
+     - ananke_pcs
+     - ECO and final, extracted
+     - -5.1 (flat -27.9)
+     - -57.5 (flat -2,057)
+     - +2.0 (flat +7.0, shift -45.8)
+     - 5 gcell edges over the adjusted capacity, all with free tracks
+     - 0 router violations
+     - 8,869 own + 8 SRAM + 4 partitions
+     - 

@@ -155,5 +155,7 @@ open; across the four partitions CORE_CLK spreads over 34.1 ps.
 Still open: the shift hold misses, which sit inside the partitions between
 their core and lane or cfg domains and come from the top's scan clock
 reaching the partitions' scan_clk pins later than its trunk reaches their
-core_clk pins; the skew above; and the xbar_rx_credit inputs, where the
-partitions' hold requirement is padded at the top.
+core_clk pins; the skew above; and the last 5.1 ps on the intake
+registers and ``pcs_tx_credit``, whose early clock, about 130 ps ahead of
+the mean arrival, takes that much from their input budget. A clock midway
+between the two would share the margin between their setup and hold.

@@ -100,12 +100,6 @@ if {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   # The test muxes shut out the functional clocks in shift
   set_case_analysis 0 [get_ports {core_clk rx_lane_clk*}]
-  # The divider still toggles in shift, on the scan clock, and its output
-  # meets the scan clock in the CFG_CLK test mux's consensus term, where the
-  # timer infers a gating check (hold -1,936 ps flat). With test_mode at 1
-  # the mux passes clk_test whatever clk_func does (clock_mux.sv), and the
-  # scan shift simulation shifts every CFG_CLK chain through it.
-  set_false_path -through [get_pins u_clock_ctrl.u_cfg_clk_buf/Y]
 }
 if {$sdc_mode eq "flow"} {
   # With test_mode left free every test mux passes the scan clock and the

@@ -13,6 +13,7 @@
   "rtl/port_reset.sv",
   "rtl/post_fec.sv",
   "rtl/reset_sync.sv",
+  "rtl/reset_seen.sv",
   "rtl/rs_chien_forney.sv",
   "rtl/rs_correct.sv",
   "rtl/rs_decoder.sv",

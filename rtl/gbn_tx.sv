@@ -853,20 +853,29 @@ module gbn_tx
     end
   end
 
+  // CHECKS AFTER RESET
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk  (clk),
+    .rst  (rst),
+    .seen (checks_on)
+  );
+
   // INTERFACE RULES
   // The crossbar's credit rules, as far as this end can see them: its own
   // count lags ours by the pulses in flight, so 15 held by it means at least
   // 15 here.
-  assert property (@(posedge clk) disable iff (link_rst) intake_valid |=> !intake_valid);
-  assert property (@(posedge clk) disable iff (link_rst) intake_valid |-> granted != '0);
-  assert property (@(posedge clk) disable iff (link_rst) (intake_valid && intake_head) |-> granted >= (ADDR_W+1)'(XBAR_START_CREDITS));
-  assert property (@(posedge clk) disable iff (link_rst) intake_valid |-> intake_flit[F_HT_LSB +: 2] != HT_CONTROL);
-  assert property (@(posedge clk) disable iff (link_rst) intake_valid |-> (intake_head == !intake_in_packet));
-  assert property (@(posedge clk) disable iff (link_rst) committed <= (PTR_W+1)'(DEPTH));
-  assert property (@(posedge clk) disable iff (link_rst) !(send_read && intake_late));
-  assert property (@(posedge clk) disable iff (link_rst) load |-> !(crc_valid && !crc_second));
-  assert property (@(posedge clk) disable iff (link_rst) !(issued_valid && read2_valid));
-  assert property (@(posedge clk) disable iff (rst) out_valid |-> pcs_credits != '0);
-  assert property (@(posedge clk) disable iff (rst) !(pcs_credit_in && pcs_credits == '1));
+  assert property (@(posedge clk) disable iff (link_rst || !checks_on) intake_valid |=> !intake_valid);
+  assert property (@(posedge clk) disable iff (link_rst || !checks_on) intake_valid |-> granted != '0);
+  assert property (@(posedge clk) disable iff (link_rst || !checks_on) (intake_valid && intake_head) |-> granted >= (ADDR_W+1)'(XBAR_START_CREDITS));
+  assert property (@(posedge clk) disable iff (link_rst || !checks_on) intake_valid |-> intake_flit[F_HT_LSB +: 2] != HT_CONTROL);
+  assert property (@(posedge clk) disable iff (link_rst || !checks_on) intake_valid |-> (intake_head == !intake_in_packet));
+  assert property (@(posedge clk) disable iff (link_rst || !checks_on) committed <= (PTR_W+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (link_rst || !checks_on) !(send_read && intake_late));
+  assert property (@(posedge clk) disable iff (link_rst || !checks_on) load |-> !(crc_valid && !crc_second));
+  assert property (@(posedge clk) disable iff (link_rst || !checks_on) !(issued_valid && read2_valid));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) out_valid |-> pcs_credits != '0);
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !(pcs_credit_in && pcs_credits == '1));
 
 endmodule

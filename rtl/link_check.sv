@@ -245,6 +245,15 @@ module link_check
     end
   end
 
+  // CHECKS AFTER RESET
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk  (clk),
+    .rst  (rst),
+    .seen (checks_on)
+  );
+
   // INPUT RULES
   logic flit_valid_q;
 
@@ -252,6 +261,6 @@ module link_check
     flit_valid_q <= flit_valid && !rst;
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(flit_valid && flit_valid_q));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) !(flit_valid && flit_valid_q));
 
 endmodule

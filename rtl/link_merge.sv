@@ -1043,16 +1043,25 @@ module link_merge
     end
   end
 
+  // CHECKS AFTER RESET
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk  (clk),
+    .rst  (rst),
+    .seen (checks_on)
+  );
+
   // INTERFACE RULES
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(skid_push && !skid_pop && stored_count == 2'(SKID_DEPTH - 1)));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(owner == OWN_A && (close_pending || (b_valid && (b_live || owner == OWN_B)))));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(buffer_write && high_write_pending));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(out_valid && credits == '0));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(out_valid && out_flit[F_HT_LSB +: 2] == HT_HEAD && !credits_for_head));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(drain_start && out_source != OUT_NONE));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(live_start && out_source != OUT_NONE));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(chain_decide && owner != OWN_NONE));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(a_first && (owner == OWN_B || owner == OWN_BUFFER)));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(credit_return && credits == '1));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) !(skid_push && !skid_pop && stored_count == 2'(SKID_DEPTH - 1)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) !(owner == OWN_A && (close_pending || (b_valid && (b_live || owner == OWN_B)))));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) !(buffer_write && high_write_pending));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) !(out_valid && credits == '0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) !(out_valid && out_flit[F_HT_LSB +: 2] == HT_HEAD && !credits_for_head));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) !(drain_start && out_source != OUT_NONE));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) !(live_start && out_source != OUT_NONE));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) !(chain_decide && owner != OWN_NONE));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) !(a_first && (owner == OWN_B || owner == OWN_BUFFER)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) !(credit_return && credits == '1));
 
 endmodule

@@ -364,7 +364,16 @@ module rs_correct
     end
   end
 
-  queue_room: assert property (@(posedge clk) disable iff (rst) !(complete && queue_count == ($clog2(QUEUE)+1)'(QUEUE)));
-  decide_pending: assert property (@(posedge clk) disable iff (rst) !(decide && queue_decided[queue_newest]));
+  // CHECKS AFTER RESET
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk  (clk),
+    .rst  (rst),
+    .seen (checks_on)
+  );
+
+  queue_room: assert property (@(posedge clk) disable iff (rst || !checks_on) !(complete && queue_count == ($clog2(QUEUE)+1)'(QUEUE)));
+  decide_pending: assert property (@(posedge clk) disable iff (rst || !checks_on) !(decide && queue_decided[queue_newest]));
 
 endmodule

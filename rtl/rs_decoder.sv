@@ -128,9 +128,18 @@ module rs_decoder
     .clk_out     (region_clk)
   );
 
+  // CHECKS AFTER RESET
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk  (clk),
+    .rst  (rst),
+    .seen (checks_on)
+  );
+
   // A new syndrome while the previous one still waits for the key-equation solver would
   // be lost. The buffer holds at most three codewords, so this can't happen.
-  syndrome_taken: assert property (@(posedge clk) disable iff (rst) !(syndrome_done && syndrome_pending));
+  syndrome_taken: assert property (@(posedge clk) disable iff (rst || !checks_on) !(syndrome_done && syndrome_pending));
 
   // KEY EQUATION
   rs_kes u_kes (

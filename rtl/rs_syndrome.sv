@@ -23,6 +23,15 @@ module rs_syndrome
   logic                     step_last;
   logic [SYMBOLS*SYM_W-1:0] step_data;
 
+  // CHECKS AFTER RESET
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk  (clk),
+    .rst  (rst),
+    .seen (checks_on)
+  );
+
   // REGROUPING
   if (SYMBOLS == BUF_SYMBOLS) begin : g_direct
 
@@ -104,7 +113,7 @@ module rs_syndrome
       end
     end
 
-    no_regroup_overflow: assert property (@(posedge clk) disable iff (rst) count_next <= COUNT_W'(CAPACITY));
+    no_regroup_overflow: assert property (@(posedge clk) disable iff (rst || !checks_on) count_next <= COUNT_W'(CAPACITY));
 
   end
 

@@ -681,7 +681,25 @@ module tb;
       flit_error(p, index + 24, -1, 1 + 240);        // CRC-P field
     end
 
-    cycles(5000);
+    for (int p = 0; p < PORTS; p++) while (error_symbols[p].size() != 0) cycles(100);
+
+    // Bypass copies abandoned while the buffer drains the packet ahead of
+    // them. A head lost on the bypass path sends the packets behind it through
+    // the bypass buffer until the reads have caught up with path B's writes.
+    // Eight to eleven packets later, while the reads run right behind the
+    // writes and chain from one packet into the next, a packet's second or
+    // third flit is lost (a bad block header) or turned into a head (its HT).
+    for (int p = 0; p < PORTS; p++) begin
+      index = peer[p].next_index + 4;
+      for (int trial = 0; trial < 8; trial++) begin
+        flit_error(p, index, 0, 1 + 8);
+        flit_error(p, index + 8 + (trial + p + 2) % 4, 1 + (trial / 4 + p) % 2, (trial / 2 + p) % 2);
+        index += 20;
+      end
+    end
+
+    for (int p = 0; p < PORTS; p++) while (bit_error_index[p].size() != 0) cycles(100);
+    cycles(1000);
     drain(12000);
     for (int p = 0; p < PORTS; p++) begin
       if (bit_error_index[p].size() != 0 || error_symbols[p].size() != 0)

@@ -274,6 +274,12 @@ module link_merge
 
   assign credits_for_head = credits >= CREDIT_W'(HEAD_CREDITS);
 
+  // Path B may abandon the packet that the reads have just chained into, which rewinds it out of
+  // the buffer. Its head is then stale read data and must start nothing.
+  logic chain_present;
+
+  assign chain_present = chain_writing ? !rewind_before && !rewind_after : commit_pointer != read_pointer;
+
   // LIVE DRAIN
   // Under back-to-back load every head arrives while the packet before it still drains, so the
   // drain also reads the packet that path B is still writing, behind its writes. Once the reads
@@ -508,7 +514,7 @@ module link_merge
       peek_issue = 1'b1;
     end
     if (chain_decide) begin
-      if (chain_seq == r_exp && owner == OWN_NONE && !close_pending && !a_first && credits_for_head
+      if (chain_seq == r_exp && owner == OWN_NONE && !close_pending && !a_first && credits_for_head && chain_present
           && (!chain_writing || chain_seq == b_write_seq)) begin
         owner_next = OWN_BUFFER;
         chain_start = 1'b1;
@@ -893,7 +899,7 @@ module link_merge
       front_state <= FRONT_KNOWN;
     end else if (peek_issue) begin
       front_state <= FRONT_PEEK;
-    end else if (chain_cancel && chain_writing) begin
+    end else if (chain_cancel && (chain_writing || !chain_present)) begin
       front_state <= FRONT_EMPTY;
     end else if (tag2_valid && (tag2_peek || chain_decide)) begin
       front_state <= FRONT_KNOWN;

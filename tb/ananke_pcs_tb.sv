@@ -369,6 +369,8 @@ module tb;
   task automatic check_counters(int port, bit decoder_exact = 1'b1, bit path_a_clean = 1'b1);
     int value_a;
     int value_b;
+    int acks_before;
+    int acks_sent;
     if (decoder_exact) begin
       port_expect(port, P_CW_CORRECTED, peer[port].injected_codewords_corrected);
       port_expect(port, P_CW_UNCORRECTABLE, peer[port].injected_codewords_uncorrectable);
@@ -389,8 +391,14 @@ module tb;
                      value_b, xbar[port].good_packets));
     reg_expect(tx_reg(port, T_TX_PACKETS), 32'(xbar[port].tx_sent_packets),
                $sformatf("port %0d TX_PACKETS", port));
-    reg_expect(tx_reg(port, T_ACKS_SENT), 32'(peer[port].rx_acks_only),
-               $sformatf("port %0d ACKS_SENT", port));
+    // ACK-only packets repeat while the link is idle, and one can leave while
+    // the register is read, so the peer's count is taken on both sides of it.
+    acks_before = peer[port].rx_acks_only;
+    tx_read(port, T_ACKS_SENT, acks_sent);
+    cycles(8);
+    if (acks_sent < acks_before || acks_sent > peer[port].rx_acks_only)
+      fail($sformatf("port %0d ACKS_SENT reads %0d, the peer took %0d to %0d ACK-only packets", port, acks_sent,
+                     acks_before, peer[port].rx_acks_only));
     reg_expect(tx_reg(port, T_INITS_SENT), 32'(peer[port].rx_inits),
                $sformatf("port %0d INITS_SENT", port));
     reg_expect(tx_reg(port, T_REPLAYED_FLITS),

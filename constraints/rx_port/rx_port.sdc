@@ -90,6 +90,14 @@ if {$sdc_mode eq "flow"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The top's wires load an output pin with more than the budget's 4 fF, and
+# hold repair had turned 125 output buffers into delay cells, which the top
+# then read as 446 ps from the clock to the pin. The flow keeps a driver at
+# every output that holds its edge within 60 ps.
+if {$sdc_mode eq "flow"} {
+  set_max_transition 60 [all_outputs]
+}
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -16,9 +16,19 @@ stitch_scan_chains $env(BLOCK_DIR)/scan_chains.txt
 global_connect
 
 # PORT BUFFERS AND DESIGN RULES
-# Sign-off wants a buffer at every port that switches; repair then builds
-# the scan_en tree along with every other net over its limits.
+# Sign-off wants a buffer at every port that switches, so the nets between
+# input ports and their buffers are kept from later repairs, which would
+# otherwise put hold cells ahead of the buffer. Outputs stay free: kept, their
+# buffers were resized into delay cells too weak for the pin's load. Repair
+# then builds the scan_en tree along with every other net over its limits.
 buffer_ports -inputs -outputs
+foreach port [[block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} continue
+  if {[string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 repair_design
 

@@ -29,7 +29,8 @@ The top is 628.56 x 259.20 um. The partitions stand at x = 8.64, 164.16,
 partition's west edge. The trunk channel spans y = 153.36 to 164.16 um.
 
 * The pin ``core_clk`` is at y = 159.98 um, level with the channel's middle
-  row. The test mux and the root buffer stand within 6 um of it.
+  row. Its port buffer, the test mux and the root buffer stand within 6 um
+  of it.
 * The stem runs 308 um east on M6 to the centre split at x = 314.28 um, the
   middle of the channel between ports 1 and 2, with one repeater halfway.
 * The centre split drives the two pair nodes at x = 158.76 and 469.80 um
@@ -126,8 +127,15 @@ trunk stays as placed:
   13 to 15 ps are needed. The retry gate sits at the end of that chain.
 * Each replay SRAM's clock pin hangs on a buffer of its own, fed from the
   tree three buffers above the registers.
-* ``scan_clk`` has a port buffer that drives the two test muxes, and a
-  second one that starts a tree to the four partitions' ``scan_clk`` pins.
+* ``scan_clk`` has a port buffer that drives the two test muxes and a
+  third trunk, built like the other two four rows above ``CORE_CLK``'s, to
+  taps above the four partitions' ``scan_clk`` pins. In shift a partition
+  clocks every register from that pin, so the scan trunk makes it arrive
+  about when the ``CORE_CLK`` trunk reaches the ``core_clk`` pin in
+  function. The tree builder's tree, which it replaces, reached the pins
+  16 ps after the ``CORE_CLK`` taps at FF, and the shift paths from the
+  top's registers into the partitions (``xbar_rx_credit``) missed hold by
+  up to 24.8 ps in the top's first sign-off run.
 
 Latency budget
 --------------

@@ -28,7 +28,7 @@ set clock_muxes {}
 # balanced to it.
 set tap_nets {}
 foreach inst [[block] getInsts] {
-  if {[string match clock_trunk_*_tap_* [$inst getName]]} {
+  if {[string match clock_trunk_*_tap_* [$inst getName]] && ![string match clock_trunk_scan_* [$inst getName]]} {
     lappend tap_nets [output_net $inst]
   }
 }
@@ -131,14 +131,13 @@ lappend tree_nets {*}$intake_nets
 
 # SCAN CLOCK
 # The scan clock pin gets a buffer of its own, which drives the two test
-# muxes beside it and a tree across the die to the partitions' scan_clk
-# pins.
+# muxes beside it and the scan trunk to the partitions.
 set scan_port [[block] findBTerm $scan_clock_port]
 lassign [$scan_port getFirstPinLocation] found x y
 set scan_at [list [microns $x] [microns $y]]
 set scan_loads [lmap iterm [net_loads [$scan_port getNet]] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-# The muxes and partitions are kept from every change, which also stops a
-# buffer ahead of them, so that guard is lifted for the insertions.
+# The muxes and the trunk are kept from every change, which also stops a
+# buffer ahead of them, so that guard is lifted for the insertion.
 set kept {}
 foreach iterm [net_loads [$scan_port getNet]] {
   set inst [$iterm getInst]
@@ -149,14 +148,8 @@ foreach iterm [net_loads [$scan_port getNet]] {
 }
 insert_buffer -net [[$scan_port getNet] getName] -load_pins [get_pins $scan_loads] -buffer_cell $port_clock_buffer \
   -location $scan_at -buffer_name ${scan_clock_port}_port -net_name ${scan_clock_port}_port_out
-set scan_net [output_net [[lindex [net_loads [$scan_port getNet]] 0] getInst]]
-set scan_pins [lmap inst [instances_of $partition_master] { string cat [$inst getName] / $scan_clock_port }]
-insert_buffer -net [$scan_net getName] -load_pins [get_pins $scan_pins] -buffer_cell $port_clock_buffer \
-  -location $scan_at -buffer_name ${scan_clock_port}_partitions -net_name ${scan_clock_port}_partitions_out
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
-set scan_tree [[[[block] findInst [lindex [split [lindex $scan_pins 0] /] 0]] findITerm $scan_clock_port] getNet]
-lappend tree_nets [$scan_tree getName]
 puts "Clock: trees below [llength $tree_nets] nets: $tree_nets"
 lappend cts_args -clk_nets $tree_nets

@@ -146,6 +146,19 @@ place_in_row $divider_buffer [expr {$core_left + 1}] [expr {$core_row + $row_hei
 place_in_row $cfg_mux [expr {$core_left + 1}] $cfg_row
 puts "Trunk: test muxes [$core_mux getName] and [$cfg_mux getName], divider [$divider getName] behind [$divider_buffer getName]"
 
+# CORE_CLK PORT BUFFER
+# The clock pin meets a buffer of its own, as every port does, in the mux's
+# row between the pin and the mux.
+set core_port [[block] findBTerm core_clk]
+set core_loads {}
+foreach iterm [[$core_port getNet] getITerms] {
+  lappend core_loads [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+}
+insert_buffer -net [[$core_port getNet] getName] -load_pins [get_pins $core_loads] -buffer_cell $port_clock_buffer \
+  -buffer_name core_clk_port -net_name core_clk_port_out
+set core_port_buffer [[lindex [[$core_port getNet] getITerms] 0] getInst]
+place_in_row $core_port_buffer $core_left $core_row
+
 # TRUNKS
 # The divider is clocked at the CORE_CLK root, so CFG_CLK starts where
 # CORE_CLK's trunk does.
@@ -155,12 +168,29 @@ set trunk_root_x [expr {$core_left + 4}]
 set core_taps [build_trunk core $core_mux_net core_clk $core_row [list [$divider findITerm CLK]]]
 set cfg_taps [build_trunk cfg $cfg_mux_net cfg_clk $cfg_row {}]
 
+# SCAN_CLK TRUNK
+# In shift the partitions' scan_clk pins clock their core and lane trees, so
+# the scan clock reaches them on a trunk of the same pattern, two rows above
+# CFG_CLK's, at about the time that the other two trunks reach the
+# partitions' core_clk and cfg_clk pins. The tree builder's own tree was
+# 20 to 30 ps later there, and that much of hold was missing on every path
+# from the top's registers and the CFG_CLK tree into the partitions' core
+# registers in shift.
+set scan_pins [lmap inst $partitions { string cat [$inst getName] / $scan_clock_port }]
+insert_buffer -net [[[block] findBTerm $scan_clock_port] getNet] -load_pins [get_pins $scan_pins] -buffer_cell $trunk_buffer \
+  -buffer_name ${scan_clock_port}_partitions -net_name ${scan_clock_port}_partitions_out
+set scan_feed_net [[[lindex $partitions 0] findITerm $scan_clock_port] getNet]
+set scan_feed [[net_driver $scan_feed_net] getInst]
+set scan_row [expr {$trunk_row + 4 * $row_height}]
+place_in_row $scan_feed $core_left $scan_row
+set scan_taps [build_trunk scan $scan_feed_net $scan_clock_port $scan_row {}]
+
 # Later steps keep the trunk as built, from the root buffers' outputs down
 # to the tap buffers' inputs. The muxes' own nets stay free, because the scan
 # swap moves the divider flop on the CORE_CLK one. The divider's output stage
 # is data to the timer up to u_cfg_clk_buf, where repair would size it down,
 # so it is kept too; the flop itself must stay free for the swap.
-foreach object [concat $trunk_cells $trunk_nets [list $core_mux $cfg_mux $divider_buffer $divider_inverter]] {
+foreach object [concat $trunk_cells $trunk_nets [list $core_port_buffer $scan_feed $core_mux $cfg_mux $divider_buffer $divider_inverter]] {
   $object setDoNotTouch 1
 }
 puts "Trunk: [llength $trunk_cells] trunk buffers placed"

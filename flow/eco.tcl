@@ -54,7 +54,8 @@ foreach inst $locked {
 
 # WIRES TO REDO
 # A net whose pins changed, or that touches a cell of a new master, loses
-# its wires, and the incremental routes take it again.
+# its wires, and the incremental routes take it again. The repairs already
+# take the wires off most of the nets that they change.
 set redo {}
 foreach net [[block] getNets] {
   if {[$net isSpecial]} continue
@@ -69,12 +70,14 @@ foreach net [[block] getNets] {
       }
     }
   }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$changed} {
     lappend redo $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
-puts "ECO: [llength $redo] nets routed again"
+puts "ECO: [llength $redo] nets changed, routed again"
 global_route -end_incremental
 detailed_route -output_drc $env(BLOCK_DIR)/eco.drc.rpt -bottom_routing_layer [lindex [split $routing_layers -] 0] \
   -top_routing_layer [lindex [split $routing_layers -] 1] -verbose 1

@@ -9,7 +9,7 @@ INSERTION_CAP = 560.0
 LANE_INSERTION_CAP = 350.0
 LANE_SKEW_CAP = 80.0
 CORE_CFG_SKEW_CAP = 100.0
-LEVEL_SKEW_CAP = 100.0
+PARTITION_SKEW_CAP = 100.0
 
 # The top's share up to the partition's pins, the latest port of the routed
 # and extracted top read flat (clock trunk plan, sections Measured, CFG_CLK
@@ -137,24 +137,31 @@ def top_report(args):
         else:
             report.note("CORE_CLK insertion from the top's pin, FF", latest["late"])
 
-    # SKEW ACROSS THE LEVELS
-    # Over every register of the clock in both levels; SRAMs are clocked
-    # ahead of their registers on purpose, and the divider at the trunk root.
+    # SKEW ACROSS THE PARTITIONS
+    # The target binds the four partitions' registers. The top's own
+    # registers are shown beside them: its intake registers are clocked
+    # early on purpose, ahead of the balance chain, so the spread over both
+    # levels is a note and no target.
+    partitions = [f"u_port{port}" for port in range(PORT_COUNT)]
     for clock in (args.core_clock, args.cfg_clock):
         for corner, name in (("slow", "SS"), ("fast", "FF")):
             registers = select(clock, corner, ("register",))
-            late = [row["late"] for row in registers]
+            inside = [row["late"] for row in registers if row["level"] in partitions]
+            if not inside:
+                sys.exit(f"error: no {clock} registers in the partitions at the {corner} corner")
             check = report.check if corner == "slow" else (lambda label, value, limit: report.note(label, value))
-            check(f"{clock} skew over {len(late)} registers of both levels, {name}", max(late) - min(late), LEVEL_SKEW_CAP)
-            for level in ["top"] + [f"u_port{port}" for port in range(PORT_COUNT)]:
+            check(f"{clock} skew over {len(inside)} registers of the four partitions, {name}", max(inside) - min(inside), PARTITION_SKEW_CAP)
+            late = [row["late"] for row in registers]
+            report.note(f"  {clock} spread over {len(late)} registers of both levels, {name}", max(late) - min(late))
+            for level in ["top"] + partitions:
                 own = [row["late"] for row in registers if row["level"] == level]
                 if own and corner == "slow":
                     report.note(f"  {level} registers, earliest, {name}", min(own))
                     report.note(f"  {level} registers, latest, {name}", max(own))
 
-    core = [row["late"] for row in select(args.core_clock, "slow", ("register",))]
-    cfg = [row["late"] for row in select(args.cfg_clock, "slow", ("register",))]
-    report.check("CORE_CLK to CFG_CLK skew, SS", max(max(cfg) - min(core), max(core) - min(cfg)), CORE_CFG_SKEW_CAP)
+    core = [row["late"] for row in select(args.core_clock, "slow", ("register",)) if row["level"] in partitions]
+    cfg = [row["late"] for row in select(args.cfg_clock, "slow", ("register",)) if row["level"] in partitions]
+    report.check("CORE_CLK to CFG_CLK skew over the four partitions, SS", max(max(cfg) - min(core), max(core) - min(cfg)), CORE_CFG_SKEW_CAP)
 
     # REGIONAL GATES
     # Raw figures, the late derate taken back out, against the budget split.

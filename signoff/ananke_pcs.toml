@@ -68,3 +68,10 @@ scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "cfg_rst_n"]
 reason = "asynchronous reset pins, each caught by a two-flop synchronizer in clock_ctrl and in every partition"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_lane_rst_n"]
+to = ["u_port*.rx_lane_rst_n"]
+reason = "asynchronous lane reset pins, passed straight to the partitions, where each is synchronized in its lane domain and on CORE_CLK (the partition's own crossing check lists those synchronizers)"

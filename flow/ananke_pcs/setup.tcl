@@ -116,12 +116,8 @@ set intake_registers {u_gbn*.intake_flit* u_gbn*.intake_arrived*}
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 10
-# Delay cell for hold, barred elsewhere with the other weak cells. Only the
-# shortest is freed here: the longer ones slow down about three times from
-# FF to SS, so on a port path, where hold at FF and setup at SS bind the
-# same wire, the hold they added cost three times as much setup
-# (pcs_tx_credit: 110 ps of padding at FF took 328 ps at SS).
-set hold_cells {HB1xp67_ASAP7_75t_*}
+# Delay cells for hold, barred elsewhere with the other weak cells
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ROUTING
 set routing_adjustment 0.25

@@ -55,7 +55,10 @@ foreach net $tap_nets {
 # SS to FF than the partitions' trees. Hold padding on every flit pin then
 # cost setup at SS. Each port's intake registers get a buffer of their own
 # on the tap, ahead of the chain, with a tree below it; the buffer joins the
-# tap net after the trees are built, as the partition pins do.
+# tap net after the trees are built, as the partition pins do. The TX PCS
+# credit register joins them: it stands at its pin on the south edge, and
+# behind the chain its clock came 70 ps after the mean at FF, so hold repair
+# laid 110 ps of delay cells on its input, which took 328 ps at SS.
 set intake_buffers {}
 set intake_nets {}
 foreach tap [[block] getInsts] {

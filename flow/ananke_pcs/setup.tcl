@@ -111,7 +111,7 @@ set scan_clock_port scan_clk
 set port_clock_buffer BUFx16f_ASAP7_75t_SL
 set balance_stage_limit 16
 # Registers clocked ahead of the balance chain
-set intake_registers {u_gbn*.intake_flit* u_gbn*.intake_arrived*}
+set intake_registers {u_gbn*.intake_flit* u_gbn*.intake_arrived* u_gbn*.pcs_credit_in*}
 
 # TIMING REPAIR
 set setup_margin 10

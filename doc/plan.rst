@@ -465,3 +465,14 @@ review or a failing test, stated in its commit. The measured cell area is
 about 142.8 um square) and 8,869 um2 of the top's own cells with 8 replay
 SRAMs; the top's floorplan gives 628.56 x 259.20 um with 10.8 um channels.
 
+
+Two RTL changes followed the freeze, each with its reason in its commit:
+
+* Every unit's assertions wait until its reset has been held for eight
+  edges (``reset_seen``), because gate-level runs from random starts fired
+  them before the synchronized resets had acted. Synthesis removes the
+  module, so the netlists did not change (commit 645eb8e).
+* ``link_merge`` starts no packet from a bypass buffer head that path B has
+  given up in the cycles after the reads chained into it, a fault that a
+  probe under seven-symbol bursts showed and the errors run now catches
+  (commit 9542067).

@@ -238,9 +238,9 @@ Second review
 Changes after the first layout
 ------------------------------
 
-The top-level bench and the first routed top forced three changes to the
-plan. They are listed here with the case behind each and its test. They
-have not been through a review by engineers outside the work.
+The top-level bench, the first routed top and the sign-off runs forced five
+changes to the plan. They are listed here with the case behind each and its
+test. They have not been through a review by engineers outside the work.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +282,24 @@ have not been through a review by engineers outside the work.
        so the lane writes from its first locked word. A lane reset lasts at
        least 8 lane-clock cycles.
      - ``vectors``, ``resets``, the front end's unit bench
+   * - C4
+     - In shift every partition register is clocked from the partition's
+       ``scan_clk`` pin, which the top's tree reached 16 ps after the
+       ``CORE_CLK`` taps at FF. Paths from the top's registers into the
+       partitions (``xbar_rx_credit``) missed shift hold by 24.8 ps, and flat
+       shift timing showed the partitions' synchronizer inputs 45.8 ps short.
+     - serious
+     - ``SCAN_CLK`` reaches the partitions on a third trunk of the same
+       pattern as ``CORE_CLK``'s and ``CFG_CLK``'s (clock trunk plan), and
+       ``core_clk`` gets a port buffer ahead of its test mux.
+     - ``make flat-timing`` (shift), the top's sign-off slack check
+   * - C5
+     - A bypass packet that the buffer's reads had chained into could be
+       started after path B gave it up, from stale buffer words, so the
+       crossbar saw early ends without the error flag, heads inside open
+       packets and old contents under a new T-Seq (49 errors in a probe of
+       100 seven-symbol bursts a port).
+     - serious
+     - ``link_merge`` starts a chained packet only while it is still in the
+       buffer, and a cancelled chain leaves the buffer front empty.
+     - ``errors`` (eight chained-abandonment trials a port)

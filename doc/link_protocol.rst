@@ -78,8 +78,8 @@ Path B
 * Otherwise a copy that is expected or ahead is written into the bypass buffer
   (64 flits), but only when the buffer has room for a 15-flit packet. If not,
   the whole copy is dropped, because path A still carries it.
-* A copy being written that loses a block or meets a new head is closed in the
-  buffer with a lost-block marker, which becomes an error tail when read.
+* A copy being written that loses a block, meets a new head or fails CRC-P is
+  taken out of the buffer again, because path A still carries it.
 * The read side forwards the buffer's oldest packet when it is R_Exp, and drops
   it at once when it is stale.
 * The read side may start packet R_Exp while path B is still writing it, and
@@ -91,6 +91,11 @@ Path B
 * A copy that is read behind its writes and then loses a block, meets a new
   head or fails CRC-P is closed at the crossbar with an error tail, as a
   cut-through copy is, if its head has gone out, and is dropped otherwise.
+* While a packet drains, the reads run on from its tail into the next
+  packet's head, which is decided in the cycle after the tail against the
+  R_Exp that the tail left. If path B has given that packet up by then, or
+  gives it up in that cycle, the head that was read is stale data and starts
+  nothing.
 
 Path A
 ~~~~~~
@@ -498,7 +503,8 @@ The pipeline model leaves out the following.
   writes and handing it back to path B (Path B above) is not in the model.
   The link unit bench exercises it (``bypass_catch_up``, ``bypass_return``,
   ``random``), and the top bench's ``workload`` and ``errors`` runs pass with
-  it.
+  it. The ``errors`` run also makes path B give up packets that the reads have
+  already run on into.
 
 Cases for the testbench
 -----------------------

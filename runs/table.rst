@@ -206,3 +206,25 @@ wires estimated from placement, so they are estimates.
      - 0 router violations
      - 8,869 own + 8 SRAM + 4 partitions
      - 
+   * - 2026-12-20 errors run breaks packets that the bypass buffer's reads chained into, before the fix
+     - 65cc7cc
+     - ananke_pcs
+     - bench, 11 of 12 runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 2026-12-20 bypass buffer chain fix, bench, mutants and coverage
+     - 14a7af9
+     - ananke_pcs, rx_port
+     - bench, 12 of 12 runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

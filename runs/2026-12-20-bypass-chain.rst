@@ -152,5 +152,7 @@ Left open
 * The merge pipeline model still reads the buffer for whole packets only, so
   the chained read is covered by the bench alone.
 * The partition's mutant survivors above.
-* Synthesis, layout, gatesim and equivalence were not run again on the fixed
-  RTL.
+* Within this record's runs, synthesis, layout, gatesim and equivalence were
+  not run on the fixed RTL. The partition was then rebuilt with the fix and
+  passed them in its fourth whole sign-off run (run record rx_port whole
+  sign-off 4).

@@ -67,11 +67,12 @@ reason = "lock-up latches where a scan chain passes from one clock tree to anoth
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "cfg_rst_n"]
-reason = "asynchronous reset pins, each caught by a two-flop synchronizer in clock_ctrl and in every partition"
+to = ["u_clock_ctrl.*"]
+reason = "asynchronous reset pins, each caught by a two-flop synchronizer in clock_ctrl"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 modes = ["func"]
-from = ["rx_lane_rst_n"]
-to = ["u_port*.rx_lane_rst_n"]
-reason = "asynchronous lane reset pins, passed straight to the partitions, where each is synchronized in its lane domain and on CORE_CLK (the partition's own crossing check lists those synchronizers)"
+from = ["core_rst_n", "rx_lane_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.rx_lane_rst_n*"]
+reason = "asynchronous reset pins passed straight to the hardened partitions, where each is caught by two-flop synchronizers in its own domains; the partition's own crossing check lists and verifies those synchronizers, and this level cannot see inside the partition"

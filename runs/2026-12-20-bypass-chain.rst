@@ -4,10 +4,10 @@ Bypass buffer reads chained into an abandoned packet
 Runs: a probe of the top-level bench, not committed, that adds 100
 seven-symbol bursts a port, four codewords apart, to back-to-back traffic,
 in the simulator with the design's assertions on; then
-``signoff run signoff/ananke_pcs.toml --only bench`` on commit 65cc7cc (the
-errors run's new trials on the RTL as frozen) and on commit 14a7af9 (the
+``signoff run signoff/ananke_pcs.toml --only bench`` on commit 425f109 (the
+errors run's new trials on the RTL as frozen) and on commit 3915197 (the
 fix), and ``--only mutants`` and ``--only coverage`` on both levels at
-commit 14a7af9.
+commit 3915197.
 
 The probe repeated the fault that the bench pass record had left open: 18
 crossbar errors on all four ports and four counter mismatches, while the
@@ -64,11 +64,11 @@ itself.
 Fix and check
 -------------
 
-Commit 5236109 adds ``chain_present``: the chained packet is committed, or
+Commit 9542067 adds ``chain_present``: the chained packet is committed, or
 still being written and not rewound in this cycle. ``chain_decide`` starts
 nothing without it, and a cancelled chain without it leaves the front empty.
 
-Commit 65cc7cc makes the errors run, once its line errors are applied, lose
+Commit 425f109 makes the errors run, once its line errors are applied, lose
 the bypass copy of a head on every port and then lose or turn into a head the
 second or third flit of a packet eight to eleven packets later, eight trials
 a port. With the fix in place, three trials meet a packet given up before
@@ -82,8 +82,8 @@ port 1.
    :header-rows: 1
 
    * - Run
-     - 65cc7cc (before the fix)
-     - 14a7af9 (fix)
+     - 425f109 (before the fix)
+     - 3915197 (fix)
    * - ``errors``
      - FAIL, 14 errors on all four ports
      - PASS
@@ -109,11 +109,11 @@ errors run itself grew by about 0.6 s.
 With the fix the probe passes at bursts two, three, four and five codewords
 apart and with 150 bursts. At five codewords apart it first failed on
 ``ACKS_SENT``: an ACK-only packet left in the cycle in which the counters
-were read. Commit 14a7af9 takes the peer's count on both sides of the read;
+were read. Commit 3915197 takes the peer's count on both sides of the read;
 the check still fails on all four ports with the ACK-only count also
 counting INIT packets.
 
-Mutants and coverage on commit 14a7af9:
+Mutants and coverage on commit 3915197:
 
 .. list-table::
    :header-rows: 1

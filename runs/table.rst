@@ -207,7 +207,7 @@ wires estimated from placement, so they are estimates.
      - 8,869 own + 8 SRAM + 4 partitions
      - 
    * - 2026-12-20 errors run breaks packets that the bypass buffer's reads chained into, before the fix
-     - 65cc7cc
+     - 425f109
      - ananke_pcs
      - bench, 11 of 12 runs
      - 
@@ -218,7 +218,7 @@ wires estimated from placement, so they are estimates.
      - 
      - 
    * - 2026-12-20 bypass buffer chain fix, bench, mutants and coverage
-     - 14a7af9
+     - 3915197
      - ananke_pcs, rx_port
      - bench, 12 of 12 runs
      - 
@@ -227,4 +227,26 @@ wires estimated from placement, so they are estimates.
      - 
      - 
      - 
+     - 
+   * - 2026-12-20 partition with SRAM grids, output drivers and the bypass fix, whole sign-off 4
+     - ea481c0
+     - rx_port
+     - sign-off, 26 of 27 checks (ir only on a stale pending row)
+     - +19.1 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 
+     - 0 (drc and routing pass)
+     - 9,447
+     - 54.9% placed
+   * - 2026-12-20 top with the scan trunk, the core_clk port buffer and the credit register's early clock
+     - 930cf24
+     - ananke_pcs
+     - ECO and final, extracted
+     - -5.8 (flat -36.8)
+     - -31.3 (flat -677.5)
+     - +5.6 (flat +11.6, shift -42.6)
+     - 
+     - 0 router violations
+     - 9,271 own + 8 SRAM + 4 partitions
      - 

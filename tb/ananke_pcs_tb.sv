@@ -366,7 +366,8 @@ module tb;
 
   // Counters that follow from what the models saw since the power-on reset,
   // checked once traffic has drained.
-  task automatic check_counters(int port, bit decoder_exact = 1'b1, bit path_a_clean = 1'b1);
+  task automatic check_counters(int port, bit decoder_exact = 1'b1, bit path_a_clean = 1'b1, int align_losses = 0,
+                                bit path_b_clean = 1'b0);
     int value_a;
     int value_b;
     int acks_before;
@@ -382,6 +383,12 @@ module tb;
       port_expect(port, P_CRCH_ERRORS_A, 0);
       port_expect(port, P_CRCP_ERRORS_A, 0);
     end
+    if (path_b_clean) begin
+      port_expect(port, P_LOST_BLOCKS_B, 0);
+      port_expect(port, P_CRCH_ERRORS_B, 0);
+      port_expect(port, P_CRCP_ERRORS_B, 0);
+    end
+    port_expect(port, P_ALIGN_LOSSES, align_losses);
     port_expect(port, P_ERROR_TAILS, xbar[port].error_tails);
     port_expect(port, P_FIFO_OVERFLOWS, 0);
     port_read(port, P_PACKETS_A, value_a);
@@ -634,6 +641,16 @@ module tb;
     $display("FIGURE corrected_latency_cycles %0d", worst_corrected);
     if (worst_bypass > 21) fail($sformatf("bypass latency %0d cycles, the limit is 21", worst_bypass));
     if (worst_corrected > 100) fail($sformatf("corrected latency %0d cycles, the limit is 100", worst_corrected));
+
+    // Every packet is sent once. One forwarded from the bypass path leaves its
+    // corrected copy behind R_Exp, and one whose bypass head was damaged leaves
+    // no copy to discard.
+    for (int p = 0; p < PORTS; p++) begin
+      if (peer[p].replays_started != 0) fail($sformatf("port %0d peer replayed in a sparse run", p));
+      port_expect(p, P_PACKETS_B, xbar[p].bypass_heads);
+      port_expect(p, P_PACKETS_A, xbar[p].corrected_heads);
+      port_expect(p, P_STALE_DISCARDS, xbar[p].bypass_heads);
+    end
     for (int p = 0; p < PORTS; p++) check_counters(p);
   endtask
 
@@ -788,7 +805,7 @@ module tb;
     drain(12000);
     for (int p = 0; p < PORTS; p++) begin
       if (xbar[p].tx_credits_max > 256) fail($sformatf("port %0d crossbar held %0d credits", p, xbar[p].tx_credits_max));
-      check_counters(p, 1'b0, 1'b0);
+      check_counters(p, 1'b0, 1'b0, 0, 1'b1);
     end
   endtask
 
@@ -909,7 +926,7 @@ module tb;
     end
     cycles(1500);
     drain(8000);
-    for (int p = 0; p < PORTS; p++) check_counters(p);
+    for (int p = 0; p < PORTS; p++) check_counters(p, 1'b1, 1'b1, 0, 1'b1);
   endtask
 
   int clear_offsets[$];
@@ -1137,6 +1154,15 @@ module tb;
     reg_read(REG_PORT_STATUS, data);
     if (data[3:0] != 4'b1010) fail($sformatf("PORT_STATUS shows ports %b enabled, expected 1010", data[3:0]));
     cycles(300);
+
+    // port 0 disabled again within its start hold: it stops, and starts on the next enable
+    quiet_check_port[0] = 1'b0;
+    reg_write(port_reg(0, P_CONTROL), 32'h1);
+    reg_write(port_reg(0, P_CONTROL), 32'h0);
+    cycles(200);
+    reg_read(REG_PORT_STATUS, data);
+    if (data[0]) fail("port 0 enabled after a disable within its start hold");
+
     foreach (disabled_ports[i]) begin
       automatic int p = disabled_ports[i];
       quiet_check_port[p] = 1'b0;
@@ -1146,8 +1172,15 @@ module tb;
       xbar[p].quiesced = 1'b0;
     end
 
-    // core reset: the neighbours' credit endpoints reset with us
     cycles(300);
+    reg_read(REG_PORT_STATUS, data);
+    if (data[3:0] != 4'hF) fail($sformatf("PORT_STATUS shows ports %b enabled after the enables, expected 1111", data[3:0]));
+
+    // core reset: the neighbours' credit endpoints reset with us, in the middle
+    // of a packet that port 3 forwards from the bypass path
+    peer[3].length_fixed = 15;
+    peer[3].track_latency = 1'b1;
+    wait_fresh_packet(3, 2000);
     core_rst_n = 1'b0;
     cycles(8);
     quiet_check_core = 1'b1;
@@ -1166,10 +1199,32 @@ module tb;
     for (int p = 0; p < PORTS; p++) begin
       port_expect(p, P_R_EXP, 0);
       reg_expect(tx_reg(p, T_T_SEQ), 32'd0, $sformatf("port %0d T_SEQ after core reset", p));
-      port_expect(p, P_PACKETS_A, 0);
-      port_expect(p, P_PACKETS_B, 0);
+      // alignment waits for the next marker, so nothing has been counted since the reset
+      for (int word = P_CW_CORRECTED; word <= P_FIFO_OVERFLOWS; word++) port_expect(p, word, 0);
+      reg_read(port_reg(p, P_STATUS), data);
+      if (data[0]) fail($sformatf("port %0d aligned after core reset", p));
     end
     cycles(500);
+
+    // TEST MODE
+    // The scan clock runs every register once test_mode is set, so a lane
+    // reset clears each lane's lock. The neighbours are held aside, since
+    // the design's outputs now move on the scan clock.
+    reg_read(port_reg(0, P_STATUS), data);
+    if (data[4:1] != 4'hF) fail($sformatf("port 0 lanes locked %b before the test mode check", data[4:1]));
+    for (int p = 0; p < PORTS; p++) xbar[p].quiesced = 1'b1;
+    @(negedge scan_clk);
+    if (core_clk) @(negedge core_clk);
+    test_mode = 1'b1;
+    rx_lane_rst_n = '0;
+    repeat (12) @(posedge scan_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(port_reg(p, P_STATUS), data);
+      if (data[4:1] != 4'h0) fail($sformatf("port %0d lanes locked %b in lane reset on the scan clock", p, data[4:1]));
+    end
+    @(negedge scan_clk);
+    if (core_clk) @(negedge core_clk);
+    test_mode = 1'b0;
   endtask
 
   // The link start after a restart of either end, with the cases that the
@@ -1307,7 +1362,7 @@ module tb;
 
     cycles(2500);
     drain(8000);
-    for (int p = 0; p < PORTS; p++) check_counters(p, 1'b0, 1'b0);
+    for (int p = 0; p < PORTS; p++) check_counters(p, 1'b0, 1'b0, 1);
   endtask
 
   // More than 4096 three-flit packets each way, with losses on both sides

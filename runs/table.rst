@@ -250,3 +250,14 @@ wires estimated from placement, so they are estimates.
      - 0 router violations
      - 9,271 own + 8 SRAM + 4 partitions
      - 
+   * - 2026-12-21 bench with checks for five mutant survivors of the partition
+     - 993227c
+     - ananke_pcs
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

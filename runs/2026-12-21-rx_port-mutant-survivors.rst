@@ -63,6 +63,13 @@ at least one run, and the bench without a mutant passes.
        port's STATUS must then show no lane locked
      - ``resets``: every port shows lane 1 locked (0010) in lane reset
 
+The bench was also built on the sign-off's own mutant model of this RTL (the
+flattened partition with every drawn mutant behind ``+signoff_mutant``, from
+the partition's mutant check on the same RTL) and run with each survivor's
+number. The outcome was the same run for run: with no mutant all twelve runs
+pass, survivors 91, 94, 100, 14 and 20 fail the runs listed above on the
+same counters and status bits, and survivors 0 and 16 pass all twelve.
+
 The test-mode check needs no scan chain, so the RTL bench reaches the lane
 clock muxes. It runs with ``scan_en`` low, in which the clock gates follow
 their enables.
@@ -135,8 +142,6 @@ Not done
 
 * The sign-off's mutant check was not run again on this bench, so its
   figures and its list of survivors still come from run 4.
-* The five new checks were seen to fail only on the hand-applied mutants,
-  not in the sign-off's own mutant model.
 * The bench did not run on the netlists (gatesim) with the new checks. The
   test-mode check relies on ``test_mode`` reaching the lane clock muxes
   there, as it does in the RTL.

@@ -150,3 +150,11 @@ Not done
   sign-off's runs from all ones. From a start of zeros the phantom tail
   would match its CRC (by reasoning, not run). The check after the core
   reset in ``resets`` does not depend on the start.
+
+Mutant check after the change
+-----------------------------
+
+The partition's mutant check ran in CI on a clean clone of commit d532aa0,
+which carries this bench: 28 of 30 mutants caught over all modules and 20
+of 20 in control logic (93.3% and 100%), with survivors 0 and 16 left, as
+above.

@@ -101,3 +101,15 @@ is the layout tool's own. The partition's ``trunk_latency`` (261.2 ps) is
 now about 19 ps below the routed top's partition pin arrival; the partition
 budgets that use it are the more pessimistic for that, and it was not
 renewed.
+
+Own checks on the routed netlists
+---------------------------------
+
+``make scan-shift-rx_port scan-shift-ananke_pcs reset-four-state
+SCAN_STAGE=final RESET_STAGE=final`` on the layouts of this pass:
+
+.. code-block:: text
+
+   Scan shift: 4 of 4 chains pass, 0 listed chains not found, 8399 of 8399 scan flops on a chain
+   Scan shift: 20 of 20 chains pass, 0 listed chains not found, 42360 of 42360 scan flops on a chain
+   Reset four-state: pass, 1000 core cycles after the release   (top RTL, partition RTL, partition netlist)

@@ -31,11 +31,15 @@ What had reported when this was written
          fail hold/shift/FF: -0.006794 ns (at least 0), xbar_rx_credit[3] to u_port3/xbar_rx_credit; 4 of 19199 endpoints miss
    PASS  corners      11 of 11 items passed, 4998 s
    PASS  drc          3 of 3 items passed, 5192 s
+   OPEN  placement    3 of 4 items passed, 7796 s
+         error legal: check_placement gave no verdict; see .../placement/legal.log [open: tool: ...]
 
-Also passed: lock, size, structure and design. The run was still in the
-constraint audit of the shift mode when this landing was made; power, ir,
-routing, macros, placement, clocks, sdc, constrained, exceptions and levels
-had not reported.
+Also passed: lock, size, structure and design. The placement item legal
+stopped again inside OpenROAD's check_placement (``vector::_M_range_check:
+__n (which is 622) >= this->size() (which is 394)`` in its log), as in the
+first run, and stays a ``tool:`` row. The run was still in the constraint
+audit when this landing was made; power, ir, routing, macros, clocks, sdc,
+constrained, exceptions and levels had not reported.
 
 Diagnosis
 ---------

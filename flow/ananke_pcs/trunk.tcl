@@ -173,9 +173,8 @@ set cfg_taps [build_trunk cfg $cfg_mux_net cfg_clk $cfg_row {}]
 # the scan clock reaches them on a trunk of the same pattern, two rows above
 # CFG_CLK's, at about the time that the other two trunks reach the
 # partitions' core_clk and cfg_clk pins. The tree builder's own tree was
-# 20 to 30 ps later there, and that much of hold was missing on every path
-# from the top's registers and the CFG_CLK tree into the partitions' core
-# registers in shift.
+# 16 ps later there at FF, and shift hold was missing on the paths from the
+# top's registers into the partitions (24.8 ps on xbar_rx_credit).
 set scan_pins [lmap inst $partitions { string cat [$inst getName] / $scan_clock_port }]
 insert_buffer -net [[[block] findBTerm $scan_clock_port] getNet] -load_pins [get_pins $scan_pins] -buffer_cell $trunk_buffer \
   -buffer_name ${scan_clock_port}_partitions -net_name ${scan_clock_port}_partitions_out
@@ -183,7 +182,7 @@ set scan_feed_net [[[lindex $partitions 0] findITerm $scan_clock_port] getNet]
 set scan_feed [[net_driver $scan_feed_net] getInst]
 set scan_row [expr {$trunk_row + 4 * $row_height}]
 place_in_row $scan_feed $core_left $scan_row
-set scan_taps [build_trunk scan $scan_feed_net $scan_clock_port $scan_row {}]
+build_trunk scan $scan_feed_net $scan_clock_port $scan_row {}
 
 # Later steps keep the trunk as built, from the root buffers' outputs down
 # to the tap buffers' inputs. The muxes' own nets stay free, because the scan

@@ -1324,6 +1324,11 @@ module tb;
     int losses;
     int tails;
     logic [31:0] status;
+    int losses_before[PORTS];
+    int first;
+    int cut_head[PORTS];
+    int cut_offset = 2;                  // packets from the lost bypass head to the cut copy
+    int loss_delay = 8;                  // cycles from the cutting head at the pins to the lane reset
 
     bring_up();
     for (int p = 0; p < PORTS; p++) begin
@@ -1361,8 +1366,44 @@ module tb;
     end
 
     cycles(2500);
+
+    // A bypass copy read behind its writes and cut short by the next head.
+    // The bypass head of packet k is lost, so the packets behind it go through
+    // the bypass buffer. The tail of packet k + j turns into an idle group on
+    // the bypass path, so that copy meets the good head of packet k + j + 1
+    // while the buffer still sends it, and the lanes lose alignment right
+    // behind that head. Every packet open at the crossbar must be closed
+    // while the lanes are down, and every packet is delivered once.
+    for (int p = 0; p < PORTS; p++) begin
+      port_read(p, P_ALIGN_LOSSES, losses_before[p]);
+      first = peer[p].next_index + 4;
+      flit_error(p, first, 0, 1 + 8);
+      flit_error(p, first + cut_offset, -1, -1);
+      cut_head[p] = first + cut_offset + 1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int port = p;
+        begin
+          while (!head_ready_cycle[port].exists(cut_head[port])) @(negedge core_clk);
+          while (core_cycle < head_ready_cycle[port][cut_head[port]] + loss_delay) @(negedge core_clk);
+          rx_lane_rst_n[4 * port + (port + 2) % 4] = 1'b0;
+          cycles(150);
+          if (xbar[port].rx_in_packet) fail($sformatf("port %0d packet left open while its lanes are down", port));
+          rx_lane_rst_n[4 * port +: 4] = 4'h0;
+          cycles(20);
+          rx_lane_rst_n[4 * port +: 4] = 4'hF;
+          cycles(stream_delay);
+          peer[port].restart_stream = 1'b1;
+        end
+      join_none
+    end
+    wait fork;
+    for (int p = 0; p < PORTS; p++) port_expect(p, P_ALIGN_LOSSES, losses_before[p] + 1);
+
+    cycles(2500);
     drain(8000);
-    for (int p = 0; p < PORTS; p++) check_counters(p, 1'b0, 1'b0, 1);
+    for (int p = 0; p < PORTS; p++) check_counters(p, 1'b0, 1'b0, 2);
   endtask
 
   // More than 4096 three-flit packets each way, with losses on both sides

@@ -39,6 +39,7 @@ module peer_model #(
 
   localparam int INIT_LOSS_POSITION[10] = '{514, 515, 516, 517, 519, 523, 524, 525, 526, 527};
   localparam int INIT_LOSS_VALUE[10] = '{552, 878, 335, 881, 795, 727, 579, 970, 941, 55};
+  localparam logic [8:0] IDLE_GROUP_START = 9'h020;   // control group, four control flags, idle code
 
   // INJECTION TOTALS
   bit          line_damaged[int];            // packet index, its first copy was hit
@@ -367,7 +368,15 @@ module peer_model #(
         flit = bit_error_flit[PORT][e];
         if (flit < 0) flit = flit + length_of(bit_error_index[PORT][e]);
         if (block_flit[b] != flit) continue;
-        flip_message_bit(symbols, hit, 257 * b + bit_error_bit[PORT][e]);
+        if (bit_error_bit[PORT][e] >= 0) begin
+          flip_message_bit(symbols, hit, 257 * b + bit_error_bit[PORT][e]);
+        end else begin
+          // A burst over the block's first nine bits makes it an idle group,
+          // so the bypass path drops the flit without a lost block.
+          for (int i = 0; i < 9; i++)
+            if (symbols[(257 * b + i) / 10][(257 * b + i) % 10] != IDLE_GROUP_START[i])
+              flip_message_bit(symbols, hit, 257 * b + i);
+        end
         peer[PORT].injected_bit_errors++;
         bit_error_index[PORT].delete(e);
         bit_error_flit[PORT].delete(e);

@@ -355,7 +355,8 @@ package tb_pkg;
   int error_codeword[PORTS][$];
 
   // Single bit flips in the first copy of a packet: packet index, flit number
-  // (negative counts back from the tail) and bit of its 257-bit block.
+  // (negative counts back from the tail) and bit of its 257-bit block, or -1
+  // to turn the block into an idle group.
   int bit_error_index[PORTS][$];
   int bit_error_flit[PORTS][$];
   int bit_error_bit[PORTS][$];

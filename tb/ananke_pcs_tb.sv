@@ -1406,6 +1406,93 @@ module tb;
     for (int p = 0; p < PORTS; p++) check_counters(p, 1'b0, 1'b0, 2);
   endtask
 
+  // LANE RESET REALIGNMENT
+  // Every lane of an aligned port is reset in mid-traffic for a whole number
+  // of its lane cycles, and the peer's transmit PCS starts again so that the
+  // marker begins in the first or the second word after the reset ends. The
+  // port must align on that marker, because the next one is a marker period
+  // (4096 codewords, 168,960 lane words) later. Each trial is judged within
+  // REALIGN_BOUND cycles of the release: the latest lane's marker starts at
+  // most five words after it (96 bits of skew on port 3), the front end takes
+  // 9 cycles to the deskew, and a status read takes about 35.
+  localparam int REALIGN_BOUND = 100;
+
+  logic [PORTS-1:0] port_lane_clock;
+  longint           lane_release_cycle;
+
+  assign port_lane_clock = {rx_lane_clk[12], rx_lane_clk[8], rx_lane_clk[4], rx_lane_clk[0]};
+
+  function automatic void restart_stream_now(int port);
+    case (port)
+      0: g_port[0].u_peer.restart_stream();
+      1: g_port[1].u_peer.restart_stream();
+      2: g_port[2].u_peer.restart_stream();
+      default: g_port[3].u_peer.restart_stream();
+    endcase
+  endfunction
+
+  // The peer drives a word on the falling lane edge and the design takes it
+  // on the rising one. A restart puts one word of zeros ahead of the marker,
+  // so the marker is driven on the second falling edge after the restart.
+  task automatic lane_reset_restart(int port, int lane_cycles, int marker_word);
+    @(negedge port_lane_clock[port]);
+    #0.1;
+    rx_lane_rst_n[4 * port +: 4] = 4'h0;
+    repeat (lane_cycles - 3 + marker_word) @(negedge port_lane_clock[port]);
+    #0.1;
+    restart_stream_now(port);
+    repeat (3 - marker_word) @(negedge port_lane_clock[port]);
+    #0.1;
+    rx_lane_rst_n[4 * port +: 4] = 4'hF;
+    lane_release_cycle = core_cycle;
+  endtask
+
+  task automatic realign_trial(int port, int lane_cycles, int marker_word, output bit aligned);
+    logic [31:0] status;
+    lane_reset_restart(port, lane_cycles, marker_word);
+    aligned = 1'b0;
+    while (!aligned && core_cycle < lane_release_cycle + REALIGN_BOUND) begin
+      reg_read(port_reg(port, P_STATUS), status);
+      aligned = status[0];
+    end
+    $display("@%0d: port %0d lanes reset for %0d lane cycles, marker in word %0d: %s", core_cycle, port,
+             lane_cycles, marker_word, aligned ? "aligned" : "not aligned");
+    if (!aligned)
+      fail($sformatf("port %0d not aligned %0d cycles after a %0d-cycle reset of its lanes, marker in word %0d",
+                     port, REALIGN_BOUND, lane_cycles, marker_word));
+  endtask
+
+  // Ports 0 and 3, whose lane clocks differ in rate and phase. The last trial
+  // of each port also brings it back if an earlier one missed its marker.
+  task automatic run_realign();
+    int ports[2] = '{0, 3};
+    int lane_cycles[5] = '{40, 40, 8, 8, 40};
+    int marker_words[5] = '{1, 2, 2, 1, 1};
+    int losses[PORTS];
+    bit aligned;
+
+    bring_up();
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].replay_timeout = 900;
+      losses[p] = 0;
+    end
+    traffic(1'b1, 1'b1);
+    cycles(500);
+
+    // A reset drops alignment only where the port was aligned before it.
+    foreach (ports[i]) begin
+      aligned = 1'b1;
+      foreach (lane_cycles[n]) begin
+        if (aligned) losses[ports[i]]++;
+        realign_trial(ports[i], lane_cycles[n], marker_words[n], aligned);
+        cycles(400);
+      end
+    end
+
+    drain(8000);
+    foreach (ports[i]) check_counters(ports[i], 1'b0, 1'b0, losses[ports[i]]);
+  endtask
+
   // More than 4096 three-flit packets each way, with losses on both sides
   // of the wrap of T-Seq that make both ends replay across it.
   task automatic run_wrap();
@@ -1549,6 +1636,7 @@ module tb;
       "resets": run_resets();
       "init": run_init();
       "align": run_align();
+      "realign": run_realign();
       "wrap": run_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -1404,6 +1404,7 @@ module tb;
     cycles(2500);
     drain(8000);
     for (int p = 0; p < PORTS; p++) check_counters(p, 1'b0, 1'b0, 2);
+    realign_trials(2);
   endtask
 
   // LANE RESET REALIGNMENT
@@ -1463,18 +1464,19 @@ module tb;
   endtask
 
   // Ports 0 and 3, whose lane clocks differ in rate and phase. The last trial
-  // of each port also brings it back if an earlier one missed its marker.
-  task automatic run_realign();
+  // of each port also brings it back if an earlier one missed its marker. The
+  // trials run at the end of the align run, whose losses come first, because
+  // the bench may hold no more runs.
+  task automatic realign_trials(int losses_before);
     int ports[2] = '{0, 3};
     int lane_cycles[5] = '{40, 40, 8, 8, 40};
     int marker_words[5] = '{1, 2, 2, 1, 1};
     int losses[PORTS];
     bit aligned;
 
-    bring_up();
     for (int p = 0; p < PORTS; p++) begin
       peer[p].replay_timeout = 900;
-      losses[p] = 0;
+      losses[p] = losses_before;
     end
     traffic(1'b1, 1'b1);
     cycles(500);
@@ -1636,7 +1638,6 @@ module tb;
       "resets": run_resets();
       "init": run_init();
       "align": run_align();
-      "realign": run_realign();
       "wrap": run_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

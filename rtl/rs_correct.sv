@@ -86,7 +86,9 @@ module rs_correct
     drop_now = group_start ? start_full : group_next && !write_dropping && full_at_pointer;
     write_enable = group_start ? !start_full : group_next && !write_dropping && !full_at_pointer;
     complete = write_enable && grp_index == 6'(LAST_GROUP);
-    lost_event = partial_lost || drop_now;
+    // A loss of alignment between two codewords cuts no codeword short, but
+    // the packet that path A is forwarding still ends there.
+    lost_event = partial_lost || drop_now || (align_lost && !write_active);
   end
 
   assign accept_last = complete;

@@ -164,8 +164,8 @@ module lane_rx
 
   // The write side holds while the core side requests a flush, and shows that
   // it holds through write_held. It follows the request during its own reset
-  // too, so a flush completes while the lane is down and the lane writes from
-  // its first locked word once the reset ends.
+  // too, so a flush that began before the reset completes while the lane is
+  // down.
   logic        write_held;
   logic        flush_request;
   logic        flush_request_lane;
@@ -287,11 +287,14 @@ module lane_rx
 
   // Both pointers are cleared in CLEAR, one core cycle before the request falls,
   // so the lane side sees the cleared read pointer no later than the request.
+  // A lane in reset takes no flush, because its reset clears both pointers
+  // already, and a handshake that outlasted a short reset would hold back the
+  // marker word that the lane locks on.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       flush_state <= REQUEST;
       flush_request <= 1'b1;
-    end else if (flush) begin
+    end else if (flush && !lane_rst_core) begin
       flush_state <= REQUEST;
       flush_request <= 1'b1;
     end else begin

@@ -44,8 +44,12 @@ foreach net [[block] getNets] {
 # REPAIR
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
+# Hold repair keeps the setup margin too: on the routed top of commit 930cf24
+# it inserted 1,013 hold buffers where 9 ends missed, and two of them on an
+# intake path left that path 1.5 ps short of setup in the sign-off (run
+# record ananke_pcs whole sign-off 2).
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 set_dont_use $hold_cells
 detailed_placement
 foreach inst $locked {

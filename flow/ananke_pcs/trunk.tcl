@@ -45,8 +45,9 @@ proc trunk_run {clock stage input from to y} {
 
 # The trunk of one clock: root, stem, centre split, two pair nodes, four taps.
 # The old net of the test mux output becomes port 0's tap net, and every
-# load on it goes to the tap of its own port.
-proc build_trunk {clock mux_net tap_pin row keep_at_root} {
+# load on it goes to the tap of its own port. Without a root buffer the
+# driver of the mux net drives the stem itself.
+proc build_trunk {clock mux_net tap_pin row keep_at_root {with_root 1}} {
   set mux_output [net_driver $mux_net]
   set source [odb::dbNet_create [block] "clock_trunk_${clock}_source"]
   $source setSigType CLOCK
@@ -61,7 +62,10 @@ proc build_trunk {clock mux_net tap_pin row keep_at_root} {
   set centre [mean $taps]
   set tap_row [expr {$::trunk_bottom + $::partition_halo}]
 
-  set net [trunk_stage $clock root $::trunk_root_x $row $source]
+  set net $source
+  if {$with_root} {
+    set net [trunk_stage $clock root $::trunk_root_x $row $source]
+  }
   set net [trunk_run $clock stem $net $::trunk_root_x $centre $row]
   set net [trunk_stage $clock centre $centre $row $net]
   set tap_nets {}
@@ -171,10 +175,16 @@ set cfg_taps [build_trunk cfg $cfg_mux_net cfg_clk $cfg_row {}]
 # SCAN_CLK TRUNK
 # In shift the partitions' scan_clk pins clock their core and lane trees, so
 # the scan clock reaches them on a trunk of the same pattern, two rows above
-# CFG_CLK's, at about the time that the other two trunks reach the
-# partitions' core_clk and cfg_clk pins. The tree builder's own tree was
-# 16 ps later there at FF, and shift hold was missing on the paths from the
-# top's registers into the partitions (24.8 ps on xbar_rx_credit).
+# CFG_CLK's. The tree builder's own tree was 16 ps later there at FF, and
+# shift hold was missing on the paths from the top's registers into the
+# partitions (24.8 ps on xbar_rx_credit). Inside the partition the scan clock
+# passes the test mux ahead of the core tree, so its registers sit about
+# 40 ps later behind scan_clk than behind core_clk (the fast timing view's
+# latency table); the trunk therefore has no root buffer of its own, and the
+# buffer that splits the partitions' scan_clk pins from the port drives the
+# stem. With a root the trunk reached the partitions 13 ps before CORE_CLK's
+# did at FF, and xbar_rx_credit still missed shift hold by 6.8 ps in the
+# sign-off (run record ananke_pcs whole sign-off 2).
 set scan_pins [lmap inst $partitions { string cat [$inst getName] / $scan_clock_port }]
 insert_buffer -net [[[block] findBTerm $scan_clock_port] getNet] -load_pins [get_pins $scan_pins] -buffer_cell $trunk_buffer \
   -buffer_name ${scan_clock_port}_partitions -net_name ${scan_clock_port}_partitions_out
@@ -182,7 +192,7 @@ set scan_feed_net [[[lindex $partitions 0] findITerm $scan_clock_port] getNet]
 set scan_feed [[net_driver $scan_feed_net] getInst]
 set scan_row [expr {$trunk_row + 4 * $row_height}]
 place_in_row $scan_feed $core_left $scan_row
-build_trunk scan $scan_feed_net $scan_clock_port $scan_row {}
+build_trunk scan $scan_feed_net $scan_clock_port $scan_row {} 0
 
 # Later steps keep the trunk as built, from the root buffers' outputs down
 # to the tap buffers' inputs. The muxes' own nets stay free, because the scan

@@ -232,8 +232,12 @@ Second review
      - Loss of lane alignment leaves a forwarded packet open at the crossbar.
      - serious
      - Loss of alignment reaches the link layer as a lost block after the flits
-       in the pipeline, so the packet is closed with an error tail.
-     - ``resets``, unit bench of the link layer (``test_align_loss``)
+       in the pipeline, so the packet is closed with an error tail. After the
+       freeze the align run showed that a loss between two codewords gave
+       path A no lost block, so ``rs_correct`` now starts a lost event for a
+       loss in either case.
+     - ``resets``, ``align`` (a loss right behind a head that cuts a bypass
+       copy short), unit bench of the link layer (``test_align_loss``)
 
 Changes after the first layout
 ------------------------------
@@ -280,8 +284,13 @@ test. They have not been through a review by engineers outside the work.
      - serious
      - The write side follows the flush request, also during its own reset,
        so the lane writes from its first locked word. A lane reset lasts at
-       least 8 lane-clock cycles.
-     - ``vectors``, ``resets``, the front end's unit bench
+       least 8 lane-clock cycles. After the freeze the align run showed that
+       the flush handshake (about 16 lane cycles) still outlasted an 8-cycle
+       reset, so a lane in reset now takes no flush at all, since its reset
+       clears both FIFO pointers.
+     - ``vectors``, ``resets``, ``align`` (8- and 40-cycle resets of all four
+       lanes of ports 0 and 3, marker in the first or second word), the front
+       end's unit bench
    * - C4
      - In shift every partition register is clocked from the partition's
        ``scan_clk`` pin, which the top's tree reached 16 ps after the

@@ -466,7 +466,7 @@ about 142.8 um square) and 8,869 um2 of the top's own cells with 8 replay
 SRAMs; the top's floorplan gives 628.56 x 259.20 um with 10.8 um channels.
 
 
-Two RTL changes followed the freeze, each with its reason in its commit:
+Four RTL changes followed the freeze, each with its reason in its commit:
 
 * Every unit's assertions wait until its reset has been held for eight
   edges (``reset_seen``), because gate-level runs from random starts fired
@@ -476,3 +476,12 @@ Two RTL changes followed the freeze, each with its reason in its commit:
   given up in the cycles after the reads chained into it, a fault that a
   probe under seven-symbol bursts showed and the errors run now catches
   (commit 9542067).
+* ``rs_correct`` gives path A a lost block when alignment is lost between two
+  codewords, where before only a codeword cut short did, so the packet that
+  path A forwards is closed while the lanes are down (commit 5878357).
+* ``lane_rx`` takes no FIFO flush while its lane is in reset, because the
+  flush handshake outlasted an 8-cycle reset and held back the marker's
+  first word (commit b560e06).
+
+The align run catches both faults (five errors on the RTL of commit 88d5317,
+run record lane reset faults).

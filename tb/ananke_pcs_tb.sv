@@ -1320,6 +1320,8 @@ module tb;
   // turn, by a reset of one lane. The packet must be closed with an error
   // tail. The port then realigns on a fresh marker (its other lanes reset and
   // the peer's transmit PCS started again) and the peer replays what was lost.
+  int align_cut_done = 0;                // ports through the align run's cut-copy trial
+
   task automatic run_align();
     int losses;
     int tails;
@@ -1395,10 +1397,12 @@ module tb;
           rx_lane_rst_n[4 * port +: 4] = 4'hF;
           cycles(stream_delay);
           peer[port].restart_stream = 1'b1;
+          align_cut_done++;
         end
       join_none
     end
-    wait fork;
+    // A wait fork here does not build in the bench's simulator.
+    wait (align_cut_done == PORTS);
     for (int p = 0; p < PORTS; p++) port_expect(p, P_ALIGN_LOSSES, losses_before[p] + 1);
 
     cycles(2500);
@@ -1418,10 +1422,18 @@ module tb;
   // 9 cycles to the deskew, and a status read takes about 35.
   localparam int REALIGN_BOUND = 100;
 
-  logic [PORTS-1:0] port_lane_clock;
-  longint           lane_release_cycle;
+  longint lane_release_cycle;
 
-  assign port_lane_clock = {rx_lane_clk[12], rx_lane_clk[8], rx_lane_clk[4], rx_lane_clk[0]};
+  // An event control on a variable bit does not build in the bench's
+  // simulator, so each port's lane clock has its own.
+  task automatic lane_falling_edge(int port);
+    case (port)
+      0: @(negedge rx_lane_clk[0]);
+      1: @(negedge rx_lane_clk[4]);
+      2: @(negedge rx_lane_clk[8]);
+      default: @(negedge rx_lane_clk[12]);
+    endcase
+  endtask
 
   function automatic void restart_stream_now(int port);
     case (port)
@@ -1436,13 +1448,13 @@ module tb;
   // on the rising one. A restart puts one word of zeros ahead of the marker,
   // so the marker is driven on the second falling edge after the restart.
   task automatic lane_reset_restart(int port, int lane_cycles, int marker_word);
-    @(negedge port_lane_clock[port]);
+    lane_falling_edge(port);
     #0.1;
     rx_lane_rst_n[4 * port +: 4] = 4'h0;
-    repeat (lane_cycles - 3 + marker_word) @(negedge port_lane_clock[port]);
+    repeat (lane_cycles - 3 + marker_word) lane_falling_edge(port);
     #0.1;
     restart_stream_now(port);
-    repeat (3 - marker_word) @(negedge port_lane_clock[port]);
+    repeat (3 - marker_word) lane_falling_edge(port);
     #0.1;
     rx_lane_rst_n[4 * port +: 4] = 4'hF;
     lane_release_cycle = core_cycle;

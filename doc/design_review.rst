@@ -286,8 +286,10 @@ test. They have not been through a review by engineers outside the work.
        so the lane writes from its first locked word. A lane reset lasts at
        least 8 lane-clock cycles. After the freeze the align run showed that
        the flush handshake (about 16 lane cycles) still outlasted an 8-cycle
-       reset, so a lane in reset now takes no flush at all, since its reset
-       clears both FIFO pointers.
+       reset, so a lane in reset now starts no flush, since its reset clears
+       both FIFO pointers. The lanes that are not in reset still take the
+       flush, so a marker that begins within about two words of the end of a
+       reset of only some lanes can still be missed (signoff/pending).
      - ``vectors``, ``resets``, ``align`` (8- and 40-cycle resets of all four
        lanes of ports 0 and 3, marker in the first or second word), the front
        end's unit bench

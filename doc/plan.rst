@@ -87,8 +87,9 @@ Deskew and framing (``lane_deskew``)
    the marker, and each lane is geared from 32 to 30 bits. Three symbols from
    each lane make a group of 12 symbols, so a codeword is 44 groups. One
    register stage feeds both paths. A lane reset, loss of lock or FIFO
-   overflow on any lane drops the port's alignment and flushes all four FIFOs.
-   The port realigns at the next marker.
+   overflow on any lane drops the port's alignment and flushes the FIFOs of
+   every lane that is not in reset (a lane in reset has both pointers cleared
+   by the reset). The port realigns at the next marker.
 
 Path A, the decoder (``rs_decoder``)
    ``rs_syndrome`` computes the 14 syndromes at ``DEC_SYMBOLS`` symbols a
@@ -326,7 +327,7 @@ after it. Synchronizers and gate-enable registers stay on ungated branches.
        disturbed.
    * - one lane
      - That lane's FIFO is cleared on both sides and the port drops alignment,
-       flushes all four FIFOs and realigns at the next marker. Blocks already
+       flushes the other three FIFOs and realigns at the next marker. Blocks already
        past the FIFOs are delivered, and a packet being forwarded whose later
        blocks were lost is closed with an error tail. The other ports are
        not disturbed.
@@ -479,9 +480,10 @@ Four RTL changes followed the freeze, each with its reason in its commit:
 * ``rs_correct`` gives path A a lost block when alignment is lost between two
   codewords, where before only a codeword cut short did, so the packet that
   path A forwards is closed while the lanes are down (commit 5878357).
-* ``lane_rx`` takes no FIFO flush while its lane is in reset, because the
+* ``lane_rx`` starts no FIFO flush while its lane is in reset, because the
   flush handshake outlasted an 8-cycle reset and held back the marker's
-  first word (commit b560e06).
+  first word (commit b560e06). A flush that began just before the reset
+  still runs to its end.
 
 The align run catches both faults (five errors on the RTL of commit 88d5317,
 run record lane reset faults).

@@ -48,8 +48,21 @@ clock and back and takes about 16 lane cycles, so after an 8-cycle reset
 word, which carries the marker-start tag, was never written, while
 ``lane_locked`` was set. The other lanes waited at their markers until
 their FIFOs overflowed, and the port stayed unaligned until the next marker,
-168,960 lane words later. A lane in reset now ignores the flush request,
-because its reset clears both FIFO pointers already.
+168,960 lane words later. A lane in reset now starts no flush on the
+request, because its reset clears both FIFO pointers already. A flush that
+began before the reset still runs to its end.
+
+A reading of the two changes afterwards (no simulation) found the fix to
+``rs_correct`` sound, and one case that the ``lane_rx`` change leaves open
+and that was there before it. The lanes of a port that are not in reset
+still take the whole flush handshake, which holds their writes for about 6
+to 9 lane cycles. If only some lanes are reset while the peer keeps sending,
+and the reset ends within about two words of a periodic marker, those lanes
+drop the marker's first word and the port waits a marker period. A model of
+the synchronizer timing (arithmetic only) put it at about 96% of clock
+phases with the marker in the first word and 32% in the second. The bench
+resets all four lanes and restarts the peer, so it does not reach this case.
+It stands in signoff/pending.
 
 The earlier report of a 40-cycle miss on port 3, seen once in a probe
 outside the bench, did not recur in 192 trials of the new stimulus on all

@@ -209,7 +209,8 @@ over the four ports.
 Measured
 --------
 
-The routed top, read flat at SS with the 5% derate unless raw:
+The routed top of commit 703bbed, read flat at SS with the 5% derate unless
+raw (``make clock-report-ananke_pcs``):
 
 .. list-table::
    :header-rows: 1
@@ -219,47 +220,56 @@ The routed top, read flat at SS with the 5% derate unless raw:
      - Limit (ps)
    * - ``CORE_CLK`` insertion from the top's pin, worst of 38,993 flops and
        SRAMs
-     - 522.5 (357.8 at FF)
+     - 524.3 (361.0 at FF)
      - 560
    * - ``CORE_CLK`` skew over the four partitions' registers
-     - 28.3 (27.0 at FF)
+     - 22.8 (20.9 at FF)
      - 100
    * - ``CFG_CLK`` skew over the four partitions' registers
-     - 12.8 (7.7 at FF)
+     - 14.0 (9.5 at FF)
      - 100
    * - ``CORE_CLK`` to ``CFG_CLK`` skew over the four partitions
-     - 53.5
+     - 49.1
      - 100
    * - ``CORE_CLK`` spread over the registers of both levels, no target
-     - 153.5 (104.6 at FF), set by the early intake registers
+     - 148.4 (100.1 at FF), set by the early intake registers
      -
    * - root gates from the top's pin, raw
-     - 314.8 to 319.0
+     - 315.7 to 317.8
      - 326
    * - retry gates from the top's pin, raw
-     - 349.0 to 362.8
+     - 349.6 to 374.5
      - 378
    * - latest leaf of a root, correction and retry region, raw
-     - 497.6, 490.1 and 471.2
+     - 499.4, 492.7 and 483.6
      - 533
    * - ``RX_LANE_CLK`` insertion from the top's pins, worst lane
-     - 145.5
+     - 145.0
      - 350
    * - ``RX_LANE_CLK`` skew, worst lane
-     - 5.5 (3.4 at FF)
+     - 6.2 (4.0 at FF)
      - 80
    * - mean ``CORE_CLK`` arrival at the registers of both levels
-     - 461.0 (313.4 at FF)
+     - 466.4 (319.5 at FF)
      -
    * - mean ``CORE_CLK`` arrival at the top's 2,069 port registers
-     - 404.0 (280.0 at FF)
+     - 410.4 (285.9 at FF)
      -
 
-* Every target is met on the routed top, with 37 ps of room under the
-  insertion cap. The ``core_clk`` port buffer takes about 20 ps, so the
-  first segment reads 85.7 ps raw against its 68; the trunk from root to
-  tap came in 15 to 19 ps under its 190, and every gate and region meets
-  its budget from the top's pin, which the clock report checks.
+* Every target is met, with 36 ps of room under the insertion cap. The
+  first segment (pin, port buffer, test mux, trunk root) reads 84.6 ps raw
+  against its 68 because of the ``core_clk`` port buffer, and the trunk from
+  root to tap 172.3 to 174.1 ps against its 190. Port 1's retry gate is
+  3.5 ps inside its budget from the top's pin.
+* The ``SCAN_CLK`` trunk to the partitions' ``scan_clk`` pins has no root
+  buffer of its own since commit 703bbed. Inside the partition the scan
+  clock reaches the registers about 40 ps later than ``core_clk`` does (the
+  fast timing view's latency table), so the scan trunk is kept one stage
+  shorter than the ``CORE_CLK`` trunk.
+
+The figures of the routed top of commit 930cf24 were 522.5 ps insertion,
+28.3 ps and 12.8 ps partition skews and 53.5 ps between the two clocks,
+with every target met.
 
 The figures of the earlier routed top (commit c48dce0) follow.
 

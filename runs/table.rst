@@ -261,3 +261,36 @@ wires estimated from placement, so they are estimates.
      - 
      - 
      - 
+   * - 2026-12-21 align run with the cut-copy and lane reset trials, before the two RTL fixes
+     - 88d5317
+     - ananke_pcs
+     - bench, align run fails (5 errors), 11 others pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 2026-12-21 partition after the two RTL fixes, whole sign-off 5
+     - fa35912 (layout 703bbed)
+     - rx_port
+     - sign-off, SIGNOFF PASS, 27 of 27 checks
+     - +34.3 (sign-off)
+     - 0
+     - +2.6 (sign-off)
+     - 
+     - 0 (drc and routing pass)
+     - 9,494
+     - 55.2% placed
+   * - 2026-12-21 top with the shorter scan trunk and the ECO hold repair keeping the setup margin
+     - 703bbed
+     - ananke_pcs
+     - ECO and final, extracted
+     - -0.8 (flat -24.0)
+     - -0.8 (flat -220.3)
+     - +3.0 (flat +7.3, shift -33.3)
+     - 
+     - 0 router violations
+     - 9,294 own + 8 SRAM + 4 partitions
+     - 

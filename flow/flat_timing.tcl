@@ -6,6 +6,17 @@ source flow/flat_netlists.tcl
 read_sdc $env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# The layout tool's timer takes the CFG_CLK test mux for a clock gate in
+# shift and checks the divider's output against the scan clock's other edge.
+# With test_mode at 1 the mux cell gives scan & (scan | divider), which is
+# the scan clock whatever the divider does, so the check is false; the
+# sign-off's timer infers none there, and it is disabled on that cell.
+set cfg_mux [get_cells -of_objects [get_pins -of_objects [get_nets clock_trunk_cfg_source] -filter "direction == output"]]
+if {[llength $cfg_mux] != 1} {
+  error "no single driver of clock_trunk_cfg_source"
+}
+set_disable_inferred_clock_gating $cfg_mux
+
 # REPORTS
 set report $env(FLAT_REPORT)
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $report.setup.txt

@@ -22,14 +22,29 @@ What had reported when this was written
    PASS  gatesim      24 of 24 items passed, 3822 s
    PASS  lvs          7 of 7 items passed, 4190 s
    PASS  grid         7 of 7 items passed, 4236 s
+   PASS  power        19 of 19 items passed, 6010 s
+   PASS  parasitics   3 of 3 items passed, 7113 s
+   FAIL  electrical   11 of 13 items passed, 7113 s
+         fail slew/func/SS: 12 pins over; worst hold65232/Y 0.4502 ns (at most 0.32), u_gbn0.ack_in[1]$_DFF_P_/D 0.3862 ns (at most 0.32)
+         fail slew/shift/SS: 12 pins over; ...
+   FAIL  slack        34 of 36 items passed, 7116 s
+         fail hold/shift/TT: -0.000673 ns (at least 0), xbar_rx_credit[0] to u_port0/xbar_rx_credit; 2 of 19199 endpoints miss
+         fail hold/shift/FF: -0.022446 ns (at least 0), xbar_rx_credit[0] to u_port0/xbar_rx_credit; 4 of 19199 endpoints miss
+   PASS  corners      11 of 11 items passed, 7117 s
+   PASS  mutants      2 of 2 items passed, 7378 s
+         note: survivor 20 (all): rtl/sram_32x46_2clk.sv:13: ...
+         note: survivor 98 (control): rtl/link_merge.sv:435: ...
+   PASS  ir           2 of 2 items passed, 7491 s
 
 Also passed: lock, size, structure and design. The placement item legal
 stopped once more inside OpenROAD's check_placement (``621 >= 394`` in its
 log), as in both earlier runs, and stays a ``tool:`` row. Crossings now
-pass with the reset pins' entry of the second run, and gatesim passes 24
-of 24 in the whole run, with six jobs.
-
-Timing, read from the run's reports before the slack check printed:
+pass with the reset pins' entry of the second run, gatesim passes 24 of 24
+in the whole run with six jobs, and power and IR pass at the top for the
+first time in a whole run. The run was still in DRC, the clock and
+constraint checks when this landing was made. Slack and electrical print
+FAIL rather than OPEN because the pending list held no row for them when
+the run started; both rows were added while it ran.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +61,9 @@ Timing, read from the run's reports before the slack check printed:
    * - shift SS
      - +313.9
      - +28.2
+   * - shift TT
+     -
+     - -0.7 (``xbar_rx_credit[0]``)
    * - shift FF
      - +629.2
      - -22.4 (``xbar_rx_credit[0]``)
@@ -78,5 +96,14 @@ Diagnosis
   north edge would take the stem out of the partitions' path and put the
   top's own registers later in shift. This was not tried in this pass.
 
-The slack row of the pending list was taken off before the run and put
-back during it, with these figures.
+* Electrical fails on slew, new in this run. The ECO stage's hold repair
+  now keeps the setup margin, and it placed ``HB1xp67`` hold cells, the
+  weakest drive, at the head of long wires from the partitions' outputs to
+  the transmitters (``u_gbn0.ack_in[1]``), 386 to 450 ps at SS against
+  320. The flow's own final report lists the same pins but does not fail
+  the stage, and they were not read before the run. A ``repair_design``
+  step after the hold repair, tried on a copy of the routed database
+  outside the flow, cleared the 16 slew violations that it saw but left
+  setup at -21.9 ps, so it was not taken. The next pass should keep hold
+  cells off long wires or size their loads, and fail the final stage on a
+  slew violation.

@@ -264,8 +264,10 @@ raw (``make clock-report-ananke_pcs``):
 * The ``SCAN_CLK`` trunk to the partitions' ``scan_clk`` pins has no root
   buffer of its own since commit 703bbed. Inside the partition the scan
   clock reaches the registers about 40 ps later than ``core_clk`` does (the
-  fast timing view's latency table), so the scan trunk is kept one stage
-  shorter than the ``CORE_CLK`` trunk.
+  fast timing view's latency table), so the scan trunk was made one stage
+  shorter than the ``CORE_CLK`` trunk. It reached the ``scan_clk`` pins no
+  earlier (196 ps at FF), because its pair stage drove the first feed more
+  slowly, and shift hold into the partitions still misses (signoff/pending).
 
 The figures of the routed top of commit 930cf24 were 522.5 ps insertion,
 28.3 ps and 12.8 ps partition skews and 53.5 ps between the two clocks,

@@ -1424,8 +1424,7 @@ module tb;
 
   longint lane_release_cycle;
 
-  // An event control on a variable bit does not build in the bench's
-  // simulator, so each port's lane clock has its own.
+  // Each port's lane clock edge has an event control of its own.
   task automatic lane_falling_edge(int port);
     case (port)
       0: @(negedge rx_lane_clk[0]);

@@ -2,6 +2,7 @@ source flow/common/corners.tcl
 source flow/common/query.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/common/clock.tcl
 source flow/$env(BLOCK)/setup.tcl
 
 read_db $env(BLOCK_DIR)/route.odb
@@ -50,6 +51,69 @@ repair_timing -setup -setup_margin $eco_setup_margin
 # record ananke_pcs whole sign-off 2).
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+# DELAY CELLS ON LONG WIRES
+# Hold repair puts each delay cell beside the driver that it delays. Where
+# the loads are far off, the weak delay cell then drives the long wire: on
+# the routed top of commit 703bbed, twelve pins reached up to 450 ps of slew
+# at SS against the limit of 320, behind HB1xp67 cells at a partition's link
+# pins 65 um from the transmitter's registers and beside a driver 82 um from
+# a replay SRAM (run record ananke_pcs whole sign-off 3). A delay cell whose
+# farthest load lies more than hold_cell_reach away first moves to its
+# loads, so that the stronger driver ahead of it takes the long wire. One
+# that is still far after that, because the rows at an SRAM's pins are
+# full, gets a buffer of its own beside it for the wire. Hold repair then
+# mends what the shorter wires lost, and the round repeats.
+proc far_delay_cells {reach} {
+  set far {}
+  foreach inst [[block] getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]]} continue
+    lassign [inst_center $inst] x y
+    set loads [net_loads [output_net $inst]]
+    set farthest 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [iterm_center $load] load_x load_y
+      set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+    }
+    if {[llength $loads] && $farthest > $reach} {
+      lappend far [list $inst [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] $farthest]
+    }
+  }
+  return $far
+}
+set moved_cells [dict create]
+set wire_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set far [far_delay_cells $hold_cell_reach]
+  puts "ECO: round $round, [llength $far] delay cells more than $hold_cell_reach um from a load"
+  if {![llength $far]} break
+  foreach item $far {
+    lassign $item inst x y farthest
+    set name [$inst getName]
+    if {![dict exists $moved_cells $name]} {
+      puts [format "ECO: %s moves %.1f um to its loads at %.2f %.2f" $name $farthest $x $y]
+      dict set moved_cells $name 1
+      $inst setPlacementStatus PLACED
+      $inst setLocation [dbu $x] [dbu $y]
+    } else {
+      set net [output_net $inst]
+      set loads [lmap load [net_loads $net] { string cat [[$load getInst] getName] / [[$load getMTerm] getName] }]
+      lassign [inst_center $inst] at_x at_y
+      set buffer_name wire_buffer_$wire_buffers
+      puts [format "ECO: %s is still %.1f um from its loads and gets %s" $name $farthest $buffer_name]
+      insert_buffer -net [$net getName] -load_pins [get_pins $loads] -buffer_cell $wire_buffer \
+        -location [list $at_x $at_y] -buffer_name $buffer_name -net_name ${buffer_name}_out
+      incr wire_buffers
+    }
+  }
+  detailed_placement
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+}
+puts "ECO: [llength [far_delay_cells $hold_cell_reach]] delay cells left more than $hold_cell_reach um from a load"
 set_dont_use $hold_cells
 detailed_placement
 foreach inst $locked {
@@ -57,9 +121,10 @@ foreach inst $locked {
 }
 
 # WIRES TO REDO
-# A net whose pins changed, or that touches a cell of a new master, loses
-# its wires, and the incremental routes take it again. The repairs already
-# take the wires off most of the nets that they change.
+# A net whose pins changed, or that touches a cell of a new master or a
+# moved delay cell, loses its wires, and the incremental routes take it
+# again. The repairs already take the wires off most of the nets that they
+# change.
 set redo {}
 foreach net [[block] getNets] {
   if {[$net isSpecial]} continue
@@ -68,7 +133,8 @@ foreach net [[block] getNets] {
   if {!$changed} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+      if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName] ||
+          [dict exists $moved_cells [$inst getName]]} {
         set changed 1
         break
       }
@@ -107,7 +173,25 @@ foreach corner {slow fast} {
   read_spef -corner $corner $env(BLOCK_DIR)/eco.spef
 }
 report_stage eco
+
+# ELECTRICAL LIMITS
+# Slew, capacitance and fanout against Liberty's and the constraints' limits
+# on the extracted wires. The ECO is the last repair, so a violation here
+# stops the flow; on commit 703bbed the final report listed nine and the
+# stage went on.
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+puts $limits
+set electrical 0
+foreach line [split $limits "\n"] {
+  if {[string match "*(VIOLATED)*" $line]} {
+    incr electrical
+  }
+}
+puts "ECO: $electrical pins over a slew, capacitance or fanout limit"
 save_stage eco
 if {$markers > 0} {
   error "$markers router violations, see $env(BLOCK_DIR)/eco.drc.rpt"
+}
+if {$electrical > 0} {
+  error "$electrical pins over a slew, capacitance or fanout limit"
 }

@@ -127,4 +127,9 @@ set route_setup_gate 50
 # The ECO stage repairs what extraction of the routed wires shows.
 set eco_setup_margin 5
 set eco_hold_margin 5
+# A delay cell (HB1xp67 to HB4xp67) drives at most this far, in um of
+# Manhattan distance to its farthest load: 82 um reached 450 ps of slew at SS.
+set hold_cell_reach 25
+# The buffer that takes such a wire where the delay cell cannot reach its loads
+set wire_buffer BUFx4f_ASAP7_75t_R
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -47,9 +47,11 @@ close $file
 
 # The mean arrival at the registers behind each clock pin, midway between
 # early and late as the port budgets take it. The top balances its own
-# registers to the partition pin's arrival plus this mean.
+# registers to the partition pin's arrival plus this mean: in func behind
+# core_clk and cfg_clk, and in shift behind scan_clk, which reaches every
+# register of the partition through its test muxes.
 set file [open $out/rx_port_$corner.arrival.tcl w]
-foreach clock {CORE_CLK CFG_CLK} {
+foreach clock {CORE_CLK CFG_CLK SCAN_CLK} {
   puts $file [format "set partition_arrival(%s) %.1f" $clock [mean_clock_arrival $clock]]
 }
 close $file

@@ -180,11 +180,12 @@ set cfg_taps [build_trunk cfg $cfg_mux_net cfg_clk $cfg_row {}]
 # partitions (24.8 ps on xbar_rx_credit). Inside the partition the scan clock
 # passes the test mux ahead of the core tree, so its registers sit about
 # 40 ps later behind scan_clk than behind core_clk (the fast timing view's
-# latency table); the trunk therefore has no root buffer of its own, and the
-# buffer that splits the partitions' scan_clk pins from the port drives the
-# stem. With a root the trunk reached the partitions 13 ps before CORE_CLK's
-# did at FF, and xbar_rx_credit still missed shift hold by 6.8 ps in the
-# sign-off (run record ananke_pcs whole sign-off 2).
+# latency table). The trunk has no root buffer of its own: the buffer that
+# splits the partitions' scan_clk pins from the port drives the stem. That
+# was meant to bring the pins earlier, and did not: they were still reached
+# at 196 ps at FF, and xbar_rx_credit missed shift hold by 22.4 ps (run
+# record ananke_pcs whole sign-off 3). The clock step's balance script
+# therefore delays the top's own registers in shift to the partitions'.
 set scan_pins [lmap inst $partitions { string cat [$inst getName] / $scan_clock_port }]
 insert_buffer -net [[[block] findBTerm $scan_clock_port] getNet] -load_pins [get_pins $scan_pins] -buffer_cell $trunk_buffer \
   -buffer_name ${scan_clock_port}_partitions -net_name ${scan_clock_port}_partitions_out

@@ -112,12 +112,12 @@ set port_clock_buffer BUFx16f_ASAP7_75t_SL
 set balance_stage_limit 16
 # In shift the top's registers are set this much after the partitions' mean
 # at SS. The flow repairs hold on the paths from the partitions into the
-# top's registers, but the tester's inputs into the partitions
-# (xbar_rx_credit) only as far as the setup margin lets it: balanced to the
-# mean, they kept -1.0 ps at FF in the top's own view-based timing. A
-# stage of the chain took about 5 ps at SS when placed and 9.5 ps at FF when
-# routed (run record ananke_pcs shift balance).
-set shift_hold_lead 10
+# top's registers, but its constraints leave out the tester's inputs into
+# the partitions (xbar_rx_credit): balanced to the mean, they kept -1.0 ps
+# at FF in the top's own view-based timing, and the paths the other way
+# +7.5 ps. A stage of the chain took about 5 ps at SS when placed and
+# 9.5 ps at FF when routed (run record ananke_pcs shift balance).
+set shift_hold_lead 5
 # Registers clocked ahead of the balance chain
 set intake_registers {u_gbn*.intake_flit* u_gbn*.intake_arrived* u_gbn*.pcs_credit_in*}
 

@@ -136,6 +136,16 @@ trunk stays as placed:
   16 ps after the ``CORE_CLK`` taps at FF, and the shift paths from the
   top's registers into the partitions (``xbar_rx_credit``) missed hold by
   up to 24.8 ps in the top's first sign-off run.
+* Behind its ``scan_clk`` pin a partition's registers arrive later than
+  behind ``core_clk``: a mean of 268.0 ps against 212.7 ps at SS, 181.9
+  against 140.3 ps at FF (the views' arrival files), because the scan
+  clock passes the partition's test mux ahead of the core tree. Since
+  commit 2a54108 a chain of ``BUFx12f`` on the scan leg of the top's two
+  test muxes delays every top register in shift, until the top's mean
+  ``SCAN_CLK`` arrival at SS is the partitions' mean plus 5 ps. On the
+  layout of commit 9a0a024 it has six stages, from 515.7 to 547.2 ps at SS
+  against the partitions' 548.7 ps, about 57 ps at FF. The functional
+  clocks do not pass it (run record ananke_pcs shift balance).
 
 Latency budget
 --------------
@@ -209,7 +219,7 @@ over the four ports.
 Measured
 --------
 
-The routed top of commit 703bbed, read flat at SS with the 5% derate unless
+The routed top of commit 9a0a024, read flat at SS with the 5% derate unless
 raw (``make clock-report-ananke_pcs``):
 
 .. list-table::
@@ -220,28 +230,28 @@ raw (``make clock-report-ananke_pcs``):
      - Limit (ps)
    * - ``CORE_CLK`` insertion from the top's pin, worst of 38,993 flops and
        SRAMs
-     - 524.3 (361.0 at FF)
+     - 527.2 (363.5 at FF)
      - 560
    * - ``CORE_CLK`` skew over the four partitions' registers
-     - 22.8 (20.9 at FF)
+     - 23.1 (21.0 at FF)
      - 100
    * - ``CFG_CLK`` skew over the four partitions' registers
-     - 14.0 (9.5 at FF)
+     - 17.2 (12.2 at FF)
      - 100
    * - ``CORE_CLK`` to ``CFG_CLK`` skew over the four partitions
-     - 49.1
+     - 47.4
      - 100
    * - ``CORE_CLK`` spread over the registers of both levels, no target
-     - 148.4 (100.1 at FF), set by the early intake registers
+     - 147.0 (98.8 at FF), set by the early intake registers
      -
    * - root gates from the top's pin, raw
-     - 315.7 to 317.8
+     - 318.1 to 320.6
      - 326
    * - retry gates from the top's pin, raw
-     - 349.6 to 374.5
+     - 351.7 to 378.4 (port 1 missed by 0.4)
      - 378
    * - latest leaf of a root, correction and retry region, raw
-     - 499.4, 492.7 and 483.6
+     - 502.1, 495.4 and 494.1
      - 533
    * - ``RX_LANE_CLK`` insertion from the top's pins, worst lane
      - 145.0
@@ -250,11 +260,25 @@ raw (``make clock-report-ananke_pcs``):
      - 6.2 (4.0 at FF)
      - 80
    * - mean ``CORE_CLK`` arrival at the registers of both levels
-     - 466.4 (319.5 at FF)
+     - 469.2 (321.9 at FF)
      -
    * - mean ``CORE_CLK`` arrival at the top's 2,069 port registers
-     - 410.4 (285.9 at FF)
+     - 414.2 (288.9 at FF)
      -
+
+* Every target is met but one: port 1's retry gate is reached 0.4 ps after
+  its budget from the top's pin (signoff/pending, retry_gate_latency). From
+  its tap the gate takes 117.4 ps raw, within that segment's 120, the other
+  ports' 90.9 to 104.1 ps; the first segment (84.7 ps raw against 68) and
+  the trunk (174.6 to 176.7 ps against 190) leave it no room. Why port 1's
+  tap takes longer was not traced. The insertion cap has 33 ps of room.
+* The shift chain on the test muxes' scan leg does not touch these
+  figures, which are ``CORE_CLK``'s and ``CFG_CLK``'s.
+
+The figures of the routed top of commit 703bbed were 524.3 ps insertion,
+22.8 ps and 14.0 ps partition skews and 49.1 ps between the two clocks,
+root gates 315.7 to 317.8 ps and retry gates 349.6 to 374.5 ps from the
+pin, with every target met. Its notes follow.
 
 * Every target is met, with 36 ps of room under the insertion cap. The
   first segment (pin, port buffer, test mux, trunk root) reads 84.6 ps raw

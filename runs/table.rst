@@ -294,3 +294,36 @@ wires estimated from placement, so they are estimates.
      - 0 router violations
      - 9,294 own + 8 SRAM + 4 partitions
      - 
+   * - 2026-12-21 top balanced in shift (5 chain stages), delay cells kept off long wires
+     - 2a54108 without its 10 ps lead (a working tree, not committed)
+     - ananke_pcs
+     - ECO and final, extracted
+     - -1.4
+     - -1.4
+     - +5.0
+     - 
+     - 0 router violations, 0 electrical
+     - 8,826 own + 8 SRAM + 4 partitions
+     - 
+   * - 2026-12-21 crossbar and TX PCS inputs in the flow's shift timing (reverted)
+     - 0c21763
+     - ananke_pcs
+     - ECO, extracted; the stage failed (1 slew violation)
+     - -29.7
+     - -725.5
+     - -8.3
+     - 
+     - 0 router violations
+     - 9,405.8 own + 8 SRAM + 4 partitions
+     - 
+   * - 2026-12-21 top balanced in shift with a 5 ps lead (6 chain stages)
+     - 9a0a024
+     - ananke_pcs
+     - ECO and final, extracted
+     - -7.1 (flat -22.4)
+     - -11.3 (flat -363.5)
+     - +3.6 (flat +7.3, shift -6.8)
+     - 
+     - 0 router violations, 0 electrical
+     - 9,394 own + 8 SRAM + 4 partitions
+     - 

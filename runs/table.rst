@@ -327,3 +327,14 @@ wires estimated from placement, so they are estimates.
      - 0 router violations, 0 electrical
      - 9,394 own + 8 SRAM + 4 partitions
      - 
+   * - 2026-12-21 top's whole sign-off 4, SIGNOFF FAIL (clocks), 26 checks passed
+     - e100a52 (layout 9a0a024)
+     - ananke_pcs
+     - sign-off
+     - +4.7 (sign-off)
+     - 0
+     - +2.5 (sign-off)
+     - 
+     - 0 (drc and routing pass)
+     - 9,394 own + 8 SRAM + 4 partitions
+     - 

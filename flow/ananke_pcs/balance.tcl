@@ -7,6 +7,104 @@ foreach item [concat $partition_pins $tap_gates $intake_buffers] {
   lassign $item iterm tap
   $iterm connect [output_net $tap]
 }
+
+# TREE BUFFERS TO THEIR LOADS
+# The tree builder put 371 of the top's 376 leaf buffers into the top rows
+# of the trunk channel, just below the north band and 40 to 90 um below the
+# registers that they drive, and its level buffers beside them (cts database
+# of commit cfe5257). The long leaf wires gave clock pin slews up to 175 ps
+# at SS there, and 720 clock pins over sign-off's 60 ps at TT in the top's
+# fourth whole run.
+# The legaliser keeps every cell that is not in a region's group out of the
+# regions, and the whole north band is the transmitters' and the register
+# slave's regions, so the tree builder's cells had to stand below it. Each
+# of the tree's buffers moves to the centre of its loads, leaves first, so
+# that a level buffer follows the leaves that it drives, and joins the group
+# of the region that it lands in; the legaliser then finds each a free site
+# near that point.
+proc region_group_at {x y} {
+  foreach region [[block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  return NULL
+}
+proc tree_buffer_height {inst heights} {
+  upvar $heights known
+  set name [$inst getName]
+  if {[info exists known($name)]} {
+    return $known($name)
+  }
+  set height 0
+  foreach iterm [net_loads [output_net $inst]] {
+    set load [$iterm getInst]
+    if {[string match clkbuf_* [$load getName]]} {
+      set height [expr {max($height, [tree_buffer_height $load known] + 1)}]
+    }
+  }
+  set known($name) $height
+  return $height
+}
+set tree_buffers {}
+array set heights {}
+foreach inst [[block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [is_buffer $inst]} {
+    lappend tree_buffers [list $inst [tree_buffer_height $inst heights]]
+  } elseif {[regexp {_clock[0-9]*$} [$inst getName]] && [is_buffer $inst]} {
+    # an SRAM's own clock buffer, which the clock step put beside its pins
+    lappend tree_buffers [list $inst 0]
+  }
+}
+set moved 0.0
+set grouped 0
+foreach item [lsort -integer -index 1 $tree_buffers] {
+  set inst [lindex $item 0]
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads [net_loads [output_net $inst]]
+  if {![llength $loads]} continue
+  foreach iterm $loads {
+    lassign [iterm_center $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lassign [inst_center $inst] old_x old_y
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  set moved [expr {$moved + abs($x - $old_x) + abs($y - $old_y)}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set group [region_group_at [dbu $x] [dbu $y]]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+    incr grouped
+  }
+}
+detailed_placement
+puts [format "Clock: %d tree buffers moved to the centre of their loads, %.1f um on average before legalisation, %d of them into a region" \
+  [llength $tree_buffers] [expr {$moved / max(1, [llength $tree_buffers])}] $grouped]
+set far 0
+foreach item $tree_buffers {
+  set inst [lindex $item 0]
+  set loads [net_loads [output_net $inst]]
+  if {![llength $loads]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [iterm_center $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lassign [inst_center $inst] x y
+  if {abs($x - $sum_x / [llength $loads]) + abs($y - $sum_y / [llength $loads]) > 15} {
+    incr far
+  }
+}
+puts "Clock: $far tree buffers stand more than 15 um from the centre of their loads after legalisation"
 estimate_parasitics -placement
 
 # The clock's rising edge at a pin, midway between early and late, as the

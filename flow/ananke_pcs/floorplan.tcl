@@ -222,5 +222,59 @@ place_pins -hor_layers $west_pin_layer -ver_layers $lane_pin_layer -min_distance
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $sram_halo -halo_width_y $sram_halo -row_min_width $row_min_width
 
+# ROWS IN THE CHANNELS
+# The tap step removes every row that is narrower than row_min_width beside
+# a macro, which left no row at all level with the partitions. OpenROAD's
+# check_placement sizes its grid by the rows that it finds but indexes it by
+# height, so on this layout it stopped with an out-of-range index (624 >=
+# 394) in each of the top's whole sign-off runs. Each channel between two
+# partitions gets its rows back, outside the partitions' halos, on the core's
+# site grid and with the orientation that the core's row at that height
+# has, and each new row a tap at its west end; a row of the channel is 6.48
+# um long, well inside the tap distance. The core grid's rails and M5 straps
+# cover them. A placement blockage keeps every other cell out of them: with
+# the rows open, the legaliser put 2,010 repair buffers into the channels,
+# away from their nets, and the routed top missed setup by 47.6 ps at the
+# crossbar's outputs (first build with these rows).
+set core [[block] getCoreArea]
+set first_row [lindex [[block] getRows] 0]
+set site [$first_row getSite]
+set site_width [$site getWidth]
+set row_step [$site getHeight]
+set row_heights {}
+foreach row [[block] getRows] {
+  dict set row_heights [[$row getBBox] yMin] [$row getOrient]
+}
+set base_y [[$first_row getBBox] yMin]
+set base_orient [$first_row getOrient]
+set other_orient [expr {$base_orient eq "R0" ? "MX" : "R0"}]
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set channel_rows 0
+for {set port 0} {$port < $partition_count - 1} {incr port} {
+  set from [dbu [expr {[lindex $partition_x $port] + $partition_width + $partition_halo}]]
+  set to [dbu [expr {[lindex $partition_x [expr {$port + 1}]] - $partition_halo}]]
+  set from [expr {[$core xMin] + $site_width * int(ceil(double($from - [$core xMin]) / $site_width))}]
+  set sites [expr {($to - $from) / $site_width}]
+  if {$sites < 2} {
+    error "the channel after partition $port has room for $sites sites"
+  }
+  for {set y [$core yMin]} {$y + $row_step <= [$core yMax]} {incr y $row_step} {
+    if {[dict exists $row_heights $y]} continue
+    set orient [expr {(($y - $base_y) / $row_step) % 2 ? $other_orient : $base_orient}]
+    odb::dbRow_create [block] channel_row_${port}_[expr {($y - [$core yMin]) / $row_step}] $site $from $y $orient HORIZONTAL $sites $site_width
+    set tap [odb::dbInst_create [block] $tap_master channel_tap_${port}_[expr {($y - [$core yMin]) / $row_step}]]
+    $tap setOrient $orient
+    $tap setLocation $from $y
+    $tap setPlacementStatus FIRM
+    incr channel_rows
+    lappend channel_ys $y
+  }
+  set blockage [odb::dbBlockage_create [block] [expr {$from + [$tap_master getWidth]}] [tcl::mathfunc::min {*}$channel_ys] \
+    [expr {$from + $sites * $site_width}] [expr {[tcl::mathfunc::max {*}$channel_ys] + $row_step}]]
+  unset channel_ys
+}
+puts [format "Floorplan: %d rows of %.2f um in the %d channels, each with a tap" $channel_rows \
+  [microns [expr {$sites * $site_width}]] [expr {$partition_count - 1}]]
+
 # CLOCK TRUNK
 source flow/ananke_pcs/trunk.tcl

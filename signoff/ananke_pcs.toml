@@ -33,6 +33,27 @@ model = ["sim/macros/fakeram_256x128.sv"]
 name = "rx_port"
 lef = "build/ananke_pcs/abstract/rx_port.lef"
 lib = { slow = "build/ananke_pcs/abstract/rx_port_slow.lib", typical = "build/ananke_pcs/abstract/rx_port_typical.lib", fast = "build/ananke_pcs/abstract/rx_port_fast.lib" }
+gds = "build/rx_port/final.gds"
+
+# REGISTERS CLOCKED APART
+# Each port's intake registers take CORE_CLK from a buffer of their own on
+# the port's trunk tap, ahead of the chain that balances the rest of the
+# top's registers to the partitions (flow/ananke_pcs/clock.tcl, early intake
+# clock). Behind that chain they were clocked up to 100 ps after the mean at
+# FF, and the hold padding that the crossbar's inputs then needed on every
+# flit pin cost setup at SS. Clocked early, they stood about 93 ps ahead of
+# the mean at SS in the top's fourth whole sign-off run, and the crossbar's
+# inputs into them met setup and hold at every corner in that run.
+[[timing.offset]]
+name = ["u_gbn*.intake_flit*", "u_gbn*.intake_arrived*", "u_gbn*.pcs_credit_in*"]
+reason = "each port's intake registers are clocked from a buffer of their own at the port's trunk tap, ahead of the balance chain, so that the crossbar's inputs meet hold at FF without delay cells that cost setup at SS"
+
+# The CFG_CLK divider flop is the source of CFG_CLK and stands at the trunk
+# root, where CORE_CLK enters the trunk; its output is the forwarded clock
+# cfg_clk_out. Behind the trunk it would delay CFG_CLK by the whole trunk.
+[[timing.offset]]
+name = ["u_clock_ctrl.cfg_clk_divided*"]
+reason = "the CFG_CLK divider flop is clocked at the CORE_CLK trunk root, since its output is the source of CFG_CLK and of the forwarded clock cfg_clk_out"
 
 # SHIFT BUDGETS
 # In shift every port is timed against SCAN_CLK at a quarter of its 4 ns

@@ -338,3 +338,25 @@ wires estimated from placement, so they are estimates.
      - 0 (drc and routing pass)
      - 9,394 own + 8 SRAM + 4 partitions
      - 
+   * - 2026-12-21 partition rebuilt on a new machine, whole sign-off 6
+     - cfe5257
+     - rx_port
+     - sign-off, SIGNOFF PASS, 27 of 27 checks
+     - +34.3 (sign-off)
+     - 0
+     - +2.6 (sign-off)
+     - 
+     - 0 (drc and routing pass)
+     - 9,494
+     - 
+   * - 2026-12-21 top with its tree buffers at their loads and rows in the channels (build 6 of the run record)
+     - baa9413
+     - ananke_pcs
+     - ECO and final, extracted
+     - 0.0 (flat -34.6)
+     - 0 (flat -253.4)
+     - +5.7 (flat +7.3, shift -21.7)
+     - 
+     - 0 router violations, 0 electrical
+     - 8,715 own + 8 SRAM + 4 partitions
+     - 

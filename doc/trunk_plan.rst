@@ -144,7 +144,8 @@ trunk stays as placed:
   test muxes delays every top register in shift, until the top's mean
   ``SCAN_CLK`` arrival at SS is the partitions' mean plus 5 ps. On the
   layout of commit 9a0a024 it has six stages, from 515.7 to 547.2 ps at SS
-  against the partitions' 548.7 ps, about 57 ps at FF. The functional
+  against the partitions' 548.7 ps, about 57 ps at FF; on that of commit
+  baa9413 six stages, from 514.6 to 546.2 ps. The functional
   clocks do not pass it (run record ananke_pcs shift balance).
 
 Latency budget
@@ -160,7 +161,8 @@ faster than its placed estimate, while the partition's tree from its root
 gate varied between 184 and 192 ps raw from one placement to the next, so
 23 ps of the trunk's share went to the partition's tree. The total stays at
 533 ps. Raw figures are the derated ones divided by 1.05; measured ranges run
-over the four ports.
+over the four ports. The Measured column is that of the routed top of
+commit c48dce0; the figures of later layouts follow in the next section.
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +221,10 @@ over the four ports.
 Measured
 --------
 
-The routed top of commit 9a0a024, read flat at SS with the 5% derate unless
-raw (``make clock-report-ananke_pcs``):
+The routed top of commit baa9413, read flat at SS with the 5% derate unless
+raw (``make clock-report-ananke_pcs``). Its tree buffers stand at their
+loads inside the transmitters' regions (run record ananke_pcs tree buffers
+at their loads, and rows in the channels):
 
 .. list-table::
    :header-rows: 1
@@ -230,50 +234,58 @@ raw (``make clock-report-ananke_pcs``):
      - Limit (ps)
    * - ``CORE_CLK`` insertion from the top's pin, worst of 38,993 flops and
        SRAMs
-     - 527.2 (363.5 at FF)
+     - 529.2 (365.2 at FF)
      - 560
    * - ``CORE_CLK`` skew over the four partitions' registers
-     - 23.1 (21.0 at FF)
+     - 23.8 (21.8 at FF)
      - 100
    * - ``CFG_CLK`` skew over the four partitions' registers
-     - 17.2 (12.2 at FF)
+     - 11.4 (6.8 at FF)
      - 100
    * - ``CORE_CLK`` to ``CFG_CLK`` skew over the four partitions
-     - 47.4
+     - 36.2
      - 100
    * - ``CORE_CLK`` spread over the registers of both levels, no target
-     - 147.0 (98.8 at FF), set by the early intake registers
+     - 133.5 (89.0 at FF), set by the early intake registers
      -
+   * - pin to the trunk root's output, raw; trunk root to tap, raw
+     - 84.9; 175.7 to 178.6
+     - 68; 190
    * - root gates from the top's pin, raw
-     - 318.1 to 320.6
+     - 319.4 to 322.5
      - 326
    * - retry gates from the top's pin, raw
-     - 351.7 to 378.4 (port 1 missed by 0.4)
+     - 353.9 to 369.6
      - 378
    * - latest leaf of a root, correction and retry region, raw
-     - 502.1, 495.4 and 494.1
+     - 504.0, 497.4 and 478.4
      - 533
    * - ``RX_LANE_CLK`` insertion from the top's pins, worst lane
-     - 145.0
+     - 144.9
      - 350
    * - ``RX_LANE_CLK`` skew, worst lane
      - 6.2 (4.0 at FF)
      - 80
    * - mean ``CORE_CLK`` arrival at the registers of both levels
-     - 469.2 (321.9 at FF)
+     - 471.9 (323.7 at FF)
      -
-   * - mean ``CORE_CLK`` arrival at the top's 2,069 port registers
-     - 414.2 (288.9 at FF)
+   * - mean ``CORE_CLK`` arrival at the top's 2,070 port registers
+     - 424.1 (295.1 at FF)
      -
 
-* Every target is met but one: port 1's retry gate is reached 0.4 ps after
-  its budget from the top's pin (signoff/pending, retry_gate_latency). From
-  its tap the gate takes 117.4 ps raw, within that segment's 120, the other
-  ports' 90.9 to 104.1 ps; the first segment (84.7 ps raw against 68) and
-  the trunk (174.6 to 176.7 ps against 190) leave it no room. Why port 1's
-  tap takes longer was not traced. The insertion cap has 33 ps of room.
+* Every target is met, with 31 ps of room under the insertion cap. The
+  first segment reads 84.9 ps raw against its 68, and the trunk 175.7 to
+  178.6 ps against its 190, as on the earlier layouts.
+* Port 1's retry gate, 0.4 ps over its budget on the layout of commit
+  9a0a024 (378.4 ps raw), is now 8.4 ps inside it; why it was late there
+  was not traced.
 * The shift chain on the test muxes' scan leg does not touch these
   figures, which are ``CORE_CLK``'s and ``CFG_CLK``'s.
+
+The figures of the routed top of commit 9a0a024 were 527.2 ps insertion,
+23.1 ps and 17.2 ps partition skews and 47.4 ps between the two clocks,
+root gates 318.1 to 320.6 ps and retry gates 351.7 to 378.4 ps from the
+pin (port 1's 0.4 ps over its budget of 378), every other target met.
 
 The figures of the routed top of commit 703bbed were 524.3 ps insertion,
 22.8 ps and 14.0 ps partition skews and 49.1 ps between the two clocks,

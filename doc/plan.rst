@@ -418,7 +418,10 @@ A partition's utilization counts its SRAMs. The first estimate was
 and 1,532 um2 of SRAM, 54% gives a 140.4 um square core in a 144.72 um square
 partition. The partitions stand 10.8 um apart, the smallest gap that keeps
 each origin on the 8.64 um pitch of the top's M7 straps, and the trunk channel
-is 10.8 um high. The north band is 92.9 um high for the 84 um replay SRAMs and
+is 10.8 um high. Each channel between two partitions keeps its rows of
+6.48 um outside the partitions' halos, each row with a tap and the rest
+under a placement blockage, so that every row height of the core has a row:
+OpenROAD's placement check stops on a core without one. The north band is 92.9 um high for the 84 um replay SRAMs and
 their halo. The die is 628.56 x 259.20 um, an aspect of 2.4 rather than 2,
 because four partitions of this width set the long side. The outline is fixed
 at RTL freeze from the measured cell area.

@@ -17,19 +17,19 @@ ananke_pcs,bench_root_gate_on_pct_port2,100
 ananke_pcs,bench_root_gate_on_pct_port3,100
 ananke_pcs,bench_window_end_ns,10414
 ananke_pcs,bench_window_start_ns,2414
-ananke_pcs,cell_area_um2,9393.98
+ananke_pcs,cell_area_um2,8715.02
 ananke_pcs,core_area_um2,159106
 ananke_pcs,die_area_um2,162923
 ananke_pcs,excepted_endpoints,137
 ananke_pcs,exceptions,11
-ananke_pcs,hold_slack_ns,0.002539
+ananke_pcs,hold_slack_ns,0.009766
 ananke_pcs,max_delays_ns,0.888889
 ananke_pcs,period_ns,0.888889
-ananke_pcs,power_mw,72.3335
-ananke_pcs,setup_slack_ns,0.004658
+ananke_pcs,power_mw,391.119
+ananke_pcs,setup_slack_ns,-0.007685
 ananke_pcs,synth_cells,37412
 ananke_pcs,timed_endpoints,42660
-ananke_pcs,wire_length_um,1.22269e+06
+ananke_pcs,wire_length_um,1.10987e+06
 rx_port,bench_bypass_latency_cycles,17
 rx_port,bench_corr_gate_on_pct_port0,2.71
 rx_port,bench_corr_gate_on_pct_port1,2.71

@@ -360,3 +360,14 @@ wires estimated from placement, so they are estimates.
      - 0 router violations, 0 electrical
      - 8,715 own + 8 SRAM + 4 partitions
      - 
+   * - 2026-12-21 top's whole sign-off 5, SIGNOFF FAIL (slack), 27 checks passed
+     - 6cfd32f (layout baa9413)
+     - ananke_pcs
+     - sign-off
+     - -7.7 (sign-off, func SS, 3 endpoints)
+     - -16.9
+     - +9.8 (sign-off)
+     - 
+     - 0 (drc and routing pass)
+     - 8,715 own + 8 SRAM + 4 partitions
+     - 65.3% (sign-off)

@@ -1,0 +1,130 @@
+ananke_pcs whole sign-off 5
+===========================
+
+Run: ``signoff run signoff/ananke_pcs.toml --record -j 6``, started at
+14:35 on commit 6cfd32f with the top built by make at the content of
+commit baa9413 (8 threads; build 6 of the run record ananke_pcs tree
+buffers at their loads, and rows in the channels) and the partition that
+passed its sixth whole run on this machine. A CI run on a clean clone and
+two sign-off runs of single checks in other output folders ran beside it
+for part of the time. It took 8,173 s.
+
+What it reported
+----------------
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 66 s
+   PASS  structure    7 of 7 items passed, 72 s
+   PASS  design       14 of 14 items passed, 90 s
+   PASS  equiv        6 of 6 items passed, 218 s
+   PASS  rtl          7 of 7 items passed, 1978 s
+   PASS  bench        32 of 32 items passed, 2018 s
+   PASS  lvs          7 of 7 items passed, 2384 s
+   PASS  crossings    4 of 4 items passed, 2515 s
+   PASS  coverage     3 of 3 items passed, 2555 s
+   PASS  grid         7 of 7 items passed, 2690 s
+   PASS  gatesim      24 of 24 items passed, 3057 s
+   PASS  power        19 of 19 items passed, 3307 s
+   PASS  macros       11 of 11 items passed, 4028 s
+   PASS  placement    4 of 4 items passed, 4371 s
+   PASS  parasitics   3 of 3 items passed, 4618 s
+   PASS  electrical   13 of 13 items passed, 4618 s
+   FAIL  slack        35 of 36 items passed, 4619 s
+         fail setup/func/SS: -0.007685 ns (at least 0), xbar_tx_flit[645] to
+         u_gbn2.intake_flit[133]$_DFF_P_/D; 3 of 19205 endpoints miss, by 0.01691 ns in all
+   PASS  corners      11 of 11 items passed, 4619 s
+   PASS  mutants      2 of 2 items passed, 4836 s
+   PASS  drc          3 of 3 items passed, 6473 s
+   PASS  exceptions   3 of 3 items passed, 7581 s
+   FAIL  clocks       13 of 14 items passed, 7581 s
+         fail pending/*: nothing fails under the pending row ananke_pcs:clocks:*: remove the row
+   PASS  constrained  19 of 19 items passed, 7583 s
+   PASS  sdc          37 of 37 items passed, 7586 s
+   PASS  ir           2 of 2 items passed, 7877 s
+   PASS  routing      6 of 6 items passed, 8173 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL ananke_pcs (not signed off): 27 passed; failed: slack, clocks;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+Against the fourth run
+----------------------
+
+* Clocks: every item of its own passes, clock pin slew at TT at most
+  37.1 ps against 60 (92.7 ps in the fourth run) and port skew with the
+  intake registers and the divider listed as offset registers. The one
+  failed item is the pending row ``ananke_pcs:clocks:*``, which the run
+  read at its end and which no longer covers a miss; the row is taken out.
+* Placement passes, 4 of 4 items: OpenROAD's placement check ran to a
+  verdict for the first time at the top, on the rows in the channels.
+* Levels passes: the partition's [[macro]] entry now gives its GDS, and the
+  check read the partition's sixth whole run (SIGNOFF PASS on the same GDS
+  and RTL). Power now counts each partition with its own run's 80.14 mW:
+  391.1 mW in all.
+* Slack fails at one mode and corner: func setup at SS, three endpoints,
+  -7.7 ps at worst, all inputs into intake registers of port 2 or the
+  crossbar credit into port 0 (below). Every other mode and corner passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func SS
+     - -7.7 (``xbar_tx_flit[645]`` into ``u_gbn2.intake_flit[133]``)
+     - +36.0
+   * - func TT
+     - +113.4
+     - +26.3
+   * - func FF
+     - +202.8
+     - +16.9
+   * - shift SS
+     - +320.5
+     - +28.8
+   * - shift TT
+     - +518.2
+     - +23.5
+   * - shift FF
+     - +626.0
+     - +9.8
+
+The three misses at func SS: ``xbar_tx_flit[645]`` into
+``u_gbn2.intake_flit[133]`` (-7.7 ps), ``xbar_rx_credit[0]`` into
+``u_port0`` (-6.1 ps) and ``xbar_tx_flit[739]`` into
+``u_gbn2.intake_flit[227]`` (-3.1 ps).
+
+Static IR drop 0.90%, against the top's 2.0% share (1.06% in the fourth
+run).
+
+Why the flow read no miss
+-------------------------
+
+The port budgets count from the mean clock arrival at the registers
+(``at_mean_arrival``), and the crossbar's input budget grows by 560 ps less
+that mean. The sign-off takes the mean on its own extraction of the final
+layout: 471.3 ps at SS, so the inputs carry 533.7 ps of delay. The flow
+takes it once, in the clock tree stage on placement estimates, and keeps it
+in the constraints that it writes there: 494.9 ps, 510.1 ps of input delay.
+The flow's last repair, the ECO stage, therefore saw these paths 23.6 ps
+better than the sign-off does, read +0.00 ps at
+``u_gbn2.intake_flit[133]``, and its hold repair had put a delay cell
+(``HB1xp67``, 93 ps at SS) on that path, whose hold at FF the flow read at
++48 ps.
+
+Two trials in a separate build folder, not landed:
+
+* The constraints read again in a session of the slow corner on the routed
+  layout's own extraction gave a mean of 447.4 ps, 24 ps under the
+  sign-off's, so the ECO then saw the same paths that much worse than the
+  sign-off (-22.8 ps) and failed to repair them; the two extractions differ.
+* The ECO stage's setup margin at 20 ps in place of 5 keeps its hold
+  repair from adding delay to a path with less setup slack than that: flow
+  setup +20.7 ps, hold +1.6 ps, and a sign-off run of the slack check alone
+  (own output folder) read func setup at SS -3.1 ps at
+  ``xbar_tx_flit[739]`` into ``u_gbn2.intake_flit[227]``, one endpoint,
+  behind a buffer that the global route stage's hold repair had put there,
+  and hold +5.9 ps.

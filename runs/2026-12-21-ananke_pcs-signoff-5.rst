@@ -115,7 +115,7 @@ better than the sign-off does, read +0.00 ps at
 (``HB1xp67``, 93 ps at SS) on that path, whose hold at FF the flow read at
 +48 ps.
 
-Two trials in a separate build folder, not landed:
+Trials in a separate build folder, none landed:
 
 * The constraints read again in a session of the slow corner on the routed
   layout's own extraction gave a mean of 447.4 ps, 24 ps under the
@@ -128,3 +128,16 @@ Two trials in a separate build folder, not landed:
   ``xbar_tx_flit[739]`` into ``u_gbn2.intake_flit[227]``, one endpoint,
   behind a buffer that the global route stage's hold repair had put there,
   and hold +5.9 ps.
+* The same margin at 30 ps gave the same ECO result (setup +20.7 ps, hold
+  +1.6 ps); its sign-off slack check was stopped.
+* One ``BUFx12f`` between each tap and its intake buffer, about 14 ps at
+  SS, with the ECO margin back at 5 ps: the sign-off's slack check read
+  func setup at SS -7.4 ps (``xbar_rx_credit[1]`` into ``u_port1``; the
+  intake inputs -4.5 and -1.3 ps) and shift hold at FF +0.0 ps
+  (``xbar_tx_flit[522]`` into ``u_gbn2.intake_flit[10]``), where the fifth
+  run had +13.2 ps. A uniform shift of the intake clock does not fit: the
+  window between the inputs' setup at SS and their hold at FF is too narrow
+  for it, and the intake trees' own skew, which the tree builder reported
+  at 33 to 67 ps within one tree before its buffers were moved, is the next
+  thing to read. The layout of the credit inputs into the partitions also
+  moved by several ps from one build to the next.

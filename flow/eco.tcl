@@ -115,6 +115,68 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "ECO: [llength [far_delay_cells $hold_cell_reach]] delay cells left more than $hold_cell_reach um from a load"
 set_dont_use $hold_cells
+
+# HOLD CELLS ON SHORT INPUT PATHS
+# The sign-off counts the input budgets from the mean clock arrival on its
+# own extraction of the final layout, which read 23.6 ps earlier than the
+# clock tree stage's estimate that these constraints keep, so an input path
+# that the flow sees with little setup slack can miss in the sign-off: in
+# the top's fifth whole run, three did by up to 7.7 ps, each behind a cell
+# that hold repair had put there while the flow read 17 to 48 ps of hold
+# slack at FF on it. On a path from an input with less setup slack than
+# port_setup_margin, a hold repair cell with that one load goes where the
+# path's worst hold slack at FF, less the cell's own delay there, keeps
+# eco_hold_margin.
+proc cell_names_on {path} {
+  set names {}
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    set slash [string last / $name]
+    if {$slash > 0} {
+      lappend names [string range $name 0 [expr {$slash - 1}]]
+    }
+  }
+  return [lsort -unique $names]
+}
+set removable {}
+foreach path [find_timing_paths -path_delay max -slack_max $port_setup_margin -group_path_count 1000 -endpoint_path_count 1 -scenes slow] {
+  if {[get_property [get_property $path startpoint] direction] ne "input"} continue
+  set endpoint [get_property $path endpoint]
+  set hold_paths [find_timing_paths -path_delay min -to $endpoint -scenes fast]
+  if {![llength $hold_paths]} continue
+  set hold [get_property [lindex $hold_paths 0] slack]
+  foreach name [cell_names_on $path] {
+    if {![string match hold* $name] || $name in $removable} continue
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL" || [llength [net_loads [output_net $inst]]] != 1} continue
+    set out_iterm [driver_of [output_net $inst]]
+    set in [get_pins "$name/[[[lindex [input_iterms $inst] 0] getMTerm] getName]"]
+    set out [get_pins "$name/[[$out_iterm getMTerm] getName]"]
+    set through [find_timing_paths -path_delay min -through $out -scenes fast]
+    if {![llength $through]} continue
+    set delay 0.0
+    set arrivals {}
+    foreach point [get_property [lindex $through 0] points] {
+      dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    if {![dict exists $arrivals [get_full_name $in]] || ![dict exists $arrivals [get_full_name $out]]} continue
+    set delay [expr {[dict get $arrivals [get_full_name $out]] - [dict get $arrivals [get_full_name $in]]}]
+    if {$hold - $delay > $eco_hold_margin} {
+      puts [format "ECO: %s comes off the path into %s (setup %.1f ps, hold %.1f ps, its delay %.1f ps at FF)" \
+        $name [get_full_name $endpoint] [get_property $path slack] $hold $delay]
+      lappend removable $name
+      set hold [expr {$hold - $delay}]
+    }
+  }
+}
+if {[llength $removable]} {
+  set locked [lmap inst $locked { expr {[$inst getName] in $removable ? [continue] : $inst} }]
+  foreach name $removable {
+    [[block] findInst $name] setPlacementStatus PLACED
+  }
+  remove_buffers {*}$removable
+}
+puts "ECO: [llength $removable] hold cells taken off input paths"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -141,3 +141,20 @@ Trials in a separate build folder, none landed:
   at 33 to 67 ps within one tree before its buffers were moved, is the next
   thing to read. The layout of the credit inputs into the partitions also
   moved by several ps from one build to the next.
+
+Landed after the trials
+-----------------------
+
+Commit 0555647: the ECO stage takes a single-load hold repair cell off an
+input path with less than 25 ps of setup slack in the flow's view, where
+the endpoint's worst hold slack at FF, less the cell's delay there, keeps
+the 5 ps hold margin. On the top it took ten cells off, among them the
+``HB1xp67`` into ``u_gbn2.intake_flit[133]`` (flow setup there had fallen
+to -34.1 ps after the ECO's own hold repair) and the buffer into
+``u_gbn2.intake_flit[227]``; flow setup +11.6 ps, hold +5.7 ps, no router
+or electrical violation. A sign-off run of the slack check alone on that
+layout (own output folder, commit 0555647's content built in a separate
+build folder) read one miss: func setup at SS -5.2 ps at
+``xbar_rx_credit[0]`` into ``u_port0``, behind an ``HB1xp67`` that cannot
+come off (flow hold slack 17.2 ps at FF); hold +9.7 ps at worst. No whole
+run was made on that layout.

@@ -139,6 +139,7 @@ proc cell_names_on {path} {
   return [lsort -unique $names]
 }
 set removable {}
+set swapped {}
 foreach path [find_timing_paths -path_delay max -slack_max $port_setup_margin -group_path_count 1000 -endpoint_path_count 1 -scenes slow] {
   if {[get_property [get_property $path startpoint] direction] ne "input"} continue
   set endpoint [get_property $path endpoint]
@@ -166,9 +167,30 @@ foreach path [find_timing_paths -path_delay max -slack_max $port_setup_margin -g
         $name [get_full_name $endpoint] [get_property $path slack] $hold $delay]
       lappend removable $name
       set hold [expr {$hold - $delay}]
+    } elseif {[string match HB* [[$inst getMaster] getName]]} {
+      # A delay cell that must stay becomes the faster hold_swap_cell where
+      # the hold slack then still keeps the margin.
+      set master [[$inst getMaster] getName]
+      swap_master $inst $hold_swap_cell
+      set after [get_property [lindex [find_timing_paths -path_delay min -to $endpoint -scenes fast] 0] slack]
+      if {$after > $eco_hold_margin} {
+        puts [format "ECO: %s becomes %s on the path into %s (setup %.1f ps, hold %.1f ps before, %.1f ps after)" \
+          $name $hold_swap_cell [get_full_name $endpoint] [get_property $path slack] $hold $after]
+        lappend swapped $name
+        set hold $after
+      } else {
+        swap_master $inst $master
+      }
     }
   }
 }
+if {[llength $swapped]} {
+  set locked [lmap inst $locked { expr {[$inst getName] in $swapped ? [continue] : $inst} }]
+  foreach name $swapped {
+    [[block] findInst $name] setPlacementStatus PLACED
+  }
+}
+puts "ECO: [llength $swapped] delay cells on input paths made faster"
 if {[llength $removable]} {
   set locked [lmap inst $locked { expr {[$inst getName] in $removable ? [continue] : $inst} }]
   foreach name $removable {

@@ -158,3 +158,39 @@ build folder) read one miss: func setup at SS -5.2 ps at
 ``xbar_rx_credit[0]`` into ``u_port0``, behind an ``HB1xp67`` that cannot
 come off (flow hold slack 17.2 ps at FF); hold +9.7 ps at worst. No whole
 run was made on that layout.
+
+Commit 6a4e544: where such a cell must stay and is a delay cell, it
+becomes a ``BUFx2`` if the endpoint's hold slack at FF still keeps the
+margin. On the top it changed the ``HB1xp67`` into ``u_port0``'s
+``xbar_rx_credit`` pin (flow hold there 18.1 ps before, 13.7 ps after);
+flow setup +14.0 ps, hold +5.7 ps, no router or electrical violation. The
+sign-off's slack check alone on that layout (own output folder, built in a
+separate build folder at that content): PASS, 36 of 36 items, func setup
+at SS +0.9 ps (``xbar_tx_flit[75]`` into ``u_gbn0.intake_flit[75]``), hold
++9.8 ps at shift FF. This is the layout that make builds from commit
+6a4e544; its whole run has not been made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func SS
+     - +0.9
+     - +36.0
+   * - func TT
+     - +117.1
+     - +26.3
+   * - func FF
+     - +202.8
+     - +16.9
+   * - shift SS
+     - +320.5
+     - +20.7
+   * - shift TT
+     - +518.2
+     - +18.9
+   * - shift FF
+     - +626.0
+     - +9.8

@@ -371,3 +371,14 @@ wires estimated from placement, so they are estimates.
      - 0 (drc and routing pass)
      - 8,715 own + 8 SRAM + 4 partitions
      - 65.3% (sign-off)
+   * - 2026-12-21 top with hold cells off short input paths, sign-off slack check alone, PASS
+     - 6a4e544
+     - ananke_pcs
+     - sign-off, slack only (36 of 36)
+     - +0.9 (sign-off; flow +14.0)
+     - 0
+     - +9.8 (sign-off; flow +5.7)
+     - 
+     - 0 router violations, 0 electrical (flow)
+     - 8,714 own + 8 SRAM + 4 partitions
+     - 

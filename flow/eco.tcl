@@ -155,7 +155,6 @@ foreach path [find_timing_paths -path_delay max -slack_max $port_setup_margin -g
     set out [get_pins "$name/[[$out_iterm getMTerm] getName]"]
     set through [find_timing_paths -path_delay min -through $out -scenes fast]
     if {![llength $through]} continue
-    set delay 0.0
     set arrivals {}
     foreach point [get_property [lindex $through 0] points] {
       dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
@@ -184,18 +183,15 @@ foreach path [find_timing_paths -path_delay max -slack_max $port_setup_margin -g
     }
   }
 }
-if {[llength $swapped]} {
-  set locked [lmap inst $locked { expr {[$inst getName] in $swapped ? [continue] : $inst} }]
-  foreach name $swapped {
-    [[block] findInst $name] setPlacementStatus PLACED
-  }
+# Changed and removed cells come off the locked list, so that the
+# legaliser may move the first and nothing touches the second again.
+set changed [concat $swapped $removable]
+set locked [lmap inst $locked { expr {[$inst getName] in $changed ? [continue] : $inst} }]
+foreach name $changed {
+  [[block] findInst $name] setPlacementStatus PLACED
 }
 puts "ECO: [llength $swapped] delay cells on input paths made faster"
 if {[llength $removable]} {
-  set locked [lmap inst $locked { expr {[$inst getName] in $removable ? [continue] : $inst} }]
-  foreach name $removable {
-    [[block] findInst $name] setPlacementStatus PLACED
-  }
   remove_buffers {*}$removable
 }
 puts "ECO: [llength $removable] hold cells taken off input paths"

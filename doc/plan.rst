@@ -413,18 +413,87 @@ most 12 um runs east to west above them. The north band holds each port's
   east, and ``link_check``, ``link_merge`` and the bypass buffer along the
   north edge. The key-equation multipliers are placed as one cluster.
 
-A partition's utilization counts its SRAMs. The first estimate was
-105 x 105 um. At the measured 8,317 um2 of cells, about 600 um2 of scan growth
-and 1,532 um2 of SRAM, 54% gives a 140.4 um square core in a 144.72 um square
-partition. The partitions stand 10.8 um apart, the smallest gap that keeps
-each origin on the 8.64 um pitch of the top's M7 straps, and the trunk channel
-is 10.8 um high. Each channel between two partitions keeps its rows of
-6.48 um outside the partitions' halos, each row with a tap and the rest
-under a placement blockage, so that every row height of the core has a row:
-OpenROAD's placement check stops on a core without one. The north band is 92.9 um high for the 84 um replay SRAMs and
-their halo. The die is 628.56 x 259.20 um, an aspect of 2.4 rather than 2,
-because four partitions of this width set the long side. The outline is fixed
-at RTL freeze from the measured cell area.
+Utilization counts standard cells and SRAMs over the core on the final
+layout, with taps and fill left out. The flow sizes the partition's core
+from the synthesized cells, their scan twins and the growth that the
+routed layouts measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Synthesized cells
+     - 8,360.5 um2
+     - partition floorplan stage
+   * - Scan growth
+     - 612.3 um2
+     - partition floorplan stage
+   * - Growth to the final layout
+     - 1.058
+     - 9,494.4 um2 of final cells in the partition's sixth whole sign-off
+       run (layout of commit cfe5257)
+   * - Final cells, estimated
+     - 9,493.2 um2
+     - (synthesized + scan) x growth
+   * - SRAMs
+     - 1,532.2 um2
+     - 4 x ``fakeregfile_32x46``, 4 x ``fakeregfile_128x64``
+   * - Core needed at 54%
+     - 20,417 um2
+     - (final cells + SRAMs) / 0.54
+
+The top's height is the partition's plus a fixed 114.48 um: the core
+margins (2 x 2.16 um), the port buffer rows (4.32 um), the partition halo
+(2.16 um), the trunk channel (10.8 um) and the north band (92.88 um, an
+84 um replay SRAM with its halo and a step of rows on both sides). Its width
+is four partitions at a pitch of the partition's width plus at least
+4.32 um, rounded up to the 8.64 um M7 strap pitch, with 8.64 um side
+margins. The flow tries every core width on the 2.16 um outline step,
+rounds the core height to the step nearest the needed area, and keeps the
+width that brings the top nearest 2:1, then the one nearest 54%
+(``flow/rx_port/floorplan.tcl``, with the top's bands in
+``flow/common/outline.tcl``). The result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core (um)
+     - Die (um)
+     - Die area (um2)
+     - Aspect
+   * - ``rx_port``
+     - 125.28 x 162.00
+     - 129.60 x 166.32
+     - 21,555
+     - 1.28 (tall)
+   * - ``ananke_pcs``
+     - 557.28 x 276.48
+     - 561.60 x 280.80
+     - 157,697
+     - 2.00
+
+The partition's final utilization is estimated at 54.3% and read 54.28%
+on the first routed partition of this outline, and 53.16% at placement.
+CI's floorplan check holds the placed layout to the final target through
+the measured growth from placement to the final layout (1.023, 9,277.6 um2
+placed against 9,494.4 um2 final on the layout of commit cfe5257): the
+projected final figure must lie within half a point of 54%, so the placed
+bar is about 53.0%, not 54% less a point. The same check reads the top's
+floorplan for its aspect (2:1 within 0.1) and its channels.
+
+The partitions stand 8.64 um apart, the smallest gap that keeps each
+origin on the 8.64 um pitch of the top's M7 straps. Each channel between
+two partitions keeps its rows of 4.32 um outside the partitions' halos,
+each row with a tap and the rest under a placement blockage, so that every
+row height of the core has a row: OpenROAD's placement check stops on a
+core without one. The narrower partition shortens each port's north band
+column to 138.24 um (port 0's to 118.8 um beside the register slave's
+zone), which still holds the transmitter between its two replay SRAMs, and
+each port's 258 crossbar and TX PCS pins still find M7 tracks clear of the
+supply straps within the partition's width.
 
 Power
 -----

@@ -20,6 +20,8 @@ def read_settings(paths):
             value = match.group(2).split("#")[0].strip()
             if value.startswith("{") and value.endswith("}"):
                 value = value[1:-1]
+            if value.startswith("$") and value[1:] in settings:
+                value = settings[value[1:]]
             settings[match.group(1)] = value
     return settings
 
@@ -126,28 +128,82 @@ def macro_box(layout, sizes, name):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def check_utilization(layout, sizes, settings, faults):
+def core_box(layout, settings):
     margin = float(settings["core_margin"])
-    core = (layout.die[0] + margin, layout.die[1] + margin, layout.die[2] - margin, layout.die[3] - margin)
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = 0.0
+    return (layout.die[0] + margin, layout.die[1] + margin, layout.die[2] - margin, layout.die[3] - margin)
+
+
+def used_area(layout, sizes, settings):
+    # Standard cells and SRAMs; taps and fill are left out, as in the
+    # sign-off's cell area.
+    cells = 0.0
+    srams = 0.0
+    physical = [settings["tap_cell"]] + settings["fill_cells"].split()
     for component in layout.components.values():
+        if component["master"] in physical:
+            continue
         width, height = sizes[component["master"]]
-        used += width * height
-    utilization = used / core_area
+        if component["master"].startswith("fake"):
+            srams += width * height
+        else:
+            cells += width * height
+    return cells, srams
+
+
+def check_utilization(layout, sizes, settings, stage, faults):
+    core = core_box(layout, settings)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cells, srams = used_area(layout, sizes, settings)
     target = float(settings["utilization"])
-    ceiling = float(settings["utilization_ceiling"])
-    print("utilization: %.1f%% of a %.2f x %.2f um core (floorplan target %.1f%%, ceiling %.1f%%)"
-          % (100 * utilization, core[2] - core[0], core[3] - core[1], 100 * target, 100 * ceiling))
-    if utilization < target - 0.01:
-        faults.append("utilization %.1f%% is below the target %.1f%%: the outline is too large"
-                      % (100 * utilization, 100 * target))
-    if utilization > ceiling:
-        faults.append("utilization %.1f%% is over the ceiling %.1f%%" % (100 * utilization, 100 * ceiling))
-    aspect = (core[3] - core[1]) / (core[2] - core[0])
-    if abs(aspect - float(settings["aspect_ratio"])) > 0.05:
-        faults.append("core aspect ratio %.2f differs from %s" % (aspect, settings["aspect_ratio"]))
+    tolerance = float(settings["utilization_tolerance"])
+    utilization = (cells + srams) / core_area
+    if stage == "place":
+        # The final layout's cells follow from the placed ones by the growth
+        # that the flow measured between the two.
+        growth = float(settings["placed_growth"])
+        final = (cells * growth + srams) / core_area
+        bar = ((target * core_area - srams) / growth + srams) / core_area
+        print("utilization: placed %.2f%% of a %.2f x %.2f um core (bar %.2f%% for %.1f%% final at growth %.3f), final %.2f%% projected"
+              % (100 * utilization, core[2] - core[0], core[3] - core[1], 100 * bar, 100 * target, growth, 100 * final))
+        ceiling = float(settings["utilization_ceiling"])
+        if utilization > ceiling:
+            faults.append("placed utilization %.1f%% is over the ceiling %.1f%%" % (100 * utilization, 100 * ceiling))
+    else:
+        final = utilization
+        print("utilization: final %.2f%% of a %.2f x %.2f um core (target %.1f%%)"
+              % (100 * final, core[2] - core[0], core[3] - core[1], 100 * target))
+    if abs(final - target) > tolerance:
+        faults.append("final utilization %.2f%% is more than %.1f points from %.1f%%"
+                      % (100 * final, 100 * tolerance, 100 * target))
     return core
+
+
+def check_top(path, sizes, settings, faults):
+    # The top's outline: its aspect, its partitions in one row along the
+    # south edge and the channels between them.
+    layout = Layout(path)
+    width = layout.die[2] - layout.die[0]
+    height = layout.die[3] - layout.die[1]
+    aspect = width / height
+    target = float(settings["top_aspect"])
+    print("top: die %.2f x %.2f um (%.0f um2), aspect %.2f (target %.2f)" % (width, height, width * height, aspect, target))
+    if abs(aspect - target) > float(settings["top_aspect_tolerance"]):
+        faults.append("top aspect %.2f is more than %s from %.2f" % (aspect, settings["top_aspect_tolerance"], target))
+    partitions = sorted((c["x"], name) for name, c in layout.components.items() if c["master"] == settings["partition_master"])
+    if len(partitions) != int(settings["partition_count"]):
+        faults.append("the top holds %d partitions, not %s" % (len(partitions), settings["partition_count"]))
+        return
+    partition_width = sizes[settings["partition_master"]][0]
+    channels = [right[0] - left[0] - partition_width for left, right in zip(partitions, partitions[1:])]
+    rows = {layout.components[name]["y"] for _, name in partitions}
+    if len(rows) != 1:
+        faults.append("the partitions stand at %d heights" % len(rows))
+    for channel in channels:
+        if channel < float(settings["channel_min"]) - EPSILON or channel > float(settings["channel_max"]) + EPSILON:
+            faults.append("a channel of %.2f um lies outside %s to %s um" % (channel, settings["channel_min"], settings["channel_max"]))
+    if max(channels) - min(channels) > EPSILON:
+        faults.append("channels differ: %s" % ", ".join("%.2f" % c for c in channels))
+    print("top: %d partitions of %.2f um, channels %s um" % (len(partitions), partition_width, ", ".join("%.2f" % c for c in channels)))
 
 
 def check_halos(layout, sizes, settings, faults):
@@ -402,25 +458,31 @@ def check_layers(layout, settings, faults):
 
 # A copy of place.def with rx_lane_data[5] moved to the north edge and one
 # SRAM's HALO dropped fails here on both, and a copy with one SI connection
-# cut fails on the broken chain and the flops behind the cut.
+# cut fails on the broken chain and the flops behind the cut. A top
+# floorplan built from a square partition fails on its aspect.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--stage", choices=("place", "final"), default="place")
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--top-def")
+    parser.add_argument("--top-settings", nargs="+")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     sizes, outputs = read_lef(args.lef)
     layout = Layout(args.def_file)
     faults = []
-    core = check_utilization(layout, sizes, settings, faults)
+    core = check_utilization(layout, sizes, settings, args.stage, faults)
     macros = check_halos(layout, sizes, settings, faults)
     check_orientation(layout, sizes, settings, macros, core, faults)
     check_pins(layout, outputs, settings, core, faults)
     check_scan(layout, settings, faults)
     check_scan_enable(layout, settings, faults)
     check_layers(layout, settings, faults)
+    if args.top_def:
+        check_top(args.top_def, sizes, read_settings(args.top_settings), faults)
     for fault in faults:
         print("FAIL: %s" % fault)
     if faults:

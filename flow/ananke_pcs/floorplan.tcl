@@ -9,15 +9,14 @@ if {[llength $partitions] != $partition_count} {
   error "expected $partition_count $partition_master instances, found [llength $partitions]"
 }
 lassign [macro_size [lindex $partitions 0]] partition_width partition_height
-set partition_pitch [expr {$partition_grid * ceil(($partition_width + $channel_min) / $partition_grid)}]
-set channel [expr {$partition_pitch - $partition_width}]
+lassign [top_outline $partition_width $partition_height] die_width die_height partition_pitch channel
 if {$channel > $channel_max} {
   error [format "channel of %.2f um between partitions is over %.2f um" $channel $channel_max]
 }
 
 set replay_srams [instances_of $replay_master]
 lassign [macro_size [lindex $replay_srams 0]] sram_width sram_height
-set north_band [expr {$floorplan_step * ceil(($sram_height + 2 * ($sram_halo + $floorplan_step)) / $floorplan_step)}]
+set north_band [north_band_height]
 
 set partition_bottom [expr {$core_margin + $south_rows + $partition_halo}]
 set partition_top [expr {$partition_bottom + $partition_height}]
@@ -26,13 +25,15 @@ set trunk_top [expr {$trunk_bottom + $trunk_channel}]
 set core_left $core_margin
 set core_bottom $core_margin
 set core_top [expr {$trunk_top + $north_band}]
-set core_right [expr {2 * $side_margin + ($partition_count - 1) * $partition_pitch + $partition_width - $core_margin}]
-set die_width [expr {$core_right + $core_margin}]
-set die_height [expr {$core_top + $core_margin}]
+set core_right [expr {$die_width - $core_margin}]
+if {abs($core_top + $core_margin - $die_height) > 1e-6} {
+  error "the bands add up to [expr {$core_top + $core_margin}] um, not the outline's $die_height um"
+}
 
 puts [format "Floorplan: partitions %.2f x %.2f um, channels %.2f um, trunk channel %.2f um, north band %.2f um" \
   $partition_width $partition_height $channel $trunk_channel $north_band]
-puts [format "Floorplan: die %.2f x %.2f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "Floorplan: die %.2f x %.2f um, %.0f um2, aspect %.2f (target %.2f)" $die_width $die_height \
+  [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] $top_aspect]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -17,15 +17,43 @@ foreach inst [[block] getInsts] {
     set scan_growth [expr {$scan_growth + [microns [$twin_master getWidth]] * [microns [$twin_master getHeight]] - $area}]
   }
 }
-set needed [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-set core_width [expr {$floorplan_step * ceil(sqrt($needed / $aspect_ratio) / $floorplan_step)}]
-set core_height [expr {$floorplan_step * ceil($aspect_ratio * $core_width / $floorplan_step)}]
+# The core holds the cells that the final layout will have (the measured
+# growth over the synthesized cells and their scan twins) and the SRAMs at
+# the target utilization. Of the core widths on the outline step whose
+# height then rounds to the nearest step, the one that gives the top the
+# aspect closest to its target is taken; between equals, the one nearest
+# the target utilization.
+set final_cells [expr {($cell_area + $scan_growth) * $cell_growth}]
+set needed [expr {($final_cells + $macro_area) / $utilization}]
+set best {}
+for {set steps [expr {int(sqrt($needed / 2.0) / $floorplan_step)}]} {$steps * $floorplan_step <= sqrt(2.0 * $needed)} {incr steps} {
+  set width [expr {$steps * $floorplan_step}]
+  set height [expr {$floorplan_step * round($needed / $width / $floorplan_step)}]
+  lassign [top_outline [expr {$width + 2 * $core_margin}] [expr {$height + 2 * $core_margin}]] top_width top_height
+  set aspect_miss [expr {abs($top_width / $top_height - $top_aspect)}]
+  set utilization_miss [expr {abs(($final_cells + $macro_area) / ($width * $height) - $utilization)}]
+  set score [list [format %.3f $aspect_miss] $utilization_miss]
+  if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
+      ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
+    set best [list {*}$score $width $height $top_width $top_height]
+  }
+}
+lassign $best aspect_miss utilization_miss core_width core_height top_width top_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set final_utilization [expr {($final_cells + $macro_area) / ($core_width * $core_height)}]
+if {abs($final_utilization - $utilization) > $utilization_tolerance} {
+  error [format "no outline on the %.2f um step gives %.1f%% within %.1f points" $floorplan_step \
+    [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+}
 puts [format "Floorplan: cells %.1f um2, scan growth %.1f um2, SRAMs %.1f um2" $cell_area $scan_growth $macro_area]
-puts [format "Floorplan: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%% (target %.1f%%)" \
-  $core_width $core_height $die_width $die_height \
-  [expr {100 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}] [expr {100 * $utilization}]]
+puts [format "Floorplan: final cells estimated at %.1f um2 (growth %.3f), core needed %.1f um2 at %.1f%%" \
+  $final_cells $cell_growth $needed [expr {100 * $utilization}]]
+puts [format "Floorplan: core %.2f x %.2f um, die %.2f x %.2f um (%.1f um2), final utilization %.1f%% estimated, placed %.1f%% expected" \
+  $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] [expr {100 * $final_utilization}] \
+  [expr {100 * ($final_cells / $placed_growth + $macro_area) / ($core_width * $core_height)}]]
+puts [format "Floorplan: top %.2f x %.2f um, aspect %.2f (target %.2f)" $top_width $top_height \
+  [expr {$top_width / $top_height}] $top_aspect]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,16 +1,30 @@
 set design rx_port
 
 # FLOORPLAN
-# Synthesized cells, their scan growth and the SRAMs fill this share of the core.
+# Standard cells and SRAMs fill this share of the core on the final layout
+# (fill and taps aside).
 set utilization 0.54
+# The final layout's standard cells against the synthesized cells with
+# their scan twins: 9,494.4 um2 (the partition's sixth whole sign-off run,
+# layout of commit cfe5257) over 8,360.5 um2 of cells and 612.3 um2 of scan
+# growth at that layout's floorplan. The tree, timing repair, hold cells and
+# port buffers make up the difference.
+set cell_growth 1.058
+# The final layout's standard cells against those at the end of placement
+# (9,277.6 um2 on the same layout): what CI's placed check allows for.
+set placed_growth 1.023
+# The final utilization may stand this far either side of the target.
+set utilization_tolerance 0.005
 # Taps, port buffers, the scan_en tree and repair may add this much by the
 # end of placement.
 set utilization_ceiling 0.60
-set aspect_ratio 1.0
 # Outline, margin and SRAM origins step in 2.16 um: eight rows and 45 M4
 # tracks, so that rows, taps and the SRAMs' M4 pins stay on the same grid.
-set floorplan_step 2.16
-set core_margin 2.16
+# The partition's width and height are chosen so that the top comes out at
+# its aspect (flow/common/outline.tcl).
+source flow/common/outline.tcl
+set floorplan_step $outline_step
+set core_margin $outline_margin
 set site asap7sc7p5t
 
 # SRAMS

@@ -11,7 +11,7 @@ include tools/flow.mk
 -include model/model.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci-flow floorplan-check
+.PHONY: FORCE ci-flow floorplan-check final-floorplan-check
 FORCE:
 
 # SOURCES
@@ -35,6 +35,10 @@ ananke_pcs_RESETS := core_rst_n cfg_rst_n $(subst clk,rst_n,$(call LANE_CLOCKS,1
 VIEW_DIR := $(BUILD)/ananke_pcs/abstract
 ananke_pcs_VIEWS := $(VIEW_DIR)/rx_port.lef $(foreach corner,slow typical fast,$(VIEW_DIR)/rx_port_$(corner).lib) $(VIEW_DIR)/rx_port_slow.arrival.tcl
 ananke_pcs_BLOCK_LAYOUTS := $(BUILD)/rx_port/final.gds
+
+# Timing models of the hardened blocks at a corner
+rx_port_BLOCK_LIBS =
+ananke_pcs_BLOCK_LIBS = $(VIEW_DIR)/rx_port_$(1).lib
 
 # CLOCK REPORTS
 # The partition's from its own database. The top's arrivals are flat, one
@@ -129,23 +133,30 @@ $(BUILD)/$(1)/global_route.stamp: $(BUILD)/$(1)/cts.odb FORCE
 $(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.stamp
 	$$(call run_layout,$(1),global_route,$(BUILD)/$(1)/global_route.log)
 
+# The routed wires are extracted as the sign-off extracts them, and the port
+# budgets are read again on them, one corner in a session.
 $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/global_route.odb FORCE
-	$$(call stamp,$$@,$$< flow/route.tcl $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl,$$(THREADS))
+	$$(call stamp,$$@,$$< flow/route.tcl flow/extract.tcl flow/budgets.tcl $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl $$($(1)_CONSTRAINTS),$$(THREADS))
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call run_layout,$(1),route,$(BUILD)/$(1)/route.log)
+	BUDGET_STAGE=route BUDGET_CORNER=slow BUDGET_BLOCK_LIBS='$$(call $(1)_BLOCK_LIBS,slow)' \
+	  $$(call run_layout,$(1),budgets,$(BUILD)/$(1)/budgets_slow.log)
+	BUDGET_STAGE=route BUDGET_CORNER=fast BUDGET_BLOCK_LIBS='$$(call $(1)_BLOCK_LIBS,fast)' \
+	  $$(call run_layout,$(1),budgets,$(BUILD)/$(1)/budgets_fast.log)
+	cat $(BUILD)/$(1)/route.slow.sdc $(BUILD)/$(1)/route.fast.sdc > $(BUILD)/$(1)/route.sdc
 
 # The ECO stage repairs, on the routed database, what extraction of its
 # wires shows, and routes the touched nets again.
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb FORCE
-	$$(call stamp,$$@,$$< flow/eco.tcl $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl $$($(1)_VIEWS),$$(THREADS))
+	$$(call stamp,$$@,$$< flow/eco.tcl flow/extract.tcl $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl $$($(1)_VIEWS),$$(THREADS))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	$$(call run_layout,$(1),eco,$(BUILD)/$(1)/eco.log)
 
 # A hardened block's merged layout stands in for its abstract in the GDS.
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/$$($(1)_FINAL_SOURCE).odb $$($(1)_BLOCK_LAYOUTS) FORCE
-	$$(call stamp,$$@,$$< flow/final.tcl scripts/gds_merge.py $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl $$($(1)_VIEWS) $$($(1)_BLOCK_LAYOUTS),$$(CELL_GDS) $$(KLAYOUT_TECH) $$(THREADS))
+	$$(call stamp,$$@,$$< flow/final.tcl flow/extract.tcl scripts/gds_merge.py $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl $$($(1)_VIEWS) $$($(1)_BLOCK_LAYOUTS),$$(CELL_GDS) $$(KLAYOUT_TECH) $$(THREADS))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
 	FINAL_SOURCE=$$($(1)_FINAL_SOURCE) $$(call run_layout,$(1),final,$(BUILD)/$(1)/final.log)
@@ -179,6 +190,30 @@ final-picture-$(1): $(BUILD)/$(1)/final.png
 clock-report-$(1): $(BUILD)/$(1)/clock_report.txt
 endef
 $(foreach block,$(BACK_END_BLOCKS),$(eval $(call back_end_rules,$(block))))
+
+# FINAL TIMING BY MODE
+# Each mode at each corner in a session of its own, on the final layout's
+# extracted wires, in OpenROAD, so that the figures compare with the
+# sign-off's.
+TIMING_THREADS := 2
+TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+
+define timing_rules
+$(BUILD)/$(1)/timing/%.txt: $(BUILD)/$(1)/final.odb flow/mode_timing.tcl $$($(1)_CONSTRAINTS)
+	@mkdir -p $(BUILD)/$(1)/timing
+	BLOCK_DIR=$(BUILD)/$(1) SDC_HELPER_DIR=$(SDC_HELPER_DIR) TIMING_THREADS=$(TIMING_THREADS) \
+	  TIMING_MODE=$$(firstword $$(subst _, ,$$*)) TIMING_CORNER=$$(lastword $$(subst _, ,$$*)) \
+	  TIMING_SDC=constraints/$(1)/$$(firstword $$(subst _, ,$$*)).sdc \
+	  TIMING_BLOCK_LEFS='$$(filter %.lef,$$($(1)_VIEWS))' \
+	  TIMING_BLOCK_LIBS='$$(call $(1)_BLOCK_LIBS,$$(lastword $$(subst _, ,$$*)))' \
+	  $(OPENROAD) -no_init -no_splash -exit flow/mode_timing.tcl > $(BUILD)/$(1)/timing/$$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/timing/$$*.log; exit 1; }
+
+.PHONY: timing-$(1)
+timing-$(1): $$(addprefix $(BUILD)/$(1)/timing/,$$(addsuffix .txt,$$(TIMING_RUNS)))
+	@cat $$^; ! grep -q misses $$^
+endef
+$(foreach block,$(BACK_END_BLOCKS),$(eval $(call timing_rules,$(block))))
 
 # PARTITION VIEWS AT THE TOP
 # The abstract and one timing model per corner, each corner in a session of
@@ -244,9 +279,18 @@ signoff/%.sources.toml: $(BUILD)/%/floorplan.odb
 power-sources: $(foreach block,$(BLOCKS),signoff/$(block).sources.toml)
 
 # CHECKS
-floorplan-check: $(BUILD)/rx_port/place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/rx_port/place.def --settings flow/rx_port/setup.tcl \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+# The partition's placed layout (utilization projected to the final layout by
+# the measured growth) with the top's floorplan, and the partition's final
+# layout on its own.
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/common/outline.tcl flow/rx_port/setup.tcl \
+  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(VIEW_DIR)/rx_port.lef
+
+floorplan-check: $(BUILD)/rx_port/place.odb $(BUILD)/ananke_pcs/floorplan.odb
+	$(FLOORPLAN_CHECK) --def $(BUILD)/rx_port/place.def --top-def $(BUILD)/ananke_pcs/floorplan.def \
+	  --top-settings flow/common/outline.tcl flow/ananke_pcs/setup.tcl
+
+final-floorplan-check: $(BUILD)/rx_port/final.odb
+	$(FLOORPLAN_CHECK) --stage final --def $(BUILD)/rx_port/final.def
 
 ci-flow: place-rx_port floorplan-check
 
@@ -346,7 +390,8 @@ ci-early: place-rx_port synth-ananke_pcs views-ananke_pcs
 # the sign-off command on the partition and on the top, whose levels check
 # reads the partition's run. make -k goes on past a failed check, so that
 # every result is seen in one run.
-OWN_CHECKS := clock-report-rx_port clock-report-ananke_pcs flat-timing floorplan-check \
+OWN_CHECKS := clock-report-rx_port clock-report-ananke_pcs flat-timing floorplan-check final-floorplan-check \
+  timing-rx_port timing-ananke_pcs \
   scan-shift-rx_port scan-shift-ananke_pcs reset-four-state
 
 .PHONY: signoff own-checks signoff-rx_port signoff-ananke_pcs

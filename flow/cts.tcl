@@ -30,6 +30,7 @@ if {[flavour_share SL] > $slvt_share_limit - 0.01} {
   repair_timing -hold -hold_margin $hold_margin
 }
 
+join_regions
 detailed_placement
 check_placement
 

@@ -1,23 +1,18 @@
-source flow/common/corners.tcl
+source flow/common/scenes.tcl
 source flow/common/query.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/common/clock.tcl
+source flow/common/parasitics.tcl
 source flow/$env(BLOCK)/setup.tcl
 
 read_db $env(BLOCK_DIR)/route.odb
-read_sdc $env(BLOCK_DIR)/cts.sdc
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # EXTRACTED TIMING
-# The last misses show only on the routed wires, so they are read from the
-# same extraction as the final stage's.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $env(BLOCK_DIR)/eco_before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $env(BLOCK_DIR)/eco_before.spef
-}
+# The last misses show only on the routed wires, with the port budgets read
+# again on them.
+define_routed_scenes route route
 report_stage eco_before
 
 # STARTING POINT
@@ -110,6 +105,7 @@ for {set round 1} {$round <= 3} {incr round} {
       incr wire_buffers
     }
   }
+  join_regions
   detailed_placement
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 }
@@ -195,6 +191,7 @@ if {[llength $removable]} {
   remove_buffers {*}$removable
 }
 puts "ECO: [llength $removable] hold cells taken off input paths"
+join_regions
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -247,11 +244,8 @@ foreach line [split [read $report] "\n"] {
 close $report
 puts "ECO: $markers router violations"
 
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $env(BLOCK_DIR)/eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $env(BLOCK_DIR)/eco.spef
-}
+extract_routed eco
+define_routed_scenes route eco 0
 report_stage eco
 
 # ELECTRICAL LIMITS

@@ -1,19 +1,15 @@
-source flow/common/corners.tcl
+source flow/common/scenes.tcl
 source flow/common/query.tcl
 source flow/common/reports.tcl
+source flow/common/parasitics.tcl
 source flow/$env(BLOCK)/setup.tcl
 
 read_db $env(BLOCK_DIR)/$env(FINAL_SOURCE).odb
-read_sdc $env(BLOCK_DIR)/cts.sdc
 
 # PARASITICS
-# The platform has one set of extraction rules, used at both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $env(BLOCK_DIR)/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $env(BLOCK_DIR)/final.spef
-}
+save_stage final
+extract_routed final
+define_routed_scenes route final
 
 # TIMING
 report_stage final
@@ -22,6 +18,5 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -scenes fast > $env(BLOCK_DIR)/final.hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# DATABASE AND NETLIST
-save_stage final
+# NETLIST
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $env(BLOCK_DIR)/final.v

@@ -45,6 +45,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+join_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $env(BLOCK_DIR)/global_route.congestion.rpt
 check_placement

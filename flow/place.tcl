@@ -34,9 +34,11 @@ repair_design
 
 # PLACEMENT WITH THE CHAINS
 global_placement -timing_driven -incremental -density $place_density
+join_regions
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+join_regions
 detailed_placement
 check_placement
 

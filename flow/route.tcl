@@ -2,6 +2,7 @@ source flow/common/corners.tcl
 source flow/common/query.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/common/parasitics.tcl
 source flow/$env(BLOCK)/setup.tcl
 
 read_db $env(BLOCK_DIR)/global_route.odb
@@ -35,9 +36,10 @@ foreach line [split [read $report] "\n"] {
 close $report
 puts "Route: $markers router violations"
 
-estimate_parasitics -global_routing
-report_stage route
 save_stage route
+extract_routed route
+read_parasitics route
+report_stage route
 if {$markers > 0} {
   error "$markers router violations, see $env(BLOCK_DIR)/route.drc.rpt"
 }

@@ -12,12 +12,12 @@ CORE_CFG_SKEW_CAP = 100.0
 PARTITION_SKEW_CAP = 100.0
 
 # The top's share up to the partition's pins, the latest port of the routed
-# and extracted top read flat (clock trunk plan, sections Measured, CFG_CLK
-# and Lane clocks).
+# and extracted 561.60 x 280.80 um top (run record ananke_pcs outline at
+# 2:1; the lane figure from the clock trunk plan, section Lane clocks).
 LATE_DERATE = 1.05
-TOP_CORE_DERATED = 261.2
+TOP_CORE_DERATED = 278.3
 TOP_CORE_RAW = TOP_CORE_DERATED / LATE_DERATE
-TOP_CFG_DERATED = 417.5
+TOP_CFG_DERATED = 415.6
 TOP_LANE_DERATED = 5.7
 
 # Revised budget of the clock trunk plan, section Latency budget, raw at SS

@@ -6,15 +6,16 @@ set cfg_period 1777.778
 set lane_period 1241.1
 set scan_period 4000.0
 set neighbour_latency 560.0
-set trunk_latency 261.2
+set trunk_latency 278.3
 # The top's share of the crossbar budget: about 100 um of wire and two
 # buffers between our north pins and the die's north pins (SS, derated).
 set top_crossbar_share 120.0
 
 # The crossbar's registers sit at the 560 ps cap from the top's clock pin,
-# and the top's trunk takes 261.2 ps of that to reach our core_clk pin (SS,
-# derated, the latest port of the routed top, clock trunk plan). Both trees scale with the corner as our own
-# does, so the lead is scaled by our tree's ratio to SS: 0.645 at FF, as
+# and the top's trunk takes 278.3 ps of that to reach our core_clk pin (SS,
+# derated, port 0, the latest of the routed 561.60 x 280.80 um top, run
+# record ananke_pcs outline at 2:1). Both trees scale with the corner as our
+# own does, so the lead is scaled by our tree's ratio to SS: 0.645 at FF, as
 # measured on the routed partition, and 0.80 at TT, taken between them.
 # The flow reads these constraints at the slow corner.
 proc corner_scale {} {

@@ -22,16 +22,6 @@ foreach item [concat $partition_pins $tap_gates $intake_buffers] {
 # that a level buffer follows the leaves that it drives, and joins the group
 # of the region that it lands in; the legaliser then finds each a free site
 # near that point.
-proc region_group_at {x y} {
-  foreach region [[block] getRegions] {
-    foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        return [lindex [$region getGroups] 0]
-      }
-    }
-  }
-  return NULL
-}
 proc tree_buffer_height {inst heights} {
   upvar $heights known
   set name [$inst getName]

@@ -5,38 +5,32 @@ set design ananke_pcs
 # corners takes each corner's own model, since the slow one would give hold
 # at FF the slow clock-to-output.
 set partition_master rx_port
-read_lef $env(BLOCK_DIR)/abstract/rx_port.lef
-if {[sta::multi_corner]} {
-  read_liberty -corner slow $env(BLOCK_DIR)/abstract/rx_port_slow.lib
-  read_liberty -corner fast $env(BLOCK_DIR)/abstract/rx_port_fast.lib
+set block_lefs [list $env(BLOCK_DIR)/abstract/rx_port.lef]
+set block_libs [dict create slow $env(BLOCK_DIR)/abstract/rx_port_slow.lib fast $env(BLOCK_DIR)/abstract/rx_port_fast.lib]
+read_lef [lindex $block_lefs 0]
+if {[info exists scene_corners]} {
+  foreach corner $scene_corners {
+    read_liberty [dict get $block_libs $corner]
+  }
+} elseif {[sta::multi_corner]} {
+  read_liberty -corner slow [dict get $block_libs slow]
+  read_liberty -corner fast [dict get $block_libs fast]
 } else {
-  read_liberty $env(BLOCK_DIR)/abstract/rx_port_slow.lib
+  read_liberty [dict get $block_libs slow]
 }
 
 # FLOORPLAN
 # Outline, bands and macro origins step in 2.16 um, eight rows and 45 M4
 # tracks, as in the partition.
-set floorplan_step 2.16
-set core_margin 2.16
+source flow/common/outline.tcl
+set floorplan_step $outline_step
+set core_margin $outline_margin
 set site asap7sc7p5t
-set partition_count 4
-# Partitions start on multiples of the M7 strap pitch, so that each is fed
-# where its own power runs expect the top's straps.
-set partition_grid 8.64
-set partition_halo 2.16
-# A channel carries the next partition's scan and test wires to its west edge.
-set channel_min 4.32
-set channel_max 12.0
-# Rows under the partitions for the lane and TX PCS port buffers.
-set south_rows 4.32
-set trunk_channel 10.8
-set side_margin 8.64
 # axi_slave and clock_ctrl west of port 0's replay SRAMs
 set west_zone 21.6
 
 # REPLAY SRAMS
-set replay_master fakeram_256x128
-set sram_halo 2.16
+set sram_halo $replay_halo
 set macro_orients {R0 MY}
 
 # TAPS

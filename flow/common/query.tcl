@@ -169,3 +169,37 @@ proc place_at_pin {inst port} {
   }
   place_in_row $inst [microns $x] [microns [lindex $nearest 1]]
 }
+
+# REGIONS
+proc region_group_at {x y} {
+  foreach region [[block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  return NULL
+}
+
+# The legaliser keeps a cell out of an inclusive region unless the cell is
+# in the region's group, so the buffers that repair puts beside a
+# transmitter's cells would land at the region's edge, away from their
+# nets. Each new cell that stands in a region joins its group before
+# legalisation.
+proc join_regions {} {
+  if {![llength [[block] getRegions]]} {
+    return
+  }
+  set joined 0
+  foreach inst [[block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set group [region_group_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$group ne "NULL"} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "Regions: $joined cells joined the group of the region they stand in"
+}

@@ -1,0 +1,45 @@
+set timing_mode $env(TIMING_MODE)
+set timing_corner $env(TIMING_CORNER)
+
+# ONE MODE AT ONE CORNER
+# The final layout with its extracted wires and the mode's own constraints,
+# as the sign-off times it: one corner in a session, and the constraints
+# read after the wires, so that the port budgets count from the routed mean
+# clock arrival at that corner. It runs in OpenROAD, whose timer the
+# sign-off uses: on the routed partition the layout tool's timer read an
+# output 12.5 ps worse than OpenROAD's on the same wires and constraints,
+# because it takes another arrival of a port delay's reference pin.
+read_lef $env(TECH_LEF)
+foreach lef [concat $env(CELL_LEFS) $env(SRAM_LEFS) $env(TIMING_BLOCK_LEFS)] {
+  read_lef $lef
+}
+read_def $env(BLOCK_DIR)/final.def
+set cell_libs [dict get [list slow $env(SLOW_CELL_LIBS) typical $env(TYPICAL_CELL_LIBS) fast $env(FAST_CELL_LIBS)] $timing_corner]
+foreach lib [concat $cell_libs $env(SRAM_LIBS) $env(TIMING_BLOCK_LIBS)] {
+  read_liberty $lib
+}
+set_thread_count $env(TIMING_THREADS)
+read_spef $env(BLOCK_DIR)/final.spef
+set ::SIGNOFF_ROLE $timing_corner
+set ::clock_tree_built 1
+read_sdc $env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+
+# REPORTS
+set report $env(BLOCK_DIR)/timing/${timing_mode}_$timing_corner
+write_sdc $report.sdc
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $report.setup.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $report.hold.txt
+set mean_clock [expr {$timing_mode eq "shift" ? "SCAN_CLK" : "CORE_CLK"}]
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set figures [format "Timing: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %s mean arrival %.1f ps" \
+  $timing_mode $timing_corner $setup [sta::total_negative_slack -max] $hold [sta::total_negative_slack -min] $mean_clock \
+  [mean_clock_arrival $mean_clock]]
+puts $figures
+if {$setup < 0 || $hold < 0} {
+  append figures "\nTiming: $timing_mode $timing_corner misses"
+}
+set file [open $report.txt w]
+puts $file $figures
+close $file

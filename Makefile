@@ -361,6 +361,33 @@ reset-four-state: $(CELL_MODELS) $(BUILD)/rx_port/$(RESET_STAGE).odb
 	  grep -q '^Reset four-state: pass' $(RESET_DIR)/$$run.log || { echo "$$run: FAIL (log $(RESET_DIR)/$$run.log)"; status=1; }; \
 	done; exit $$status
 
+# LANE FIFO WRITE CLOCK
+# The lane FIFO bench drives the memory's pins as timing lets them move and
+# runs on the RTL and on a copy with the write clock inverted, the top's
+# surviving mutant at sram_32x46_2clk.sv:13. It must pass on the first and
+# fail with read mismatches on the second, at three write clock phases.
+LANE_FIFO_DIR := $(SIM_DIR)/lane_fifo
+LANE_FIFO_PHASES := 13 37 77
+
+.PHONY: lane-fifo-mutant
+lane-fifo-mutant:
+	@mkdir -p $(LANE_FIFO_DIR)/mutant
+	sed 's/(write_clk)/(~write_clk)/' rtl/sram_32x46_2clk.sv > $(LANE_FIFO_DIR)/mutant/sram_32x46_2clk.sv
+	test "$$(diff rtl/sram_32x46_2clk.sv $(LANE_FIFO_DIR)/mutant/sram_32x46_2clk.sv | grep -c '^>')" = 1
+	grep -q '^ *\.wclk *(~write_clk)' $(LANE_FIFO_DIR)/mutant/sram_32x46_2clk.sv
+	printf '%s\n' sim/macros/fakeregfile_32x46.sv rtl/sram_32x46_2clk.sv tests/unit/lane_fifo_tb.sv > $(LANE_FIFO_DIR)/rtl.f
+	printf '%s\n' sim/macros/fakeregfile_32x46.sv $(LANE_FIFO_DIR)/mutant/sram_32x46_2clk.sv tests/unit/lane_fifo_tb.sv \
+	  > $(LANE_FIFO_DIR)/mutant.f
+	@status=0; for phase in $(LANE_FIFO_PHASES); do \
+	  $(call run_simulation,$(LANE_FIFO_DIR)/rtl.f,lane_fifo_tb,1) +phase=$$phase > $(LANE_FIFO_DIR)/rtl_$$phase.log 2>&1; \
+	  if tail -1 $(LANE_FIFO_DIR)/rtl_$$phase.log | grep -q '^BENCH PASS'; then echo "RTL, phase $$phase%: pass"; \
+	  else echo "RTL, phase $$phase%: FAIL (log $(LANE_FIFO_DIR)/rtl_$$phase.log)"; status=1; fi; \
+	  $(call run_simulation,$(LANE_FIFO_DIR)/mutant.f,lane_fifo_tb,1) +phase=$$phase > $(LANE_FIFO_DIR)/mutant_$$phase.log 2>&1; \
+	  if tail -1 $(LANE_FIFO_DIR)/mutant_$$phase.log | grep -q '^BENCH FAIL' && grep -q '^ERROR at .* read ' $(LANE_FIFO_DIR)/mutant_$$phase.log; \
+	  then echo "mutant, phase $$phase%: caught, $$(grep -o '[0-9]* errors' $(LANE_FIFO_DIR)/mutant_$$phase.log)"; \
+	  else echo "mutant, phase $$phase%: NOT CAUGHT (log $(LANE_FIFO_DIR)/mutant_$$phase.log)"; status=1; fi; \
+	done; exit $$status
+
 # CONTINUOUS INTEGRATION
 # The README's test command. Function checks of both levels, the partition's
 # flow through placement with its equivalence proof and floorplan check, and

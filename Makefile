@@ -340,6 +340,7 @@ $(foreach block,$(BLOCKS),$(eval $(call scan_shift_rules,$(block))))
 # zero (see the harness). All three run before the target passes or fails.
 RESET_DIR := $(SIM_DIR)/reset
 RESET_RUNS := ananke_pcs_rtl rx_port_rtl rx_port_netlist
+RESET_BENCH := tests/reset/control_watch.sv tests/reset/reset_run.sv
 
 .PHONY: reset-four-state
 reset-four-state: $(CELL_MODELS) $(BUILD)/rx_port/$(RESET_STAGE).odb
@@ -347,10 +348,10 @@ reset-four-state: $(CELL_MODELS) $(BUILD)/rx_port/$(RESET_STAGE).odb
 	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' design.json \
 	  | sed 's#^rtl/#$(RESET_RTL_DIR)/#' > $(RESET_DIR)/rtl.f
 	for level in ananke_pcs rx_port; do \
-	  { cat $(RESET_DIR)/rtl.f; printf '%s\n' $(SIM_MACROS) $(CELL_MODELS) tests/reset/control_watch.sv tests/reset/$${level}_reset_tb.sv; } \
+	  { cat $(RESET_DIR)/rtl.f; printf '%s\n' $(SIM_MACROS) $(CELL_MODELS) $(RESET_BENCH) tests/reset/$${level}_reset_tb.sv; } \
 	    > $(RESET_DIR)/$${level}_rtl.f; \
 	done
-	printf '%s\n' $(CELL_MODELS) $(SIM_MACROS) $(BUILD)/rx_port/$(RESET_STAGE).v tests/reset/control_watch.sv \
+	printf '%s\n' $(CELL_MODELS) $(SIM_MACROS) $(BUILD)/rx_port/$(RESET_STAGE).v $(RESET_BENCH) \
 	  tests/reset/rx_port_reset_tb.sv > $(RESET_DIR)/rx_port_netlist.f
 	status=0; \
 	$(call four_state_simulation,$(RESET_DIR)/ananke_pcs_rtl.f,ananke_pcs_reset_tb,,$(RESET_DIR)/ananke_pcs_rtl.log); \

@@ -3,35 +3,18 @@
 
 module rx_port_reset_tb;
 
-  localparam realtime CORE_PERIOD = 0.888889;
-  localparam realtime LANE_PERIOD = 1.2411;
-  localparam int      RESET_CYCLES = 32;
-  localparam int      RUN_CYCLES = 1000;        // past the port start hold
-
-  // CLOCKS
+  // CLOCKS AND RESETS
   // CFG_CLK is CORE_CLK divided by two, as the top makes it.
-  logic       core_clk = 1'b0;
+  logic       core_clk;
   logic       cfg_clk = 1'b0;
-  logic [3:0] rx_lane_clk = '0;
-
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  logic [3:0] rx_lane_clk;
+  logic       core_rst_n;
+  logic       cfg_rst_n;
+  logic [3:0] rx_lane_rst_n;
 
   always @(posedge core_clk) begin
     cfg_clk <= ~cfg_clk;
   end
-
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_clock
-    initial begin
-      #(lane * 0.0731);
-      forever #(LANE_PERIOD / 2) rx_lane_clk[lane] = ~rx_lane_clk[lane];
-    end
-  end
-
-  // RESETS
-  logic       core_rst_n = 1'b0;
-  logic       cfg_rst_n = 1'b0;
-  logic [3:0] rx_lane_rst_n = '0;
-  logic       released = 1'b0;
 
   // CONTROL OUTPUTS
   logic xbar_rx_valid;
@@ -95,49 +78,20 @@ module rx_port_reset_tb;
     .scan_out         ()
   );
 
-  // WATCH
-  control_watch #(
+  // RUN
+  reset_run #(
+    .LANES (4),
     .WIDTH (10),
     .NAMES ({"xbar_rx_valid,xbar_rx_error,cfg_ready,link_rseq_valid,link_ack_valid,",
              "link_ack_request,link_init_valid,link_init_seen,link_init_run,link_port_enable"})
-  ) u_watch (
-    .clk      (core_clk),
-    .released (released),
-    .controls ({link_port_enable, link_init_run, link_init_seen, link_init_valid, link_ack_request,
-                link_ack_valid, link_rseq_valid, cfg_ready, xbar_rx_error, xbar_rx_valid})
+  ) u_run (
+    .core_clk      (core_clk),
+    .rx_lane_clk   (rx_lane_clk),
+    .core_rst_n    (core_rst_n),
+    .cfg_rst_n     (cfg_rst_n),
+    .rx_lane_rst_n (rx_lane_rst_n),
+    .controls      ({link_port_enable, link_init_run, link_init_seen, link_init_valid, link_ack_request,
+                     link_ack_valid, link_rseq_valid, cfg_ready, xbar_rx_error, xbar_rx_valid})
   );
-
-  // SEQUENCE
-  initial begin
-    int failures;
-    int known_from;
-
-    if (!$value$plusargs("known_from=%d", known_from)) begin
-      known_from = 0;
-    end
-
-    // The design's assertions wait for the release, because their disable
-    // condition is a synchronized reset that starts unknown.
-    $assertoff(0, dut);
-    repeat (RESET_CYCLES) @(negedge core_clk);
-    core_rst_n <= 1'b1;
-    cfg_rst_n <= 1'b1;
-    rx_lane_rst_n <= '1;
-    released <= 1'b1;
-    $asserton(0, dut);
-
-    repeat (RUN_CYCLES) @(negedge core_clk);
-    #(CORE_PERIOD / 4);
-
-    $display("Reset four-state: control outputs from the first core cycle after the release (cycle 0), known from cycle %0d required",
-             known_from);
-    failures = u_watch.report(known_from);
-    if (failures != 0) begin
-      $error("Reset four-state: FAIL, %0d control bits unknown at or after cycle %0d", failures, known_from);
-    end else begin
-      $display("Reset four-state: pass, %0d core cycles after the release", RUN_CYCLES);
-    end
-    $finish;
-  end
 
 endmodule

@@ -389,6 +389,26 @@ lane-fifo-mutant:
 	  else echo "mutant, phase $$phase%: NOT CAUGHT (log $(LANE_FIFO_DIR)/mutant_$$phase.log)"; status=1; fi; \
 	done; exit $$status
 
+# PARTIAL LANE RESET RUN
+# The top bench's partial run on the RTL, in four states: lanes of each port
+# reset just before a periodic marker while the peer goes on sending. It
+# spans three marker periods (about 0.7 million cycles), and the bench's list
+# of runs in design.json is full, so it runs here and not in the sign-off's
+# bench check. PARTIAL_RTL_DIR names another folder of RTL with the same
+# files.
+PARTIAL_DIR := $(SIM_DIR)/partial
+PARTIAL_RTL_DIR ?= rtl
+
+.PHONY: bench-partial
+bench-partial: $(CELL_MODELS)
+	@mkdir -p $(PARTIAL_DIR)
+	{ printf '%s\n' $(SIM_MACROS) $(CELL_MODELS); \
+	  $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' design.json \
+	    | sed 's#^rtl/#$(PARTIAL_RTL_DIR)/#'; } > $(PARTIAL_DIR)/files.f
+	$(call four_state_simulation,$(PARTIAL_DIR)/files.f,tb,+test=partial,$(PARTIAL_DIR)/partial.log); \
+	  grep -E '^@[0-9]+: port .* reset for|^ERROR|^BENCH' $(PARTIAL_DIR)/partial.log; \
+	  tail -1 $(PARTIAL_DIR)/partial.log | grep -q '^BENCH PASS'
+
 # CONTINUOUS INTEGRATION
 # The README's test command. Function checks of both levels, the partition's
 # flow through placement with its equivalence proof and floorplan check, and

@@ -1506,6 +1506,153 @@ module tb;
     foreach (ports[i]) check_counters(ports[i], 1'b0, 1'b0, losses[ports[i]]);
   endtask
 
+  // PARTIAL LANE RESETS
+  // Some lanes of an aligned port are reset while the peer goes on sending,
+  // and the reset ends just before the next periodic marker. On the port's
+  // earliest lane the marker starts in word partial_word after the release,
+  // where the word driven on the release edge is word 1, and on the other
+  // lanes no earlier. The lanes in reset take that marker and the others
+  // keep their lock, so the port must align on it within REALIGN_BOUND
+  // cycles of the release. The next chance is a marker period later, so each
+  // round resets lanes of all four ports at the first marker after a stream
+  // start, and every peer's stream restarts after each round.
+  localparam int PARTIAL_ROUNDS = 3;
+  localparam longint MARKER_PERIOD_WORDS = longint'(MARKER_PERIOD) * LANE_BITS_PER_CW / 32;
+
+  // one row a round, one column a port
+  logic [3:0] partial_lanes[PARTIAL_ROUNDS][PORTS] = '{'{4'b1000, 4'b0010, 4'b1100, 4'b1000},
+                                                      '{4'b1000, 4'b0011, 4'b0100, 4'b1101},
+                                                      '{4'b1000, 4'b0010, 4'b0001, 4'b1000}};   // physical lanes
+  int partial_cycles[PARTIAL_ROUNDS][PORTS] = '{'{8, 8, 8, 8}, '{8, 8, 8, 8}, '{8, 40, 8, 16}};  // lane cycles in reset
+  int partial_word[PARTIAL_ROUNDS][PORTS] = '{'{1, 1, 1, 1}, '{2, 2, 3, 1}, '{6, 1, 1, 1}};
+
+  longint partial_release[PORTS];
+  longint partial_release_word[PORTS];
+  int partial_released;
+
+  task automatic partial_reset(int port, logic [3:0] lanes, int lane_cycles, int marker_word, longint first_word);
+    longint release_word;
+    release_word = first_word - marker_word + 1;
+    partial_release_word[port] = release_word;
+    while (peer[port].words_sent < release_word - lane_cycles - 8) @(negedge core_clk);
+    do begin
+      lane_falling_edge(port);
+      #0.1;
+    end while (peer[port].words_sent < release_word - lane_cycles + 1);
+    rx_lane_rst_n[4 * port +: 4] = rx_lane_rst_n[4 * port +: 4] & ~lanes;
+    repeat (lane_cycles) lane_falling_edge(port);
+    #0.1;
+    rx_lane_rst_n[4 * port +: 4] = rx_lane_rst_n[4 * port +: 4] | lanes;
+    partial_release[port] = core_cycle;
+    if (peer[port].words_sent != release_word + 1)
+      fail($sformatf("port %0d lane reset released after word %0d, planned after word %0d", port,
+                     peer[port].words_sent - 1, release_word));
+    partial_released++;
+  endtask
+
+  // Every lane of every port reset and every peer's stream started again.
+  task automatic partial_restart(ref int losses[PORTS]);
+    logic [31:0] status;
+    int waited;
+    reg_read(REG_PORT_STATUS, status);
+    for (int p = 0; p < PORTS; p++) if (status[4 + p]) losses[p]++;
+    rx_lane_rst_n = '0;
+    cycles(20);
+    rx_lane_rst_n = '1;
+    cycles(stream_delay);
+    for (int p = 0; p < PORTS; p++) peer[p].restart_stream = 1'b1;
+    waited = 0;
+    do begin
+      cycles(64);
+      waited += 64;
+      reg_read(REG_PORT_STATUS, status);
+    end while (status[7:4] != 4'hF && waited < 1000);
+    if (status[7:4] != 4'hF) fail($sformatf("ports %b aligned after the streams restarted, expected 1111", status[7:4]));
+  endtask
+
+  task automatic run_partial();
+    logic [31:0] status;
+    longint first_word[PORTS];
+    int losses[PORTS];
+    int losses_before[PORTS];
+    longint issued;
+    bit [PORTS-1:0] judged;
+    bit behind;
+    string words;
+
+    watchdog_cycles = 250000 * PARTIAL_ROUNDS + 20000;
+    bring_up();
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].replay_timeout = 900;
+      losses[p] = 0;
+    end
+    traffic(1'b1, 1'b1);
+
+    for (int round = 0; round < PARTIAL_ROUNDS; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        first_word[p] = marker_lane_word[p][0];
+        for (int l = 1; l < 4; l++) if (marker_lane_word[p][l] < first_word[p]) first_word[p] = marker_lane_word[p][l];
+        first_word[p] += MARKER_PERIOD_WORDS;
+      end
+
+      // close to the marker, every port aligned
+      do begin
+        cycles(256);
+        behind = 1'b0;
+        for (int p = 0; p < PORTS; p++) if (peer[p].words_sent < first_word[p] - 3000) behind = 1'b1;
+      end while (behind);
+      reg_read(REG_PORT_STATUS, status);
+      if (status[7:4] != 4'hF) fail($sformatf("ports %b aligned before partial reset round %0d, expected 1111",
+                                              status[7:4], round));
+      for (int p = 0; p < PORTS; p++) port_read(p, P_ALIGN_LOSSES, losses_before[p]);
+
+      partial_released = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        partial_release[p] = -1;
+        fork
+          automatic int port = p;
+          automatic int trial = round;
+          partial_reset(port, partial_lanes[trial][port], partial_cycles[trial][port], partial_word[trial][port],
+                        first_word[port]);
+        join_none
+      end
+
+      // one status read serves every port
+      wait (partial_released > 0);
+      judged = '0;
+      while (judged != '1) begin
+        issued = core_cycle;
+        reg_read(REG_PORT_STATUS, status);
+        for (int p = 0; p < PORTS; p++) begin
+          if (judged[p] || partial_release[p] < 0) continue;
+          words = "";
+          for (int l = 0; l < 4; l++)
+            words = {words, $sformatf(" %0d", marker_lane_word[p][l] + MARKER_PERIOD_WORDS - partial_release_word[p] + 1)};
+          if (issued >= partial_release[p] && status[4 + p]) begin
+            judged[p] = 1'b1;
+            $display("@%0d: port %0d lanes %b reset for %0d lane cycles, markers in words%s: aligned %0d cycles after the release",
+                     core_cycle, p, partial_lanes[round][p], partial_cycles[round][p], words, core_cycle - partial_release[p]);
+          end else if (core_cycle >= partial_release[p] + REALIGN_BOUND) begin
+            judged[p] = 1'b1;
+            fail($sformatf("port %0d not aligned %0d cycles after a %0d-cycle reset of lanes %b, markers in words%s",
+                           p, REALIGN_BOUND, partial_cycles[round][p], partial_lanes[round][p], words));
+          end
+        end
+      end
+      wait (partial_released == PORTS);
+
+      for (int p = 0; p < PORTS; p++) begin
+        losses[p]++;
+        port_expect(p, P_ALIGN_LOSSES, losses_before[p] + 1);
+      end
+      cycles(400);
+      partial_restart(losses);
+    end
+
+    drain(8000);
+    for (int p = 0; p < PORTS; p++) check_counters(p, 1'b0, 1'b0, losses[p]);
+  endtask
+
   // More than 4096 three-flit packets each way, with losses on both sides
   // of the wrap of T-Seq that make both ends replay across it.
   task automatic run_wrap();
@@ -1649,6 +1796,7 @@ module tb;
       "resets": run_resets();
       "init": run_init();
       "align": run_align();
+      "partial": run_partial();
       "wrap": run_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -156,6 +156,7 @@ module peer_model #(
     word = lane_queue[lane].pop_front();
     if (peer[PORT].track_latency) note_lane_word(lane, lane_words_sent[lane]);
     lane_words_sent[lane]++;
+    peer[PORT].words_sent = lane_words_sent[lane];
     return word;
   endfunction
 
@@ -187,6 +188,7 @@ module peer_model #(
       filler = mix64(64'(PORT * 16 + l) ^ 64'(codewords_built));
       for (int b = 0; b < skew_bits[l]; b++) push_lane_bits(l, 32'(filler[b % 64]), 1);
     end
+    for (int p = 0; p < 4; p++) marker_lane_word[PORT][p] = lane_bits_pushed[logical_of_physical[p]] / 32;
     codewords_built = 0;
     idle_after_marker = 2;
     stream_on = 1'b1;

@@ -338,12 +338,16 @@ package tb_pkg;
     int  injected_symbols;
     int  injected_bit_errors;
     longint codewords_built;
+    longint words_sent;                      // lane words driven on each lane since the start
     int  data_blocks;
     int  idle_blocks;
     int  errors;
   } peer_state_t;
 
   peer_state_t peer[PORTS];
+
+  // lane word in which the stream's first marker starts, by physical lane
+  longint marker_lane_word[PORTS][4];
 
   // Line errors for one codeword each: symbol count, burst start symbol (-1
   // for random places), the block range that random errors fall in, and the

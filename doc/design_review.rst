@@ -288,11 +288,12 @@ test. They have not been through a review by engineers outside the work.
        the flush handshake (about 16 lane cycles) still outlasted an 8-cycle
        reset, so a lane in reset now starts no flush, since its reset clears
        both FIFO pointers. The lanes that are not in reset still take the
-       flush, so a marker that begins within about two words of the end of a
-       reset of only some lanes can still be missed (signoff/pending).
+       flush, so a marker that begins in the first word after the end of a
+       reset of only some lanes is missed. The partial run shows it on the
+       frozen RTL, and it stands in signoff/pending.
      - ``vectors``, ``resets``, ``align`` (8- and 40-cycle resets of all four
-       lanes of ports 0 and 3, marker in the first or second word), the front
-       end's unit bench
+       lanes of ports 0 and 3, marker in the first or second word),
+       ``partial`` (fails), the front end's unit bench
    * - C4
      - In shift every partition register is clocked from the partition's
        ``scan_clk`` pin, which the top's tree reached 16 ps after the

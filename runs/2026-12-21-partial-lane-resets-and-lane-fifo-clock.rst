@@ -8,7 +8,7 @@ lanes of a port just before a periodic marker. The second one fails on the
 frozen RTL. The RTL was not changed.
 
 Runs: ``make lane-fifo-mutant`` and ``make bench-partial THREADS=4`` on
-commit 8b6a563, both in the four-state simulator, and the same bench code
+commit 0c8c636, both in the four-state simulator, and the same bench code
 built with the sign-off's two-state simulator options for a second reading.
 
 The lane FIFO write clock
@@ -240,12 +240,33 @@ Results
 
 The sign-off's own design and bench checks on the changed bench,
 ``signoff run signoff/ananke_pcs.toml --only lock,design,bench -j 2`` on
-commit b07f9dc (the twelve runs took 14.8 s together):
+commit c575100 (the twelve runs took 14.8 s together):
 
 .. code-block:: text
 
    PASS  design       14 of 14 items passed, 6 s
    PASS  bench        32 of 32 items passed, 404 s
+
+Fix
+---
+
+The failing run is a reason for an RTL change after the freeze, and the
+proposed change was made in ``rtl/lane_rx.sv`` in the commit after this
+record's: a lane that is neither in reset nor overflowed is flushed on the
+core side alone. Its read pointer returns to the oldest word not consumed
+and its writes go on, so no new signal crosses between the clocks. A core
+reset or an overflow still takes the handshake. ``make bench-partial`` on
+the changed RTL:
+
+.. code-block:: text
+
+   @236228: port 1 lanes 0010 reset for 8 lane cycles, markers in words 1 1 2 3: aligned 42 cycles after the release
+   @709626: port 2 lanes 0001 reset for 8 lane cycles, markers in words 2 3 1 1: aligned 53 cycles after the release
+   @709656: port 1 lanes 0010 reset for 40 lane cycles, markers in words 1 1 2 3: aligned 35 cycles after the release
+   BENCH PASS
+
+The whole sign-off runs of both levels on the changed RTL (their own run
+records) judge its crossings, equivalence, gate-level runs and mutants.
 
 Not checked
 -----------

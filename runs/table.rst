@@ -383,7 +383,7 @@ wires estimated from placement, so they are estimates.
      - 8,714 own + 8 SRAM + 4 partitions
      - 
    * - 2026-12-21 lane FIFO memory bench against the top's inverted write clock mutant
-     - 8b6a563
+     - 0c8c636
      - ananke_pcs
      - unit bench, RTL passes, mutant caught at 3 of 3 phases
      - 
@@ -394,7 +394,7 @@ wires estimated from placement, so they are estimates.
      - 
      - 
    * - 2026-12-21 partial lane reset run on the frozen RTL
-     - 8b6a563
+     - 0c8c636
      - ananke_pcs
      - bench, partial run fails (3 of 12 trials unaligned, 6 errors), 12 listed runs pass
      - 
@@ -405,7 +405,7 @@ wires estimated from placement, so they are estimates.
      - 
      - 
    * - 2026-12-21 partial lane reset run, what-if with a core-side flush in lane_rx (RTL not committed)
-     - 8b6a563
+     - 0c8c636
      - ananke_pcs
      - bench, partial run passes (12 of 12), 12 listed runs pass
      - 

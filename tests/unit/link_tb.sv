@@ -1130,6 +1130,93 @@ module link_tb;
     finish_test("bypass_return");
   endtask
 
+  // A LOST BLOCK AT A PENDING CLOSE
+  // Path B's copy of 0 is damaged, so the copies behind it wait in the bypass buffer until path
+  // A's copy of 0 passes, and the buffer then drains them behind path B's writes. Path B never
+  // shows the tail of packet 'cut' (an idle group in its place), so the head of the next packet
+  // ends that copy while the buffer sends one of its flits, and the error tail waits a cycle.
+  // The lanes lose alignment right behind that head, and the lost block reaches path B in the
+  // cycle of the pending close. The packet must be closed by exactly one error tail and then
+  // come whole from path A. Trials sweep the lag, the length, the cut packet and the head's
+  // cycle, and at least one must bring the lost block to the pending close. Fails with the
+  // lost block taken as a break of a copy that path B forwards (the condition at the loss
+  // inverted for the pending close): a second error tail leaves outside any packet.
+  bit lost_at_close;
+
+  always @(posedge clk) begin
+    if (!rst && u_merge.close_pending && u_merge.b_lost) begin
+      lost_at_close = 1'b1;
+    end
+  end
+
+  task automatic lost_meets_close_trial(input int delay, input int len, input int cut, input int shift);
+    block_t lost;
+    int     head_at;
+    start_test(delay, 32, 1, 1'b1);
+    lost_at_close = 1'b0;
+    make_packets(cut + 6, len);
+    send(0, HEAD_BITS, INTACT);
+    send_range(1, cut - 1);
+
+    // packet cut without its tail on path B
+    for (int i = 0; i < len - 1; i++) begin
+      put_block(1'b1, damaged(packet_flit[cut][i], i, len, INTACT), 1'b1, damaged(packet_flit[cut][i], i, len, INTACT));
+    end
+    put_block(1'b0, '{1'b0, '0}, 1'b1, damaged(packet_flit[cut][len - 1], len - 1, len, INTACT));
+    expected_id.push_back(cut);
+    packet_sent[cut] = 1'b1;
+    note_ack(packet_flit[cut][0][31:20], 1'b1, 1'b1);
+
+    // next head, then the alignment loss on both paths
+    head_at = slot_time(slot_count) + shift;
+    b_schedule.push_back('{head_at, damaged(packet_flit[cut + 1][0], 0, len, INTACT)});
+    put_block(1'b0, '{1'b0, '0}, 1'b1, damaged(packet_flit[cut + 1][0], 0, len, INTACT));
+    note_ack(packet_flit[cut + 1][0][31:20], 1'b1, 1'b1);
+    lost.lost = 1'b1;
+    lost.flit = '0;
+    b_schedule.push_back('{head_at + 1, lost});
+    a_schedule.push_back('{head_at + 1 + a_delay, lost});
+
+    // realigned, the sender replays from cut + 1
+    gap(80);
+    send_range(cut + 1, cut + 5);
+    run_line();
+    if (lost_at_close) begin
+      expect_error_then_good(cut);
+      expect_count("error tails (the buffer's copy and path A's copy behind the loss)", error_tails, 2, 2);
+    end
+  endtask
+
+  task automatic test_lost_meets_close();
+    int trials;
+    int reached;
+    int failed;
+    trials = 0;
+    reached = 0;
+    failed = 0;
+    for (int delay = 60; delay <= 80; delay += 20) begin
+      for (int len = 3; len <= 15; len++) begin
+        for (int cut = 2; cut <= 20; cut++) begin
+          for (int shift = 0; shift <= 1; shift++) begin
+            lost_meets_close_trial(delay, len, cut, shift);
+            trials++;
+            reached += int'(lost_at_close);
+            if (errors != 0) begin
+              failed++;
+              $display("lost_meets_close: trial with lag %0d, length %0d, cut %0d, shift %0d failed", delay, len, cut, shift);
+            end
+          end
+        end
+      end
+    end
+    $display("lost_meets_close: %0d trials, %0d with a lost block at a pending close, %0d failed", trials, reached, failed);
+    errors = failed;
+    if (reached == 0) begin
+      fail("no trial brought path B's lost block to a pending close");
+    end
+    finish_test("lost_meets_close");
+  endtask
+
   // FINDINGS OF THE PROTOCOL MODELS
   // Each scenario below was run once against a scratch copy of link_merge with its rule switched
   // off, and failed there as noted.
@@ -1335,6 +1422,7 @@ module link_tb;
     if (test == "all" || test == "align_loss") test_align_loss();
     if (test == "all" || test == "bypass_catch_up") test_bypass_catch_up();
     if (test == "all" || test == "bypass_return") test_bypass_return();
+    if (test == "all" || test == "lost_meets_close") test_lost_meets_close();
     if (test == "all" || test == "init_restart") test_init_restart();
     if (test == "all" || test == "init_restart_open") test_init_restart_open();
     if (test == "all" || test == "init_restart_flush") test_init_restart_flush();

@@ -47,6 +47,12 @@ run_timing = $(TOOL_ENV) $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) 
 # $(call run_simulation,FILELIST,TOP,SEED)
 run_simulation = $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed $(3)
 
+# A unit bench run on one thread, so that make can run several side by side.
+# The log ends with the simulator's exit status.
+# $(call unit_simulation,FILELIST,BENCH,TOP,ARGUMENTS,LOG)
+unit_simulation = $(SIMULATION_TOOL) sim -f $(1) $(2) --top $(3) --seed 1 --threads 1 $(4) > $(5) 2>&1; \
+  echo "Exit: $$?" >> $(5)
+
 # Four-state runs of a harness, the log kept whatever the result. A netlist
 # runs on the kit's cell models with path delays and timing checks off, so
 # its flops start unknown.

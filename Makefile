@@ -409,15 +409,73 @@ bench-partial: $(CELL_MODELS)
 	  grep -E '^@[0-9]+: port .* reset for|^ERROR|^BENCH' $(PARTIAL_DIR)/partial.log; \
 	  tail -1 $(PARTIAL_DIR)/partial.log | grep -q '^BENCH PASS'
 
+# UNIT BENCHES
+# A run is BENCH/NAME, with its plusargs in UNIT_ARGS_BENCH/NAME. Every bench
+# reads the whole RTL with the SRAM models and the kit's RVT cell models. A run
+# passes when the simulator exits with 0 and the bench's last line is BENCH
+# PASS. unit-tests runs them all before it passes or fails.
+UNIT_DIR := $(BUILD)/unit
+UNIT_VECTORS := $(UNIT_DIR)/rs_vectors
+UNIT_RUNS := axi_slave/all port_regs/all gbn_tx/all link/all \
+  front_end/main front_end/overflow front_end/lockloss front_end/duplicate \
+  rs_decoder/random rs_decoder/burst rs_decoder/back_to_back rs_decoder/full_rate rs_decoder/failures \
+  rs_decoder/abort rs_decoder/overflow rs_decoder/clean rs_decoder/reference
+
+UNIT_ARGS_front_end/main := +test=main
+UNIT_ARGS_front_end/overflow := +test=overflow
+UNIT_ARGS_front_end/lockloss := +test=lockloss
+UNIT_ARGS_front_end/duplicate := +test=duplicate
+rs_vectors = +vectors=$(UNIT_VECTORS)/$(1).hex
+UNIT_ARGS_rs_decoder/random = $(call rs_vectors,random) +gap=24 +stall=8 +stall_run=6 +seed=1
+UNIT_ARGS_rs_decoder/burst = $(call rs_vectors,burst) +idle=150
+UNIT_ARGS_rs_decoder/back_to_back = $(call rs_vectors,b2b) +gap=24
+UNIT_ARGS_rs_decoder/full_rate = $(call rs_vectors,b2b)
+UNIT_ARGS_rs_decoder/failures = $(call rs_vectors,failures) +gap=24 +stall=5 +seed=2 +expect_root_flags=1
+UNIT_ARGS_rs_decoder/abort = $(call rs_vectors,abort) +gap=20 +stall=5 +seed=3
+UNIT_ARGS_rs_decoder/overflow = $(call rs_vectors,random) +gap=24 +stall=15 +stall_run=120 +expect_drops=1 +seed=4
+UNIT_ARGS_rs_decoder/clean = $(call rs_vectors,clean) +gap=24 +expect_closed=1
+UNIT_ARGS_rs_decoder/reference = +cases=tests/cases/decoder +gap=24 +stall=5 +seed=5 +expect_root_flags=1
+
+UNIT_LOGS := $(addprefix $(UNIT_DIR)/,$(addsuffix .log,$(UNIT_RUNS)))
+unit_bench = $(firstword $(subst /, ,$(1)))
+
+# $(call unit_passed,LOG)
+unit_passed = grep -q '^Exit: 0$$' $(1) && [ "$$(tail -n 2 $(1) | head -n 1)" = "BENCH PASS" ]
+
+$(UNIT_DIR)/rtl.f: $(RTL) $(SIM_MACROS) $(CELL_MODELS)
+	@mkdir -p $(UNIT_DIR)
+	printf '%s\n' $(RTL) $(SIM_MACROS) $(CELL_MODEL_DIR)/asap7_R.v > $@
+
+$(UNIT_VECTORS)/random.hex: tests/unit/rs_vectors.py
+	@mkdir -p $(UNIT_VECTORS)
+	$(PYTHON) tests/unit/rs_vectors.py --out $(UNIT_VECTORS) --seed 1 > $(UNIT_DIR)/rs_vectors.log
+
+$(filter $(UNIT_DIR)/rs_decoder/%,$(UNIT_LOGS)): $(UNIT_VECTORS)/random.hex
+
+$(UNIT_DIR)/%.log: $(UNIT_DIR)/rtl.f FORCE
+	@mkdir -p $(dir $@)
+	@$(call unit_simulation,$<,tests/unit/$(call unit_bench,$*)_tb.sv,$(call unit_bench,$*)_tb,$(UNIT_ARGS_$*),$@.run)
+	@mv $@.run $@
+
+.PHONY: unit-tests
+unit-tests: $(UNIT_LOGS)
+	@passed=0; failed=0; \
+	for run in $(UNIT_RUNS); do \
+	  if $(call unit_passed,$(UNIT_DIR)/$$run.log); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAIL $$run (log $(UNIT_DIR)/$$run.log)"; fi; \
+	done; \
+	echo "unit: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
 # CONTINUOUS INTEGRATION
-# The README's test command. Function checks of both levels, the partition's
-# flow through placement with its equivalence proof and floorplan check, and
-# the early sign-off of each level on what the flow placed or synthesized.
+# The README's test command. Function checks of both levels, the unit
+# benches, the partition's flow through placement with its equivalence proof
+# and floorplan check, and the early sign-off of each level on what the flow
+# placed or synthesized.
 SIGNOFF ?= signoff
 CI_LEVELS := ananke_pcs rx_port
 
 .PHONY: ci ci-model ci-function ci-early $(addprefix ci-function-,$(CI_LEVELS))
-ci: ci-model ci-function ci-flow equivalence-rx_port ci-early
+ci: ci-model unit-tests ci-function ci-flow equivalence-rx_port ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/model

@@ -466,16 +466,48 @@ unit-tests: $(UNIT_LOGS)
 	done; \
 	echo "unit: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# MUTANT CHECKS
+# A survivor of the sign-off's mutant check is answered by a unit bench run
+# that fails on a copy of the RTL with the mutant applied, or by a proof that
+# it changes no output. Each kill has its patch in tests/cases/mutants/ and the
+# run that must pass on the RTL and end in BENCH FAIL on the copy.
+MUTANT_DIR := $(BUILD)/mutants
+MUTANT_KILLS := link_merge_435
+MUTANT_RUN_link_merge_435 := link/all
+
+$(MUTANT_DIR)/%/rtl.f: tests/cases/mutants/%.patch $(UNIT_DIR)/rtl.f
+	rm -rf $(MUTANT_DIR)/$* && mkdir -p $(MUTANT_DIR)/$*/rtl
+	cp $(RTL) $(MUTANT_DIR)/$*/rtl/
+	patch -s -d $(MUTANT_DIR)/$* -p1 < $<
+	sed 's#^rtl/#$(MUTANT_DIR)/$*/rtl/#' $(UNIT_DIR)/rtl.f > $@
+
+define mutant_kill_rules
+$(MUTANT_DIR)/$(1)/bench.log: $(MUTANT_DIR)/$(1)/rtl.f FORCE
+	@$$(call unit_simulation,$$<,tests/unit/$$(call unit_bench,$(2))_tb.sv,$$(call unit_bench,$(2))_tb,$$(UNIT_ARGS_$(2)),$$@.run)
+	@mv $$@.run $$@
+
+.PHONY: mutant-kill-$(1)
+mutant-kill-$(1): $(MUTANT_DIR)/$(1)/bench.log $(UNIT_DIR)/$(2).log
+	@$$(call unit_passed,$(UNIT_DIR)/$(2).log) || { echo "$(1): $(2) fails on the RTL (log $(UNIT_DIR)/$(2).log)"; exit 1; }
+	@if grep -q '^BENCH PASS' $(MUTANT_DIR)/$(1)/bench.log; then echo "$(1): survives $(2) (log $(MUTANT_DIR)/$(1)/bench.log)"; exit 1; fi
+	@grep -q '^BENCH FAIL' $(MUTANT_DIR)/$(1)/bench.log || { echo "$(1): $(2) did not run to its end (log $(MUTANT_DIR)/$(1)/bench.log)"; exit 1; }
+	@grep -E '^TEST .* FAIL|^BENCH FAIL' $(MUTANT_DIR)/$(1)/bench.log; echo "$(1): killed by $(2)"
+endef
+$(foreach mutant,$(MUTANT_KILLS),$(eval $(call mutant_kill_rules,$(mutant),$(MUTANT_RUN_$(mutant)))))
+
+.PHONY: mutant-kills
+mutant-kills: $(addprefix mutant-kill-,$(MUTANT_KILLS))
+
 # CONTINUOUS INTEGRATION
 # The README's test command. Function checks of both levels, the unit
-# benches, the partition's flow through placement with its equivalence proof
-# and floorplan check, and the early sign-off of each level on what the flow
-# placed or synthesized.
+# benches and mutant kills, the partition's flow through placement with its
+# equivalence proof and floorplan check, and the early sign-off of each level
+# on what the flow placed or synthesized.
 SIGNOFF ?= signoff
 CI_LEVELS := ananke_pcs rx_port
 
 .PHONY: ci ci-model ci-function ci-early $(addprefix ci-function-,$(CI_LEVELS))
-ci: ci-model unit-tests ci-function ci-flow equivalence-rx_port ci-early
+ci: ci-model unit-tests mutant-kills ci-function ci-flow equivalence-rx_port ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/model

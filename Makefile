@@ -498,16 +498,49 @@ $(foreach mutant,$(MUTANT_KILLS),$(eval $(call mutant_kill_rules,$(mutant),$(MUT
 .PHONY: mutant-kills
 mutant-kills: $(addprefix mutant-kill-,$(MUTANT_KILLS))
 
+# The read enable of the decoder's low codeword buffer macro held at 1 must
+# change no output of rs_correct. The same miter with the pin held at 0 must
+# differ, so that a miter that can no longer fail is seen. Only the prover's
+# own verdict passes or fails, and a time-out or an undecided proof fails.
+FORMAL_DIR := $(BUILD)/formal
+YOSYS ?= yosys
+ABC ?= yosys-abc
+READ_ENABLE_SOURCES := tests/formal/rs_correct_read_enable.tcl tests/formal/rs_correct_read_miter.sv rtl/ananke_pkg.sv \
+  rtl/rs_gf_pkg.sv rtl/reset_seen.sv rtl/sram_128x64_1r1w.sv rtl/rs_correct.sv sim/macros/fakeregfile_128x64.sv
+
+.SECONDARY: $(FORMAL_DIR)/read_enable_held_0.aig $(FORMAL_DIR)/read_enable_held_1.aig
+
+$(FORMAL_DIR)/read_enable_held_%.aig: $(READ_ENABLE_SOURCES)
+	@mkdir -p $(FORMAL_DIR)
+	HELD_READ_ENABLE=$* MITER_AIGER=$@ $(YOSYS) -c tests/formal/rs_correct_read_enable.tcl > $(FORMAL_DIR)/read_enable_held_$*.yosys.log 2>&1 \
+	  || { tail -20 $(FORMAL_DIR)/read_enable_held_$*.yosys.log; exit 1; }
+
+$(FORMAL_DIR)/read_enable_held_%.log: $(FORMAL_DIR)/read_enable_held_%.aig
+	timeout 900 $(ABC) -c "read_aiger $<; print_stats; dprove -A 60" > $@.run 2>&1; echo "Exit: $$?" >> $@.run
+	mv $@.run $@
+
+.PHONY: mutant-proofs
+mutant-proofs: $(FORMAL_DIR)/read_enable_held_1.log $(FORMAL_DIR)/read_enable_held_0.log
+	@grep -q '^Networks are equivalent\.' $(FORMAL_DIR)/read_enable_held_1.log \
+	  || { tail -5 $(FORMAL_DIR)/read_enable_held_1.log; echo "read enable held at 1: not proved"; exit 1; }
+	@grep -qi '^Networks are not equivalent\.' $(FORMAL_DIR)/read_enable_held_0.log \
+	  || { tail -5 $(FORMAL_DIR)/read_enable_held_0.log; echo "read enable held at 0: no difference found, the miter is broken"; exit 1; }
+	@echo "read enable held at 1: $$(grep '^Networks are' $(FORMAL_DIR)/read_enable_held_1.log)"
+	@echo "read enable held at 0: $$(grep '^Networks are' $(FORMAL_DIR)/read_enable_held_0.log) $$(grep '^Output 0' $(FORMAL_DIR)/read_enable_held_0.log)"
+
+.PHONY: mutant-checks
+mutant-checks: mutant-kills mutant-proofs
+
 # CONTINUOUS INTEGRATION
 # The README's test command. Function checks of both levels, the unit
-# benches and mutant kills, the partition's flow through placement with its
+# benches and mutant checks, the partition's flow through placement with its
 # equivalence proof and floorplan check, and the early sign-off of each level
 # on what the flow placed or synthesized.
 SIGNOFF ?= signoff
 CI_LEVELS := ananke_pcs rx_port
 
 .PHONY: ci ci-model ci-function ci-early $(addprefix ci-function-,$(CI_LEVELS))
-ci: ci-model unit-tests mutant-kills ci-function ci-flow equivalence-rx_port ci-early
+ci: ci-model unit-tests mutant-checks ci-function ci-flow equivalence-rx_port ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/model

@@ -404,10 +404,21 @@ wires estimated from placement, so they are estimates.
      - 
      - 
      - 
-   * - 2026-12-21 partial lane reset run, what-if with a core-side flush in lane_rx (RTL not committed)
+   * - 2026-12-21 partial lane reset run with a core-side flush in lane_rx (RTL changed in the next commit)
      - 0c8c636
      - ananke_pcs
      - bench, partial run passes (12 of 12), 12 listed runs pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 2026-12-21 unit benches in make, mutant 98 killed by the link unit bench, survivor 16 proved equivalent
+     - 96f80e6
+     - rx_port units
+     - unit benches (17 of 17), mutant kill, mutant proof
      - 
      - 
      - 

@@ -94,7 +94,7 @@ copies in every cycle, with these assumptions:
   copies. A macro's output after a cycle without a read is a free value for
   each copy and macro. The miter asserts, and the proof covers, that both
   copies write the same words to the same addresses and read the same
-  address whenever either reads, so the shared word stands for the same
+  address whenever either reads, so the common word stands for the same
   memory word. This holds for macros whose contents are the same at the
   start.
 

@@ -190,7 +190,7 @@ module rs_correct_read_miter
   end
 
   // PROPERTIES
-  // The shared words stand for the macro contents only while both copies
+  // The common words stand for the macro contents only while both copies
   // write the same and read the same address.
   function automatic logic same_writes(input pins_t gold, input pins_t gate);
     return gold.write_enable == gate.write_enable

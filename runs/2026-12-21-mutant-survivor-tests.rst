@@ -1,12 +1,12 @@
 Mutant survivor tests and proof
 ===============================
 
-Runs: ``make unit-tests`` and then ``make mutant-checks`` on commit 96f80e6,
+Runs: ``make unit-tests`` and then ``make mutant-checks`` on commit de48496,
 from an empty build folder, one make job. The first took 10.7 s and the
 second 44.7 s. The RTL was not changed. Three survivors of the sign-off's
 mutant check were open: 98 of the top's draw (``link_merge.sv:435``), and 0
 (``lane_rx.sv:308``) and 16 (``sram_128x64_1r1w.sv:12``) of the partition's. Both targets ran again
-with the same results on commit 6bc1cb4, which changed only a comment in
+with the same results on commit 1a99178, which changed only a comment in
 the miter.
 
 .. code-block:: text
@@ -58,7 +58,7 @@ packet that the loss cut short).
      - Lost block at a pending close
      - Failed trials
      - First error
-   * - RTL of commit 96f80e6
+   * - RTL of commit de48496
      - 988
      - 49
      - 0

@@ -416,7 +416,7 @@ wires estimated from placement, so they are estimates.
      - 
      - 
    * - 2026-12-21 unit benches in make, mutant 98 killed by the link unit bench, survivor 16 proved equivalent
-     - 96f80e6
+     - de48496
      - rx_port units
      - unit benches (17 of 17), mutant kill, mutant proof
      - 

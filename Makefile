@@ -217,12 +217,22 @@ $(foreach block,$(BACK_END_BLOCKS),$(eval $(call timing_rules,$(block))))
 
 # PARTITION VIEWS AT THE TOP
 # The abstract and one timing model per corner, each corner in a session of
-# its own, from the routed partition.
-$(VIEW_DIR)/rx_port_%.lib: $(BUILD)/rx_port/final.odb flow/ananke_pcs/abstract.tcl $(rx_port_CONSTRAINTS)
+# its own, from the routed partition, with its clock latencies. View
+# sessions take VIEW_THREADS, a private setting, because the flow's stamps
+# hold THREADS and would rerun the flow under another value.
+VIEW_THREADS := 4
+VIEW_CORNERS := slow typical fast
+
+$(VIEW_DIR)/rx_port_%.lib: $(BUILD)/rx_port/final.odb flow/abstract.tcl $(rx_port_CONSTRAINTS)
 	@mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(call run_layout,rx_port,ananke_pcs/abstract,$(VIEW_DIR)/$*.log)
+	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_BLOCK_LEFS= VIEW_BLOCK_LIBS= VIEW_LATENCIES=1 \
+	  $(call run_layout,rx_port,abstract,$(VIEW_DIR)/$*.log)
+$(VIEW_DIR)/%: private override THREADS = $(VIEW_THREADS)
 
 $(VIEW_DIR)/rx_port.lef $(VIEW_DIR)/rx_port_slow.arrival.tcl: $(VIEW_DIR)/rx_port_slow.lib
+	@test -f $@
+
+$(VIEW_DIR)/rx_port_%.latency.tsv: $(VIEW_DIR)/rx_port_%.lib
 	@test -f $@
 
 .PHONY: views-ananke_pcs views-rx_port

@@ -288,6 +288,74 @@ signoff/%.sources.toml: $(BUILD)/%/floorplan.odb
 .PHONY: power-sources
 power-sources: $(foreach block,$(BLOCKS),signoff/$(block).sources.toml)
 
+# HAND-OFF
+# What chip integration takes of each level, in build/handoff/LEVEL: the
+# GDS with its dates cleared, the abstract, a timing model and the SPEF at
+# each corner, the final netlist, and each mode's constraints at each corner
+# as read on the final layout. The platform has one set of extraction rules,
+# so a level's three SPEF files are copies of one extraction. The partition
+# hands over the abstract and models that the top was built on, and its
+# latency tables. SHA256SUMS lists every file, to compare two builds.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LOG := $(HANDOFF_DIR)/log
+HANDOFF_MODES := func shift
+HANDOFF_LEVELS := rx_port ananke_pcs
+
+handoff_files = $(1).gds $(1).lef $(1).v $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)_$(mode)_$(corner).sdc))
+rx_port_HANDOFF := $(call handoff_files,rx_port) $(foreach corner,$(VIEW_CORNERS),rx_port_$(corner).latency.tsv)
+ananke_pcs_HANDOFF := $(call handoff_files,ananke_pcs)
+
+$(HANDOFF_DIR)/%: private override THREADS = $(VIEW_THREADS)
+
+$(addprefix $(HANDOFF_DIR)/rx_port/,rx_port.lef $(foreach corner,$(VIEW_CORNERS),rx_port_$(corner).lib rx_port_$(corner).latency.tsv)): \
+  $(HANDOFF_DIR)/rx_port/%: $(VIEW_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/ananke_pcs/ananke_pcs_%.lib: $(BUILD)/ananke_pcs/final.odb flow/abstract.tcl $(ananke_pcs_CONSTRAINTS) $(ananke_pcs_VIEWS)
+	@mkdir -p $(@D) $(HANDOFF_LOG)
+	VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_BLOCK_LEFS=$(VIEW_DIR)/rx_port.lef VIEW_BLOCK_LIBS=$(VIEW_DIR)/rx_port_$*.lib VIEW_LATENCIES=0 \
+	  $(call run_layout,ananke_pcs,abstract,$(HANDOFF_LOG)/ananke_pcs_$*.log)
+
+$(HANDOFF_DIR)/ananke_pcs/ananke_pcs.lef: $(HANDOFF_DIR)/ananke_pcs/ananke_pcs_slow.lib
+	@test -f $@
+
+# $(call handoff_sdc_rules,LEVEL,MODE)
+define handoff_sdc_rules
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_%.sdc: $(BUILD)/$(1)/final.odb flow/handoff_sdc.tcl $$($(1)_CONSTRAINTS) $$($(1)_VIEWS)
+	@mkdir -p $$(@D) $(HANDOFF_LOG)
+	VIEW_CORNER=$$* HANDOFF_MODE=$(2) VIEW_DIR=$$(@D) VIEW_BLOCK_LEFS='$$(filter %.lef,$$($(1)_VIEWS))' \
+	  VIEW_BLOCK_LIBS='$$(filter %_$$*.lib,$$($(1)_VIEWS))' \
+	  $$(call run_layout,$(1),handoff_sdc,$(HANDOFF_LOG)/$(1)_$(2)_$$*.log)
+endef
+
+define handoff_rules
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(1),$(mode))))
+
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds scripts/gds_clear_dates.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/gds_clear_dates.py $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/SHA256SUMS: $$(addprefix $(HANDOFF_DIR)/$(1)/,$$($(1)_HANDOFF))
+	cd $$(@D) && sha256sum $$(notdir $$^) > SHA256SUMS.run && mv SHA256SUMS.run SHA256SUMS
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(HANDOFF_DIR)/$(1)/SHA256SUMS
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+.PHONY: handoff
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+
 # CHECKS
 # The partition's placed layout (utilization projected to the final layout by
 # the measured growth) with the top's floorplan, and the partition's final

@@ -353,8 +353,22 @@ handoff-$(1): $(HANDOFF_DIR)/$(1)/SHA256SUMS
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 
-.PHONY: handoff
+# The views read back as the chip would read them, in the open OpenROAD:
+# both levels' LEF and Liberty at each corner against the netlists, the GDS
+# against the LEF outline, and each mode's constraints on the netlist with
+# its SPEF at each corner. Any error, any warning but the kit's own, a
+# constraint that names nothing or a loaded net without parasitics fails.
+.PHONY: handoff handoff-check
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+
+# HANDOFF_CHECK_ARGS may add, for example, --sdc LEVEL:MODE:CORNER=FILE to
+# read another SDC in one session.
+HANDOFF_CHECK_ARGS ?=
+
+handoff-check: handoff
+	$(PYTHON) scripts/handoff_check.py --views $(HANDOFF_DIR) --out $(HANDOFF_DIR)/check --levels $(HANDOFF_LEVELS) \
+	  --holds ananke_pcs=rx_port --corners $(VIEW_CORNERS) --modes $(HANDOFF_MODES) --openroad $(OPENROAD) \
+	  --jobs 2 --threads 2 $(HANDOFF_CHECK_ARGS) > $(HANDOFF_DIR)/check.txt; status=$$?; cat $(HANDOFF_DIR)/check.txt; exit $$status
 
 # CHECKS
 # The partition's placed layout (utilization projected to the final layout by

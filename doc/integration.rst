@@ -1,62 +1,596 @@
 Integration notes
 =================
 
-These notes are for the chip integrator. They give what the neighbours of
-Ananke-PCS rely on beyond the port list of the interface specification. The
-figures come from the runs named beside them and will change with the next
-layout.
+Ananke-PCS goes to chip integration as one hard block, ``ananke_pcs``, with
+four copies of the hardened partition ``rx_port`` inside it. The block sits
+with its long south edge on the SerDes row, the crossbar above its north
+edge and the AXI master to the west. These notes give what the chip needs
+beyond the port list of the interface specification. Every figure names the
+run that made it. Figures marked *to be refreshed* come from layouts that
+the new outline replaces, and must be read again from the final layouts.
 
-Placement and pins
-------------------
+The design is not signed off: the top's last whole sign-off run failed on
+func setup at SS, and the open items are listed at the end.
 
-* The block is 628.56 x 259.20 um and sits with its long south edge on the
-  SerDes row.
-* South edge: ``rx_lane_*`` on M5 under each partition, ``pcs_tx_*`` on M7
-  within the width of their own partition.
-* North edge: ``xbar_rx_*`` on M5 and ``xbar_tx_*`` on M7 above their port.
-* West edge, on M4: ``axi_*``, ``cfg_clk_out``, ``core_clk`` (at y = 159.98
-  um, level with the trunk channel), the resets, the scan and test pins.
-* The block routes on M1 to M7 and leaves M8 and above to the chip.
+Hand-off views
+--------------
 
-Clocks
-------
+``make handoff`` writes the views of both levels from their final
+databases into ``build/handoff/rx_port`` and ``build/handoff/ananke_pcs``
+(``make handoff-rx_port`` and ``make handoff-ananke_pcs`` write one level).
+Nothing in these folders is committed.
 
-* ``core_clk`` is the only clock input besides the lane clocks and
-  ``scan_clk``. ``CFG_CLK`` is divided inside, and ``cfg_clk_out`` gives the
-  AXI master its phase.
-* The crossbar and the transmit PCS are expected to clock their registers
-  at 560 ps from their own clock pins at SS with the 5% derate, the same cap
-  as ours. Our port budgets are tightened by the difference between 560 ps
-  and our mean arrival at the port registers.
-* The top's trunk reaches each partition's ``core_clk`` pin at 257.0 to
-  261.2 ps and its ``cfg_clk`` pin at 405.7 to 417.5 ps (SS, derated;
-  routed and extracted top, commit c48dce0). Inside the partition the mean
-  ``CORE_CLK`` arrival at its registers is 225.1 ps at SS and 145.0 ps at
-  FF, and at its 297 port registers 226.2 ps and 146.6 ps (routed
-  partition, commit 1d310c4). The mean ``CORE_CLK`` arrival at the top's
-  own 2,069 port registers is 444.2 ps at SS and 309.1 ps at FF, read flat
-  across both levels (commit c48dce0).
-* The partition's Liberty views carry its clock tree's delays. Each corner's
-  view was written in a session of its own from constraints without a
-  driving cell.
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - the merged final layout, with the kit's cell layouts and, at the top,
+       the partition's layout; dates cleared, so the same layout gives the
+       same bytes
+   * - ``LEVEL.lef``
+     - the abstract: pins on the edges, supply pins, and every layer that
+       the level uses blocked over its whole area
+   * - ``LEVEL_CORNER.lib``
+     - the timing model at one corner, written in a session of its own from
+       the routed level with its extracted wires and built clock trees
+   * - ``LEVEL.v``
+     - the final netlist, without fill and tap cells
+   * - ``LEVEL_CORNER.spef``
+     - the final extraction
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - the constraints of mode ``func`` or ``shift`` as read on the final
+       layout at one corner
+   * - ``rx_port_CORNER.latency.tsv``
+     - the partition's clock latencies from each clock pin
+   * - ``SHA256SUMS``
+     - a checksum of every file, to compare two builds
+
+The corners are those of the kit's libraries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Supply, temperature
+   * - ``slow``
+     - SS
+     - 0.63 V, 100 C
+   * - ``typical``
+     - TT
+     - 0.70 V, 25 C
+   * - ``fast``
+     - FF
+     - 0.77 V, 0 C
+
+Notes on the views:
+
+* The platform has one set of extraction rules, so a level's three SPEF
+  files are copies of one extraction. No corner has its own RC.
+* The SRAMs have a typical view only. Every figure through them is an
+  estimate, and the constraints give them a 10% derate.
+* The partition's LEF and Liberty are the views that the top was built on
+  and that the top's sign-off runs read.
+* The platform has no layout of its SRAMs, so they are empty cells in both
+  GDS files, as in the flow's own.
+* Each model is written from the flow's constraints, which leave
+  ``test_mode`` and ``scan_en`` free, so it carries the arcs of both the
+  functional and the shift clocks. It is written without the constraints'
+  port drivers, because the chip brings its own.
+* The models' clock tree delays (``min_clock_tree_path`` and
+  ``max_clock_tree_path``) are raw, without the 5% derates. At the top the
+  ``core_clk`` maximum also reads half a ``CORE_CLK`` period plus the
+  retry gates' arrival (about 797 ps at SS), which no register sees. Take
+  the top's insertion from the clock figures below, not from that table.
+* The port budgets count from our mean clock arrival, which differs by
+  corner, and the crossbar's lead scales with the corner, so each mode has
+  one SDC file a corner. Each file names its reference register for every
+  budget, sets the clocks propagated, and needs the corner's Liberty and
+  SPEF. The comments of the source constraints are not carried over. Each
+  file names its source in ``constraints/``, where every exception has its
+  reason.
+
+``make handoff-check`` reads the views back as the chip would, in the open
+OpenROAD: both levels' LEF and Liberty at each corner with the pins held
+against the netlists, each GDS outline against its LEF, and each mode's SDC
+on the netlist with the SPEF at each corner. It fails on any error, any
+warning other than the kit's own Liberty warnings, a constraint that names
+nothing, or a driven net with loads and no parasitics. Its summary goes to
+``build/handoff/check.txt``.
+
+Outline
+-------
+
+The outline is changing. The partition becomes about 129.6 x 166.3 um and
+the top about 561.6 x 280.8 um. The table holds today's figures, *to be
+refreshed* from the final layouts with the command beside each (lengths in
+um, DEF coordinates in nm).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build of commit 2f49a4a
+     - Planned
+     - Command
+   * - partition outline
+     - 144.72 x 144.72
+     - 129.6 x 166.3
+     - ``grep SIZE build/handoff/rx_port/rx_port.lef``
+   * - top outline
+     - 628.56 x 259.20
+     - 561.6 x 280.8
+     - ``grep SIZE build/handoff/ananke_pcs/ananke_pcs.lef``
+   * - partition origins
+     - x = 8.64, 164.16, 319.68, 475.20, y = 8.64
+     -
+     - ``grep -E '^ +- u_port[0-3] ' build/ananke_pcs/final.def``
+   * - channels between partitions
+     - 10.80
+     - 8.64
+     - the origins' step less the partition width
+   * - pins by edge and layer
+     - below
+     -
+     - ``python3 scripts/pin_map.py build/handoff/LEVEL/LEVEL.lef LEVEL``
+
+Pins
+----
+
+Pins of the top by interface, from its floorplan script
+(``flow/ananke_pcs/floorplan.tcl``) and read from its abstract. Positions are
+along the edge from the south-west corner, in the build of commit 2f49a4a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - SerDes lanes
+     - ``rx_lane_clk``, ``rx_lane_rst_n``, ``rx_lane_data``
+     - south
+     - M5
+     - 16, 16, 512
+     - 16.6 to 612.0, straight under each partition's own lane pins
+   * - TX PCS
+     - ``pcs_tx_valid``, ``pcs_tx_flit``, ``pcs_tx_credit``
+     - south
+     - M7
+     - 4, 1024, 4
+     - 10.8 to 617.7, within each partition's width, clear of the M7
+       straps
+   * - crossbar, receive
+     - ``xbar_rx_valid``, ``xbar_rx_flit``, ``xbar_rx_error``,
+       ``xbar_rx_credit``
+     - north
+     - M5
+     - 4, 1024, 4, 4
+     - 115.1 to 609.4, straight over each partition's own pins
+   * - crossbar, transmit
+     - ``xbar_tx_valid``, ``xbar_tx_flit``, ``xbar_tx_credit``
+     - north
+     - M7
+     - 4, 1024, 4
+     - 10.8 to 617.7, within each partition's width, clear of the M7
+       straps
+   * - AXI4-Lite
+     - ``axi_*``, ``cfg_clk_out``
+     - west
+     - M4
+     - 106, 1
+     - 162.7 to 257.0
+   * - clock, resets, test
+     - ``core_clk``, ``core_rst_n``, ``cfg_rst_n``, ``scan_clk``,
+       ``test_mode``, ``scan_en``
+     - west
+     - M4
+     - 6
+     - 156.4 to 160.8; ``core_clk`` at y = 160.0, level with the trunk
+       channel
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - west
+     - M4
+     - 20, 20
+     - 153.4 to 256.6
+
+Pins of the partition, from ``flow/rx_port/floorplan.tcl``, in the
+partition's own coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - lanes
+     - ``rx_lane_clk``, ``rx_lane_rst_n``, ``rx_lane_data``
+     - south
+     - M5
+     - 4, 4, 128
+     - 7.9 to 136.8, each lane beside its FIFO at 0.432 um pitch
+   * - crossbar, receive
+     - ``xbar_rx_*``
+     - north
+     - M5
+     - 259
+     - 106.4 to 134.2
+   * - link to the top
+     - ``link_*``
+     - north
+     - M5
+     - 32
+     - 57.5 to 128.3
+   * - register bus
+     - ``cfg_*``
+     - north
+     - M5
+     - 73
+     - 0.7 to 144.0
+   * - clocks and resets
+     - ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``
+     - north
+     - M5
+     - 4
+     - ``core_clk`` at 72.35 over the root gate, ``cfg_clk`` 1.008 um east
+       of it
+   * - test and scan
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - M4
+     - 11
+     - 0.7 to 143.9
+
+Port budgets
+------------
+
+The budgets are the constraints' (``constraints/ananke_pcs/ananke_pcs.sdc``),
+in ps. A budget is the delay outside the block, counted from our mean clock
+arrival at the registers of the level, except the lane data, which count from
+the lane clock at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input max, min
+     - Output max, min
+   * - ``xbar_tx_valid``, ``xbar_tx_flit``, ``xbar_rx_credit``
+     - ``CORE_CLK``
+     - 445 + lead, 0
+     -
+   * - ``xbar_rx_valid``, ``xbar_rx_flit``, ``xbar_rx_error``,
+       ``xbar_tx_credit``
+     - ``CORE_CLK``
+     -
+     - 445, -lead
+   * - ``pcs_tx_credit``
+     - ``CORE_CLK``
+     - 355 + lead, 0
+     -
+   * - ``pcs_tx_valid``, ``pcs_tx_flit``
+     - ``CORE_CLK``
+     -
+     - 355, -lead
+   * - ``axi_*`` inputs and outputs
+     - ``CFG_CLK``
+     - 980, 0
+     - 980, 0
+   * - ``rx_lane_data`` of lane *i*
+     - ``RX_LANE_CLK<i>``, at the pin
+     - 500, 60
+     -
+   * - ``scan_in``, ``scan_out`` outside shift
+     - ``CORE_CLK``
+     - 445 + lead, 0 (hold only)
+     - 445, -lead (hold only)
+   * - every data port in shift
+     - ``SCAN_CLK``
+     - 1000, 0
+     - 1000, 0
+
+The crossbar and the TX PCS clock their registers 560 ps after their own
+clock pin at SS with the 5% late derate. Our registers are clocked earlier,
+so the lead, 560 ps scaled to the corner (1.0 at SS, 0.80 at TT, 0.645 at FF)
+less our mean ``CORE_CLK`` arrival at the top's registers, is added to the
+inputs' maximum and taken off the outputs' minimum. The AXI master runs on
+``cfg_clk_out`` and gets no lead. In the hand-off constraints of the build of
+commit 2f49a4a the lead is 107.0 ps at SS, 87.3 at TT and 47.6 at FF, so the
+mean it counts from is 453.0, 360.7 and 313.6 ps.
+
+The resets are asynchronous. Each has an input delay of 0 on the clock that
+first catches it (``CORE_CLK`` for ``core_rst_n`` and ``cfg_rst_n``), one
+core period at most from the pin to its first synchronizer, and no hold
+check.
+
+Clocks and insertion
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Period (ps)
+     - Notes
+   * - ``core_clk``
+     - ``CORE_CLK``
+     - 888.889
+     - from the chip PLL; the only functional clock of the core
+   * - ``cfg_clk_out`` (output)
+     - ``CFG_CLK``
+     - 1777.778
+     - divided by 2 inside; the AXI master must run on this pin
+   * - ``rx_lane_clk[15:0]``
+     - ``RX_LANE_CLK0`` to ``15``
+     - 1241.1
+     - recovered clocks, asynchronous to everything else
+   * - ``scan_clk``
+     - ``SCAN_CLK``
+     - 4000
+     - shift only; held low outside shift
+
+The crossbar and the TX PCS must clock their port registers at 560 ps from
+their clock pins, as ours are capped. The figures below come from the clock
+report (``make clock-report-ananke_pcs``) of the routed top at the content of
+commit baa9413 and of the routed partition of the build of commit 2f49a4a,
+at SS and FF with the derates. The top's ECO stage has changed only hold
+cells on data inputs since baa9413, and the figures were not read again on
+the build of commit 2f49a4a. All of them are *to be refreshed*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - FF
+   * - ``CORE_CLK`` insertion from ``core_clk`` to the latest register or
+       SRAM of both levels (limit 560 at SS)
+     - 529.2
+     - 365.2
+   * - ``CORE_CLK`` mean arrival at the top's 2,070 port registers
+     - 424.1
+     - 295.1
+   * - ``CORE_CLK`` mean arrival at the registers of both levels
+     - 471.9
+     - 323.7
+   * - ``CFG_CLK`` mean arrival at the top's 93 port registers
+     - 468.2
+     - 313.7
+   * - ``RX_LANE_CLK`` insertion, worst lane (limit 350)
+     - 144.9
+     -
+   * - partition: ``core_clk`` pin to its latest leaf
+     - 259.0
+     - 172.2
+   * - partition: mean ``CORE_CLK`` arrival at its 299 port registers
+     - 226.1
+     - 148.4
+
+The partition's latency tables give, for each clock pin, the earliest and
+latest rising edge at any register, latch or SRAM and the mean over its
+registers, with the derates. From the hand-off of the build of commit
+2f49a4a (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - SS min, mean, max
+     - TT min, mean, max
+     - FF min, mean, max
+   * - ``core_clk``
+     - 163.0, 212.7, 248.7
+     - 126.6, 164.5, 193.7
+     - 108.4, 140.3, 167.5
+   * - ``cfg_clk``
+     - 83.7, 100.3, 117.2
+     - 63.5, 76.3, 89.3
+     - 52.9, 63.6, 74.5
+   * - ``rx_lane_clk[0]`` to ``[3]``
+     - 84.5 to 132.8
+     - 64.4 to 101.0
+     - 54.1 to 84.5
+   * - ``scan_clk``
+     - 213.6, 268.0, 315.4
+     - 169.3, 211.3, 251.9
+     - 146.1, 181.9, 219.4
+
+These tables read the flow's constraints, in which ``test_mode`` is free, as
+the models do.
+
+Clock and reset sequencing
+--------------------------
+
+Every reset pin is active low and asynchronous, and is caught by a
+two-flop synchronizer in each domain that uses it, at each level. The
+registers take a synchronous reset from the synchronizer, because the kit
+has no scan flop with an asynchronous reset, so a reset acts only on
+running clock edges.
+
+At power-on:
+
+* ``core_clk`` must run while ``core_rst_n`` is low. The divider that makes
+  ``CFG_CLK`` is held while both ``core_rst_n`` and ``cfg_rst_n`` are
+  active, so ``cfg_clk_out`` stands still until the core reset ends.
+* After the divider starts, the cfg reset is held for 16 more core cycles
+  (eight ``CFG_CLK`` edges), so every ``CFG_CLK`` register sees it on
+  running edges, even if ``cfg_rst_n`` rose first.
+* ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``,
+  ``axi_arready``, ``axi_rvalid`` and ``axi_rresp`` are held low from the
+  start of a cfg reset until the slave is out of it.
+* The crossbar may grant credits from the fourth core cycle after
+  ``core_rst_n`` rises at the pin. Each port counts them from then on, also
+  through its 128-cycle start reset, after which the link starts with the
+  INIT exchange of the link protocol specification.
+* A lane reset must last at least 8 cycles of the running lane clock.
+
+Each reset alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+   * - ``core_rst_n``
+     - Every core-domain register of both levels returns to its reset value.
+       The lane FIFOs are flushed and alignment is taken again at the next
+       marker. Credit counts restart from zero, and the crossbar and the TX
+       PCS, which must share ``core_rst_n``, grant again in full. The link
+       restarts with the INIT exchange, and packets in the replay buffer are
+       lost. AXI accesses to core-domain registers complete with SLVERR
+       while the reset lasts.
+   * - ``cfg_rst_n``
+     - The AXI slave, the global registers and each partition's register
+       bank return to their reset values. The port enable returns to 1, so
+       a disabled port restarts. The counters are in the core domain and
+       keep counting. The AXI ports accept nothing while the reset lasts.
+       Traffic is not disturbed.
+   * - ``rx_lane_rst_n[i]``
+     - That lane's FIFO is cleared on both sides, the port drops alignment,
+       flushes its other FIFOs and realigns at the next marker. Blocks already
+       past the FIFOs are delivered, and a forwarded packet whose later
+       blocks were lost is closed with an error tail. Other ports are not
+       disturbed.
+   * - port disable (CONTROL bit 0 cleared)
+     - The partition's core logic and its transmitter are held in a port
+       reset, with the root gate open for 128 cycles and then closed. The
+       crossbar port must be quiesced first, and released only after the
+       write that sets the enable again has completed.
+
+Outside shift the tester holds ``test_mode``, ``scan_en`` and ``scan_clk``
+at 0. In shift ``test_mode`` and ``scan_en`` are 1 and ``SCAN_CLK`` clocks
+every register through the test muxes, and every clock gate is held open.
+
+Scan
+----
+
+The block has 20 chains. Chains 0 to 15 run through the partitions,
+``scan_in[4n+k]`` to ``scan_out[4n+k]`` through chain *k* of ``u_port<n>``,
+and chains 16 to 19 through the top's own registers. Lengths come from the
+chain lists that the flow wrote (``build/LEVEL/scan_chains.txt``) in the
+build of commit 2f49a4a. A lock-up latch adds no shift cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers a chain
+     - Clock trees crossed
+     - Lock-up latches
+   * - 0, 4, 8, 12 (chain 0 of each partition)
+     - 2,099
+     - ``core_clk``, ``cfg_clk``, ``rx_lane_clk[0]``
+     - 4
+   * - 1 to 3 of each partition
+     - 2,100
+     - ``core_clk``, ``rx_lane_clk[k]``
+     - 2
+   * - 16 to 19 (the top)
+     - 2,191
+     - ``core_clk``
+     - 1 on chain 16, behind the ``CFG_CLK`` divider
+
+The longest chain takes 2,191 shift cycles, 8.8 us at 250 MHz. Each chain
+begins and ends on a ``CORE_CLK`` register, and none ends on a
+synchronizer's first stage. The tester's budgets are a quarter of the 4 ns
+period (1,000 ps) from the scan clock's mean arrival.
 
 Power
 -----
 
-* The top is fed where the chip's M8 straps cross its M7 straps. We assumed
-  M8 straps at a 17.28 um pitch, VDD at y = 4.32 + 17.28 j um and VSS 8.64 um
-  higher, and M7 straps with VDD at x = 1.08 + 8.64 k um and VSS 4.32 um to
-  the east. The chip's grid must land on those crossings.
-* A partition is fed where the top's M7 straps cross its M6 straps, so that
-  each segment's drop is counted at exactly one level.
-* The static drop is shared as 1.0% inside a partition and 2.0% at the top.
+.. list-table::
+   :header-rows: 1
 
-Resets and link start
+   * - Level
+     - Supply pins
+     - Straps
+     - IR share
+     - Measured
+   * - ``ananke_pcs``
+     - ``VDD``, ``VSS`` on M7
+     - M7, 0.544 um wide, 8.64 um pitch a net, ``VDD`` centred at
+       x = 1.08 + 8.64 k um and ``VSS`` 4.32 um east, with one more strap
+       of each net by the west and east core edges
+     - 2.0%
+     - 0.90%, the top's whole sign-off 5 (commit 6cfd32f, layout of
+       commit baa9413)
+   * - ``rx_port``
+     - ``VDD``, ``VSS`` on M6
+     - M6, 0.288 um wide, 4.32 um pitch a net, ``VDD`` at
+       y = 1.08 + 4.32 k um and ``VSS`` 2.16 um above
+     - 1.0%
+     - 0.80% (5.57 mV), the partition's whole sign-off 5 (commit fa35912)
+
+The 3% static IR limit is shared out because the drops add. Both levels
+have M1 and M2 rails under every row and M5 straps under the M6 straps. The
+top is fed where the chip's M8 straps cross its M7 straps of the same net.
+Our IR runs take M8 straps at a 17.28 um pitch a net, ``VDD`` at
+y = 4.32 + 17.28 j um and ``VSS`` 8.64 um higher, so the chip's M8 grid
+must land on those crossings or the top's figure must be taken again. A
+partition's own run is fed where the top's M7 straps cross its M6 straps, so
+each segment is counted at exactly one level. The IR runs take 0.6 mW for
+each 32x46 SRAM, 1.2 mW for each 128x64 and 2.5 mW for each 256x128.
+
+Abutment and keep-out
 ---------------------
 
-* ``core_rst_n`` is shared with the crossbar's and the transmit PCS's credit
-  endpoints, which must restart from their full grant with it.
-* A port is disabled only after its crossbar port has been quiesced.
-* After a core or port reset each port runs the INIT exchange of the link
-  protocol specification with its peer before it sends or accepts numbered
-  packets.
+* The top routes on M1 to M7, and its abstract blocks M1 to M7 over the
+  whole block. The chip routes over it on M8 and above only.
+* A partition routes on M1 to M6 and its abstract blocks M1 to M6 over the
+  whole partition, so the top crosses it on M7 alone.
+* Each partition keeps a halo of 2.16 um, and each SRAM one of 2.16 um.
+* The partitions stand a few microns inside the south edge (y = 8.64 um):
+  4.32 um of rows under them hold the lane and TX PCS port buffers.
+* Partition origins sit on multiples of 8.64 um, the top's M7 strap pitch,
+  so that the top's straps cross every partition's M6 straps at the same
+  places, where the partition's own IR run is fed.
+* The channels between partitions are at least 4.32 um and at most 12 um
+  wide (10.8 um now). Each keeps its rows, one tap each, under a placement
+  blockage.
+* The trunk channel above the partitions is 10.8 um high, and the north
+  band above it holds the transmitters and their replay SRAMs.
+
+Open items
+----------
+
+Each stands in ``signoff/pending`` with its figure and cause:
+
+* The top's fifth whole sign-off run missed func setup at SS by 7.7 ps at
+  three crossbar inputs. The ECO stage has changed since, and the sign-off's
+  slack check alone passes on the layout of commit 6a4e544, but no whole
+  run has been made on it.
+* Flat timing across both levels misses func setup at SS by 34.6 ps and
+  shift hold by 21.7 ps at FF, on the crossbar's inputs into the intake
+  registers (layout of commit baa9413).
+* The outline is 628.56 x 259.20 um, 2.42:1 against about 2:1, until the new
+  outline lands.
+* Four mutant survivors have no sharper test yet: two of the top's draw
+  (``link_merge.sv:435`` in port 3, ``sram_32x46_2clk.sv:13`` in port 1's
+  lane 3) and two of the partition's (``lane_rx.sv:308``,
+  ``sram_128x64_1r1w.sv:12``).
+* A reset of only some lanes of a port that ends within about two words of
+  a marker can leave the port unaligned for one marker period.
+
+Found in the hand-off itself, with its run record (first hand-off build and
+read-back):
+
+* The top's model gives ``core_clk`` a latest clock tree delay of about
+  797 ps at SS, half a period more than any register sees (see the notes on
+  the views).
+* The models leave out the constraints' exceptions with ``-through`` or
+  ``-to``. At both levels these are false paths or paths inside the
+  partition, so the models are tighter there, not looser.
+* Read back in the open OpenROAD on the flow's own extraction, the top's
+  func setup at SS is -6.6 ps. This is not a sign-off figure, which extracts
+  afresh, but it agrees with the open setup item above.

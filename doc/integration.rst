@@ -589,8 +589,9 @@ read-back):
   797 ps at SS, half a period more than any register sees (see the notes on
   the views).
 * The models leave out the constraints' exceptions with ``-through`` or
-  ``-to``. At both levels these are false paths or paths inside the
-  partition, so the models are tighter there, not looser.
+  ``-to``. These are false paths, where the models are tighter than the
+  constraints, and the partition's inner lane crossings, which the models
+  do not carry.
 * Read back in the open OpenROAD on the flow's own extraction, the top's
   func setup at SS is -6.6 ps. This is not a sign-off figure, which extracts
   afresh, but it agrees with the open setup item above.

@@ -3,7 +3,7 @@ First hand-off build and read-back
 
 ``make handoff`` and ``make handoff-check`` on the layouts of commit 2f49a4a:
 both levels routed to their final databases in another build folder and
-copied into this one, with the hand-off scripts of commit 131dac0. Before
+copied into this one, with the hand-off scripts of commit 25d798b. Before
 the first run the content stamps of every stage were checked against this
 checkout and none had changed, and ``make -n`` with the stamps held old
 showed no stage to rerun. The view sessions ran on 4 threads, one at a time,
@@ -72,7 +72,7 @@ A full adder's carry output left open at the top (three in ``u_gbn1``) has
 no net at all, and the query of its loads turned into a warning that a net
 named NULL was not found; and the Liberty lists each bus beside its bits,
 which the pin comparison took for extra pins. Both were fixed in the check
-(commit 131dac0), and the second run passed in 5 min 49 s. The last run, on
+(commit 25d798b), and the second run passed in 5 min 49 s. The last run, on
 the second build below, passed in 4 min 3 s (lines from its summary)::
 
    views slow                                    read  0 faults

@@ -427,7 +427,7 @@ wires estimated from placement, so they are estimates.
      - 
      - 
    * - 2026-12-21 first hand-off build and read-back, make handoff-check passed (views read in OpenROAD, not a sign-off)
-     - 131dac0 (layouts of 2f49a4a)
+     - 25d798b (layouts of 2f49a4a)
      - both
      - hand-off
      - -6.6 top, +36.2 partition (read back, func SS)

@@ -37,6 +37,12 @@ $(TOOL_ENV) BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v FLO
 @$(call check_log,$(3),$(LAYOUT_SDC_FAULTS))
 endef
 
+# One layout session as a single shell command, for use inside a loop
+# $(call run_layout_command,BLOCK,STAGE,LOG)
+run_layout_command = $(TOOL_ENV) BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v FLOW_SDC=$($(1)_FLOW_SDC) \
+  $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit flow/$(2).tcl > $(3) 2>&1 \
+  || { tail -30 $(3); exit 1; }
+
 # TIMING
 # Flat timing across the hierarchy runs in the layout tool, which reads the
 # netlists and the blocks' wires in about two minutes a session.

@@ -134,17 +134,18 @@ $(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.stamp
 	$$(call run_layout,$(1),global_route,$(BUILD)/$(1)/global_route.log)
 
 # The routed wires are extracted as the sign-off extracts them, and the port
-# budgets are read again on them, one corner in a session.
+# budgets are read again on them from each mode's constraints, one mode and
+# corner in a session.
 $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/global_route.odb FORCE
 	$$(call stamp,$$@,$$< flow/route.tcl flow/extract.tcl flow/budgets.tcl $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl $$($(1)_CONSTRAINTS),$$(THREADS))
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call run_layout,$(1),route,$(BUILD)/$(1)/route.log)
-	BUDGET_STAGE=route BUDGET_CORNER=slow BUDGET_BLOCK_LIBS='$$(call $(1)_BLOCK_LIBS,slow)' \
-	  $$(call run_layout,$(1),budgets,$(BUILD)/$(1)/budgets_slow.log)
-	BUDGET_STAGE=route BUDGET_CORNER=fast BUDGET_BLOCK_LIBS='$$(call $(1)_BLOCK_LIBS,fast)' \
-	  $$(call run_layout,$(1),budgets,$(BUILD)/$(1)/budgets_fast.log)
-	cat $(BUILD)/$(1)/route.slow.sdc $(BUILD)/$(1)/route.fast.sdc > $(BUILD)/$(1)/route.sdc
+	$$(foreach mode,func shift,$$(foreach corner,slow fast,\
+	  BUDGET_STAGE=route BUDGET_MODE=$$(mode) BUDGET_CORNER=$$(corner) BUDGET_BLOCK_LIBS='$$(call $(1)_BLOCK_LIBS,$$(corner))' \
+	  $$(call run_layout_command,$(1),budgets,$(BUILD)/$(1)/budgets_$$(mode)_$$(corner).log) &&)) true
+	@for log in $(BUILD)/$(1)/budgets_*.log; do \
+	  if grep -E '$$(LAYOUT_SDC_FAULTS)' $$$$log; then echo "$$$$log: a constraint names nothing"; exit 1; fi; done
 
 # The ECO stage repairs, on the routed database, what extraction of its
 # wires shows, and routes the touched nets again.
@@ -241,10 +242,13 @@ views-rx_port: $(ananke_pcs_VIEWS)
 
 # FLAT TIMING
 # The top with each partition's netlist and extracted wires, every mode at
-# both corners, one session each. A session's log is kept whatever it finds, and the target
+# both corners, one session each, in OpenROAD, whose timer the sign-off
+# uses: the layout tool's timer takes another arrival of a port delay's
+# reference pin. A session's log is kept whatever it finds, and the target
 # fails when any session missed timing. FLAT_SDC_DIR names another folder of
 # constraints with the same files.
 FLAT_SDC_DIR ?= constraints/ananke_pcs
+FLAT_THREADS := 4
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 FLAT_INPUTS := $(BUILD)/rx_port/final.v $(BUILD)/rx_port/final.spef $(BUILD)/ananke_pcs/final.v $(BUILD)/ananke_pcs/final.spef
 FLAT_ENV := FLAT_NETLISTS='$(BUILD)/rx_port/final.v $(BUILD)/ananke_pcs/final.v' FLAT_TOP=ananke_pcs \
@@ -254,7 +258,8 @@ $(FLAT_DIR)/%.log: $(FLAT_INPUTS) flow/flat_timing.tcl flow/flat_netlists.tcl $(
 	@mkdir -p $(FLAT_DIR)
 	$(FLAT_ENV) FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
 	  FLAT_SDC=$(FLAT_SDC_DIR)/$(firstword $(subst _, ,$*)).sdc FLAT_REPORT=$(FLAT_DIR)/$* \
-	  $(call run_timing,flow/flat_timing.tcl) > $@.run 2>&1; echo "Exit: $$?" >> $@.run
+	  $(TOOL_ENV) $(OPENROAD) -no_init -no_splash -threads $(FLAT_THREADS) -exit flow/flat_timing.tcl > $@.run 2>&1; \
+	  echo "Exit: $$?" >> $@.run
 	mv $@.run $@
 
 .PHONY: flat-timing

@@ -1,13 +1,14 @@
 source flow/common/query.tcl
 source flow/common/parasitics.tcl
 set budget_stage $env(BUDGET_STAGE)
+set budget_mode $env(BUDGET_MODE)
 set budget_corner $env(BUDGET_CORNER)
 
 # BUDGETS ON THE ROUTED WIRES
 # The port budgets count from the mean clock arrival at the registers, which
 # the clock tree stage could only estimate. They are read again here on the
-# routed stage's extraction, one corner in a session, as the sign-off reads
-# them.
+# routed stage's extraction, from each mode's own constraints, one mode and
+# corner in a session, as the sign-off reads them.
 read_db $env(BLOCK_DIR)/$budget_stage.odb
 set cell_libs [dict get [list slow $env(SLOW_CELL_LIBS) fast $env(FAST_CELL_LIBS)] $budget_corner]
 foreach lib [concat $cell_libs $env(SRAM_LIBS) $env(BUDGET_BLOCK_LIBS)] {
@@ -16,11 +17,12 @@ foreach lib [concat $cell_libs $env(SRAM_LIBS) $env(BUDGET_BLOCK_LIBS)] {
 read_parasitics $budget_stage
 set ::SIGNOFF_ROLE $budget_corner
 set ::clock_tree_built 1
-read_sdc $env(FLOW_SDC)
+read_sdc constraints/$env(BLOCK)/$budget_mode.sdc
 set_propagated_clock [all_clocks]
-puts [format "Budgets: mean arrival at the registers CORE_CLK %.1f ps (%s, %s)" \
-  [mean_clock_arrival CORE_CLK] $budget_corner $budget_stage]
-set written $env(BLOCK_DIR)/$budget_stage.$budget_corner.read.sdc
+set mean_clock [expr {$budget_mode eq "shift" ? "SCAN_CLK" : "CORE_CLK"}]
+puts [format "Budgets: mean arrival at the registers %s %.1f ps (%s %s, %s)" \
+  $mean_clock [mean_clock_arrival $mean_clock] $budget_mode $budget_corner $budget_stage]
+set written $env(BLOCK_DIR)/$budget_stage.$budget_mode.$budget_corner.read.sdc
 write_sdc $written
 
 # PORT DELAYS FROM THE CLOCK SOURCE
@@ -30,9 +32,9 @@ write_sdc $written
 # setup check too, and read an output of the routed top 39 ps worse than
 # the sign-off. The later stages therefore read each such delay counted
 # from the clock source, with the reference pin's arrival at this corner
-# added, in a mode of this corner's own.
+# added, in a scene of this mode and corner's own.
 set arrivals [dict create]
-set out [open $env(BLOCK_DIR)/$budget_stage.$budget_corner.sdc w]
+set out [open $env(BLOCK_DIR)/$budget_stage.$budget_mode.$budget_corner.sdc w]
 set file [open $written]
 set converted 0
 foreach line [split [read $file] "\n"] {

@@ -14,8 +14,8 @@ define_routed_scenes route final
 # TIMING
 report_stage final
 report_clock_latency -digits 1
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -scenes slow > $env(BLOCK_DIR)/final.setup.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -scenes fast > $env(BLOCK_DIR)/final.hold.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -scenes {func_slow shift_slow} > $env(BLOCK_DIR)/final.setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -scenes {func_fast shift_fast} > $env(BLOCK_DIR)/final.hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # NETLIST

@@ -6,17 +6,6 @@ source flow/flat_netlists.tcl
 read_sdc $env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# The layout tool's timer takes the CFG_CLK test mux for a clock gate in
-# shift and checks the divider's output against the scan clock's other edge.
-# With test_mode at 1 the mux cell gives scan & (scan | divider), which is
-# the scan clock whatever the divider does, so the check is false; the
-# sign-off's timer infers none there, and it is disabled on that cell.
-set cfg_mux [get_cells -of_objects [get_pins -of_objects [get_nets clock_trunk_cfg_source] -filter "direction == output"]]
-if {[llength $cfg_mux] != 1} {
-  error "no single driver of clock_trunk_cfg_source"
-}
-set_disable_inferred_clock_gating $cfg_mux
-
 # Each partition's core_clk and cfg_clk test muxes are OA222 cells of the
 # same form: with test_mode at 1 they give scan & (scan | func), which is the
 # scan clock whatever the functional input does. In shift the partitions'

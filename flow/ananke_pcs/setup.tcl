@@ -129,12 +129,6 @@ set route_setup_gate 50
 # The ECO stage repairs what extraction of the routed wires shows.
 set eco_setup_margin 5
 set eco_hold_margin 5
-# Input paths with less setup slack than this lose the hold repair cells
-# that their hold slack can spare; the sign-off read such paths 23.6 ps
-# worse than the flow in the top's fifth whole run.
-set port_setup_margin 25
-# The faster cell that a delay cell on such a path may become
-set hold_swap_cell BUFx2_ASAP7_75t_R
 # A delay cell (HB1xp67 to HB4xp67) drives at most this far, in um of
 # Manhattan distance to its farthest load: 82 um reached 450 ps of slew at SS.
 set hold_cell_reach 25

@@ -1,7 +1,7 @@
-# VIEWS AT TWO CORNERS, EACH WITH ITS OWN CONSTRAINTS
-# The routed stages time setup at the slow corner and hold at the fast one
-# in one session, as the earlier stages do, but each corner reads the
-# constraints whose port delays were counted from its own clock arrivals.
+# VIEWS OF BOTH MODES AT TWO CORNERS
+# The routed stages time both modes at the slow and the fast corner in one
+# session, each with the constraints whose port delays were counted from
+# its own clock arrivals.
 read_lef $env(TECH_LEF)
 foreach lef [concat $env(CELL_LEFS) $env(SRAM_LEFS)] {
   read_lef $lef
@@ -21,19 +21,25 @@ proc save_stage {name} {
   write_def $::env(BLOCK_DIR)/$name.def
 }
 
-# One mode a corner, from the budget stage's constraints, and the stage's
-# extracted wires at both. A later call reads new wires into the same modes.
+# A scene for each mode at each corner, from the budget stage's
+# constraints, and the stage's extracted wires in all. A later call reads
+# new wires into the same modes. Setup is repaired in the slow scenes and
+# hold in the fast ones, as the sign-off checks them in both modes.
+set scene_modes {func shift}
 proc define_routed_scenes {budget_stage parasitics_stage {read_constraints 1}} {
   set block_libs [expr {[info exists ::block_libs] ? $::block_libs : {}}]
   read_spef -name $parasitics_stage $::env(BLOCK_DIR)/$parasitics_stage.spef
-  foreach corner $::scene_corners cell_libs [list $::env(SLOW_CELL_LIBS) $::env(FAST_CELL_LIBS)] {
-    if {$read_constraints} {
-      read_sdc -mode $corner $::env(BLOCK_DIR)/$budget_stage.$corner.sdc
+  foreach mode $::scene_modes {
+    foreach corner $::scene_corners cell_libs [list $::env(SLOW_CELL_LIBS) $::env(FAST_CELL_LIBS)] {
+      set scene ${mode}_$corner
+      if {$read_constraints} {
+        read_sdc -mode $scene $::env(BLOCK_DIR)/$budget_stage.$mode.$corner.sdc
+      }
+      set libs [concat $cell_libs $::env(SRAM_LIBS)]
+      if {[dict exists $block_libs $corner]} {
+        lappend libs [dict get $block_libs $corner]
+      }
+      define_scene $scene -mode $scene -liberty $libs -spef $parasitics_stage
     }
-    set libs [concat $cell_libs $::env(SRAM_LIBS)]
-    if {[dict exists $block_libs $corner]} {
-      lappend libs [dict get $block_libs $corner]
-    }
-    define_scene $corner -mode $corner -liberty $libs -spef $parasitics_stage
   }
 }

@@ -287,13 +287,16 @@ test. They have not been through a review by engineers outside the work.
        least 8 lane-clock cycles. After the freeze the align run showed that
        the flush handshake (about 16 lane cycles) still outlasted an 8-cycle
        reset, so a lane in reset now starts no flush, since its reset clears
-       both FIFO pointers. The lanes that are not in reset still take the
-       flush, so a marker that begins in the first word after the end of a
-       reset of only some lanes is missed. The partial run shows it on the
-       frozen RTL, and it stands in signoff/pending.
+       both FIFO pointers. The lanes that were not in reset still took the
+       flush, so a marker that began in the first word after the end of a
+       reset of only some lanes was missed (the partial run failed on the
+       frozen RTL). A lane that is neither in reset nor overflowed is now
+       flushed on the core side alone: its read pointer returns to the
+       oldest word not consumed while its writes go on.
      - ``vectors``, ``resets``, ``align`` (8- and 40-cycle resets of all four
        lanes of ports 0 and 3, marker in the first or second word),
-       ``partial`` (fails), the front end's unit bench
+       ``partial`` (``make bench-partial``, 12 trials), the front end's unit
+       bench
    * - C4
      - In shift every partition register is clocked from the partition's
        ``scan_clk`` pin, which the top's tree reached 16 ps after the
@@ -315,3 +318,57 @@ test. They have not been through a review by engineers outside the work.
      - ``link_merge`` starts a chained packet only while it is still in the
        buffer, and a cancelled chain leaves the buffer front empty.
      - ``errors`` (eight chained-abandonment trials a port)
+
+Outline at RTL freeze
+---------------------
+
+Four cases about the outline were found when the RTL froze. Each row names the
+test or run that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A rectangular partition sized at 54% of the synthesized cells ends
+       under 54% on the final layout, and a placed bar of 54% less a point
+       cannot tell a right outline from a wrong one.
+     - serious
+     - The flow sizes the core from the cells that the final layout will
+       have (the measured growth of 1.058 over the synthesized cells and
+       their scan twins), and CI's floorplan check projects the placed
+       cells to the final layout by the measured growth of 1.023.
+     - ``make floorplan-check`` (placed 53.16%, 54.20% projected) and
+       ``make final-floorplan-check`` (54.12% to 54.28% on the routed
+       partitions of the 2:1 outline), run record ananke_pcs outline at 2:1
+   * - O2
+     - The die-area goals alone let through outlines whose top is far from
+       2:1 or whose partition sits far from 54%.
+     - serious
+     - The sign-off's goals bound both dies, and the floorplan check holds
+       the top's aspect to 2:1 within 0.1 with equal channels.
+     - ``die_area_um2`` goals in both levels' whole sign-off runs; the
+       floorplan check fails on the square top (2.42:1) and its partition
+       (55.9% projected)
+   * - O3
+     - The taller partition moves its lane FIFOs' clock sinks away from the
+       root gate, where the segment had little left, and the trunk's
+       figures were those of the square top.
+     - minor
+     - The segments are measured again on the new top.
+     - The clock report on the routed top of the 2:1 outline, at SS and
+       FF (``make clock-report-ananke_pcs``)
+   * - O4
+     - Constants taken from the square top make the partition's crossbar
+       budgets wrong when the trunk changes: the trunk to the partition's
+       ``core_clk`` pin took 278.3 ps at SS on the new top, not 261.2.
+     - minor
+     - The partition's constraints, the clock report and the trunk plan
+       take the new top's figures, each naming the run that measured it.
+     - The partition's and the top's sign-off slack checks and
+       ``make flat-timing``

@@ -142,24 +142,25 @@ foreach net [[block] getNets] {
     }
   }
 }
-puts "ECO: [llength $redo] nets changed, routed again"
+# Every signal net without wires is routed again, those that the repairs
+# made or unwired and those above; their names go to eco.rerouted.txt.
+set unwired {}
+foreach net [[block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unwired [$net getName]
+  }
+}
+set file [open $env(BLOCK_DIR)/eco.rerouted.txt w]
+puts $file [join [lsort $unwired] "\n"]
+close $file
+puts "ECO: [llength $redo] nets changed by pins or cells, [llength $unwired] nets without wires routed again (eco.rerouted.txt)"
 global_route -end_incremental
 detailed_route -output_drc $env(BLOCK_DIR)/eco.drc.rpt -bottom_routing_layer [lindex [split $routing_layers -] 0] \
   -top_routing_layer [lindex [split $routing_layers -] 1] -verbose 1
 
 # FILL AND CHECKS
-filler_placement $fill_cells
-global_connect
-check_placement
-check_supplies {VDD VSS}
-set markers 0
-set report [open $env(BLOCK_DIR)/eco.drc.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[string match "violation type:*" $line]} {
-    incr markers
-  }
-}
-close $report
+set markers [finish_routing $env(BLOCK_DIR)/eco.drc.rpt]
 puts "ECO: $markers router violations"
 
 extract_routed eco

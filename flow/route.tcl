@@ -19,21 +19,8 @@ detailed_route -output_drc $env(BLOCK_DIR)/route.drc.rpt -bottom_routing_layer [
 set antennas [check_antennas -report_file $env(BLOCK_DIR)/route.antenna.rpt]
 puts "Route: $antennas antenna violations"
 
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement
-
-# CHECKS
-check_supplies {VDD VSS}
-set markers 0
-set report [open $env(BLOCK_DIR)/route.drc.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[string match "violation type:*" $line]} {
-    incr markers
-  }
-}
-close $report
+# FILL AND CHECKS
+set markers [finish_routing $env(BLOCK_DIR)/route.drc.rpt]
 puts "Route: $markers router violations"
 
 save_stage route

@@ -146,3 +146,22 @@ proc check_flavour_share {flavour limit} {
     error "too many ${flavour}VT cells"
   }
 }
+
+# FILL AND ROUTER MARKERS
+# The routed stages end alike: fill, supplies joined and checked, and the
+# markers that the router left counted from its report.
+proc finish_routing {drc_report} {
+  filler_placement $::fill_cells
+  global_connect
+  check_placement
+  check_supplies {VDD VSS}
+  set markers 0
+  set report [open $drc_report]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $report
+  return $markers
+}

@@ -1,5 +1,6 @@
 source flow/common/query.tcl
 source flow/common/parasitics.tcl
+source flow/common/clock.tcl
 set budget_stage $env(BUDGET_STAGE)
 set budget_mode $env(BUDGET_MODE)
 set budget_corner $env(BUDGET_CORNER)
@@ -33,6 +34,29 @@ write_sdc $written
 # the sign-off. The later stages therefore read each such delay counted
 # from the clock source, with the reference pin's arrival at this corner
 # added, in a scene of this mode and corner's own.
+#
+# A port delay of a generated clock counts from that clock's source pin,
+# which the clock reaches after its own source latency, so that latency is
+# taken back out: late for a launch and early for a capture in a setup
+# check, and the other way in a hold check.
+proc clock_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no $clock arrival at $pin"
+  }
+  return [list $early $late]
+}
+
+proc clock_source {clock} {
+  set clock [get_clocks $clock]
+  if {![get_property $clock is_generated]} {
+    return ""
+  }
+  return [get_full_name [lindex [get_property $clock sources] 0]]
+}
+
 set arrivals [dict create]
 set out [open $env(BLOCK_DIR)/$budget_stage.$budget_mode.$budget_corner.sdc w]
 set file [open $written]
@@ -43,22 +67,38 @@ foreach line [split [read $file] "\n"] {
     puts $out $line
     continue
   }
-  set key [list $pin $clock]
-  if {![dict exists $arrivals $key]} {
-    with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
-    set head "($clock ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-      error "no $clock arrival at $pin"
+  foreach {name point} [list reference $pin source [clock_source $clock]] {
+    set key [list $point $clock]
+    if {$point ne "" && ![dict exists $arrivals $key]} {
+      dict set arrivals $key [clock_arrival $point $clock]
     }
-    dict set arrivals $key [list $early $late]
   }
-  lassign [dict get $arrivals $key] early late
-  set arrival [expr {$side eq "-max" ? $late : $early}]
-  set delay [expr {$direction eq "input" ? $value + $arrival : $value - $arrival}]
+  lassign [dict get $arrivals [list $pin $clock]] early late
+  set source_early 0.0
+  set source_late 0.0
+  if {[clock_source $clock] ne ""} {
+    lassign [dict get $arrivals [list [clock_source $clock] $clock]] source_early source_late
+  }
+  if {$direction eq "input"} {
+    set delay [expr {$side eq "-max" ? $value + $late - $source_late : $value + $early - $source_early}]
+  } else {
+    set delay [expr {$side eq "-max" ? $value - $late + $source_early : $value - $early + $source_late}]
+  }
   puts $out [format "set_%s_delay %.4f -clock \[get_clocks {%s}\] %s %s%s" $direction $delay $clock $side $add $ports]
   incr converted
 }
 close $file
+
+# The layout tool's timer takes the CFG_CLK test mux for a clock gate in
+# shift and checks the divider's output against the scan clock's other edge
+# (-1,941 ps at FF on the routed top of the 2:1 outline). With test_mode at
+# 1 the mux gives scan & (scan | divider), which is the scan clock whatever
+# the divider does, and the sign-off's timer infers no such check, so the
+# flow's own scenes disable it on that cell.
+set cfg_source [[block] findNet clock_trunk_cfg_source]
+if {$budget_mode eq "shift" && $cfg_source ne "NULL"} {
+  set mux [[driver_of $cfg_source] getInst]
+  puts $out "set_disable_inferred_clock_gating \[get_cells {[$mux getName]}\]"
+}
 close $out
 puts "Budgets: $converted port delays counted from the clock source ([dict size $arrivals] reference pins)"

@@ -120,6 +120,7 @@ rx_port_FINAL_SOURCE := route
 ananke_pcs_FINAL_SOURCE := eco
 
 define back_end_rules
+$(1)_ROUTE_BUDGETS := $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/$(1)/route.$(mode).$(corner).sdc))
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb FORCE
 	$$(call stamp,$$@,$$< flow/clock_tree.tcl flow/cts.tcl $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl $$(wildcard flow/$(1)/clock.tcl flow/$(1)/balance.tcl) $$($(1)_CONSTRAINTS) $$($(1)_VIEWS),$$(LAYOUT_DONT_USE) $$(THREADS))
 
@@ -141,23 +142,24 @@ $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/global_route.odb FORCE
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call run_layout,$(1),route,$(BUILD)/$(1)/route.log)
-	$$(foreach mode,func shift,$$(foreach corner,slow fast,\
-	  BUDGET_STAGE=route BUDGET_MODE=$$(mode) BUDGET_CORNER=$$(corner) BUDGET_BLOCK_LIBS='$$(call $(1)_BLOCK_LIBS,$$(corner))' \
-	  $$(call run_layout_command,$(1),budgets,$(BUILD)/$(1)/budgets_$$(mode)_$$(corner).log) &&)) true
+	pids=; $$(foreach mode,func shift,$$(foreach corner,slow fast,\
+	  ( BUDGET_STAGE=route BUDGET_MODE=$$(mode) BUDGET_CORNER=$$(corner) BUDGET_BLOCK_LIBS='$$(call $(1)_BLOCK_LIBS,$$(corner))' \
+	  $$(call run_layout_command,$(1),budgets,$(BUILD)/$(1)/budgets_$$(mode)_$$(corner).log) ) & pids="$$$$pids $$$$!";)) \
+	for pid in $$$$pids; do wait $$$$pid || exit 1; done
 	@for log in $(BUILD)/$(1)/budgets_*.log; do \
 	  if grep -E '$$(LAYOUT_SDC_FAULTS)' $$$$log; then echo "$$$$log: a constraint names nothing"; exit 1; fi; done
 
 # The ECO stage repairs, on the routed database, what extraction of its
 # wires shows, and routes the touched nets again.
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb FORCE
-	$$(call stamp,$$@,$$< flow/eco.tcl flow/extract.tcl $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl $$($(1)_VIEWS),$$(THREADS))
+	$$(call stamp,$$@,$$< $$($(1)_ROUTE_BUDGETS) flow/eco.tcl flow/extract.tcl $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl $$($(1)_VIEWS),$$(THREADS))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	$$(call run_layout,$(1),eco,$(BUILD)/$(1)/eco.log)
 
 # A hardened block's merged layout stands in for its abstract in the GDS.
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/$$($(1)_FINAL_SOURCE).odb $$($(1)_BLOCK_LAYOUTS) FORCE
-	$$(call stamp,$$@,$$< flow/final.tcl flow/extract.tcl scripts/gds_merge.py $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl $$($(1)_VIEWS) $$($(1)_BLOCK_LAYOUTS),$$(CELL_GDS) $$(KLAYOUT_TECH) $$(THREADS))
+	$$(call stamp,$$@,$$< $$($(1)_ROUTE_BUDGETS) flow/final.tcl flow/extract.tcl scripts/gds_merge.py $$(FLOW_SCRIPTS) flow/$(1)/setup.tcl $$($(1)_VIEWS) $$($(1)_BLOCK_LAYOUTS),$$(CELL_GDS) $$(KLAYOUT_TECH) $$(THREADS))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
 	FINAL_SOURCE=$$($(1)_FINAL_SOURCE) $$(call run_layout,$(1),final,$(BUILD)/$(1)/final.log)

@@ -20,13 +20,13 @@ TOP_CORE_RAW = TOP_CORE_DERATED / LATE_DERATE
 TOP_CFG_DERATED = 415.6
 TOP_LANE_DERATED = 5.7
 
-# Revised budget of the clock trunk plan, section Latency budget, raw at SS
-# and counted from the top's pin.
+# Budget of the clock trunk plan for the 2:1 outline, section Latency
+# budget, raw at SS and counted from the top's pin.
 LEAF_BUDGET = 533.0
-TAP_BUDGET = 68.0 + 190.0
+TAP_BUDGET = 68.0 + 194.0
 ROOT_GATE_BUDGET = TAP_BUDGET + 3.0 + 65.0
 ROOT_TO_LEAF_BUDGET = LEAF_BUDGET - ROOT_GATE_BUDGET
-ROOT_TO_CORRECTION_BUDGET = 69.0
+ROOT_TO_CORRECTION_BUDGET = 72.0
 CORRECTION_TO_LEAF_BUDGET = ROOT_TO_LEAF_BUDGET - ROOT_TO_CORRECTION_BUDGET
 RETRY_GATE_BUDGET = TAP_BUDGET + 120.0
 RETRY_TO_LEAF_BUDGET = LEAF_BUDGET - RETRY_GATE_BUDGET

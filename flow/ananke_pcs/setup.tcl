@@ -46,7 +46,7 @@ set xbar_rx_pin_layer M5
 set xbar_tx_pin_layer M7
 set west_pin_layer M4
 set west_pins {axi_* cfg_clk_out core_clk core_rst_n cfg_rst_n scan_clk test_mode scan_en scan_in* scan_out*}
-# The TX PCS credit enters on the south edge, about 165 um below its
+# The TX PCS credit enters on the south edge, about 185 um below its
 # transmitter, so its first register stands in the rows under its pin.
 set pin_registers {}
 for {set port 0} {$port < $partition_count} {incr port} {
@@ -126,9 +126,15 @@ set routing_adjustment 0.25
 # Global route came within 21.2 ps on commit c821b14 (run record ananke_pcs
 # timing closure at the ports); what is left goes to the ECO stage.
 set route_setup_gate 50
-# The ECO stage repairs what extraction of the routed wires shows.
-set eco_setup_margin 5
-set eco_hold_margin 5
+# The ECO stage repairs what extraction of the routed wires shows, and
+# since its scenes read the routed layout as the sign-off does, only the
+# ends that miss. Each change routes nets again: with 5 ps of margin on both
+# checks the first ECO of the 2:1 top changed 6,689 nets, routed 14,118
+# again, and took func setup at SS from -0.3 to -22.8 ps on the TX PCS
+# outputs, whose wires cross the partitions. Hold keeps the 1.6 ps by which
+# the flow's scenes read it more optimistic than OpenROAD on that top.
+set eco_setup_margin 0
+set eco_hold_margin 2
 # A delay cell (HB1xp67 to HB4xp67) drives at most this far, in um of
 # Manhattan distance to its farthest load: 82 um reached 450 ps of slew at SS.
 set hold_cell_reach 25

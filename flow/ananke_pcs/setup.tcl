@@ -131,10 +131,12 @@ set route_setup_gate 50
 # ends that miss. Each change routes nets again: with 5 ps of margin on both
 # checks the first ECO of the 2:1 top changed 6,689 nets, routed 14,118
 # again, and took func setup at SS from -0.3 to -22.8 ps on the TX PCS
-# outputs, whose wires cross the partitions. Hold keeps the 1.6 ps by which
-# the flow's scenes read it more optimistic than OpenROAD on that top.
+# outputs, whose wires cross the partitions. The flow's scenes and
+# OpenROAD differed by up to 1.6 ps on the routed tops of that outline, so
+# a layout whose worst slack stays within eco_tolerance is left as it is.
 set eco_setup_margin 0
-set eco_hold_margin 2
+set eco_hold_margin 0
+set eco_tolerance 2.0
 # A delay cell (HB1xp67 to HB4xp67) drives at most this far, in um of
 # Manhattan distance to its farthest load: 82 um reached 450 ps of slew at SS.
 set hold_cell_reach 25

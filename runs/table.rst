@@ -437,3 +437,58 @@ wires estimated from placement, so they are estimates.
      - 
      - 
      - 
+   * - 2026-12-21 top's whole sign-off 6 on the square layout (fallback), SIGNOFF FAIL only on its stale pending row
+     - 2f49a4a (layout 8535cef)
+     - ananke_pcs
+     - sign-off, 28 checks passed, lock not compared
+     - +0.9 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 
+     - 0 (drc and routing pass)
+     - 8,714 own + 8 SRAM + 4 partitions
+     - 162,923 um2 die, 2.42:1
+   * - 2026-12-21 partition of the 2:1 outline, first routed build, flow views against OpenROAD and the sign-off's slack check
+     - 0c18c7e
+     - rx_port
+     - route, final
+     - +38.7 (sign-off slack check, OpenROAD), +26.2 (layout tool, one corner)
+     - 0
+     - +4.4 (sign-off slack check)
+     - 
+     - 0
+     - 9,463
+     - 54.28% final, 53.16% placed
+   * - 2026-12-21 first routed top of the 2:1 outline, flow against OpenROAD on one path
+     - 0c18c7e
+     - ananke_pcs
+     - final
+     - -44.0 (layout tool, two corners), -4.6 (OpenROAD), pcs_tx_flit[871]
+     - 
+     - +0.1 (OpenROAD, shift FF)
+     - 
+     - 0
+     - 8,987 own
+     - 157,697 um2 die, 2.00:1
+   * - 2026-12-21 routed top of the 2:1 outline before the ECO, OpenROAD by mode
+     - 3afe23b
+     - ananke_pcs
+     - route
+     - +0.9 (OpenROAD, func SS); -0.3 (flow scenes)
+     - 0
+     - +0.2 (OpenROAD, shift FF); -1.3 (flow scenes)
+     - 
+     - 0
+     - 9,620 own
+     - 157,697 um2 die, 2.00:1
+   * - 2026-12-21 partition's whole sign-off 7 on the 2:1 outline, SIGNOFF PASS, 28 checks
+     - 931338c
+     - rx_port
+     - sign-off, lock compared
+     - +36.2 (sign-off)
+     - 0
+     - +9.4 (sign-off, shift FF)
+     - 
+     - 0 (drc and routing pass)
+     - 9,451
+     - 54.12% (sign-off), 21,555 um2 die

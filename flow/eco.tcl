@@ -23,10 +23,29 @@ report_stage eco_before
 # and the routes taken again cost 24 ps of setup on the TX PCS outputs,
 # where OpenROAD read the unrepaired layout at +0.9 ps setup and +0.2 ps
 # hold. Within the tolerance the routed layout goes on as it is.
+#
+# A routed wire can still carry more slew than its load allows: on the
+# 2:1 top a 324 um wire in the trunk channel reached 355 ps at SS against
+# the 320 ps limit. Each such load gets a buffer of its own halfway along
+# the wire, with no other repair.
+proc slew_violations {} {
+  with_output_to_variable limits { report_check_types -max_slew -violators }
+  set found {}
+  foreach line [split $limits "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend found $pin
+    }
+  }
+  return [lsort -unique $found]
+}
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-if {$setup_before >= -$eco_tolerance && $hold_before >= -$eco_tolerance} {
-  puts [format "ECO: setup %.1f ps and hold %.1f ps within %.1f ps, nothing repaired" $setup_before $hold_before $eco_tolerance]
+set slew_pins [slew_violations]
+set timing_repair [expr {$setup_before < -$eco_tolerance || $hold_before < -$eco_tolerance}]
+puts [format "ECO: setup %.1f ps, hold %.1f ps (tolerance %.1f ps), %d pins over the slew limit" \
+  $setup_before $hold_before $eco_tolerance [llength $slew_pins]]
+if {!$timing_repair && ![llength $slew_pins]} {
+  puts "ECO: nothing repaired"
   save_stage eco
   exit
 }
@@ -53,80 +72,105 @@ foreach net [[block] getNets] {
   dict set pins [$net getName] [net_pins $net]
 }
 
-# REPAIR
+# LONG WIRES OVER THE SLEW LIMIT
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin
-# Hold repair keeps the setup margin too: on the routed top of commit 930cf24
-# it inserted 1,013 hold buffers where 9 ends missed, and two of them on an
-# intake path left that path 1.5 ps short of setup in the sign-off (run
-# record ananke_pcs whole sign-off 2).
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-
-# DELAY CELLS ON LONG WIRES
-# Hold repair puts each delay cell beside the driver that it delays. Where
-# the loads are far off, the weak delay cell then drives the long wire: on
-# the routed top of commit 703bbed, twelve pins reached up to 450 ps of slew
-# at SS against the limit of 320, behind HB1xp67 cells at a partition's link
-# pins 65 um from the transmitter's registers and beside a driver 82 um from
-# a replay SRAM (run record ananke_pcs whole sign-off 3). A delay cell whose
-# farthest load lies more than hold_cell_reach away first moves to its
-# loads, so that the stronger driver ahead of it takes the long wire. One
-# that is still far after that, because the rows at an SRAM's pins are
-# full, gets a buffer of its own beside it for the wire. Hold repair then
-# mends what the shorter wires lost, and the round repeats.
-proc far_delay_cells {reach} {
-  set far {}
-  foreach inst [[block] getInsts] {
-    if {![string match HB* [[$inst getMaster] getName]]} continue
-    lassign [inst_center $inst] x y
-    set loads [net_loads [output_net $inst]]
-    set farthest 0.0
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $loads {
-      lassign [iterm_center $load] load_x load_y
-      set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
-      set sum_x [expr {$sum_x + $load_x}]
-      set sum_y [expr {$sum_y + $load_y}]
-    }
-    if {[llength $loads] && $farthest > $reach} {
-      lappend far [list $inst [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] $farthest]
-    }
-  }
-  return $far
+set slew_buffers 0
+foreach pin $slew_pins {
+  set slash [string last / $pin]
+  set inst [[block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set load [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  set net [$load getNet]
+  lassign [inst_center [[driver_of $net] getInst]] from_x from_y
+  lassign [iterm_center $load] to_x to_y
+  set buffer_name slew_buffer_$slew_buffers
+  puts [format "ECO: %s gets %s halfway along %.1f um of wire" $pin $buffer_name \
+    [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
+  insert_buffer -net [$net getName] -load_pins [get_pins $pin] -buffer_cell $wire_buffer \
+    -location [list [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}]] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_out
+  incr slew_buffers
 }
-set moved_cells [dict create]
-set wire_buffers 0
-for {set round 1} {$round <= 3} {incr round} {
-  set far [far_delay_cells $hold_cell_reach]
-  puts "ECO: round $round, [llength $far] delay cells more than $hold_cell_reach um from a load"
-  if {![llength $far]} break
-  foreach item $far {
-    lassign $item inst x y farthest
-    set name [$inst getName]
-    if {![dict exists $moved_cells $name]} {
-      puts [format "ECO: %s moves %.1f um to its loads at %.2f %.2f" $name $farthest $x $y]
-      dict set moved_cells $name 1
-      $inst setPlacementStatus PLACED
-      $inst setLocation [dbu $x] [dbu $y]
-    } else {
-      set net [output_net $inst]
-      set loads [lmap load [net_loads $net] { string cat [[$load getInst] getName] / [[$load getMTerm] getName] }]
-      lassign [inst_center $inst] at_x at_y
-      set buffer_name wire_buffer_$wire_buffers
-      puts [format "ECO: %s is still %.1f um from its loads and gets %s" $name $farthest $buffer_name]
-      insert_buffer -net [$net getName] -load_pins [get_pins $loads] -buffer_cell $wire_buffer \
-        -location [list $at_x $at_y] -buffer_name $buffer_name -net_name ${buffer_name}_out
-      incr wire_buffers
-    }
-  }
+if {$slew_buffers} {
   join_regions
   detailed_placement
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 }
-puts "ECO: [llength [far_delay_cells $hold_cell_reach]] delay cells left more than $hold_cell_reach um from a load"
-set_dont_use $hold_cells
+
+# REPAIR
+set moved_cells [dict create]
+if {$timing_repair} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+  # Hold repair keeps the setup margin too: on the routed top of commit 930cf24
+  # it inserted 1,013 hold buffers where 9 ends missed, and two of them on an
+  # intake path left that path 1.5 ps short of setup in the sign-off (run
+  # record ananke_pcs whole sign-off 2).
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+  # DELAY CELLS ON LONG WIRES
+  # Hold repair puts each delay cell beside the driver that it delays. Where
+  # the loads are far off, the weak delay cell then drives the long wire: on
+  # the routed top of commit 703bbed, twelve pins reached up to 450 ps of slew
+  # at SS against the limit of 320, behind HB1xp67 cells at a partition's link
+  # pins 65 um from the transmitter's registers and beside a driver 82 um from
+  # a replay SRAM (run record ananke_pcs whole sign-off 3). A delay cell whose
+  # farthest load lies more than hold_cell_reach away first moves to its
+  # loads, so that the stronger driver ahead of it takes the long wire. One
+  # that is still far after that, because the rows at an SRAM's pins are
+  # full, gets a buffer of its own beside it for the wire. Hold repair then
+  # mends what the shorter wires lost, and the round repeats.
+  proc far_delay_cells {reach} {
+    set far {}
+    foreach inst [[block] getInsts] {
+      if {![string match HB* [[$inst getMaster] getName]]} continue
+      lassign [inst_center $inst] x y
+      set loads [net_loads [output_net $inst]]
+      set farthest 0.0
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $loads {
+        lassign [iterm_center $load] load_x load_y
+        set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+        set sum_x [expr {$sum_x + $load_x}]
+        set sum_y [expr {$sum_y + $load_y}]
+      }
+      if {[llength $loads] && $farthest > $reach} {
+        lappend far [list $inst [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] $farthest]
+      }
+    }
+    return $far
+  }
+  set moved_cells [dict create]
+  set wire_buffers 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set far [far_delay_cells $hold_cell_reach]
+    puts "ECO: round $round, [llength $far] delay cells more than $hold_cell_reach um from a load"
+    if {![llength $far]} break
+    foreach item $far {
+      lassign $item inst x y farthest
+      set name [$inst getName]
+      if {![dict exists $moved_cells $name]} {
+        puts [format "ECO: %s moves %.1f um to its loads at %.2f %.2f" $name $farthest $x $y]
+        dict set moved_cells $name 1
+        $inst setPlacementStatus PLACED
+        $inst setLocation [dbu $x] [dbu $y]
+      } else {
+        set net [output_net $inst]
+        set loads [lmap load [net_loads $net] { string cat [[$load getInst] getName] / [[$load getMTerm] getName] }]
+        lassign [inst_center $inst] at_x at_y
+        set buffer_name wire_buffer_$wire_buffers
+        puts [format "ECO: %s is still %.1f um from its loads and gets %s" $name $farthest $buffer_name]
+        insert_buffer -net [$net getName] -load_pins [get_pins $loads] -buffer_cell $wire_buffer \
+          -location [list $at_x $at_y] -buffer_name $buffer_name -net_name ${buffer_name}_out
+        incr wire_buffers
+      }
+    }
+    join_regions
+    detailed_placement
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+  }
+  puts "ECO: [llength [far_delay_cells $hold_cell_reach]] delay cells left more than $hold_cell_reach um from a load"
+  set_dont_use $hold_cells
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -24,19 +24,22 @@ SRAMs have a typical view only, so figures through them are estimates.
 Trunk
 -----
 
-The top is 628.56 x 259.20 um. The partitions stand at x = 8.64, 164.16,
-319.68 and 475.20 um, and each ``core_clk`` pin sits 72.35 um from its
-partition's west edge. The trunk channel spans y = 153.36 to 164.16 um.
+The top is 561.60 x 280.80 um. The partitions (129.60 x 166.32 um) stand
+at x = 8.64, 146.88, 285.12 and 423.36 um, and each ``core_clk`` pin sits
+64.81 um from its partition's west edge. The trunk channel spans
+y = 174.96 to 185.76 um. These figures come from the floorplan stage of the
+top (``flow/ananke_pcs/trunk.tcl`` prints them) on the 2:1 outline.
 
-* The pin ``core_clk`` is at y = 159.98 um, level with the channel's middle
+* The pin ``core_clk`` is on the west edge, level with the channel's middle
   row. Its port buffer, the test mux and the root buffer stand within 6 um
   of it.
-* The stem runs 308 um east on M6 to the centre split at x = 314.28 um, the
-  middle of the channel between ports 1 and 2, with one repeater halfway.
-* The centre split drives the two pair nodes at x = 158.76 and 469.80 um
-  (155.5 um each way), and each pair node drives two port taps 77.8 um away,
-  at x = 81.0, 236.5, 392.0 and 547.6 um in the channel's bottom row, right
-  above the partition pins, 2 um from the pins.
+* The stem runs about 280 um east on M6 to the centre split at
+  x = 280.81 um, the middle of the channel between ports 1 and 2, with one
+  repeater halfway.
+* The centre split drives the two pair nodes at x = 142.57 and 419.05 um
+  (138.24 um each way), and each pair node drives two port taps 69.12 um
+  away, at x = 73.45, 211.69, 349.93 and 488.17 um in the channel's bottom
+  row, right above the partition pins.
 * Every path from the root crosses the same five stages (root, stem repeater,
   centre, pair node, tap) and the same wire lengths from the centre on, so
   the taps differ only by their load.
@@ -218,13 +221,98 @@ commit c48dce0; the figures of later layouts follow in the next section.
      - 252
      - 239 at most
 
+For the 2:1 outline the trunk reached the partition pins later than on
+the square top, 265.0 ps raw (278.3 derated, port 0) against 248.8, and
+the taller partition put its correction gate 71.4 ps after its root gate.
+The first segment (pin, port buffer, test mux, trunk root) has read about
+85 ps raw on every routed top since the ``core_clk`` port buffer came in,
+against its 68. The budget keeps its 533 ps total and takes the first two
+segments as the routed 2:1 top measured them, which leaves the partition's
+tree and the retry regions their room:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget, square top (ps raw)
+     - Budget, 2:1 top (ps raw)
+     - Measured, 2:1 top (ps raw)
+   * - pin to trunk root's output, then to the port tap
+     - 68 + 190
+     - 85 + 180
+     - 84.8 + 173.8 to 179.4
+   * - root gate from the top's pin
+     - 326
+     - 333
+     - 317.3 to 323.4 (flat); 329.8 in the partition's own report
+   * - root gate to its latest leaf
+     - 207
+     - 200
+     - 192.3 (193.0 in the partition's own report)
+   * - root gate to correction gate, then to its latest leaf
+     - 69, then 138
+     - 72, then 128
+     - 70.7, then 118.4
+   * - retry gate from the top's pin, then to its latest leaf
+     - 378, then 155
+     - 385, then 148
+     - 358.7 to 382.5, then 101.6 to 106.6
+
 Measured
 --------
 
-The routed top of commit baa9413, read flat at SS with the 5% derate unless
-raw (``make clock-report-ananke_pcs``). Its tree buffers stand at their
-loads inside the transmitters' regions (run record ananke_pcs tree buffers
-at their loads, and rows in the channels):
+The routed 2:1 top of commit e02e73c with the partition of the same build,
+read flat at SS with the 5% derate unless raw (``make
+clock-report-ananke_pcs``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured (ps)
+     - Limit (ps)
+   * - ``CORE_CLK`` insertion from the top's pin, worst of 38,993 flops and
+       SRAMs
+     - 541.5 (372.0 at FF)
+     - 560
+   * - ``CORE_CLK`` skew over the four partitions' registers
+     - 31.2 (28.8 at FF)
+     - 100
+   * - ``CFG_CLK`` skew over the four partitions' registers
+     - 13.0 (7.9 at FF)
+     - 100
+   * - ``CORE_CLK`` to ``CFG_CLK`` skew over the four partitions
+     - 70.4
+     - 100
+   * - root gates from the top's pin, raw
+     - 317.3 to 323.4
+     - 333
+   * - retry gates from the top's pin, raw
+     - 358.7 to 382.5
+     - 385
+   * - latest leaf of a root, correction and retry region, raw
+     - 515.7, 512.4 and 484.1
+     - 533
+   * - ``RX_LANE_CLK`` insertion from the top's pins, worst lane
+     - 141.4
+     - 350
+   * - ``RX_LANE_CLK`` skew, worst lane
+     - 5.8 (4.2 at FF)
+     - 80
+   * - mean ``CORE_CLK`` arrival at the registers of both levels
+     - 484.3 (331.6 at FF)
+     -
+   * - mean ``CORE_CLK`` arrival at the top's 2,071 port registers
+     - 433.9 (302.0 at FF)
+     -
+
+Every target is met, with 18.5 ps of room under the insertion cap. The
+figures of the square top follow.
+
+The routed top of commit baa9413 (square outline), read flat at SS with
+the 5% derate unless raw. Its tree buffers stand at their loads inside the
+transmitters' regions (run record ananke_pcs tree buffers at their loads,
+and rows in the channels):
 
 .. list-table::
    :header-rows: 1

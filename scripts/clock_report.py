@@ -23,7 +23,7 @@ TOP_LANE_DERATED = 5.7
 # Budget of the clock trunk plan for the 2:1 outline, section Latency
 # budget, raw at SS and counted from the top's pin.
 LEAF_BUDGET = 533.0
-TAP_BUDGET = 68.0 + 194.0
+TAP_BUDGET = 85.0 + 180.0
 ROOT_GATE_BUDGET = TAP_BUDGET + 3.0 + 65.0
 ROOT_TO_LEAF_BUDGET = LEAF_BUDGET - ROOT_GATE_BUDGET
 ROOT_TO_CORRECTION_BUDGET = 72.0

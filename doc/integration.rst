@@ -6,8 +6,7 @@ four copies of the hardened partition ``rx_port`` inside it. The block sits
 with its long south edge on the SerDes row, the crossbar above its north
 edge and the AXI master to the west. These notes give what the chip needs
 beyond the port list of the interface specification. Every figure names the
-run that made it. Figures marked *to be refreshed* come from layouts that
-the new outline replaces, and must be read again from the final layouts.
+run that made it.
 
 The design is not signed off: the top's last whole sign-off run failed on
 func setup at SS, and the open items are listed at the end.
@@ -103,37 +102,29 @@ nothing, or a driven net with loads and no parasitics. Its summary goes to
 Outline
 -------
 
-The outline is changing. The partition becomes about 129.6 x 166.3 um and
-the top about 561.6 x 280.8 um. The table holds today's figures, *to be
-refreshed* from the final layouts with the command beside each (lengths in
-um, DEF coordinates in nm).
+Lengths in um, from the routed layouts of commit e02e73c (the commands
+print them from a build).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Build of commit 2f49a4a
-     - Planned
+     - Value
      - Command
    * - partition outline
-     - 144.72 x 144.72
-     - 129.6 x 166.3
+     - 129.60 x 166.32 (21,555 um2)
      - ``grep SIZE build/handoff/rx_port/rx_port.lef``
    * - top outline
-     - 628.56 x 259.20
-     - 561.6 x 280.8
+     - 561.60 x 280.80 (157,697 um2, 2.00:1)
      - ``grep SIZE build/handoff/ananke_pcs/ananke_pcs.lef``
    * - partition origins
-     - x = 8.64, 164.16, 319.68, 475.20, y = 8.64
-     -
+     - x = 8.64, 146.88, 285.12, 423.36, y = 8.64
      - ``grep -E '^ +- u_port[0-3] ' build/ananke_pcs/final.def``
    * - channels between partitions
-     - 10.80
      - 8.64
      - the origins' step less the partition width
    * - pins by edge and layer
      - below
-     -
      - ``python3 scripts/pin_map.py build/handoff/LEVEL/LEVEL.lef LEVEL``
 
 Pins
@@ -342,11 +333,9 @@ Clocks and insertion
 
 The crossbar and the TX PCS must clock their port registers at 560 ps from
 their clock pins, as ours are capped. The figures below come from the clock
-report (``make clock-report-ananke_pcs``) of the routed top at the content of
-commit baa9413 and of the routed partition of the build of commit 2f49a4a,
-at SS and FF with the derates. The top's ECO stage has changed only hold
-cells on data inputs since baa9413, and the figures were not read again on
-the build of commit 2f49a4a. All of them are *to be refreshed*.
+reports (``make clock-report-ananke_pcs`` and ``make clock-report-rx_port``)
+of the routed top and partition of commit e02e73c, at SS and FF with the
+derates.
 
 .. list-table::
    :header-rows: 1
@@ -356,26 +345,26 @@ the build of commit 2f49a4a. All of them are *to be refreshed*.
      - FF
    * - ``CORE_CLK`` insertion from ``core_clk`` to the latest register or
        SRAM of both levels (limit 560 at SS)
-     - 529.2
-     - 365.2
-   * - ``CORE_CLK`` mean arrival at the top's 2,070 port registers
-     - 424.1
-     - 295.1
+     - 541.5
+     - 372.0
+   * - ``CORE_CLK`` mean arrival at the top's 2,071 port registers
+     - 433.9
+     - 302.0
    * - ``CORE_CLK`` mean arrival at the registers of both levels
-     - 471.9
-     - 323.7
+     - 484.3
+     - 331.6
    * - ``CFG_CLK`` mean arrival at the top's 93 port registers
-     - 468.2
-     - 313.7
+     - 511.1
+     - 341.1
    * - ``RX_LANE_CLK`` insertion, worst lane (limit 350)
-     - 144.9
+     - 141.4
      -
    * - partition: ``core_clk`` pin to its latest leaf
-     - 259.0
-     - 172.2
+     - 270.7
+     - 178.7
    * - partition: mean ``CORE_CLK`` arrival at its 299 port registers
-     - 226.1
-     - 148.4
+     - 237.0
+     - 155.7
 
 The partition's latency tables give, for each clock pin, the earliest and
 latest rising edge at any register, latch or SRAM and the mean over its
@@ -530,7 +519,7 @@ Power
      - M6, 0.288 um wide, 4.32 um pitch a net, ``VDD`` at
        y = 1.08 + 4.32 k um and ``VSS`` 2.16 um above
      - 1.0%
-     - 0.80% (5.57 mV), the partition's whole sign-off 5 (commit fa35912)
+     - 0.90% (6.27 mV), the partition's whole sign-off 7 (commit 931338c)
 
 The 3% static IR limit is shared out because the drops add. Both levels
 have M1 and M2 rails under every row and M5 straps under the M6 straps. The
@@ -556,7 +545,7 @@ Abutment and keep-out
   so that the top's straps cross every partition's M6 straps at the same
   places, where the partition's own IR run is fed.
 * The channels between partitions are at least 4.32 um and at most 12 um
-  wide (10.8 um now). Each keeps its rows, one tap each, under a placement
+  wide (8.64 um). Each keeps its rows, one tap each, under a placement
   blockage.
 * The trunk channel above the partitions is 10.8 um high, and the north
   band above it holds the transmitters and their replay SRAMs.

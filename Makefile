@@ -269,6 +269,16 @@ flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_RUNS)))
 	@status=0; for log in $^; do grep -h '^Flat: .* WNS' $$log || { echo "$$log: no result"; status=1; }; \
 	  grep -q '^Exit: 0$$' $$log || status=1; done; exit $$status
 
+# SHIFT CAPTURE
+# The proof behind the shift constraints' hold waiver on the crossbar and TX
+# PCS inputs: every end that they reach through both levels is the D pin of
+# a scan flop whose scan enable comes from scan_en through buffers.
+.PHONY: shift-capture-check
+shift-capture-check: $(FLAT_INPUTS) flow/shift_capture_check.tcl flow/flat_netlists.tcl
+	$(FLAT_ENV) FLAT_MODE=shift FLAT_CORNER=slow $(TOOL_ENV) $(OPENROAD) -no_init -no_splash -threads $(FLAT_THREADS) \
+	  -exit flow/shift_capture_check.tcl > $(FLAT_DIR)/shift_capture.log 2>&1 || { tail -20 $(FLAT_DIR)/shift_capture.log; exit 1; }
+	grep '^Shift capture' $(FLAT_DIR)/shift_capture.log
+
 # FLAT CLOCK ARRIVALS
 $(FLAT_DIR)/clock_%.tsv: $(FLAT_INPUTS) flow/clock_arrivals_flat.tcl flow/flat_netlists.tcl $(ananke_pcs_CONSTRAINTS)
 	@mkdir -p $(FLAT_DIR)
@@ -661,7 +671,7 @@ ci-early: place-rx_port synth-ananke_pcs views-ananke_pcs
 # reads the partition's run. make -k goes on past a failed check, so that
 # every result is seen in one run.
 OWN_CHECKS := clock-report-rx_port clock-report-ananke_pcs flat-timing floorplan-check final-floorplan-check \
-  timing-rx_port timing-ananke_pcs \
+  timing-rx_port timing-ananke_pcs shift-capture-check \
   scan-shift-rx_port scan-shift-ananke_pcs reset-four-state
 
 .PHONY: signoff own-checks signoff-rx_port signoff-ananke_pcs

@@ -19,9 +19,13 @@ set faults 0
 set flops 0
 set enables [dict create]
 foreach pin $ends {
-  set cell [get_cells -of_objects $pin]
-  set master [get_property $cell ref_name]
-  set name [get_property $pin lib_pin_name]
+  set cell [get_cells -quiet -of_objects $pin]
+  if {![llength $cell] || [catch {list [get_property $cell ref_name] [get_property $pin lib_pin_name]} names]} {
+    puts "Shift capture: [get_full_name $pin] is not a pin of a library cell"
+    incr faults
+    continue
+  }
+  lassign $names master name
   if {![string match SDF* $master] || $name ne "D"} {
     puts "Shift capture: [get_full_name $pin] ($master) is not the D pin of a scan flop"
     incr faults

@@ -154,3 +154,92 @@ Not checked
 * A port delay of a generated clock still differs by the layout tool's
   reconvergence pessimism on the clock's common path (about 29 ps at SS on
   the AXI outputs, which have over 400 ps of setup slack).
+
+Closing the routed top
+----------------------
+
+With the views agreeing, the first ECO of the 2:1 top with 5 ps of margin
+on both checks changed 6,689 nets, routed 14,118 again and left func setup
+at SS at -22.8 ps on the TX PCS outputs, whose wires cross the partitions.
+With no margin its hold repair put 3,712 buffers round the one end that
+missed (``u_port1/xbar_rx_credit``, -1.3 ps in the flow's scenes) without
+mending it, and setup again fell to -24.3 ps. OpenROAD read the routed
+layout before any ECO at func setup SS +0.9 ps and shift hold FF +0.2 ps,
+so the ECO now leaves a layout whose worst slack in its scenes is within
+2 ps (the measured difference between the views) and only buffers a load
+whose routed wire breaks the slew limit: one 329.6 um wire in the trunk
+channel (355 ps at SS against 320), 2 nets routed again.
+
+The sign-off's slack check alone on that layout (commit dc34e9e):
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 657 s
+         fail hold/shift/FF: -0.000405 ns (at least 0), xbar_rx_credit[1] to u_port1/xbar_rx_credit; 1 of 19199 endpoints miss
+   figures: period_ns=0.88889 setup_slack_ns=0.000887 hold_slack_ns=-0.000405
+
+The binding pair is the crossbar's inputs: func setup at SS and shift hold
+at FF. In shift scan_en is 1, so every register that the crossbar and TX
+PCS inputs reach takes its scan input, and what it holds after shift is
+what the chain shifted in. Their shift hold check protects nothing, and the
+shift constraints now waive it (commit dc0e12e). ``make
+shift-capture-check`` reads both levels flat and finds all 1,036 ends of
+those inputs to be D pins of scan flops whose scan enable comes from
+scan_en alone; with test_mode added to the inputs it reports 42,474 faults
+and fails. The flow's timing of the same layout then reads shift hold at
+FF +17.7 ps. The whole run on that layout was stopped after ten checks
+(lock to LVS, all passing) once the slack check alone had shown the miss;
+the next whole run has its own record.
+
+The intake registers' own trees, read flat on this layout, spread over
+10.4 to 34.8 ps at SS within one port (9.2 to 28.5 ps at FF), against 33 to
+67 ps at the tree builder before the tree buffers were moved to their
+loads.
+
+Flat timing against the top's own view
+--------------------------------------
+
+The last record set flat timing at -34.6 ps against +0.9 ps in the top's
+own sign-off on one crossbar input. Flat timing ran in the layout tool,
+whose reference-pin arrival differs from OpenROAD's, on the layout tool's
+extraction. Run in OpenROAD on the final layouts of commit e02e73c, with the
+same constraints, the worst func setup at SS is on the same kind of path
+in both views:
+
+.. list-table:: ``xbar_tx_flit[302]`` into ``u_gbn1.intake_flit[46]``, func SS (ps)
+   :header-rows: 1
+
+   * - 
+     - Top's own view (partitions as Liberty)
+     - Flat (both netlists)
+   * - mean CORE_CLK arrival that the lead counts from
+     - 464.3 (top's registers)
+     - 480.2 (both levels' registers)
+   * - input delay (445 + lead)
+     - 540.66
+     - 524.79
+   * - reference register, its late arrival
+     - ``u_gbn1.read_flit[143]``, 498.18
+     - ``u_port3/u_merge.stored[0][48]``, 518.82
+   * - data at the input pin
+     - 1038.84
+     - 1043.61
+   * - capture clock at the register (late, before uncertainty)
+     - 1248.47
+     - 1247.69
+   * - slack
+     - +0.89
+     - -4.66
+
+The register's clock is the same in both views, and the data's launch
+differs by 4.8 ps. Neither view models the budget as defined: the
+crossbar launches at 560 ps and takes 445, so its data reaches our pin at
+1,005 ps at SS, and both views add the reference register's late arrival
+over the mean that the lead counts from, 33.9 ps in the top's view and
+38.6 ps flat (the 5% late derate and the register's own offset). The flat
+view picks a partition register further above its mean. Counting the
+input delays from the clock source, as the definition reads, would make
+both views equal and 34 to 39 ps less pessimistic. It was not tried here,
+nor whether the sign-off's port budget check, which counts from the mean
+through a reference pin, would accept such delays; the flat miss stays in
+signoff/pending with this cause.

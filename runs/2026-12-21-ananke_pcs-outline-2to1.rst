@@ -146,6 +146,17 @@ from its source pin, not from core_clk (172 ps at SS on the AXI ports).
 The ECO's removal of hold cells from short input paths, which stood in for
 the disagreement, is taken out now that the views agree.
 
+Repair buffers in the transmitters' regions
+-------------------------------------------
+
+Cells outside a region's group were kept out of the transmitters'
+regions by the legaliser, as the tree buffers had been. Every stage now
+adds each new cell that stands in a region to its group before
+legalisation (``join_regions``). On the routed 2:1 top, 632 cells joined a
+group at placement (port buffers and the first repair's buffers), none
+after the clock tree stage's and global route's repairs, and one, the
+slew buffer, in the ECO. Why the later repairs added none was not traced.
+
 Not checked
 -----------
 

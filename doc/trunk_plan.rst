@@ -258,6 +258,45 @@ tree and the retry regions their room:
      - 385, then 148
      - 358.7 to 382.5, then 101.6 to 106.6
 
+Gate locations
+--------------
+
+The twelve regional gates on the 2:1 outline, at the origin of each gate
+cell in the top's coordinates (um), from the final DEFs of commit e02e73c.
+A root gate stands in its partition's top row under the ``core_clk`` pin,
+a correction gate among the registers of the decoder's correction region,
+and a retry gate in the north band's first row, above its port tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - x, y
+   * - port 0 root gate (``u_port0/u_root_gate``)
+     - 73.44, 172.53
+   * - port 0 correction gate (``u_port0/u_decoder.u_correction_gate``)
+     - 72.09, 69.12
+   * - port 0 retry gate (``u_gbn0.u_retry_gate``)
+     - 71.50, 186.84
+   * - port 1 root gate (``u_port1/u_root_gate``)
+     - 211.68, 172.53
+   * - port 1 correction gate (``u_port1/u_decoder.u_correction_gate``)
+     - 210.33, 69.12
+   * - port 1 retry gate (``u_gbn1.u_retry_gate``)
+     - 212.92, 186.84
+   * - port 2 root gate (``u_port2/u_root_gate``)
+     - 349.92, 172.53
+   * - port 2 correction gate (``u_port2/u_decoder.u_correction_gate``)
+     - 348.57, 69.12
+   * - port 2 retry gate (``u_gbn2.u_retry_gate``)
+     - 351.16, 186.84
+   * - port 3 root gate (``u_port3/u_root_gate``)
+     - 488.16, 172.53
+   * - port 3 correction gate (``u_port3/u_decoder.u_correction_gate``)
+     - 486.81, 69.12
+   * - port 3 retry gate (``u_gbn3.u_retry_gate``)
+     - 489.40, 186.84
+
 Measured
 --------
 

@@ -131,7 +131,9 @@ Pins
 
 Pins of the top by interface, from its floorplan script
 (``flow/ananke_pcs/floorplan.tcl``) and read from its abstract. Positions are
-along the edge from the south-west corner, in the build of commit 2f49a4a.
+along the edge from the south-west corner, in the build of commit 2f49a4a
+(square outline); the pin order by edge and layer is the same on the 2:1
+outline, and ``scripts/pin_map.py`` prints the positions of a build.
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +297,8 @@ so the lead, 560 ps scaled to the corner (1.0 at SS, 0.80 at TT, 0.645 at FF)
 less our mean ``CORE_CLK`` arrival at the top's registers, is added to the
 inputs' maximum and taken off the outputs' minimum. The AXI master runs on
 ``cfg_clk_out`` and gets no lead. In the hand-off constraints of the build of
-commit 2f49a4a the lead is 107.0 ps at SS, 87.3 at TT and 47.6 at FF, so the
-mean it counts from is 453.0, 360.7 and 313.6 ps.
+commit e02e73c the lead is 93.9 ps at SS, 76.6 at TT and 38.7 at FF, so the
+mean it counts from is 466.1, 371.4 and 322.5 ps.
 
 The resets are asynchronous. Each has an input delay of 0 on the clock that
 first catches it (``CORE_CLK`` for ``core_rst_n`` and ``cfg_rst_n``), one
@@ -368,7 +370,7 @@ derates.
 The partition's latency tables give, for each clock pin, the earliest and
 latest rising edge at any register, latch or SRAM and the mean over its
 registers, with the derates. From the hand-off of the build of commit
-2f49a4a (ps):
+e02e73c (ps):
 
 .. list-table::
    :header-rows: 1
@@ -378,21 +380,21 @@ registers, with the derates. From the hand-off of the build of commit
      - TT min, mean, max
      - FF min, mean, max
    * - ``core_clk``
-     - 163.0, 212.7, 248.7
-     - 126.6, 164.5, 193.7
-     - 108.4, 140.3, 167.5
+     - 179.4, 225.4, 260.2
+     - 140.0, 174.5, 203.0
+     - 118.7, 148.6, 174.0
    * - ``cfg_clk``
-     - 83.7, 100.3, 117.2
-     - 63.5, 76.3, 89.3
-     - 52.9, 63.6, 74.5
+     - 112.4, 133.0, 151.9
+     - 89.7, 105.8, 120.9
+     - 78.5, 92.2, 105.1
    * - ``rx_lane_clk[0]`` to ``[3]``
-     - 84.5 to 132.8
-     - 64.4 to 101.0
-     - 54.1 to 84.5
+     - 87.7 to 128.5
+     - 67.2 to 98.8
+     - 56.7 to 83.7
    * - ``scan_clk``
-     - 213.6, 268.0, 315.4
-     - 169.3, 211.3, 251.9
-     - 146.1, 181.9, 219.4
+     - 238.3, 287.6, 327.4
+     - 190.6, 228.0, 260.4
+     - 164.0, 196.9, 225.8
 
 These tables read the flow's constraints, in which ``test_mode`` is free, as
 the models do.
@@ -467,27 +469,31 @@ The block has 20 chains. Chains 0 to 15 run through the partitions,
 ``scan_in[4n+k]`` to ``scan_out[4n+k]`` through chain *k* of ``u_port<n>``,
 and chains 16 to 19 through the top's own registers. Lengths come from the
 chain lists that the flow wrote (``build/LEVEL/scan_chains.txt``) in the
-build of commit 2f49a4a. A lock-up latch adds no shift cycle.
+build of commit e02e73c (``make scan-shift-ananke_pcs``). A lock-up latch
+adds no shift cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Registers a chain
-     - Clock trees crossed
      - Lock-up latches
    * - 0, 4, 8, 12 (chain 0 of each partition)
      - 2,099
-     - ``core_clk``, ``cfg_clk``, ``rx_lane_clk[0]``
-     - 4
-   * - 1 to 3 of each partition
-     - 2,100
-     - ``core_clk``, ``rx_lane_clk[k]``
      - 2
+   * - 1, 2 of each partition
+     - 2,100
+     - 2
+   * - 3, 7, 11, 15 (chain 3 of each partition)
+     - 2,100
+     - 4
    * - 16 to 19 (the top)
      - 2,191
-     - ``core_clk``
      - 1 on chain 16, behind the ``CFG_CLK`` divider
+
+Each latch stands where a chain passes from one clock tree to another
+(``core_clk``, ``cfg_clk`` and the lane clocks in a partition); the chain
+lists name them.
 
 The longest chain takes 2,191 shift cycles, 8.8 us at 250 MHz. Each chain
 begins and ends on a ``CORE_CLK`` register, and none ends on a

@@ -297,6 +297,205 @@ and a retry gate in the north band's first row, above its port tap.
    * - port 3 retry gate (``u_gbn3.u_retry_gate``)
      - 489.40, 186.84
 
+Gate enables
+------------
+
+The enable of every regional gate closes in both modes at SS, TT and FF,
+by OpenROAD on the final layouts of commit e02e73c (``make
+timing-rx_port`` and ``make timing-ananke_pcs``, the gates' lines in
+``build/LEVEL/timing/MODE_CORNER.txt``). The four partitions share one
+layout, so each root and correction gate stands for four. In shift the
+correction gate's enable is held by scan_en and has no path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Mode
+     - Corner
+     - Setup slack
+     - Hold slack
+   * - ``rx_port`` ``u_decoder.u_correction_gate.u_icg``
+     - func
+     - SS
+     - 530.7 ps
+     - 256.7 ps
+   * - ``rx_port`` ``u_decoder.u_correction_gate.u_icg``
+     - func
+     - TT
+     - 628.9 ps
+     - 176.1 ps
+   * - ``rx_port`` ``u_decoder.u_correction_gate.u_icg``
+     - func
+     - FF
+     - 684.3 ps
+     - 132.6 ps
+   * - ``rx_port`` ``u_decoder.u_correction_gate.u_icg``
+     - shift
+     - SS
+     - no path
+     - no path
+   * - ``rx_port`` ``u_decoder.u_correction_gate.u_icg``
+     - shift
+     - TT
+     - no path
+     - no path
+   * - ``rx_port`` ``u_decoder.u_correction_gate.u_icg``
+     - shift
+     - FF
+     - no path
+     - no path
+   * - ``rx_port`` ``u_root_gate.u_icg``
+     - func
+     - SS
+     - 481.7 ps
+     - 297.4 ps
+   * - ``rx_port`` ``u_root_gate.u_icg``
+     - func
+     - TT
+     - 589.7 ps
+     - 213.9 ps
+   * - ``rx_port`` ``u_root_gate.u_icg``
+     - func
+     - FF
+     - 648.1 ps
+     - 168.3 ps
+   * - ``rx_port`` ``u_root_gate.u_icg``
+     - shift
+     - SS
+     - 3592.8 ps
+     - 297.4 ps
+   * - ``rx_port`` ``u_root_gate.u_icg``
+     - shift
+     - TT
+     - 3700.8 ps
+     - 213.9 ps
+   * - ``rx_port`` ``u_root_gate.u_icg``
+     - shift
+     - FF
+     - 3759.2 ps
+     - 168.3 ps
+   * - ``u_gbn0.u_retry_gate.u_icg``
+     - func
+     - SS
+     - 530.1 ps
+     - 252.5 ps
+   * - ``u_gbn0.u_retry_gate.u_icg``
+     - func
+     - TT
+     - 626.1 ps
+     - 178.1 ps
+   * - ``u_gbn0.u_retry_gate.u_icg``
+     - func
+     - FF
+     - 680.9 ps
+     - 136.0 ps
+   * - ``u_gbn0.u_retry_gate.u_icg``
+     - shift
+     - SS
+     - 3641.2 ps
+     - 252.5 ps
+   * - ``u_gbn0.u_retry_gate.u_icg``
+     - shift
+     - TT
+     - 3737.2 ps
+     - 178.1 ps
+   * - ``u_gbn0.u_retry_gate.u_icg``
+     - shift
+     - FF
+     - 3792.1 ps
+     - 136.0 ps
+   * - ``u_gbn1.u_retry_gate.u_icg``
+     - func
+     - SS
+     - 587.5 ps
+     - 200.7 ps
+   * - ``u_gbn1.u_retry_gate.u_icg``
+     - func
+     - TT
+     - 664.9 ps
+     - 145.2 ps
+   * - ``u_gbn1.u_retry_gate.u_icg``
+     - func
+     - FF
+     - 707.2 ps
+     - 114.1 ps
+   * - ``u_gbn1.u_retry_gate.u_icg``
+     - shift
+     - SS
+     - 3698.6 ps
+     - 200.7 ps
+   * - ``u_gbn1.u_retry_gate.u_icg``
+     - shift
+     - TT
+     - 3776.0 ps
+     - 145.2 ps
+   * - ``u_gbn1.u_retry_gate.u_icg``
+     - shift
+     - FF
+     - 3818.4 ps
+     - 114.1 ps
+   * - ``u_gbn2.u_retry_gate.u_icg``
+     - func
+     - SS
+     - 580.2 ps
+     - 206.9 ps
+   * - ``u_gbn2.u_retry_gate.u_icg``
+     - func
+     - TT
+     - 659.0 ps
+     - 150.2 ps
+   * - ``u_gbn2.u_retry_gate.u_icg``
+     - func
+     - FF
+     - 702.7 ps
+     - 117.8 ps
+   * - ``u_gbn2.u_retry_gate.u_icg``
+     - shift
+     - SS
+     - 3691.3 ps
+     - 206.9 ps
+   * - ``u_gbn2.u_retry_gate.u_icg``
+     - shift
+     - TT
+     - 3770.1 ps
+     - 150.2 ps
+   * - ``u_gbn2.u_retry_gate.u_icg``
+     - shift
+     - FF
+     - 3813.8 ps
+     - 117.8 ps
+   * - ``u_gbn3.u_retry_gate.u_icg``
+     - func
+     - SS
+     - 557.9 ps
+     - 228.1 ps
+   * - ``u_gbn3.u_retry_gate.u_icg``
+     - func
+     - TT
+     - 642.6 ps
+     - 163.6 ps
+   * - ``u_gbn3.u_retry_gate.u_icg``
+     - func
+     - FF
+     - 691.2 ps
+     - 127.4 ps
+   * - ``u_gbn3.u_retry_gate.u_icg``
+     - shift
+     - SS
+     - 3669.0 ps
+     - 228.1 ps
+   * - ``u_gbn3.u_retry_gate.u_icg``
+     - shift
+     - TT
+     - 3753.7 ps
+     - 163.6 ps
+   * - ``u_gbn3.u_retry_gate.u_icg``
+     - shift
+     - FF
+     - 3802.3 ps
+     - 127.4 ps
+
 Measured
 --------
 

@@ -37,6 +37,18 @@ set figures [format "Timing: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f 
   $timing_mode $timing_corner $setup [sta::total_negative_slack -max] $hold [sta::total_negative_slack -min] $mean_clock \
   [mean_clock_arrival $mean_clock]]
 puts $figures
+
+# REGIONAL GATES
+# Setup and hold slack of each regional clock gate's enable.
+foreach gate [get_cells -quiet *_gate.u_icg] {
+  set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  set slacks {}
+  foreach side {max min} {
+    set paths [find_timing_paths -path_delay $side -to $enable]
+    lappend slacks [expr {[llength $paths] ? [format "%.1f ps" [get_property [lindex $paths 0] slack]] : "no path"}]
+  }
+  append figures [format "\nGate: %s %s %s setup %s, hold %s" [get_full_name $gate] $timing_mode $timing_corner {*}$slacks]
+}
 if {$setup < 0 || $hold < 0} {
   append figures "\nTiming: $timing_mode $timing_corner misses"
 }

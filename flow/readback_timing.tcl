@@ -21,13 +21,13 @@ foreach line [split $text \n] {
   if {![regexp {^\s+(\S+)$} $line -> name]} continue
   incr unannotated
   set pin [get_pins -quiet $name]
-  if {[llength $pin] == 0} {
-    set pin [get_ports -quiet $name]
-  }
-  if {[llength $pin] != 1} {
+  if {[llength $pin] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]] == 1} {
+    set net [get_nets -quiet $name]
+  } else {
     error "unannotated driver $name is not a pin or port of the netlist"
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {[llength $net] == 0 || $net eq "NULL"} {
     puts "Readback unconnected: $name"
     continue

@@ -180,3 +180,25 @@ the top reads, whose own repeat is shown above.
    * - ``ananke_pcs``, SHA256SUMS (15 files)
      - b247144b27db0267
      - b247144b27db0267
+
+Hand-off of the 2:1 layouts
+---------------------------
+
+``make handoff`` and ``make handoff-check`` on the build of commit e02e73c
+(the views took 9 min 20 s of CPU beside a whole sign-off run). The first
+read-back stopped in every session with ``[ERROR STA-0100] unsupported
+object type Port``: an input port stood among the unannotated drivers, and
+OpenSTA gives no net for a port object. The script now takes a port's net
+by its name (commit 38a2350), and the read-back passes:
+
+.. code-block:: text
+
+   ananke_pcs func slow     19 clocks, 1444 drivers without parasitics, none loaded  setup 2.6 ps, hold 30.9 ps
+   ananke_pcs shift fast    2 clocks, 1444 drivers without parasitics, none loaded  setup 601.8 ps, hold 17.7 ps
+   rx_port gds              outline 129.600 x 166.320 um  LEF 129.600 x 166.320 um
+   ananke_pcs gds           outline 561.600 x 280.800 um  LEF 561.600 x 280.800 um
+   Hand-off read-back: pass
+
+Its func setup at SS reads +2.6 ps against the sign-off's +0.9 ps on the
+top: the hand-off SDC names a reference register chosen on the hand-off's
+own session, as the sign-off does on its own.

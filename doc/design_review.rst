@@ -287,15 +287,14 @@ test. They have not been through a review by engineers outside the work.
        least 8 lane-clock cycles. After the freeze the align run showed that
        the flush handshake (about 16 lane cycles) still outlasted an 8-cycle
        reset, so a lane in reset now starts no flush, since its reset clears
-       both FIFO pointers. The lanes that were not in reset still took the
-       flush, so a marker that began in the first word after the end of a
-       reset of only some lanes was missed (the partial run failed on the
-       frozen RTL). A lane that is neither in reset nor overflowed is now
-       flushed on the core side alone: its read pointer returns to the
-       oldest word not consumed while its writes go on.
+       both FIFO pointers. The lanes that are not in reset still take the
+       flush, so a marker that begins in the first word after the end of a
+       reset of only some lanes is missed. The partial run shows it, and it
+       stands in signoff/pending: a core-side flush tried for it broke the
+       front end's unit bench and was taken back.
      - ``vectors``, ``resets``, ``align`` (8- and 40-cycle resets of all four
        lanes of ports 0 and 3, marker in the first or second word),
-       ``partial`` (``make bench-partial``, 12 trials), the front end's unit
+       ``partial`` (``make bench-partial``, fails), the front end's unit
        bench
    * - C4
      - In shift every partition register is clocked from the partition's

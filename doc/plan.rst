@@ -76,10 +76,8 @@ Lane front end (``lane_rx``, four)
    shifted so that the marker starts at bit 0 and written with a tag (marker
    start, lane number from the marker, lock) into the lane's 32x46 two-clock
    SRAM. The SRAM is the crossing into ``CORE_CLK``. Its pointers cross in
-   Gray code through two-flop synchronizers. After a core reset or an
-   overflow the core side flushes the FIFO through a handshake that holds the
-   writes until both pointers are cleared. Any other flush is made on the core
-   side alone, and the writes go on. The core side also takes the
+   Gray code through two-flop synchronizers. A flush from the core side holds
+   the writes until both pointers are cleared. The core side also takes the
    lane reset pin through its own synchronizer and clears its pointers while
    the lane is in reset, so a lane writes from its first word after the reset.
 
@@ -91,10 +89,7 @@ Deskew and framing (``lane_deskew``)
    register stage feeds both paths. A lane reset, loss of lock or FIFO
    overflow on any lane drops the port's alignment and flushes the FIFOs of
    every lane that is not in reset (a lane in reset has both pointers cleared
-   by the reset). A lane that has not overflowed drops its reads in flight
-   and reads again from its oldest word not consumed, so a marker that starts
-   just after another lane's reset is kept. The port realigns at the next
-   marker.
+   by the reset). The port realigns at the next marker.
 
 Path A, the decoder (``rs_decoder``)
    ``rs_syndrome`` computes the 14 syndromes at ``DEC_SYMBOLS`` symbols a
@@ -563,11 +558,6 @@ Four RTL changes followed the freeze, each with its reason in its commit:
   flush handshake outlasted an 8-cycle reset and held back the marker's
   first word (commit b560e06). A flush that began just before the reset
   still runs to its end.
-* ``lane_rx`` flushes a lane that is neither in reset nor overflowed on the
-  core side alone, because the handshake held that lane's writes for about
-  five lane cycles and dropped a marker that started in the first word after
-  a reset of other lanes of the port (partial run, run record partial lane
-  resets and the lane FIFO write clock).
 
 The align run catches both faults (five errors on the RTL of commit 88d5317,
 run record lane reset faults).

@@ -284,13 +284,6 @@ module lane_rx
   } flush_state_t;
 
   flush_state_t flush_state;
-  logic         core_flush;
-
-  // A lane that is neither in reset nor overflowed is flushed on the core side
-  // alone. Its reads in flight are dropped and it reads again from the oldest
-  // word not consumed, while its writes go on, so a marker that arrives just
-  // after another lane's reset is kept. The hunt discards the older words.
-  assign core_flush = flush && !lane_rst_core && !overflow_core && flush_state == IDLE;
 
   // Both pointers are cleared in CLEAR, one core cycle before the request falls,
   // so the lane side sees the cleared read pointer no later than the request.
@@ -301,7 +294,7 @@ module lane_rx
     if (core_rst) begin
       flush_state <= REQUEST;
       flush_request <= 1'b1;
-    end else if (flush && !lane_rst_core && !core_flush) begin
+    end else if (flush && !lane_rst_core) begin
       flush_state <= REQUEST;
       flush_request <= 1'b1;
     end else begin
@@ -338,7 +331,7 @@ module lane_rx
 
   assign fifo_empty = flush_state != IDLE || lane_rst_core || read_gray == write_gray_core;
   assign read_word = rd_enable && !fifo_empty && !rd_rewind;
-  assign consume = rd_valid && !rd_rewind && !core_flush;
+  assign consume = rd_valid && !rd_rewind;
 
   always_ff @(posedge core_clk) begin
     if (core_rst || lane_rst_core || flush_state == CLEAR) begin
@@ -347,7 +340,7 @@ module lane_rx
       release_address <= '0;
       release_gray <= '0;
     end else begin
-      if (core_flush || rd_rewind) begin
+      if (rd_rewind) begin
         read_address <= release_address;
         read_gray <= release_gray;
       end else if (read_word) begin

@@ -247,26 +247,35 @@ commit c575100 (the twelve runs took 14.8 s together):
    PASS  design       14 of 14 items passed, 6 s
    PASS  bench        32 of 32 items passed, 404 s
 
-Fix
----
+Fix taken back
+--------------
 
-The failing run is a reason for an RTL change after the freeze, and the
-proposed change was made in ``rtl/lane_rx.sv`` in the commit after this
-record's: a lane that is neither in reset nor overflowed is flushed on the
-core side alone. Its read pointer returns to the oldest word not consumed
-and its writes go on, so no new signal crosses between the clocks. A core
-reset or an overflow still takes the handshake. ``make bench-partial`` on
-the changed RTL:
+The failing run was taken as a reason for an RTL change after the freeze,
+and the proposed change was made in ``rtl/lane_rx.sv`` (commit 8f21431): a
+lane that is neither in reset nor overflowed was flushed on the core side
+alone, its read pointer returned to the oldest word not consumed while its
+writes went on. ``make bench-partial`` passed 12 of 12 trials on it, and
+both levels' whole sign-off bench checks (the twelve listed runs) passed.
+
+The front end's unit bench then failed four of its runs in CI on a clean
+clone (main, overflow, lockloss and duplicate):
 
 .. code-block:: text
 
-   @236228: port 1 lanes 0010 reset for 8 lane cycles, markers in words 1 1 2 3: aligned 42 cycles after the release
-   @709626: port 2 lanes 0001 reset for 8 lane cycles, markers in words 2 3 1 1: aligned 53 cycles after the release
-   @709656: port 1 lanes 0010 reset for 40 lane cycles, markers in words 1 1 2 3: aligned 35 cycles after the release
-   BENCH PASS
+   aligned at codeword 4096, time 182667000
+   BENCH ERROR at 184445000: codeword 4096 group 2 data differs
+   BENCH ERROR at 194222000: path 0 lost block where flit 44 was due
+   BENCH FAIL
 
-The whole sign-off runs of both levels on the changed RTL (their own run
-records) judge its crossings, equivalence, gate-level runs and mutants.
+The unit bench puts decoy markers on two lanes just before the first real
+one, which make the deskew flush the lanes during its hunt. The changed
+flush read the lanes' unconsumed words again instead of dropping them, and
+the port aligned on words that the old flush had dropped. The change was
+taken back in the next commit, so the RTL stands as frozen, the partial
+run fails on it again, and the case stays in signoff/pending. A fix that
+empties the FIFO on the core side by moving the read pointer to the
+synchronized write pointer, which would drop the buffered words and keep
+the writes going, was not tried.
 
 Not checked
 -----------

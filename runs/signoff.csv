@@ -48,16 +48,16 @@ rx_port,bench_root_gate_on_pct_port2,100
 rx_port,bench_root_gate_on_pct_port3,100
 rx_port,bench_window_end_ns,10414
 rx_port,bench_window_start_ns,2414
-rx_port,cell_area_um2,9451.28
+rx_port,cell_area_um2,9487.12
 rx_port,core_area_um2,20295.4
 rx_port,die_area_um2,21555.1
 rx_port,excepted_endpoints,200
 rx_port,exceptions,14
-rx_port,hold_slack_ns,0.009421
+rx_port,hold_slack_ns,0.006483
 rx_port,max_delays_ns,0.888889
 rx_port,period_ns,0.888889
-rx_port,power_mw,79.947
-rx_port,setup_slack_ns,0.036159
-rx_port,synth_cells,60066
+rx_port,power_mw,79.8138
+rx_port,setup_slack_ns,0.038497
+rx_port,synth_cells,60381
 rx_port,timed_endpoints,35232
-rx_port,wire_length_um,408343
+rx_port,wire_length_um,400641

@@ -492,3 +492,36 @@ wires estimated from placement, so they are estimates.
      - 0 (drc and routing pass)
      - 9,451
      - 54.12% (sign-off), 21,555 um2 die
+   * - 2026-12-21 partition's whole sign-off 8 on the 2:1 outline with the RTL as frozen, SIGNOFF PASS, 28 checks
+     - 7ec7704
+     - rx_port
+     - sign-off, lock compared
+     - +38.5 (sign-off)
+     - 0
+     - +6.5 (sign-off, shift FF)
+     - 
+     - 0 (drc and routing pass)
+     - 9,487
+     - 54.30% (sign-off), 21,555 um2 die
+   * - 2026-12-21 top's whole sign-off 7 on the 2:1 outline (RTL with the core-side flush), stopped after 19 checks when the flush was taken back
+     - dc0e12e
+     - ananke_pcs
+     - sign-off, lock compared, 19 of 19 run checks passed
+     - +0.9 (sign-off slack check alone, commit dc34e9e)
+     - 0
+     - (slack 36 of 36)
+     - 
+     - 
+     - 9,620 own
+     - 157,697 um2 die, 2.00:1
+   * - 2026-12-21 top on the RTL as frozen, flow stops at global route
+     - 7ec7704
+     - ananke_pcs
+     - global route
+     - -61.2 (flow, CFG_CLK into CORE_CLK behind delay cells)
+     - -1,060.8
+     - +1.7
+     - 
+     - 
+     - 9,406 own
+     - 

@@ -8,7 +8,11 @@ edge and the AXI master to the west. These notes give what the chip needs
 beyond the port list of the interface specification. Every figure names the
 run that made it.
 
-TOP_SIGNOFF_LINE
+The design is not signed off. The partition is (its eighth whole run, on
+the RTL as frozen). The 2:1 top closed on the RTL with a core-side lane
+flush that was later taken back, and on the RTL as frozen its build stops
+at global route; the open items are listed at the end. The top's figures
+below come from its layouts of commits e02e73c to dc0e12e.
 
 Hand-off views
 --------------
@@ -566,9 +570,16 @@ Each stands in ``signoff/pending`` with its figure and cause:
   partition register's late arrival over the mean of both levels; the
   top's own view, which the sign-off takes, meets them (run record
   ananke_pcs outline at 2:1).
+* On the RTL as frozen the top's build stops at global route, 61.2 ps short
+  on a ``CFG_CLK`` to ``CORE_CLK`` path behind hold repair cells: the top's
+  ``CFG_CLK`` registers are clocked about 60 ps before its ``CORE_CLK``
+  registers behind their balance chain.
+* A reset of only some lanes of a port that ends just before a marker can
+  leave the port unaligned for one marker period (``make bench-partial``
+  fails).
 * One mutant survivor of the partition's draw has no sharper test
-  (``lane_rx.sv:315``), because the interface specification states no
-  cycle for the end of a FIFO flush after a core reset or an overflow.
+  (``lane_rx.sv:308``), because the interface specification states no
+  cycle for the end of a FIFO flush.
 
 In shift the hold checks from the crossbar and TX PCS inputs are waived,
 because scan_en holds every register that they reach on its scan input;

@@ -343,7 +343,7 @@ test or run that now covers it.
        their scan twins), and CI's floorplan check projects the placed
        cells to the final layout by the measured growth of 1.023.
      - ``make floorplan-check`` (placed 53.16%, 54.20% projected) and
-       ``make final-floorplan-check`` (54.12% to 54.28% on the routed
+       ``make final-floorplan-check`` (54.12% to 54.30% on the routed
        partitions of the 2:1 outline), run record ananke_pcs outline at 2:1
    * - O2
      - The die-area goals alone let through outlines whose top is far from

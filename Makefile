@@ -270,9 +270,11 @@ flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_RUNS)))
 	  grep -q '^Exit: 0$$' $$log || status=1; done; exit $$status
 
 # SHIFT CAPTURE
-# The proof behind the shift constraints' hold waiver on the crossbar and TX
-# PCS inputs: every end that they reach through both levels is the D pin of
-# a scan flop whose scan enable comes from scan_en through buffers.
+# Every end that the crossbar and TX PCS inputs reach through both levels is
+# the D pin of a scan flop whose scan enable comes from scan_en, so no
+# register captures them in shift. The sign-off keeps a clocked port's hold
+# check all the same, so this stands as a fact about the design and waives
+# nothing.
 .PHONY: shift-capture-check
 shift-capture-check: $(FLAT_INPUTS) flow/shift_capture_check.tcl flow/flat_netlists.tcl
 	$(FLAT_ENV) FLAT_MODE=shift FLAT_CORNER=slow $(TOOL_ENV) $(OPENROAD) -no_init -no_splash -threads $(FLAT_THREADS) \
@@ -671,7 +673,7 @@ ci-early: place-rx_port synth-ananke_pcs views-ananke_pcs
 # reads the partition's run. make -k goes on past a failed check, so that
 # every result is seen in one run.
 OWN_CHECKS := clock-report-rx_port clock-report-ananke_pcs flat-timing floorplan-check final-floorplan-check \
-  timing-rx_port timing-ananke_pcs shift-capture-check \
+  timing-rx_port timing-ananke_pcs \
   scan-shift-rx_port scan-shift-ananke_pcs reset-four-state
 
 .PHONY: signoff own-checks signoff-rx_port signoff-ananke_pcs

@@ -1,12 +1,11 @@
 source flow/flat_netlists.tcl
 
 # SHIFT CAPTURE OF THE CROSSBAR AND TX PCS INPUTS
-# The shift constraints waive hold from these inputs, because in shift every
-# register that they reach takes its scan input. This holds if every end
-# that they reach, through both levels, is the D pin of a scan flop whose
-# scan enable is driven from scan_en alone, through buffers, inverters and
-# delay cells; make scan-shift-ananke_pcs shows that every chain shifts
-# with scan_en at 1, these flops among them.
+# In shift every register that these inputs reach takes its scan input if
+# every end that they reach, through both levels, is the D pin of a scan
+# flop whose scan enable is driven from scan_en alone, through buffers,
+# inverters and delay cells; make scan-shift-ananke_pcs shows that every
+# chain shifts with scan_en at 1, these flops among them.
 # SHIFT_CAPTURE_INPUTS names other inputs, to see the check fail on one
 # that reaches more than scan flops' D pins (test_mode does).
 set input_names {xbar_rx_credit* xbar_tx_valid* xbar_tx_flit* pcs_tx_credit*}

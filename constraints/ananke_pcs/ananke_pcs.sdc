@@ -213,16 +213,6 @@ if {$sdc_mode ne "func"} {
   set_output_delay {*}[at_mean_arrival SCAN_CLK] -min 0 -add_delay $shift_outputs
 }
 
-# In shift scan_en is 1, so every register that the crossbar and TX PCS
-# inputs reach takes its scan input and not these inputs; what a register
-# holds after shift is what the chain shifted in. A hold check on them in
-# shift therefore protects nothing, and it is waived. make shift-capture-check
-# proves that every end these inputs reach, through both levels, is the D
-# pin of a scan flop whose scan enable follows scan_en.
-if {$sdc_mode eq "shift"} {
-  set_false_path -hold -from [get_ports [concat $xbar_input_names $pcs_input_names]]
-}
-
 # The partitions' models check test_mode at their lane clock muxes. The
 # tester sets it before a test and holds it, so in the flow it counts from
 # the scan clock's edge with no delay outside, and the die-wide wire to the

@@ -581,10 +581,10 @@ Each stands in ``signoff/pending`` with its figure and cause:
   (``lane_rx.sv:308``), because the interface specification states no
   cycle for the end of a FIFO flush.
 
-In shift the hold checks from the crossbar and TX PCS inputs are waived,
-because scan_en holds every register that they reach on its scan input;
-``make shift-capture-check`` proves the structure. A chip that drives
-these inputs in shift needs no hold margin on them.
+In shift every register that the crossbar and TX PCS inputs reach takes
+its scan input (``make shift-capture-check``), so these inputs are not
+captured in shift; their shift hold checks stay in the constraints all
+the same, as the sign-off requires of a clocked port.
 
 Found in the hand-off itself, with its run record (first hand-off build and
 read-back):

@@ -199,8 +199,18 @@ those inputs to be D pins of scan flops whose scan enable comes from
 scan_en alone; with test_mode added to the inputs it reports 42,474 faults
 and fails. The flow's timing of the same layout then reads shift hold at
 FF +17.7 ps. The whole run on that layout was stopped after ten checks
-(lock to LVS, all passing) once the slack check alone had shown the miss;
-the next whole run has its own record.
+(lock to LVS, all passing) once the slack check alone had shown the miss.
+
+The next whole run, with the waiver (commit dc0e12e, started 23:02),
+passed 19 checks, slack 36 of 36 among them, before it was stopped when the
+core-side lane flush in its RTL was taken back. Its constrained check had
+not run yet; in CI's early run of the top on the same constraints that
+check failed the waiver (``port_hold: 1036 ports are timed against a clock
+for setup, with hold cut``), since the sign-off keeps a clocked port's
+hold check. The waiver was taken out again (commit fbf2ae1), so on that
+layout the 0.4 ps shift hold miss stands, and the window between func
+setup at SS and shift hold at FF on these inputs is still to be widened by
+the intake and credit registers' clocks.
 
 The intake registers' own trees, read flat on this layout, spread over
 10.4 to 34.8 ps at SS within one port (9.2 to 28.5 ps at FF), against 33 to

@@ -503,7 +503,7 @@ wires estimated from placement, so they are estimates.
      - 0 (drc and routing pass)
      - 9,487
      - 54.30% (sign-off), 21,555 um2 die
-   * - 2026-12-21 top's whole sign-off 7 on the 2:1 outline (RTL with the core-side flush), stopped after 19 checks when the flush was taken back
+   * - 2026-12-21 top's whole sign-off 7 on the 2:1 outline (RTL with the core-side flush, shift hold waiver), stopped after 19 checks when the flush was taken back; the waiver fails the constrained check in CI
      - dc0e12e
      - ananke_pcs
      - sign-off, lock compared, 19 of 19 run checks passed

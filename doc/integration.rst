@@ -571,9 +571,9 @@ Each stands in ``signoff/pending`` with its figure and cause:
   top's own view, which the sign-off takes, meets them (run record
   ananke_pcs outline at 2:1).
 * On the RTL as frozen the top's build stops at global route, 61.2 ps short
-  on a ``CFG_CLK`` to ``CORE_CLK`` path behind hold repair cells: the top's
-  ``CFG_CLK`` registers are clocked about 60 ps before its ``CORE_CLK``
-  registers behind their balance chain.
+  on a ``CFG_CLK`` to ``CORE_CLK`` path behind delay cells that the clock
+  tree stage put there for a hold miss that only its two-corner session
+  sees (the divided clock's latency mixes the corners there).
 * A reset of only some lanes of a port that ends just before a marker can
   leave the port unaligned for one marker period (``make bench-partial``
   fails).

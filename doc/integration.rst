@@ -565,11 +565,11 @@ Open items
 Each stands in ``signoff/pending`` with its figure and cause:
 
 * Flat timing across both levels (``make flat-timing``, in OpenROAD) reads
-  the crossbar's inputs into the intake registers a few ps short of func
-  setup at SS, because the flat view counts the input budgets from a
-  partition register's late arrival over the mean of both levels; the
-  top's own view, which the sign-off takes, meets them (run record
-  ananke_pcs outline at 2:1).
+  the crossbar's inputs into the intake registers 4.7 ps short of func
+  setup at SS and 69.3 ps short of shift hold at FF, because the flat view
+  counts the input budgets from a partition register's arrival and the
+  mean of both levels; the top's own view, which the sign-off takes, meets
+  them (run record ananke_pcs outline at 2:1).
 * On the RTL as frozen the top's build stops at global route, 61.2 ps short
   on a ``CFG_CLK`` to ``CORE_CLK`` path behind delay cells that the clock
   tree stage put there for a hold miss that only its two-corner session

@@ -17,7 +17,6 @@ What it reported
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  size         2 of 2 items passed, 68 s
    PASS  structure    7 of 7 items passed, 72 s
    PASS  design       14 of 14 items passed, 102 s

@@ -202,7 +202,7 @@ TIMING_THREADS := 2
 TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
 
 define timing_rules
-$(BUILD)/$(1)/timing/%.txt: $(BUILD)/$(1)/final.odb flow/mode_timing.tcl $$($(1)_CONSTRAINTS)
+$(BUILD)/$(1)/timing/%.txt: $(BUILD)/$(1)/final.odb flow/mode_timing.tcl flow/common/views.tcl $$($(1)_CONSTRAINTS)
 	@mkdir -p $(BUILD)/$(1)/timing
 	BLOCK_DIR=$(BUILD)/$(1) SDC_HELPER_DIR=$(SDC_HELPER_DIR) TIMING_THREADS=$(TIMING_THREADS) \
 	  TIMING_MODE=$$(firstword $$(subst _, ,$$*)) TIMING_CORNER=$$(lastword $$(subst _, ,$$*)) \
@@ -226,7 +226,7 @@ $(foreach block,$(BACK_END_BLOCKS),$(eval $(call timing_rules,$(block))))
 VIEW_THREADS := 4
 VIEW_CORNERS := slow typical fast
 
-$(VIEW_DIR)/rx_port_%.lib: $(BUILD)/rx_port/final.odb flow/abstract.tcl $(rx_port_CONSTRAINTS)
+$(VIEW_DIR)/rx_port_%.lib: $(BUILD)/rx_port/final.odb flow/abstract.tcl flow/common/views.tcl $(rx_port_CONSTRAINTS)
 	@mkdir -p $(VIEW_DIR)
 	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_BLOCK_LEFS= VIEW_BLOCK_LIBS= VIEW_LATENCIES=1 \
 	  $(call run_layout,rx_port,abstract,$(VIEW_DIR)/$*.log)
@@ -256,7 +256,7 @@ FLAT_INPUTS := $(BUILD)/rx_port/final.v $(BUILD)/rx_port/final.spef $(BUILD)/ana
 FLAT_ENV := FLAT_NETLISTS='$(BUILD)/rx_port/final.v $(BUILD)/ananke_pcs/final.v' FLAT_TOP=ananke_pcs \
   FLAT_SPEF=$(BUILD)/ananke_pcs/final.spef FLAT_BLOCK=rx_port FLAT_BLOCK_SPEF=$(BUILD)/rx_port/final.spef
 
-$(FLAT_DIR)/%.log: $(FLAT_INPUTS) flow/flat_timing.tcl flow/flat_netlists.tcl $(wildcard $(FLAT_SDC_DIR)/*.sdc)
+$(FLAT_DIR)/%.log: $(FLAT_INPUTS) flow/flat_timing.tcl flow/flat_netlists.tcl flow/common/views.tcl $(wildcard $(FLAT_SDC_DIR)/*.sdc)
 	@mkdir -p $(FLAT_DIR)
 	$(FLAT_ENV) FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
 	  FLAT_SDC=$(FLAT_SDC_DIR)/$(firstword $(subst _, ,$*)).sdc FLAT_REPORT=$(FLAT_DIR)/$* \
@@ -276,13 +276,13 @@ flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_RUNS)))
 # check all the same, so this stands as a fact about the design and waives
 # nothing.
 .PHONY: shift-capture-check
-shift-capture-check: $(FLAT_INPUTS) flow/shift_capture_check.tcl flow/flat_netlists.tcl
+shift-capture-check: $(FLAT_INPUTS) flow/shift_capture_check.tcl flow/flat_netlists.tcl flow/common/views.tcl
 	$(FLAT_ENV) FLAT_MODE=shift FLAT_CORNER=slow $(TOOL_ENV) $(OPENROAD) -no_init -no_splash -threads $(FLAT_THREADS) \
 	  -exit flow/shift_capture_check.tcl > $(FLAT_DIR)/shift_capture.log 2>&1 || { tail -20 $(FLAT_DIR)/shift_capture.log; exit 1; }
 	grep '^Shift capture' $(FLAT_DIR)/shift_capture.log
 
 # FLAT CLOCK ARRIVALS
-$(FLAT_DIR)/clock_%.tsv: $(FLAT_INPUTS) flow/clock_arrivals_flat.tcl flow/flat_netlists.tcl $(ananke_pcs_CONSTRAINTS)
+$(FLAT_DIR)/clock_%.tsv: $(FLAT_INPUTS) flow/clock_arrivals_flat.tcl flow/flat_netlists.tcl flow/common/views.tcl $(ananke_pcs_CONSTRAINTS)
 	@mkdir -p $(FLAT_DIR)
 	$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=$* FLAT_SDC=constraints/ananke_pcs/func.sdc CLOCK_ARRIVALS=$@.run \
 	  $(call run_timing,flow/clock_arrivals_flat.tcl) > $(FLAT_DIR)/clock_$*.log 2>&1 || { tail -20 $(FLAT_DIR)/clock_$*.log; exit 1; }
@@ -332,7 +332,7 @@ $(addprefix $(HANDOFF_DIR)/rx_port/,rx_port.lef $(foreach corner,$(VIEW_CORNERS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/ananke_pcs/ananke_pcs_%.lib: $(BUILD)/ananke_pcs/final.odb flow/abstract.tcl $(ananke_pcs_CONSTRAINTS) $(ananke_pcs_VIEWS)
+$(HANDOFF_DIR)/ananke_pcs/ananke_pcs_%.lib: $(BUILD)/ananke_pcs/final.odb flow/abstract.tcl flow/common/views.tcl $(ananke_pcs_CONSTRAINTS) $(ananke_pcs_VIEWS)
 	@mkdir -p $(@D) $(HANDOFF_LOG)
 	VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_BLOCK_LEFS=$(VIEW_DIR)/rx_port.lef VIEW_BLOCK_LIBS=$(VIEW_DIR)/rx_port_$*.lib VIEW_LATENCIES=0 \
 	  $(call run_layout,ananke_pcs,abstract,$(HANDOFF_LOG)/ananke_pcs_$*.log)
@@ -342,7 +342,7 @@ $(HANDOFF_DIR)/ananke_pcs/ananke_pcs.lef: $(HANDOFF_DIR)/ananke_pcs/ananke_pcs_s
 
 # $(call handoff_sdc_rules,LEVEL,MODE)
 define handoff_sdc_rules
-$(HANDOFF_DIR)/$(1)/$(1)_$(2)_%.sdc: $(BUILD)/$(1)/final.odb flow/handoff_sdc.tcl $$($(1)_CONSTRAINTS) $$($(1)_VIEWS)
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_%.sdc: $(BUILD)/$(1)/final.odb flow/handoff_sdc.tcl flow/common/views.tcl $$($(1)_CONSTRAINTS) $$($(1)_VIEWS)
 	@mkdir -p $$(@D) $(HANDOFF_LOG)
 	VIEW_CORNER=$$* HANDOFF_MODE=$(2) VIEW_DIR=$$(@D) VIEW_BLOCK_LEFS='$$(filter %.lef,$$($(1)_VIEWS))' \
 	  VIEW_BLOCK_LIBS='$$(filter %_$$*.lib,$$($(1)_VIEWS))' \

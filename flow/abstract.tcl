@@ -7,14 +7,8 @@ file mkdir $out
 # Each corner has a session of its own: with several corners loaded, every
 # model would get the slow corner's clock-to-output. A level that holds
 # hardened blocks reads their abstracts and this corner's models.
-read_lef $env(TECH_LEF)
-foreach lef [concat $env(CELL_LEFS) $env(SRAM_LEFS) $env(VIEW_BLOCK_LEFS)] {
-  read_lef $lef
-}
-set cell_libs [dict get [list slow $env(SLOW_CELL_LIBS) typical $env(TYPICAL_CELL_LIBS) fast $env(FAST_CELL_LIBS)] $corner]
-foreach lib [concat $cell_libs $env(SRAM_LIBS) $env(VIEW_BLOCK_LIBS)] {
-  read_liberty $lib
-}
+source flow/common/views.tcl
+read_corner_views $corner $env(VIEW_BLOCK_LEFS) $env(VIEW_BLOCK_LIBS)
 read_db $env(BLOCK_DIR)/final.odb
 read_spef $env(BLOCK_DIR)/final.spef
 

@@ -1,15 +1,8 @@
 set flat_mode $env(FLAT_MODE)
 set flat_corner $env(FLAT_CORNER)
 
-# VIEWS OF ONE CORNER
-read_lef $env(TECH_LEF)
-foreach lef [concat $env(CELL_LEFS) $env(SRAM_LEFS)] {
-  read_lef $lef
-}
-set cell_libs [dict get [list slow $env(SLOW_CELL_LIBS) fast $env(FAST_CELL_LIBS)] $flat_corner]
-foreach lib [concat $cell_libs $env(SRAM_LIBS)] {
-  read_liberty $lib
-}
+source flow/common/views.tcl
+read_corner_views $flat_corner
 
 # NETLISTS AND PARASITICS
 # Each instance of a hardened block takes the block's own extracted wires.

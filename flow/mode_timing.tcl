@@ -1,3 +1,4 @@
+source flow/common/views.tcl
 set timing_mode $env(TIMING_MODE)
 set timing_corner $env(TIMING_CORNER)
 
@@ -9,15 +10,8 @@ set timing_corner $env(TIMING_CORNER)
 # sign-off uses: on the routed partition the layout tool's timer read an
 # output 12.5 ps worse than OpenROAD's on the same wires and constraints,
 # because it takes another arrival of a port delay's reference pin.
-read_lef $env(TECH_LEF)
-foreach lef [concat $env(CELL_LEFS) $env(SRAM_LEFS) $env(TIMING_BLOCK_LEFS)] {
-  read_lef $lef
-}
+read_corner_views $timing_corner $env(TIMING_BLOCK_LEFS) $env(TIMING_BLOCK_LIBS)
 read_def $env(BLOCK_DIR)/final.def
-set cell_libs [dict get [list slow $env(SLOW_CELL_LIBS) typical $env(TYPICAL_CELL_LIBS) fast $env(FAST_CELL_LIBS)] $timing_corner]
-foreach lib [concat $cell_libs $env(SRAM_LIBS) $env(TIMING_BLOCK_LIBS)] {
-  read_liberty $lib
-}
 set_thread_count $env(TIMING_THREADS)
 read_spef $env(BLOCK_DIR)/final.spef
 set ::SIGNOFF_ROLE $timing_corner

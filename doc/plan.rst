@@ -477,7 +477,7 @@ width that brings the top nearest 2:1, then the one nearest 54%
 
 The partition's final utilization is estimated at 54.3%. It read 54.28%
 on the first routed partition of this outline, 54.30% in its eighth whole
-sign-off run (commit 7ec7704), and 53.16% at placement.
+sign-off run (commit 3529993), and 53.16% at placement.
 CI's floorplan check holds the placed layout to the final target through
 the measured growth from placement to the final layout (1.023, 9,277.6 um2
 placed against 9,494.4 um2 final on the layout of commit cfe5257): the

@@ -207,7 +207,7 @@ core-side lane flush in its RTL was taken back. Its constrained check had
 not run yet; in CI's early run of the top on the same constraints that
 check failed the waiver (``port_hold: 1036 ports are timed against a clock
 for setup, with hold cut``), since the sign-off keeps a clocked port's
-hold check. The waiver was taken out again (commit fbf2ae1), so on that
+hold check. The waiver was taken out again (commit 13758cd), so on that
 layout the 0.4 ps shift hold miss stands, and the window between func
 setup at SS and shift hold at FF on these inputs is still to be widened by
 the intake and credit registers' clocks.

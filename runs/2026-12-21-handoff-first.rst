@@ -189,7 +189,7 @@ Hand-off of the 2:1 layouts
 read-back stopped in every session with ``[ERROR STA-0100] unsupported
 object type Port``: an input port stood among the unannotated drivers, and
 OpenSTA gives no net for a port object. The script now takes a port's net
-by its name (commit 38a2350), and the read-back passes:
+by its name (commit b2b3ba7), and the read-back passes:
 
 .. code-block:: text
 

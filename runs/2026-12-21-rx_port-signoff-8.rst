@@ -2,7 +2,7 @@ rx_port whole sign-off 8 (2:1 outline, RTL as frozen)
 =====================================================
 
 Run: ``signoff run signoff/rx_port.toml --record -j 8``, started at 23:45
-on a checkout of commit 7ec7704 (the core-side lane flush taken back, lock
+on a checkout of commit 3529993 (the core-side lane flush taken back, lock
 compared) with a copy of the partition built by make at that content (8
 threads). It took 1,599 s, for part of the time beside the top's build and
 a CI run that was stopped for memory.
@@ -36,7 +36,7 @@ was taken back.
 
    * - Figure
      - Run 7 (core-side flush, commit 931338c)
-     - Run 8 (commit 7ec7704)
+     - Run 8 (commit 3529993)
    * - Die
      - 129.60 x 166.32 um, 21,555 um2
      - same

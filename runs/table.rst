@@ -493,7 +493,7 @@ wires estimated from placement, so they are estimates.
      - 9,451
      - 54.12% (sign-off), 21,555 um2 die
    * - 2026-12-21 partition's whole sign-off 8 on the 2:1 outline with the RTL as frozen, SIGNOFF PASS, 28 checks
-     - 7ec7704
+     - 3529993
      - rx_port
      - sign-off, lock compared
      - +38.5 (sign-off)
@@ -515,7 +515,7 @@ wires estimated from placement, so they are estimates.
      - 9,620 own
      - 157,697 um2 die, 2.00:1
    * - 2026-12-21 top on the RTL as frozen, flow stops at global route
-     - 7ec7704
+     - 3529993
      - ananke_pcs
      - global route
      - -61.2 (flow, CFG_CLK into CORE_CLK behind delay cells)

@@ -520,6 +520,61 @@ bench-partial: $(CELL_MODELS)
 	  grep -E '^@[0-9]+: port .* reset for|^ERROR|^BENCH' $(PARTIAL_DIR)/partial.log; \
 	  tail -1 $(PARTIAL_DIR)/partial.log | grep -q '^BENCH PASS'
 
+# FAULT TESTS
+# Top bench runs outside the sign-off's list for two faults. grant_N: the
+# crossbar grants N credits (16 to 255) and the peer sends 20 packets, then
+# the crossbar returns none while the grant must carry 15-flit packets.
+# reenable and reenable_hold: a running port disabled and enabled again
+# within the disable's 128-cycle hold (and, in reenable, around its end and
+# after it), with grants from the cycle after the enabling write or 150
+# cycles later. restart_enable and restart_reset: a port
+# disabled at several distances after an enable or a core reset, within its
+# start reset and after it, and enabled at several distances after that.
+# The crossbar model checks that every head leaves with 16 credits granted
+# since the last enable, and every packet must be forwarded. A run passes
+# when the simulator exits with 0 and the log's last line is BENCH PASS, and
+# fault-tests runs them all before it passes or fails (fault-test-RUN runs
+# one). FAULT_RTL_DIR names another folder of RTL with the same files; each
+# folder's logs go to a folder of their own.
+FAULT_RTL_DIR ?= rtl
+FAULT_DIR ?= $(SIM_DIR)/faults/$(notdir $(abspath $(FAULT_RTL_DIR)))
+FAULT_GRANTS := 16 64 100 128 255
+FAULT_RUNS := $(addprefix grant_,$(FAULT_GRANTS)) reenable reenable_hold restart_enable restart_reset
+$(foreach grant,$(FAULT_GRANTS),$(eval FAULT_ARGS_grant_$(grant) := +test=grant +grant=$(grant)))
+FAULT_ARGS_reenable := +test=reenable
+FAULT_ARGS_reenable_hold := +test=reenable_hold
+FAULT_ARGS_restart_enable := +test=restart_enable
+FAULT_ARGS_restart_reset := +test=restart_reset
+
+# $(call fault_passed,RUN)
+fault_passed = [ "$$(cat $(FAULT_DIR)/$(1).exit)" = 0 ] && [ "$$(tail -n 1 $(FAULT_DIR)/$(1).log)" = "BENCH PASS" ]
+
+$(FAULT_DIR)/files.f: $(CELL_MODELS) FORCE
+	@mkdir -p $(FAULT_DIR)
+	@{ printf '%s\n' $(SIM_MACROS) $(CELL_MODELS); \
+	  $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' design.json \
+	    | sed 's#^rtl/#$(FAULT_RTL_DIR)/#'; } > $@.new
+	@for file in $$(grep '^$(FAULT_RTL_DIR)/' $@.new); do test -f $$file || { echo "$$file: missing"; exit 1; }; done
+	@mv $@.new $@
+
+$(FAULT_DIR)/%.log: $(FAULT_DIR)/files.f FORCE
+	@$(call four_state_simulation,$<,tb,$(FAULT_ARGS_$*),$@.run); echo $$? > $(FAULT_DIR)/$*.exit
+	@mv $@.run $@
+
+.PHONY: fault-tests $(addprefix fault-test-,$(FAULT_RUNS))
+$(addprefix fault-test-,$(FAULT_RUNS)): fault-test-%: $(FAULT_DIR)/%.log
+	@grep -E '^ERROR' $< | head -10; grep -E '^TRIAL|^BENCH' $<
+	@$(call fault_passed,$*) && echo "PASS $* ($(FAULT_RTL_DIR))" || { echo "FAIL $* ($(FAULT_RTL_DIR), log $<)"; exit 1; }
+
+fault-tests: $(addprefix $(FAULT_DIR)/,$(addsuffix .log,$(FAULT_RUNS)))
+	@passed=0; failed=0; \
+	for run in $(FAULT_RUNS); do \
+	  if $(call fault_passed,$$run); then passed=$$((passed + 1)); echo "PASS $$run"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$run (exit $$(cat $(FAULT_DIR)/$$run.exit), log $(FAULT_DIR)/$$run.log)"; \
+	    grep -E '^ERROR|^TRIAL FAIL' $(FAULT_DIR)/$$run.log | head -4 | sed 's/^/    /'; fi; \
+	done; \
+	echo "fault tests on $(FAULT_RTL_DIR): $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
 # UNIT BENCHES
 # A run is BENCH/NAME, with its plusargs in UNIT_ARGS_BENCH/NAME. Every bench
 # reads the whole RTL with the SRAM models and the kit's RVT cell models. A run
@@ -651,7 +706,7 @@ SIGNOFF ?= signoff
 CI_LEVELS := ananke_pcs rx_port
 
 .PHONY: ci ci-model ci-function ci-early $(addprefix ci-function-,$(CI_LEVELS))
-ci: ci-model unit-tests mutant-checks ci-function ci-flow equivalence-rx_port ci-early
+ci: ci-model unit-tests fault-tests mutant-checks ci-function ci-flow equivalence-rx_port ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/model

@@ -20,7 +20,7 @@ package ananke_pkg;
   // FLITS
   localparam int FLIT_W = 256;
   localparam int SEQ_W = 12;
-  localparam int CREDIT_W = 6;
+  localparam int CREDIT_W = 8;             // up to 255 crossbar receive credits
 
   localparam logic [1:0] HT_BODY = 2'b00;
   localparam logic [1:0] HT_HEAD = 2'b01;

@@ -33,8 +33,10 @@ module port_reset (
     state_next = state;
     case (state)
       STARTING: begin
-        if (hold_done) begin
-          state_next = port_enable ? RUNNING : STOPPED;
+        if (!port_enable) begin
+          state_next = STOPPING;
+        end else if (hold_done) begin
+          state_next = RUNNING;
         end
       end
       RUNNING: begin
@@ -43,7 +45,9 @@ module port_reset (
         end
       end
       STOPPING: begin
-        if (hold_done) begin
+        if (port_enable) begin
+          state_next = STARTING;
+        end else if (hold_done) begin
           state_next = STOPPED;
         end
       end
@@ -79,7 +83,7 @@ module port_reset (
     end else begin
       root_gate_enable <= state_next != STOPPED;
       port_rst <= state_next != RUNNING;
-      credit_rst <= state_next == STOPPING || state_next == STOPPED;
+      credit_rst <= state_next == STOPPING || state_next == STOPPED || !port_enable;
       link_port_enable <= state_next == RUNNING;
     end
   end

@@ -1683,6 +1683,407 @@ module tb;
     end
   endtask
 
+  // CREDIT COUNTS AND PORT RESTARTS
+  // Runs outside the sign-off's list (make fault-tests). The crossbar returns
+  // each credit a few cycles after the flit that used it, and checks that a
+  // head comes only while the design holds 16 credits granted since the last
+  // core reset or port enable.
+  int fault_return_delay = 6;                // cycles from a flit to its credit's return
+  int fault_align_bound = 600;               // cycles from a stream start to the port's alignment
+  int fault_link_bound = 5000;               // cycles from the alignment to a running link
+  int fault_deliver_bound = 6000;            // cycles for ten packets, acknowledgments included
+  int fault_failed_trials;
+  int trial_errors_start[PORTS];             // the port's model errors when its trial began
+
+  function automatic int port_errors(int port);
+    return xbar[port].errors + peer[port].errors;
+  endfunction
+
+  longint write_latency = 12;                // core cycles from a write's issue to its completion, as last measured
+
+  // Registers of a port that tell where its packets went. A port in reset
+  // answers SLVERR, which is not judged here.
+  task automatic port_report(int port, string what);
+    logic [31:0] value[6];
+    logic [1:0] response;
+    u_axi.read(port_reg(port, P_STATUS), value[0], response);
+    u_axi.read(port_reg(port, P_PACKETS_A), value[1], response);
+    u_axi.read(port_reg(port, P_PACKETS_B), value[2], response);
+    u_axi.read(port_reg(port, P_BYPASS_DROPS), value[3], response);
+    u_axi.read(port_reg(port, P_R_EXP), value[4], response);
+    u_axi.read(tx_reg(port, T_STATE), value[5], response);
+    $display("@%0d: port %0d %s: STATUS 0x%02h PACKETS_A %0d PACKETS_B %0d BYPASS_DROPS %0d R_EXP %0d STATE %0d; crossbar took %0d flits (%0d good packets, %0d heads, fewest credits at a head %0d); peer numbered %0d, %0d unacknowledged, %0d replays",
+             core_cycle, port, what, value[0], value[1], value[2], value[3], value[4], value[5], xbar[port].flits,
+             xbar[port].good_packets, xbar[port].rx_heads,
+             xbar[port].rx_heads > 0 ? xbar[port].rx_head_credits_min : -1, peer[port].next_index,
+             peer[port].unacked, peer[port].replays_started);
+  endtask
+
+  function automatic bit port_delivered(int port);
+    return peer[port].packets_to_send == 0 && peer[port].unacked == 0 && !xbar[port].rx_in_packet
+           && xbar[port].expect_index == peer[port].next_index;
+  endfunction
+
+  // Ten packets from the peer once the port's link runs, every one taken
+  // whole by the crossbar. The stream started at stream_cycle.
+  task automatic port_traffic_check(int port, longint stream_cycle, string trial, int packets = 10);
+    logic [31:0] status;
+    int good_before;
+    int first_index;
+    longint aligned_cycle;
+    longint start;
+    bit ok;
+
+    ok = 1'b1;
+    aligned_cycle = -1;
+    forever begin
+      reg_read(REG_PORT_STATUS, status);
+      if (status[4 + port] && aligned_cycle < 0) aligned_cycle = core_cycle;
+      if (status[8 + port]) break;
+      if (aligned_cycle < 0 && core_cycle >= stream_cycle + fault_align_bound) break;
+      if (core_cycle >= stream_cycle + fault_align_bound + fault_link_bound) break;
+      cycles(16);
+    end
+    if (aligned_cycle < 0) begin
+      fail($sformatf("%s: port %0d not aligned %0d cycles after its stream started", trial, port, fault_align_bound));
+      ok = 1'b0;
+    end else if (!status[8 + port]) begin
+      fail($sformatf("%s: port %0d link not running %0d cycles after the stream started", trial, port,
+                     core_cycle - stream_cycle));
+      ok = 1'b0;
+    end
+
+    if (ok) begin
+      good_before = xbar[port].good_packets;
+      first_index = peer[port].next_index;
+      peer[port].packets_to_send = packets;
+      peer[port].traffic_enable = 1'b1;
+      start = core_cycle;
+      while (!port_delivered(port) && core_cycle < start + fault_deliver_bound) cycles(32);
+      if (!port_delivered(port)) begin
+        fail($sformatf("%s: port %0d crossbar took %0d good packets of %0d (packets %0d to %0d) in %0d cycles", trial,
+                       port, xbar[port].good_packets - good_before, packets, first_index, first_index + packets - 1,
+                       fault_deliver_bound));
+        ok = 1'b0;
+      end
+    end
+    port_report(port, trial);
+    if (port_errors(port) > trial_errors_start[port]) ok = 1'b0;
+    if (!ok) fault_failed_trials++;
+    $display("TRIAL %s: %s", ok ? "PASS" : "FAIL", trial);
+    trial_errors_start[port] = port_errors(port);
+    peer[port].packets_to_send = 0;
+  endtask
+
+  // A write to a port's CONTROL. On an enable the crossbar port is released
+  // in the core cycle after the write completes (the edge of its B
+  // handshake), its first grant release_wait cycles later, and the lanes are
+  // released with it when asked. done is that edge's core cycle.
+  task automatic control_write(int port, bit enable, int release_wait, bit release_lanes, output longint done);
+    longint issued;
+    issued = core_cycle;
+    // the quiesced crossbar model takes its first grant's wait from here
+    if (enable) xbar[port].rx_release_wait = release_wait;
+    fork
+      reg_write(port_reg(port, P_CONTROL), {31'd0, enable});
+      begin
+        do @(posedge cfg_clk_out);
+        while (!(axi_bvalid && axi_bready && u_axi.awaddr == port_reg(port, P_CONTROL) && u_axi.wdata[0] == enable));
+        done = core_cycle;
+        if (enable) begin
+          xbar[port].rx_head_credits_min = 1 << 30;
+          xbar[port].rx_heads = 0;
+          xbar[port].quiesced = 1'b0;
+          if (release_lanes) rx_lane_rst_n[4 * port +: 4] = 4'hF;
+        end
+      end
+    join
+    write_latency = done - issued;
+  endtask
+
+  // The crossbar port quiesced (its transmit side stopped between packets)
+  // and, when asked, the lanes reset, then the enable cleared.
+  task automatic quiesce_disable(int port, bit reset_lanes, output longint done);
+    xbar[port].tx_enable = 1'b0;
+    while (xbar[port].tx_in_packet) @(negedge core_clk);
+    xbar[port].quiesced = 1'b1;
+    xbar[port].rx_quiet_check = 1'b1;
+    if (reset_lanes) rx_lane_rst_n[4 * port +: 4] = 4'h0;
+    control_write(port, 1'b0, 0, 1'b0, done);
+  endtask
+
+  // Wait so that a write issued now completes about distance cycles after
+  // the reference cycle; at once for a distance of 0.
+  task automatic wait_write_slot(longint reference, int distance);
+    while (distance > 0 && core_cycle < reference + distance - write_latency) @(negedge core_clk);
+  endtask
+
+  // The transmit PCS keeps its credit loop through a port disable: only the
+  // shared core reset restarts the count on both sides.
+  function automatic void fault_setup();
+    for (int p = 0; p < PORTS; p++) begin
+      xbar[p].rx_return_delay = fault_return_delay;
+      peer[p].pcs_through_disable = 1'b1;
+    end
+  endfunction
+
+  task automatic wait_port_drained(int port, int limit);
+    longint start;
+    start = core_cycle;
+    while (!port_delivered(port) && core_cycle < start + limit) cycles(32);
+    if (!port_delivered(port)) port_report(port, "not drained before the trial");
+  endtask
+
+  // FAULT 1: the crossbar grants grant credits (16 to 255) from the fourth
+  // core cycle after core_rst_n rises, once a cycle, on every port, and the
+  // peer sends 20 packets on a clean line. Then, with every credit back, the
+  // crossbar returns none while the peer sends as many 15-flit packets as
+  // the grant covers, each head with 16 credits held: 1 + (grant - 16) / 15.
+  // Only a design that counts the whole grant forwards them all.
+  task automatic run_grant();
+    int grant;
+    int packets;
+    int good_before[PORTS];
+    longint start;
+    bit done;
+    grant = 64;
+    void'($value$plusargs("grant=%d", grant));
+    $display("crossbar grants %0d credits on every port", grant);
+    for (int p = 0; p < PORTS; p++) begin
+      xbar[p].rx_grant = grant;
+      xbar[p].rx_return_delay = fault_return_delay;
+    end
+    bring_up();
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].packets_to_send = 20;
+      peer[p].traffic_enable = 1'b1;
+    end
+    for (int waited = 0; waited < 8000; waited += 32) begin
+      bit done;
+      done = 1'b1;
+      for (int p = 0; p < PORTS; p++) if (!port_delivered(p)) done = 1'b0;
+      if (done) break;
+      cycles(32);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      port_report(p, $sformatf("%0d credits granted", grant));
+      if (!port_delivered(p))
+        fail($sformatf("port %0d: crossbar took %0d good packets of 20 with %0d credits granted", p,
+                       xbar[p].good_packets, grant));
+      else check_counters(p);
+      port_expect(p, P_R_EXP, peer[p].next_index % SEQ_MOD);
+    end
+
+    packets = 1 + (grant - 16) / 15;
+    cycles(100);
+    for (int p = 0; p < PORTS; p++) begin
+      if (xbar[p].rx_credits_out != grant)
+        fail($sformatf("port %0d holds %0d credits by the crossbar's count before the returns stop, %0d granted", p,
+                       xbar[p].rx_credits_out, grant));
+      xbar[p].rx_return_enable = 1'b0;
+      good_before[p] = xbar[p].good_packets;
+      peer[p].length_fixed = 15;
+      peer[p].packets_to_send = packets;
+    end
+    start = core_cycle;
+    do begin
+      cycles(32);
+      done = 1'b1;
+      for (int p = 0; p < PORTS; p++) if (!port_delivered(p)) done = 1'b0;
+    end while (!done && core_cycle < start + 6000);
+    for (int p = 0; p < PORTS; p++) begin
+      port_report(p, $sformatf("%0d credits granted, returns stopped", grant));
+      if (!port_delivered(p))
+        fail($sformatf("port %0d: crossbar took %0d good packets of %0d with %0d credits held and none returned", p,
+                       xbar[p].good_packets - good_before[p], packets, grant));
+      xbar[p].rx_return_enable = 1'b1;
+    end
+    cycles(200);
+    for (int p = 0; p < PORTS; p++) port_expect(p, P_R_EXP, peer[p].next_index % SEQ_MOD);
+  endtask
+
+  // FAULT 2, CASE A: a running port disabled and enabled again, the enable
+  // completing enable_after cycles after the disable (0: issued straight
+  // after it), the crossbar granting grant credits release_wait cycles after
+  // the enable, the lanes released at the enable and a new stream
+  // stream_after cycles after it.
+  task automatic reenable_trial(int port, int enable_after, int grant, int release_wait, int stream_after);
+    longint disabled;
+    longint enabled;
+    string trial;
+
+    wait_port_drained(port, 4000);
+    trial_errors_start[port] = port_errors(port);
+    xbar[port].rx_grant = grant;
+    quiesce_disable(port, 1'b1, disabled);
+    wait_write_slot(disabled, enable_after);
+    control_write(port, 1'b1, release_wait, 1'b1, enabled);
+    trial = $sformatf("port %0d enabled %0d cycles after its disable, %0d credits from %0d cycles after the enable, stream after %0d",
+                      port, enabled - disabled, grant, release_wait + 1, stream_after);
+    $display("@%0d: %s", core_cycle, trial);
+    while (core_cycle < enabled + stream_after) @(negedge core_clk);
+    peer[port].restart_stream = 1'b1;
+    port_traffic_check(port, core_cycle, trial);
+  endtask
+
+  // Every distance with every grant, the stream start spread over its range,
+  // then enables around the end of the disable's 128-cycle hold and after it.
+  task automatic run_reenable();
+    int enable_after[4] = '{36, 60, 90, 116};
+    int grant[4] = '{16, 32, 48, 63};
+    int late_after[6] = '{120, 124, 128, 132, 140, 300};
+    int n;
+    watchdog_cycles = 250000;
+    fault_setup();
+    bring_up();
+    for (int p = 0; p < PORTS; p++) port_traffic_check(p, 0, "before the trials");
+    n = 0;
+    foreach (enable_after[e])
+      foreach (grant[g]) begin
+        reenable_trial(n % PORTS, enable_after[e], grant[g], 0, 200 + (n * 23) % 61);
+        n++;
+      end
+    foreach (late_after[e]) begin
+      reenable_trial(n % PORTS, late_after[e], 16, 0, 200 + (n * 23) % 61);
+      n++;
+    end
+    $display("%0d of %0d trials failed", fault_failed_trials, n);
+  endtask
+
+  // The enable written straight after the disable, the grants held back for
+  // 150 cycles.
+  task automatic run_reenable_hold();
+    int grant[8] = '{16, 32, 48, 63, 63, 48, 32, 16};
+    int stream_after[8] = '{200, 220, 240, 260, 210, 230, 250, 205};
+    watchdog_cycles = 150000;
+    fault_setup();
+    bring_up();
+    for (int p = 0; p < PORTS; p++) port_traffic_check(p, 0, "before the trials");
+    for (int n = 0; n < 8; n++) reenable_trial(n % PORTS, 0, grant[n], 150, stream_after[n]);
+    $display("%0d of 8 trials failed", fault_failed_trials);
+  endtask
+
+  // FAULT 2, CASE B: a port enabled after a long disable, the crossbar
+  // granting 16 credits from the cycle after the enable; the enable cleared
+  // disable_after cycles after that enable completed (0: straight after) and
+  // set again enable_after cycles after the disable completed (0: straight
+  // after), the crossbar quiesced meanwhile and granting its 16 credits again
+  // from the cycle after that write. The lanes stay in reset until the last
+  // enable, and a new stream comes stream_after cycles after it.
+  task automatic restart_trial(int port, int disable_after, int enable_after, int stream_after);
+    longint first_disabled;
+    longint first_enabled;
+    longint disabled;
+    longint enabled;
+    string trial;
+
+    wait_port_drained(port, 4000);
+    trial_errors_start[port] = port_errors(port);
+    xbar[port].rx_grant = 16;
+    quiesce_disable(port, 1'b1, first_disabled);
+    cycles(300);
+    control_write(port, 1'b1, 0, 1'b0, first_enabled);
+    wait_write_slot(first_enabled, disable_after);
+    quiesce_disable(port, 1'b1, disabled);
+    wait_write_slot(disabled, enable_after);
+    control_write(port, 1'b1, 0, 1'b1, enabled);
+    trial = $sformatf("port %0d disabled %0d cycles after an enable, enabled %0d cycles later, stream after %0d",
+                      port, disabled - first_enabled, enabled - disabled, stream_after);
+    $display("@%0d: %s", core_cycle, trial);
+    while (core_cycle < enabled + stream_after) @(negedge core_clk);
+    peer[port].restart_stream = 1'b1;
+    port_traffic_check(port, core_cycle, trial);
+  endtask
+
+  task automatic run_restart_enable();
+    // the last six around the end of the 128-cycle start reset
+    int disable_after[16] = '{30, 45, 60, 0, 100, 200, 30, 60, 45, 30, 110, 120, 124, 128, 132, 140};
+    int enable_after[16] = '{300, 300, 300, 300, 300, 300, 0, 150, 50, 600, 300, 0, 300, 50, 300, 150};
+    int stream_after[16] = '{200, 230, 260, 210, 240, 200, 220, 250, 200, 260, 230, 210, 250, 200, 240, 220};
+    watchdog_cycles = 200000;
+    fault_setup();
+    bring_up();
+    for (int p = 0; p < PORTS; p++) port_traffic_check(p, 0, "before the trials");
+    for (int n = 0; n < 16; n++) restart_trial(n % PORTS, disable_after[n], enable_after[n], stream_after[n]);
+    $display("%0d of 16 trials failed", fault_failed_trials);
+  endtask
+
+  // The same after a core reset: in each round every crossbar port grants 16
+  // credits from the fourth cycle after core_rst_n rises, and each port is
+  // disabled disable_after cycles after that rise (-1: not disabled), its
+  // crossbar port quiesced first, then enabled enable_after cycles after the
+  // disable (0: straight after), the crossbar granting 16 credits again from
+  // the cycle after. The lanes stay in reset until the enable (the reset's
+  // end for a port not disabled), and a new stream comes stream_after cycles
+  // after it.
+  localparam int RESTART_ROUNDS = 4;
+  int restart_disable_after[RESTART_ROUNDS][PORTS] = '{'{0, 30, 60, 100}, '{200, 15, 45, 80}, '{30, -1, 100, 60},
+                                                      '{110, 128, 120, 136}};
+  int restart_enable_after[RESTART_ROUNDS][PORTS] = '{'{300, 300, 300, 300}, '{300, 100, 600, 50}, '{0, 0, 150, 300},
+                                                     '{300, 50, 0, 150}};
+  int restart_stream_after[RESTART_ROUNDS][PORTS] = '{'{200, 220, 240, 260}, '{260, 200, 230, 210}, '{250, 200, 220, 240},
+                                                     '{210, 230, 250, 200}};
+  longint restart_stream_cycle[PORTS];
+  string restart_trial_name[PORTS];
+  int restart_ports_done;
+
+  task automatic restart_after_reset(int round, int port, longint released);
+    longint disabled;
+    longint enabled;
+    int disable_after;
+    disable_after = restart_disable_after[round][port];
+    if (disable_after < 0) begin
+      while (core_cycle < released + lane_delay) @(negedge core_clk);
+      rx_lane_rst_n[4 * port +: 4] = 4'hF;
+      enabled = released;
+      restart_trial_name[port] = $sformatf("round %0d, port %0d not disabled after the core reset", round, port);
+    end else begin
+      while (core_cycle < released + disable_after - write_latency && disable_after > 0) @(negedge core_clk);
+      quiesce_disable(port, 1'b1, disabled);
+      wait_write_slot(disabled, restart_enable_after[round][port]);
+      control_write(port, 1'b1, 0, 1'b1, enabled);
+      restart_trial_name[port] = $sformatf("round %0d, port %0d disabled %0d cycles after the core reset, enabled %0d cycles later",
+                                           round, port, disabled - released, enabled - disabled);
+    end
+    $display("@%0d: %s", core_cycle, restart_trial_name[port]);
+    while (core_cycle < enabled + restart_stream_after[round][port]) @(negedge core_clk);
+    peer[port].restart_stream = 1'b1;
+    restart_stream_cycle[port] = core_cycle;
+    restart_ports_done++;
+  endtask
+
+  task automatic run_restart_reset();
+    longint released;
+    watchdog_cycles = 120000;
+    fault_setup();
+    bring_up();
+    for (int p = 0; p < PORTS; p++) port_traffic_check(p, 0, "before the rounds");
+    for (int round = 0; round < RESTART_ROUNDS; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        wait_port_drained(p, 4000);
+        xbar[p].rx_grant = 16;
+      end
+      for (int p = 0; p < PORTS; p++) trial_errors_start[p] = port_errors(p);
+      core_rst_n = 1'b0;
+      rx_lane_rst_n = '0;
+      cycles(40);
+      core_rst_n = 1'b1;
+      released = core_cycle;
+      restart_ports_done = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        fork
+          automatic int port = p;
+          automatic int trial_round = round;
+          restart_after_reset(trial_round, port, released);
+        join_none
+      end
+      // A wait fork does not build in the bench's simulator.
+      wait (restart_ports_done == PORTS);
+      for (int p = 0; p < PORTS; p++) port_traffic_check(p, restart_stream_cycle[p], restart_trial_name[p]);
+    end
+    $display("%0d of %0d trials failed", fault_failed_trials, RESTART_ROUNDS * PORTS);
+  endtask
+
   // REFERENCE VECTORS
   logic [31:0]  file_words[VECTOR_WORDS];
   logic [327:0] file_lines[VECTOR_LINES];
@@ -1798,6 +2199,11 @@ module tb;
       "align": run_align();
       "partial": run_partial();
       "wrap": run_wrap();
+      "grant": run_grant();
+      "reenable": run_reenable();
+      "reenable_hold": run_reenable_hold();
+      "restart_enable": run_restart_enable();
+      "restart_reset": run_restart_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -890,7 +890,7 @@ module peer_model #(
     end
     peer[PORT].unacked = unacked_index.size();
     peer[PORT].codewords_built = codewords_built;
-    if (!core_rst_n || xbar[PORT].quiesced) begin
+    if (!core_rst_n || (xbar[PORT].quiesced && !peer[PORT].pcs_through_disable)) begin
       pcs_fifo.delete();
       pcs_credits_out = 0;
       pcs_return_owed = 0;

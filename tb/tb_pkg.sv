@@ -309,6 +309,7 @@ package tb_pkg;
     int  drop_packets_rx;                    // data packets from pcs_tx to lose
     bit  restart_link;                       // request: the far end restarts its link layer
     bit  restart_stream;                     // request: the far end restarts its transmit PCS
+    bit  pcs_through_disable;                // the transmit PCS credit loop restarts on core reset only, not on a quiesce
     bit  force_init;                         // request: send one INIT with the flags below
     bit  force_seen;
     bit  force_run;
@@ -375,6 +376,11 @@ package tb_pkg;
     bit  rx_return_enable;
     bit  rx_hold_open;                       // return a packet's credits only after its tail
     int  rx_return_period;
+    int  rx_return_delay;                    // cycles from a flit to the return of its credit, 0 for at once
+    int  rx_release_wait;                    // cycles from the end of a quiesce to the first grant, -1 for grant_delay
+    bit  rx_quiet_check;                     // a flit while the port is quiesced is an error
+    int  rx_head_credits_min;                // fewest credits held at a head since the bench cleared it
+    int  rx_heads;                           // heads taken since the bench cleared the count
     bit  quiesced;
     bit  tx_enable;
     int  tx_packets_left;                    // -1 for no limit
@@ -450,6 +456,8 @@ package tb_pkg;
       xbar[p].rx_grant = 32;
       xbar[p].rx_return_enable = 1'b1;
       xbar[p].rx_return_period = 1;
+      xbar[p].rx_release_wait = -1;
+      xbar[p].rx_head_credits_min = 1 << 30;
       xbar[p].tx_packets_left = -1;
       xbar[p].tx_flit_gap = 2;
       xbar[p].tx_pause_at_flit = -1;

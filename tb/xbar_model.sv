@@ -18,6 +18,7 @@ module xbar_model #(
   int          rx_grant_left;
   int          rx_return_owed;
   int          rx_held;                      // credits kept back while a packet is open
+  longint      rx_return_due[$];             // cycles at which delayed returns fall due, in order
   int          rx_return_timer;
   int          rx_wait;
   bit          rx_was_reset;
@@ -133,11 +134,18 @@ module xbar_model #(
     if (xbar[PORT].rx_credits_out <= 0) fail("xbar_rx flit without a credit");
 
     // The pulse driven half a cycle ago cannot have reached the decision.
-    if (!xbar[PORT].rx_in_packet && !vector_good && !vector_closing && xbar[PORT].rx_credits_out - int'(rx_credit) < 16)
-      fail($sformatf("head sent while the design held at most %0d credits",
-                     xbar[PORT].rx_credits_out - int'(rx_credit)));
+    // Credits held are those granted since the last reset or quiesce.
+    if (!xbar[PORT].rx_in_packet && !vector_good && !vector_closing) begin
+      xbar[PORT].rx_heads++;
+      if (xbar[PORT].rx_credits_out - int'(rx_credit) < xbar[PORT].rx_head_credits_min)
+        xbar[PORT].rx_head_credits_min = xbar[PORT].rx_credits_out - int'(rx_credit);
+      if (xbar[PORT].rx_credits_out - int'(rx_credit) < 16)
+        fail($sformatf("head sent while the design held at most %0d credits",
+                       xbar[PORT].rx_credits_out - int'(rx_credit)));
+    end
     xbar[PORT].rx_credits_out--;
     if (xbar[PORT].rx_hold_open) rx_held++;
+    else if (xbar[PORT].rx_return_delay > 0) rx_return_due.push_back(core_cycle + xbar[PORT].rx_return_delay);
     else rx_return_owed++;
     xbar[PORT].flits++;
 
@@ -291,13 +299,17 @@ module xbar_model #(
         if (last_good_index >= 0) resync = 1'b1;
         if (xbar[PORT].tx_sent_packets > 0 || xbar[PORT].tx_in_packet) restart_epoch();
       end
+      if (core_rst_n && xbar[PORT].quiesced && xbar[PORT].rx_quiet_check && rx_valid)
+        fail("flit on xbar_rx while the crossbar port is quiesced");
       held = 1'b1;
       xbar[PORT].rx_in_packet = 1'b0;
       xbar[PORT].rx_credits_out = 0;
       rx_return_owed = 0;
+      rx_return_due.delete();
       rx_held = 0;
       rx_grant_left = xbar[PORT].rx_grant;
-      rx_wait = grant_delay;
+      // After a quiesce alone the crossbar may grant as soon as it is released.
+      rx_wait = core_rst_n && xbar[PORT].rx_release_wait >= 0 ? xbar[PORT].rx_release_wait : grant_delay;
       rx_was_reset = !core_rst_n || rx_was_reset;
       xbar[PORT].tx_credits = 0;
       xbar[PORT].tx_in_packet = 1'b0;
@@ -308,6 +320,10 @@ module xbar_model #(
       // receive
       if (rx_valid) take_flit(rx_flit, rx_error);
       else if (rx_error) fail("xbar_rx_error without a flit");
+      while (rx_return_due.size() > 0 && rx_return_due[0] <= core_cycle) begin
+        void'(rx_return_due.pop_front());
+        rx_return_owed++;
+      end
 
       if (rx_wait > 0) begin
         rx_wait--;

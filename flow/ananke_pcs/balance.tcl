@@ -144,6 +144,7 @@ foreach pin [all_registers -clock_pins] {
   dict set register_pins [sta::sta_to_db_pin $pin] $pin
 }
 set balance_cells {}
+array set top_registers {CORE_CLK {} CFG_CLK {}}
 foreach item $partition_pins {
   lassign $item iterm tap
   set net [output_net $tap]
@@ -157,6 +158,7 @@ foreach item $partition_pins {
   set registers [lmap register $iterms { dict get $register_pins $register }]
   set pin_name [[$iterm getMTerm] getName]
   set clock [dict get {core_clk CORE_CLK cfg_clk CFG_CLK} $pin_name]
+  lappend top_registers($clock) {*}$registers
   regexp {([0-9]+)$} [[$iterm getInst] getName] -> port
   set partition_pin [get_pins [[$iterm getInst] getName]/$pin_name]
   set target [expr {[middle_arrival $partition_pin $clock] + $partition_arrival($clock)}]
@@ -265,9 +267,63 @@ while {$target - $now > $stage_delay / 2} {
   set now [mean_arrival $scan_registers SCAN_CLK]
   set stage_delay [expr {max($stage_delay, $now - $last)}]
 }
+puts [format "Clock: SCAN_CLK partitions %.1f ps, top registers %.1f ps before and %.1f ps after %d stages (%d registers, slow)" \
+  $target $before $now $stages [llength $scan_registers]]
+
+# SCAN LEG OF THE CFG_CLK TEST MUX
+# In shift the top's CFG_CLK registers take SCAN_CLK through their test mux
+# without the divider's delay, and behind one balance stage where the
+# CORE_CLK registers have five or six. They stood 135 ps before the
+# CORE_CLK registers at FF (clock tree stage of the top at commit 243f09e),
+# so shift hold from the register slave into the transmitters needed about
+# 300 ps of delay cells at SS on the register index lines, which cost those
+# lines 61 ps of func setup. A chain on the CFG_CLK mux's scan input alone
+# delays the CFG_CLK registers in shift until their mean SCAN_CLK arrival
+# matches that of the CORE_CLK registers; func clocks do not pass it.
+set cfg_mux [[driver_of [[[[block] findInst clock_trunk_cfg_root] findITerm A] getNet]] getInst]
+set cfg_mux_pin ""
+foreach load [net_loads $chain_net] {
+  if {[$load getInst] eq $cfg_mux} {
+    set cfg_mux_pin "[$cfg_mux getName]/[[$load getMTerm] getName]"
+  }
+}
+if {$cfg_mux_pin eq ""} {
+  error "the CFG_CLK test mux [$cfg_mux getName] is not on the scan leg"
+}
+set core_sample {}
+set count 0
+foreach pin $top_registers(CORE_CLK) {
+  if {[incr count] % 8 == 0} {
+    lappend core_sample $pin
+  }
+}
+set target [mean_arrival $core_sample SCAN_CLK]
+set before [mean_arrival $top_registers(CFG_CLK) SCAN_CLK]
+lassign [inst_center $cfg_mux] x y
+set leg_net $chain_net
+set stages 0
+set now $before
+set stage_delay 0.0
+while {$target - $now > $stage_delay / 2} {
+  if {$stages == $balance_stage_limit} {
+    error "the top's CFG_CLK registers are still [format %.1f [expr {$target - $now}]] ps early in shift after $stages stages"
+  }
+  set name clock_balance_cfg_scan_$stages
+  insert_buffer -net [$leg_net getName] -load_pins [get_pins $cfg_mux_pin] -buffer_cell $balance_buffer \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_out
+  set buffer [[driver_of [[$cfg_mux findITerm [lindex [split $cfg_mux_pin /] end]] getNet]] getInst]
+  place_in_row $buffer $x $y
+  lappend balance_cells $buffer
+  set leg_net [output_net $buffer]
+  incr stages
+  estimate_parasitics -placement
+  set last $now
+  set now [mean_arrival $top_registers(CFG_CLK) SCAN_CLK]
+  set stage_delay [expr {max($stage_delay, $now - $last)}]
+}
 foreach mux $scan_muxes {
   $mux setDoNotTouch 1
 }
-puts [format "Clock: SCAN_CLK partitions %.1f ps, top registers %.1f ps before and %.1f ps after %d stages (%d registers, slow)" \
-  $target $before $now $stages [llength $scan_registers]]
+puts [format "Clock: SCAN_CLK top CORE_CLK registers %.1f ps, top CFG_CLK registers %.1f ps before and %.1f ps after %d stages (%d and %d registers, slow)" \
+  $target $before $now $stages [llength $core_sample] [llength $top_registers(CFG_CLK)]]
 set_dont_touch $balance_cells

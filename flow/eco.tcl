@@ -97,8 +97,14 @@ if {$slew_buffers} {
 
 # REPAIR
 set moved_cells [dict create]
-if {$timing_repair} {
+if {$setup_before < -$eco_tolerance} {
   repair_timing -setup -setup_margin $eco_setup_margin
+}
+# Hold is repaired only where it misses. The hold repair also pads ends that
+# meet hold by little unless its margin is below 0: on the routed top of
+# commit cab0939 it put 5,139 delay cells on ends that all met hold, and the
+# 14,910 nets routed again cost the layout 26 ps of setup.
+if {$hold_before < -$eco_tolerance} {
   # Hold repair keeps the setup margin too: on the routed top of commit 930cf24
   # it inserted 1,013 hold buffers where 9 ends missed, and two of them on an
   # intake path left that path 1.5 ps short of setup in the sign-off (run

@@ -135,7 +135,9 @@ set route_setup_gate 50
 # OpenROAD differed by up to 1.6 ps on the routed tops of that outline, so
 # a layout whose worst slack stays within eco_tolerance is left as it is.
 set eco_setup_margin 0
-set eco_hold_margin 0
+# Just under 0, so that hold repair leaves ends alone that meet hold by a
+# little (it pads those at a margin of 0 or more).
+set eco_hold_margin -0.01
 set eco_tolerance 2.0
 # A delay cell (HB1xp67 to HB4xp67) drives at most this far, in um of
 # Manhattan distance to its farthest load: 82 um reached 450 ps of slew at SS.

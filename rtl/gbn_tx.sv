@@ -153,10 +153,9 @@ module gbn_tx
   // INPUT REGISTERS
   // Every crossbar and transmit PCS pin drives only the D pin of its own
   // register, so the intake flit is taken in every cycle. The holding
-  // register keeps it for one more cycle, for the output stage of a direct
-  // send and for a write that lost the SRAM port to a read. The crossbar
-  // sends at most one flit in two cycles, so no flit follows in that cycle,
-  // and no read can take it.
+  // register keeps it for one more cycle, for a write that lost the SRAM port
+  // to a read. The crossbar sends at most one flit in two cycles, so no flit
+  // follows in that cycle, and no read can take it.
   logic              intake_arrived;            // xbar_tx_valid one cycle later
   logic              intake_valid;
   logic [FLIT_W-1:0] intake_flit;
@@ -241,6 +240,8 @@ module gbn_tx
   logic [DEPTH-1:0]    tail_map;              // the entry ends a packet
   logic                intake_late;           // the intake flit still waits for its write
   logic [ADDR_W-1:0]   intake_late_addr;
+  logic                intake_late_tail;
+  logic [PTR_W-1:0]    whole_ptr;             // end of the last whole packet in the SRAM
   logic                intake_in_packet;
   logic [ADDR_W:0]     granted;               // crossbar credits not yet used
   logic                issue_in_packet;
@@ -248,14 +249,10 @@ module gbn_tx
   logic [PCS_CREDIT_W-1:0] pcs_credits;
   logic [2:0]          inflight;              // flits sent into the output stage, not yet out
 
-  // Send pipeline: issued_* is a direct or control flit sent last cycle, loaded
-  // now. read1_* and read2_* are SRAM reads sent one and two cycles ago, and
+  // Send pipeline: issued_* is a control flit sent last cycle, loaded now.
+  // read1_* and read2_* are SRAM reads sent one and two cycles ago, and
   // read2_* is loaded now.
   logic             issued_valid;
-  logic             issued_control;
-  logic             issued_head;
-  logic             issued_tail;
-  logic [SEQ_W-1:0] issued_seq;
   logic [3:0]       issued_type;
   logic             issued_seen;
   logic             issued_run;
@@ -269,23 +266,22 @@ module gbn_tx
   logic [SEQ_W-1:0] read2_seq;
 
   // POINTER RELATIONS
-  logic [PTR_W-1:0] commit_ptr;                 // entries below it are in the SRAM
   logic [PTR_W-1:0] used;
   logic [PTR_W:0]   committed;                  // entries in use plus credits granted
   logic             replaying;
-  logic             backlog;
   logic             readable;
-  logic             direct_ready;
   logic             next_tail;
 
-  assign commit_ptr = wr_ptr - PTR_W'(intake_late);
   assign used = wr_ptr - free_ptr;
   assign committed = (PTR_W+1)'(used) + (PTR_W+1)'(granted);
+
+  // A packet is read out only once its tail is in the SRAM, so it leaves at
+  // line rate however slowly the crossbar sends it. Spread over idle blocks,
+  // its bypass copy at the far end would keep path A waiting past the
+  // decoder's spare.
   assign replaying = send_ptr != sent_ptr;
-  assign backlog = send_ptr != wr_ptr;
-  assign readable = backlog && send_ptr != commit_ptr;
-  assign direct_ready = intake_valid && !backlog;
-  assign next_tail = direct_ready ? intake_ends_packet : tail_map[send_ptr[ADDR_W-1:0]];
+  assign readable = send_ptr != whole_ptr;
+  assign next_tail = tail_map[send_ptr[ADDR_W-1:0]];
 
   // LINK START AND ACKNOWLEDGMENT EVENTS
   // An end in hold ignores every INIT, so that nothing sent before its reset
@@ -316,7 +312,7 @@ module gbn_tx
 
   // SEND DECISION
   logic idle_reached;
-  logic slot_direct;
+  logic slot_control;
   logic slot_read;
   logic pcs_credit_ok;
   logic want_answer;
@@ -328,7 +324,6 @@ module gbn_tx
   logic control_seen;
   logic control_run;
   logic data_allowed;
-  logic send_direct;
   logic send_read;
   logic send_data;
   logic send_any;
@@ -337,7 +332,7 @@ module gbn_tx
   logic replay_start;
 
   assign idle_reached = idle_count >= interval_used - 16'd1;
-  assign slot_direct = !(issued_valid || read1_valid || read2_valid);
+  assign slot_control = !(issued_valid || read1_valid || read2_valid);
   assign slot_read = !read1_valid;
   assign pcs_credit_ok = pcs_credits > PCS_CREDIT_W'(inflight);
 
@@ -348,7 +343,7 @@ module gbn_tx
   assign want_init = !running && idle_reached;
   assign want_ack = running && ack_owed && idle_reached;
   assign want_control = !issue_in_packet && (want_answer || want_init || want_ack);
-  assign send_control = want_control && slot_direct && pcs_credit_ok;
+  assign send_control = want_control && slot_control && pcs_credit_ok;
 
   always_comb begin
     if (want_answer) begin
@@ -366,16 +361,16 @@ module gbn_tx
     end
   end
 
-  // A replay waits for the packet in progress at the output, and a new head
-  // waits for a pending replay or control flit.
+  // A replay waits for the packet in progress at the output and for the tail
+  // of the crossbar's packet in intake, and a new head waits for a pending
+  // replay or control flit.
   assign data_allowed = running && (issue_in_packet || (!replay_pending && !want_control));
-  assign send_direct = data_allowed && direct_ready && slot_direct && pcs_credit_ok;
   assign send_read = data_allowed && readable && slot_read && pcs_credit_ok;
-  assign send_data = send_direct || send_read;
+  assign send_data = send_read;
   assign send_any = send_data || send_control;
   assign data_head = !issue_in_packet;
   assign first_send = !replaying;
-  assign replay_start = running && replay_pending && !restart && !issue_in_packet && !want_control;
+  assign replay_start = running && replay_pending && !restart && !issue_in_packet && !intake_in_packet && !want_control;
 
   // SRAM PORT, READS FIRST
   logic              sram_enable;
@@ -431,13 +426,19 @@ module gbn_tx
       wr_ptr <= '0;
       intake_late <= 1'b0;
       intake_late_addr <= '0;
+      intake_late_tail <= 1'b0;
+      whole_ptr <= '0;
       intake_in_packet <= 1'b0;
       granted <= '0;
       xbar_tx_credit <= 1'b0;
     end else begin
       intake_late <= send_read && intake_valid;
+      if (write_now && (intake_late ? intake_late_tail : intake_ends_packet)) begin
+        whole_ptr <= intake_late ? wr_ptr : wr_ptr + PTR_W'(1);
+      end
       if (intake_valid) begin
         intake_late_addr <= wr_ptr[ADDR_W-1:0];
+        intake_late_tail <= intake_ends_packet;
         wr_ptr <= wr_ptr + PTR_W'(1);
         intake_in_packet <= !intake_ends_packet;
       end
@@ -514,17 +515,13 @@ module gbn_tx
       read1_valid <= 1'b0;
       read2_valid <= 1'b0;
     end else begin
-      issued_valid <= send_direct || send_control;
+      issued_valid <= send_control;
       read1_valid <= send_read;
       read2_valid <= read1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    issued_control <= send_control;
-    issued_head <= send_control || data_head;
-    issued_tail <= send_control || next_tail;
-    issued_seq <= send_control ? '0 : issue_seq;
     issued_type <= control_type;
     issued_seen <= control_seen;
     issued_run <= control_run;
@@ -576,18 +573,16 @@ module gbn_tx
   logic              load_tail;
   logic              load_control;
   logic [SEQ_W-1:0]  load_seq;
-  logic [FLIT_W-1:0] load_source;
   logic [FLIT_W-1:0] load_flit;
 
   assign load = issued_valid || read2_valid;
-  assign load_head = read2_valid ? read2_head : issued_head;
-  assign load_tail = read2_valid ? read2_tail : issued_tail;
-  assign load_control = !read2_valid && issued_control;
-  assign load_seq = read2_valid ? read2_seq : issued_seq;
-  assign load_source = read2_valid ? read_flit : holding_flit;
+  assign load_head = read2_valid ? read2_head : 1'b1;
+  assign load_tail = read2_valid ? read2_tail : 1'b1;
+  assign load_control = !read2_valid;
+  assign load_seq = read2_valid ? read2_seq : '0;
 
   always_comb begin
-    load_flit = load_source;
+    load_flit = read_flit;
     if (load_control) begin
       load_flit = '0;
       load_flit[F_HT_LSB +: 2] = HT_CONTROL;

@@ -140,6 +140,7 @@ module gbn_tx_tb;
   int  xb_packet = -1;                         // packet being sent
   int  xb_pos = 0;                             // flits of it sent
   int  xb_flits_sent = 0;
+  int  xb_tail_cycle = -1;                     // cycle of the last tail driven
 
   function automatic void make_packet(input int len);
     logic [FLIT_W-1:0] flit;
@@ -194,6 +195,7 @@ module gbn_tx_tb;
           xb_since = 0;
           if (xb_pos == pkt_len[xb_packet]) begin
             xb_in_packet = 0;
+            xb_tail_cycle = cycle;
           end
         end
       end
@@ -250,6 +252,8 @@ module gbn_tx_tb;
   int  last_sent = -1;
   int  replays_seen = 0;
   int  replayed_flits_seen = 0;
+  int  replay_head_cycle = -1;                  // last resent head on pcs_tx
+  int  replayed_cycle = -1;                     // last resent flit on pcs_tx
   int  data_packets_out = 0;
   int  peer_rexp = 0;                           // the peer's R_Exp in this epoch
   int  peer_accepted = 0;                       // crossbar packets the peer accepted, in order
@@ -353,6 +357,7 @@ module gbn_tx_tb;
           fail($sformatf("replay starts at packet %0d, oldest unacknowledged is %0d", index, oldest_unacked));
         end
         replays_seen++;
+        replay_head_cycle = cycle;
       end else if (!out_replay) begin
         fail("packet sent out of order");
       end
@@ -370,6 +375,7 @@ module gbn_tx_tb;
     end
     if (out_replay) begin
       replayed_flits_seen++;
+      replayed_cycle = cycle;
     end
     sent = store_flit[pkt_first[out_packet] + out_pos];
     mask = '1;
@@ -530,6 +536,9 @@ module gbn_tx_tb;
     last_sent = -1;
     replays_seen = 0;
     replayed_flits_seen = 0;
+    replay_head_cycle = -1;
+    replayed_cycle = -1;
+    xb_tail_cycle = -1;
     data_packets_out = 0;
     peer_rexp = 0;
     peer_accepted = 0;
@@ -926,29 +935,44 @@ module gbn_tx_tb;
   endtask
 
   // The replay timer expires while the crossbar is at flit k of a 15-flit
-  // packet and holds credits. The replay waits for that tail and resends every
-  // unacknowledged packet. Three variants rotate over k: the crossbar's next
-  // packet arrives during the replay (0); REPLAY_TIMEOUT below its minimum
-  // and an acknowledgment of both packets during the replay, which frees no
-  // credit before the replay ends (1); an acknowledgment at expiry, whose credits still reach the
-  // crossbar before its tail (2).
+  // packet and holds credits. The replay starts only once that tail has been
+  // taken and resends every packet sent and not acknowledged. A packet leaves
+  // only once its tail is in the replay buffer, so below k = 14 the 15-flit
+  // packet has not been sent at expiry and goes out after the replay as a
+  // first send. Three variants rotate over k:
+  //   0  the crossbar's next packet arrives whole during the replay
+  //   1  REPLAY_TIMEOUT below its minimum, and an acknowledgment of every
+  //      accepted packet taken during the replay, which frees no credit
+  //      before the replay ends
+  //   2  an acknowledgment at expiry, whose credits still reach the crossbar
+  //      before its tail; it frees the only packet sent, so the replay that
+  //      starts at the tail has nothing to resend
+  // In variants 0 and 1 the packet sent before the expiry has 15 flits, so
+  // that the replay lasts about 40 cycles.
   task automatic test_expiry(input int k);
+    localparam int ACK_SETTLE = 4;              // replay cycles left after the acknowledgment, at least
     int t0;
     int start;
     int position;
     int gap;
     int variant;
+    int first_len;
     int credits_at;
     int credits_in_replay;
     int credits_to_tail;
+    int replay_after_ack;                       // cycles STATE reads 2 after the acknowledgment
+    int open_tail;                              // cycle the open packet's tail was driven
+    int watch_from;
+    bit watch_replays;                          // REPLAYS in view until that tail is taken
     bit acked_now;
     bit replay_over;
     int replayed_expected;
     variant = k == 14 ? 0 : k % 3;
+    first_len = variant == 2 ? 4 : 15;
     bench_reset();
     replay_timeout = variant == 1 ? 16'd300 : 16'(TIMEOUT);
     link_start();
-    xb_fixed_len = 4;
+    xb_fixed_len = first_len;
     xb_to_send = 1;
     xb_enable = 1;
     wait_drained(300);
@@ -969,6 +993,10 @@ module gbn_tx_tb;
     credits_at = 0;
     credits_in_replay = 0;
     credits_to_tail = -1;
+    replay_after_ack = 0;
+    open_tail = -1;
+    watch_replays = 0;
+    watch_from = 0;
     start = cycle;
     reg_index = 4'd9;
     while (cycle - start < 600) begin
@@ -978,12 +1006,34 @@ module gbn_tx_tb;
         if (!xb_in_packet) begin
           position = 15;
         end
+        if (position < 15) begin
+          reg_index = 4'd1;
+          watch_replays = 1;
+          watch_from = cycle + 1;
+        end
         if (variant == 2) begin
           credits_at = xb_credits_total;
           send_ack();
           acked_now = 1;
         end
       end
+      if (position >= 0 && open_tail < 0 && xb_tail_cycle >= start) begin
+        open_tail = xb_tail_cycle;
+      end
+
+      // REPLAYS lags replay_start by two cycles, so it is watched up to two
+      // cycles after the tail is driven
+      if (watch_replays && cycle >= watch_from) begin
+        if (reg_rdata != 32'd0) begin
+          fail($sformatf("REPLAYS reads %0d before the crossbar's tail was taken", reg_rdata));
+          watch_replays = 0;
+          reg_index = 4'd9;
+        end else if (open_tail >= 0 && cycle >= open_tail + 2) begin
+          watch_replays = 0;
+          reg_index = 4'd9;
+        end
+      end
+
       if (variant == 2 && acked_now && credits_to_tail < 0 && !xb_in_packet) begin
         credits_to_tail = xb_credits_total - credits_at;
       end
@@ -995,6 +1045,7 @@ module gbn_tx_tb;
       if (variant == 1 && acked_now && !replay_over) begin
         if (reg_rdata == 32'd2) begin
           credits_in_replay = xb_credits_total - credits_at;
+          replay_after_ack++;
         end else begin
           replay_over = 1;
         end
@@ -1010,9 +1061,15 @@ module gbn_tx_tb;
       fail($sformatf("timer expired with %0d flits of the packet taken, aimed at %0d", position, k + 1));
     end
     wait_drained(3000);
-    replayed_expected = variant == 2 ? 15 : 4 + 15;
-    if (replays_seen != 1) begin
-      fail($sformatf("%0d replays after one expiry", replays_seen));
+
+    // the replay begins at the tail
+    if (position < 15 && replay_head_cycle >= 0 && replay_head_cycle <= open_tail) begin
+      fail($sformatf("resent head on pcs_tx in cycle %0d, the crossbar's tail in cycle %0d", replay_head_cycle, open_tail));
+    end
+
+    replayed_expected = variant == 2 ? 0 : k == 14 ? first_len + 15 : first_len;
+    if (replays_seen != (variant == 2 ? 0 : 1)) begin
+      fail($sformatf("%0d replays resent a packet after one expiry", replays_seen));
     end
     if (replayed_flits_seen != replayed_expected) begin
       fail($sformatf("%0d flits replayed, expected %0d", replayed_flits_seen, replayed_expected));
@@ -1020,15 +1077,26 @@ module gbn_tx_tb;
     if (variant == 0 && (pkt_len.size() != 3 || max_sent != 2)) begin
       fail("the packet granted before the replay was not sent after it");
     end
+    if (variant == 0 && pkt_len.size() == 3 && xb_tail_cycle >= replayed_cycle) begin
+      fail($sformatf("the crossbar's next packet ended in cycle %0d, after the replay's last flit in cycle %0d", xb_tail_cycle, replayed_cycle));
+    end
+    if (variant == 1 && replay_after_ack < ACK_SETTLE) begin
+      fail($sformatf("acknowledgment %0d cycles before the end of the replay, not taken during it", replay_after_ack));
+    end
     if (variant == 1 && (credits_in_replay != 0 || !replay_over)) begin
       fail($sformatf("%0d credits granted between the tail and the end of the replay", credits_in_replay));
     end
-    if (variant == 1 && xb_credits_total - credits_at != 4 + 15) begin
-      fail($sformatf("%0d credits after the replay, expected the 19 acknowledged entries", xb_credits_total - credits_at));
+    if (variant == 1 && xb_credits_total - credits_at != first_len) begin
+      fail($sformatf("%0d credits after the replay, expected the %0d acknowledged entries", xb_credits_total - credits_at, first_len));
     end
     if (variant == 2 && credits_to_tail != 4) begin
       fail($sformatf("%0d credits granted up to the tail, expected the 4 acknowledged entries", credits_to_tail));
     end
+    if (variant == 2 && peer_accepted != 2) begin
+      fail($sformatf("peer accepted %0d of 2 packets after a replay with nothing to resend", peer_accepted));
+    end
+
+    // a replay with nothing to resend still counts as started
     expect_register(1, 1, "REPLAYS");
     expect_register(2, replayed_expected, "REPLAYED_FLITS");
     expect_register(9, 1, "STATE");
@@ -1302,6 +1370,97 @@ module gbn_tx_tb;
     end
   endtask
 
+  // A slow crossbar packet leaves only once its tail is in the replay buffer,
+  // and then as fast as the transmit PCS credits allow, so that the far end
+  // sees it in consecutive line blocks. The PCS model starts every packet
+  // with its whole grant. Fails with a cut-through send: the head goes out
+  // before the tail arrives and the flits follow at the crossbar's pace.
+  task automatic test_store_forward();
+    localparam int PACKETS = 3;
+    localparam int MAX_GAP = 3;                 // the PCS model's credit every 2.88 cycles, used at once
+    int start;
+    int tails;                                  // tails the DUT has taken
+    int heads;                                  // heads on pcs_tx
+    int last_out;
+    int gap;
+    int worst_gap;
+    int slowest;                                // worst gap over all packets
+    int tail_cycle;
+    int wait_longest;                           // tail taken to head out
+    bit out_open;
+    bench_reset();
+    replay_timeout = 16'd8000;
+    link_start();
+    xb_fixed_len = 15;
+    xb_gap = 20;
+    xb_to_send = PACKETS;
+    xb_enable = 1;
+    tails = 0;
+    heads = 0;
+    last_out = 0;
+    worst_gap = 0;
+    slowest = 0;
+    tail_cycle = 0;
+    wait_longest = 0;
+    out_open = 0;
+    start = cycle;
+
+    // sample at the rising edge, where the DUT takes the crossbar's flit
+    while ((heads < PACKETS || out_open) && cycle - start < PACKETS * 15 * 40) begin
+      @(posedge clk);
+      if (xbar_tx_valid) begin
+        xb_gap = 20 + $urandom_range(10);
+        if (xbar_tx_flit[1:0] == HT_TAIL) begin
+          tails++;
+          tail_cycle = cycle;
+        end
+      end
+      if (pcs_tx_valid && pcs_tx_flit[1:0] == HT_HEAD) begin
+        if (heads >= tails) begin
+          fail($sformatf("head of packet %0d on pcs_tx before its tail was taken", heads));
+        end else if (cycle - tail_cycle > wait_longest) begin
+          wait_longest = cycle - tail_cycle;
+        end
+        heads++;
+        out_open = 1;
+        worst_gap = 0;
+      end else if (pcs_tx_valid && out_open) begin
+        gap = cycle - last_out;
+        if (gap > worst_gap) begin
+          worst_gap = gap;
+        end
+      end
+      if (pcs_tx_valid) begin
+        last_out = cycle;
+        if (out_open && pcs_tx_flit[1:0] == HT_TAIL) begin
+          out_open = 0;
+          if (worst_gap > slowest) begin
+            slowest = worst_gap;
+          end
+          if (worst_gap > MAX_GAP) begin
+            fail($sformatf("packet %0d left with %0d cycles between flits, the PCS model's credits allow %0d", heads - 1, worst_gap, MAX_GAP));
+          end
+        end
+      end
+    end
+    if (heads != PACKETS || out_open) begin
+      fail($sformatf("%0d of %0d slow packets sent", heads, PACKETS));
+    end
+    $display("      slow packets: head out at most %0d cycles after the tail, at most %0d cycles between flits", wait_longest, slowest);
+
+    send_ack();
+    wait_cycles(300);
+    if (peer_accepted != PACKETS || replays_seen != 0) begin
+      fail($sformatf("peer accepted %0d of %0d slow packets, %0d replays", peer_accepted, PACKETS, replays_seen));
+    end
+    if (xb_credits != DEPTH) begin
+      fail($sformatf("crossbar holds %0d credits after the slow packets", xb_credits));
+    end
+    xb_fixed_len = 0;
+    xb_gap = 2;
+    replay_timeout = 16'd2048;
+  endtask
+
   // MAIN
 
   initial begin
@@ -1377,6 +1536,10 @@ module gbn_tx_tb;
     if (test_name == "all" || test_name == "resets") begin
       run("resets");
       test_resets();
+    end
+    if (test_name == "all" || test_name == "store_forward") begin
+      run("store_forward");
+      test_store_forward();
     end
     finish_bench();
   end

@@ -744,3 +744,5 @@ signoff-rx_port: final-rx_port
 signoff-ananke_pcs: final-ananke_pcs signoff-rx_port
 	$(SIGNOFF) run signoff/ananke_pcs.toml
 
+# RUNS OF THE LINK PAIR AND AXI RESET BENCHES
+include tb/fault_runs.mk

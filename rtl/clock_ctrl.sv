@@ -44,11 +44,20 @@ module clock_ctrl (
   // CFG_CLK. It is held only while both domains are in reset, so the AXI slave
   // answers in a core reset alone and the cfg synchronizers see edges in a
   // cfg reset alone.
+  logic both_in_reset;
+  logic both_in_reset_q;
   logic divider_hold;
   logic cfg_clk_divided;
   logic cfg_clk_buffered;
 
-  assign divider_hold = core_rst && cfg_rst_core;
+  // The hold lasts one cycle past the resets, so that a change of the cfg
+  // port at a held edge is never followed by a CFG_CLK edge one cycle later.
+  assign both_in_reset = core_rst && cfg_rst_core;
+  assign divider_hold = both_in_reset || both_in_reset_q;
+
+  always_ff @(posedge core_clk_root) begin
+    both_in_reset_q <= both_in_reset;
+  end
 
   always_ff @(posedge core_clk_root) begin
     if (divider_hold) begin
@@ -81,18 +90,51 @@ module clock_ctrl (
   // then sees its reset on running edges, also when cfg_rst_n rose first.
   logic [RESTART_CYCLES-1:0] hold_history;
   logic                      cfg_reset_request;
+  logic                      request_held;      // a request since the last port update
+  logic [1:0]                quiet_edges;       // port updates since the last request
+  logic                      port_update;
+
+  assign cfg_reset_request = cfg_rst_core || hold_history != '0;
+
+  // The port also gates the AXI handshake outputs, so it changes only on the
+  // core edges that raise CFG_CLK, or while the divider is held and CFG_CLK
+  // stands still. A request between two such edges is kept for the next one,
+  // and the port stays low for three more CFG_CLK edges after the last
+  // request, so the slave's own synchronizer has reset its responses before
+  // the outputs show them again.
+  assign port_update = divider_hold || !cfg_clk_divided;
 
   always_ff @(posedge core_clk_root) begin
     hold_history <= {hold_history[RESTART_CYCLES-2:0], divider_hold};
-    cfg_rst_n_port <= !cfg_reset_request;
+    request_held <= !port_update && (request_held || cfg_reset_request);
+    if (port_update) begin
+      if (cfg_reset_request || request_held) begin
+        quiet_edges <= '0;
+      end else if (quiet_edges != '1) begin
+        quiet_edges <= quiet_edges + 2'd1;
+      end
+      cfg_rst_n_port <= !(cfg_reset_request || request_held || quiet_edges != '1);
+    end
   end
-
-  assign cfg_reset_request = cfg_rst_core || hold_history != '0;
 
   reset_sync u_cfg_rst_sync (
     .clk      (cfg_clk_root),
     .rst_n_in (cfg_rst_n_port),
     .rst_out  (cfg_rst)
   );
+
+  // CHECKS AFTER RESET
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk  (core_clk_root),
+    .rst  (core_rst),
+    .seen (checks_on)
+  );
+
+  // The AXI outputs' multicycle path from the cfg port rests on this: after
+  // the port changes, the next core edge does not raise CFG_CLK.
+  assert property (@(posedge core_clk_root) disable iff (!checks_on || test_mode !== 1'b0)
+    $changed(cfg_rst_n_port) |-> (divider_hold || cfg_clk_divided));
 
 endmodule

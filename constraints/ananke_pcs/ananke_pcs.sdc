@@ -167,11 +167,14 @@ if {$sdc_mode ne "shift"} {
   set_output_delay {*}[at_mean_arrival CFG_CLK] -min 0 $axi_outputs
 
   # The slave's handshake outputs are gated by the core-side register that
-  # requests the cfg reset. It falls as a reset starts, which ends any
-  # transfer, and rises only while the slave's registers are still held by
-  # the synchronized cfg reset, so they pass a 0 across that edge.
-  set_false_path -from [get_cells u_clock_ctrl.cfg_rst_n_port*] \
-    -to [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rresp*}]
+  # requests the cfg reset. It changes only on the core edges that raise
+  # CFG_CLK, or while CFG_CLK stands still, and the next core edge never
+  # raises CFG_CLK (an assertion in clock_ctrl checks both). Its paths to the
+  # outputs therefore have a whole CFG_CLK period from launch to capture, and
+  # hold is checked at the launch edge.
+  set gated_axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rresp*}]
+  set_multicycle_path 2 -setup -start -from [get_cells u_clock_ctrl.cfg_rst_n_port*] -to $gated_axi_outputs
+  set_multicycle_path 1 -hold -start -from [get_cells u_clock_ctrl.cfg_rst_n_port*] -to $gated_axi_outputs
 }
 
 # RX_LANE_CLK: LANE DATA AT THE PIN

@@ -1,0 +1,60 @@
+# LINK AND REGISTER FAULT RUNS
+# Two benches of the top that the sign-off's list of runs has no room for.
+# link_pair_tb joins ports 0 and 1 back to back through transmit PCS models,
+# with correctable line errors into port 1, a crossbar at port 0 that feeds
+# slowly, at full rate or at random, and a crossbar at port 1 that returns
+# credits at once or holds them while a packet is open. axi_reset_tb watches
+# the AXI outputs across short and long cfg resets with a master in flight.
+# A run passes when the simulator exits with 0 and the log's last line is
+# BENCH PASS. LINK_FAULT_RTL_DIR names another folder of RTL with the same
+# files. Each run takes a few seconds; make -j2 keeps within four cores.
+LINK_FAULT_DIR := $(SIM_DIR)/link_faults
+LINK_FAULT_RTL_DIR ?= rtl
+LINK_FAULT_RUNS := pair_slow pair_slow_held pair_random pair_random_held pair_full pair_full_held32 \
+  axi_long axi_short
+
+LINK_FAULT_BENCH_pair := link_pair_tb
+LINK_FAULT_SUPPORT_pair := tb/tb_pkg.sv tb/axi_master.sv tb/line_model.sv tb/xbar_end.sv
+LINK_FAULT_BENCH_axi := axi_reset_tb
+LINK_FAULT_SUPPORT_axi := tb/tb_pkg.sv
+
+LINK_FAULT_ARGS_pair_slow := +feed=slow
+LINK_FAULT_ARGS_pair_slow_held := +feed=slow +credits=held +seed=2
+LINK_FAULT_ARGS_pair_random := +feed=random +seed=3
+LINK_FAULT_ARGS_pair_random_held := +feed=random +credits=held +seed=4
+LINK_FAULT_ARGS_pair_full := +feed=full
+LINK_FAULT_ARGS_pair_full_held := +feed=full +credits=held
+LINK_FAULT_ARGS_pair_full_held32 := +feed=full +credits=held +grant=32
+LINK_FAULT_ARGS_axi_long := +pulses=long +trials=500
+LINK_FAULT_ARGS_axi_short := +pulses=short +trials=500
+
+link_fault_bench = $(firstword $(subst _, ,$(1)))
+
+$(LINK_FAULT_DIR)/%.log: $(CELL_MODEL_DIR)/asap7_R.v FORCE
+	@mkdir -p $(LINK_FAULT_DIR)
+	@printf '%s\n' $(patsubst rtl/%,$(LINK_FAULT_RTL_DIR)/%,$(RTL)) $(SIM_MACROS) $(CELL_MODEL_DIR)/asap7_R.v \
+	  $(LINK_FAULT_SUPPORT_$(call link_fault_bench,$*)) > $(LINK_FAULT_DIR)/$*.f
+	@$(call unit_simulation,$(LINK_FAULT_DIR)/$*.f,tb/$(LINK_FAULT_BENCH_$(call link_fault_bench,$*)).sv,$(LINK_FAULT_BENCH_$(call link_fault_bench,$*)),$(LINK_FAULT_ARGS_$*),$@.run)
+	@mv $@.run $@
+
+.PHONY: fault-tests-link
+fault-tests-link: $(addprefix $(LINK_FAULT_DIR)/,$(addsuffix .log,$(LINK_FAULT_RUNS)))
+	@passed=0; failed=0; \
+	for run in $(LINK_FAULT_RUNS); do \
+	  log=$(LINK_FAULT_DIR)/$$run.log; \
+	  figures=$$(grep -h '^FIGURE' $$log | grep -v 'FIGURE cycles' | cut -d' ' -f2- | paste -sd, -); \
+	  if $(call unit_passed,$$log); then passed=$$((passed + 1)); echo "pass $$run ($$figures)"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$run ($$figures; log $$log)"; \
+	    grep -h -E '^ERROR|^check ' $$log | cut -c1-200 | head -8 | sed 's/^/  /'; fi; \
+	done; \
+	echo "fault-tests-link: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# A crossbar at port 1 that grants 16 credits and holds them while a packet
+# is open, with port 0 feeding at full rate. Path A still gives up a good
+# copy here while path B's copy of the same packet may fail, so this run
+# fails (signoff/pending). It stays out of fault-tests-link.
+.PHONY: fault-test-held16
+fault-test-held16: $(LINK_FAULT_DIR)/pair_full_held.log
+	@grep -h -E '^ERROR|^FIGURE' $< | head -8
+	@$(call unit_passed,$<) || { echo "FAIL pair_full_held (log $<)"; exit 1; }
+

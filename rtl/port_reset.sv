@@ -15,6 +15,12 @@ module port_reset (
   // or the reset ends.
   localparam int HOLD_CYCLES = 128;
 
+  // After a power-up the enable, a CFG_CLK register, takes its reset value
+  // only once CFG_CLK runs, about ten core cycles after the core reset ends,
+  // so the start reset reads it from this cycle on. A disable write takes
+  // longer than this after the write that enabled the port.
+  localparam int ENABLE_SETTLE_CYCLES = 12;
+
   typedef enum logic [1:0] {
     STARTING,                                   // gate open, reset held for HOLD_CYCLES
     RUNNING,
@@ -26,14 +32,16 @@ module port_reset (
   state_t     state_next;
   logic [6:0] hold_count;
   logic       hold_done;
+  logic       enable_settled;
 
   assign hold_done = hold_count == 7'(HOLD_CYCLES - 1);
+  assign enable_settled = hold_count >= 7'(ENABLE_SETTLE_CYCLES - 1);
 
   always_comb begin
     state_next = state;
     case (state)
       STARTING: begin
-        if (!port_enable) begin
+        if (!port_enable && enable_settled) begin
           state_next = STOPPING;
         end else if (hold_done) begin
           state_next = RUNNING;
@@ -83,7 +91,7 @@ module port_reset (
     end else begin
       root_gate_enable <= state_next != STOPPED;
       port_rst <= state_next != RUNNING;
-      credit_rst <= state_next == STOPPING || state_next == STOPPED || !port_enable;
+      credit_rst <= state_next == STOPPING || state_next == STOPPED;
       link_port_enable <= state_next == RUNNING;
     end
   end

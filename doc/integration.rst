@@ -422,7 +422,11 @@ At power-on:
   running edges, even if ``cfg_rst_n`` rose first.
 * ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``,
   ``axi_arready``, ``axi_rvalid`` and ``axi_rresp`` are held low from the
-  start of a cfg reset until the slave is out of it.
+  start of a cfg reset until the slave is out of it. They change only after
+  a rising edge of ``cfg_clk_out``: the core-side register that requests the
+  cfg reset and gates them is updated only on the core edges that raise
+  ``CFG_CLK``, or while ``CFG_CLK`` stands still, and keeps a request that
+  falls between two such edges for the next one.
 * The crossbar may grant credits from the fourth core cycle after
   ``core_rst_n`` rises at the pin. Each port counts them from then on, also
   through its 128-cycle start reset, after which the link starts with the

@@ -145,7 +145,9 @@ Top units
    Takes the crossbar's flits on a credit interface, with one credit for each
    free replay-buffer entry, numbers the packets, writes every flit into the
    replay buffer (two 256x128 SRAMs, 256 flits) and sends it to the transmit
-   PCS. T-Seq, R_Seq and both CRCs are inserted at the output stage, after the
+   PCS from there. A packet is sent only once its tail is in the replay
+   buffer, so it leaves at line rate however slowly the crossbar sends it,
+   which the path A bound of the link protocol specification needs. T-Seq, R_Seq and both CRCs are inserted at the output stage, after the
    replay buffer, so a replayed packet carries a fresh acknowledgment. The
    replay timer, acknowledgment-only packets and the link-start exchange are
    specified in the link protocol specification. Each input pin ends at a
@@ -354,9 +356,8 @@ follows the same route. Twelve regional gates sit on the trunk:
   closed only when both stages are idle,
 * a retry gate in each port's column of the top at the root of the replay
   buffer's read register, open for the one edge that takes each SRAM read.
-  The transmit PCS takes flits more slowly than the crossbar may send them,
-  so under sustained load first sends are read from the replay buffer as
-  well, and the gate opens for them too.
+  Every data flit is read from the replay buffer, first sends and replays
+  alike, so the gate opens for each flit sent.
 
 Each enable comes straight from a register placed beside its gate, because the
 gate's clock arrives about 250 ps before the leaves' and the enable path loses

@@ -283,19 +283,15 @@ test. They have not been through a review by engineers outside the work.
        waited 4096 codewords for the next marker.
      - serious
      - The write side follows the flush request, also during its own reset,
-       so the lane writes from its first locked word. A lane reset lasts at
-       least 8 lane-clock cycles. After the freeze the align run showed that
-       the flush handshake (about 16 lane cycles) still outlasted an 8-cycle
-       reset, so a lane in reset now starts no flush, since its reset clears
-       both FIFO pointers. The lanes that are not in reset still take the
-       flush, so a marker that begins in the first word after the end of a
-       reset of only some lanes is missed. The partial run shows it, and it
-       stands in signoff/pending: a core-side flush tried for it broke the
-       front end's unit bench and was taken back.
+       so the lane writes from its first locked word. A lane in reset starts
+       no flush, since its reset clears both FIFO pointers. The lanes that
+       are not in reset take the flush, and a lane reset lasts at least 16
+       lane-clock cycles, so that their flush has ended when a marker starts
+       in the first word after the reset.
      - ``vectors``, ``resets``, ``align`` (8- and 40-cycle resets of all four
        lanes of ports 0 and 3, marker in the first or second word),
-       ``partial`` (``make bench-partial``, fails), the front end's unit
-       bench
+       ``partial`` (``make bench-partial``, 16- and 40-cycle resets of some
+       lanes), the front end's unit bench
    * - C4
      - In shift every partition register is clocked from the partition's
        ``scan_clk`` pin, which the top's tree reached 16 ps after the

@@ -431,7 +431,41 @@ At power-on:
   ``core_rst_n`` rises at the pin. Each port counts them from then on, also
   through its 128-cycle start reset, after which the link starts with the
   INIT exchange of the link protocol specification.
-* A lane reset must last at least 8 cycles of the running lane clock.
+* The AXI master must be reset with ``cfg_rst_n``. ``cfg_clk_out`` stands
+  still while ``core_rst_n`` and ``cfg_rst_n`` are both asserted and starts
+  about four core cycles after ``core_rst_n`` rises, so a master whose reset
+  acts only on clock edges needs ``cfg_rst_n`` to rise at least 8 core
+  cycles after ``core_rst_n`` at power-on.
+
+Each reset pin must be asserted long enough for every synchronizer that
+takes it, each of them two flops. For ``core_rst_n`` and ``cfg_rst_n`` the
+shortest pulse is one cycle of the slowest clock that takes the pin, so that
+one of its edges falls inside the pulse, plus one cycle of margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Synchronizers (clock)
+     - Shortest pulse
+   * - ``core_rst_n``
+     - ``u_clock_ctrl.u_core_rst_sync`` and ``u_port<n>.u_core_reset_sync``
+       (``CORE_CLK``)
+     - 2 ``CORE_CLK`` cycles (1.8 ns)
+   * - ``cfg_rst_n``
+     - ``u_clock_ctrl.u_cfg_rst_core_sync`` (``CORE_CLK``) and the AXI
+       master's own (``CFG_CLK``). The stretched request reaches
+       ``u_clock_ctrl.u_cfg_rst_sync`` and ``u_port<n>.u_cfg_reset_sync``
+       (``CFG_CLK``) from a register that holds it for at least one
+       ``CFG_CLK`` cycle.
+     - 2 ``CFG_CLK`` cycles (3.6 ns) while ``cfg_clk_out`` runs
+   * - ``rx_lane_rst_n[i]``
+     - ``u_port<n>.u_lane<l>.u_lane_reset`` (``RX_LANE_CLK<i>``) and
+       ``u_port<n>.u_lane<l>.u_lane_reset_core`` (``CORE_CLK``), where
+       i = 4n + l
+     - 16 cycles of the running lane clock, which the FIFO flush of the
+       port's other lanes needs (interface specification, section Lane and
+       codeword format)
 
 Each reset alone:
 
@@ -442,8 +476,11 @@ Each reset alone:
      - What it does
    * - ``core_rst_n``
      - Every core-domain register of both levels returns to its reset value.
-       The lane FIFOs are flushed and alignment is taken again at the next
-       marker. Credit counts restart from zero, and the crossbar and the TX
+       The lane FIFOs are flushed. A marker that starts before the port's
+       128-cycle start reset ends is not taken, and the port aligns at the
+       next one. One that starts within three lane cycles after it may be
+       taken or not, because the lane FIFOs' write sides are released over
+       that time. Credit counts restart from zero, and the crossbar and the TX
        PCS, which must share ``core_rst_n``, grant again in full. The link
        restarts with the INIT exchange, and packets in the replay buffer are
        lost. AXI accesses to core-domain registers complete with SLVERR
@@ -464,7 +501,9 @@ Each reset alone:
      - The partition's core logic and its transmitter are held in a port
        reset, with the root gate open for 128 cycles and then closed. The
        crossbar port must be quiesced first, and released only after the
-       write that sets the enable again has completed.
+       write that sets the enable again has completed. A marker that starts
+       before the port's 128-cycle start reset ends is not taken, and the
+       port aligns at the next one.
 
 Outside shift the tester holds ``test_mode``, ``scan_en`` and ``scan_clk``
 at 0. In shift ``test_mode`` and ``scan_en`` are 1 and ``SCAN_CLK`` clocks
@@ -578,9 +617,6 @@ Each stands in ``signoff/pending`` with its figure and cause:
   on a ``CFG_CLK`` to ``CORE_CLK`` path behind delay cells that the clock
   tree stage put there for a hold miss that only its two-corner session
   sees (the divided clock's latency mixes the corners there).
-* A reset of only some lanes of a port that ends just before a marker can
-  leave the port unaligned for one marker period (``make bench-partial``
-  fails).
 * One mutant survivor of the partition's draw has no sharper test
   (``lane_rx.sv:308``), because the interface specification states no
   cycle for the end of a FIFO flush.

@@ -262,9 +262,20 @@ order, so every codeword puts 132 symbols (1,320 bits) on each lane. Lane words
 are 32 bits with bit 0 first in time. The SerDes may connect the lanes in any
 order. The marker tells each lane its logical number.
 
-A lane reset on ``rx_lane_rst_n`` lasts at least 8 cycles of the running lane
-clock. The lane takes a marker that starts in any word after its reset ends,
-the first word included.
+A lane reset on ``rx_lane_rst_n`` lasts at least 16 cycles of the running lane
+clock, which covers the FIFO flush handshake that it starts on the port's
+other lanes. Every lane of the port then takes a marker that starts in any
+word after the reset ends, the first word included.
+
+The lanes of a port may be skewed by up to 22 words (704 bits) at the pins.
+The earliest lane's 32-word FIFO holds its marker and every word after it
+until the latest lane's marker has been read, and its write side sees the
+first word released at most 8.5 lane cycles after the latest lane's marker
+is written (nine core cycles through the pointer synchronizer, the read and
+the alignment, then two lane cycles through the release pointer's
+synchronizer). The lane clocks' phase adds up to one word, so 32 less 9.5
+leaves 22.5 words. A larger skew overflows that FIFO as the port aligns,
+which FIFO_OVERFLOWS counts, and the port loses its alignment at once.
 
 .. list-table::
    :header-rows: 1
@@ -405,9 +416,9 @@ after that are counted in the same way.
      - Rules
    * - ``xbar_rx_*``
      - Ananke-PCS
-     - The crossbar grants at least 16 credits. A head is sent only when the
-       credits held cover 15 flits and a closing tail. ``xbar_rx_error`` is
-       valid with a tail and marks the packet as bad.
+     - The crossbar grants at least 16 credits and at most 255. A head is
+       sent only when the credits held cover 15 flits and a closing tail.
+       ``xbar_rx_error`` is valid with a tail and marks the packet as bad.
    * - ``xbar_tx_*``
      - the crossbar
      - Ananke-PCS grants one credit for each free replay-buffer entry. The
@@ -416,7 +427,10 @@ after that are counted in the same way.
    * - ``pcs_tx_*``
      - Ananke-PCS
      - The transmit PCS grants its buffer space and takes at most one flit in
-       2.88 cycles on average.
+       2.88 cycles on average. If it returns each credit as its flit goes to
+       the line, a buffer of 3 flits sustains the line rate (347 flits per
+       1000 cycles), and 1 or 2 flits give 115 or 231 (run record interface
+       limits).
 
 Register map
 ------------
@@ -461,21 +475,22 @@ Global registers
      - REPLAY_TIMEOUT
      - RW
      - 2048
-     - replay timer in cycles, 16 bits. Values below 1024 read back as
-       written but 1024 is used.
+     - replay timer in cycles, bits 15:0, bits 31:16 read 0. Values below
+       1024 read back as written but 1024 is used.
    * - 0x00C
      - ACK_INTERVAL
      - RW
      - 1024
      - acknowledgment-only and INIT repeat interval, and the hold after a
-       reset, in cycles, 16 bits. It must exceed a full replay plus the round
-       trip, so values below 1024 read back as written but 1024 is used.
+       reset, in cycles, bits 15:0, bits 31:16 read 0. It must exceed a full
+       replay plus the round trip, so values below 1024 read back as written
+       but 1024 is used.
    * - 0x010
      - PORT_STATUS
      - RO
      - 0
-     - bit *n* port *n* enabled, bit 4+n port *n* aligned, bit 8+n port *n*
-       link running
+     - bit *n* port *n* enabled and out of its port reset, bit 4+n port *n*
+       aligned, bit 8+n port *n* link running (STATE 1 or 2)
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -490,16 +505,17 @@ Partition registers
    * - 0x00
      - CONTROL
      - RW
-     - bit 0 port enable (reset 1)
+     - bit 0 port enable (reset 1), bits 31:1 read 0
    * - 0x01
      - STATUS
      - RO
      - bit 0 aligned, bits 4:1 lane locked by physical lane, bit 5 root gate
-       open, bit 6 correction gate open
+       open (reads 1 whenever STATUS answers OKAY), bit 6 correction gate open
    * - 0x02
      - CW_CORRECTED
      - counter
-     - codewords with at least one corrected symbol
+     - codewords with at least one corrected symbol, not those flagged by
+       root count
    * - 0x03
      - CW_UNCORRECTABLE
      - counter
@@ -507,7 +523,7 @@ Partition registers
    * - 0x04
      - SYMBOLS_CORRECTED
      - counter
-     - corrected symbols
+     - corrected symbols, none of a codeword flagged by root count
    * - 0x05
      - CW_DROPPED
      - counter
@@ -515,7 +531,7 @@ Partition registers
    * - 0x06, 0x07
      - LOST_BLOCKS_A, LOST_BLOCKS_B
      - counter
-     - lost blocks on each path
+     - lost blocks on each path, not the block that an alignment loss sends
    * - 0x08, 0x09
      - CRCH_ERRORS_A, CRCH_ERRORS_B
      - counter
@@ -590,7 +606,8 @@ Transmit registers
    * - 0x05
      - LINK_RESTARTS
      - counter
-     - INIT exchanges after a peer restart
+     - INIT(Seen 0) packets acted on while running, so one restart of the
+       peer counts once for each such INIT that it sends before it runs
    * - 0x06
      - RETRY_GATE_CYCLES
      - counter
@@ -611,11 +628,16 @@ Transmit registers
 Access rules
 ~~~~~~~~~~~~
 
-* A counter is 32 bits and saturates at all ones. Any write clears it. A clear
-  and a counted event in the same core cycle leave the counter at 1.
+* A counter is 32 bits and saturates at all ones. Any write clears it,
+  whatever its strobes. A clear and a counted event in the same core cycle
+  leave the counter at 1.
+* SCRATCH, REPLAY_TIMEOUT and ACK_INTERVAL take only the bytes whose strobes
+  are set. CONTROL takes bit 0 from every write, whatever its strobes.
 * An unmapped address reads 0 with OKAY, and a write to it has no effect.
 * A register whose logic is in reset (core reset, or its port held in port
-  reset) answers SLVERR, reads 0 and ignores writes.
+  reset, the 128-cycle start reset included) answers SLVERR, reads 0 and
+  ignores writes. CONTROL answers in both. STATUS, the counters and R_EXP of
+  a port in port reset answer SLVERR.
 * The AXI ports accept nothing while ``cfg_rst_n`` is active. ``axi_awready``,
   ``axi_wready``, ``axi_bvalid``, ``axi_bresp``, ``axi_arready``,
   ``axi_rvalid`` and ``axi_rresp`` are held low from the start of a cfg

@@ -116,13 +116,23 @@ the oldest packet in the bypass buffer is R_Exp.
 * A head still waiting when the decoder's spare buffer is full is dropped. The
   sender's replay brings the packet again.
 
-With a crossbar that holds its credits only while a packet is open at its
-input, path A waits at most for one path B packet written at line rate plus
-the credit refill. The pipeline model needs 4 blocks of spare for this with
-3-flit packets. Scaled to 15-flit packets that is about 15 blocks plus 16
-cycles of refill, about 21 blocks, so the last rule above can act, rarely,
-with one codeword (20 blocks) of spare. The bench run ``decoder_backlog``
-measures the largest backlog.
+Path A gives up a waiting head once the decoder has been held about 22
+blocks (64 cycles, ``SPARE_CYCLES``) past its codeword. ``link_merge``
+estimates that backlog by adding one for each held cycle and taking one off
+for every four cycles that run (the decoder catches up about one in three),
+which leaves about 24 of the codeword buffer's 88 spare cycles for the stall
+response and the read holding entries. The far end sends a packet only once
+it is whole, so path B's copy of R_Exp lasts at most 15 blocks (43 cycles).
+In the back-to-back runs of ``make fault-tests-link`` (40% of codewords
+with 1 to 7 symbol errors) the give-up did not act with a crossbar that
+grants 48 credits and returns each within 3 cycles, or that grants 32 and
+holds them while a packet is open. With 16 credits held while a packet is
+open and packets at full rate, path A waits for path B's copy and for the
+refill behind several packets in a row, and the give-up drops good copies
+(3 replays in 30 packets, ``make fault-test-held16``, an open item).
+The pipeline model needs 4 blocks of spare for this case with 3-flit
+packets. The link layer's unit bench (``decoder_backlog``) returns credits
+slowly and prints the largest backlog.
 
 Control packets
 ~~~~~~~~~~~~~~~
@@ -162,16 +172,19 @@ Timers
      - Rule
    * - replay timer
      - ``REPLAY_TIMEOUT``
-     - Starts on a send into an empty replay buffer and at the end of each
-       replay, restarts on each acknowledgment that frees a packet, stops when
-       the buffer is empty. It is longer than path A's lag, so two replays of
-       one packet never both reach ``link_merge`` within that lag.
+     - Starts when a head is sent with no packet outstanding (at its read
+       from the replay buffer, four cycles before it is on ``pcs_tx_*``) and
+       at the end of each replay, restarts on each acknowledgment that frees
+       a packet, stops when no packet is outstanding. It is longer than path
+       A's lag, so two replays of one packet never both reach ``link_merge``
+       within that lag.
    * - acknowledgment and INIT interval
      - ``ACK_INTERVAL``
-     - Longer than a full replay (about 740 cycles) plus the round trip. The
-       INIT repeat and the hold after a reset use the same interval, and only
-       need it to exceed the round trip from sending an INIT to acting on its
-       answer.
+     - Counts from the head of the last packet sent, a control packet
+       included. Longer than a full replay (about 740 cycles) plus the round
+       trip. The INIT repeat and the hold after a reset use the same
+       interval, and only need it to exceed the round trip from sending an
+       INIT to acting on its answer.
 
 * On expiry, credits to the crossbar continue to the tail of its current
   packet and then stop. The replay starts at that boundary and resends every
@@ -179,6 +192,9 @@ Timers
 * An ACK packet is sent when R_Seq advanced or a stale copy was dropped and no
   packet went out for one interval, and is repeated every interval while the
   port sends nothing.
+* A write to ``REPLAY_TIMEOUT`` or ``ACK_INTERVAL`` acts on the next core
+  cycle, before the write's response, also on a running timer. A timer
+  already past the new value expires at once.
 
 Link start
 ----------
@@ -194,7 +210,8 @@ and Run, with hold and wait both sent as Seen 0.
      - Sends
    * - hold
      - on its own core or port reset
-     - INIT(Seen 0, Run 0) at once and every interval, and no numbered packet
+     - INIT(Seen 0, Run 0) as its start reset ends and every interval, and no
+       numbered packet
    * - wait
      - one interval after the reset
      - INIT(Seen 0, Run 0) every interval
@@ -236,7 +253,8 @@ every answer to an INIT sent before the reset, has arrived and been ignored.
 * *Restart receive* sets R_Exp to 0, closes an open packet with an error tail
   and empties the bypass buffer.
 * *Renumber* gives the oldest unacknowledged packet the number 0 and the rest
-  the numbers after it, and replays them all as on an expiry.
+  the numbers after it, and replays them all as on an expiry. With none
+  unacknowledged, the next new packet gets the number 0.
 * An INIT sent by a running end is never answered, so two running ends
   exchange no INIT at all.
 

@@ -314,13 +314,15 @@ after it. Synchronizers and gate-enable registers stay on ungated branches.
      - What happens
    * - core
      - Every core-domain register of both levels returns to its reset value.
-       The lane FIFOs are flushed, alignment is lost and taken again at the
-       next marker. Credit counts restart from zero, and the crossbar and the
-       transmit PCS, which share ``core_rst_n``, grant again in full. Each
-       port counts the crossbar's credits through its 128-cycle start reset. The
-       link restarts with the INIT exchange. Packets in the replay buffer are
-       lost to this end, and the peer replays its own. AXI accesses to
-       core-domain registers complete with SLVERR while the reset lasts.
+       The lane FIFOs are flushed and alignment is lost. A marker that starts
+       before the port's 128-cycle start reset ends is not taken, and the
+       port aligns at the next one. Credit counts restart from zero, and the
+       crossbar and the transmit PCS, which share ``core_rst_n``, grant again
+       in full. Each port counts the crossbar's credits through its 128-cycle
+       start reset. The link restarts with the INIT exchange. Packets in the
+       replay buffer are lost to this end, and the peer replays its own. AXI
+       accesses to core-domain registers complete with SLVERR while the reset
+       lasts.
    * - cfg
      - The AXI slave, the global registers and each partition's register bank
        return to reset values. The port enable returns to 1, so a disabled
@@ -338,8 +340,13 @@ after it. Synchronizers and gate-enable registers stay on ungated branches.
        ``gbn_tx`` in a port reset, with the root gate open for the pipeline
        depth and then closed. The crossbar port must be quiesced first, and
        is released only after the write that sets the enable has completed.
-       Setting the enable restarts the port, its credits and the link
-       exchange.
+       Setting the enable, at any time, restarts the port with its 128-cycle
+       start reset, its crossbar credit count and the link exchange. A marker
+       that starts before that start reset ends is not taken, and the port
+       aligns at the next one. The ``pcs_tx_*`` credit count runs on through
+       a port disable, because the transmit PCS shares only ``core_rst_n``
+       and is told nothing of it. A packet that was leaving on ``pcs_tx_*``
+       when the enable was cleared ends there without its tail.
 
 Trunk and regional gates
 ------------------------

@@ -488,6 +488,15 @@ module tb;
     return int'(peer[port].codewords_built);
   endfunction
 
+  // TRANSMIT WINDOW
+  bit     pcs_window_open = 1'b0;
+  longint pcs_window_flits[PORTS];
+
+  always @(posedge core_clk) begin
+    if (pcs_window_open)
+      for (int p = 0; p < PORTS; p++) if (pcs_tx_valid[p] === 1'b1) pcs_window_flits[p]++;
+  end
+
   // RUNS
   task automatic run_workload();
     int data_blocks[PORTS];
@@ -502,6 +511,7 @@ module tb;
     logic [31:0] status;
     int rate;
     int lowest;
+    int lowest_tx;
     int first;
 
     watchdog_cycles = 60000;
@@ -532,9 +542,11 @@ module tb;
     for (int p = 0; p < PORTS; p++) begin
       xbar[p].window_flits = 0;
       xbar[p].window_open = 1'b1;
+      pcs_window_flits[p] = 0;
       data_blocks[p] = peer[p].data_blocks;
       idle_blocks[p] = peer[p].idle_blocks;
     end
+    pcs_window_open = 1'b1;
     $display("FIGURE window_start_ns %0d", longint'($realtime));
     samples = 0;
     for (int s = 0; s < 20; s++) begin
@@ -547,6 +559,7 @@ module tb;
     end
     while (core_cycle < window_start + 9000) @(negedge core_clk);
     for (int p = 0; p < PORTS; p++) xbar[p].window_open = 1'b0;
+    pcs_window_open = 1'b0;
     window_cycles = core_cycle - window_start;
     $display("FIGURE window_end_ns %0d", longint'($realtime));
 
@@ -567,6 +580,19 @@ module tb;
     end
     $display("FIGURE port_flits_per_kcycle %0d", lowest);
     if (lowest < 347) fail($sformatf("a port delivered %0d flits per 1000 cycles, the line carries 347", lowest));
+
+    // The transmit PCS model takes one flit in 2.88 cycles and returns each
+    // credit as the flit goes to the line.
+    lowest_tx = 1 << 30;
+    for (int p = 0; p < PORTS; p++) begin
+      rate = int'(pcs_window_flits[p] * 1000 / window_cycles);
+      $display("port %0d sent %0d flits to the transmit PCS in %0d cycles", p, pcs_window_flits[p], window_cycles);
+      if (rate < lowest_tx) lowest_tx = rate;
+    end
+    $display("transmit flits per 1000 cycles, lowest port: %0d (transmit PCS buffer of %0d flits)", lowest_tx,
+             g_port[0].u_peer.pcs_depth);
+    if (lowest_tx < 347) fail($sformatf("a port sent %0d flits per 1000 cycles to the transmit PCS, the line carries 347",
+                                        lowest_tx));
     for (int p = 0; p < PORTS; p++) begin
       $display("FIGURE corr_gate_on_pct_port%0d %0.2f", p,
                100.0 * gate_count[0][p] / real'(read_cycle[0][p] - clear_cycle[0][p]));
@@ -1523,7 +1549,7 @@ module tb;
   logic [3:0] partial_lanes[PARTIAL_ROUNDS][PORTS] = '{'{4'b1000, 4'b0010, 4'b1100, 4'b1000},
                                                       '{4'b1000, 4'b0011, 4'b0100, 4'b1101},
                                                       '{4'b1000, 4'b0010, 4'b0001, 4'b1000}};   // physical lanes
-  int partial_cycles[PARTIAL_ROUNDS][PORTS] = '{'{8, 8, 8, 8}, '{8, 8, 8, 8}, '{8, 40, 8, 16}};  // lane cycles in reset
+  int partial_cycles[PARTIAL_ROUNDS][PORTS] = '{'{16, 16, 16, 16}, '{16, 16, 16, 16}, '{16, 40, 16, 16}};  // lane cycles in reset
   int partial_word[PARTIAL_ROUNDS][PORTS] = '{'{1, 1, 1, 1}, '{2, 2, 3, 1}, '{6, 1, 1, 1}};
 
   longint partial_release[PORTS];

@@ -90,7 +90,7 @@ module peer_model #(
   int          rx_newest_index;
 
   // TRANSMIT PCS MODEL
-  int          pcs_depth = 8;
+  int          pcs_depth = 8;                // buffer entries, +pcs_depth=N
   logic [255:0] pcs_fifo[$];
   int          pcs_credits_out;              // credits the design holds
   int          pcs_grant_left;
@@ -928,6 +928,7 @@ module peer_model #(
   end
 
   initial begin
+    void'($value$plusargs("pcs_depth=%d", pcs_depth));
     pcs_credit = 1'b0;
     pcs_was_reset = 1'b0;
     pcs_rate = 0;

@@ -706,7 +706,7 @@ SIGNOFF ?= signoff
 CI_LEVELS := ananke_pcs rx_port
 
 .PHONY: ci ci-model ci-function ci-early $(addprefix ci-function-,$(CI_LEVELS))
-ci: ci-model unit-tests fault-tests mutant-checks ci-function ci-flow equivalence-rx_port ci-early
+ci: ci-model unit-tests fault-tests fault-tests-link mutant-checks ci-function ci-flow equivalence-rx_port ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/model

@@ -67,6 +67,19 @@ module clock_ctrl (
     end
   end
 
+  // A copy of the divider's phase on the ordinary tree, for logic that needs
+  // it as data. The divider flop stands at the trunk root, and from there
+  // its output needed over 200 ps of hold delay at FF to reach the leaves.
+  logic cfg_phase;
+
+  always_ff @(posedge core_clk_root) begin
+    if (divider_hold) begin
+      cfg_phase <= 1'b0;
+    end else begin
+      cfg_phase <= !cfg_phase;
+    end
+  end
+
   // The generated CFG_CLK is defined on this buffer's output, not on the flop.
   BUFx4_ASAP7_75t_R u_cfg_clk_buf (
     .A (cfg_clk_divided),
@@ -102,7 +115,7 @@ module clock_ctrl (
   // and the port stays low for three more CFG_CLK edges after the last
   // request, so the slave's own synchronizer has reset its responses before
   // the outputs show them again.
-  assign port_update = divider_hold || !cfg_clk_divided;
+  assign port_update = divider_hold || !cfg_phase;
 
   always_ff @(posedge core_clk_root) begin
     hold_history <= {hold_history[RESTART_CYCLES-2:0], divider_hold};

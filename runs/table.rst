@@ -526,9 +526,9 @@ wires estimated from placement, so they are estimates.
      - 9,406 own
      - 
    * - 2026-12-22 transmit PCS buffer of 1 to 4 flits on the repaired RTL, workload run
-     - the repaired RTL (commits cab0939 to 5b9d2dd)
+     - the repaired RTL (commits cab0939 to 55bdea7, before 5b9d2dd)
      - ananke_pcs
-     - bench, transmit flits per 1000 cycles 115, 231, 347, 347; credits run fails in Verilator, 11 other listed runs pass
+     - bench, transmit flits per 1000 cycles 115, 231, 347, 347; credits run fails in Verilator (repaired by commit 5b9d2dd), 11 other listed runs pass
      - 
      - 
      - 
@@ -537,7 +537,7 @@ wires estimated from placement, so they are estimates.
      - 
      - 
    * - 2026-12-22 partial lane reset run with 16-cycle resets on the repaired RTL
-     - the repaired RTL (commits cab0939 to 5b9d2dd)
+     - the repaired RTL (commits cab0939 to 55bdea7, before 5b9d2dd)
      - ananke_pcs
      - bench, partial run passes (12 of 12); with 8-cycle resets 3 of 12 unaligned
      - 
@@ -548,7 +548,7 @@ wires estimated from placement, so they are estimates.
      - 
      - 
    * - 2026-12-22 lane skew in the front end's overflow run
-     - the repaired RTL (commits cab0939 to 5b9d2dd)
+     - the repaired RTL (commits cab0939 to 55bdea7, before 5b9d2dd)
      - rx_port units
      - unit bench, trails of 20 to 22 words pass, 23 words pass at 2 of 4 seeds, 24 and 25 fail
      - 

@@ -281,13 +281,17 @@ puts [format "Clock: SCAN_CLK partitions %.1f ps, top registers %.1f ps before a
 # delays the CFG_CLK registers in shift until their mean SCAN_CLK arrival
 # matches that of the CORE_CLK registers; func clocks do not pass it.
 set cfg_mux [[driver_of [[[[block] findInst clock_trunk_cfg_root] findITerm A] getNet]] getInst]
-set cfg_mux_pin ""
+# The mux takes the scan leg on two pins, and both go behind the chain: with
+# one pin alone the early arrival kept the short way, and shift hold into the
+# transmitters' intake registers missed by 57.6 ps at TT (the top's layout
+# of commit 05660d2).
+set cfg_mux_pins {}
 foreach load [net_loads $chain_net] {
   if {[$load getInst] eq $cfg_mux} {
-    set cfg_mux_pin "[$cfg_mux getName]/[[$load getMTerm] getName]"
+    lappend cfg_mux_pins "[$cfg_mux getName]/[[$load getMTerm] getName]"
   }
 }
-if {$cfg_mux_pin eq ""} {
+if {![llength $cfg_mux_pins]} {
   error "the CFG_CLK test mux [$cfg_mux getName] is not on the scan leg"
 }
 set core_sample {}
@@ -309,9 +313,9 @@ while {$target - $now > $stage_delay / 2} {
     error "the top's CFG_CLK registers are still [format %.1f [expr {$target - $now}]] ps early in shift after $stages stages"
   }
   set name clock_balance_cfg_scan_$stages
-  insert_buffer -net [$leg_net getName] -load_pins [get_pins $cfg_mux_pin] -buffer_cell $balance_buffer \
+  insert_buffer -net [$leg_net getName] -load_pins [get_pins $cfg_mux_pins] -buffer_cell $balance_buffer \
     -location [list $x $y] -buffer_name $name -net_name ${name}_out
-  set buffer [[driver_of [[$cfg_mux findITerm [lindex [split $cfg_mux_pin /] end]] getNet]] getInst]
+  set buffer [[driver_of [[$cfg_mux findITerm [lindex [split [lindex $cfg_mux_pins 0] /] end]] getNet]] getInst]
   place_in_row $buffer $x $y
   lappend balance_cells $buffer
   set leg_net [output_net $buffer]
@@ -324,6 +328,6 @@ while {$target - $now > $stage_delay / 2} {
 foreach mux $scan_muxes {
   $mux setDoNotTouch 1
 }
-puts [format "Clock: SCAN_CLK top CORE_CLK registers %.1f ps, top CFG_CLK registers %.1f ps before and %.1f ps after %d stages (%d and %d registers, slow)" \
-  $target $before $now $stages [llength $core_sample] [llength $top_registers(CFG_CLK)]]
+puts [format "Clock: SCAN_CLK top CORE_CLK registers %.1f ps, top CFG_CLK registers %.1f ps before and %.1f ps after %d stages on %d mux pins (%d and %d registers, slow)" \
+  $target $before $now $stages [llength $cfg_mux_pins] [llength $core_sample] [llength $top_registers(CFG_CLK)]]
 set_dont_touch $balance_cells

@@ -582,7 +582,7 @@ fault-tests: $(addprefix $(FAULT_DIR)/,$(addsuffix .log,$(FAULT_RUNS)))
 # PASS. unit-tests runs them all before it passes or fails.
 UNIT_DIR := $(BUILD)/unit
 UNIT_VECTORS := $(UNIT_DIR)/rs_vectors
-UNIT_RUNS := axi_slave/all port_regs/all gbn_tx/all link/all \
+UNIT_RUNS := axi_slave/all port_regs/all port_reset/all gbn_tx/all link/all \
   front_end/main front_end/overflow front_end/lockloss front_end/duplicate \
   rs_decoder/random rs_decoder/burst rs_decoder/back_to_back rs_decoder/full_rate rs_decoder/failures \
   rs_decoder/abort rs_decoder/overflow rs_decoder/clean rs_decoder/reference
@@ -638,8 +638,9 @@ unit-tests: $(UNIT_LOGS)
 # it changes no output. Each kill has its patch in tests/cases/mutants/ and the
 # run that must pass on the RTL and end in BENCH FAIL on the copy.
 MUTANT_DIR := $(BUILD)/mutants
-MUTANT_KILLS := link_merge_435
+MUTANT_KILLS := link_merge_435 port_reset_70
 MUTANT_RUN_link_merge_435 := link/all
+MUTANT_RUN_port_reset_70 := port_reset/all
 
 $(MUTANT_DIR)/%/rtl.f: tests/cases/mutants/%.patch $(UNIT_DIR)/rtl.f
 	rm -rf $(MUTANT_DIR)/$* && mkdir -p $(MUTANT_DIR)/$*/rtl

@@ -100,6 +100,66 @@ set moved_cells [dict create]
 if {$setup_before < -$eco_tolerance} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
+
+# SETUP MISSES THAT THE REPAIR LEAVES
+# On the routed top of commit dd4fc14 two ends missed setup at SS by 1.1 ps
+# in OpenROAD after the repair. One, a crossbar input, stood behind three
+# delay cells (112 ps at SS) from the earlier hold repairs, with 45.8 ps of
+# hold to spare at FF; the other, a crossbar credit input, behind an RVT
+# BUFx2 at the far end of a 14 fF wire (65 ps at SS), with 17.2 ps to
+# spare. On each missing path a delay cell steps down one size, and a
+# buffer to the next faster threshold voltage, while every path through the
+# cell keeps trim_hold_reserve of hold.
+set trim_hold_reserve 10
+proc setup_miss_ends {} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path_end endpoint]]
+  }
+  return [lsort -unique $ends]
+}
+proc worst_slack_at {side args} {
+  set paths [find_timing_paths -path_delay $side {*}$args]
+  if {![llength $paths]} {
+    return 1e30
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+proc faster_master {master} {
+  if {[regexp {^HB([2-4])xp67_(ASAP7_75t_\S+)$} $master -> size flavour]} {
+    return HB[expr {$size - 1}]xp67_$flavour
+  }
+  if {[regexp {^(BUF\S+_ASAP7_75t_)(R|L)$} $master -> base flavour]} {
+    return $base[dict get {R L L SL} $flavour]
+  }
+  return ""
+}
+set trimmed 0
+if {$setup_before < 0} {
+  foreach end [setup_miss_ends] {
+    with_output_to_variable text { report_checks -path_delay max -to [get_pins $end] }
+    foreach line [split $text "\n"] {
+      if {![regexp {\s(\S+)/Y \((\S+)\)$} $line -> name master]} continue
+      set inst [[block] findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      while {[set faster [faster_master [[$inst getMaster] getName]]] ne "" && [worst_slack_at max -to [get_pins $end]] < 0} {
+        set old [[$inst getMaster] getName]
+        replace_cell $name $faster
+        if {[worst_slack_at min -through [get_pins $name/Y]] < $trim_hold_reserve} {
+          replace_cell $name $old
+          break
+        }
+        puts "ECO: $name from $old to $faster on the path to $end"
+        incr trimmed
+      }
+    }
+  }
+  if {$trimmed} {
+    join_regions
+    detailed_placement
+  }
+  puts "ECO: $trimmed cells made faster on paths that miss setup"
+}
 # Hold is repaired only where it misses. The hold repair also pads ends that
 # meet hold by little unless its margin is below 0: on the routed top of
 # commit cab0939 it put 5,139 delay cells on ends that all met hold, and the

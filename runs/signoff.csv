@@ -36,28 +36,28 @@ rx_port,bench_corr_gate_on_pct_port1,2.71
 rx_port,bench_corr_gate_on_pct_port2,2.71
 rx_port,bench_corr_gate_on_pct_port3,2.71
 rx_port,bench_corrected_latency_cycles,94
-rx_port,bench_cycles,36162
+rx_port,bench_cycles,36161
 rx_port,bench_port_flits_per_kcycle,347
 rx_port,bench_retry_gate_on_pct_port0,34.69
-rx_port,bench_retry_gate_on_pct_port1,34.69
-rx_port,bench_retry_gate_on_pct_port2,34.7
+rx_port,bench_retry_gate_on_pct_port1,34.68
+rx_port,bench_retry_gate_on_pct_port2,34.69
 rx_port,bench_retry_gate_on_pct_port3,34.69
 rx_port,bench_root_gate_on_pct_port0,100
 rx_port,bench_root_gate_on_pct_port1,100
 rx_port,bench_root_gate_on_pct_port2,100
 rx_port,bench_root_gate_on_pct_port3,100
-rx_port,bench_window_end_ns,10414
-rx_port,bench_window_start_ns,2414
-rx_port,cell_area_um2,9487.12
+rx_port,bench_window_end_ns,10413
+rx_port,bench_window_start_ns,2413
+rx_port,cell_area_um2,9489.07
 rx_port,core_area_um2,20295.4
 rx_port,die_area_um2,21555.1
 rx_port,excepted_endpoints,200
 rx_port,exceptions,14
-rx_port,hold_slack_ns,0.006483
+rx_port,hold_slack_ns,0.006666
 rx_port,max_delays_ns,0.888889
 rx_port,period_ns,0.888889
-rx_port,power_mw,79.8138
-rx_port,setup_slack_ns,0.038497
-rx_port,synth_cells,60381
-rx_port,timed_endpoints,35232
-rx_port,wire_length_um,400641
+rx_port,power_mw,79.8948
+rx_port,setup_slack_ns,0.027706
+rx_port,synth_cells,60100
+rx_port,timed_endpoints,35240
+rx_port,wire_length_um,404371

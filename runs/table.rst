@@ -558,3 +558,58 @@ wires estimated from placement, so they are estimates.
      - 
      - 
      - 
+   * - 2026-12-22 top on the RTL of commit 243f09e with a chain on the CFG_CLK mux's scan input, global route
+     - def15cb
+     - ananke_pcs
+     - global route
+     - +0.2 (flow)
+     - 0
+     - +4.8 (flow)
+     - 0
+     - 
+     - 
+     - 
+   * - 2026-12-22 partition's whole sign-off 9 on the repaired RTL, SIGNOFF PASS, 28 checks
+     - 849a89e
+     - rx_port
+     - sign-off, lock compared
+     - +27.7 (sign-off)
+     - 0
+     - +6.7 (sign-off, shift FF)
+     - 
+     - 0 (drc and routing pass)
+     - 9,489
+     - 54.68% (sign-off), 21,555 um2 die
+   * - 2026-12-23 routed top before the last ECO step, OpenROAD by mode
+     - dd4fc14
+     - ananke_pcs
+     - final
+     - -1.1 (func SS)
+     - -2.2
+     - +3.8 (shift FF)
+     - 
+     - 
+     - 9,218
+     - 
+   * - 2026-12-23 top's whole sign-off 8, SIGNOFF FAIL on levels alone (partition run 9 older than the top's clock_ctrl), 28 checks passed
+     - 55759d5
+     - ananke_pcs
+     - sign-off, lock compared
+     - +3.7 (sign-off)
+     - 0
+     - +6.9 (sign-off, shift FF)
+     - 
+     - 0 (drc and routing pass)
+     - 9,218
+     - 69.4% (sign-off), 157,697 um2 die
+   * - 2026-12-23 flat timing of both levels
+     - 55759d5
+     - both
+     - make flat-timing
+     - -2.4 (func SS)
+     - -15.2
+     - -60.9 (shift FF)
+     - 
+     - 
+     - 
+     - 

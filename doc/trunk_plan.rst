@@ -499,7 +499,7 @@ correction gate's enable is held by scan_en and has no path.
 Measured
 --------
 
-The routed 2:1 top of commit e02e73c with the partition of the same build,
+The routed 2:1 top of commit 55759d5 with the partition of the same build,
 read flat at SS with the 5% derate unless raw (``make
 clock-report-ananke_pcs``):
 
@@ -509,42 +509,42 @@ clock-report-ananke_pcs``):
    * - Figure
      - Measured (ps)
      - Limit (ps)
-   * - ``CORE_CLK`` insertion from the top's pin, worst of 38,993 flops and
+   * - ``CORE_CLK`` insertion from the top's pin, worst of 38,986 flops and
        SRAMs
-     - 541.5 (372.0 at FF)
+     - 544.6 (378.0 at FF)
      - 560
    * - ``CORE_CLK`` skew over the four partitions' registers
-     - 31.2 (28.8 at FF)
+     - 29.5 (28.7 at FF)
      - 100
    * - ``CFG_CLK`` skew over the four partitions' registers
-     - 13.0 (7.9 at FF)
+     - 11.7 (7.6 at FF)
      - 100
    * - ``CORE_CLK`` to ``CFG_CLK`` skew over the four partitions
-     - 70.4
+     - 35.6
      - 100
    * - root gates from the top's pin, raw
-     - 317.3 to 323.4
+     - 328.3 to 329.4
      - 333
    * - retry gates from the top's pin, raw
-     - 358.7 to 382.5
+     - 352.2 to 369.7
      - 385
    * - latest leaf of a root, correction and retry region, raw
-     - 515.7, 512.4 and 484.1
+     - 518.7, 502.0 and 469.3
      - 533
    * - ``RX_LANE_CLK`` insertion from the top's pins, worst lane
-     - 141.4
+     - 140.8
      - 350
    * - ``RX_LANE_CLK`` skew, worst lane
-     - 5.8 (4.2 at FF)
+     - 5.8 (4.0 at FF)
      - 80
    * - mean ``CORE_CLK`` arrival at the registers of both levels
-     - 484.3 (331.6 at FF)
+     - 477.0 (327.7 at FF)
      -
-   * - mean ``CORE_CLK`` arrival at the top's 2,071 port registers
-     - 433.9 (302.0 at FF)
+   * - mean ``CORE_CLK`` arrival at the top's 2,072 port registers
+     - 427.5 (299.1 at FF)
      -
 
-Every target is met, with 18.5 ps of room under the insertion cap. The
+Every target is met, with 15.4 ps of room under the insertion cap. The
 figures of the square top follow.
 
 The routed top of commit baa9413 (square outline), read flat at SS with

@@ -150,6 +150,15 @@ trunk stays as placed:
   against the partitions' 548.7 ps, about 57 ps at FF; on that of commit
   baa9413 six stages, from 514.6 to 546.2 ps. The functional
   clocks do not pass it (run record ananke_pcs shift balance).
+* In shift the top's ``CFG_CLK`` registers take ``SCAN_CLK`` through
+  their test mux without the divider and behind one balance stage, where
+  the ``CORE_CLK`` registers have five or six. A second chain, on both
+  scan-leg pins of the ``CFG_CLK`` mux alone, delays them until their mean
+  ``SCAN_CLK`` arrival matches the ``CORE_CLK`` registers' (15 stages,
+  450.0 to 558.3 ps at SS against 557.1 ps, layout of commit 55759d5).
+  Without it they stood 135 ps early at FF, and shift hold from the
+  register slave into the transmitters took delay cells that cost the
+  register index lines 61 ps of func setup.
 
 Latency budget
 --------------

@@ -31,9 +31,10 @@ minutes; its verdict was not used.
 Every check of the top passed but levels. The partition's run 9 was made
 at commit 849a89e, and the top's clock_ctrl, a file of the partition's
 bench, changed after it (commit 05660d2), so the levels check does not
-take that run for this content. The partition was run again at commit
-55759d5 (run record rx_port whole sign-off 10). The top's whole run was
-not repeated.
+take that run for this content. A tenth run of the partition at commit
+55759d5 (-j 4) was started at 02:28 and stopped unfinished at the end of
+the session, after lock, crossings, LVS, equivalence and placement had
+passed; the top's whole run was not repeated.
 
 .. list-table::
    :header-rows: 1

@@ -15,6 +15,7 @@ module link_merge
   input  logic              a_lost,
   input  logic [SEQ_W-1:0]  a_tseq,
   output logic              path_a_stall,       // holds the decoder's corrected output
+  input  logic              decoder_full,       // the decoder's codeword buffer is all but full
 
   // PATH B, BYPASS
   input  logic              b_valid,
@@ -61,7 +62,6 @@ module link_merge
   localparam int STORE_ROOM = 15;               // the longest packet
   localparam int SKID_DEPTH = 4;
   localparam int INIT_SETTLE = 4;               // link_init_valid to link_running through the transmitter
-  localparam int SPARE_CYCLES = 64;             // decoder backlog, in line cycles, at which path A gives up
 
   typedef enum logic [1:0] {
     OWN_NONE,
@@ -107,8 +107,8 @@ module link_merge
   logic                   running;
   logic [2:0]             init_settle;          // cycles until link_running follows the last INIT
   logic                   a_first;              // path A's waiting head keeps R_Exp from later path B copies
-  logic [6:0]             stall_debt;           // line cycles the decoder is estimated to be behind
-  logic [1:0]             drain_phase;
+  logic [15:0]            held_whole;           // by T-Seq bits 3:0, a whole good copy within 16 of R_Exp is in the buffer
+  logic [SEQ_W-1:0]       commit_top;           // highest T-Seq committed since the buffer last held no whole packet
   logic [CREDIT_W-1:0]    credits;
   logic                   credit_return;
   logic                   xbar_open;            // a head is out and its tail is not
@@ -271,6 +271,7 @@ module link_merge
   logic             init_valid;
   logic             a_first_next;
   logic             credits_for_head;
+  logic             give_up;                    // path A drops a waiting head for the decoder's sake
 
   assign credits_for_head = credits >= CREDIT_W'(HEAD_CREDITS);
 
@@ -330,7 +331,6 @@ module link_merge
   logic a_start_free;
   logic a_drop_ahead;
   logic b_live;
-  logic decoder_full;
 
   assign a_quiet = !b_valid && !b_lost && !(tag2_valid && tag2_high) && !close_pending && !live_tail && !live_body;
   assign a_settled = init_settle == '0;
@@ -344,7 +344,21 @@ module link_merge
   assign a_start_free = a_quiet && owner == OWN_NONE && credits_for_head && (a_first || (!b_has_expected && !buffer_unsettled));
   assign a_drop_ahead = a_quiet && !b_has_expected && !buffer_unsettled;
   assign b_live = b_equal && owner == OWN_NONE && !close_pending && credits_for_head && buffer_empty && !a_first;
-  assign decoder_full = stall_debt >= 7'(SPARE_CYCLES);
+
+  // A head whose packet the buffer holds whole and good, behind only lower numbers, waits for
+  // nothing: that copy goes out whatever happens to this one, so this one is dropped like a stale
+  // one. A copy committed behind a higher number is not recorded, since it cannot leave first.
+  logic [SEQ_W-1:0] a_distance;
+  logic [SEQ_W-1:0] commit_distance;
+  logic [SEQ_W-1:0] commit_rise;
+  logic             commit_in_order;
+  logic             a_held;
+
+  assign a_distance = a_front_seq - r_exp;
+  assign commit_distance = b_write_seq - r_exp;
+  assign commit_rise = b_write_seq - commit_top;
+  assign commit_in_order = commit_pointer == read_pointer || (commit_rise != '0 && !commit_rise[SEQ_W-1]);
+  assign a_held = held_whole[a_front_seq[3:0]] && a_distance[SEQ_W-1:4] == '0;
 
   always_comb begin
     owner_next = owner;
@@ -377,6 +391,7 @@ module link_merge
     packet_b = 1'b0;
     ack_b = 1'b0;
     init_valid = 1'b0;
+    give_up = 1'b0;
 
     // PENDING ERROR TAIL
     if (close_pending) begin
@@ -556,6 +571,9 @@ module link_merge
         end else if (a_behind) begin
           a_flit_done = 1'b1;
           stale_a = 1'b1;
+        end else if (a_held && !a_first) begin
+          a_flit_done = 1'b1;
+          stale_a = 1'b1;
         end else if (a_equal && a_start_free) begin
           owner_next = OWN_A;
           out_source = OUT_A;
@@ -567,6 +585,7 @@ module link_merge
         end else if (a_quiet && decoder_full) begin
           // The decoder cannot hold the line back any longer, and a replay brings the packet again.
           a_flit_done = 1'b1;
+          give_up = 1'b1;
         end
       end else if (a_front.flit_valid) begin
         a_flit_done = 1'b1;
@@ -715,24 +734,25 @@ module link_merge
     end
   end
 
-  // DECODER BACKLOG
-  // The decoder takes the line on while path A is held, and catches up by about a third of a
-  // line cycle in each cycle that it runs. A quarter is counted, so the estimate never falls
-  // below the true backlog. The decoder's spare holds about 88 line cycles behind its normal
-  // occupancy, and SPARE_CYCLES keeps a margin for the stall response and the skid buffer.
+  // WHOLE COPIES IN THE BUFFER
+  // A committed packet leaves the buffer only by going out, which advances R_Exp past it, or by
+  // a flush. Its bit is cleared as R_Exp passes it, so a set bit always names a packet ahead.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      stall_debt <= '0;
-      drain_phase <= '0;
-    end else if (path_a_stall) begin
-      if (stall_debt != '1) begin
-        stall_debt <= stall_debt + 7'd1;
-      end
+    if (rst || flush) begin
+      held_whole <= '0;
     end else begin
-      drain_phase <= drain_phase + 2'd1;
-      if (stall_debt != '0 && drain_phase == '1) begin
-        stall_debt <= stall_debt - 7'd1;
+      if (commit && commit_in_order && commit_distance[SEQ_W-1:4] == '0) begin
+        held_whole[b_write_seq[3:0]] <= 1'b1;
       end
+      if (advance) begin
+        held_whole[r_exp[3:0]] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit && commit_in_order) begin
+      commit_top <= b_write_seq;
     end
   end
 

@@ -39,12 +39,15 @@ module rs_correct
   output logic                         cw_corrected,
   output logic                         cw_uncorrectable,
   output logic [3:0]                   symbols_corrected,
-  output logic                         cw_dropped
+  output logic                         cw_dropped,
+  output logic                         backlog_full         // BACKLOG_MARGIN entries or fewer are free
 );
 
   localparam int LAST_GROUP = RS_N / BUF_SYMBOLS - 1;
   localparam int LAST_MESSAGE_GROUP = (RS_K - 1) / BUF_SYMBOLS;
   localparam int QUEUE = 4;                           // codewords held at most: three
+  localparam int ENTRIES = 128;
+  localparam int BACKLOG_MARGIN = 6;                  // entries the line writes while a give-up takes effect
 
   // WRITE SIDE
   logic [7:0] write_pointer;                          // next free entry, with a wrap bit
@@ -262,6 +265,22 @@ module rs_correct
     fetch_need <= read_need;
     fetch_marker <= queue_marker[queue_head];
     fetch_errored <= queue_errored[queue_head];
+  end
+
+  // BACKLOG
+  // Entries written and not yet read. Path A gives up a waiting head when the
+  // line has filled the buffer to within BACKLOG_MARGIN entries, which covers
+  // the cycles from this register to the decoder running again.
+  logic [7:0] used_entries;
+
+  assign used_entries = write_pointer - read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      backlog_full <= 1'b0;
+    end else begin
+      backlog_full <= used_entries >= 8'(ENTRIES - BACKLOG_MARGIN);
+    end
   end
 
   // READ HOLDING

@@ -26,7 +26,8 @@ module rs_decoder
   output logic                         cw_uncorrectable,
   output logic [3:0]                   symbols_corrected,
   output logic                         cw_dropped,
-  output logic                         corr_gate_on
+  output logic                         corr_gate_on,
+  output logic                         backlog_full
 );
 
   localparam int REGION_DEPTH = 4;                    // register stages behind the gate
@@ -211,7 +212,8 @@ module rs_decoder
     .cw_corrected       (cw_corrected),
     .cw_uncorrectable   (cw_uncorrectable),
     .symbols_corrected  (symbols_corrected),
-    .cw_dropped         (cw_dropped)
+    .cw_dropped         (cw_dropped),
+    .backlog_full       (backlog_full)
   );
 
 endmodule

@@ -239,6 +239,7 @@ module rx_port
 
   // PATH A: DECODER
   logic                         path_a_stall;
+  logic                         decoder_full;
   logic                         cor_valid;
   logic [BUF_SYMBOLS*SYM_W-1:0] cor_data;
   logic [5:0]                   cor_index;
@@ -271,7 +272,8 @@ module rx_port
     .cw_uncorrectable  (cw_uncorrectable),
     .symbols_corrected (symbols_corrected),
     .cw_dropped        (cw_dropped),
-    .corr_gate_on      (correction_gate_open)
+    .corr_gate_on      (correction_gate_open),
+    .backlog_full      (decoder_full)
   );
 
   // POST-FEC PATHS
@@ -400,6 +402,7 @@ module rx_port
     .a_lost            (chk_a_lost),
     .a_tseq            (chk_a_tseq),
     .path_a_stall      (path_a_stall),
+    .decoder_full      (decoder_full),
     .b_valid           (chk_b_valid),
     .b_flit            (chk_b_flit),
     .b_head            (chk_b_head),

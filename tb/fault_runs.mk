@@ -11,7 +11,7 @@
 LINK_FAULT_DIR := $(SIM_DIR)/link_faults
 LINK_FAULT_RTL_DIR ?= rtl
 LINK_FAULT_RUNS := pair_slow pair_slow_held pair_random pair_random_held pair_full pair_full_held32 \
-  axi_long axi_short
+  pair_full_held20 pair_full_held20_s2 pair_full_held20_s3 axi_long axi_short
 
 LINK_FAULT_BENCH_pair := link_pair_tb
 LINK_FAULT_SUPPORT_pair := tb/tb_pkg.sv tb/axi_master.sv tb/line_model.sv tb/xbar_end.sv
@@ -25,6 +25,9 @@ LINK_FAULT_ARGS_pair_random_held := +feed=random +credits=held +seed=4
 LINK_FAULT_ARGS_pair_full := +feed=full
 LINK_FAULT_ARGS_pair_full_held := +feed=full +credits=held
 LINK_FAULT_ARGS_pair_full_held32 := +feed=full +credits=held +grant=32
+LINK_FAULT_ARGS_pair_full_held20 := +feed=full +credits=held +grant=20
+LINK_FAULT_ARGS_pair_full_held20_s2 := +feed=full +credits=held +grant=20 +seed=2
+LINK_FAULT_ARGS_pair_full_held20_s3 := +feed=full +credits=held +grant=20 +seed=3
 LINK_FAULT_ARGS_axi_long := +pulses=long +trials=500
 LINK_FAULT_ARGS_axi_short := +pulses=short +trials=500
 
@@ -50,9 +53,11 @@ fault-tests-link: $(addprefix $(LINK_FAULT_DIR)/,$(addsuffix .log,$(LINK_FAULT_R
 	echo "fault-tests-link: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # A crossbar at port 1 that grants 16 credits and holds them while a packet
-# is open, with port 0 feeding at full rate. Path A still gives up a good
-# copy here while path B's copy of the same packet may fail, so this run
-# fails (signoff/pending). It stays out of fault-tests-link.
+# is open, with port 0 feeding at full rate. Path A gives up no head while
+# path B's copy of it is still arriving, but it gives up heads of which it
+# holds the only copy while it waits for the crossbar's credits, and the
+# sender replays them, so this run fails (signoff/pending). It stays out of
+# fault-tests-link.
 .PHONY: fault-test-held16
 fault-test-held16: $(LINK_FAULT_DIR)/pair_full_held.log
 	@grep -h -E '^ERROR|^FIGURE' $< | head -8

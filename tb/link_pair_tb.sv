@@ -190,6 +190,29 @@ module link_pair_tb;
 
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
 
+  // PATH A'S GIVE-UPS AT THE RECEIVING PORT
+  // Path A drops a waiting head when the decoder's buffer is all but full. Doing so while path B's
+  // copy of the same packet is still arriving (forwarded cut-through, read behind its writes, or
+  // being written into the bypass buffer) can lose a packet that the decoder corrected, if that
+  // copy then fails. Owner codes: 2 is path B, 3 the bypass buffer.
+  int give_ups = 0;
+  int give_ups_arriving = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && dut.u_port1.u_merge.give_up) begin
+      give_ups++;
+      if ((dut.u_port1.u_merge.a_front_seq == dut.u_port1.u_merge.r_exp
+           && (dut.u_port1.u_merge.owner == 2'd2
+               || (dut.u_port1.u_merge.owner == 2'd3 && dut.u_port1.u_merge.drain_live)))
+          || (dut.u_port1.u_merge.b_writing
+              && dut.u_port1.u_merge.b_write_seq == dut.u_port1.u_merge.a_front_seq)) begin
+        give_ups_arriving++;
+        $display("@%0d: path A gives up T-Seq %0d while path B's copy is still arriving", core_cycle,
+                 dut.u_port1.u_merge.a_front_seq);
+      end
+    end
+  end
+
   initial begin
     idle_lane_clock = 1'b0;
     forever #0.62055 idle_lane_clock = ~idle_lane_clock;
@@ -398,6 +421,12 @@ module link_pair_tb;
     $display("FIGURE replayed_flits %0d", value);
     if (value != 0) fail($sformatf("port 0 REPLAYED_FLITS reads %0d, expected 0", value));
     reg_expect(tx_reg(SENDER, T_TX_PACKETS), PACKETS, "port 0 TX_PACKETS");
+
+    // path A gave nothing up that path B's copy could still have lost
+    $display("FIGURE give_ups %0d", give_ups);
+    $display("FIGURE give_ups_while_b_arrives %0d", give_ups_arriving);
+    if (give_ups_arriving != 0)
+      fail($sformatf("path A gave up %0d heads while path B's copy of the same packet was still arriving", give_ups_arriving));
 
     // the receiver corrected every codeword and lost nothing on path A
     reg_expect(port_reg(RECEIVER, P_CW_UNCORRECTABLE), 0, "port 1 CW_UNCORRECTABLE");

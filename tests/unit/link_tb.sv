@@ -8,6 +8,7 @@ module link_tb;
   localparam int MAX_PACKETS = 128;
   localparam int POST_FEC_CYCLES = 3;           // decoder output to link_check input
   localparam int SPARE_BLOCKS = 30;             // decoder buffer free beyond its normal occupancy
+  localparam int DECODER_FULL_MARGIN = 4;       // blocks free when the decoder flags itself full
   localparam int WATCHDOG_CYCLES = 40000;
 
   typedef logic [FLIT_W-1:0] flit_t;
@@ -73,6 +74,7 @@ module link_tb;
   logic             b_crch_error;
   logic             b_crcp_error;
   logic             path_a_stall;
+  logic             decoder_full = 1'b0;
   logic             xbar_rx_valid;
   flit_t            xbar_rx_flit;
   logic             xbar_rx_error;
@@ -141,6 +143,7 @@ module link_tb;
     .a_lost            (a_lost),
     .a_tseq            (a_tseq),
     .path_a_stall      (path_a_stall),
+    .decoder_full      (decoder_full),
     .b_valid           (b_valid),
     .b_flit            (b_flit),
     .b_head            (b_head),
@@ -436,6 +439,8 @@ module link_tb;
     if (backlog > worst_backlog) begin
       worst_backlog = backlog;
     end
+    // the decoder's own flag, registered, with room for what arrives until the stall lifts
+    decoder_full <= backlog >= SPARE_BLOCKS - DECODER_FULL_MARGIN;
     if (a_flight.size() != 0 && a_flight[0].at == now) begin
       a_in_valid <= !a_flight[0].block.lost;
       a_in_lost <= a_flight[0].block.lost;
@@ -621,7 +626,7 @@ module link_tb;
         $display("%0d path B head T-Seq %0d good %0d", now, b_tseq, b_head_good);
       end
       if (u_merge.a_present && u_merge.a_front.flit_valid && u_merge.a_front.head && u_merge.a_flit_done) begin
-        $display("%0d path A head T-Seq %0d taken, R_Exp %0d, backlog estimate %0d", now, u_merge.a_front_seq, r_exp, u_merge.stall_debt);
+        $display("%0d path A head T-Seq %0d taken, R_Exp %0d, decoder full %b", now, u_merge.a_front_seq, r_exp, decoder_full);
       end
       if (u_merge.flush) begin
         $display("%0d bypass buffer emptied", now);
@@ -1267,32 +1272,30 @@ module link_tb;
     finish_test("init_numbered_before_run");
   endtask
 
-  // P1: path A's head of packet 4 waits at the front while the bypass buffer forwards packet 4,
-  // and is decided in the cycle after the buffer's good tail. Fails with path A's T-Seq compared
-  // against R_Exp one cycle late, as a compare in link_check would: packet 4 goes out twice.
+  // P1: path A runs 8 slots behind path B, so each of path A's heads waits at the front while
+  // path B forwards the same packet cut-through, and is decided in the cycle after path B's good
+  // tail. Fails with path A's T-Seq compared against R_Exp one cycle late, as a compare in
+  // link_check would: packet 0 goes out twice. A head no longer waits for the bypass buffer's
+  // tail of a packet that the buffer took whole, since it is dropped when that copy commits.
   bit tail_meets_head;
 
   always @(posedge clk) begin
-    if (!rst && u_merge.tag2_valid && u_merge.tag2_last && u_merge.a_present && u_merge.a_front.head
+    if (!rst && ((u_merge.tag2_valid && u_merge.tag2_last) || (u_merge.owner == 2'd2 && u_merge.b_valid && u_merge.b_tail)) && u_merge.a_present && u_merge.a_front.head
         && u_merge.a_front.flit_valid && u_merge.a_front_seq == u_merge.r_exp) begin
       tail_meets_head = 1'b1;
     end
   end
 
   task automatic test_merge_tail_head();
-    start_test(60, 32, 1, 1'b1);
-    make_packets(8, 5);
-    for (int id = 0; id < 5; id++) begin
-      send(id, id == 3 ? HEAD_BITS : INTACT, INTACT);
-    end
-    gap(40);
-    send_range(5, 7);
+    start_test(8, 32, 1, 1'b1);
+    make_packets(8, 15);
+    send_range(0, 7);
     tail_meets_head = 1'b0;
     run_line();
     if (!tail_meets_head) begin
-      fail("path A's head never waited for the buffer's tail of its packet");
+      fail("path A's head never waited for path B's tail of its packet");
     end
-    expect_count("packets from A", packets_a, 1, 1);
+    expect_count("packets from A", packets_a, 0, 0);
     expect_count("packets delivered", delivered, 8, 8);
     finish_test("merge_tail_head");
   endtask

@@ -100,10 +100,18 @@ Path B
 Path A
 ~~~~~~
 
-Path A is held by stalling the decoder output (``rs_correct``), which has
-about one codeword of spare buffer. Path B *has* R_Exp when it owns it or when
-the oldest packet in the bypass buffer is R_Exp.
+Path A is held by stalling the decoder output (``rs_correct``), whose
+codeword buffer of 128 entries (44 to a codeword) held at most 57 entries
+while path A was not held in the slow-feed fault run (``pair_slow``, commit
+65367d7). Path B *has* R_Exp when it owns it or when the
+oldest packet in the bypass buffer is R_Exp.
 
+* A head whose packet the bypass buffer holds whole and good, with only lower
+  numbers ahead of it, is dropped at once as stale: that copy goes out
+  whatever happens to this one. ``link_merge`` records such a packet when its
+  tail commits, if it lies within 16 of R_Exp and above every packet
+  committed before it since the buffer last held none, and clears the record
+  as R_Exp passes it and on a flush.
 * A head with T-Seq = R_Exp waits while path B has R_Exp. It is dropped as
   stale once path B's copy ends with a good tail and is forwarded if path B's
   copy fails.
@@ -113,26 +121,33 @@ the oldest packet in the bypass buffer is R_Exp.
 * A head ahead of R_Exp waits while path B has R_Exp. When path B does not,
   packet R_Exp was lost on both paths: path A's packet is dropped and the
   bypass buffer emptied, so that the replay is accepted.
-* A head still waiting when the decoder's spare buffer is full is dropped. The
-  sender's replay brings the packet again.
+* A head still waiting when the decoder's codeword buffer is all but full is
+  dropped (the give-up). The sender's replay brings the packet again.
 
-Path A gives up a waiting head once the decoder has been held about 22
-blocks (64 cycles, ``SPARE_CYCLES``) past its codeword. ``link_merge``
-estimates that backlog by adding one for each held cycle and taking one off
-for every four cycles that run (the decoder catches up about one in three),
-which leaves about 24 of the codeword buffer's 88 spare cycles for the stall
-response and the read holding entries. The far end sends a packet only once
-it is whole, so path B's copy of R_Exp lasts at most 15 blocks (43 cycles).
-In the back-to-back runs of ``make fault-tests-link`` (40% of codewords
-with 1 to 7 symbol errors) the give-up did not act with a crossbar that
-grants 48 credits and returns each within 3 cycles, or that grants 32 and
-holds them while a packet is open. With 16 credits held while a packet is
-open and packets at full rate, path A waits for path B's copy and for the
-refill behind several packets in a row, and the give-up drops good copies
-(3 replays in 30 packets, ``make fault-test-held16``, an open item).
-The pipeline model needs 4 blocks of spare for this case with 3-flit
-packets. The link layer's unit bench (``decoder_backlog``) returns credits
-slowly and prints the largest backlog.
+The give-up acts on a flag that ``rs_correct`` registers when 6 or fewer of
+its 128 entries are free, which leaves room for what the line writes until
+the decoder runs again. Since the far end sends a packet only once it is
+whole, path B's copy of a packet lasts at most 15 blocks (43 cycles) and has
+ended, whole or failed, before path A's head of it has waited long. A head
+then waits on a copy that may still fail only for that long; behind whole
+copies it does not wait at all; and for the rest it waits for credits or for
+path B's earlier packets to drain.
+
+In the back-to-back runs of ``make fault-tests-link`` (40% of codewords with
+1 to 7 symbol errors, full, random and slow feeds, crossbars that return
+credits within 3 cycles or hold 20 or 32 while a packet is open) the
+give-up does not act. ``link_pair_tb`` fails any run in which path A gives up
+a head while path B's copy of the same packet is still arriving (forwarded
+cut-through, read behind its writes or written into the buffer); with the
+far end sending each crossbar flit as it came, which the transmitter no
+longer does, the slow feed made two such give-ups. With 16 credits held while
+a packet is open and packets at full rate, the port takes fewer packets than
+the line brings while path A forwards: each of path A's packets leaves at the
+decoder's rate (one entry a cycle, about 32 cycles for 15 flits) and then
+waits for the refill of 16 credits, so the codeword buffer fills and path A
+gives up heads of which it holds the only copy (2 replays in 30 packets,
+``make fault-test-held16``, an open item). The link layer's unit bench
+(``decoder_backlog``) returns credits slowly and prints the largest backlog.
 
 Control packets
 ~~~~~~~~~~~~~~~
@@ -485,7 +500,9 @@ the rules above replace them.
 * The INIT rules did not say which path an INIT is taken from, nor what an end
   does with numbered packets before it runs (M4, M5).
 * The decoder's spare of about one codeword does not cover every wait of path
-  A (P8), so path A can give up a packet.
+  A (P8), so path A can give up a packet. The record of whole copies in the
+  bypass buffer (Path A above) came later still, to keep path A from waiting
+  behind them.
 
 What the models leave out
 -------------------------
@@ -517,6 +534,10 @@ The pipeline model leaves out the following.
   numbers.
 * The crossbar holds credits only while a packet is open at its input.
 * Damage is a lost body block or a failed CRC-H or CRC-P on either path.
+* Path A's heads wait behind whole copies in the bypass buffer: the record of
+  whole copies by which the design drops them at once is in neither model.
+  The link unit bench (``credits_hold_open``, ``bypass_stale_drop``,
+  ``decoder_backlog``, ``random``) and the fault runs exercise it.
 * The buffer is read only for whole packets. Reading a packet behind its
   writes and handing it back to path B (Path B above) is not in the model.
   The link unit bench exercises it (``bypass_catch_up``, ``bypass_return``,
@@ -585,8 +606,10 @@ below are to be written from this specification.
        never forwarded.
      - M11
    * - ``merge_tail_head``
-     - A good tail from the bypass buffer and path A's head of the same packet
-       in the same cycle: the packet is delivered once.
+     - A good tail from path B, forwarded cut-through, and path A's head of the
+       same packet in the same cycle: the packet is delivered once. (A head
+       no longer waits for the bypass buffer's tail of a packet that the
+       buffer took whole.)
      - P1
    * - ``credits_hold_open``
      - The crossbar model holds credits while a packet is open and grants

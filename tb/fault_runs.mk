@@ -63,3 +63,34 @@ fault-test-held16: $(LINK_FAULT_DIR)/pair_full_held.log
 	@grep -h -E '^ERROR|^FIGURE' $< | head -8
 	@$(call unit_passed,$<) || { echo "FAIL pair_full_held (log $<)"; exit 1; }
 
+
+# A sweep of the link pair over the receiving crossbar's credits (16, 20, 24
+# or 32 held while a packet is open, or 48 returned within 3 cycles), the
+# sending crossbar's feed (full, random, slow) and three seeds. It prints one
+# line a run with its replays and path A's give-ups, those made while path
+# B's copy of the same packet was still arriving among them, and fails if any
+# run did not reach its end. Replays are expected where 16 credits are held.
+# Outside CI; make -j6 takes about two minutes.
+LINK_SWEEP_DIR := $(SIM_DIR)/link_sweep
+LINK_SWEEP_RUNS := $(foreach g,16 20 24 32 quick,$(foreach f,full random slow,$(foreach s,1 2 3,sweep_$(g)_$(f)_$(s))))
+link_sweep_args = +feed=$(word 3,$(subst _, ,$(1))) +seed=$(word 4,$(subst _, ,$(1))) \
+  $(if $(filter quick,$(word 2,$(subst _, ,$(1)))),,+credits=held +grant=$(word 2,$(subst _, ,$(1))))
+
+$(LINK_SWEEP_DIR)/%.log: $(CELL_MODEL_DIR)/asap7_R.v FORCE
+	@mkdir -p $(LINK_SWEEP_DIR)
+	@printf '%s\n' $(patsubst rtl/%,$(LINK_FAULT_RTL_DIR)/%,$(RTL)) $(SIM_MACROS) $(CELL_MODEL_DIR)/asap7_R.v \
+	  $(LINK_FAULT_SUPPORT_pair) > $(LINK_SWEEP_DIR)/$*.f
+	@$(call unit_simulation,$(LINK_SWEEP_DIR)/$*.f,tb/link_pair_tb.sv,link_pair_tb,$(call link_sweep_args,$*),$@.run)
+	@mv $@.run $@
+
+.PHONY: fault-sweep-link
+fault-sweep-link: $(addprefix $(LINK_SWEEP_DIR)/,$(addsuffix .log,$(LINK_SWEEP_RUNS)))
+	@unfinished=0; \
+	for run in $(LINK_SWEEP_RUNS); do \
+	  log=$(LINK_SWEEP_DIR)/$$run.log; \
+	  grep -q '^FIGURE give_ups_while_b_arrives' $$log || unfinished=$$((unfinished + 1)); \
+	  printf '%-22s replays %-3s give-ups %-3s while path B arrives %-3s %s\n' $$run \
+	    "$$(sed -n 's/^FIGURE replays //p' $$log)" "$$(sed -n 's/^FIGURE give_ups //p' $$log)" \
+	    "$$(sed -n 's/^FIGURE give_ups_while_b_arrives //p' $$log)" "$$(tail -n 2 $$log | head -n 1)"; \
+	done; \
+	echo "fault-sweep-link: $(words $(LINK_SWEEP_RUNS)) runs, $$unfinished without their figures"; [ $$unfinished -eq 0 ]

@@ -57,8 +57,10 @@ if {!$timing_repair && ![llength $slew_pins]} {
 remove_fillers
 set locked {}
 set masters [dict create]
+set locations [dict create]
 foreach inst [[block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -73,8 +75,48 @@ foreach net [[block] getNets] {
 }
 
 # LONG WIRES OVER THE SLEW LIMIT
+# On the routed top of commit 65367d7 the halfway point of a 172 um wire
+# (333 ps at SS on an M5 run down the channel between partitions 0 and 1)
+# fell in the channel's placement blockage, and the legalizer put the
+# buffer 90.5 um away, which left the slew over the limit and cost the path
+# 169 ps. Where the halfway point lies in a hard placement blockage or a
+# hardened block, the net keeps its driver and load and is routed again at
+# double spacing instead, which takes the coupling off its long run.
+# Elsewhere the cells within slew_window um of each buffer, other than
+# those on a clock net, are free to make room for it, and are locked again
+# before the repairs.
+set slew_window 12
+proc placeable {x y} {
+  set at_x [dbu $x]
+  set at_y [dbu $y]
+  foreach blockage [[block] getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && $at_x >= [$box xMin] && $at_x <= [$box xMax] && $at_y >= [$box yMin] && $at_y <= [$box yMax]} {
+      return 0
+    }
+  }
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$at_x >= [$box xMin] && $at_x <= [$box xMax] && $at_y >= [$box yMin] && $at_y <= [$box yMax]} {
+      return 0
+    }
+  }
+  return 1
+}
+create_ndr -name slew_wire -spacing *2
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 global_route -start_incremental
 set slew_buffers 0
+set slew_targets {}
 foreach pin $slew_pins {
   set slash [string last / $pin]
   set inst [[block] findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -82,17 +124,48 @@ foreach pin $slew_pins {
   set net [$load getNet]
   lassign [inst_center [[driver_of $net] getInst]] from_x from_y
   lassign [iterm_center $load] to_x to_y
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set at_x [expr {($from_x + $to_x) / 2}]
+  set at_y [expr {($from_y + $to_y) / 2}]
+  if {![placeable $at_x $at_y]} {
+    puts [format "ECO: %s keeps its wire of %.1f um, whose halfway point takes no cell, at double spacing" $pin $length]
+    assign_ndr -ndr slew_wire -net [$net getName]
+    odb::dbWire_destroy [$net getWire]
+    continue
+  }
   set buffer_name slew_buffer_$slew_buffers
-  puts [format "ECO: %s gets %s halfway along %.1f um of wire" $pin $buffer_name \
-    [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
+  puts [format "ECO: %s gets %s halfway along %.1f um of wire" $pin $buffer_name $length]
   insert_buffer -net [$net getName] -load_pins [get_pins $pin] -buffer_cell $wire_buffer \
-    -location [list [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}]] \
-    -buffer_name $buffer_name -net_name ${buffer_name}_out
+    -location [list $at_x $at_y] -buffer_name $buffer_name -net_name ${buffer_name}_out
+  # The buffer takes a number after its name: it is found as the load's new driver.
+  lappend slew_targets [list [[[driver_of [$load getNet]] getInst] getName] $at_x $at_y]
   incr slew_buffers
 }
 if {$slew_buffers} {
+  set freed {}
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] ne "LOCKED" || [on_clock_net $inst]} continue
+    lassign [inst_center $inst] x y
+    foreach target $slew_targets {
+      lassign $target name at_x at_y
+      if {abs($x - $at_x) <= $slew_window && abs($y - $at_y) <= $slew_window} {
+        $inst setPlacementStatus PLACED
+        lappend freed $inst
+        break
+      }
+    }
+  }
   join_regions
   detailed_placement
+  foreach inst $freed {
+    $inst setPlacementStatus LOCKED
+  }
+  foreach target $slew_targets {
+    lassign $target name at_x at_y
+    lassign [inst_center [[block] findInst $name]] x y
+    puts [format "ECO: %s stands %.1f um from the halfway point, %d cells freed around the buffers" \
+      $name [expr {abs($x - $at_x) + abs($y - $at_y)}] [llength $freed]]
+  }
 }
 
 # REPAIR
@@ -242,8 +315,8 @@ foreach inst $locked {
 }
 
 # WIRES TO REDO
-# A net whose pins changed, or that touches a cell of a new master or a
-# moved delay cell, loses its wires, and the incremental routes take it
+# A net whose pins changed, or that touches a cell of a new master or one
+# that moved, loses its wires, and the incremental routes take it
 # again. The repairs already take the wires off most of the nets that they
 # change.
 set redo {}
@@ -255,7 +328,7 @@ foreach net [[block] getNets] {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName] ||
-          [dict exists $moved_cells [$inst getName]]} {
+          [dict exists $moved_cells [$inst getName]] || [dict get $locations [$inst getName]] ne [$inst getLocation]} {
         set changed 1
         break
       }

@@ -217,18 +217,24 @@ module port_reset_tb;
     endcase
   endfunction
 
-  task automatic expect_rise(input output_t which, input int after_edge);
-    if (rises[which] != 1 || rise_edge[which] != after_edge) begin
-      fail($sformatf("%s rose %0d times, last after edge %0d; once after edge %0d expected",
-                     output_name(which), rises[which], rise_edge[which], after_edge));
+  // One change of an output, rising or falling, after the given edge and no other.
+  task automatic expect_change(input output_t which, input bit rising, input int after_edge);
+    int count;
+    int last_edge;
+    count = rising ? rises[which] : falls[which];
+    last_edge = rising ? rise_edge[which] : fall_edge[which];
+    if (count != 1 || last_edge != after_edge) begin
+      fail($sformatf("%s %s %0d times, last after edge %0d; once after edge %0d expected",
+                     output_name(which), rising ? "rose" : "fell", count, last_edge, after_edge));
     end
   endtask
 
+  task automatic expect_rise(input output_t which, input int after_edge);
+    expect_change(which, 1'b1, after_edge);
+  endtask
+
   task automatic expect_fall(input output_t which, input int after_edge);
-    if (falls[which] != 1 || fall_edge[which] != after_edge) begin
-      fail($sformatf("%s fell %0d times, last after edge %0d; once after edge %0d expected",
-                     output_name(which), falls[which], fall_edge[which], after_edge));
-    end
+    expect_change(which, 1'b0, after_edge);
   endtask
 
   task automatic expect_steady(input output_t which);

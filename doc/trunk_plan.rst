@@ -508,7 +508,7 @@ correction gate's enable is held by scan_en and has no path.
 Measured
 --------
 
-The routed 2:1 top of commit 55759d5 with the partition of the same build,
+The routed 2:1 top of commit d9c68c2 with the partition of the same build,
 read flat at SS with the 5% derate unless raw (``make
 clock-report-ananke_pcs``):
 
@@ -518,43 +518,44 @@ clock-report-ananke_pcs``):
    * - Figure
      - Measured (ps)
      - Limit (ps)
-   * - ``CORE_CLK`` insertion from the top's pin, worst of 38,986 flops and
+   * - ``CORE_CLK`` insertion from the top's pin, worst of 39,066 flops and
        SRAMs
-     - 544.6 (378.0 at FF)
+     - 544.2 (379.3 at FF)
      - 560
    * - ``CORE_CLK`` skew over the four partitions' registers
-     - 29.5 (28.7 at FF)
+     - 28.6 (30.7 at FF)
      - 100
    * - ``CFG_CLK`` skew over the four partitions' registers
-     - 11.7 (7.6 at FF)
+     - 11.4 (6.8 at FF)
      - 100
    * - ``CORE_CLK`` to ``CFG_CLK`` skew over the four partitions
-     - 35.6
+     - 40.1
      - 100
    * - root gates from the top's pin, raw
-     - 328.3 to 329.4
+     - 329.2 to 331.1
      - 333
    * - retry gates from the top's pin, raw
-     - 352.2 to 369.7
+     - 362.1 to 370.4
      - 385
    * - latest leaf of a root, correction and retry region, raw
-     - 518.7, 502.0 and 469.3
+     - 518.3, 502.8 and 468.3
      - 533
    * - ``RX_LANE_CLK`` insertion from the top's pins, worst lane
-     - 140.8
+     - 138.4
      - 350
    * - ``RX_LANE_CLK`` skew, worst lane
-     - 5.8 (4.0 at FF)
+     - 5.9 (4.0 at FF)
      - 80
    * - mean ``CORE_CLK`` arrival at the registers of both levels
-     - 477.0 (327.7 at FF)
+     - 479.9 (328.6 at FF)
      -
    * - mean ``CORE_CLK`` arrival at the top's 2,072 port registers
-     - 427.5 (299.1 at FF)
+     - 435.2 (304.3 at FF)
      -
 
-Every target is met, with 15.4 ps of room under the insertion cap. The
-figures of the square top follow.
+Every target is met, with 15.8 ps of room under the insertion cap. On the
+layout of commit 55759d5 the insertion was 544.6 ps and the root gates
+328.3 to 329.4 ps. The figures of the square top follow.
 
 The routed top of commit baa9413 (square outline), read flat at SS with
 the 5% derate unless raw. Its tree buffers stand at their loads inside the

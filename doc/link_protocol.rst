@@ -103,8 +103,8 @@ Path A
 Path A is held by stalling the decoder output (``rs_correct``), whose
 codeword buffer of 128 entries (44 to a codeword) held at most 57 entries
 while path A was not held in the slow-feed fault run (``pair_slow``, commit
-65367d7). Path B *has* R_Exp when it owns it or when the
-oldest packet in the bypass buffer is R_Exp.
+65367d7). Path B *has* R_Exp when it owns it or when the oldest packet in
+the bypass buffer is R_Exp.
 
 * A head whose packet the bypass buffer holds whole and good, with only lower
   numbers ahead of it, is dropped at once as stale: that copy goes out
@@ -135,19 +135,18 @@ path B's earlier packets to drain.
 
 In the back-to-back runs of ``make fault-tests-link`` (40% of codewords with
 1 to 7 symbol errors, full, random and slow feeds, crossbars that return
-credits within 3 cycles or hold 20 or 32 while a packet is open) the
-give-up does not act. ``link_pair_tb`` fails any run in which path A gives up
-a head while path B's copy of the same packet is still arriving (forwarded
-cut-through, read behind its writes or written into the buffer); with the
-far end sending each crossbar flit as it came, which the transmitter no
-longer does, the slow feed made two such give-ups. With 16 credits held while
-a packet is open and packets at full rate, the port takes fewer packets than
-the line brings while path A forwards: each of path A's packets leaves at the
-decoder's rate (one entry a cycle, about 32 cycles for 15 flits) and then
-waits for the refill of 16 credits, so the codeword buffer fills and path A
-gives up heads of which it holds the only copy (2 replays in 30 packets,
-``make fault-test-held16``, an open item). The link layer's unit bench
-(``decoder_backlog``) returns credits slowly and prints the largest backlog.
+credits within 3 cycles or hold 20 or 32 while a packet is open) the give-up
+does not act. ``link_pair_tb`` fails any run in which path A gives up a head
+while path B's copy of the same packet is still arriving (forwarded cut-
+through, read behind its writes or written into the buffer). With 16 credits
+held while a packet is open and packets at full rate, the port takes fewer
+packets than the line brings while path A forwards: each of path A's packets
+leaves at the decoder's rate (one entry a cycle, about 32 cycles for 15
+flits) and then waits for the refill of 16 credits, so the codeword buffer
+fills and path A gives up heads of which it holds the only copy (2 replays
+in 30 packets, ``make fault-test-held16``, an open item). The link layer's
+unit bench (``decoder_backlog``) returns credits slowly and prints the
+largest backlog.
 
 Control packets
 ~~~~~~~~~~~~~~~
@@ -500,9 +499,9 @@ the rules above replace them.
 * The INIT rules did not say which path an INIT is taken from, nor what an end
   does with numbered packets before it runs (M4, M5).
 * The decoder's spare of about one codeword does not cover every wait of path
-  A (P8), so path A can give up a packet. The record of whole copies in the
-  bypass buffer (Path A above) came later still, to keep path A from waiting
-  behind them.
+  A (P8), so path A can give up a packet. Path A also waited behind copies
+  that the bypass buffer already held whole; the record of whole copies
+  (Path A above) ends that wait.
 
 What the models leave out
 -------------------------

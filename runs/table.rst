@@ -613,3 +613,69 @@ wires estimated from placement, so they are estimates.
      - 
      - 
      - 
+   * - 2026-12-23 partition on the RTL of commit 65367d7 (whole-copy record), final
+     - 65367d7
+     - rx_port
+     - final
+     - +11.6 (flow)
+     - 0
+     - +8.2 (flow)
+     - 
+     - 
+     - 9,450
+     - 
+   * - 2026-12-23 top on that partition, global route
+     - 65367d7
+     - ananke_pcs
+     - global route
+     - -17.9 (flow)
+     - -49.2
+     - +10.0 (flow)
+     - 
+     - 
+     - 9,248
+     - 
+   * - 2026-12-23 top, ECO with a halfway buffer that the channel's blockage put 90.5 um away: one slew miss (333 ps against 320) and -5.5 ps on its path
+     - 65367d7
+     - ananke_pcs
+     - final
+     - -5.5 (flow)
+     - -5.5
+     - +4.9 (flow)
+     - 
+     - 0 (router)
+     - 9,262
+     - 
+   * - 2026-12-23 top, ECO with that net routed again at double spacing
+     - d9c68c2
+     - ananke_pcs
+     - final
+     - +1.0 (flow), +1.6 (make timing-ananke_pcs, func SS)
+     - 0
+     - +9.2 (make timing-ananke_pcs, shift FF)
+     - 
+     - 0 (router)
+     - 9,267
+     - 
+   * - 2026-12-23 flat timing of both levels
+     - d9c68c2
+     - both
+     - make flat-timing
+     - -3.9 (func SS)
+     - -20.7
+     - -88.8 (shift FF)
+     - 
+     - 
+     - 
+     - 
+   * - 2026-12-23 partition's whole sign-off 10, SIGNOFF PASS, 28 checks
+     - a58ee8c
+     - rx_port
+     - sign-off, lock compared
+     - +12.9 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 
+     - 0 (drc and routing pass)
+     - 9,472
+     - 54.60% (sign-off), 21,555 um2 die

@@ -137,8 +137,8 @@ In the back-to-back runs of ``make fault-tests-link`` (40% of codewords with
 1 to 7 symbol errors, full, random and slow feeds, crossbars that return
 credits within 3 cycles or hold 20 or 32 while a packet is open) the give-up
 does not act. ``link_pair_tb`` fails any run in which path A gives up a head
-while path B's copy of the same packet is still arriving (forwarded cut-
-through, read behind its writes or written into the buffer). With 16 credits
+while path B's copy of the same packet is still arriving (forwarded
+cut-through, read behind its writes or written into the buffer). With 16 credits
 held while a packet is open and packets at full rate, the port takes fewer
 packets than the line brings while path A forwards: each of path A's packets
 leaves at the decoder's rate (one entry a cycle, about 32 cycles for 15

@@ -638,9 +638,10 @@ unit-tests: $(UNIT_LOGS)
 # it changes no output. Each kill has its patch in tests/cases/mutants/ and the
 # run that must pass on the RTL and end in BENCH FAIL on the copy.
 MUTANT_DIR := $(BUILD)/mutants
-MUTANT_KILLS := link_merge_435 port_reset_70 link_merge_360
+MUTANT_KILLS := link_merge_435 port_reset_70 link_merge_360 link_merge_754
 MUTANT_RUN_link_merge_435 := link/all
 MUTANT_RUN_link_merge_360 := link/all
+MUTANT_RUN_link_merge_754 := link/all
 MUTANT_RUN_port_reset_70 := port_reset/all
 
 $(MUTANT_DIR)/%/rtl.f: tests/cases/mutants/%.patch $(UNIT_DIR)/rtl.f

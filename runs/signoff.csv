@@ -17,20 +17,20 @@ ananke_pcs,bench_root_gate_on_pct_port2,100
 ananke_pcs,bench_root_gate_on_pct_port3,100
 ananke_pcs,bench_window_end_ns,10413
 ananke_pcs,bench_window_start_ns,2413
-ananke_pcs,cell_area_um2,9218.06
+ananke_pcs,cell_area_um2,9267.4
 ananke_pcs,core_area_um2,154077
 ananke_pcs,die_area_um2,157697
 ananke_pcs,excepted_endpoints,146
 ananke_pcs,exceptions,12
-ananke_pcs,hold_slack_ns,0.006855
+ananke_pcs,hold_slack_ns,0.007889
 ananke_pcs,max_delays_ns,0.888889
 ananke_pcs,multicycles,3
 ananke_pcs,period_ns,0.888889
-ananke_pcs,power_mw,390.377
-ananke_pcs,setup_slack_ns,0.003714
+ananke_pcs,power_mw,390.795
+ananke_pcs,setup_slack_ns,0.00163
 ananke_pcs,synth_cells,37328
 ananke_pcs,timed_endpoints,42600
-ananke_pcs,wire_length_um,996104
+ananke_pcs,wire_length_um,1.02249e+06
 rx_port,bench_bypass_latency_cycles,17
 rx_port,bench_corr_gate_on_pct_port0,2.71
 rx_port,bench_corr_gate_on_pct_port1,2.71

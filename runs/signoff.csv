@@ -49,16 +49,16 @@ rx_port,bench_root_gate_on_pct_port2,100
 rx_port,bench_root_gate_on_pct_port3,100
 rx_port,bench_window_end_ns,10413
 rx_port,bench_window_start_ns,2413
-rx_port,cell_area_um2,9489.07
+rx_port,cell_area_um2,9472.39
 rx_port,core_area_um2,20295.4
 rx_port,die_area_um2,21555.1
 rx_port,excepted_endpoints,200
 rx_port,exceptions,14
-rx_port,hold_slack_ns,0.006666
+rx_port,hold_slack_ns,0.010319
 rx_port,max_delays_ns,0.888889
 rx_port,period_ns,0.888889
-rx_port,power_mw,79.8948
-rx_port,setup_slack_ns,0.027706
-rx_port,synth_cells,60100
-rx_port,timed_endpoints,35240
-rx_port,wire_length_um,404371
+rx_port,power_mw,80.0744
+rx_port,setup_slack_ns,0.012903
+rx_port,synth_cells,60080
+rx_port,timed_endpoints,35320
+rx_port,wire_length_um,401038

@@ -679,3 +679,25 @@ wires estimated from placement, so they are estimates.
      - 0 (drc and routing pass)
      - 9,472
      - 54.60% (sign-off), 21,555 um2 die
+   * - 2026-12-23 top's whole sign-off 9, SIGNOFF PASS, 29 checks (levels on the partition's run 10)
+     - 2acc35f
+     - ananke_pcs
+     - sign-off, lock compared
+     - +1.6 (sign-off)
+     - 0
+     - +7.9 (sign-off, shift FF)
+     - 
+     - 0 (drc and routing pass)
+     - 9,267
+     - 69.4% (sign-off), 157,697 um2 die
+   * - 2026-12-23 partition's whole sign-off 11, a repeat of run 10 on the same content, SIGNOFF PASS, 28 checks
+     - 87a0fd5
+     - rx_port
+     - sign-off, lock compared
+     - +12.9 (sign-off)
+     - 0
+     - +10.3 (sign-off, shift FF)
+     - 
+     - 0 (drc and routing pass)
+     - 9,472
+     - 54.60% (sign-off), 21,555 um2 die

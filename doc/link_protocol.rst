@@ -13,7 +13,7 @@ the expected number. This document gives the rules that the RTL and the
 testbench are built from. The flit layout, registers and ports are in the
 interface specification.
 
-We checked the rules with two Murphi models before the RTL was written. The
+The rules were checked with two Murphi models before the RTL was written. The
 last sections list what they found, the rule each finding produced, what the
 models leave out and the bench runs that repeat each finding.
 

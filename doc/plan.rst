@@ -42,7 +42,7 @@ Levels and sizes
 
 The decoder width ``DEC_SYMBOLS`` (symbols a cycle in the syndrome and
 Chien/Forney units, 11 to 16) is the only sizing parameter. The codeword buffer
-holds 12 symbols an entry whatever ``DEC_SYMBOLS`` is. We set it to 12 after the
+holds 12 symbols an entry whatever ``DEC_SYMBOLS`` is. It was set to 12 after the
 first synthesis. The decoder alone came to 28,250 cells at 12 and 33,654 at
 16, and every value other than 12 adds a regrouping buffer in front of the
 syndrome, so no value brings the partition nearer the first estimate.

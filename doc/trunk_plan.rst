@@ -43,7 +43,7 @@ top (``flow/ananke_pcs/trunk.tcl`` prints them) on the 2:1 outline.
 * Every path from the root crosses the same five stages (root, stem repeater,
   centre, pair node, tap) and the same wire lengths from the centre on, so
   the taps differ only by their load.
-* The trunk buffers are ``BUFx12f`` in SLVT, the fastest choice we measured
+* The trunk buffers are ``BUFx12f`` in SLVT, the fastest choice measured
   at placement: 295 ps to the pin, against 303 with ``BUFx16f``, 325 with
   ``BUFx24``, 320 with ``BUFx16f`` repeaters 100 um apart and 344 with clock
   inverters in their place (derated, on earlier placements of the same

@@ -28,8 +28,8 @@ rate.
 
 With the transmitter of before commit 7ed4dd6 (each crossbar flit sent as
 it came), the slow-feed run made two give-ups while path B's copy was still
-arriving (T-Seq 0 and 18) and failed on the new count, as the issue
-described.
+arriving (T-Seq 0 and 18) and failed on the new count, as well as on its
+2 replays.
 
 The change
 ----------

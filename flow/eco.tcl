@@ -57,10 +57,8 @@ if {!$timing_repair && ![llength $slew_pins]} {
 remove_fillers
 set locked {}
 set masters [dict create]
-set locations [dict create]
 foreach inst [[block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set locations [$inst getName] [$inst getLocation]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -82,10 +80,6 @@ foreach net [[block] getNets] {
 # 169 ps. Where the halfway point lies in a hard placement blockage or a
 # hardened block, the net keeps its driver and load and is routed again at
 # double spacing instead, which takes the coupling off its long run.
-# Elsewhere the cells within slew_window um of each buffer, other than
-# those on a clock net, are free to make room for it, and are locked again
-# before the repairs.
-set slew_window 12
 proc placeable {x y} {
   set at_x [dbu $x]
   set at_y [dbu $y]
@@ -105,18 +99,8 @@ proc placeable {x y} {
   return 1
 }
 create_ndr -name slew_wire -spacing *2
-proc on_clock_net {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
 global_route -start_incremental
 set slew_buffers 0
-set slew_targets {}
 foreach pin $slew_pins {
   set slash [string last / $pin]
   set inst [[block] findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -137,35 +121,11 @@ foreach pin $slew_pins {
   puts [format "ECO: %s gets %s halfway along %.1f um of wire" $pin $buffer_name $length]
   insert_buffer -net [$net getName] -load_pins [get_pins $pin] -buffer_cell $wire_buffer \
     -location [list $at_x $at_y] -buffer_name $buffer_name -net_name ${buffer_name}_out
-  # The buffer takes a number after its name: it is found as the load's new driver.
-  lappend slew_targets [list [[[driver_of [$load getNet]] getInst] getName] $at_x $at_y]
   incr slew_buffers
 }
 if {$slew_buffers} {
-  set freed {}
-  foreach inst $locked {
-    if {[$inst getPlacementStatus] ne "LOCKED" || [on_clock_net $inst]} continue
-    lassign [inst_center $inst] x y
-    foreach target $slew_targets {
-      lassign $target name at_x at_y
-      if {abs($x - $at_x) <= $slew_window && abs($y - $at_y) <= $slew_window} {
-        $inst setPlacementStatus PLACED
-        lappend freed $inst
-        break
-      }
-    }
-  }
   join_regions
   detailed_placement
-  foreach inst $freed {
-    $inst setPlacementStatus LOCKED
-  }
-  foreach target $slew_targets {
-    lassign $target name at_x at_y
-    lassign [inst_center [[block] findInst $name]] x y
-    puts [format "ECO: %s stands %.1f um from the halfway point, %d cells freed around the buffers" \
-      $name [expr {abs($x - $at_x) + abs($y - $at_y)}] [llength $freed]]
-  }
 }
 
 # REPAIR
@@ -315,8 +275,8 @@ foreach inst $locked {
 }
 
 # WIRES TO REDO
-# A net whose pins changed, or that touches a cell of a new master or one
-# that moved, loses its wires, and the incremental routes take it
+# A net whose pins changed, or that touches a cell of a new master or a
+# moved delay cell, loses its wires, and the incremental routes take it
 # again. The repairs already take the wires off most of the nets that they
 # change.
 set redo {}
@@ -328,7 +288,7 @@ foreach net [[block] getNets] {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName] ||
-          [dict exists $moved_cells [$inst getName]] || [dict get $locations [$inst getName]] ne [$inst getLocation]} {
+          [dict exists $moved_cells [$inst getName]]} {
         set changed 1
         break
       }

@@ -274,8 +274,8 @@ first word released at most 8.5 lane cycles after the latest lane's marker
 is written (nine core cycles through the pointer synchronizer, the read and
 the alignment, then two lane cycles through the release pointer's
 synchronizer). The lane clocks' phase adds up to one word, so 32 less 9.5
-leaves 22.5 words. A larger skew overflows that FIFO as the port aligns,
-which FIFO_OVERFLOWS counts, and the port loses its alignment at once.
+leaves 22.5 words. A larger skew can overflow that FIFO as the port aligns;
+FIFO_OVERFLOWS counts it and the port loses its alignment at once.
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +547,8 @@ Partition registers
    * - 0x0E
      - STALE_DISCARDS
      - counter
-     - copies discarded behind R_Exp
+     - copies discarded behind R_Exp, and path A copies of packets that the
+       bypass buffer holds whole
    * - 0x0F
      - BYPASS_DROPS
      - counter

@@ -118,9 +118,10 @@ the bypass buffer is R_Exp.
 * A head with T-Seq = R_Exp that was waiting only for credits, with no
   earlier path B copy of R_Exp, is not overtaken by a path B copy that arrives
   later. The later copy is buffered and then dropped as stale.
-* A head ahead of R_Exp waits while path B has R_Exp. When path B does not,
-  packet R_Exp was lost on both paths: path A's packet is dropped and the
-  bypass buffer emptied, so that the replay is accepted.
+* A head ahead of R_Exp that the first rule does not drop waits while path B
+  has R_Exp. When path B does not, packet R_Exp was lost on both paths: path
+  A's packet is dropped and the bypass buffer emptied, so that the replay is
+  accepted.
 * A head still waiting when the decoder's codeword buffer is all but full is
   dropped (the give-up). The sender's replay brings the packet again.
 
@@ -499,9 +500,7 @@ the rules above replace them.
 * The INIT rules did not say which path an INIT is taken from, nor what an end
   does with numbered packets before it runs (M4, M5).
 * The decoder's spare of about one codeword does not cover every wait of path
-  A (P8), so path A can give up a packet. Path A also waited behind copies
-  that the bypass buffer already held whole; the record of whole copies
-  (Path A above) ends that wait.
+  A (P8), so path A can give up a packet.
 
 What the models leave out
 -------------------------
@@ -606,9 +605,7 @@ below are to be written from this specification.
      - M11
    * - ``merge_tail_head``
      - A good tail from path B, forwarded cut-through, and path A's head of the
-       same packet in the same cycle: the packet is delivered once. (A head
-       no longer waits for the bypass buffer's tail of a packet that the
-       buffer took whole.)
+       same packet in the same cycle: the packet is delivered once.
      - P1
    * - ``credits_hold_open``
      - The crossbar model holds credits while a packet is open and grants

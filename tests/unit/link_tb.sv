@@ -1275,8 +1275,8 @@ module link_tb;
   // P1: path A runs 8 slots behind path B, so each of path A's heads waits at the front while
   // path B forwards the same packet cut-through, and is decided in the cycle after path B's good
   // tail. Fails with path A's T-Seq compared against R_Exp one cycle late, as a compare in
-  // link_check would: packet 0 goes out twice. A head no longer waits for the bypass buffer's
-  // tail of a packet that the buffer took whole, since it is dropped when that copy commits.
+  // link_check would: packet 0 goes out twice. A head of a packet that the bypass buffer took
+  // whole is dropped once that copy commits, so the case comes only from a cut-through tail.
   bit tail_meets_head;
 
   always @(posedge clk) begin

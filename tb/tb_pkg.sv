@@ -377,6 +377,15 @@ package tb_pkg;
     bit  rx_hold_open;                       // return a packet's credits only after its tail
     int  rx_return_period;
     int  rx_return_delay;                    // cycles from a flit to the return of its credit, 0 for at once
+    int  rx_return_min;                      // random return delay range, used when rx_return_max is above 0
+    int  rx_return_max;
+    int  rx_stall_chance;                    // return stalls started per 10,000 cycles
+    int  rx_stall_min;
+    int  rx_stall_max;
+    int  rx_stall_request;                   // cycles of a return stall to start at once
+    int  rx_stalls;
+    longint rx_stall_cycles;
+    longint rx_seed;
     int  rx_release_wait;                    // cycles from the end of a quiesce to the first grant, -1 for grant_delay
     bit  rx_quiet_check;                     // a flit while the port is quiesced is an error
     int  rx_head_credits_min;                // fewest credits held at a head since the bench cleared it
@@ -418,6 +427,9 @@ package tb_pkg;
   } xbar_state_t;
 
   xbar_state_t xbar[PORTS];
+
+  // most codeword buffer entries in use, by port, -1 while no probe is bound
+  int buffer_peak[PORTS];
 
   // REFERENCE VECTORS
   localparam int VECTOR_WORDS = 8192;
@@ -462,6 +474,7 @@ package tb_pkg;
       xbar[p].tx_flit_gap = 2;
       xbar[p].tx_pause_at_flit = -1;
       xbar[p].tx_last_head_cycle = -1;
+      buffer_peak[p] = -1;
     end
   endfunction
 

@@ -18,8 +18,10 @@ module xbar_model #(
   int          rx_grant_left;
   int          rx_return_owed;
   int          rx_held;                      // credits kept back while a packet is open
-  longint      rx_return_due[$];             // cycles at which delayed returns fall due, in order
+  longint      rx_return_due[$];             // cycles at which delayed returns fall due
   int          rx_return_timer;
+  int          rx_stall_left;
+  longint      rx_draws;
   int          rx_wait;
   bit          rx_was_reset;
   logic [255:0] rx_flits[16];
@@ -48,6 +50,18 @@ module xbar_model #(
     $display("ERROR port %0d crossbar @%0d: %s", PORT, core_cycle, message);
   endfunction
 
+  // A value from low to high, drawn from the port's seed.
+  function automatic int rx_draw(int low, int high);
+    logic [63:0] value;
+    rx_draws++;
+    value = mix64(mix64(64'(xbar[PORT].rx_seed)) ^ 64'(rx_draws));
+    return low + int'(value[47:16] % (high - low + 1));
+  endfunction
+
+  function automatic void return_later(int credits);
+    repeat (credits) rx_return_due.push_back(core_cycle + rx_draw(xbar[PORT].rx_return_min, xbar[PORT].rx_return_max));
+  endfunction
+
   // RECEIVE CHECKS
   // A forwarded copy may carry damage until its tail: it is checked on the fly
   // for form only, and in full when it ends without the error flag.
@@ -69,7 +83,8 @@ module xbar_model #(
     int length;
     int index;
     longint latency;
-    rx_return_owed += rx_held;
+    if (xbar[PORT].rx_return_max > 0) return_later(rx_held);
+    else rx_return_owed += rx_held;
     rx_held = 0;
     xbar[PORT].rx_in_packet = 1'b0;
     head = rx_flits[0];
@@ -145,6 +160,7 @@ module xbar_model #(
     end
     xbar[PORT].rx_credits_out--;
     if (xbar[PORT].rx_hold_open) rx_held++;
+    else if (xbar[PORT].rx_return_max > 0) return_later(1);
     else if (xbar[PORT].rx_return_delay > 0) rx_return_due.push_back(core_cycle + xbar[PORT].rx_return_delay);
     else rx_return_owed++;
     xbar[PORT].flits++;
@@ -287,6 +303,7 @@ module xbar_model #(
   always @(negedge core_clk) begin
     logic pulse;
     logic send;
+    bit stalled;
     logic [255:0] flit;
     pulse = 1'b0;
     send = 1'b0;
@@ -307,6 +324,7 @@ module xbar_model #(
       rx_return_owed = 0;
       rx_return_due.delete();
       rx_held = 0;
+      rx_stall_left = 0;
       rx_grant_left = xbar[PORT].rx_grant;
       // After a quiesce alone the crossbar may grant as soon as it is released.
       rx_wait = core_rst_n && xbar[PORT].rx_release_wait >= 0 ? xbar[PORT].rx_release_wait : grant_delay;
@@ -320,9 +338,25 @@ module xbar_model #(
       // receive
       if (rx_valid) take_flit(rx_flit, rx_error);
       else if (rx_error) fail("xbar_rx_error without a flit");
-      while (rx_return_due.size() > 0 && rx_return_due[0] <= core_cycle) begin
-        void'(rx_return_due.pop_front());
-        rx_return_owed++;
+      for (int i = rx_return_due.size() - 1; i >= 0; i--)
+        if (rx_return_due[i] <= core_cycle) begin
+          rx_return_due.delete(i);
+          rx_return_owed++;
+        end
+
+      // return stalls
+      if (xbar[PORT].rx_stall_request > 0) begin
+        if (xbar[PORT].rx_stall_request > rx_stall_left) rx_stall_left = xbar[PORT].rx_stall_request;
+        xbar[PORT].rx_stalls++;
+      end else if (rx_stall_left == 0 && xbar[PORT].rx_stall_chance > 0 && rx_draw(0, 9999) < xbar[PORT].rx_stall_chance) begin
+        rx_stall_left = rx_draw(xbar[PORT].rx_stall_min, xbar[PORT].rx_stall_max);
+        xbar[PORT].rx_stalls++;
+      end
+      xbar[PORT].rx_stall_request = 0;
+      stalled = rx_stall_left > 0;
+      if (stalled) begin
+        rx_stall_left--;
+        xbar[PORT].rx_stall_cycles++;
       end
 
       if (rx_wait > 0) begin
@@ -330,7 +364,7 @@ module xbar_model #(
       end else if (rx_grant_left > 0) begin
         rx_grant_left--;
         pulse = 1'b1;
-      end else if (xbar[PORT].rx_return_enable && rx_return_owed > 0) begin
+      end else if (xbar[PORT].rx_return_enable && !stalled && rx_return_owed > 0) begin
         if (rx_return_timer > 0) rx_return_timer--;
         if (rx_return_timer == 0) begin
           rx_return_owed--;
@@ -386,6 +420,8 @@ module xbar_model #(
     vector_good = 1'b0;
     vector_closing = 1'b0;
     rx_return_timer = 0;
+    rx_stall_left = 0;
+    rx_draws = 0;
     last_good_index = -1;
     resync = 1'b0;
     tx_tag = stream_tag(1, PORT, 0);

@@ -2110,6 +2110,203 @@ module tb;
     $display("%0d of %0d trials failed", fault_failed_trials, RESTART_ROUNDS * PORTS);
   endtask
 
+  // FAULT 3: the crossbar holds back its credit returns while the peer sends
+  // packets back to back at the line rate, and the codeword buffer must never
+  // drop a codeword. Each port runs one trial kind (+trialN=KIND):
+  //   stall   16 to 24 credits, each returned 1 to 20 cycles after its flit,
+  //           and at a chance of 0.2% a cycle no return for 100 to 1,500 cycles
+  //   tail    the same, with a packet's credits returned only after its tail
+  //   clear   16 to 24 credits returned 1 to 20 cycles after each flit, and no
+  //           return for 50 to 400 cycles while the port's counters are cleared
+  //   errors  stall, with 1 to 7 symbol errors in one codeword of every 1 to 4
+  //   steady  16 credits, each returned 3 to 12 cycles after its flit
+  // The grant, and whether every packet is 15 flits long, are drawn from +seed.
+  localparam int BACKPRESSURE_CLEARED[7] = '{P_CW_CORRECTED, P_CW_UNCORRECTABLE, P_SYMBOLS_CORRECTED, P_CW_DROPPED,
+                                             P_LOST_BLOCKS_A, P_CRCH_ERRORS_A, P_CRCP_ERRORS_A};
+
+  string  backpressure_kind[PORTS];
+  int     backpressure_seed = 1;
+  bit     backpressure_stop;
+  int     backpressure_helpers_done;
+  int     cleared_sum[PORTS][7];             // counts read just before each clear
+  int     clears_done;
+
+  function automatic int seed_draw(int port, int draw, int low, int high);
+    logic [63:0] value;
+    value = mix64({32'(backpressure_seed), 16'(port), 16'(draw)} ^ 64'hBACC_0000_0000_0000);
+    return low + int'(value[47:16] % (high - low + 1));
+  endfunction
+
+  // Correctable codewords on a port, one queued at a time.
+  task automatic error_source(int port);
+    int draw;
+    draw = 0;
+    while (!backpressure_stop) begin
+      if (error_symbols[port].size() == 0) begin
+        codeword_errors(port, codeword_now(port) + seed_draw(port, 100 + draw, 1, 4), seed_draw(port, 101 + draw, 1, 7));
+        draw += 2;
+      end
+      cycles(16);
+    end
+    while (error_symbols[port].size() != 0) cycles(16);
+    backpressure_helpers_done++;
+  endtask
+
+  // Stalls the returns of every clear port, then reads and clears its counters.
+  // An event between a counter's read and its clear (about 12 cycles) is lost.
+  // Only counters that stay at 0 on a clean line are cleared, so the gap can
+  // hide a fault but never fail a good design.
+  task automatic clear_source();
+    int draw;
+    int value;
+    draw = 0;
+    while (!backpressure_stop) begin
+      cycles(seed_draw(PORTS, draw, 300, 1500));
+      draw++;
+      if (backpressure_stop) break;
+      for (int p = 0; p < PORTS; p++)
+        if (backpressure_kind[p] == "clear") xbar[p].rx_stall_request = seed_draw(p, 5000 + draw, 50, 400);
+      for (int p = 0; p < PORTS; p++) begin
+        if (backpressure_kind[p] != "clear") continue;
+        foreach (BACKPRESSURE_CLEARED[w]) begin
+          port_read(p, BACKPRESSURE_CLEARED[w], value);
+          cleared_sum[p][w] += value;
+          reg_write(port_reg(p, BACKPRESSURE_CLEARED[w]), 32'h0);
+        end
+      end
+      clears_done++;
+    end
+    backpressure_helpers_done++;
+  endtask
+
+  task automatic run_backpressure();
+    int packets;
+    int deliver_bound;
+    int helpers;
+    int dropped;
+    int crch_a;
+    int errors_before;
+    bit ok;
+    longint start;
+    bit done;
+
+    packets = 300;
+    deliver_bound = 250000;
+    watchdog_cycles = 300000;
+    void'($value$plusargs("seed=%d", backpressure_seed));
+    void'($value$plusargs("packets=%d", packets));
+    void'($value$plusargs("deliver_bound=%d", deliver_bound));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+
+    // trial settings
+    for (int p = 0; p < PORTS; p++) begin
+      backpressure_kind[p] = "stall";
+      void'($value$plusargs($sformatf("trial%0d=%%s", p), backpressure_kind[p]));
+      xbar[p].rx_seed = longint'(mix64({32'(backpressure_seed), 32'(p)}));
+      xbar[p].rx_grant = seed_draw(p, 0, 16, 24);
+      xbar[p].rx_return_min = 1;
+      xbar[p].rx_return_max = 20;
+      xbar[p].rx_stall_chance = 20;
+      xbar[p].rx_stall_min = 100;
+      xbar[p].rx_stall_max = 1500;
+      peer[p].length_fixed = seed_draw(p, 1, 0, 1) == 1 ? 15 : 0;
+      peer[p].replay_timeout = 1024;
+      case (backpressure_kind[p])
+        "stall", "errors": ;
+        "tail": xbar[p].rx_hold_open = 1'b1;
+        "clear": xbar[p].rx_stall_chance = 0;
+        "steady": begin
+          xbar[p].rx_grant = 16;
+          xbar[p].rx_return_min = 3;
+          xbar[p].rx_return_max = 12;
+          xbar[p].rx_stall_chance = 0;
+        end
+        default: fail($sformatf("port %0d: unknown trial kind %s", p, backpressure_kind[p]));
+      endcase
+      $display("port %0d trial %s: seed %0d, %0d credits returned %0d to %0d cycles after each %s, stall chance %0d in 10,000 (%0d to %0d cycles), %0d packets of %s",
+               p, backpressure_kind[p], backpressure_seed, xbar[p].rx_grant, xbar[p].rx_return_min,
+               xbar[p].rx_return_max, xbar[p].rx_hold_open ? "tail" : "flit", xbar[p].rx_stall_chance,
+               xbar[p].rx_stall_min, xbar[p].rx_stall_max, packets,
+               peer[p].length_fixed == 15 ? "15 flits" : "3 to 15 flits");
+    end
+
+    bring_up();
+
+    // traffic with its error and clear sources
+    backpressure_stop = 1'b0;
+    backpressure_helpers_done = 0;
+    helpers = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].packets_to_send = packets;
+      peer[p].traffic_enable = 1'b1;
+      if (backpressure_kind[p] == "errors") begin
+        helpers++;
+        fork
+          automatic int port = p;
+          error_source(port);
+        join_none
+      end
+    end
+    foreach (backpressure_kind[p])
+      if (backpressure_kind[p] == "clear") begin
+        helpers++;
+        fork
+          clear_source();
+        join_none
+        break;
+      end
+
+    start = core_cycle;
+    do begin
+      cycles(64);
+      done = 1'b1;
+      for (int p = 0; p < PORTS; p++) if (!port_delivered(p)) done = 1'b0;
+    end while (!done && core_cycle < start + deliver_bound);
+    $display("@%0d: traffic ended after %0d cycles", core_cycle, core_cycle - start);
+    backpressure_stop = 1'b1;
+    wait (backpressure_helpers_done == helpers);
+    for (int p = 0; p < PORTS; p++) xbar[p].rx_stall_chance = 0;
+    cycles(400);
+
+    // results
+    for (int p = 0; p < PORTS; p++) begin
+      errors_before = errors;
+      ok = 1'b1;
+      port_report(p, $sformatf("%s trial", backpressure_kind[p]));
+      if (!port_delivered(p)) begin
+        fail($sformatf("port %0d: crossbar took %0d good packets of %0d in %0d cycles", p, xbar[p].good_packets,
+                       packets, deliver_bound));
+        ok = 1'b0;
+      end
+      port_read(p, P_CW_DROPPED, dropped);
+      port_read(p, P_CRCH_ERRORS_A, crch_a);
+      if (backpressure_kind[p] == "clear") begin
+        $display("port %0d: %0d clears, counts read before them %p", p, clears_done, cleared_sum[p]);
+        foreach (BACKPRESSURE_CLEARED[w]) begin
+          if (BACKPRESSURE_CLEARED[w] == P_CW_DROPPED) dropped += cleared_sum[p][w];
+          if (BACKPRESSURE_CLEARED[w] == P_CRCH_ERRORS_A) crch_a += cleared_sum[p][w];
+          if (cleared_sum[p][w] != 0)
+            fail($sformatf("port %0d %s read %0d in total before its clears, expected 0", p,
+                           port_reg_name(BACKPRESSURE_CLEARED[w]), cleared_sum[p][w]));
+        end
+        // what the last clear left
+        foreach (BACKPRESSURE_CLEARED[w]) port_expect(p, BACKPRESSURE_CLEARED[w], 0);
+        check_counters(p, 1'b0, 1'b0);
+      end else begin
+        check_counters(p);
+      end
+      if (buffer_peak[p] < 0) fail($sformatf("port %0d: no codeword buffer probe bound", p));
+      $display("FIGURE cw_dropped_port%0d %0d", p, dropped);
+      $display("FIGURE crch_errors_a_port%0d %0d", p, crch_a);
+      $display("FIGURE replays_port%0d %0d", p, peer[p].replays_started);
+      $display("FIGURE buffer_peak_entries_port%0d %0d", p, buffer_peak[p]);
+      $display("port %0d: %0d stalls, %0d stalled cycles, %0d corrected codewords sent, CW_DROPPED %0d", p,
+               xbar[p].rx_stalls, xbar[p].rx_stall_cycles, peer[p].injected_codewords_corrected, dropped);
+      if (errors > errors_before || port_errors(p) > 0) ok = 1'b0;
+      $display("TRIAL %s: port %0d %s seed %0d", ok ? "PASS" : "FAIL", p, backpressure_kind[p], backpressure_seed);
+    end
+  endtask
+
   // REFERENCE VECTORS
   logic [31:0]  file_words[VECTOR_WORDS];
   logic [327:0] file_lines[VECTOR_LINES];
@@ -2230,6 +2427,7 @@ module tb;
       "reenable_hold": run_reenable_hold();
       "restart_enable": run_restart_enable();
       "restart_reset": run_restart_reset();
+      "backpressure": run_backpressure();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -521,7 +521,7 @@ bench-partial: $(CELL_MODELS)
 	  tail -1 $(PARTIAL_DIR)/partial.log | grep -q '^BENCH PASS'
 
 # FAULT TESTS
-# Top bench runs outside the sign-off's list for two faults. grant_N: the
+# Top bench runs outside the sign-off's list for three faults. grant_N: the
 # crossbar grants N credits (16 to 255) and the peer sends 20 packets, then
 # the crossbar returns none while the grant must carry 15-flit packets.
 # reenable and reenable_hold: a running port disabled and enabled again
@@ -530,6 +530,12 @@ bench-partial: $(CELL_MODELS)
 # cycles later. restart_enable and restart_reset: a port
 # disabled at several distances after an enable or a core reset, within its
 # start reset and after it, and enabled at several distances after that.
+# backpressure_KIND_SEED: the peer sends 300 packets back to back on every
+# port while the crossbar holds back its credit returns (KIND, described in
+# the testbench, with grants and packet lengths drawn from SEED). No port may
+# drop a codeword, count a CRC-H error on path A of a clean line or miss a
+# corrected codeword, and a probe bound into the decoder prints the largest
+# codeword buffer fill of each port.
 # The crossbar model checks that every head leaves with 16 credits granted
 # since the last enable, and every packet must be forwarded. A run passes
 # when the simulator exits with 0 and the log's last line is BENCH PASS, and
@@ -545,6 +551,11 @@ FAULT_ARGS_reenable := +test=reenable
 FAULT_ARGS_reenable_hold := +test=reenable_hold
 FAULT_ARGS_restart_enable := +test=restart_enable
 FAULT_ARGS_restart_reset := +test=restart_reset
+BACKPRESSURE_RUNS := stall_1 stall_3 tail_3 clear_3 errors_2 errors_3 steady_2 steady_3
+FAULT_RUNS += $(addprefix backpressure_,$(BACKPRESSURE_RUNS))
+backpressure_args = +test=backpressure +seed=$(word 2,$(subst _, ,$(1))) \
+  $(foreach port,0 1 2 3,+trial$(port)=$(word 1,$(subst _, ,$(1))))
+$(foreach run,$(BACKPRESSURE_RUNS),$(eval FAULT_ARGS_backpressure_$(run) := $(call backpressure_args,$(run))))
 
 # $(call fault_passed,RUN)
 fault_passed = [ "$$(cat $(FAULT_DIR)/$(1).exit)" = 0 ] && [ "$$(tail -n 1 $(FAULT_DIR)/$(1).log)" = "BENCH PASS" ]
@@ -553,7 +564,7 @@ $(FAULT_DIR)/files.f: $(CELL_MODELS) FORCE
 	@mkdir -p $(FAULT_DIR)
 	@{ printf '%s\n' $(SIM_MACROS) $(CELL_MODELS); \
 	  $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' design.json \
-	    | sed 's#^rtl/#$(FAULT_RTL_DIR)/#'; } > $@.new
+	    | sed 's#^rtl/#$(FAULT_RTL_DIR)/#'; echo tb/buffer_probe.sv; } > $@.new
 	@for file in $$(grep '^$(FAULT_RTL_DIR)/' $@.new); do test -f $$file || { echo "$$file: missing"; exit 1; }; done
 	@mv $@.new $@
 

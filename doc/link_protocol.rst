@@ -125,9 +125,37 @@ the bypass buffer is R_Exp.
 * A head still waiting when the decoder's codeword buffer is all but full is
   dropped (the give-up). The sender's replay brings the packet again.
 
-The give-up acts on a flag that ``rs_correct`` registers when 6 or fewer of
-its 128 entries are free, which leaves room for what the line writes until
-the decoder runs again. Since the far end sends a packet only once it is
+The give-up acts on a flag that ``rs_correct`` registers when 17 or fewer of
+its 128 entries are free. A head that is not decided in a cycle in which the
+flag shows is dropped in that cycle, whatever it waits for, and a head that
+comes while the flag shows is dropped as it comes. Path A then holds the
+decoder only until its front and skid entries have left. The line writes at
+most one entry a cycle, and the 17 entries hold what it writes until the
+reads run again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Entries
+   * - The flag's register
+     - 1
+   * - Path A's front and three skid entries leave, one a cycle, or two for
+       an entry that carries a loss marker with its flit
+     - 8
+   * - The stall register
+     - 1
+   * - The error list of an errored codeword next in line starts
+     - 6
+   * - The write in the cycle that the reads resume
+     - 1
+
+The models give up in the cycle that the spare fills, so this margin covers
+what they leave out. The ``backpressure`` runs of ``make fault-tests``
+check it against crossbars that hold back their credit returns for up to
+1,500 cycles.
+
+Since the far end sends a packet only once it is
 whole, path B's copy of a packet lasts at most 15 blocks (43 cycles) and has
 ended, whole or failed, before path A's head of it has waited long. A head
 then waits on a copy that may still fail only for that long; behind whole

@@ -582,8 +582,13 @@ module link_merge
           // R_Exp is lost on both paths, so drop this copy and the buffer and let the sender replay.
           a_flit_done = 1'b1;
           flush = 1'b1;
-        end else if (a_quiet && decoder_full) begin
-          // The decoder cannot hold the line back any longer, and a replay brings the packet again.
+        end
+
+        // GIVE-UP
+        // A head left undecided while the decoder's buffer is all but full is dropped in that
+        // same cycle, whatever it waits for, and a replay brings the packet again. The margin
+        // of the flag in rs_correct counts on no further wait.
+        if (decoder_full && !a_flit_done) begin
           a_flit_done = 1'b1;
           give_up = 1'b1;
         end

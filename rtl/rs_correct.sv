@@ -47,7 +47,7 @@ module rs_correct
   localparam int LAST_MESSAGE_GROUP = (RS_K - 1) / BUF_SYMBOLS;
   localparam int QUEUE = 4;                           // codewords held at most: three
   localparam int ENTRIES = 128;
-  localparam int BACKLOG_MARGIN = 6;                  // entries the line writes while a give-up takes effect
+  localparam int BACKLOG_MARGIN = 17;                 // entries the line writes while a give-up takes effect
 
   // WRITE SIDE
   logic [7:0] write_pointer;                          // next free entry, with a wrap bit
@@ -268,9 +268,13 @@ module rs_correct
   end
 
   // BACKLOG
-  // Entries written and not yet read. Path A gives up a waiting head when the
-  // line has filled the buffer to within BACKLOG_MARGIN entries, which covers
-  // the cycles from this register to the decoder running again.
+  // Path A gives up a waiting head in the first cycle that this flag shows.
+  // The margin holds what the line writes, one entry a cycle at most, until
+  // the reads run again: a cycle for this register, eight for path A's front
+  // and three skid entries to leave (two for one that carries a loss marker),
+  // a cycle for the stall register, and six while the error list of the
+  // errored codeword next in line starts. One more entry keeps the write in
+  // the cycle that the reads resume.
   logic [7:0] used_entries;
 
   assign used_entries = write_pointer - read_pointer;

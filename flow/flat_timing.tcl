@@ -20,7 +20,7 @@ proc pin_names {pins} {
 }
 if {$flat_mode eq "shift"} {
   foreach {line instance} $block_instances {
-    set scan_pins [pin_names [get_fanout -from [get_pins $instance/scan_clk] -flat -levels 8 -trace_arcs all]]
+    set scan_pins [pin_names [get_fanout -from [get_pins $instance/scan_clk] -flat -levels 16 -trace_arcs all]]
     foreach port {core_clk cfg_clk} {
       set func_pins [pin_names [get_fanout -from [get_pins $instance/$port] -flat -levels 4 -trace_arcs all]]
       set muxes {}

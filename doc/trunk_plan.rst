@@ -508,54 +508,76 @@ correction gate's enable is held by scan_en and has no path.
 Measured
 --------
 
-The routed 2:1 top of commit d9c68c2 with the partition of the same build,
-read flat at SS with the 5% derate unless raw (``make
-clock-report-ananke_pcs``):
+The routed 2:1 top with the partition of the same build, read flat at SS
+with the 5% derate unless raw (``make clock-report-ananke_pcs``), on the
+layouts of commit 8052df6 and of commit d9c68c2:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Measured (ps)
+     - 8052df6 (ps)
+     - d9c68c2 (ps)
      - Limit (ps)
    * - ``CORE_CLK`` insertion from the top's pin, worst of 39,066 flops and
        SRAMs
+     - **571.6** (404.0 at FF)
      - 544.2 (379.3 at FF)
      - 560
    * - ``CORE_CLK`` skew over the four partitions' registers
+     - 46.7 (49.3 at FF)
      - 28.6 (30.7 at FF)
      - 100
    * - ``CFG_CLK`` skew over the four partitions' registers
+     - 15.7 (11.2 at FF)
      - 11.4 (6.8 at FF)
      - 100
    * - ``CORE_CLK`` to ``CFG_CLK`` skew over the four partitions
+     - 34.8
      - 40.1
      - 100
    * - root gates from the top's pin, raw
+     - 327.0 to **333.2**
      - 329.2 to 331.1
      - 333
+   * - root gate to its latest leaf, raw
+     - **211.2**
+     - 187.1
+     - 200
    * - retry gates from the top's pin, raw
+     - 362.0 to **402.2**
      - 362.1 to 370.4
      - 385
    * - latest leaf of a root, correction and retry region, raw
+     - **544.4**, 516.8 and 503.6
      - 518.3, 502.8 and 468.3
      - 533
    * - ``RX_LANE_CLK`` insertion from the top's pins, worst lane
+     - 140.8
      - 138.4
      - 350
    * - ``RX_LANE_CLK`` skew, worst lane
+     - 5.6 (3.6 at FF)
      - 5.9 (4.0 at FF)
      - 80
    * - mean ``CORE_CLK`` arrival at the registers of both levels
+     - 493.4 (339.2 at FF)
      - 479.9 (328.6 at FF)
      -
    * - mean ``CORE_CLK`` arrival at the top's 2,072 port registers
+     - 445.6 (311.8 at FF)
      - 435.2 (304.3 at FF)
      -
 
-Every target is met, with 15.8 ps of room under the insertion cap. On the
-layout of commit 55759d5 the insertion was 544.6 ps and the root gates
-328.3 to 329.4 ps. The figures of the square top follow.
+On the layouts of commit 8052df6 the insertion cap, the root segments and
+port 2's retry gate are missed (bold). The partition's core is one floorplan
+step taller there (164.16 um for 162.00), and its tree builder gave
+``CORE_CLK`` 14 levels where it gave 13. A scratch build of the same netlist
+with the core held at 162.00 um got 13 levels again and about half of the
+latency back at the tree stage. The layouts of commit d9c68c2 met every
+target, with 15.8 ps of room under the insertion cap. On the layout of
+commit 55759d5 the insertion was 544.6 ps and the root gates 328.3 to
+329.4 ps. The figures of the square top follow.
 
 The routed top of commit baa9413 (square outline), read flat at SS with
 the 5% derate unless raw. Its tree buffers stand at their loads inside the

@@ -17,20 +17,20 @@ ananke_pcs,bench_root_gate_on_pct_port2,100
 ananke_pcs,bench_root_gate_on_pct_port3,100
 ananke_pcs,bench_window_end_ns,10413
 ananke_pcs,bench_window_start_ns,2413
-ananke_pcs,cell_area_um2,9267.4
-ananke_pcs,core_area_um2,154077
-ananke_pcs,die_area_um2,157697
+ananke_pcs,cell_area_um2,9053.99
+ananke_pcs,core_area_um2,155280
+ananke_pcs,die_area_um2,158910
 ananke_pcs,excepted_endpoints,146
 ananke_pcs,exceptions,12
-ananke_pcs,hold_slack_ns,0.007889
+ananke_pcs,hold_slack_ns,0.007553
 ananke_pcs,max_delays_ns,0.888889
 ananke_pcs,multicycles,3
 ananke_pcs,period_ns,0.888889
-ananke_pcs,power_mw,390.795
-ananke_pcs,setup_slack_ns,0.00163
+ananke_pcs,power_mw,390.08
+ananke_pcs,setup_slack_ns,0.011001
 ananke_pcs,synth_cells,37328
 ananke_pcs,timed_endpoints,42600
-ananke_pcs,wire_length_um,1.02249e+06
+ananke_pcs,wire_length_um,987811
 rx_port,bench_bypass_latency_cycles,17
 rx_port,bench_corr_gate_on_pct_port0,2.71
 rx_port,bench_corr_gate_on_pct_port1,2.71
@@ -49,16 +49,16 @@ rx_port,bench_root_gate_on_pct_port2,100
 rx_port,bench_root_gate_on_pct_port3,100
 rx_port,bench_window_end_ns,10413
 rx_port,bench_window_start_ns,2413
-rx_port,cell_area_um2,9472.39
-rx_port,core_area_um2,20295.4
-rx_port,die_area_um2,21555.1
+rx_port,cell_area_um2,9537.9
+rx_port,core_area_um2,20566
+rx_port,die_area_um2,21835
 rx_port,excepted_endpoints,200
 rx_port,exceptions,14
-rx_port,hold_slack_ns,0.010319
+rx_port,hold_slack_ns,0.001908
 rx_port,max_delays_ns,0.888889
 rx_port,period_ns,0.888889
-rx_port,power_mw,80.0744
-rx_port,setup_slack_ns,0.012903
-rx_port,synth_cells,60080
+rx_port,power_mw,79.9566
+rx_port,setup_slack_ns,0.045882
+rx_port,synth_cells,60594
 rx_port,timed_endpoints,35320
-rx_port,wire_length_um,401038
+rx_port,wire_length_um,406713

@@ -701,3 +701,25 @@ wires estimated from placement, so they are estimates.
      - 0 (drc and routing pass)
      - 9,472
      - 54.60% (sign-off), 21,555 um2 die
+   * - 2026-12-23 partition's whole sign-off 12, decoder buffer margin, SIGNOFF PASS, 28 checks
+     - 8052df6
+     - rx_port
+     - sign-off, lock compared
+     - +45.9 (sign-off)
+     - 0
+     - +1.9 (sign-off, shift FF)
+     - 
+     - 0 (drc and routing pass)
+     - 9,538
+     - 54.21% (sign-off), 21,835 um2 die
+   * - 2026-12-23 top's whole sign-off 10, decoder buffer margin, SIGNOFF PASS, 29 checks
+     - 8052df6
+     - ananke_pcs
+     - sign-off, lock compared
+     - +11.0 (sign-off)
+     - 0
+     - +7.6 (sign-off, shift FF)
+     - 
+     - 0 (drc and routing pass)
+     - 9,054
+     - 69.46% (sign-off), 158,910 um2 die

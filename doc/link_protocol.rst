@@ -150,8 +150,8 @@ reads run again:
    * - The write in the cycle that the reads resume
      - 1
 
-The models give up in the cycle that the spare fills, so this margin covers
-what they leave out. The ``backpressure`` runs of ``make fault-tests``
+The pipeline model and the Python reference model give up in the cycle
+that the spare fills, so this margin covers what they leave out. The ``backpressure`` runs of ``make fault-tests``
 check it against crossbars that hold back their credit returns for up to
 1,500 cycles.
 

@@ -572,7 +572,8 @@ layouts of commit 8052df6 and of commit d9c68c2:
 On the layouts of commit 8052df6 the insertion cap, the root segments and
 port 2's retry gate are missed (bold). The partition's core is one floorplan
 step taller there (164.16 um for 162.00), and its tree builder gave
-``CORE_CLK`` 14 levels where it gave 13. A scratch build of the same netlist
+``CORE_CLK`` 14 levels, where a build of an earlier RTL with the shorter core
+got 13. A scratch build of the same netlist
 with the core held at 162.00 um got 13 levels again and about half of the
 latency back at the tree stage. The layouts of commit d9c68c2 met every
 target, with 15.8 ps of room under the insertion cap. On the layout of

@@ -24,8 +24,8 @@ Fix
 ---
 
 * A head left undecided in a cycle in which the flag shows is dropped in
-  that cycle, whatever it waits for. The message and pipeline models of the
-  link protocol already gave up in that way.
+  that cycle, whatever it waits for. The pipeline model of the link protocol
+  and the Python reference model already gave up in that way.
 * ``BACKLOG_MARGIN`` is 17, derived in the link protocol specification
   (Path A) from one entry a cycle over the flag register, path A's four
   front and skid entries (two cycles for one with a loss marker), the stall

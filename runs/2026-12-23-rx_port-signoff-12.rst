@@ -4,8 +4,9 @@ rx_port whole sign-off 12 (decoder buffer margin)
 Run: ``signoff run signoff/rx_port.toml --record -j 7``, started at about 14:26
 on a checkout of commit 8052df6 (the RTL of commit 4eceaee, lock compared)
 with a copy of the partition built by make at that content (8 threads). It
-took 2,272 s. A CI run on a clean clone went on beside it for its first 20
-minutes and was stopped by the memory watch; it was run again later.
+took 2,272 s. A CI run on a clean clone went on beside it from about its
+sixth minute for about nine minutes, until the memory watch stopped it; CI
+was run again after the top's sign-off.
 
 .. code-block:: text
 

@@ -19,26 +19,39 @@ foreach inst [[block] getInsts] {
 }
 # The core holds the cells that the final layout will have (the measured
 # growth over the synthesized cells and their scan twins) and the SRAMs at
-# the target utilization. Of the core widths on the outline step whose
-# height then rounds to the nearest step, the one that gives the top the
-# aspect closest to its target is taken; between equals, the one nearest
-# the target utilization.
+# the target utilization. Each core width on the outline step is tried with
+# the heights on the step just below and just above the one that the
+# utilization asks for. Of the outlines whose utilization and whose top's
+# aspect lie within their tolerances, the one with the shortest reach of
+# the CORE_CLK tree is taken: the root gate stands at the middle of the
+# north edge, so the farthest register lies a core height down and half a
+# width across, and each level that the tree builder adds for it costs
+# about 15 ps of the trunk plan's 200 ps from the root gate to its latest
+# leaf. Between equals, the aspect nearer the target wins.
 set final_cells [expr {($cell_area + $scan_growth) * $cell_growth}]
 set needed [expr {($final_cells + $macro_area) / $utilization}]
 set best {}
 for {set steps [expr {int(sqrt($needed / 2.0) / $floorplan_step)}]} {$steps * $floorplan_step <= sqrt(2.0 * $needed)} {incr steps} {
   set width [expr {$steps * $floorplan_step}]
-  set height [expr {$floorplan_step * round($needed / $width / $floorplan_step)}]
-  lassign [top_outline [expr {$width + 2 * $core_margin}] [expr {$height + 2 * $core_margin}]] top_width top_height
-  set aspect_miss [expr {abs($top_width / $top_height - $top_aspect)}]
-  set utilization_miss [expr {abs(($final_cells + $macro_area) / ($width * $height) - $utilization)}]
-  set score [list [format %.3f $aspect_miss] $utilization_miss]
-  if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
-      ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
-    set best [list {*}$score $width $height $top_width $top_height]
+  set rows [expr {$needed / $width / $floorplan_step}]
+  foreach height [list [expr {$floorplan_step * floor($rows)}] [expr {$floorplan_step * ceil($rows)}]] {
+    lassign [top_outline [expr {$width + 2 * $core_margin}] [expr {$height + 2 * $core_margin}]] top_width top_height
+    set aspect_miss [expr {abs($top_width / $top_height - $top_aspect)}]
+    set utilization_miss [expr {abs(($final_cells + $macro_area) / ($width * $height) - $utilization)}]
+    if {$aspect_miss > $top_aspect_tolerance || $utilization_miss > $utilization_tolerance} continue
+    set score [list [format %.2f [expr {$height + $width / 2}]] $aspect_miss]
+    if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
+        ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
+      set best [list {*}$score $width $height $top_width $top_height]
+    }
   }
 }
-lassign $best aspect_miss utilization_miss core_width core_height top_width top_height
+if {$best eq ""} {
+  error [format "no outline on the %.2f um step gives %.1f%% within %.1f points and the top's aspect within %.2f" \
+    $floorplan_step [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}] $top_aspect_tolerance]
+}
+lassign $best reach aspect_miss core_width core_height top_width top_height
+puts [format "Floorplan: the CORE_CLK tree reaches %.2f um from the root gate" $reach]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set final_utilization [expr {($final_cells + $macro_area) / ($core_width * $core_height)}]

@@ -24,6 +24,10 @@ read_sdc $env(FLOW_SDC)
 rename set_driving_cell {}
 rename block_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
+# The constraints give CFG_CLK the lead that the top's trunk brings it at
+# the pin. The model, the latencies and the mean arrivals count from the
+# bare pins instead, since the top times its own trunk up to them.
+unset_clock_latency -source [all_clocks]
 
 # MODEL
 # From the routed block with its extracted wires and its built trees,

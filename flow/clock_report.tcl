@@ -5,6 +5,9 @@ source flow/$env(BLOCK)/setup.tcl
 
 read_db $env(BLOCK_DIR)/final.odb
 read_sdc $env(BLOCK_DIR)/cts.sdc
+# Arrivals count from the clock pins: a partition's constraints give
+# CFG_CLK the top's lead at its pin as a source latency, which stays out.
+unset_clock_latency -source [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $env(BLOCK_DIR)/final.spef
 }

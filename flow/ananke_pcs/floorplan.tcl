@@ -46,8 +46,14 @@ proc place_fixed {inst x y orient} {
   $inst setPlacementStatus LOCKED
 }
 
-proc set_halo {inst margin} {
-  odb::dbBox_create $inst [dbu $margin] [dbu $margin] [dbu $margin] [dbu $margin]
+proc set_halo {inst margin {west ""} {east ""}} {
+  if {$west eq ""} {
+    set west $margin
+  }
+  if {$east eq ""} {
+    set east $margin
+  }
+  odb::dbBox_create $inst [dbu $west] [dbu $margin] [dbu $east] [dbu $margin]
 }
 
 proc snap {value step direction} {
@@ -56,13 +62,18 @@ proc snap {value step direction} {
 }
 
 # PARTITIONS
-# In a row along the south (SerDes) edge, port 0 at the west.
+# In a row along the south (SerDes) edge, port 0 at the west. A channel
+# too narrow for both halos and a row between them keeps no halo on its
+# sides: its rows then span it (ROWS IN THE CHANNELS), which the power grid
+# refuses inside a halo, and a blockage keeps cells out of it all the same.
+set channel_halo [expr {$channel - 2 * $partition_halo >= $floorplan_step ? $partition_halo : 0.0}]
 set partition_x {}
 foreach inst $partitions {
   set port [llength $partition_x]
   set x [expr {$side_margin + $port * $partition_pitch}]
   place_fixed $inst $x $partition_bottom R0
-  set_halo $inst $partition_halo
+  set_halo $inst $partition_halo [expr {$port > 0 ? $channel_halo : $partition_halo}] \
+    [expr {$port < $partition_count - 1 ? $channel_halo : $partition_halo}]
   lappend partition_x $x
   puts [format "Floorplan: %s at %.2f %.2f" [$inst getName] $x $partition_bottom]
 }
@@ -231,8 +242,8 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 # 394) in each of the top's whole sign-off runs. Each channel between two
 # partitions gets its rows back, outside the partitions' halos, on the core's
 # site grid and with the orientation that the core's row at that height
-# has, and each new row a tap at its west end; a row of the channel is 6.48
-# um long, well inside the tap distance. The core grid's rails and M5 straps
+# has, and each new row a tap at its west end; a row of the channel is a
+# few um long, well inside the tap distance. The core grid's rails and M5 straps
 # cover them. A placement blockage keeps every other cell out of them: with
 # the rows open, the legaliser put 2,010 repair buffers into the channels,
 # away from their nets, and the routed top missed setup by 47.6 ps at the
@@ -252,8 +263,8 @@ set other_orient [expr {$base_orient eq "R0" ? "MX" : "R0"}]
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set channel_rows 0
 for {set port 0} {$port < $partition_count - 1} {incr port} {
-  set from [dbu [expr {[lindex $partition_x $port] + $partition_width + $partition_halo}]]
-  set to [dbu [expr {[lindex $partition_x [expr {$port + 1}]] - $partition_halo}]]
+  set from [dbu [expr {[lindex $partition_x $port] + $partition_width + $channel_halo}]]
+  set to [dbu [expr {[lindex $partition_x [expr {$port + 1}]] - $channel_halo}]]
   set from [expr {[$core xMin] + $site_width * int(ceil(double($from - [$core xMin]) / $site_width))}]
   set sites [expr {($to - $from) / $site_width}]
   if {$sites < 2} {

@@ -33,7 +33,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # PARTITION GRID
 # Only vias from the M7 straps down onto the partitions' M6 supply pins.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -halo $partition_halo
+# West and east as the floorplan set the partitions' halos beside the channels
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master \
+  -halo [list $channel_halo $partition_halo $channel_halo $partition_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # SRAM GRID

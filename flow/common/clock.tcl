@@ -214,3 +214,40 @@ proc hang_macro_clock {iterms root levels buffer} {
   puts [format "Clock: %s on a buffer from %s, %.1f um from the SRAM" [join $names { }] [$best getName] $best_distance]
   return $new
 }
+
+# ARRIVALS
+# The clock's rising edge at a pin, midway between early and late, as the
+# port budgets take it.
+proc middle_arrival {pin clock} {
+  with_output_to_variable text { report_arrival -digits 3 $pin }
+  foreach line [split $text "\n"] {
+    if {[regexp {^\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> found early late] && $found eq $clock} {
+      return [expr {($early + $late) / 2}]
+    }
+  }
+  error "no arrival of $clock at [get_full_name $pin]"
+}
+
+proc mean_arrival {pins clock} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [middle_arrival $pin $clock]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Registers below a net, through buffers and clock gates
+proc tree_registers {net} {
+  set found {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend found {*}[tree_registers [output_net $inst]]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend found {*}[tree_registers [[$inst findITerm GCLK] getNet]]
+    } elseif {[is_register $inst]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}

@@ -108,25 +108,19 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # CFG_CLK AT ITS PIN
-# The top divides CFG_CLK from CORE_CLK at its trunk root and brings it to
-# cfg_clk so much later than CORE_CLK to core_clk that the registers behind
-# the two pins are clocked together: the top's clock targets hold CORE_CLK
-# against CFG_CLK over the partitions' registers. Our CFG_CLK tree is
-# shallower than the CORE_CLK tree, so that lead is CFG_CLK's source
-# latency here: the mean arrival at the CORE_CLK registers less the mean at
-# the CFG_CLK registers, taken without it (about 115 ps at SS). Timed from
-# bare pins, hold repair would delay the register bus's paths into the core
-# by that much, and the top, which brings the lead, would lose it from their
-# setup. The flow repairs hold at the fast corner with the lead scaled to
-# it, as for the crossbar (hold_lead).
-proc cfg_lead {} {
-  set clock [get_clocks CFG_CLK]
-  set_clock_latency -source 0 $clock
-  set lead [expr {max(0.0, [mean_clock_arrival CORE_CLK] - [mean_clock_arrival CFG_CLK])}]
-  return [hold_lead $lead]
-}
+# The top divides CFG_CLK from CORE_CLK at its trunk root, and the divider
+# flop, its output stage and CFG_CLK's own test mux bring cfg_clk this much
+# after CORE_CLK reaches core_clk: 132.8 to 136.9 ps at SS, derated, at
+# the top's clock step on a trunk built as the routed one (ports 3 and 0;
+# run record partition core and CFG_CLK lead). The latest is taken, since
+# a later CFG_CLK edge is the worse one for hold into our CFG_CLK
+# registers. It is CFG_CLK's source latency, scaled with the corner as the
+# crossbar's lead is. Timed from bare pins, hold repair would delay the
+# register bus's paths into the core by the whole lead, which the top, that
+# brings it, would then lose from their setup.
+set cfg_pin_lead 136.9
 if {$sdc_mode ne "shift"} {
-  set_clock_latency -source [cfg_lead] [get_clocks CFG_CLK]
+  set_clock_latency -source [hold_lead [expr {[corner_scale] * $cfg_pin_lead}]] [get_clocks CFG_CLK]
 }
 
 # CORE_CLK: CROSSBAR, LINK AND SCAN PORTS

@@ -98,54 +98,18 @@ puts "Clock: $far tree buffers stand more than 15 um from the centre of their lo
 estimate_parasitics -placement
 
 # CFG_CLK AT THE PARTITION PINS
-# A partition is timed with cfg_clk reaching its pin later than core_clk
-# reaches its own, by its CORE_CLK registers' mean arrival less its CFG_CLK
-# registers' (the partition's constraints, CFG_CLK source latency), so that
-# the registers behind both pins are clocked together. The divider brings
-# most of that lead. A chain of buffers between each CFG_CLK tap and the
-# partition's cfg_clk pin alone adds the rest, while the pin is early by
-# more than half a stage. A pin that is late already
-# is reported, and the clock report's CORE_CLK to CFG_CLK skew and timing
-# across both levels judge it.
-set balance_cells {}
-set cfg_chain_inputs {}
+# A partition is timed with cfg_clk reaching its pin a fixed lead after
+# core_clk reaches its own (the partition's constraints, cfg_pin_lead),
+# which the divider and the CFG_CLK trunk give. Each pin's lead is reported
+# here; the clock report's CORE_CLK to CFG_CLK skew and timing across both
+# levels judge it.
 foreach item $partition_pins {
   lassign $item iterm tap
   if {[[$iterm getMTerm] getName] ne "cfg_clk"} continue
   set instance [[$iterm getInst] getName]
-  regexp {([0-9]+)$} $instance -> port
-  set cfg_pin [get_pins $instance/cfg_clk]
   set core_at [middle_arrival [get_pins $instance/core_clk] CORE_CLK]
-  set target [expr {$core_at + $partition_arrival(CORE_CLK) - $partition_arrival(CFG_CLK)}]
-  set before [middle_arrival $cfg_pin CFG_CLK]
-  lassign [inst_center $tap] x y
-  set chain_net [output_net $tap]
-  set stages 0
-  set now $before
-  # A stage of the chain takes about this much at SS, placed.
-  set stage_delay 14.0
-  while {$target - $now > $stage_delay / 2} {
-    if {$stages == $balance_stage_limit} {
-      error "cfg_clk of $instance is still [format %.1f [expr {$target - $now}]] ps early after $stages stages"
-    }
-    set name clock_balance_cfg_pin_${port}_$stages
-    insert_buffer -net [$chain_net getName] -load_pins $cfg_pin -buffer_cell $balance_buffer \
-      -location [list $x $y] -buffer_name $name -net_name ${name}_out
-    set buffer [[driver_of [$iterm getNet]] getInst]
-    place_in_row $buffer $x $y
-    lappend balance_cells $buffer
-    if {!$stages} {
-      lappend cfg_chain_inputs [$buffer findITerm A]
-    }
-    set chain_net [output_net $buffer]
-    incr stages
-    estimate_parasitics -placement
-    set last $now
-    set now [middle_arrival $cfg_pin CFG_CLK]
-    set stage_delay [expr {max($stage_delay, $now - $last)}]
-  }
-  puts [format "Clock: cfg_clk of %s, core_clk pin %.1f ps, lead %.1f ps, cfg_clk pin %.1f ps before and %.1f ps after %d stages (target %.1f ps, slow)" \
-    $instance $core_at [expr {$partition_arrival(CORE_CLK) - $partition_arrival(CFG_CLK)}] $before $now $stages $target]
+  set cfg_at [middle_arrival [get_pins $instance/cfg_clk] CFG_CLK]
+  puts [format "Clock: %s core_clk pin %.1f ps, cfg_clk pin %.1f ps, lead %.1f ps (slow)" $instance $core_at $cfg_at [expr {$cfg_at - $core_at}]]
 }
 
 # BALANCE TO THE PARTITIONS
@@ -158,6 +122,7 @@ set register_pins {}
 foreach pin [all_registers -clock_pins] {
   dict set register_pins [sta::sta_to_db_pin $pin] $pin
 }
+set balance_cells {}
 array set top_registers {CORE_CLK {} CFG_CLK {}}
 foreach item $partition_pins {
   lassign $item iterm tap
@@ -182,7 +147,7 @@ foreach item $partition_pins {
   set root_names {}
   set intake_inputs [lmap item $intake_buffers { lindex $item 0 }]
   foreach load [net_loads $net] {
-    if {$load ne $iterm && $load ni $intake_inputs && $load ni $cfg_chain_inputs} {
+    if {$load ne $iterm && $load ni $intake_inputs} {
       lappend roots $load
       lappend root_names "[[$load getInst] getName]/[[$load getMTerm] getName]"
     }

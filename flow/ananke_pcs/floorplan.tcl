@@ -63,10 +63,11 @@ proc snap {value step direction} {
 
 # PARTITIONS
 # In a row along the south (SerDes) edge, port 0 at the west. A channel
-# too narrow for both halos and a row between them keeps no halo on its
-# sides: its rows then span it (ROWS IN THE CHANNELS), which the power grid
-# refuses inside a halo, and a blockage keeps cells out of it all the same.
-set channel_halo [expr {$channel - 2 * $partition_halo >= $floorplan_step ? $partition_halo : 0.0}]
+# too narrow for both halos and a step of rows between them (ROWS IN THE
+# CHANNELS) takes narrower halos on its sides, which leave the step: the
+# power grid refuses rows inside a halo, and rails that reach a partition's
+# edge short to its supply shapes there.
+set channel_halo [expr {min($partition_halo, ($channel - $floorplan_step) / 2)}]
 set partition_x {}
 foreach inst $partitions {
   set port [llength $partition_x]

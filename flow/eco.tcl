@@ -73,13 +73,36 @@ foreach net [[block] getNets] {
 }
 
 # LONG WIRES OVER THE SLEW LIMIT
-# On the routed top of commit 65367d7 the halfway point of a 172 um wire
-# (333 ps at SS on an M5 run down the channel between partitions 0 and 1)
-# fell in the channel's placement blockage, and the legalizer put the
-# buffer 90.5 um away, which left the slew over the limit and cost the path
-# 169 ps. Where the halfway point lies in a hard placement blockage or a
-# hardened block, the net keeps its driver and load and is routed again at
-# double spacing instead, which takes the coupling off its long run.
+# A wire from the north band to the rows under the partitions runs about
+# 170 um down a channel between two partitions (333 ps of slew at SS on
+# M5). The legalizer keeps new cells out of the channel's placement
+# blockage and put such a buffer 90.5 um away, which left the slew over the
+# limit and cost the path 169 ps. Where the halfway point lies in a hard
+# placement blockage or a hardened block, the buffer goes on the free site
+# nearest to it in the channel rows at that height, within channel_reach,
+# and stays locked there. Where no channel row is that near, the net keeps
+# its driver and load and is routed again at double spacing instead, which
+# takes the coupling off its long run.
+# A channel's middle lies at most half a partition pitch from any point
+# over a partition.
+set channel_reach 70
+proc channel_site {x y} {
+  set at_y [dbu $y]
+  set best ""
+  set best_distance [dbu $::channel_reach]
+  foreach row [[block] getRows] {
+    if {![string match channel_row_* [$row getName]]} continue
+    set box [$row getBBox]
+    if {$at_y < [$box yMin] || $at_y >= [$box yMax]} continue
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    set distance [expr {abs($center - [dbu $x])}]
+    if {$distance < $best_distance} {
+      set best [microns $center]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 proc placeable {x y} {
   set at_x [dbu $x]
   set at_y [dbu $y]
@@ -111,16 +134,25 @@ foreach pin $slew_pins {
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
   set at_x [expr {($from_x + $to_x) / 2}]
   set at_y [expr {($from_y + $to_y) / 2}]
+  set in_channel 0
   if {![placeable $at_x $at_y]} {
-    puts [format "ECO: %s keeps its wire of %.1f um, whose halfway point takes no cell, at double spacing" $pin $length]
-    assign_ndr -ndr slew_wire -net [$net getName]
-    odb::dbWire_destroy [$net getWire]
-    continue
+    set channel_x [channel_site $at_x $at_y]
+    if {$channel_x eq ""} {
+      puts [format "ECO: %s keeps its wire of %.1f um, whose halfway point takes no cell, at double spacing" $pin $length]
+      assign_ndr -ndr slew_wire -net [$net getName]
+      odb::dbWire_destroy [$net getWire]
+      continue
+    }
+    set at_x $channel_x
+    set in_channel 1
   }
   set buffer_name slew_buffer_$slew_buffers
-  puts [format "ECO: %s gets %s halfway along %.1f um of wire" $pin $buffer_name $length]
+  puts [format "ECO: %s gets %s halfway along %.1f um of wire%s" $pin $buffer_name $length [expr {$in_channel ? ", in a channel row" : ""}]]
   insert_buffer -net [$net getName] -load_pins [get_pins $pin] -buffer_cell $wire_buffer \
     -location [list $at_x $at_y] -buffer_name $buffer_name -net_name ${buffer_name}_out
+  if {$in_channel} {
+    place_in_row [[block] findInst $buffer_name] $at_x $at_y
+  }
   incr slew_buffers
 }
 if {$slew_buffers} {

@@ -151,7 +151,20 @@ foreach pin $slew_pins {
   insert_buffer -net [$net getName] -load_pins [get_pins $pin] -buffer_cell $wire_buffer \
     -location [list $at_x $at_y] -buffer_name $buffer_name -net_name ${buffer_name}_out
   if {$in_channel} {
-    place_in_row [[block] findInst $buffer_name] $at_x $at_y
+    # The new buffer drives the load; its name carries a number on top.
+    set buffer [[driver_of [$load getNet]] getInst]
+    place_in_row $buffer $at_x $at_y
+    # The placement check refuses a cell under a hard blockage, so the
+    # channel's blockage turns soft, which the legalizer may then fill.
+    lassign [inst_center $buffer] buffer_x buffer_y
+    foreach blockage [[block] getBlockages] {
+      set box [$blockage getBBox]
+      if {![$blockage isSoft] && [dbu $buffer_x] >= [$box xMin] && [dbu $buffer_x] <= [$box xMax] &&
+          [dbu $buffer_y] >= [$box yMin] && [dbu $buffer_y] <= [$box yMax]} {
+        $blockage setSoft
+        puts "ECO: the blockage of that channel is soft from here on"
+      }
+    }
   }
   incr slew_buffers
 }

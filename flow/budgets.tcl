@@ -57,6 +57,20 @@ proc clock_source {clock} {
   return [get_full_name [lindex [get_property $clock sources] 0]]
 }
 
+# A clock's own source latency (a partition's CFG_CLK takes the lead that
+# the top gives its pin) is in the reference pin's arrival and is added at
+# the port once more, so it is taken back out as a generated clock's is.
+set source_latency [dict create]
+set file [open $written]
+foreach line [split [read $file] "\n"] {
+  if {![string match set_clock_latency* $line]} continue
+  if {![regexp {^set_clock_latency -source (-?[0-9.]+) \[get_clocks \{(\S+)\}\]$} $line -> latency clock]} {
+    error "unparsed clock latency in $written: $line"
+  }
+  dict set source_latency $clock $latency
+}
+close $file
+
 set arrivals [dict create]
 set out [open $env(BLOCK_DIR)/$budget_stage.$budget_mode.$budget_corner.sdc w]
 set file [open $written]
@@ -78,6 +92,9 @@ foreach line [split [read $file] "\n"] {
   set source_late 0.0
   if {[clock_source $clock] ne ""} {
     lassign [dict get $arrivals [list [clock_source $clock] $clock]] source_early source_late
+  } elseif {[dict exists $source_latency $clock]} {
+    set source_early [dict get $source_latency $clock]
+    set source_late $source_early
   }
   if {$direction eq "input"} {
     set delay [expr {$side eq "-max" ? $value + $late - $source_late : $value + $early - $source_early}]

@@ -109,16 +109,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # CFG_CLK AT ITS PIN
 # The top divides CFG_CLK from CORE_CLK at its trunk root, and the divider
-# flop, its output stage and CFG_CLK's own test mux bring cfg_clk this much
-# after CORE_CLK reaches core_clk: 132.8 to 136.9 ps at SS, derated, at
-# the top's clock step on a trunk built as the routed one (ports 3 and 0;
-# run record partition core and CFG_CLK lead). The latest is taken, since
-# a later CFG_CLK edge is the worse one for hold into our CFG_CLK
-# registers. It is CFG_CLK's source latency, scaled with the corner as the
-# crossbar's lead is. Timed from bare pins, hold repair would delay the
-# register bus's paths into the core by the whole lead, which the top, that
-# brings it, would then lose from their setup.
-set cfg_pin_lead 136.9
+# flop, its output stage and CFG_CLK's own test mux bring cfg_clk later to
+# our pin than CORE_CLK reaches core_clk: by 123.1 to 136.9 ps at SS,
+# derated, at the clock steps of two builds of the top (run record
+# partition core and CFG_CLK lead). The middle of that range is taken, so
+# that neither the hold checks into our CFG_CLK registers nor those out of
+# them rest on more than half of it. It is CFG_CLK's source latency, scaled
+# with the corner as the crossbar's lead is. Timed from bare pins, hold
+# repair would delay the register bus's paths into the core by the whole
+# lead, which the top, that brings it, would then lose from their setup.
+set cfg_pin_lead 130.0
 if {$sdc_mode ne "shift"} {
   set_clock_latency -source [hold_lead [expr {[corner_scale] * $cfg_pin_lead}]] [get_clocks CFG_CLK]
 }
@@ -186,12 +186,11 @@ if {$sdc_mode ne "shift"} {
 # SCAN_CLK: SHIFT
 if {$sdc_mode ne "func"} {
   set scan_budget [expr {$scan_period / 4}]
-  set shift_inputs [get_ports {scan_in* scan_en}]
-  set shift_outputs [get_ports scan_out*]
-  if {$sdc_mode eq "shift"} {
-    set shift_inputs [get_ports {scan_in* scan_en xbar_rx_credit cfg_valid cfg_write cfg_addr* cfg_wdata* rx_lane_data* link_running}]
-    set shift_outputs [all_outputs]
-  }
+  # In shift the tester drives every input and reads every output. The
+  # flow's constraints give them the same budgets, so that hold repair sees
+  # the tester's inputs into registers that the scan clock reaches late.
+  set shift_inputs [get_ports {scan_in* scan_en xbar_rx_credit cfg_valid cfg_write cfg_addr* cfg_wdata* rx_lane_data* link_running}]
+  set shift_outputs [all_outputs]
   # The tester's budgets count from the scan clock's mean arrival at the
   # registers, as every other port's do.
   set_input_delay {*}[at_mean_arrival SCAN_CLK] -max $scan_budget -add_delay $shift_inputs

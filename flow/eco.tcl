@@ -185,13 +185,22 @@ if {$setup_before < -$eco_tolerance} {
 # delay cells (112 ps at SS) from the earlier hold repairs, with 45.8 ps of
 # hold to spare at FF; the other, a crossbar credit input, behind an RVT
 # BUFx2 at the far end of a 14 fF wire (65 ps at SS), with 17.2 ps to
-# spare. On each missing path a delay cell steps down one size, and a
-# buffer to the next faster threshold voltage, while every path through the
-# cell keeps trim_hold_reserve of hold.
-set trim_hold_reserve 10
+# spare. On each missing path a delay cell steps down one size, the
+# smallest to a BUFx2 of its threshold voltage, and a buffer to the next
+# faster threshold voltage, while every path through the cell keeps
+# trim_hold_reserve of hold. A delay cell costs setup at SS about three
+# times the hold it gives at FF (HB4xp67: 120.6 ps against 41.1 ps on one
+# path of the partition), and on the routed top of commit 8a7cdbb crossbar
+# inputs behind three HB1xp67 still missed setup by 3.5 ps.
+# The reserve is the tolerance within which the flow's scenes and OpenROAD,
+# the sign-off's timer, read the same layout (eco_tolerance). On the routed
+# top of commit 8a7cdbb the crossbar inputs into the intake registers still
+# missed setup by 3.8 ps in the scenes (2.9 ps in OpenROAD) with 5 or 10 ps
+# kept, at 6.8 ps of shift hold at FF in the scenes (10.5 ps in OpenROAD).
+set trim_hold_reserve $eco_tolerance
 proc setup_miss_ends {} {
   set ends {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
     lappend ends [get_full_name [get_property $path_end endpoint]]
   }
   return [lsort -unique $ends]
@@ -207,13 +216,21 @@ proc faster_master {master} {
   if {[regexp {^HB([2-4])xp67_(ASAP7_75t_\S+)$} $master -> size flavour]} {
     return HB[expr {$size - 1}]xp67_$flavour
   }
+  if {[regexp {^HB1xp67_(ASAP7_75t_\S+)$} $master -> flavour]} {
+    return BUFx2_$flavour
+  }
   if {[regexp {^(BUF\S+_ASAP7_75t_)(R|L)$} $master -> base flavour]} {
     return $base[dict get {R L L SL} $flavour]
   }
   return ""
 }
+# The misses are taken again after each round, since a trim on one path
+# changes others, until a round trims nothing.
 set trimmed 0
-if {$setup_before < 0} {
+set rounds 0
+set round_trimmed 1
+while {$setup_before < 0 && $round_trimmed && [incr rounds] <= 4} {
+  set round_trimmed 0
   foreach end [setup_miss_ends] {
     with_output_to_variable text { report_checks -path_delay max -to [get_pins $end] }
     foreach line [split $text "\n"] {
@@ -228,14 +245,22 @@ if {$setup_before < 0} {
           break
         }
         puts "ECO: $name from $old to $faster on the path to $end"
+        # A wider cell (a BUFx2 for a delay cell) is legalized again.
+        if {[[$inst getMaster] getWidth] > [[[ord::get_db] findMaster $old] getWidth]} {
+          $inst setPlacementStatus PLACED
+        }
         incr trimmed
+        incr round_trimmed
       }
     }
   }
-  if {$trimmed} {
-    join_regions
-    detailed_placement
-  }
+  puts "ECO: round $rounds made $round_trimmed cells faster"
+}
+if {$trimmed} {
+  join_regions
+  detailed_placement
+}
+if {$setup_before < 0} {
   puts "ECO: $trimmed cells made faster on paths that miss setup"
 }
 # Hold is repaired only where it misses. The hold repair also pads ends that

@@ -6,6 +6,15 @@ source flow/flat_netlists.tcl
 read_sdc $env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# The partitions' reset pins are asynchronous: each is caught by a two-flop
+# synchronizer inside, and the partition's constraints check no hold on it
+# (its section RESETS), which the crossings check of its sign-off holds to
+# its list of reset crossings. The top's constraints see these pins only as
+# the partition's inputs, so the flat view carries the same exception.
+foreach {line instance} $block_instances {
+  set_false_path -hold -through [get_pins [list $instance/core_rst_n $instance/cfg_rst_n $instance/rx_lane_rst_n*]]
+}
+
 # Each partition's core_clk and cfg_clk test muxes are OA222 cells of the
 # same form: with test_mode at 1 they give scan & (scan | func), which is the
 # scan clock whatever the functional input does. In shift the partitions'

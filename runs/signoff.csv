@@ -49,16 +49,16 @@ rx_port,bench_root_gate_on_pct_port2,100
 rx_port,bench_root_gate_on_pct_port3,100
 rx_port,bench_window_end_ns,10413
 rx_port,bench_window_start_ns,2413
-rx_port,cell_area_um2,9537.9
-rx_port,core_area_um2,20566
-rx_port,die_area_um2,21835
+rx_port,cell_area_um2,9558.34
+rx_port,core_area_um2,20435.3
+rx_port,die_area_um2,21695
 rx_port,excepted_endpoints,200
 rx_port,exceptions,14
-rx_port,hold_slack_ns,0.001908
+rx_port,hold_slack_ns,0.015378
 rx_port,max_delays_ns,0.888889
 rx_port,period_ns,0.888889
-rx_port,power_mw,79.9566
-rx_port,setup_slack_ns,0.045882
-rx_port,synth_cells,60594
+rx_port,power_mw,80.1173
+rx_port,setup_slack_ns,0.016931
+rx_port,synth_cells,59924
 rx_port,timed_endpoints,35320
-rx_port,wire_length_um,406713
+rx_port,wire_length_um,401454

@@ -723,3 +723,80 @@ wires estimated from placement, so they are estimates.
      - 0 (drc and routing pass)
      - 9,054
      - 69.46% (sign-off), 158,910 um2 die
+   * - 2026-12-23 partition core trials at the clock tree stage, four cores of the netlist of commit 8052df6 (125.28 x 164.16 um: 14 levels, 279.4 ps latest register; 125.28 x 162.00: 13, 271.8; 127.44 x 159.84: 13, 267.9; 129.60 x 157.68: 13, 261.7)
+     - 08a67dc
+     - rx_port
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 2026-12-23 partition's whole sign-off 13, new core and CFG_CLK lead, stopped after the slack check failed (shift hold at FF on cfg_addr[1])
+     - 4ee6285
+     - rx_port
+     - sign-off, lock compared
+     - 
+     - 
+     - -1.8 (sign-off, shift FF)
+     - 
+     - 
+     - 
+     - 21,695 um2 die
+   * - 2026-12-23 partition, flow of commit 8a7cdbb (final stage)
+     - 8a7cdbb
+     - rx_port
+     - final
+     - +15.5 (flow), +16.9 (make timing-rx_port, func SS)
+     - 0
+     - +15.5 (flow), +15.4 (make timing-rx_port, func and shift FF)
+     - 
+     - 0
+     - 9,536
+     - 54.27% (make final-floorplan-check)
+   * - 2026-12-23 partition's whole sign-off 14, SIGNOFF PASS, 28 checks
+     - 8a7cdbb
+     - rx_port
+     - sign-off, lock compared
+     - +16.9 (sign-off)
+     - 0
+     - +15.4 (sign-off, shift FF)
+     - 
+     - 0 (drc and routing pass)
+     - 9,558
+     - 54.64% (sign-off), 21,695 um2 die
+   * - 2026-12-23 top on the new partition, first floorplan: no room for channel rows between 2.16 um halos in 4.32 um channels; with no halo, 7,212 router shorts on M2
+     - a2cb885
+     - ananke_pcs
+     - floorplan, route
+     - -29.5 (flow)
+     - -2,327.9
+     - -14.0 (flow)
+     - 
+     - 7,212
+     - 9,259
+     - 
+   * - 2026-12-23 top, ECO with channel-row slew buffers, final stage of the flow of commit 8a7cdbb
+     - 8a7cdbb
+     - ananke_pcs
+     - final
+     - -3.8 (flow), -2.9 (make timing-ananke_pcs, func SS)
+     - -36.5
+     - +6.8 (flow)
+     - 
+     - 0
+     - 9,276
+     - 
+   * - 2026-12-23 top, ECO trims in rounds to 2 ps of hold, final stage
+     - 3e39296
+     - ananke_pcs
+     - final
+     - -0.6 (flow), +0.2 (make timing-ananke_pcs, func SS)
+     - -0.6
+     - +6.8 (flow), +10.6 (make timing-ananke_pcs, shift FF)
+     - 
+     - 0
+     - 9,276
+     - 156,466 um2 die

@@ -105,7 +105,7 @@ nothing, or a driven net with loads and no parasitics. Its summary goes to
 Outline
 -------
 
-Lengths in um, from the routed layouts of commit e02e73c (the commands
+Lengths in um, from the routed layouts of commit 3e39296 (the commands
 print them from a build).
 
 .. list-table::
@@ -115,16 +115,17 @@ print them from a build).
      - Value
      - Command
    * - partition outline
-     - 129.60 x 166.32 (21,555 um2)
+     - 133.92 x 162.00 (21,695 um2)
      - ``grep SIZE build/handoff/rx_port/rx_port.lef``
    * - top outline
-     - 561.60 x 280.80 (157,697 um2, 2.00:1)
+     - 565.92 x 276.48 (156,466 um2, 2.05:1)
      - ``grep SIZE build/handoff/ananke_pcs/ananke_pcs.lef``
    * - partition origins
      - x = 8.64, 146.88, 285.12, 423.36, y = 8.64
      - ``grep -E '^ +- u_port[0-3] ' build/ananke_pcs/final.def``
    * - channels between partitions
-     - 8.64
+     - 4.32, with 1.08 um halos and a 2.16 um step of rows that hold a tap
+       each and, where the ECO puts them, buffers of long wires
      - the origins' step less the partition width
    * - pins by edge and layer
      - below

@@ -458,11 +458,17 @@ margins (2 x 2.16 um), the port buffer rows (4.32 um), the partition halo
 84 um replay SRAM with its halo and a step of rows on both sides). Its width
 is four partitions at a pitch of the partition's width plus at least
 4.32 um, rounded up to the 8.64 um M7 strap pitch, with 8.64 um side
-margins. The flow tries every core width on the 2.16 um outline step,
-rounds the core height to the step nearest the needed area, and keeps the
-width that brings the top nearest 2:1, then the one nearest 54%
-(``flow/rx_port/floorplan.tcl``, with the top's bands in
-``flow/common/outline.tcl``). The result:
+margins. The flow tries every core width on the 2.16 um outline step with
+the core heights on the steps just below and just above the needed area,
+keeps those whose utilization lies within half a point of 54% and whose
+top lies within 0.1 of 2:1, and of them takes the core that the tree from
+the root gate reaches soonest: the gate stands at the middle of the north
+edge, so the reach is the core's height plus half its width. Each level
+that the tree builder adds for a longer reach costs about 15 ps of the
+trunk plan's 200 ps from the root gate to its latest leaf. Between equal
+reaches the aspect nearer 2:1 wins (``flow/rx_port/floorplan.tcl``, with
+the top's bands in ``flow/common/outline.tcl``). The result on the
+netlist of commit 8a7cdbb:
 
 .. list-table::
    :header-rows: 1
@@ -473,19 +479,20 @@ width that brings the top nearest 2:1, then the one nearest 54%
      - Die area (um2)
      - Aspect
    * - ``rx_port``
-     - 125.28 x 162.00
-     - 129.60 x 166.32
-     - 21,555
-     - 1.28 (tall)
+     - 129.60 x 157.68
+     - 133.92 x 162.00
+     - 21,695
+     - 1.21 (tall)
    * - ``ananke_pcs``
-     - 557.28 x 276.48
-     - 561.60 x 280.80
-     - 157,697
-     - 2.00
+     - 561.60 x 272.16
+     - 565.92 x 276.48
+     - 156,466
+     - 2.05
 
-The partition's final utilization is estimated at 54.3%. It read 54.28%
-on the first routed partition of this outline, 54.30% in its eighth whole
-sign-off run (commit 3529993), and 53.16% at placement.
+The partition's final utilization was estimated at 54.1% and read 54.27%
+on the routed partition of commit 8a7cdbb (``make final-floorplan-check``;
+54.64% in its fourteenth whole sign-off run, which counts otherwise) and
+53.22% at placement.
 CI's floorplan check holds the placed layout to the final target through
 the measured growth from placement to the final layout (1.023, 9,277.6 um2
 placed against 9,494.4 um2 final on the layout of commit cfe5257): the
@@ -493,16 +500,18 @@ projected final figure must lie within half a point of 54%, so the placed
 bar is about 53.0%, not 54% less a point. The same check reads the top's
 floorplan for its aspect (2:1 within 0.1) and its channels.
 
-The partitions stand 8.64 um apart, the smallest gap that keeps each
-origin on the 8.64 um pitch of the top's M7 straps. Each channel between
-two partitions keeps its rows of 4.32 um outside the partitions' halos,
-each row with a tap and the rest under a placement blockage, so that every
-row height of the core has a row: OpenROAD's placement check stops on a
-core without one. The narrower partition shortens each port's north band
-column to 138.24 um (port 0's to 118.8 um beside the register slave's
-zone), which still holds the transmitter between its two replay SRAMs, and
-each port's 258 crossbar and TX PCS pins still find M7 tracks clear of the
-supply straps within the partition's width.
+The partitions stand 4.32 um apart, the smallest gap that keeps each
+origin on the 8.64 um pitch of the top's M7 straps. The halos on a
+channel's sides are cut to 1.08 um, so that each channel keeps a 2.16 um
+step of rows, each row with a tap and the rest under a placement blockage,
+and every row height of the core has a row: OpenROAD's placement check
+stops on a core without one. The ECO stage puts the buffer of a long wire
+from the north band to the rows under the partitions into such a row, and
+that channel's blockage turns soft. Each port's north band column is
+138.24 um (port 0's 118.8 um beside the register slave's zone), which holds
+the transmitter between its two replay SRAMs, and each port's 258 crossbar
+and TX PCS pins find M7 tracks clear of the supply straps within the
+partition's width.
 
 Power
 -----

@@ -24,21 +24,22 @@ SRAMs have a typical view only, so figures through them are estimates.
 Trunk
 -----
 
-The top is 561.60 x 280.80 um. The partitions (129.60 x 166.32 um) stand
+The top is 565.92 x 276.48 um. The partitions (133.92 x 162.00 um) stand
 at x = 8.64, 146.88, 285.12 and 423.36 um, and each ``core_clk`` pin sits
-64.81 um from its partition's west edge. The trunk channel spans
-y = 174.96 to 185.76 um. These figures come from the floorplan stage of the
-top (``flow/ananke_pcs/trunk.tcl`` prints them) on the 2:1 outline.
+66.97 um from its partition's west edge. The trunk channel spans
+y = 170.64 to 181.44 um. These figures come from the floorplan stage of the
+top (``flow/ananke_pcs/trunk.tcl`` prints them) on the layout of commit
+3e39296.
 
 * The pin ``core_clk`` is on the west edge, level with the channel's middle
   row. Its port buffer, the test mux and the root buffer stand within 6 um
   of it.
 * The stem runs about 280 um east on M6 to the centre split at
-  x = 280.81 um, the middle of the channel between ports 1 and 2, with one
+  x = 282.97 um, the middle of the channel between ports 1 and 2, with one
   repeater halfway.
-* The centre split drives the two pair nodes at x = 142.57 and 419.05 um
+* The centre split drives the two pair nodes at x = 144.73 and 421.21 um
   (138.24 um each way), and each pair node drives two port taps 69.12 um
-  away, at x = 73.45, 211.69, 349.93 and 488.17 um in the channel's bottom
+  away, at x = 75.61, 213.85, 352.09 and 490.33 um in the channel's bottom
   row, right above the partition pins.
 * Every path from the root crosses the same five stages (root, stem repeater,
   centre, pair node, tap) and the same wire lengths from the centre on, so
@@ -270,8 +271,9 @@ tree and the retry regions their room:
 Gate locations
 --------------
 
-The twelve regional gates on the 2:1 outline, at the origin of each gate
-cell in the top's coordinates (um), from the final DEFs of commit e02e73c.
+The twelve regional gates, at the origin of each gate cell in the top's
+coordinates (um), from the final DEFs of commit 3e39296 (a partition gate's
+place in ``build/rx_port/final.def`` plus its partition's origin).
 A root gate stands in its partition's top row under the ``core_clk`` pin,
 a correction gate among the registers of the decoder's correction region,
 and a retry gate in the north band's first row, above its port tap.
@@ -282,29 +284,29 @@ and a retry gate in the north band's first row, above its port tap.
    * - Gate
      - x, y
    * - port 0 root gate (``u_port0/u_root_gate``)
-     - 73.44, 172.53
+     - 75.60, 168.21
    * - port 0 correction gate (``u_port0/u_decoder.u_correction_gate``)
-     - 72.09, 69.12
+     - 65.23, 65.07
    * - port 0 retry gate (``u_gbn0.u_retry_gate``)
-     - 71.50, 186.84
+     - 77.00, 182.52
    * - port 1 root gate (``u_port1/u_root_gate``)
-     - 211.68, 172.53
+     - 213.84, 168.21
    * - port 1 correction gate (``u_port1/u_decoder.u_correction_gate``)
-     - 210.33, 69.12
+     - 203.47, 65.07
    * - port 1 retry gate (``u_gbn1.u_retry_gate``)
-     - 212.92, 186.84
+     - 215.08, 182.52
    * - port 2 root gate (``u_port2/u_root_gate``)
-     - 349.92, 172.53
+     - 352.08, 168.21
    * - port 2 correction gate (``u_port2/u_decoder.u_correction_gate``)
-     - 348.57, 69.12
+     - 341.71, 65.07
    * - port 2 retry gate (``u_gbn2.u_retry_gate``)
-     - 351.16, 186.84
+     - 353.32, 182.52
    * - port 3 root gate (``u_port3/u_root_gate``)
-     - 488.16, 172.53
+     - 490.32, 168.21
    * - port 3 correction gate (``u_port3/u_decoder.u_correction_gate``)
-     - 486.81, 69.12
+     - 479.95, 65.07
    * - port 3 retry gate (``u_gbn3.u_retry_gate``)
-     - 489.40, 186.84
+     - 491.56, 182.52
 
 Gate enables
 ------------
@@ -510,75 +512,81 @@ Measured
 
 The routed 2:1 top with the partition of the same build, read flat at SS
 with the 5% derate unless raw (``make clock-report-ananke_pcs``), on the
-layouts of commit 8052df6 and of commit d9c68c2:
+layouts of commit 3e39296 (partition 133.92 x 162.00 um, top
+565.92 x 276.48 um) and, for comparison, of commit d9c68c2 (partition
+129.60 x 166.32 um, top 561.60 x 280.80 um):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 8052df6 (ps)
+     - 3e39296 (ps)
      - d9c68c2 (ps)
      - Limit (ps)
    * - ``CORE_CLK`` insertion from the top's pin, worst of 39,066 flops and
        SRAMs
-     - **571.6** (404.0 at FF)
+     - 540.5 (373.0 at FF)
      - 544.2 (379.3 at FF)
      - 560
    * - ``CORE_CLK`` skew over the four partitions' registers
-     - 46.7 (49.3 at FF)
+     - 33.4 (30.6 at FF)
      - 28.6 (30.7 at FF)
      - 100
    * - ``CFG_CLK`` skew over the four partitions' registers
-     - 15.7 (11.2 at FF)
+     - 15.7 (10.3 at FF)
      - 11.4 (6.8 at FF)
      - 100
    * - ``CORE_CLK`` to ``CFG_CLK`` skew over the four partitions
-     - 34.8
+     - 46.3
      - 40.1
      - 100
+   * - pin to the trunk root's output, raw; trunk root to tap, raw
+     - 85.7; 173.6 to 179.4
+     - 
+     - 85; 180
    * - root gates from the top's pin, raw
-     - 327.0 to **333.2**
+     - 318.0 to 323.8
      - 329.2 to 331.1
      - 333
    * - root gate to its latest leaf, raw
-     - **211.2**
+     - 190.9
      - 187.1
      - 200
+   * - root gate to correction gate, then to its latest leaf, raw
+     - 68.0, then 110.1
+     - 
+     - 72, then 128
    * - retry gates from the top's pin, raw
-     - 362.0 to **402.2**
+     - 358.5 to 368.1
      - 362.1 to 370.4
      - 385
    * - latest leaf of a root, correction and retry region, raw
-     - **544.4**, 516.8 and 503.6
+     - 514.8, 502.0 and 467.5
      - 518.3, 502.8 and 468.3
      - 533
    * - ``RX_LANE_CLK`` insertion from the top's pins, worst lane
-     - 140.8
+     - 143.4
      - 138.4
      - 350
    * - ``RX_LANE_CLK`` skew, worst lane
-     - 5.6 (3.6 at FF)
+     - 5.8 (3.9 at FF)
      - 5.9 (4.0 at FF)
      - 80
    * - mean ``CORE_CLK`` arrival at the registers of both levels
-     - 493.4 (339.2 at FF)
+     - 477.8 (327.7 at FF)
      - 479.9 (328.6 at FF)
      -
    * - mean ``CORE_CLK`` arrival at the top's 2,072 port registers
-     - 445.6 (311.8 at FF)
+     - 426.8 (298.8 at FF)
      - 435.2 (304.3 at FF)
      -
 
-On the layouts of commit 8052df6 the insertion cap, the root segments and
-port 2's retry gate are missed (bold). The partition's core is one floorplan
-step taller there (164.16 um for 162.00), and its tree builder gave
-``CORE_CLK`` 14 levels, where a build of an earlier RTL with the shorter core
-got 13. A scratch build of the same netlist
-with the core held at 162.00 um got 13 levels again and about half of the
-latency back at the tree stage. The layouts of commit d9c68c2 met every
-target, with 15.8 ps of room under the insertion cap. On the layout of
-commit 55759d5 the insertion was 544.6 ps and the root gates 328.3 to
-329.4 ps. The figures of the square top follow.
+Every target is met, with 19.5 ps of room under the insertion cap. The
+partition's floorplan takes, of the outlines within its utilization and
+aspect tolerances, the one whose core the tree from the root gate reaches
+soonest (a core height down and half a width across), so that the tree
+stays within its 200 ps; on this netlist the tree builder gives it 13
+levels. The figures of the square top follow.
 
 The routed top of commit baa9413 (square outline), read flat at SS with
 the 5% derate unless raw. Its tree buffers stand at their loads inside the
@@ -688,22 +696,24 @@ The figures of the earlier routed top (commit c48dce0) follow.
 
 ``CFG_CLK`` passes the divider flop (clock to QN), an inverter,
 ``u_cfg_clk_buf`` (where the generated clock is defined) and its own test
-mux before its root buffer. That costs 144 ps raw with these cells in SLVT
-and kept from repair (placed), so ``CFG_CLK`` reached the partition pins at
-420 ps raw (441 derated), 138 ps raw after ``CORE_CLK``. Measured on the
-routed top, the trunk root's input is 185.0 ps raw from the top's pin, and
-the ``CFG_CLK`` registers of both levels arrive between 516.0 and 532.4 ps
-derated. ``CFG_CLK`` is not under the
-560 ps cap, but
-``CORE_CLK`` and ``CFG_CLK`` leaves that talk to each other must stay within
-100 ps:
+mux before its root buffer, in SLVT and kept from repair, and then a trunk
+of the same buffers as ``CORE_CLK``'s. On the layouts of commit 3e39296 its
+trunk root's input is 204.9 ps raw from the top's pin and its output
+223.7 ps, against 85.7 ps for ``CORE_CLK``'s output, and each ``cfg_clk``
+pin is reached 138.8 to 143.3 ps raw (145.7 to 150.5 ps derated) after its
+``core_clk`` pin. ``CFG_CLK`` is not under the 560 ps cap, but ``CORE_CLK``
+and ``CFG_CLK`` leaves that talk to each other must stay within 100 ps:
 
-* inside a partition, the ``CFG_CLK`` tree to the register bank must be about
-  140 ps shallower than the ``CORE_CLK`` tree, which a small register bank
-  allows,
+* inside a partition the ``CFG_CLK`` tree to the register bank is about
+  115 ps shallower than the ``CORE_CLK`` tree at SS, which the lead at the
+  pin makes up. The partition's constraints give ``CFG_CLK`` that lead as a
+  source latency, 130.0 ps at SS, the middle of what the top's clock step
+  measured on two builds (123.1 to 136.9 ps, derated); the routed and
+  extracted top reads it 15.7 to 20.5 ps longer, which timing across both
+  levels judges,
 * at the top, ``axi_slave`` sits on port 0's ``CFG_CLK`` tap and talks to
-  ``u_gbn0`` to ``u_gbn3`` on ``CORE_CLK``, so its tree must likewise land
-  within 100 ps of the column leaves,
+  ``u_gbn0`` to ``u_gbn3`` on ``CORE_CLK``; the clock step delays its
+  registers to the partitions' ``CFG_CLK`` registers,
 * driving ``u_cfg_clk_buf`` from the flop's QN with an inverted generated
   clock would save the inverter, an RTL change for ``clock_ctrl``.
 

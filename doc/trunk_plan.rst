@@ -312,7 +312,7 @@ Gate enables
 ------------
 
 The enable of every regional gate closes in both modes at SS, TT and FF,
-by OpenROAD on the final layouts of commit e02e73c (``make
+by OpenROAD on the final layouts of commit 3e39296 (``make
 timing-rx_port`` and ``make timing-ananke_pcs``, the gates' lines in
 ``build/LEVEL/timing/MODE_CORNER.txt``). The four partitions share one
 layout, so each root and correction gate stands for four. In shift the
@@ -329,183 +329,183 @@ correction gate's enable is held by scan_en and has no path.
    * - ``rx_port`` ``u_decoder.u_correction_gate.u_icg``
      - func
      - SS
-     - 530.7 ps
-     - 256.7 ps
+     - 496.9 ps
+     - 279.7 ps
    * - ``rx_port`` ``u_decoder.u_correction_gate.u_icg``
      - func
      - TT
-     - 628.9 ps
-     - 176.1 ps
+     - 607.4 ps
+     - 188.5 ps
    * - ``rx_port`` ``u_decoder.u_correction_gate.u_icg``
      - func
      - FF
-     - 684.3 ps
-     - 132.6 ps
+     - 668.7 ps
+     - 141.5 ps
    * - ``rx_port`` ``u_decoder.u_correction_gate.u_icg``
      - shift
      - SS
-     - no path
-     - no path
-   * - ``rx_port`` ``u_decoder.u_correction_gate.u_icg``
-     - shift
-     - TT
      - no path
      - no path
    * - ``rx_port`` ``u_decoder.u_correction_gate.u_icg``
      - shift
+     - TT
+     - no path
+     - no path
+   * - ``rx_port`` ``u_decoder.u_correction_gate.u_icg``
+     - shift
      - FF
      - no path
      - no path
    * - ``rx_port`` ``u_root_gate.u_icg``
      - func
      - SS
-     - 481.7 ps
-     - 297.4 ps
+     - 486.8 ps
+     - 290.7 ps
    * - ``rx_port`` ``u_root_gate.u_icg``
      - func
      - TT
-     - 589.7 ps
-     - 213.9 ps
+     - 591.8 ps
+     - 209.0 ps
    * - ``rx_port`` ``u_root_gate.u_icg``
      - func
      - FF
-     - 648.1 ps
-     - 168.3 ps
+     - 650.0 ps
+     - 167.4 ps
    * - ``rx_port`` ``u_root_gate.u_icg``
      - shift
      - SS
-     - 3592.8 ps
-     - 297.4 ps
+     - 3597.9 ps
+     - 290.7 ps
    * - ``rx_port`` ``u_root_gate.u_icg``
      - shift
      - TT
-     - 3700.8 ps
-     - 213.9 ps
+     - 3703.0 ps
+     - 209.0 ps
    * - ``rx_port`` ``u_root_gate.u_icg``
      - shift
      - FF
-     - 3759.2 ps
-     - 168.3 ps
+     - 3761.1 ps
+     - 167.4 ps
    * - ``u_gbn0.u_retry_gate.u_icg``
      - func
      - SS
-     - 530.1 ps
-     - 252.5 ps
+     - 580.7 ps
+     - 200.3 ps
    * - ``u_gbn0.u_retry_gate.u_icg``
      - func
      - TT
-     - 626.1 ps
-     - 178.1 ps
-   * - ``u_gbn0.u_retry_gate.u_icg``
-     - func
-     - FF
-     - 680.9 ps
-     - 136.0 ps
-   * - ``u_gbn0.u_retry_gate.u_icg``
-     - shift
-     - SS
-     - 3641.2 ps
-     - 252.5 ps
-   * - ``u_gbn0.u_retry_gate.u_icg``
-     - shift
-     - TT
-     - 3737.2 ps
-     - 178.1 ps
-   * - ``u_gbn0.u_retry_gate.u_icg``
-     - shift
-     - FF
-     - 3792.1 ps
-     - 136.0 ps
-   * - ``u_gbn1.u_retry_gate.u_icg``
-     - func
-     - SS
-     - 587.5 ps
-     - 200.7 ps
-   * - ``u_gbn1.u_retry_gate.u_icg``
-     - func
-     - TT
-     - 664.9 ps
+     - 659.1 ps
      - 145.2 ps
-   * - ``u_gbn1.u_retry_gate.u_icg``
+   * - ``u_gbn0.u_retry_gate.u_icg``
      - func
      - FF
-     - 707.2 ps
-     - 114.1 ps
-   * - ``u_gbn1.u_retry_gate.u_icg``
+     - 702.2 ps
+     - 115.6 ps
+   * - ``u_gbn0.u_retry_gate.u_icg``
      - shift
      - SS
-     - 3698.6 ps
-     - 200.7 ps
-   * - ``u_gbn1.u_retry_gate.u_icg``
+     - 3691.8 ps
+     - 200.3 ps
+   * - ``u_gbn0.u_retry_gate.u_icg``
      - shift
      - TT
-     - 3776.0 ps
+     - 3770.2 ps
      - 145.2 ps
+   * - ``u_gbn0.u_retry_gate.u_icg``
+     - shift
+     - FF
+     - 3813.3 ps
+     - 115.6 ps
+   * - ``u_gbn1.u_retry_gate.u_icg``
+     - func
+     - SS
+     - 574.2 ps
+     - 215.4 ps
+   * - ``u_gbn1.u_retry_gate.u_icg``
+     - func
+     - TT
+     - 653.1 ps
+     - 155.1 ps
+   * - ``u_gbn1.u_retry_gate.u_icg``
+     - func
+     - FF
+     - 699.0 ps
+     - 122.2 ps
+   * - ``u_gbn1.u_retry_gate.u_icg``
+     - shift
+     - SS
+     - 3685.3 ps
+     - 215.4 ps
+   * - ``u_gbn1.u_retry_gate.u_icg``
+     - shift
+     - TT
+     - 3764.2 ps
+     - 155.1 ps
    * - ``u_gbn1.u_retry_gate.u_icg``
      - shift
      - FF
-     - 3818.4 ps
-     - 114.1 ps
+     - 3810.1 ps
+     - 122.2 ps
    * - ``u_gbn2.u_retry_gate.u_icg``
      - func
      - SS
-     - 580.2 ps
-     - 206.9 ps
+     - 565.1 ps
+     - 220.8 ps
    * - ``u_gbn2.u_retry_gate.u_icg``
      - func
      - TT
-     - 659.0 ps
-     - 150.2 ps
+     - 653.2 ps
+     - 155.9 ps
    * - ``u_gbn2.u_retry_gate.u_icg``
      - func
      - FF
-     - 702.7 ps
-     - 117.8 ps
+     - 700.5 ps
+     - 119.8 ps
    * - ``u_gbn2.u_retry_gate.u_icg``
      - shift
      - SS
-     - 3691.3 ps
-     - 206.9 ps
+     - 3676.2 ps
+     - 220.8 ps
    * - ``u_gbn2.u_retry_gate.u_icg``
      - shift
      - TT
-     - 3770.1 ps
-     - 150.2 ps
+     - 3764.3 ps
+     - 155.9 ps
    * - ``u_gbn2.u_retry_gate.u_icg``
      - shift
      - FF
-     - 3813.8 ps
-     - 117.8 ps
+     - 3811.6 ps
+     - 119.8 ps
    * - ``u_gbn3.u_retry_gate.u_icg``
      - func
      - SS
-     - 557.9 ps
-     - 228.1 ps
+     - 537.7 ps
+     - 252.6 ps
    * - ``u_gbn3.u_retry_gate.u_icg``
      - func
      - TT
-     - 642.6 ps
-     - 163.6 ps
+     - 629.9 ps
+     - 176.9 ps
    * - ``u_gbn3.u_retry_gate.u_icg``
      - func
      - FF
-     - 691.2 ps
-     - 127.4 ps
+     - 683.2 ps
+     - 135.8 ps
    * - ``u_gbn3.u_retry_gate.u_icg``
      - shift
      - SS
-     - 3669.0 ps
-     - 228.1 ps
+     - 3648.8 ps
+     - 252.6 ps
    * - ``u_gbn3.u_retry_gate.u_icg``
      - shift
      - TT
-     - 3753.7 ps
-     - 163.6 ps
+     - 3741.0 ps
+     - 176.9 ps
    * - ``u_gbn3.u_retry_gate.u_icg``
      - shift
      - FF
-     - 3802.3 ps
-     - 127.4 ps
+     - 3794.4 ps
+     - 135.8 ps
 
 Measured
 --------

@@ -17,20 +17,20 @@ ananke_pcs,bench_root_gate_on_pct_port2,100
 ananke_pcs,bench_root_gate_on_pct_port3,100
 ananke_pcs,bench_window_end_ns,10413
 ananke_pcs,bench_window_start_ns,2413
-ananke_pcs,cell_area_um2,9053.99
-ananke_pcs,core_area_um2,155280
-ananke_pcs,die_area_um2,158910
+ananke_pcs,cell_area_um2,9276.7
+ananke_pcs,core_area_um2,152845
+ananke_pcs,die_area_um2,156466
 ananke_pcs,excepted_endpoints,146
 ananke_pcs,exceptions,12
-ananke_pcs,hold_slack_ns,0.007553
+ananke_pcs,hold_slack_ns,0.009375
 ananke_pcs,max_delays_ns,0.888889
 ananke_pcs,multicycles,3
 ananke_pcs,period_ns,0.888889
-ananke_pcs,power_mw,390.08
-ananke_pcs,setup_slack_ns,0.011001
+ananke_pcs,power_mw,390.992
+ananke_pcs,setup_slack_ns,0.000235
 ananke_pcs,synth_cells,37328
 ananke_pcs,timed_endpoints,42600
-ananke_pcs,wire_length_um,987811
+ananke_pcs,wire_length_um,990957
 rx_port,bench_bypass_latency_cycles,17
 rx_port,bench_corr_gate_on_pct_port0,2.71
 rx_port,bench_corr_gate_on_pct_port1,2.71

@@ -800,3 +800,14 @@ wires estimated from placement, so they are estimates.
      - 0
      - 9,276
      - 156,466 um2 die
+   * - 2026-12-24 top's whole sign-off 11, partition core and CFG_CLK lead, SIGNOFF PASS, 29 checks
+     - 3e39296
+     - ananke_pcs
+     - sign-off, lock compared
+     - +0.2 (sign-off)
+     - 0
+     - +9.4 (sign-off, shift FF)
+     - 
+     - 0 (drc and routing pass)
+     - 9,277
+     - 70.35% (sign-off), 156,466 um2 die
